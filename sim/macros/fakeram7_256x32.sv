@@ -1,0 +1,24 @@
+// Model of fakeram7_256x32
+
+module fakeram7_256x32 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  ers_fakeram_model #(
+    .WORDS(256),
+    .BITS(32)
+  ) u_model (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we_in),
+    .addr_in(addr_in),
+    .wd_in(wd_in),
+    .rd_out(rd_out)
+  );
+
+endmodule
