@@ -1,0 +1,44 @@
+{
+  "top": "ers",
+  "files": [
+    "rtl/ers_pkg.sv",
+    "rtl/ers_sram.sv",
+    "rtl/ers_clock_gate.sv",
+    "rtl/ers_clock_mux.sv",
+    "rtl/ers_sync.sv",
+    "rtl/ers_reset_sync.sv",
+    "rtl/ers_ingress.sv",
+    "rtl/ers_admission.sv",
+    "rtl/ers_free_list.sv",
+    "rtl/ers_resequencer.sv",
+    "rtl/ers_buffer.sv",
+    "rtl/ers_link.sv",
+    "rtl/ers_drain.sv",
+    "rtl/ers_egress.sv",
+    "rtl/ers_credit.sv",
+    "rtl/ers_credit_fifo.sv",
+    "rtl/ers_passthrough.sv",
+    "rtl/ers_cfg.sv",
+    "rtl/ers.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "clk_cfg", "period_ns": 1.7778, "target_ns": 1.7778},
+    {"port": "clk_fab", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false},
+    {"port": "rst_fab_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/ers_model.py",
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/ers_func.sdc"]},
+  "goal": {"figure": "macro_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
