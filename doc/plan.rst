@@ -1,0 +1,648 @@
+Tunja-ERS plan
+==============
+
+Tunja-ERS is the egress shaper-resequencer of the line-card fabric interface chip, which carries four of them,
+one per 200 GbE egress port. It takes reassembled packets from the fabric, restores their order per source card
+and class, keeps them in one shared 32 KB buffer and drains them to the egress packet processor through a token
+bucket per class and a deficit weighted round robin arbiter. A credit engine returns buffer credits to the
+source cards on the fabric clock. A 528-bit pass-through bus from the ingress traffic manager to fabric transmit
+crosses the block on the same clock. The block is built in ASAP7 at 1.125 GHz with about 50,000 placed cells and
+eight SRAM macros, and it is hardened flat as one level, ``ers``.
+
+This plan is the specification of the design, its floorplan and its clocking. What you see at the ports and
+registers, with every protocol rule and timing bound, is specified in ``interface.rst``. The model check of the
+credit protocol and of the resequencer pipeline is described in ``protocol.rst``.
+
+Sources of the architecture
+---------------------------
+
+Three choices rest on the reference documents:
+
+* The fabric uses virtual-channel flow control, with a credit per buffer slot of each channel, and the block is
+  its receiving end. The router pipeline with virtual-channel allocation is described in N. Enright Jerger,
+  *Chip Multiprocessor Coherence and Interconnect System Design*, PhD defense, slide 21 (Packet-Switched
+  Router).
+* Order is kept by giving each class one virtual channel per source, because a message that stays on one
+  channel is not reordered by channel allocation. See the same document, slide 47 (Preserving Network Order).
+  Packets of one VC can still arrive out of order over the fabric's parallel paths, and restoring order at the
+  network interface is the approach of A. S. Vaidya, A. Sivasubramaniam and C. R. Das, *Performance Benefits
+  of Virtual Channels and Adaptive Routing: An Application-Driven Study*, ICS 1997, Section 2 (Performance
+  Evaluation Approach).
+* One deep shared buffer is preferred to many shallow ones, because for a fixed amount of buffer space fewer
+  and deeper buffers gave the lower latency. See Vaidya, Sivasubramaniam and Das, Section 4.2 (Impact of
+  Varying Flit-Buffer Size).
+
+Data flow
+---------
+
+Packets move from north to south, and the pass-through moves from west to east.
+
+#. Ingress registers ``rx_`` at the north pins and packs two beats into one 64-byte unit. The packet length
+   comes with SOP, so admission decides before the first unit is written.
+#. Admission compares the class occupancy with its dynamic threshold and keeps the lossless reserve. The free
+   list picks a bank and a free unit for each unit of an admitted packet.
+#. The buffer writes the unit into its bank, and the link manager writes the unit's link entry.
+#. The resequencer reads the VC's record at SOP and writes it at EOP. It releases a packet in order, or holds
+   it until the gap before it is filled or declared lost. A released packet is appended to its class queue.
+#. The drain scheduler chooses a class by token bucket and deficit weighted round robin, walks the packet's
+   units one per cycle and reads them out of the buffer. Each unit read out is freed.
+#. Egress unpacks each unit into beats and drives ``tx_`` from a skid register at the south pins.
+#. The credit engine counts the freed units per VC, computes grants, and writes them with the returns of
+   dropped packets into the credit FIFO, whose output register drives ``cr_`` at the north pins.
+
+Units and pipeline
+------------------
+
+Each unit is one module in ``rtl/``, named ``ers_<unit>.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 54
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingress
+     - ``ers_ingress``
+     - core
+     - Registers ``rx_`` at the pins, packs two beats into a unit, holds the SOP tags
+   * - Admission
+     - ``ers_admission``
+     - core
+     - Decision per packet at SOP, occupancy per class, free count, lossless reserve
+   * - Free list
+     - ``ers_free_list``
+     - core
+     - A 256-bit free map per bank, next free index one cycle ahead, bank choice per unit
+   * - Resequencer
+     - ``ers_resequencer``
+     - core
+     - Window per VC in the state memory, hold and release, gap age in flops
+   * - Buffer
+     - ``ers_buffer``
+     - core
+     - Two banks, write and read slots, the 1,024-bit read register beside the macros
+   * - Link manager
+     - ``ers_link``
+     - core
+     - Link memories, class queues, append on release, next-unit fetch for the drain
+   * - Drain scheduler
+     - ``ers_drain``
+     - core
+     - Token bucket per class, deficit weighted round robin, unit reader
+   * - Egress
+     - ``ers_egress``
+     - core
+     - Unit to beat unpacking, ``tx_`` skid register at the pins
+   * - Credit engine
+     - ``ers_credit``
+     - core
+     - Credit memory read-modify-write, grants, resync and epochs
+   * - Credit FIFO
+     - ``ers_credit_fifo``
+     - core to fab
+     - Asynchronous FIFO of 8 entries with Gray pointers, ``cr_`` register at the pins
+   * - Pass-through
+     - ``ers_passthrough``
+     - fab
+     - One register at the west pins and one at the east pins
+   * - Configuration
+     - ``ers_cfg``
+     - cfg
+     - AXI4-Lite slave, configuration registers, counters (core domain) and their read-out
+   * - Wrappers
+     - ``ers_sram``, ``ers_clock_gate``, ``ers_clock_mux``, ``ers_sync``, ``ers_reset_sync``
+     - any
+     - SRAM, clock gate, scan clock mux, two-flop synchronizer, reset synchronizer
+
+The shared sizes and the register map constants are in ``rtl/ers_pkg.sv``. Units exchange configuration as flat
+vectors, with the field of class c at bits [c x W +: W].
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Content
+   * - ``u_bank0_lo``, ``u_bank0_hi``
+     - fakeram7_256x256
+     - 256 x 256 each
+     - Bank 0, one 512-bit unit per address
+   * - ``u_bank1_lo``, ``u_bank1_hi``
+     - fakeram7_256x256
+     - 256 x 256 each
+     - Bank 1
+   * - ``u_link0``, ``u_link1``
+     - fakeram7_256x32
+     - 256 x 32
+     - Link entry of each unit of bank 0 and of bank 1
+   * - ``u_reseq_state``
+     - fakeram_256x128
+     - 256 x 128
+     - One record per VC
+   * - ``u_credit_state``
+     - fakeram7_128x64
+     - 128 x 64
+     - Two 32-bit credit records per word, word = {source, class[2:1]}
+
+Every macro is single-port, has no write mask and shows its read data in the cycle after the access, so every
+access is scheduled. The budgets below hold at one beat in and one beat out every cycle for every packet
+length. The macro timing figures used in this plan (218 ps clock to output, 50 ps setup and 50 ps hold) come
+from the abstract fakeram models, so every margin derived from them is an estimate.
+
+Banks
+~~~~~
+
+A unit index is {bank, address}, nine bits. In each cycle one bank is the write bank and the other the read
+bank, and they alternate, so each bank offers one write slot and one read slot every two cycles. Ingress
+needs one unit write every two cycles on average and at most two units in three cycles (a three-beat packet),
+and the drain needs the same for reads. A packet's units alternate between the banks, continuing the
+alternation of the previous unit of its class. When the chosen bank has no free unit the unit goes to the other
+bank and waits for its slot, and ingress may then stall for a cycle. A two-unit write buffer lets a unit wait
+one cycle for its slot. The drain reads a unit only in its bank's read slot, and because the units of a class
+alternate, its reads alternate too.
+
+Links
+~~~~~
+
+The head entry of a packet holds the next unit (9 bits), the length in bytes (14), the source (5) and the
+credit epoch (1). The second entry of a multi-unit packet holds the next unit and the packet's tail unit, and
+every other entry holds the next unit. Every unit but the last is full, so the byte count of each unit follows
+from the length. Each entry is written in full with its unit, with an empty next on the last unit. Appending a
+packet to a class queue rewrites the old tail entry from a tail register per class, so it needs no read. A
+release of a held packet costs one write and up to two reads (none for one unit, one for two units, two for
+longer packets), in slots that ingress and drain leave free, and later appends of the class wait behind it.
+The drain forms the next-unit address from the link memory output in the same cycle.
+
+The link slot budget is tightest for packets of two units and three beats. An in-order packet then uses five of
+the six link slots of its three cycles (two entry writes, two drain reads and one tail rewrite). A held packet
+uses four at its EOP and three at its release, so a stream in which every packet is held fills every slot. Any
+other length leaves slots to spare.
+
+Resequencer state
+~~~~~~~~~~~~~~~~~
+
+A record holds a valid bit, the expected number (8 bits), a held map and a skip map over the next eight numbers
+(8 bits each) and eight head handles (9 bits each), 97 of the 128 bits. A packet reads its record at SOP and
+writes it at EOP, so 64-byte packets at line rate use every cycle of the memory. A record written in one cycle
+can be read in the next, so the update closes from the memory output to its input in one cycle. The gap age
+lives in flops, a pending bit and a two-bit age per record. An expiry takes one read and one write of the
+memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
+
+Thirty-two sources and eight classes fill the 256 records, so the resequencer bounds the class count at 8.
+
+Credit state
+~~~~~~~~~~~~
+
+A record holds the credits outstanding at the source (11 bits) and the credits owed (10 bits). Freed units are
+counted per VC and handed to the engine at each change of VC and at least every two cycles, so the engine does
+at most one read-modify-write every two cycles, with forwarding between back-to-back events on one word. The
+engine writes the credit FIFO at most once every two core cycles with both lanes in one entry, so the FIFO
+fills at 0.5625 G entries/s against a read rate of 1.0 G/s. The reset sweep writes all 128 words.
+
+Protocol
+--------
+
+The rules of order, gap timeout, admission, credits, resync and epochs are specified in ``interface.rst``,
+together with the bounds that the testbench asserts. In short:
+
+* Order is restored per VC over a window of eight packets. A lost packet is skipped on overflow or when its gap
+  expires, and a late duplicate is dropped with its credits returned.
+* A lossy packet is admitted against a dynamic threshold, a power-of-two fraction of the shared free space,
+  and never takes room that the lossless reserve promises. A lossless packet is never dropped at admission.
+* Lossless VCs conserve credits. Lossy VCs are granted in proportion to the free space, with a floor that
+  always lets a source send a 9,216-byte packet.
+* After a core or fab reset the engine opens a new one-bit epoch, sends a resync, waits for the fabric flight
+  time and for old lossless units to leave, and then sends the initial grants.
+
+The credit loop sized the buffer. A credit reaches the credit FIFO within 8 core cycles of the dequeue that
+frees it and the pins within 6 clk_fab cycles after that, 13.1 ns in all.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 18 28
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup / hold
+     - Sinks
+   * - clk_core
+     - Chip PLL, port ``clk_core``
+     - 0.8889 ns
+     - 25 / 8 ps
+     - About 8,500 flops and all eight macros
+   * - clk_cfg
+     - clk_core / 2 from the clock controller, port ``clk_cfg``, edge-aligned
+     - 1.7778 ns
+     - 40 / 8 ps
+     - About 1,500 flops
+   * - clk_fab
+     - Fabric SerDes PLL, port ``clk_fab``, asynchronous
+     - 1.0 ns
+     - 30 / 8 ps
+     - About 1,200 flops
+   * - scan_clk
+     - Port ``scan_clk``, shift mode only
+     - 10 ns
+     - 25 / 8 ps
+     - Every flop
+
+clk_cfg is a generated clock, clk_core divided by 2, on its own port, so paths between core and cfg are timed
+in one clk_core cycle and need no synchronizer. The core and fab domains meet only in the credit FIFO and in
+the reset and resync synchronizers.
+
+Each domain has its own active-low reset, asserted asynchronously and released through ``ers_reset_sync`` two
+edges later. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+While a domain is in reset or its memories are being initialised, no port behind it accepts a transfer. The
+credit FIFO is reset when either side is. A reset of one domain alone does the following (``interface.rst``
+gives every port's behaviour and timing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - What it resets
+     - What goes on
+   * - Core
+     - Buffer, class queues, resequencer records, credit memory, counters, credit FIFO. Opens a new epoch.
+     - Configuration registers, AXI4-Lite slave, pass-through
+   * - Fab
+     - Credit FIFO, ``cr_`` pins, pass-through registers. Opens a new epoch.
+     - Packet traffic on ``rx_`` and ``tx_``, buffer contents, configuration
+   * - Cfg
+     - AXI4-Lite slave only
+     - All traffic and the configuration registers
+
+The configuration registers reset only when the core and cfg resets are asserted together, and the epoch
+register only when all three are.
+
+Two modes are signed off. ``func`` has ``scan_mode`` and ``scan_en`` at 0. ``shift`` has both at 1, the clock
+mux at each domain root (``ers_clock_mux``) then selects scan_clk, and the SRAM enables are held off.
+
+Ports and budgets
+-----------------
+
+The external delays are given against the mean clock arrival at the port registers, so the time left inside
+the block is the period less the external delay and the setup uncertainty. Every input is driven by
+BUFx4_ASAP7_75t_R, every output drives 10 fF, and input minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 12 24 10 12
+
+   * - Edge
+     - Interface
+     - Prefix
+     - Clock
+     - External delay
+     - Pins
+     - Inside
+   * - North
+     - Reassembly input
+     - ``rx_``
+     - clk_core
+     - 355 ps in and out
+     - 296
+     - 509 ps
+   * - North
+     - Credit output
+     - ``cr_``
+     - clk_fab
+     - 450 ps
+     - 40
+     - 520 ps
+   * - North
+     - Clocks, resets
+     - ``clk_``, ``rst_``
+     -
+     -
+     - 7
+     -
+   * - South
+     - Egress output
+     - ``tx_``
+     - clk_core
+     - 445 ps out and in
+     - 287
+     - 419 ps
+   * - South
+     - Scan
+     - ``scan_``
+     - scan_clk
+     - 40% of the period
+     - 26
+     - About 6 ns
+   * - West
+     - Pass-through input
+     - ``pt_in_``
+     - clk_fab
+     - 500 ps
+     - 528
+     - 470 ps
+   * - East
+     - Pass-through output
+     - ``pt_out_``
+     - clk_fab
+     - 550 ps
+     - 528
+     - 420 ps
+   * - East
+     - AXI4-Lite
+     - ``cfg_``
+     - clk_cfg
+     - 710 ps each way
+     - 106
+     - 1,028 ps
+
+Every output is driven from a flop at its pin, and every input goes to a flop at its pin, so no path runs from
+pin to pin.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.5 to 1, long side east to west, sized for 52% utilisation of the standard
+cells and macros at the floorplan with the flops already swapped to scan flops. The macros take 13,639.9 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 24 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_256x256
+     - 4
+     - 33.25 x 84
+     - 11,172.0
+   * - fakeram_256x128
+     - 1
+     - 16.72 x 84
+     - 1,404.5
+   * - fakeram7_256x32
+     - 2
+     - 8.36 x 42
+     - 702.2
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 361.2
+   * - Total
+     - 8
+     -
+     - 13,639.9
+
+With about 7,800 um2 of cells after the scan swap, the core area is (7,800 + 13,639.9) / 0.52 = 41,231 um2.
+At 1.5 to 1 that gives 248.7 by 165.8 um, so the core is about 249 by 166 um. The swap from DFFHQNx1
+(0.2916 um2) to SDFHx1 (0.3645 um2) adds 0.0729 um2 a flop, which is why the outline is sized after it. The
+outline is confirmed from the first synthesis and fixed at RTL freeze, when it joins the specification's
+limits.
+
+Macro row
+~~~~~~~~~
+
+The macros form one row across the middle of the core, 84 um tall, with their pins facing into channels. From
+west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 42
+
+   * - Place
+     - Orientation
+     - Width (um)
+     - Content
+   * - ``u_bank0_lo``
+     - MY
+     - 33.25
+     - Bank 0, low half
+   * - Channel A
+     -
+     - 20
+     - Bank 0 read register, macro-pin hold buffers, clock gates
+   * - ``u_bank0_hi``
+     - R0
+     - 33.25
+     - Bank 0, high half
+   * - ``u_link0`` over ``u_link1``
+     - MY
+     - 8.36
+     - Link memories, stacked
+   * - Channel B
+     -
+     - 20
+     - Link and resequencer read registers
+   * - ``u_reseq_state``
+     - R0
+     - 16.72
+     - Resequencer state
+   * - ``u_bank1_lo``
+     - MY
+     - 33.25
+     - Bank 1, low half
+   * - Channel C
+     -
+     - 20
+     - Bank 1 read register, macro-pin hold buffers, clock gates
+   * - ``u_bank1_hi``
+     - R0
+     - 33.25
+     - Bank 1, high half
+
+The row is 4 x 33.25 + 8.36 + 16.72 + 3 x 20 = 218.1 um wide, which leaves 30.9 um of the 249 um for the two
+edge columns and the macro halos. The channels hold only the read registers, their hold buffers and clock
+gates. A bank's 512 read flops take 187 um2 of SDFHx1, 11% of a 20 by 84 um channel. The write registers sit at
+the channels' north ends or in the north band, where the longer wires also help hold. Tap cells must reach
+every channel row.
+
+``u_credit_state`` sits in the north band near the ``cr_`` pins. The north band, about 41 um tall, holds
+ingress, admission, the free lists, the resequencer control and the credit engine. The south band holds the
+drain scheduler and egress. A column at the west edge holds the pass-through input register, and a column at
+the east edge holds its output register, with the configuration block beside it reaching into both bands.
+
+Pins and routing
+~~~~~~~~~~~~~~~~
+
+Pins on the north and south edges are on M5 and M7, and pins on the west and east edges on M4 and M6. Signals
+route on M1 to M7. The pass-through crosses the macro row on M6 with no repeater over the macros, and its 528
+wires take 33.8 um of M6 tracks (at the 0.064 um pitch) of the row's 84 um. North-south buses cross the row
+on M5 and M7. The east edge is the most crowded. Its 634 pins, half on M4 and half on M6 at one pin every
+four tracks, need 61 um and 81 um of its 166 um.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 straps cover the core and the macros, whose supply pins are on M4.
+M8 and M9 straps are the block's supply pins, where the chip grid lands. The static drop limit is the
+specification's 3% per rail at the typical corner, 21 mV of the 0.7 V supply, taking 8 mW for each 256x256,
+4 mW for the 256x128 and 2 mW for each other macro, 42 mW of macros in all. The standard-cell power comes from
+the sustained workload's activity and will be recorded with the first analysis. The block is hardened flat, so
+the whole 3% applies to its one level.
+
+Clock trees and hold
+--------------------
+
+The four clock ports are on the north edge. Each functional tree starts at its clock mux near its pin, and
+scan_clk reaches the three muxes over taps of equal length. All three functional trees are built to one
+insertion target, so scan_clk, which drives every flop in shift mode, also stays within the skew limit. Clock
+trunks use M5 and M6 with double width and spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Limit
+   * - Insertion delay, every domain and scan_clk
+     - 280 ps
+     - 350 ps
+   * - Register skew per domain, macro clock pins included
+     - 50 ps
+     - 80 ps
+   * - Means of clk_core, clk_cfg and clk_fab sinks
+     - Within 40 ps
+     - Core and cfg within 80 ps
+   * - Macro clock pins ahead of the registers that drive them
+     - Up to 25 ps
+     -
+
+The macros hang on the clk_core register tree up to 25 ps early. Every fakeram input needs 50 ps of hold, and
+with the 8 ps hold uncertainty 58 ps must be covered. The early clock covers 25 ps, and about one hold buffer a
+macro input (an HB cell, which the platform's default dont-use list bars and the flow frees) covers the rest.
+There are 1,359 macro inputs.
+
+Hold buffers may take 10% of the standard-cell area, about 780 um2. They are reported per mode and corner under
+four causes by ``scripts/hold_buffer_report.py``, and the first estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Cause
+     - Estimate (um2)
+     - Plan
+   * - Macro pins
+     - 140
+     - Early macro clock, one buffer a macro input
+   * - Pass-through and other ports
+     - 50 to 90
+     - Pass-through registers at the pins
+   * - Core to cfg
+     - 150
+     - Balanced trees of one insertion target
+   * - Scan
+     - 180 to 310
+     - Chains ordered by location within one domain, lockup latches
+   * - Total
+     - 520 to 690
+     - Against 780, so the budget is tight
+
+These figures are estimates, and the report's figures from the routed design replace them.
+
+Scan and clock gating
+---------------------
+
+Flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement into twelve
+chains whose lengths differ by at most 10%. With about 11,800 flops a chain holds about 980. Chains stay within
+one clock domain where they can, and a lockup latch (DLLx1) is placed wherever a chain changes domain. No chain
+ends on a synchronizer's first stage. The six reset-synchronizer flops, two a domain, have an asynchronous reset
+and stay outside the chains. ``scan_en`` gets its own buffer tree.
+
+``ers_clock_gate`` wraps ICGx1_ASAP7_75t_R with its test enable on ``scan_en``. It gates the read and write
+registers of each bank, the configuration registers and the counters.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Block
+     - Flops
+     - Cells
+   * - Pass-through
+     - 1,056
+     - 2,500
+   * - Ingress and admission, free lists
+     - 2,300
+     - 7,000
+   * - Resequencer, gap ages
+     - 1,400
+     - 5,000
+   * - Buffer datapath
+     - 2,100
+     - 5,000
+   * - Link manager
+     - 400
+     - 2,500
+   * - Drain and egress
+     - 2,300
+     - 9,000
+   * - Credit engine and FIFO
+     - 300
+     - 1,500
+   * - Configuration and counters
+     - 2,000
+     - 8,000
+   * - Clock tree, scan and repair
+     -
+     - 6,000
+   * - Total
+     - About 11,800
+     - About 47,000 to 52,000
+
+Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers. SLVT comes only from timing repair
+and stays under 25% of the cells. The ``cells`` setting of the limits is a ceiling at twice the estimate,
+because synthesis settings alone move the count by half. The 50,000 figure is held by the class count and by
+the placed-cell count that the project reports.
+
+The class count is NUM_CLASSES = 8 in ``rtl/ers_pkg.sv``. It is set from the first synthesis within 6 to 8,
+the range this architecture supports inside the accepted 6 to 12. If eight classes fall short of 50,000 cells,
+the planned size is corrected, and no logic is added to reach it.
+
+Cell count at first synthesis: to be recorded.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Margin
+     - Derivation
+   * - Memory output to memory input, 596 ps
+     - 889 ps less 218 ps clock to output, 50 ps setup and 25 ps uncertainty. It carries the resequencer
+       record update and the drain's next-unit address. The early macro clock moves both ends alike.
+   * - Macro input hold, 33 ps to buffer
+     - 50 ps hold and 8 ps uncertainty less the 25 ps early macro clock
+   * - Core to cfg paths, 889 ps
+     - One clk_core cycle, because clk_cfg is edge-aligned with clk_core
+   * - Credit loop, 13.1 ns
+     - 8 core cycles (7.1 ns) to the FIFO and 6 clk_fab cycles (6.0 ns) to the pins
+   * - Credit FIFO, 44% read margin
+     - 0.5625 G entries/s written against 1.0 G/s read
+   * - Macro row, 30.9 um spare
+     - 249 um core width less the 218.1 um row
+   * - Hold buffers, 90 to 260 um2
+     - 780 um2 budget less the 520 to 690 um2 estimate
+   * - Static drop, 21 mV
+     - 3% of 0.7 V per rail
+
+Figures from synthesis, placement and sign-off are recorded in ``runs/`` as the runs produce them.
