@@ -1036,12 +1036,13 @@ These are the numbers that the testbench asserts. Each is given here only.
      - 1 beat in and 1 beat out per clk_core cycle (1,000 beats per 1,000 cycles each way)
    * - Core memory initialisation
      - 256 clk_core cycles after the core leaves reset
-   * - First ``rx_ready`` and STATUS[0] after a core reset
-     - 0 up to and including edge 258, 1 by edge 266
+   * - First ``rx_`` transfer after a core reset
+     - Never at edge 258 or earlier. A beat waiting with ``rx_valid`` is accepted at edge 266 at the latest,
+       and STATUS[0] is 1 from then on.
    * - ``cr_`` outputs after ``rst_core_n`` falls
      - All 0 within 4 clk_fab cycles
-   * - First ready on AXI4-Lite after a cfg reset
-     - 0 up to and including edge 2, 1 by edge 4
+   * - First AXI4-Lite handshake after a cfg reset
+     - Never at edge 2 or earlier. A waiting request is accepted at edge 5 at the latest.
    * - AXI4-Lite response
      - ``cfg_bvalid`` within 4 clk_cfg cycles of the write edge, ``cfg_rvalid`` within 4 clk_cfg cycles of the
        AR handshake
@@ -1084,5 +1085,8 @@ The credit rules hold only when the configuration and the sources keep these lim
   be served. Which lossless sources and lengths to serve is a system choice and is still open.
 * A packet must reach ``rx_`` before its VC's numbers have moved on by 128, or it is taken for a packet that
   far ahead.
+* Keep GAP_TIMEOUT above 0 while any class is lossless. Otherwise a lost lossless packet leaves the packets
+  behind it held for good, and after a reset those old lossless units keep the resync window open and stop
+  every grant.
 * After a core reset the first packet of each VC sets the expected number, so a packet that the fabric
   delivers before an earlier-numbered one just after the reset makes the earlier one a late duplicate.
