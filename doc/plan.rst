@@ -481,7 +481,7 @@ Pins on the north and south edges are on M5 and M7, and pins on the west and eas
 route on M1 to M7. The pass-through crosses the macro row on M6 with no repeater over the macros, and its 528
 wires take 33.8 um of M6 tracks (at the 0.064 um pitch) of the row's 84 um. North-south buses cross the row
 on M5 and M7. The east edge is the most crowded. Its 634 pins, half on M4 and half on M6 at one pin every
-four tracks, need 61 um and 81 um of its 166 um.
+four tracks, take 61 um of the 166 um edge on M4 and 81 um on M6.
 
 Power grid
 ----------
