@@ -78,6 +78,7 @@ module ers_credit_fifo (
   logic [POINTER_BITS-1:0] write_pointer_gray_fab;
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic entry_available;
+  logic grant_present;
 
   // Pack the entry
   assign write_entry.grant_valid = write_grant_valid;
@@ -158,6 +159,9 @@ module ers_credit_fifo (
 
   // Register the credit pins
   // A lane shows zeros unless it is valid, and the epoch shows only with a resync.
+  // The engine may write a lane 0 count of 0, which carries no grant.
+  assign grant_present = read_entry.grant_valid & (read_entry.grant_count != '0);
+
   always_ff @(posedge fab_clk) begin
     if (fab_flush | ~entry_available) begin
       cr_grant_valid <= 1'b0;
@@ -171,10 +175,10 @@ module ers_credit_fifo (
       cr_resync <= 1'b0;
       cr_epoch <= 1'b0;
     end else begin
-      cr_grant_valid <= read_entry.grant_valid;
-      cr_grant_src <= read_entry.grant_valid ? read_entry.grant_src : 5'd0;
-      cr_grant_cls <= read_entry.grant_valid ? read_entry.grant_cls : 3'd0;
-      cr_grant_count <= read_entry.grant_valid ? read_entry.grant_count : 10'd0;
+      cr_grant_valid <= grant_present;
+      cr_grant_src <= grant_present ? read_entry.grant_src : 5'd0;
+      cr_grant_cls <= grant_present ? read_entry.grant_cls : 3'd0;
+      cr_grant_count <= grant_present ? read_entry.grant_count : 10'd0;
       cr_drop_valid <= read_entry.drop_valid;
       cr_drop_src <= read_entry.drop_valid ? read_entry.drop_src : 5'd0;
       cr_drop_cls <= read_entry.drop_valid ? read_entry.drop_cls : 3'd0;
