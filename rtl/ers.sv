@@ -78,4 +78,280 @@ module ers
   output logic [11:0] scan_out
 );
 
+  // Clock roots
+  logic core_clk;
+  logic cfg_clk;
+  logic fab_clk;
+
+  ers_clock_mux u_core_clock_mux (
+    .functional_clk(clk_core),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(core_clk)
+  );
+
+  ers_clock_mux u_cfg_clock_mux (
+    .functional_clk(clk_cfg),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(cfg_clk)
+  );
+
+  ers_clock_mux u_fab_clock_mux (
+    .functional_clk(clk_fab),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(fab_clk)
+  );
+
+  // Domain resets
+  logic core_reset;
+  logic cfg_reset;
+  logic fab_reset;
+
+  ers_reset_sync u_core_reset_sync (
+    .clk(core_clk),
+    .async_reset_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset(core_reset)
+  );
+
+  ers_reset_sync u_cfg_reset_sync (
+    .clk(cfg_clk),
+    .async_reset_n(rst_cfg_n),
+    .scan_mode(scan_mode),
+    .reset(cfg_reset)
+  );
+
+  ers_reset_sync u_fab_reset_sync (
+    .clk(fab_clk),
+    .async_reset_n(rst_fab_n),
+    .scan_mode(scan_mode),
+    .reset(fab_reset)
+  );
+
+  // Carry the core and fab resets across
+  // These synchronizers have no reset of their own, so they follow a reset of their own domain too.
+  logic fab_reset_core;
+  logic core_reset_fab;
+
+  ers_sync u_fab_reset_to_core (
+    .clk(core_clk),
+    .reset(1'b0),
+    .async_in(fab_reset),
+    .sync_out(fab_reset_core)
+  );
+
+  ers_sync u_core_reset_to_fab (
+    .clk(fab_clk),
+    .reset(1'b0),
+    .async_in(core_reset),
+    .sync_out(core_reset_fab)
+  );
+
+  // Combine the resets
+  logic register_reset;
+  logic fifo_core_hold;
+  logic fifo_core_clear;
+  logic fifo_fab_flush;
+
+  assign register_reset = core_reset & cfg_reset;
+  assign fifo_core_hold = core_reset | fab_reset_core;
+  assign fifo_core_clear = core_reset & fab_reset_core;
+  assign fifo_fab_flush = fab_reset | core_reset_fab;
+
+  // Configuration fields
+  logic [NUM_CLASSES-1:0] cfg_lossless;
+  logic [NUM_CLASSES*4-1:0] cfg_alpha_exp;
+  logic [NUM_CLASSES*16-1:0] cfg_quantum;
+  logic [NUM_CLASSES*16-1:0] cfg_rate;
+  logic [NUM_CLASSES*16-1:0] cfg_burst;
+  logic [NUM_CLASSES*10-1:0] cfg_init_grant;
+  logic [9:0] cfg_reserve;
+  logic [15:0] cfg_gap_timeout;
+  logic [15:0] cfg_flight_time;
+
+  // Datapath to credit engine and counters
+  logic core_ready;
+  logic unit_freed;
+  logic [4:0] freed_src;
+  logic [2:0] freed_cls;
+  logic freed_epoch;
+  logic drop_valid;
+  logic [4:0] drop_src;
+  logic [2:0] drop_cls;
+  logic [7:0] drop_units;
+  logic drop_epoch;
+  logic [9:0] free_units;
+  logic old_epoch_empty;
+  logic old_lossless_empty;
+  logic count_admit;
+  logic [2:0] count_admit_cls;
+  logic count_drop;
+  logic [2:0] count_drop_cls;
+  logic count_sent;
+  logic [2:0] count_sent_cls;
+  logic count_late;
+  logic [2:0] count_late_cls;
+  logic count_skip;
+  logic [2:0] count_skip_cls;
+  logic count_rx_beat;
+  logic count_tx_beat;
+
+  // Credit engine to datapath and status
+  logic current_epoch;
+  logic accept_as_old;
+  logic resync_wait;
+  logic init_done;
+
+  // Packet datapath
+
+  // Credit engine
+  logic fifo_almost_full;
+  logic fifo_write;
+  logic fifo_grant_valid;
+  logic [4:0] fifo_grant_src;
+  logic [2:0] fifo_grant_cls;
+  logic [9:0] fifo_grant_count;
+  logic fifo_drop_valid;
+  logic [4:0] fifo_drop_src;
+  logic [2:0] fifo_drop_cls;
+  logic [9:0] fifo_drop_count;
+  logic fifo_resync;
+  logic fifo_epoch;
+
+  ers_credit u_credit (
+    .clk(core_clk),
+    .reset(core_reset),
+    .cfg_reset(cfg_reset),
+    .fab_reset(fab_reset_core),
+    .scan_en(scan_en),
+    .core_ready(core_ready),
+    .unit_freed(unit_freed),
+    .freed_src(freed_src),
+    .freed_cls(freed_cls),
+    .freed_epoch(freed_epoch),
+    .drop_valid(drop_valid),
+    .drop_src(drop_src),
+    .drop_cls(drop_cls),
+    .drop_units(drop_units),
+    .drop_epoch(drop_epoch),
+    .free_units(free_units),
+    .old_epoch_empty(old_epoch_empty),
+    .old_lossless_empty(old_lossless_empty),
+    .cfg_lossless(cfg_lossless),
+    .cfg_init_grant(cfg_init_grant),
+    .cfg_flight_time(cfg_flight_time),
+    .current_epoch(current_epoch),
+    .accept_as_old(accept_as_old),
+    .resync_wait(resync_wait),
+    .init_done(init_done),
+    .fifo_almost_full(fifo_almost_full),
+    .fifo_write(fifo_write),
+    .fifo_grant_valid(fifo_grant_valid),
+    .fifo_grant_src(fifo_grant_src),
+    .fifo_grant_cls(fifo_grant_cls),
+    .fifo_grant_count(fifo_grant_count),
+    .fifo_drop_valid(fifo_drop_valid),
+    .fifo_drop_src(fifo_drop_src),
+    .fifo_drop_cls(fifo_drop_cls),
+    .fifo_drop_count(fifo_drop_count),
+    .fifo_resync(fifo_resync),
+    .fifo_epoch(fifo_epoch)
+  );
+
+  // Credit FIFO
+  ers_credit_fifo u_credit_fifo (
+    .core_clk(core_clk),
+    .core_hold(fifo_core_hold),
+    .core_clear(fifo_core_clear),
+    .write_enable(fifo_write),
+    .write_grant_valid(fifo_grant_valid),
+    .write_grant_src(fifo_grant_src),
+    .write_grant_cls(fifo_grant_cls),
+    .write_grant_count(fifo_grant_count),
+    .write_drop_valid(fifo_drop_valid),
+    .write_drop_src(fifo_drop_src),
+    .write_drop_cls(fifo_drop_cls),
+    .write_drop_count(fifo_drop_count),
+    .write_resync(fifo_resync),
+    .write_epoch(fifo_epoch),
+    .almost_full(fifo_almost_full),
+    .fab_clk(fab_clk),
+    .fab_flush(fifo_fab_flush),
+    .cr_grant_valid(cr_grant_valid),
+    .cr_grant_src(cr_grant_src),
+    .cr_grant_cls(cr_grant_cls),
+    .cr_grant_count(cr_grant_count),
+    .cr_drop_valid(cr_drop_valid),
+    .cr_drop_src(cr_drop_src),
+    .cr_drop_cls(cr_drop_cls),
+    .cr_drop_count(cr_drop_count),
+    .cr_resync(cr_resync),
+    .cr_epoch(cr_epoch)
+  );
+
+  // Pass-through
+  ers_passthrough u_passthrough (
+    .clk(fab_clk),
+    .reset(fab_reset),
+    .pt_in_data(pt_in_data),
+    .pt_out_data(pt_out_data)
+  );
+
+  // Configuration and counters
+  ers_cfg u_cfg (
+    .cfg_clk(cfg_clk),
+    .core_clk(core_clk),
+    .slave_reset(cfg_reset),
+    .register_reset(register_reset),
+    .counter_reset(core_reset),
+    .scan_en(scan_en),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .core_ready(core_ready),
+    .current_epoch(current_epoch),
+    .resync_wait(resync_wait),
+    .init_done(init_done),
+    .count_admit(count_admit),
+    .count_admit_cls(count_admit_cls),
+    .count_drop(count_drop),
+    .count_drop_cls(count_drop_cls),
+    .count_sent(count_sent),
+    .count_sent_cls(count_sent_cls),
+    .count_late(count_late),
+    .count_late_cls(count_late_cls),
+    .count_skip(count_skip),
+    .count_skip_cls(count_skip_cls),
+    .count_rx_beat(count_rx_beat),
+    .count_tx_beat(count_tx_beat),
+    .cfg_lossless(cfg_lossless),
+    .cfg_alpha_exp(cfg_alpha_exp),
+    .cfg_quantum(cfg_quantum),
+    .cfg_rate(cfg_rate),
+    .cfg_burst(cfg_burst),
+    .cfg_init_grant(cfg_init_grant),
+    .cfg_reserve(cfg_reserve),
+    .cfg_gap_timeout(cfg_gap_timeout),
+    .cfg_flight_time(cfg_flight_time)
+  );
+
+  // Scan chains are stitched in the layout
+  assign scan_out = '0;
+
 endmodule

@@ -478,7 +478,8 @@ module ers_cfg
         CLASS_QUANTUM[4:2]: read_value = 32'(class_quantum[read_decode.setting.class_index]);
         CLASS_RATE[4:2]: read_value = 32'(class_rate[read_decode.setting.class_index]);
         CLASS_BURST[4:2]: read_value = 32'(class_burst[read_decode.setting.class_index]);
-        default: read_value = 32'(class_init_grant[read_decode.setting.class_index]);
+        CLASS_INIT_GRANT[4:2]: read_value = 32'(class_init_grant[read_decode.setting.class_index]);
+        default: read_value = '0;
       endcase
     end else if (read_decode.counter) begin
       case (read_decode.setting.offset)
@@ -486,7 +487,8 @@ module ers_cfg
         COUNT_DROPPED[4:2]: read_value = dropped_count[read_decode.setting.class_index];
         COUNT_SENT[4:2]: read_value = sent_count[read_decode.setting.class_index];
         COUNT_LATE[4:2]: read_value = late_count[read_decode.setting.class_index];
-        default: read_value = skipped_count[read_decode.setting.class_index];
+        COUNT_SKIPPED[4:2]: read_value = skipped_count[read_decode.setting.class_index];
+        default: read_value = '0;
       endcase
     end else if (read_decode.rx_beats) begin
       read_value = rx_beat_count;

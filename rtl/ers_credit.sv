@@ -66,8 +66,8 @@ module ers_credit
   } state_t;
 
   typedef struct packed {
-    logic [10:0] outstanding;
-    logic [9:0] owed;
+    logic [OUTSTANDING_BITS-1:0] outstanding;
+    logic [CREDIT_COUNT_BITS-1:0] owed;
   } record_t;
 
   state_t state;
