@@ -1,0 +1,374 @@
+// Link manager and class queues
+
+module ers_link
+  import ers_pkg::*;
+#(
+  parameter int BATCH_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic write_bank,
+
+  // Entries written with their units
+  input  logic unit_write_valid,
+  input  logic [7:0] unit_write_address,
+  input  logic [31:0] unit_write_data,
+  input  logic packet_written,
+  input  logic packet_end,
+
+  // Release batches from the resequencer
+  input  logic batch_valid,
+  input  logic [CLASS_BITS-1:0] batch_class,
+  input  logic [9:0] batch_items,
+  input  logic [9:0] batch_direct,
+  input  logic [UNIT_INDEX_BITS-1:0] batch_head,
+  input  logic [UNIT_INDEX_BITS-1:0] batch_tail,
+  input  logic [22:0] batch_content,
+  input  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_heads,
+  output logic batch_space,
+
+  // Drain walk
+  input  logic drain_claim,
+  input  logic drain_read_valid,
+  input  logic [UNIT_INDEX_BITS-1:0] drain_read_index,
+  input  logic [CLASS_BITS-1:0] drain_read_class,
+  output logic [31:0] drain_link_data,
+  output logic [NUM_CLASSES-1:0] queue_valid,
+  output logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head
+);
+
+  localparam int POINTER_BITS = $clog2(BATCH_DEPTH);
+
+  typedef enum logic [2:0] {
+    STEP_START,
+    STEP_WAIT_HEAD,
+    STEP_READ_SECOND,
+    STEP_WAIT_SECOND,
+    STEP_APPEND
+  } step_t;
+
+  // Batch queue
+  logic [CLASS_BITS-1:0] stored_class [BATCH_DEPTH];
+  logic [9:0] stored_items [BATCH_DEPTH];
+  logic [9:0] stored_direct [BATCH_DEPTH];
+  logic [UNIT_INDEX_BITS-1:0] stored_head [BATCH_DEPTH];
+  logic [UNIT_INDEX_BITS-1:0] stored_tail [BATCH_DEPTH];
+  logic [22:0] stored_content [BATCH_DEPTH];
+  logic [WINDOW*UNIT_INDEX_BITS-1:0] stored_heads [BATCH_DEPTH];
+  logic [7:0] stored_tag [BATCH_DEPTH];
+  logic [POINTER_BITS-1:0] batch_write_pointer;
+  logic [POINTER_BITS-1:0] batch_read_pointer;
+  logic [POINTER_BITS:0] batch_count;
+  logic batch_pop;
+  logic [7:0] ended_count;
+  logic [7:0] written_count;
+  logic [7:0] tag_distance;
+
+  // Release engine
+  step_t step;
+  logic [9:0] done_items;
+  logic [9:0] pending_items;
+  logic [9:0] item;
+  logic last_item;
+  logic batch_ready;
+  logic item_direct;
+  logic [CLASS_BITS-1:0] item_class;
+  logic [UNIT_INDEX_BITS-1:0] held_head;
+  logic [UNIT_INDEX_BITS-1:0] release_head;
+  logic [UNIT_INDEX_BITS-1:0] release_tail;
+  logic [22:0] release_content;
+  logic [UNIT_INDEX_BITS-1:0] walk_address;
+  logic [UNIT_INDEX_BITS-1:0] walk_head;
+  logic [UNIT_INDEX_BITS-1:0] walk_tail;
+  logic [22:0] walk_content;
+  logic append_now;
+  logic append_empty;
+  logic item_done;
+  logic engine_request;
+  logic engine_write;
+  logic [UNIT_INDEX_BITS-1:0] engine_address;
+  logic [31:0] engine_data;
+  logic engine_grant;
+  logic engine_bank;
+  logic [31:0] engine_read_data;
+  logic [13:0] walk_length;
+
+  // Class queues
+  logic [NUM_CLASSES-1:0] queue_active;
+  logic [UNIT_INDEX_BITS-1:0] head_register [NUM_CLASSES];
+  logic [UNIT_INDEX_BITS-1:0] tail_register [NUM_CLASSES];
+  logic [22:0] tail_content [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] head_from_link;
+
+  // Link memories
+  logic [1:0] memory_enable;
+  logic [1:0] memory_write;
+  logic [7:0] memory_address [2];
+  logic [31:0] memory_write_data [2];
+  logic [31:0] memory_read_data [2];
+
+  // Count packets ended at ingress and fully written
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended_count <= 8'd0;
+      written_count <= 8'd0;
+    end else begin
+      ended_count <= ended_count + {7'd0, packet_end};
+      written_count <= written_count + {7'd0, packet_written};
+    end
+  end
+
+  // Queue release batches
+  assign batch_space = (32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (batch_valid) begin
+      stored_class[batch_write_pointer] <= batch_class;
+      stored_items[batch_write_pointer] <= batch_items;
+      stored_direct[batch_write_pointer] <= batch_direct;
+      stored_head[batch_write_pointer] <= batch_head;
+      stored_tail[batch_write_pointer] <= batch_tail;
+      stored_content[batch_write_pointer] <= batch_content;
+      stored_heads[batch_write_pointer] <= batch_heads;
+      stored_tag[batch_write_pointer] <= ended_count + {7'd0, packet_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_write_pointer <= '0;
+      batch_read_pointer <= '0;
+      batch_count <= '0;
+    end else begin
+      if (batch_valid) begin
+        batch_write_pointer <= (batch_write_pointer == POINTER_BITS'(BATCH_DEPTH - 1)) ? '0 : batch_write_pointer + 1'b1;
+      end
+      if (batch_pop) begin
+        batch_read_pointer <= (batch_read_pointer == POINTER_BITS'(BATCH_DEPTH - 1)) ? '0 : batch_read_pointer + 1'b1;
+      end
+      batch_count <= batch_count + {{POINTER_BITS{1'b0}}, batch_valid} - {{POINTER_BITS{1'b0}}, batch_pop};
+    end
+  end
+
+  // Start a batch once all its packets are written
+  assign tag_distance = written_count - stored_tag[batch_read_pointer];
+  assign batch_ready = (batch_count != '0) & ~tag_distance[7];
+
+  // Take the items in sequence order
+  assign pending_items = stored_items[batch_read_pointer] & ~done_items;
+  assign item = pending_items & (~pending_items + 10'd1);
+  assign last_item = (pending_items & ~item) == 10'd0;
+  assign item_direct = (item & stored_direct[batch_read_pointer]) != 10'd0;
+  assign item_class = stored_class[batch_read_pointer];
+
+  always_comb begin
+    held_head = '0;
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      if (item[slot + 1]) begin
+        held_head = stored_heads[batch_read_pointer][slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+      end
+    end
+  end
+
+  // Append a direct item at once, a held one after its reads
+  assign append_now = batch_ready & (((step == STEP_START) & item_direct) | (step == STEP_APPEND));
+  assign append_empty = ~queue_active[item_class];
+  assign release_head = (step == STEP_START) ? stored_head[batch_read_pointer] : walk_head;
+  assign release_tail = (step == STEP_START) ? stored_tail[batch_read_pointer] : walk_tail;
+  assign release_content = (step == STEP_START) ? stored_content[batch_read_pointer] : walk_content;
+
+  always_comb begin
+    engine_request = 1'b0;
+    engine_write = 1'b0;
+    engine_address = walk_address;
+    engine_data = {tail_content[item_class], release_head};
+    if (append_now & ~append_empty) begin
+      engine_request = 1'b1;
+      engine_write = 1'b1;
+      engine_address = tail_register[item_class];
+    end else if (batch_ready & (step == STEP_START) & ~item_direct) begin
+      engine_request = 1'b1;
+      engine_address = held_head;
+    end else if (step == STEP_READ_SECOND) begin
+      engine_request = 1'b1;
+    end
+  end
+
+  // Take a free slot, the read slot only when the drain leaves it
+  assign engine_grant = engine_request & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
+  assign item_done = append_now & (append_empty | engine_grant);
+  assign batch_pop = item_done & last_item;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_items <= '0;
+    end else if (batch_pop) begin
+      done_items <= '0;
+    end else if (item_done) begin
+      done_items <= done_items | item;
+    end
+  end
+
+  // Walk a held packet to its tail
+  assign engine_read_data = memory_read_data[engine_bank];
+  assign walk_length = engine_read_data[22:9];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= STEP_START;
+    end else begin
+      case (step)
+        STEP_START: begin
+          if (batch_ready & ~item_direct & engine_grant) begin
+            step <= STEP_WAIT_HEAD;
+          end
+        end
+        STEP_WAIT_HEAD: begin
+          if (walk_length > 14'd128) begin
+            step <= STEP_READ_SECOND;
+          end else begin
+            step <= STEP_APPEND;
+          end
+        end
+        STEP_READ_SECOND: begin
+          if (engine_grant) begin
+            step <= STEP_WAIT_SECOND;
+          end
+        end
+        STEP_WAIT_SECOND: begin
+          step <= STEP_APPEND;
+        end
+        default: begin
+          if (item_done) begin
+            step <= STEP_START;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_grant & ~engine_write) begin
+      engine_bank <= engine_address[UNIT_INDEX_BITS-1];
+    end
+    case (step)
+      STEP_START: begin
+        walk_head <= held_head;
+        walk_address <= held_head;
+      end
+      STEP_WAIT_HEAD: begin
+        if (walk_length <= 14'd64) begin
+          walk_tail <= walk_head;
+          walk_content <= engine_read_data[31:9];
+        end else if (walk_length <= 14'd128) begin
+          walk_tail <= engine_read_data[UNIT_INDEX_BITS-1:0];
+          walk_content <= {14'd0, engine_read_data[UNIT_INDEX_BITS-1:0]};
+        end
+        walk_address <= engine_read_data[UNIT_INDEX_BITS-1:0];
+      end
+      STEP_WAIT_SECOND: begin
+        walk_tail <= engine_read_data[17:9];
+        walk_content <= 23'd0;
+      end
+      STEP_READ_SECOND: begin
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Update the class queues
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_queue
+    logic drain_here;
+    logic append_here;
+
+    assign drain_here = drain_read_valid & (drain_read_class == class_index);
+    assign append_here = item_done & (item_class == class_index);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_active[class_index] <= 1'b0;
+        head_from_link[class_index] <= 1'b0;
+      end else begin
+        if (append_here & append_empty) begin
+          queue_active[class_index] <= 1'b1;
+        end else if (drain_here & (drain_read_index == tail_register[class_index])) begin
+          queue_active[class_index] <= 1'b0;
+        end
+        head_from_link[class_index] <= drain_here & (drain_read_index != tail_register[class_index]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (append_here & append_empty) begin
+        head_register[class_index] <= release_head;
+      end else if (head_from_link[class_index]) begin
+        head_register[class_index] <= drain_link_data[UNIT_INDEX_BITS-1:0];
+      end
+      if (append_here) begin
+        tail_register[class_index] <= release_tail;
+        tail_content[class_index] <= release_content;
+      end
+    end
+
+    assign queue_head[class_index*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = head_from_link[class_index] ? drain_link_data[UNIT_INDEX_BITS-1:0] : head_register[class_index];
+  end
+
+  assign queue_valid = queue_active;
+
+  // The drain read last cycle the memory that is now the write bank
+  assign drain_link_data = memory_read_data[write_bank];
+
+  // Share each link memory between its slot owner and the engine
+  for (genvar bank = 0; bank < 2; bank++) begin : g_memory
+    logic engine_here;
+
+    assign engine_here = engine_grant & (engine_address[UNIT_INDEX_BITS-1] == bank);
+
+    always_comb begin
+      if (write_bank == bank) begin
+        memory_enable[bank] = unit_write_valid | engine_here;
+        memory_write[bank] = unit_write_valid | engine_write;
+        memory_address[bank] = unit_write_valid ? unit_write_address : engine_address[7:0];
+        memory_write_data[bank] = unit_write_valid ? unit_write_data : engine_data;
+      end else begin
+        memory_enable[bank] = drain_read_valid | engine_here;
+        memory_write[bank] = ~drain_read_valid & engine_write;
+        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : engine_address[7:0];
+        memory_write_data[bank] = engine_data;
+      end
+    end
+  end
+
+  ers_sram #(
+    .WORDS(BANK_UNITS),
+    .BITS(32)
+  ) u_link0 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(memory_enable[0]),
+    .write(memory_write[0]),
+    .address(memory_address[0]),
+    .write_data(memory_write_data[0]),
+    .read_data(memory_read_data[0])
+  );
+
+  ers_sram #(
+    .WORDS(BANK_UNITS),
+    .BITS(32)
+  ) u_link1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(memory_enable[1]),
+    .write(memory_write[1]),
+    .address(memory_address[1]),
+    .write_data(memory_write_data[1]),
+    .read_data(memory_read_data[1])
+  );
+
+  // Check the slot rules
+  assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> drain_claim);
+  assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> (drain_read_index[UNIT_INDEX_BITS-1] != write_bank));
+
+endmodule
