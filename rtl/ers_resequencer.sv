@@ -1,0 +1,544 @@
+// Resequencer window per source and class
+
+module ers_resequencer
+  import ers_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic [15:0] cfg_gap_timeout,
+  output logic core_ready,
+
+  // Packet from ingress
+  output logic sop_allow,
+  input  logic sop_take,
+  input  logic [SOURCE_BITS-1:0] sop_src,
+  input  logic [CLASS_BITS-1:0] sop_cls,
+  input  logic [SEQ_BITS-1:0] sop_seq,
+  input  logic decision_valid,
+  input  logic decision_admit,
+  output logic late,
+  input  logic eop_take,
+  input  logic [UNIT_INDEX_BITS-1:0] packet_head,
+  input  logic [UNIT_INDEX_BITS-1:0] packet_tail,
+  input  logic [22:0] packet_tail_content,
+
+  // Release batches to the link manager
+  output logic batch_valid,
+  output logic [CLASS_BITS-1:0] batch_class,
+  output logic [9:0] batch_items,
+  output logic [9:0] batch_direct,
+  output logic [UNIT_INDEX_BITS-1:0] batch_head,
+  output logic [UNIT_INDEX_BITS-1:0] batch_tail,
+  output logic [22:0] batch_content,
+  output logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_heads,
+  input  logic batch_space,
+
+  // Lost numbers
+  output logic count_skip,
+  output logic [CLASS_BITS-1:0] count_skip_cls
+);
+
+  localparam int RECORDS = 256;
+  localparam int RECORD_BITS = 128;
+  localparam int NEAR = 18;
+  localparam int SPAN = 10;
+
+  // Memory access
+  logic initialising;
+  logic [7:0] init_address;
+  logic memory_enable;
+  logic memory_write;
+  logic [7:0] memory_address;
+  logic [RECORD_BITS-1:0] memory_write_data;
+  logic [RECORD_BITS-1:0] memory_read_data;
+
+  // Packet in progress
+  logic in_packet;
+  logic [7:0] record_index;
+  logic [SEQ_BITS-1:0] packet_seq;
+  logic admit_held;
+  logic late_held;
+  logic read_first;
+  logic [RECORD_BITS-1:0] record_held;
+  logic packet_write;
+  logic arrival_admit;
+
+  // Gap expiry
+  logic expiry_start;
+  logic expiry_write;
+  logic [7:0] expiry_index;
+  logic [RECORDS-1:0] gap_pending;
+  logic [1:0] gap_age [RECORDS];
+  logic [RECORDS-1:0] gap_due;
+  logic candidate_valid;
+  logic [7:0] candidate;
+  logic search_found;
+  logic [7:0] search_index;
+  logic [15:0] tick_count;
+  logic tick;
+  logic wrote_last;
+  logic [7:0] wrote_index;
+
+  // Record update
+  logic [RECORD_BITS-1:0] record;
+  logic record_valid;
+  logic [7:0] expected;
+  logic [WINDOW-1:0] held;
+  logic [WINDOW-1:0] skip;
+  logic [UNIT_INDEX_BITS-1:0] head [WINDOW];
+  logic arrival;
+  logic [7:0] seq_minus [NEAR];
+  logic [7:0] expected_plus [SPAN+1];
+  logic [NEAR-1:0] distance_is;
+  logic [7:0] distance;
+  logic far;
+  logic behind;
+  logic duplicate;
+  logic [SPAN-1:0] present;
+  logic [SPAN-1:0] forced;
+  logic [SPAN-1:0] covered;
+  logic [SPAN-1:0] prefix;
+  logic [SPAN:0] first_gap;
+  logic [WINDOW-1:0] arrival_slot;
+  logic [WINDOW-1:0] near_held;
+  logic [WINDOW-1:0] near_skip;
+  logic [UNIT_INDEX_BITS-1:0] near_head [WINDOW];
+  logic [7:0] near_expected;
+  logic [7:0] new_expected;
+  logic [WINDOW-1:0] new_held;
+  logic [WINDOW-1:0] new_skip;
+  logic [UNIT_INDEX_BITS-1:0] new_head [WINDOW];
+  logic [WINDOW-1:0] released_held;
+  logic [SPAN-1:0] released_arrival;
+  logic [SPAN-1:0] lost_mask;
+  logic expected_moved;
+  logic record_write;
+  logic [7:0] write_index;
+
+  // Lost number counting
+  logic lost_valid;
+  logic lost_far;
+  logic [SPAN-1:0] lost_mask_held;
+  logic [7:0] lost_distance;
+  logic [WINDOW-1:0] lost_occupied;
+  logic [CLASS_BITS-1:0] lost_class;
+  logic [7:0] lost_count;
+  logic [11:0] skip_backlog [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] skip_waiting;
+  logic [CLASS_BITS-1:0] skip_class;
+
+  // Sweep every record after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      initialising <= 1'b1;
+      init_address <= 8'd0;
+    end else if (initialising) begin
+      init_address <= init_address + 8'd1;
+      if (init_address == 8'd255) begin
+        initialising <= 1'b0;
+      end
+    end
+  end
+
+  assign core_ready = ~initialising;
+
+  // Track the packet between its SOP read and EOP write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_packet <= 1'b0;
+      read_first <= 1'b0;
+      expiry_write <= 1'b0;
+    end else begin
+      if (sop_take) begin
+        in_packet <= 1'b1;
+      end else if (eop_take) begin
+        in_packet <= 1'b0;
+      end
+      read_first <= sop_take | expiry_start;
+      expiry_write <= expiry_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sop_take) begin
+      record_index <= {sop_src, sop_cls};
+      packet_seq <= sop_seq;
+    end
+    if (expiry_start) begin
+      expiry_index <= candidate;
+    end
+    if (read_first) begin
+      record_held <= memory_read_data;
+    end
+    if (decision_valid) begin
+      admit_held <= decision_admit;
+      late_held <= late;
+    end
+  end
+
+  // Read at SOP or expiry start, write at EOP or expiry end
+  assign record = read_first ? memory_read_data : record_held;
+  assign arrival = ~expiry_write;
+  assign arrival_admit = decision_valid ? decision_admit : admit_held;
+  assign packet_write = eop_take & ~(decision_valid ? late : late_held);
+  assign record_write = packet_write | expiry_write;
+  assign write_index = expiry_write ? expiry_index : record_index;
+
+  always_comb begin
+    memory_enable = initialising | record_write | sop_take | expiry_start;
+    memory_write = initialising | record_write;
+    if (initialising) begin
+      memory_address = init_address;
+    end else if (record_write) begin
+      memory_address = write_index;
+    end else if (sop_take) begin
+      memory_address = {sop_src, sop_cls};
+    end else begin
+      memory_address = candidate;
+    end
+    memory_write_data = '0;
+    if (~initialising) begin
+      memory_write_data[0] = 1'b1;
+      memory_write_data[8:1] = new_expected;
+      memory_write_data[16:9] = new_held;
+      memory_write_data[24:17] = new_skip;
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        memory_write_data[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = new_head[slot];
+      end
+    end
+  end
+
+  ers_sram #(
+    .WORDS(RECORDS),
+    .BITS(RECORD_BITS)
+  ) u_reseq_state (
+    .clk(clk),
+    .scan_en(scan_en),
+    .enable(memory_enable),
+    .write(memory_write),
+    .address(memory_address),
+    .write_data(memory_write_data),
+    .read_data(memory_read_data)
+  );
+
+  // Unpack the record
+  assign record_valid = record[0];
+  assign expected = record[8:1];
+  assign held = record[16:9];
+  assign skip = record[24:17];
+
+  for (genvar slot = 0; slot < WINDOW; slot++) begin : g_unpack
+    assign head[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  end
+
+  // Compare the expected number with the near offsets of the packet
+  for (genvar offset = 0; offset < NEAR; offset++) begin : g_offset
+    assign seq_minus[offset] = packet_seq - 8'(offset);
+    assign distance_is[offset] = arrival & (expected == seq_minus[offset]);
+  end
+
+  for (genvar offset = 0; offset <= SPAN; offset++) begin : g_advance
+    assign expected_plus[offset] = expected + 8'(offset);
+  end
+
+  assign distance = packet_seq - expected;
+  assign behind = distance[7];
+  assign far = arrival & ~behind & (distance >= 8'(NEAR));
+  assign duplicate = |(distance_is[WINDOW:1] & (held | skip));
+  assign late = arrival & record_valid & (behind | duplicate);
+
+  // Mark the numbers that are present, and those the advance must pass
+  always_comb begin
+    present[0] = distance_is[0];
+    for (int index = 1; index <= WINDOW; index++) begin
+      present[index] = held[index-1] | skip[index-1] | distance_is[index];
+    end
+    present[SPAN-1] = distance_is[SPAN-1];
+    for (int index = 0; index < SPAN; index++) begin
+      if (arrival) begin
+        forced[index] = far | |(distance_is >> (index + WINDOW + 1));
+      end else begin
+        forced[index] = 1'b1;
+        for (int earlier = 1; earlier <= WINDOW; earlier++) begin
+          if ((earlier <= index) & present[earlier]) begin
+            forced[index] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Find the first number neither present nor passed
+  assign covered = present | forced;
+
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    for (int index = 0; index < SPAN; index++) begin
+      first_gap[index] = run & ~covered[index];
+      run = run & covered[index];
+      prefix[index] = run;
+    end
+    first_gap[SPAN] = run;
+  end
+
+  // Shift the window to the first gap
+  always_comb begin
+    near_held = '0;
+    near_skip = '0;
+    arrival_slot = '0;
+    near_expected = '0;
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      near_head[slot] = '0;
+    end
+    for (int step = 0; step <= SPAN; step++) begin
+      if (first_gap[step]) begin
+        near_expected = near_expected | expected_plus[step];
+      end
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (first_gap[step] & (step + slot < WINDOW)) begin
+          near_held[slot] = near_held[slot] | held[step + slot];
+          near_skip[slot] = near_skip[slot] | skip[step + slot];
+          near_head[slot] = near_head[slot] | head[step + slot];
+        end
+        if (first_gap[step] & (step + slot + 1 < NEAR)) begin
+          arrival_slot[slot] = arrival_slot[slot] | distance_is[step + slot + 1];
+        end
+      end
+    end
+  end
+
+  // Choose the new record
+  always_comb begin
+    if (~record_valid) begin
+      new_expected = packet_seq + 8'd1;
+      new_held = '0;
+      new_skip = '0;
+    end else if (far) begin
+      new_expected = seq_minus[WINDOW];
+      new_held = {arrival_admit, 7'd0};
+      new_skip = {~arrival_admit, 7'd0};
+    end else begin
+      new_expected = near_expected;
+      new_held = near_held | (arrival_slot & {WINDOW{arrival_admit}});
+      new_skip = near_skip | (arrival_slot & {WINDOW{~arrival_admit}});
+    end
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      if (far) begin
+        new_head[slot] = packet_head;
+      end else if (arrival_slot[slot]) begin
+        new_head[slot] = packet_head;
+      end else begin
+        new_head[slot] = near_head[slot];
+      end
+    end
+  end
+
+  // List the releases in sequence order
+  always_comb begin
+    if (~record_valid) begin
+      released_held = '0;
+      released_arrival = {{(SPAN-1){1'b0}}, arrival_admit};
+      lost_mask = '0;
+      expected_moved = 1'b1;
+    end else if (far) begin
+      released_held = held;
+      released_arrival = '0;
+      lost_mask = '0;
+      expected_moved = 1'b1;
+    end else begin
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        released_held[slot] = held[slot] & prefix[slot+1];
+      end
+      released_arrival = distance_is[SPAN-1:0] & prefix & {SPAN{arrival_admit}};
+      lost_mask = prefix & ~present;
+      expected_moved = ~first_gap[0];
+    end
+  end
+
+  // Hand the releases to the link manager
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_valid <= 1'b0;
+    end else begin
+      batch_valid <= record_write & ((|released_held) | (|released_arrival));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      batch_class <= write_index[CLASS_BITS-1:0];
+      batch_items <= {released_arrival[SPAN-1], released_held | released_arrival[WINDOW:1], released_arrival[0]};
+      batch_direct <= released_arrival;
+      batch_head <= packet_head;
+      batch_tail <= packet_tail;
+      batch_content <= packet_tail_content;
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        batch_heads[slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] <= head[slot];
+      end
+    end
+  end
+
+  // Keep the gap age of every record in flops
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tick_count <= 16'd0;
+      tick <= 1'b0;
+    end else if (cfg_gap_timeout == 16'd0) begin
+      tick_count <= 16'd0;
+      tick <= 1'b0;
+    end else if (tick_count >= cfg_gap_timeout - 16'd1) begin
+      tick_count <= 16'd0;
+      tick <= 1'b1;
+    end else begin
+      tick_count <= tick_count + 16'd1;
+      tick <= 1'b0;
+    end
+  end
+
+  for (genvar index = 0; index < RECORDS; index++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        gap_pending[index] <= 1'b0;
+        gap_age[index] <= 2'd0;
+      end else if (record_write & (write_index == index)) begin
+        gap_pending[index] <= |new_held;
+        if (expected_moved | ~gap_pending[index]) begin
+          gap_age[index] <= 2'd0;
+        end
+      end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
+        gap_age[index] <= gap_age[index] + 2'd1;
+      end
+    end
+
+    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3);
+  end
+
+  // Find the next expired record one cycle ahead
+  function automatic logic [1:0] first_of_four(input logic [3:0] bits);
+    if (bits[0]) begin
+      first_of_four = 2'd0;
+    end else if (bits[1]) begin
+      first_of_four = 2'd1;
+    end else if (bits[2]) begin
+      first_of_four = 2'd2;
+    end else begin
+      first_of_four = 2'd3;
+    end
+  endfunction
+
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
+    logic [3:0] group_any;
+    logic [1:0] group_first [4];
+    logic [1:0] group;
+    for (int index = 0; index < 4; index++) begin
+      group_any[index] = |bits[index*4 +: 4];
+      group_first[index] = first_of_four(bits[index*4 +: 4]);
+    end
+    group = first_of_four(group_any);
+    first_of_sixteen = {group, group_first[group]};
+  endfunction
+
+  logic [15:0] due_any;
+  logic [3:0] due_first [16];
+  logic [3:0] due_group;
+
+  for (genvar group = 0; group < 16; group++) begin : g_due
+    assign due_any[group] = |gap_due[group*16 +: 16];
+    assign due_first[group] = first_of_sixteen(gap_due[group*16 +: 16]);
+  end
+
+  assign due_group = first_of_sixteen(due_any);
+  assign search_found = |due_any;
+  assign search_index = {due_group, due_first[due_group]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate <= 8'd0;
+      wrote_last <= 1'b0;
+      wrote_index <= 8'd0;
+    end else begin
+      candidate_valid <= search_found;
+      candidate <= search_index;
+      wrote_last <= record_write;
+      wrote_index <= write_index;
+    end
+  end
+
+  // Steal two state memory cycles between packets for an expiry
+  assign expiry_start = core_ready & candidate_valid & ~in_packet & ~expiry_write & batch_space & ~(wrote_last & (wrote_index == candidate));
+  assign sop_allow = core_ready & ~in_packet & ~expiry_start & ~expiry_write & batch_space;
+
+  // Count the lost numbers one at a time per class
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_valid <= 1'b0;
+    end else begin
+      lost_valid <= record_write & record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      lost_far <= far;
+      lost_mask_held <= lost_mask;
+      lost_distance <= distance;
+      lost_occupied <= held | skip;
+      lost_class <= write_index[CLASS_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    lost_count = '0;
+    if (lost_far) begin
+      lost_count = lost_distance - 8'(WINDOW);
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        lost_count = lost_count - {7'd0, lost_occupied[slot]};
+      end
+    end else begin
+      for (int index = 0; index < SPAN; index++) begin
+        lost_count = lost_count + {7'd0, lost_mask_held[index]};
+      end
+    end
+  end
+
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_skip
+    assign skip_waiting[class_index] = skip_backlog[class_index] != 12'd0;
+  end
+
+  always_comb begin
+    skip_class = '0;
+    for (int class_index = NUM_CLASSES - 1; class_index >= 0; class_index--) begin
+      if (skip_waiting[class_index]) begin
+        skip_class = CLASS_BITS'(class_index);
+      end
+    end
+  end
+
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_backlog
+    logic [12:0] added;
+
+    assign added = {1'b0, skip_backlog[class_index]} + ((lost_valid & (lost_class == class_index)) ? {5'd0, lost_count} : 13'd0) - {12'd0, (|skip_waiting) & (skip_class == class_index)};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        skip_backlog[class_index] <= 12'd0;
+      end else begin
+        skip_backlog[class_index] <= added[12] ? 12'hfff : added[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_skip <= 1'b0;
+      count_skip_cls <= '0;
+    end else begin
+      count_skip <= |skip_waiting;
+      count_skip_cls <= skip_class;
+    end
+  end
+
+endmodule
