@@ -1,0 +1,211 @@
+// Admission against the dynamic threshold
+
+module ers_admission
+  import ers_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // Configuration
+  input  logic [NUM_CLASSES-1:0] cfg_lossless,
+  input  logic [NUM_CLASSES*4-1:0] cfg_alpha_exp,
+  input  logic [9:0] cfg_reserve,
+
+  // Credit engine
+  input  logic current_epoch,
+  input  logic accept_as_old,
+
+  // Packet at its SOP
+  input  logic sop_take,
+  input  logic [SOURCE_BITS-1:0] sop_src,
+  input  logic [CLASS_BITS-1:0] sop_cls,
+  input  logic [LENGTH_BITS-1:0] sop_len,
+  input  logic sop_epoch,
+  input  logic late,
+
+  // Decision
+  output logic decision_stall,
+  output logic decision_valid,
+  output logic decision_admit,
+  output logic decision_keep,
+  output logic [7:0] packet_units,
+  output logic packet_epoch,
+  output logic packet_lossless,
+
+  // Units read out
+  input  logic free_valid,
+  input  logic [CLASS_BITS-1:0] free_cls,
+  input  logic free_epoch,
+  input  logic free_lossless,
+
+  // Buffer state
+  output logic [9:0] free_units,
+  output logic old_epoch_empty,
+  output logic old_lossless_empty,
+
+  // Drops to the credit engine
+  output logic drop_valid,
+  output logic [SOURCE_BITS-1:0] drop_src,
+  output logic [CLASS_BITS-1:0] drop_cls,
+  output logic [7:0] drop_units,
+  output logic drop_epoch,
+
+  // Counter events
+  output logic count_admit,
+  output logic [CLASS_BITS-1:0] count_admit_cls,
+  output logic count_drop,
+  output logic [CLASS_BITS-1:0] count_drop_cls,
+  output logic count_late,
+  output logic [CLASS_BITS-1:0] count_late_cls
+);
+
+  // Buffer counts
+  logic [9:0] occupancy [NUM_CLASSES];
+  logic [9:0] free_count;
+  logic [9:0] lossless_count;
+  logic [9:0] epoch_count [2];
+  logic [9:0] lossless_epoch_count [2];
+
+  // First stage, at the SOP
+  logic [9:0] reserve;
+  logic [10:0] reserve_gap;
+  logic [9:0] reserve_held;
+  logic [10:0] shared_difference;
+  logic [9:0] shared_free;
+  logic [3:0] exponent;
+  logic [7:0] units;
+
+  // Second stage, until decided
+  logic deciding;
+  logic first_cycle;
+  logic [CLASS_BITS-1:0] packet_class;
+  logic [SOURCE_BITS-1:0] packet_source;
+  logic [9:0] packet_shared;
+  logic [9:0] packet_occupancy;
+  logic [3:0] packet_exponent;
+  logic [18:0] threshold;
+  logic below_threshold;
+  logic fits_shared;
+  logic fits_free;
+  logic [9:0] added_units;
+
+  // Work out the shared free space from the counts
+  assign reserve = (cfg_reserve > 10'd512) ? 10'd512 : cfg_reserve;
+  assign reserve_gap = {1'b0, reserve} - {1'b0, lossless_count};
+  assign reserve_held = reserve_gap[10] ? 10'd0 : reserve_gap[9:0];
+  assign shared_difference = {1'b0, free_count} - {1'b0, reserve_held};
+  assign shared_free = shared_difference[10] ? 10'd0 : shared_difference[9:0];
+  assign exponent = (cfg_alpha_exp[sop_cls*4 +: 4] > 4'd9) ? 4'd9 : cfg_alpha_exp[sop_cls*4 +: 4];
+  assign units = sop_len[13:6] + {7'd0, |sop_len[5:0]};
+
+  always_ff @(posedge clk) begin
+    if (sop_take) begin
+      packet_class <= sop_cls;
+      packet_source <= sop_src;
+      packet_units <= units;
+      packet_lossless <= cfg_lossless[sop_cls];
+      packet_epoch <= accept_as_old ? ~current_epoch : sop_epoch;
+      packet_shared <= shared_free;
+      packet_occupancy <= occupancy[sop_cls];
+      packet_exponent <= exponent;
+    end
+  end
+
+  // Decide in the cycle after the SOP, or wait while a lossless packet does not fit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deciding <= 1'b0;
+      first_cycle <= 1'b0;
+    end else begin
+      if (sop_take) begin
+        deciding <= 1'b1;
+      end else if (decision_valid) begin
+        deciding <= 1'b0;
+      end
+      first_cycle <= sop_take;
+    end
+  end
+
+  assign threshold = {9'd0, packet_shared} << packet_exponent;
+  assign below_threshold = {3'd0, packet_occupancy, 6'd0} < threshold;
+  assign fits_shared = {2'd0, packet_units} <= packet_shared;
+  assign fits_free = {2'd0, packet_units} <= free_count;
+
+  // The late flag of the first cycle comes from the memory, so only a later cycle may use it to end a wait
+  assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late);
+  assign decision_valid = deciding & ~decision_stall;
+  assign decision_admit = packet_lossless | (below_threshold & fits_shared);
+  assign decision_keep = decision_valid & decision_admit & ~late;
+  assign added_units = decision_keep ? {2'd0, packet_units} : 10'd0;
+
+  // Update the counts for admissions and read-outs
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_occupancy
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        occupancy[class_index] <= 10'd0;
+      end else begin
+        occupancy[class_index] <= occupancy[class_index] + ((packet_class == class_index) ? added_units : 10'd0) - {9'd0, free_valid & (free_cls == class_index)};
+      end
+    end
+  end
+
+  for (genvar epoch = 0; epoch < 2; epoch++) begin : g_epoch
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        epoch_count[epoch] <= 10'd0;
+        lossless_epoch_count[epoch] <= 10'd0;
+      end else begin
+        epoch_count[epoch] <= epoch_count[epoch] + ((packet_epoch == epoch) ? added_units : 10'd0) - {9'd0, free_valid & (free_epoch == epoch)};
+        lossless_epoch_count[epoch] <= lossless_epoch_count[epoch] + ((packet_lossless & (packet_epoch == epoch)) ? added_units : 10'd0) - {9'd0, free_valid & free_lossless & (free_epoch == epoch)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 10'd512;
+      lossless_count <= 10'd0;
+    end else begin
+      free_count <= free_count - added_units + {9'd0, free_valid};
+      lossless_count <= lossless_count + (packet_lossless ? added_units : 10'd0) - {9'd0, free_valid & free_lossless};
+    end
+  end
+
+  assign free_units = free_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      old_epoch_empty <= 1'b1;
+      old_lossless_empty <= 1'b1;
+    end else begin
+      old_epoch_empty <= epoch_count[~current_epoch] == 10'd0;
+      old_lossless_empty <= lossless_epoch_count[~current_epoch] == 10'd0;
+    end
+  end
+
+  // Report drops and count the outcome
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid <= 1'b0;
+      count_admit <= 1'b0;
+      count_drop <= 1'b0;
+      count_late <= 1'b0;
+    end else begin
+      drop_valid <= decision_valid & ~decision_keep;
+      count_admit <= decision_keep;
+      count_drop <= decision_valid & ~decision_admit & ~late;
+      count_late <= decision_valid & late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_src <= packet_source;
+    drop_cls <= packet_class;
+    drop_units <= packet_units;
+    drop_epoch <= packet_epoch;
+    count_admit_cls <= packet_class;
+    count_drop_cls <= packet_class;
+    count_late_cls <= packet_class;
+  end
+
+endmodule
