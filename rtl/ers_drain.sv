@@ -1,0 +1,291 @@
+// Drain scheduler and unit reader
+
+module ers_drain
+  import ers_pkg::*;
+#(
+  parameter int EGRESS_UNITS = 4
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // Configuration
+  input  logic [NUM_CLASSES*16-1:0] cfg_quantum,
+  input  logic [NUM_CLASSES*16-1:0] cfg_rate,
+  input  logic [NUM_CLASSES*16-1:0] cfg_burst,
+
+  // Class queues and link output
+  input  logic write_bank,
+  input  logic [NUM_CLASSES-1:0] queue_valid,
+  input  logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head,
+  input  logic [31:0] link_data,
+
+  // Unit read
+  output logic drain_claim,
+  output logic read_valid,
+  output logic [UNIT_INDEX_BITS-1:0] read_index,
+  output logic [CLASS_BITS-1:0] read_class,
+
+  // Unit description, aligned with the buffer read data
+  output logic unit_valid,
+  output logic unit_first,
+  output logic unit_last,
+  output logic unit_two_beats,
+  output logic [4:0] unit_empty,
+  output logic [SOURCE_BITS-1:0] unit_src,
+  output logic [CLASS_BITS-1:0] unit_cls,
+  output logic [LENGTH_BITS-1:0] unit_len,
+  input  logic unit_sent,
+
+  // Units freed
+  output logic unit_freed,
+  output logic [UNIT_INDEX_BITS-1:0] freed_index,
+  output logic [SOURCE_BITS-1:0] freed_src,
+  output logic [CLASS_BITS-1:0] freed_cls,
+  output logic freed_epoch,
+  output logic freed_lossless
+);
+
+  localparam int TOKEN_BITS = 26;
+  localparam int DEFICIT_BITS = 18;
+  localparam int CREDIT_BITS = $clog2(EGRESS_UNITS + 1);
+
+  // Egress credit
+  logic [CREDIT_BITS-1:0] credit_count;
+  logic credit_return;
+  logic credit_ok;
+
+  // Packet walk
+  logic active;
+  logic [7:0] remaining;
+  logic [CLASS_BITS-1:0] packet_class;
+  logic [LENGTH_BITS-1:0] packet_length;
+  logic [SOURCE_BITS-1:0] packet_source;
+  logic packet_epoch;
+  logic packet_lossless;
+  logic read_done;
+  logic read_head;
+  logic read_last;
+  logic [UNIT_INDEX_BITS-1:0] read_done_index;
+  logic [CLASS_BITS-1:0] read_done_class;
+  logic head_now;
+  logic [LENGTH_BITS-1:0] link_length;
+  logic head_more;
+  logic [7:0] head_units;
+  logic [7:0] units_left;
+  logic in_packet;
+  logic [CLASS_BITS-1:0] candidate_class;
+  logic [UNIT_INDEX_BITS-1:0] continue_index;
+  logic [UNIT_INDEX_BITS-1:0] start_index;
+  logic candidate_ok;
+
+  // Unit description
+  logic [LENGTH_BITS-1:0] length;
+  logic [7:0] units;
+  logic [8:0] beats;
+  logic last;
+
+  // Scheduler
+  logic signed [TOKEN_BITS-1:0] tokens [NUM_CLASSES];
+  logic signed [DEFICIT_BITS-1:0] deficit [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] eligible;
+  logic [CLASS_BITS-1:0] turn;
+  logic stay;
+  logic any_eligible;
+  logic [CLASS_BITS-1:0] next_turn;
+  logic signed [DEFICIT_BITS-1:0] next_turn_deficit;
+  logic select_valid;
+  logic [CLASS_BITS-1:0] select_class;
+  logic charge_valid;
+  logic [CLASS_BITS-1:0] charge_class;
+  logic [LENGTH_BITS-1:0] charge_length;
+
+  // Count units read and not yet sent
+  assign credit_ok = (credit_count != '0) | credit_return;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= CREDIT_BITS'(EGRESS_UNITS);
+      credit_return <= 1'b0;
+    end else begin
+      credit_count <= credit_count + CREDIT_BITS'(credit_return) - CREDIT_BITS'(read_valid);
+      credit_return <= unit_sent;
+    end
+  end
+
+  // Learn the length of a packet from its head entry
+  assign head_now = read_done & read_head;
+  assign link_length = link_data[22:9];
+  assign head_more = link_length > 14'd64;
+  assign head_units = link_length[13:6] + {7'd0, |link_length[5:0]};
+  assign units_left = head_now ? head_units - 8'd1 : (active ? remaining : 8'd0);
+  assign in_packet = head_now ? head_more : (active & (remaining != 8'd0));
+
+  // Continue the packet or start the selected class
+  assign continue_index = queue_head[packet_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  assign start_index = queue_head[select_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  assign candidate_class = in_packet ? packet_class : select_class;
+  assign read_index = in_packet ? continue_index : start_index;
+  assign read_class = candidate_class;
+  assign candidate_ok = in_packet | (select_valid & queue_valid[select_class]);
+  assign read_valid = credit_ok & candidate_ok & (read_index[UNIT_INDEX_BITS-1] != write_bank);
+  assign drain_claim = credit_ok & (head_now | (active & (remaining != 8'd0)) | (select_valid & queue_valid[select_class]));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_valid;
+      if (read_valid & ~in_packet) begin
+        active <= 1'b0;
+      end else if (head_now) begin
+        active <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_done_index <= read_index;
+      read_done_class <= candidate_class;
+      read_head <= ~in_packet;
+      read_last <= units_left == 8'd1;
+      remaining <= units_left - 8'd1;
+    end else if (head_now) begin
+      remaining <= units_left;
+    end
+    if (read_valid & ~in_packet) begin
+      packet_class <= select_class;
+    end
+    if (head_now) begin
+      packet_length <= link_length;
+      packet_source <= link_data[27:23];
+      packet_epoch <= link_data[28];
+      packet_lossless <= link_data[29];
+    end
+  end
+
+  // Describe the unit read last cycle
+  assign length = head_now ? link_length : packet_length;
+  assign units = length[13:6] + {7'd0, |length[5:0]};
+  assign beats = length[13:5] + {8'd0, |length[4:0]};
+  assign last = read_head ? (units == 8'd1) : read_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unit_valid <= 1'b0;
+      unit_freed <= 1'b0;
+    end else begin
+      unit_valid <= read_done;
+      unit_freed <= read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unit_first <= read_head;
+    unit_last <= last;
+    unit_two_beats <= ~last | ~beats[0];
+    unit_empty <= last ? 5'd0 - length[4:0] : 5'd0;
+    unit_src <= head_now ? link_data[27:23] : packet_source;
+    unit_cls <= read_done_class;
+    unit_len <= length;
+    freed_index <= read_done_index;
+    freed_src <= head_now ? link_data[27:23] : packet_source;
+    freed_cls <= read_done_class;
+    freed_epoch <= head_now ? link_data[28] : packet_epoch;
+    freed_lossless <= head_now ? link_data[29] : packet_lossless;
+  end
+
+  // Charge the bucket and deficit once the length is known
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      charge_valid <= 1'b0;
+    end else begin
+      charge_valid <= head_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    charge_class <= read_done_class;
+    charge_length <= link_length;
+  end
+
+  // Fill each bucket up to its burst
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_bucket
+    logic signed [TOKEN_BITS-1:0] filled;
+    logic signed [TOKEN_BITS-1:0] depth;
+    logic signed [TOKEN_BITS-1:0] cost;
+
+    assign depth = TOKEN_BITS'({cfg_burst[class_index*16 +: 16], 8'd0});
+    assign filled = tokens[class_index] + TOKEN_BITS'(cfg_rate[class_index*16 +: 16]);
+    assign cost = (charge_valid & (charge_class == class_index)) ? TOKEN_BITS'({charge_length, 8'd0}) : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tokens[class_index] <= depth;
+      end else if (filled > depth) begin
+        tokens[class_index] <= depth - cost;
+      end else begin
+        tokens[class_index] <= filled - cost;
+      end
+    end
+
+    assign eligible[class_index] = queue_valid[class_index] & ~tokens[class_index][TOKEN_BITS-1];
+  end
+
+  // Keep serving the class in turn while its deficit lasts
+  always_comb begin
+    logic [NUM_CLASSES-1:0] rotated;
+    logic found;
+    logic [CLASS_BITS-1:0] offset;
+    stay = eligible[turn] & (deficit[turn] > 0);
+    any_eligible = |eligible;
+    for (int step = 0; step < NUM_CLASSES; step++) begin
+      rotated[step] = eligible[(int'(turn) + step + 1) % NUM_CLASSES];
+    end
+    found = 1'b0;
+    offset = '0;
+    for (int step = 0; step < NUM_CLASSES; step++) begin
+      if (rotated[step] & ~found) begin
+        found = 1'b1;
+        offset = CLASS_BITS'(step);
+      end
+    end
+    next_turn = CLASS_BITS'((int'(turn) + int'(offset) + 1) % NUM_CLASSES);
+    next_turn_deficit = ((deficit[next_turn] > 0) ? DEFICIT_BITS'(0) : deficit[next_turn]) + DEFICIT_BITS'(cfg_quantum[next_turn*16 +: 16]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn <= '0;
+      select_valid <= 1'b0;
+      select_class <= '0;
+    end else if (stay) begin
+      select_valid <= 1'b1;
+      select_class <= turn;
+    end else if (any_eligible) begin
+      turn <= next_turn;
+      select_valid <= next_turn_deficit > 0;
+      select_class <= next_turn;
+    end else begin
+      select_valid <= 1'b0;
+    end
+  end
+
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_deficit
+    logic signed [DEFICIT_BITS-1:0] base;
+    logic signed [DEFICIT_BITS-1:0] cost;
+
+    assign base = (~stay & any_eligible & (next_turn == class_index)) ? next_turn_deficit : deficit[class_index];
+    assign cost = (charge_valid & (charge_class == class_index)) ? DEFICIT_BITS'(charge_length) : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        deficit[class_index] <= '0;
+      end else begin
+        deficit[class_index] <= base - cost;
+      end
+    end
+  end
+
+endmodule
