@@ -18,11 +18,6 @@ module ers_buffer
   input  logic push_last,
   output logic push_ready,
 
-  // Second entry rewrite
-  input  logic rewrite_valid,
-  input  logic [UNIT_INDEX_BITS-1:0] rewrite_index,
-  input  logic [31:0] rewrite_link,
-
   // Link writes in the write slot
   output logic link_write_valid,
   output logic [7:0] link_write_address,
@@ -50,10 +45,6 @@ module ers_buffer
   logic push_fire;
   logic head_bank;
   logic unit_write;
-  logic rewrite_pending;
-  logic [UNIT_INDEX_BITS-1:0] rewrite_index_q;
-  logic [31:0] rewrite_link_q;
-  logic rewrite_now;
   logic [1:0] bank_enable;
   logic [1:0] bank_write;
   logic [7:0] bank_address [2];
@@ -79,8 +70,7 @@ module ers_buffer
 
   // Write buffer of two units
   assign head_bank = entry_index[read_pointer][UNIT_INDEX_BITS-1];
-  assign rewrite_now = rewrite_pending & (rewrite_index_q[UNIT_INDEX_BITS-1] == phase);
-  assign unit_write = (count != 2'd0) & (head_bank == phase) & ~rewrite_now;
+  assign unit_write = (count != 2'd0) & (head_bank == phase);
   assign push_ready = (count != 2'd2) | unit_write;
   assign push_fire = push_valid & push_ready;
 
@@ -129,28 +119,10 @@ module ers_buffer
     assign entry_last[entry] = stored_last;
   end
 
-  // Hold one second entry rewrite
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rewrite_pending <= 1'b0;
-    end else if (rewrite_valid) begin
-      rewrite_pending <= 1'b1;
-    end else if (rewrite_now) begin
-      rewrite_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rewrite_valid) begin
-      rewrite_index_q <= rewrite_index;
-      rewrite_link_q <= rewrite_link;
-    end
-  end
-
-  // Link entry written with its unit, or the rewrite in its place
-  assign link_write_valid = unit_write | rewrite_now;
-  assign link_write_address = rewrite_now ? rewrite_index_q[7:0] : entry_index[read_pointer][7:0];
-  assign link_write_data = rewrite_now ? rewrite_link_q : entry_link[read_pointer];
+  // Write the link entry with its unit
+  assign link_write_valid = unit_write;
+  assign link_write_address = entry_index[read_pointer][7:0];
+  assign link_write_data = entry_link[read_pointer];
   assign packet_written = unit_write & entry_last[read_pointer];
 
   // Drive each bank from its slot

@@ -17,6 +17,7 @@ module ers_drain
   input  logic write_bank,
   input  logic [NUM_CLASSES-1:0] queue_valid,
   input  logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head,
+  input  logic [NUM_CLASSES-1:0] queue_head_readable,
   input  logic [31:0] link_data,
 
   // Unit read
@@ -128,7 +129,7 @@ module ers_drain
   assign read_class = candidate_class;
   assign candidate_ok = in_packet | (select_valid & queue_valid[select_class]);
   assign read_valid = credit_ok & candidate_ok & (read_index[UNIT_INDEX_BITS-1] != write_bank);
-  assign drain_claim = credit_ok & (head_now | (active & (remaining != 8'd0)) | (select_valid & queue_valid[select_class]));
+  assign drain_claim = credit_ok & ((((active & (remaining != 8'd0)) | head_now) & queue_head_readable[packet_class]) | (select_valid & queue_valid[select_class] & queue_head_readable[select_class]));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -3,7 +3,7 @@
 module ers_link
   import ers_pkg::*;
 #(
-  parameter int BATCH_DEPTH = 4
+  parameter int BATCH_DEPTH = 8
 ) (
   input  logic clk,
   input  logic reset,
@@ -16,6 +16,11 @@ module ers_link
   input  logic [31:0] unit_write_data,
   input  logic packet_written,
   input  logic packet_end,
+
+  // Second entry rewrite of a longer packet
+  input  logic rewrite_valid,
+  input  logic [UNIT_INDEX_BITS-1:0] rewrite_index,
+  input  logic [31:0] rewrite_link,
 
   // Release batches from the resequencer
   input  logic batch_valid,
@@ -35,7 +40,8 @@ module ers_link
   input  logic [CLASS_BITS-1:0] drain_read_class,
   output logic [31:0] drain_link_data,
   output logic [NUM_CLASSES-1:0] queue_valid,
-  output logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head
+  output logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head,
+  output logic [NUM_CLASSES-1:0] queue_head_readable
 );
 
   localparam int POINTER_BITS = $clog2(BATCH_DEPTH);
@@ -93,6 +99,12 @@ module ers_link
   logic engine_bank;
   logic [31:0] engine_read_data;
   logic [13:0] walk_length;
+
+  // Rewrite
+  logic rewrite_pending;
+  logic [UNIT_INDEX_BITS-1:0] rewrite_address;
+  logic [31:0] rewrite_data;
+  logic rewrite_grant;
 
   // Class queues
   logic [NUM_CLASSES-1:0] queue_active;
@@ -153,7 +165,7 @@ module ers_link
 
   // Start a batch once all its packets are written
   assign tag_distance = written_count - stored_tag[batch_read_pointer];
-  assign batch_ready = (batch_count != '0) & ~tag_distance[7];
+  assign batch_ready = (batch_count != '0) & ~tag_distance[7] & ~rewrite_pending;
 
   // Take the items in sequence order
   assign pending_items = stored_items[batch_read_pointer] & ~done_items;
@@ -195,8 +207,27 @@ module ers_link
     end
   end
 
+  // Hold one rewrite, which goes ahead of the engine
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewrite_pending <= 1'b0;
+    end else if (rewrite_valid) begin
+      rewrite_pending <= 1'b1;
+    end else if (rewrite_grant) begin
+      rewrite_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewrite_valid) begin
+      rewrite_address <= rewrite_index;
+      rewrite_data <= rewrite_link;
+    end
+  end
+
   // Take a free slot, the read slot only when the drain leaves it
-  assign engine_grant = engine_request & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
+  assign rewrite_grant = rewrite_pending & ((rewrite_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
+  assign engine_grant = engine_request & ~rewrite_pending & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
   assign item_done = append_now & (append_empty | engine_grant);
   assign batch_pop = item_done & last_item;
 
@@ -313,6 +344,9 @@ module ers_link
     end
 
     assign queue_head[class_index*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = head_from_link[class_index] ? drain_link_data[UNIT_INDEX_BITS-1:0] : head_register[class_index];
+
+    // Tell early whether the head is in the read bank, taking the alternation for a head still in the memory output
+    assign queue_head_readable[class_index] = head_from_link[class_index] | (head_register[class_index][UNIT_INDEX_BITS-1] != write_bank);
   end
 
   assign queue_valid = queue_active;
@@ -323,20 +357,26 @@ module ers_link
   // Share each link memory between its slot owner and the engine
   for (genvar bank = 0; bank < 2; bank++) begin : g_memory
     logic engine_here;
+    logic rewrite_here;
+    logic [7:0] other_address;
+    logic [31:0] other_data;
 
     assign engine_here = engine_grant & (engine_address[UNIT_INDEX_BITS-1] == bank);
+    assign rewrite_here = rewrite_grant & (rewrite_address[UNIT_INDEX_BITS-1] == bank);
+    assign other_address = rewrite_here ? rewrite_address[7:0] : engine_address[7:0];
+    assign other_data = rewrite_here ? rewrite_data : engine_data;
 
     always_comb begin
       if (write_bank == bank) begin
-        memory_enable[bank] = unit_write_valid | engine_here;
-        memory_write[bank] = unit_write_valid | engine_write;
-        memory_address[bank] = unit_write_valid ? unit_write_address : engine_address[7:0];
-        memory_write_data[bank] = unit_write_valid ? unit_write_data : engine_data;
+        memory_enable[bank] = unit_write_valid | engine_here | rewrite_here;
+        memory_write[bank] = unit_write_valid | rewrite_here | engine_write;
+        memory_address[bank] = unit_write_valid ? unit_write_address : other_address;
+        memory_write_data[bank] = unit_write_valid ? unit_write_data : other_data;
       end else begin
-        memory_enable[bank] = drain_read_valid | engine_here;
-        memory_write[bank] = ~drain_read_valid & engine_write;
-        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : engine_address[7:0];
-        memory_write_data[bank] = engine_data;
+        memory_enable[bank] = drain_read_valid | engine_here | rewrite_here;
+        memory_write[bank] = ~drain_read_valid & (rewrite_here | engine_write);
+        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : other_address;
+        memory_write_data[bank] = other_data;
       end
     end
   end
@@ -368,6 +408,7 @@ module ers_link
   );
 
   // Check the slot rules
+  assert property (@(posedge clk) disable iff (reset) rewrite_valid |-> ~rewrite_pending);
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> drain_claim);
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> (drain_read_index[UNIT_INDEX_BITS-1] != write_bank));
 
