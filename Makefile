@@ -1,0 +1,5 @@
+# ers level
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk

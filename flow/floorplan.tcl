@@ -1,0 +1,208 @@
+# Floorplan of the ers level
+
+set flow_dir $::env(FLOW_DIR)
+set stage_dir $::env(STAGE_DIR)
+source $flow_dir/setup.tcl
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
+
+# Read the netlist
+read_verilog $::env(SYNTH_NETLIST)
+link_design ers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Round a length in microns down to a step
+proc snap {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Add up the cells as they will stand after the scan swap, and the macros
+set scan_master [$db findMaster $scan_flop]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    set master $scan_master
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core: rows come in steps of eight (2.16 um), which also keeps M4 and M5 tracks in step
+set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_step [expr {8 * $row_height}]
+set column_step [expr {8 * $site_width}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $column_step]
+set core_height [snap [expr {$core_width / $core_aspect}] $row_step]
+puts [format "floorplan: cells %.1f um2 after the swap of %d flops, macros %.1f um2" $cell_area $flop_count $macro_area]
+puts [format "floorplan: core %.3f x %.3f um at %.1f%% utilization" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Outline
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find one macro by master and instance name
+proc find_macro {name master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])${name}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match $name"
+  }
+  return [lindex $found 0]
+}
+
+# Place one macro and fix it
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Macro row across the middle, west to east
+set row_y [expr {$core_y0 + [snap [expr {($core_height - $macro_row_height) / 2}] $row_step]}]
+set x [expr {$core_x0 + [snap $west_column $column_step]}]
+set channels {}
+foreach column $macro_row {
+  if {$column eq "channel"} {
+    set channel_x0 $x
+    set x [expr {$x + [snap $channel_width $column_step]}]
+    lappend channels [list $channel_x0 $x]
+    continue
+  }
+  set y $row_y
+  set column_width 0
+  foreach macro $column {
+    lassign $macro name master orientation
+    set inst [find_macro $name $master]
+    put_macro $inst $x $y $orientation
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set column_width [expr {max($column_width, $width)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
+  set x [expr {$x + [snap [expr {$column_width + $column_step - 0.001}] $column_step]}]
+}
+set east_column [expr {$core_x1 - $x}]
+puts [format "floorplan: macro row %.3f to %.3f um, west column %.3f um, east column %.3f um" \
+  [expr {$core_x0 + $west_column}] $x $west_column $east_column]
+foreach {side width} [list west $west_column east $east_column] {
+  if {$width - $macro_halo < $tap_row_min} {
+    error [format "floorplan: the %s column (%.3f um) leaves rows too short for taps" $side $width]
+  }
+}
+
+# Credit memory against the north edge
+lassign $credit_memory name master orientation
+set inst [find_macro $name $master]
+set credit_x [expr {$core_x0 + [snap [expr {$credit_memory_x * $core_width}] $column_step]}]
+set credit_y [expr {$core_y1 - [[$inst getMaster] getHeight] / double($dbu)}]
+put_macro $inst $credit_x $credit_y $orientation
+check_macros
+
+# Keep the channels half free
+foreach channel $channels {
+  lassign $channel channel_x0 channel_x1
+  set keepout [odb::dbBlockage_create $block \
+    [expr {int(round($channel_x0 * $dbu))}] [expr {int(round($row_y * $dbu))}] \
+    [expr {int(round($channel_x1 * $dbu))}] [expr {int(round(($row_y + $macro_row_height) * $dbu))}]]
+  $keepout setMaxDensity $channel_density
+}
+
+# Scan flops in place of the plain ones, then the constraints, which name some of them
+swap_scan_flops
+read_sdc $::env(FUNC_SDC)
+
+# Taps, and rows cut around the macros
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by edge
+foreach {edge patterns} $pin_edges {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:*
+}
+
+# Clock pins in the middle of the north edge
+set middle [expr {$core_x0 + $core_width / 2}]
+set_io_pin_constraint -pin_names $clock_pins \
+  -region [format "top:%.3f-%.3f" [expr {$middle - $clock_pin_span / 2}] [expr {$middle + $clock_pin_span / 2}]]
+
+# Credit pins above the credit memory
+set credit_pins [lmap port [get_ports cr_*] {get_full_name $port}]
+set_io_pin_constraint -pin_names $credit_pins \
+  -region [format "top:%.3f-%.3f" [expr {$credit_x - $credit_pin_span / 4}] [expr {$credit_x + 3 * $credit_pin_span / 4}]]
+
+# Pass-through pins, each output level with its input
+lassign $pass_through_buses west_bus east_bus
+set die_x1 [expr {$core_x1 + $core_margin}]
+set bits [llength [get_ports $west_bus*]]
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set y [expr {$core_y0 + ($bit + 0.5) * $core_height / $bits}]
+  place_pin -pin_name "$west_bus\[$bit\]" -layer $pass_through_layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "$east_bus\[$bit\]" -layer $pass_through_layer -location [list $die_x1 $y] -force_to_die_boundary
+}
+
+# The other pins
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
+
+# Power grid
+source $flow_dir/pdn.tcl
+
+# Stop on a fault
+check_supplies
+check_macros
+check_constraints
+
+# Checks of the layout tool, where it has its own
+if {[file exists $::env(LAYOUT_HOOKS)/floorplan.tcl]} {
+  source $::env(LAYOUT_HOOKS)/floorplan.tcl
+}
+
+# Write the database and the report
+write_db $stage_dir/ers.odb
+write_def $stage_dir/ers.def
+set report [open $stage_dir/report.txt w]
+puts $report "Floorplan of ers"
+puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
+  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+puts $report [format "cells after the scan swap %.1f um2 (%d scan flops), macros %.1f um2" $cell_area $flop_count $macro_area]
+puts $report [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "west column %.3f um, east column %.3f um" $west_column $east_column]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $report [format "macro %-40s %-18s %-3s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}
+close $report
+puts "floorplan: written to $stage_dir"
