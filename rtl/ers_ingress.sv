@@ -58,9 +58,6 @@ module ers_ingress
   output logic [31:0] push_link,
   output logic push_last,
   input  logic push_ready,
-  output logic rewrite_valid,
-  output logic [UNIT_INDEX_BITS-1:0] rewrite_index,
-  output logic [31:0] rewrite_link,
 
   // Counter event
   output logic count_rx_beat
@@ -98,8 +95,6 @@ module ers_ingress
   logic [LENGTH_BITS-1:0] packet_length;
   logic [UNIT_INDEX_BITS-1:0] head_index;
   logic [UNIT_INDEX_BITS-1:0] unit_index;
-  logic [UNIT_INDEX_BITS-1:0] second_index;
-  logic [UNIT_INDEX_BITS-1:0] third_index;
   logic [7:0] assembling_number;
 
   // Unit register, packed in place
@@ -116,7 +111,6 @@ module ers_ingress
   logic decision_alloc;
   logic follow_alloc;
   logic [UNIT_INDEX_BITS-1:0] next_index;
-  logic [UNIT_INDEX_BITS-1:0] second_tail;
 
   // Accept beats while the FIFO has room
   assign rx_fire = rx_valid & rx_ready;
@@ -288,12 +282,6 @@ module ers_ingress
     if (decision_alloc) begin
       head_index <= alloc_index;
     end
-    if (follow_alloc & (unit_number == 8'd0)) begin
-      second_index <= alloc_index;
-    end
-    if (follow_alloc & (unit_number == 8'd1)) begin
-      third_index <= alloc_index;
-    end
   end
 
   // Build the link entry of the pushed unit
@@ -302,42 +290,23 @@ module ers_ingress
   assign push_index = unit_index;
   assign push_last = unit_last;
 
+  // The last entry of a longer packet points back to its head until an append rewrites it
   always_comb begin
-    if (packet_units == 8'd2) begin
-      second_tail = unit_index;
-    end else if (packet_units == 8'd3) begin
-      second_tail = alloc_index;
-    end else begin
-      second_tail = '0;
-    end
     if (unit_number == 8'd0) begin
       push_link = {2'd0, packet_lossless, packet_epoch, packet_source, packet_length, next_index};
-    end else if (unit_number == 8'd1) begin
-      push_link = {14'd0, second_tail, next_index};
+    end else if (unit_last) begin
+      push_link = {1'b1, 13'd0, head_index, 9'd0};
     end else begin
       push_link = {23'd0, next_index};
     end
   end
-
-  // Rewrite the second entry once the tail of a longer packet is known
-  assign rewrite_valid = follow_alloc & (packet_units >= 8'd4) & (unit_number == packet_units - 8'd2);
-  assign rewrite_index = second_index;
-  assign rewrite_link = {14'd0, alloc_index, third_index};
 
   // Describe the packet at its EOP
   assign packet_head = decision_alloc ? alloc_index : head_index;
   assign packet_tail = (decision_alloc | follow_alloc) ? alloc_index : unit_index;
   assign packet_end = eop_take & (decision_valid ? decision_keep : keep);
 
-  always_comb begin
-    if (packet_units == 8'd1) begin
-      packet_tail_content = {2'd0, packet_lossless, packet_epoch, packet_source, packet_length};
-    end else if (packet_units == 8'd2) begin
-      packet_tail_content = {14'd0, packet_tail};
-    end else begin
-      packet_tail_content = '0;
-    end
-  end
+  assign packet_tail_content = (packet_units == 8'd1) ? {2'd0, packet_lossless, packet_epoch, packet_source, packet_length} : '0;
 
   // Check that allocations never meet
   assert property (@(posedge clk) disable iff (reset) ~(decision_alloc & follow_alloc));

@@ -3,7 +3,7 @@
 module ers_link
   import ers_pkg::*;
 #(
-  parameter int BATCH_DEPTH = 8
+  parameter int BATCH_DEPTH = 6
 ) (
   input  logic clk,
   input  logic reset,
@@ -17,10 +17,6 @@ module ers_link
   input  logic packet_written,
   input  logic packet_end,
 
-  // Second entry rewrite of a longer packet
-  input  logic rewrite_valid,
-  input  logic [UNIT_INDEX_BITS-1:0] rewrite_index,
-  input  logic [31:0] rewrite_link,
 
   // Release batches from the resequencer
   input  logic batch_valid,
@@ -30,7 +26,7 @@ module ers_link
   input  logic [UNIT_INDEX_BITS-1:0] batch_head,
   input  logic [UNIT_INDEX_BITS-1:0] batch_tail,
   input  logic [22:0] batch_content,
-  input  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_heads,
+  input  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
   output logic batch_space,
 
   // Drain walk
@@ -46,11 +42,9 @@ module ers_link
 
   localparam int POINTER_BITS = $clog2(BATCH_DEPTH);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     STEP_START,
-    STEP_WAIT_HEAD,
-    STEP_READ_SECOND,
-    STEP_WAIT_SECOND,
+    STEP_READ,
     STEP_APPEND
   } step_t;
 
@@ -61,7 +55,7 @@ module ers_link
   logic [UNIT_INDEX_BITS-1:0] stored_head [BATCH_DEPTH];
   logic [UNIT_INDEX_BITS-1:0] stored_tail [BATCH_DEPTH];
   logic [22:0] stored_content [BATCH_DEPTH];
-  logic [WINDOW*UNIT_INDEX_BITS-1:0] stored_heads [BATCH_DEPTH];
+  logic [WINDOW*UNIT_INDEX_BITS-1:0] stored_tails [BATCH_DEPTH];
   logic [7:0] stored_tag [BATCH_DEPTH];
   logic [POINTER_BITS-1:0] batch_write_pointer;
   logic [POINTER_BITS-1:0] batch_read_pointer;
@@ -80,14 +74,16 @@ module ers_link
   logic batch_ready;
   logic item_direct;
   logic [CLASS_BITS-1:0] item_class;
-  logic [UNIT_INDEX_BITS-1:0] held_head;
+  logic [UNIT_INDEX_BITS-1:0] held_tail;
+  logic [UNIT_INDEX_BITS-1:0] walk_tail;
+  logic [UNIT_INDEX_BITS-1:0] walk_head;
+  logic [22:0] walk_content;
+  logic [31:0] tail_entry;
+  logic [UNIT_INDEX_BITS-1:0] found_head;
+  logic [22:0] found_content;
   logic [UNIT_INDEX_BITS-1:0] release_head;
   logic [UNIT_INDEX_BITS-1:0] release_tail;
   logic [22:0] release_content;
-  logic [UNIT_INDEX_BITS-1:0] walk_address;
-  logic [UNIT_INDEX_BITS-1:0] walk_head;
-  logic [UNIT_INDEX_BITS-1:0] walk_tail;
-  logic [22:0] walk_content;
   logic append_now;
   logic append_empty;
   logic item_done;
@@ -97,14 +93,6 @@ module ers_link
   logic [31:0] engine_data;
   logic engine_grant;
   logic engine_bank;
-  logic [31:0] engine_read_data;
-  logic [13:0] walk_length;
-
-  // Rewrite
-  logic rewrite_pending;
-  logic [UNIT_INDEX_BITS-1:0] rewrite_address;
-  logic [31:0] rewrite_data;
-  logic rewrite_grant;
 
   // Class queues
   logic [NUM_CLASSES-1:0] queue_active;
@@ -142,7 +130,7 @@ module ers_link
       stored_head[batch_write_pointer] <= batch_head;
       stored_tail[batch_write_pointer] <= batch_tail;
       stored_content[batch_write_pointer] <= batch_content;
-      stored_heads[batch_write_pointer] <= batch_heads;
+      stored_tails[batch_write_pointer] <= batch_tails;
       stored_tag[batch_write_pointer] <= ended_count + {7'd0, packet_end};
     end
   end
@@ -165,7 +153,7 @@ module ers_link
 
   // Start a batch once all its packets are written
   assign tag_distance = written_count - stored_tag[batch_read_pointer];
-  assign batch_ready = (batch_count != '0) & ~tag_distance[7] & ~rewrite_pending;
+  assign batch_ready = (batch_count != '0) & ~tag_distance[7];
 
   // Take the items in sequence order
   assign pending_items = stored_items[batch_read_pointer] & ~done_items;
@@ -175,59 +163,65 @@ module ers_link
   assign item_class = stored_class[batch_read_pointer];
 
   always_comb begin
-    held_head = '0;
+    held_tail = '0;
     for (int slot = 0; slot < WINDOW; slot++) begin
       if (item[slot + 1]) begin
-        held_head = stored_heads[batch_read_pointer][slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+        held_tail = stored_tails[batch_read_pointer][slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
       end
     end
   end
 
-  // Append a direct item at once, a held one after its reads
-  assign append_now = batch_ready & (((step == STEP_START) & item_direct) | (step == STEP_APPEND));
+  // Find the head of a held packet from the back pointer in its last entry
+  assign tail_entry = memory_read_data[engine_bank];
+  assign found_head = tail_entry[31] ? tail_entry[17:9] : walk_tail;
+  assign found_content = tail_entry[31] ? 23'd0 : tail_entry[31:9];
+
+  // Append a direct item at once, a held one as its read returns
   assign append_empty = ~queue_active[item_class];
-  assign release_head = (step == STEP_START) ? stored_head[batch_read_pointer] : walk_head;
-  assign release_tail = (step == STEP_START) ? stored_tail[batch_read_pointer] : walk_tail;
-  assign release_content = (step == STEP_START) ? stored_content[batch_read_pointer] : walk_content;
+  assign append_now = batch_ready & (((step == STEP_START) & item_direct) | (step == STEP_APPEND) | (step == STEP_READ));
+
+  always_comb begin
+    if (step == STEP_START) begin
+      release_head = stored_head[batch_read_pointer];
+      release_tail = stored_tail[batch_read_pointer];
+      release_content = stored_content[batch_read_pointer];
+    end else if (step == STEP_READ) begin
+      release_head = found_head;
+      release_tail = walk_tail;
+      release_content = found_content;
+    end else begin
+      release_head = walk_head;
+      release_tail = walk_tail;
+      release_content = walk_content;
+    end
+  end
 
   always_comb begin
     engine_request = 1'b0;
     engine_write = 1'b0;
-    engine_address = walk_address;
-    engine_data = {tail_content[item_class], release_head};
-    if (append_now & ~append_empty) begin
+    engine_address = held_tail;
+    engine_data = {tail_content[item_class], walk_head};
+    if (batch_ready & (step == STEP_START) & item_direct & ~append_empty) begin
       engine_request = 1'b1;
       engine_write = 1'b1;
       engine_address = tail_register[item_class];
+      engine_data = {tail_content[item_class], stored_head[batch_read_pointer]};
     end else if (batch_ready & (step == STEP_START) & ~item_direct) begin
       engine_request = 1'b1;
-      engine_address = held_head;
-    end else if (step == STEP_READ_SECOND) begin
+    end else if (batch_ready & (step == STEP_READ) & ~append_empty) begin
       engine_request = 1'b1;
-    end
-  end
-
-  // Hold one rewrite, which goes ahead of the engine
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rewrite_pending <= 1'b0;
-    end else if (rewrite_valid) begin
-      rewrite_pending <= 1'b1;
-    end else if (rewrite_grant) begin
-      rewrite_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rewrite_valid) begin
-      rewrite_address <= rewrite_index;
-      rewrite_data <= rewrite_link;
+      engine_write = 1'b1;
+      engine_address = tail_register[item_class];
+      engine_data = {tail_content[item_class], found_head};
+    end else if (batch_ready & (step == STEP_APPEND) & ~append_empty) begin
+      engine_request = 1'b1;
+      engine_write = 1'b1;
+      engine_address = tail_register[item_class];
     end
   end
 
   // Take a free slot, the read slot only when the drain leaves it
-  assign rewrite_grant = rewrite_pending & ((rewrite_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
-  assign engine_grant = engine_request & ~rewrite_pending & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
+  assign engine_grant = engine_request & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
   assign item_done = append_now & (append_empty | engine_grant);
   assign batch_pop = item_done & last_item;
 
@@ -241,34 +235,18 @@ module ers_link
     end
   end
 
-  // Walk a held packet to its tail
-  assign engine_read_data = memory_read_data[engine_bank];
-  assign walk_length = engine_read_data[22:9];
-
   always_ff @(posedge clk) begin
     if (reset) begin
       step <= STEP_START;
     end else begin
       case (step)
         STEP_START: begin
-          if (batch_ready & ~item_direct & engine_grant) begin
-            step <= STEP_WAIT_HEAD;
+          if (engine_grant & ~engine_write) begin
+            step <= STEP_READ;
           end
         end
-        STEP_WAIT_HEAD: begin
-          if (walk_length > 14'd128) begin
-            step <= STEP_READ_SECOND;
-          end else begin
-            step <= STEP_APPEND;
-          end
-        end
-        STEP_READ_SECOND: begin
-          if (engine_grant) begin
-            step <= STEP_WAIT_SECOND;
-          end
-        end
-        STEP_WAIT_SECOND: begin
-          step <= STEP_APPEND;
+        STEP_READ: begin
+          step <= item_done ? STEP_START : STEP_APPEND;
         end
         default: begin
           if (item_done) begin
@@ -282,31 +260,12 @@ module ers_link
   always_ff @(posedge clk) begin
     if (engine_grant & ~engine_write) begin
       engine_bank <= engine_address[UNIT_INDEX_BITS-1];
+      walk_tail <= engine_address;
     end
-    case (step)
-      STEP_START: begin
-        walk_head <= held_head;
-        walk_address <= held_head;
-      end
-      STEP_WAIT_HEAD: begin
-        if (walk_length <= 14'd64) begin
-          walk_tail <= walk_head;
-          walk_content <= engine_read_data[31:9];
-        end else if (walk_length <= 14'd128) begin
-          walk_tail <= engine_read_data[UNIT_INDEX_BITS-1:0];
-          walk_content <= {14'd0, engine_read_data[UNIT_INDEX_BITS-1:0]};
-        end
-        walk_address <= engine_read_data[UNIT_INDEX_BITS-1:0];
-      end
-      STEP_WAIT_SECOND: begin
-        walk_tail <= engine_read_data[17:9];
-        walk_content <= 23'd0;
-      end
-      STEP_READ_SECOND: begin
-      end
-      default: begin
-      end
-    endcase
+    if (step == STEP_READ) begin
+      walk_head <= found_head;
+      walk_content <= found_content;
+    end
   end
 
   // Update the class queues
@@ -357,26 +316,20 @@ module ers_link
   // Share each link memory between its slot owner and the engine
   for (genvar bank = 0; bank < 2; bank++) begin : g_memory
     logic engine_here;
-    logic rewrite_here;
-    logic [7:0] other_address;
-    logic [31:0] other_data;
 
     assign engine_here = engine_grant & (engine_address[UNIT_INDEX_BITS-1] == bank);
-    assign rewrite_here = rewrite_grant & (rewrite_address[UNIT_INDEX_BITS-1] == bank);
-    assign other_address = rewrite_here ? rewrite_address[7:0] : engine_address[7:0];
-    assign other_data = rewrite_here ? rewrite_data : engine_data;
 
     always_comb begin
       if (write_bank == bank) begin
-        memory_enable[bank] = unit_write_valid | engine_here | rewrite_here;
-        memory_write[bank] = unit_write_valid | rewrite_here | engine_write;
-        memory_address[bank] = unit_write_valid ? unit_write_address : other_address;
-        memory_write_data[bank] = unit_write_valid ? unit_write_data : other_data;
+        memory_enable[bank] = unit_write_valid | engine_here;
+        memory_write[bank] = unit_write_valid | engine_write;
+        memory_address[bank] = unit_write_valid ? unit_write_address : engine_address[7:0];
+        memory_write_data[bank] = unit_write_valid ? unit_write_data : engine_data;
       end else begin
-        memory_enable[bank] = drain_read_valid | engine_here | rewrite_here;
-        memory_write[bank] = ~drain_read_valid & (rewrite_here | engine_write);
-        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : other_address;
-        memory_write_data[bank] = other_data;
+        memory_enable[bank] = drain_read_valid | engine_here;
+        memory_write[bank] = ~drain_read_valid & engine_write;
+        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : engine_address[7:0];
+        memory_write_data[bank] = engine_data;
       end
     end
   end
@@ -408,7 +361,6 @@ module ers_link
   );
 
   // Check the slot rules
-  assert property (@(posedge clk) disable iff (reset) rewrite_valid |-> ~rewrite_pending);
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> drain_claim);
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> (drain_read_index[UNIT_INDEX_BITS-1] != write_bank));
 

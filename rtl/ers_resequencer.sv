@@ -31,7 +31,7 @@ module ers_resequencer
   output logic [UNIT_INDEX_BITS-1:0] batch_head,
   output logic [UNIT_INDEX_BITS-1:0] batch_tail,
   output logic [22:0] batch_content,
-  output logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_heads,
+  output logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
   input  logic batch_space,
 
   // Lost numbers
@@ -86,7 +86,7 @@ module ers_resequencer
   logic [7:0] expected;
   logic [WINDOW-1:0] held;
   logic [WINDOW-1:0] skip;
-  logic [UNIT_INDEX_BITS-1:0] head [WINDOW];
+  logic [UNIT_INDEX_BITS-1:0] tail [WINDOW];
   logic arrival;
   logic [7:0] seq_minus [NEAR];
   logic [7:0] expected_plus [SPAN+1];
@@ -103,12 +103,12 @@ module ers_resequencer
   logic [WINDOW-1:0] arrival_slot;
   logic [WINDOW-1:0] near_held;
   logic [WINDOW-1:0] near_skip;
-  logic [UNIT_INDEX_BITS-1:0] near_head [WINDOW];
+  logic [UNIT_INDEX_BITS-1:0] near_tail [WINDOW];
   logic [7:0] near_expected;
   logic [7:0] new_expected;
   logic [WINDOW-1:0] new_held;
   logic [WINDOW-1:0] new_skip;
-  logic [UNIT_INDEX_BITS-1:0] new_head [WINDOW];
+  logic [UNIT_INDEX_BITS-1:0] new_tail [WINDOW];
   logic [WINDOW-1:0] released_held;
   logic [SPAN-1:0] released_arrival;
   logic [SPAN-1:0] lost_mask;
@@ -204,7 +204,7 @@ module ers_resequencer
       memory_write_data[16:9] = new_held;
       memory_write_data[24:17] = new_skip;
       for (int slot = 0; slot < WINDOW; slot++) begin
-        memory_write_data[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = new_head[slot];
+        memory_write_data[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = new_tail[slot];
       end
     end
   end
@@ -229,7 +229,7 @@ module ers_resequencer
   assign skip = record[24:17];
 
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_unpack
-    assign head[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+    assign tail[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
   end
 
   // Compare the expected number with the near offsets of the packet
@@ -290,7 +290,7 @@ module ers_resequencer
     arrival_slot = '0;
     near_expected = '0;
     for (int slot = 0; slot < WINDOW; slot++) begin
-      near_head[slot] = '0;
+      near_tail[slot] = '0;
     end
     for (int step = 0; step <= SPAN; step++) begin
       if (first_gap[step]) begin
@@ -300,7 +300,7 @@ module ers_resequencer
         if (first_gap[step] & (step + slot < WINDOW)) begin
           near_held[slot] = near_held[slot] | held[step + slot];
           near_skip[slot] = near_skip[slot] | skip[step + slot];
-          near_head[slot] = near_head[slot] | head[step + slot];
+          near_tail[slot] = near_tail[slot] | tail[step + slot];
         end
         if (first_gap[step] & (step + slot + 1 < NEAR)) begin
           arrival_slot[slot] = arrival_slot[slot] | distance_is[step + slot + 1];
@@ -325,12 +325,10 @@ module ers_resequencer
       new_skip = near_skip | (arrival_slot & {WINDOW{~arrival_admit}});
     end
     for (int slot = 0; slot < WINDOW; slot++) begin
-      if (far) begin
-        new_head[slot] = packet_head;
-      end else if (arrival_slot[slot]) begin
-        new_head[slot] = packet_head;
+      if (far | arrival_slot[slot]) begin
+        new_tail[slot] = packet_tail;
       end else begin
-        new_head[slot] = near_head[slot];
+        new_tail[slot] = near_tail[slot];
       end
     end
   end
@@ -375,7 +373,7 @@ module ers_resequencer
       batch_tail <= packet_tail;
       batch_content <= packet_tail_content;
       for (int slot = 0; slot < WINDOW; slot++) begin
-        batch_heads[slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] <= head[slot];
+        batch_tails[slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] <= tail[slot];
       end
     end
   end
