@@ -1,0 +1,309 @@
+"""Directed cases of the testbench, written as programs and the model's expectations.
+
+Run from the repository root to rewrite tests/cases/:
+
+    python3 model/cases.py
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ers_model import ADDR_GAP_TIMEOUT, ADDR_RESERVE, Config, Model  # noqa: E402
+
+OP_END = 0x00
+OP_PACKET = 0x01
+OP_IDLE = 0x02
+OP_WRITE = 0x03
+OP_TX = 0x04
+OP_WAIT_SENT = 0x05
+OP_WAIT = 0x06
+OP_DRAIN = 0x07
+OP_CHECK = 0x08
+OP_STEP = 0x09
+OP_HELD = 0x0A
+OP_SKIPPED_AT = 0x0B
+OP_MEASURE = 0x0C
+OP_BUBBLES = 0x0D
+OP_OUT = 0x0E
+OP_STALLED = 0x0F
+
+FATE_CODES = {"out": 0, "dropped": 1, "late": 2}
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def class_ctrl(cls):
+    return 0x100 + 0x20 * cls
+
+
+class Case:
+    """A program for the testbench, run through the model as it is written."""
+
+    def __init__(self, name, config):
+        self.name = name
+        self.model = Model(config)
+        self.words = []
+        self.blocks = []
+        self.notes = []
+
+    def _op(self, op, value=0):
+        self.words.append((op << 56) | value)
+
+    def step(self, number, text):
+        self.notes.append((number, text))
+        self._op(OP_STEP, number)
+
+    def packet(self, source, cls, seq, length, old=False):
+        packet = self.model.packet(source, cls, seq, length, old)
+        self._op(OP_PACKET, (source << 48) | (cls << 44) | ((seq & 255) << 36) | (length << 22) | (int(old) << 21))
+        return packet
+
+    def idle(self, cycles):
+        self.model.idle(cycles)
+        self._op(OP_IDLE, cycles)
+
+    def write(self, address, data):
+        self.wait_sent()
+        self.model.write(address, data)
+        self._op(OP_WRITE, (address << 32) | data)
+
+    def tx(self, percent):
+        if percent == 0:
+            self.wait_sent()
+        self._op(OP_TX, percent)
+        self.model.tx(percent)
+
+    def wait_sent(self, limit=0):
+        self.model.wait_sent()
+        self._op(OP_WAIT_SENT, limit)
+
+    def wait(self, cycles, after_sent=True):
+        if after_sent:
+            self.wait_sent()
+        self.model.wait(cycles)
+        self._op(OP_WAIT, cycles)
+
+    def drain(self):
+        self.model.drain()
+        self._op(OP_DRAIN)
+
+    def check(self):
+        self.blocks.append(self.model.counters.block())
+        self._op(OP_CHECK)
+
+    def held(self, packet):
+        self._op(OP_HELD, packet.index)
+
+    def out(self, packet):
+        self._op(OP_OUT, packet.index)
+
+    def stalled(self, packet):
+        self._op(OP_STALLED, packet.index)
+
+    def skipped_at(self, reference, delay, cls):
+        """Read SKIPPED(cls) a number of cycles after the EOP of a reference packet."""
+        when = (reference.eop[0] + delay + 2, reference.eop[1] + delay + 12)
+        expected = self.model.skipped_at(cls, when)
+        self.model.after_read(when)
+        self._op(OP_SKIPPED_AT, (delay << 40) | (cls << 32) | (expected << 16) | reference.index)
+        return expected
+
+    def measure(self, cycles, ingress=True, egress=False):
+        self._op(OP_MEASURE, cycles | (int(ingress) << 32) | (int(egress) << 33))
+
+    def bubbles(self, percent):
+        self._op(OP_BUBBLES, percent)
+
+    def stimulus_lines(self):
+        return [f"{word:016x}" for word in self.words + [OP_END << 56]]
+
+    def expect_lines(self):
+        lines = []
+        for fate, rank in self.model.outcome():
+            if fate is None:
+                raise ValueError(f"case {self.name}: a packet has no outcome")
+            lines.append(f"{(FATE_CODES[fate] << 28) | max(rank, 0):08x}")
+        for block in self.blocks:
+            lines += [f"{value & 0xFFFFFFFF:08x}" for value in block]
+        return lines
+
+
+def admission_config():
+    """The configuration that the testbench writes before releasing the resets for test=admission."""
+    config = Config()
+    config.lossless[7] = True
+    config.init_grant[7] = 8
+    config.reserve = 256
+    config.flight_time = 200
+    return config
+
+
+def reorder_config():
+    config = Config()
+    config.flight_time = 200
+    return config
+
+
+def build_reorder():
+    case = Case("reorder", reorder_config())
+    case.write(ADDR_GAP_TIMEOUT, 0)
+
+    case.step(1, "hold and release within the window; first packet of an invalid record")
+    for seq in [0, 1, 2, 5, 4, 3, 9, 10, 11, 12, 13, 7, 8, 6]:
+        case.packet(1, 0, seq, 64 + 7 * seq)
+    case.packet(6, 4, 200, 100)
+    case.packet(6, 4, 201, 64)
+    case.drain()
+    case.check()
+
+    case.step(2, "late duplicates behind E and of a held number")
+    case.packet(1, 0, 4, 64)
+    case.packet(1, 0, 16, 96)
+    case.packet(1, 0, 16, 96)
+    case.packet(1, 0, 15, 65)
+    case.packet(1, 0, 14, 64)
+    case.drain()
+    case.check()
+
+    case.step(3, "window overflow with lost numbers, and with every number before held")
+    for seq in [0, 3, 12] + list(range(4, 12)):
+        case.packet(2, 1, seq, 128)
+    case.packet(2, 1, 1, 64)
+    for seq in [0] + list(range(2, 10)) + [10]:
+        case.packet(2, 2, seq, 64)
+    case.drain()
+    case.check()
+
+    case.step(4, "a lost packet skipped by the gap timeout")
+    period = 64
+    case.write(ADDR_GAP_TIMEOUT, period)
+    case.packet(3, 0, 0, 64)
+    gap = case.packet(3, 0, 2, 64)
+    behind = case.packet(3, 0, 3, 64)
+    case.wait_sent()
+    case.held(gap)
+    case.held(behind)
+    case.skipped_at(gap, 2 * period - 20, 0)
+    case.skipped_at(gap, 3 * period + 40, 0)
+    case.drain()
+    case.out(behind)
+    case.packet(3, 0, 1, 64)
+    case.drain()
+    case.check()
+
+    case.step(5, "gap expiry during a packet of the same VC")
+    case.packet(3, 1, 0, 64)
+    filler_gap = case.packet(3, 1, 2, 64)
+    case.idle(60)
+    filler = case.packet(3, 1, 1, 9000)
+    case.skipped_at(filler_gap, 3 * period + 40, 1)
+    case.skipped_at(filler, 40, 1)
+    case.drain()
+    case.packet(3, 2, 0, 64)
+    other_gap = case.packet(3, 2, 2, 64)
+    case.idle(60)
+    other = case.packet(3, 2, 3, 9000)
+    case.skipped_at(other_gap, 3 * period + 40, 2)
+    case.skipped_at(other, 40, 2)
+    case.drain()
+    case.check()
+
+    case.step(6, "a full window released at once while other VCs stream 64-byte packets")
+    case.write(ADDR_GAP_TIMEOUT, 4096)
+    stream = [(source, cls) for source in range(8, 24) for cls in range(4)]
+    next_seq = {vc: 0 for vc in stream}
+    beats = 0
+    for k, seq in enumerate([0] + list(range(9, 1, -1)) + [1] + list(range(10, 18))):
+        case.packet(4, 3, seq, 96)
+        beats += 3
+        for j in range(3):
+            vc = stream[(3 * k + j) % len(stream)]
+            case.packet(vc[0], vc[1], next_seq[vc], 64)
+            next_seq[vc] += 1
+            beats += 2
+    case.measure(beats - 8)
+    case.drain()
+    case.check()
+    return case
+
+
+def build_admission():
+    case = Case("admission", admission_config())
+    plug = (0, 6)
+
+    case.step(1, "thresholds of alpha 1/64, 1/8 and 1 on packets two cycles apart")
+    case.tx(0)
+    case.packet(*plug, 0, 9216)
+    case.write(class_ctrl(0), 0x00)
+    case.write(class_ctrl(1), 0x30)
+    for seq in range(12):
+        case.packet(1, 0, seq, 64)
+    for seq in range(16):
+        case.packet(2, 1, seq, 64)
+    for seq in range(6):
+        case.packet(3, 2, seq, 1024)
+    for source in range(32):
+        case.packet(source, 7, 0, 512)
+    case.packet(4, 3, 0, 9216)
+    case.wait_sent(4000)
+    case.tx(100)
+    case.drain()
+    case.check()
+
+    case.step(2, "the reserve corner: 238 lossy units stored and a 144-unit packet of alpha 8")
+    case.write(class_ctrl(4), 0x90)
+    case.write(class_ctrl(5), 0x90)
+    case.tx(0)
+    case.packet(*plug, 1, 9216)
+    for seq in range(47):
+        case.packet(5, 4, seq, 128)
+    case.packet(6, 5, 0, 9216)
+    for source in range(32):
+        case.packet(source, 7, 1, 512)
+    case.wait_sent(4000)
+    case.tx(100)
+    case.drain()
+    case.check()
+
+    case.step(3, "a lossless packet waits for room when the reserve is too small")
+    case.write(ADDR_RESERVE, 0)
+    for cls in range(5):
+        case.write(class_ctrl(cls), 0x90)
+    case.tx(0)
+    case.packet(*plug, 2, 9216)
+    for cls in range(5):
+        for seq in range(5):
+            case.packet(8 + cls, cls, seq, 896)
+    case.packet(1, 7, 2, 512)
+    case.packet(2, 7, 2, 512)
+    waiting = case.packet(3, 7, 2, 512)
+    case.packet(4, 7, 2, 512)
+    case.wait(300, after_sent=False)
+    case.stalled(waiting)
+    case.tx(100)
+    case.drain()
+    case.check()
+    case.write(ADDR_RESERVE, 256)
+    return case
+
+
+def build_all():
+    return [build_reorder(), build_admission()]
+
+
+def write_case(case, directory=CASES_DIR):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, f"{case.name}.stim.hex"), "w") as handle:
+        handle.write("\n".join(case.stimulus_lines()) + "\n")
+    with open(os.path.join(directory, f"{case.name}.expect.hex"), "w") as handle:
+        handle.write("\n".join(case.expect_lines()) + "\n")
+
+
+if __name__ == "__main__":
+    for built in build_all():
+        write_case(built)
+        fates = [fate for fate, _ in built.model.outcome()]
+        print(f"{built.name}: {len(built.model.packets)} packets, {fates.count('out')} out, "
+              f"{fates.count('dropped')} dropped, {fates.count('late')} late, {len(built.blocks)} checks")

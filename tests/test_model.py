@@ -1,0 +1,126 @@
+"""Checks of the reference model and of the directed cases that the testbench reads."""
+
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cases  # noqa: E402
+from ers_model import AmbiguousCase, Config, Model  # noqa: E402
+
+
+def fates(model, source, cls):
+    return [(packet.seq, packet.fate, packet.rank) for packet in model.packets
+            if packet.source == source and packet.cls == cls]
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {case.name: case for case in cases.build_all()}
+
+
+@pytest.mark.parametrize("name", ["reorder", "admission"])
+def test_case_files_match_the_model(built, name):
+    case = built[name]
+    for suffix, lines in (("stim", case.stimulus_lines()), ("expect", case.expect_lines())):
+        path = os.path.join(ROOT, "tests", "cases", f"{name}.{suffix}.hex")
+        with open(path) as handle:
+            assert handle.read().split() == lines, f"{path} is out of date: run python3 model/cases.py"
+
+
+def test_release_order_within_the_window(built):
+    model = built["reorder"].model
+    ranks = {seq: rank for seq, fate, rank in fates(model, 1, 0) if fate == "out"}
+    assert [ranks[seq] for seq in range(17)] == list(range(17))
+    assert [fate for _, fate, _ in fates(model, 1, 0)].count("late") == 2
+    assert fates(model, 6, 4)[0] == (200, "out", 0)
+
+
+def test_window_overflow(built):
+    model = built["reorder"].model
+    overflow = fates(model, 2, 1)
+    assert [seq for seq, fate, _ in sorted(overflow, key=lambda item: item[2]) if fate == "out"] == \
+        [0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12]
+    assert overflow[-1] == (1, "late", -1)
+    assert all(fate == "out" for _, fate, _ in fates(model, 2, 2))
+    block = built["reorder"].blocks[2]
+    assert block[5 * 1 + 4] == 2 and block[5 * 2 + 4] == 1
+
+
+def test_gap_timeout_and_expiry_during_a_packet(built):
+    case = built["reorder"]
+    skipped_reads = [word & 0xFFFFFFFFFFFFFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
+    expected = [(word >> 16) & 0xFFFF for word in skipped_reads]
+    assert expected == [0, 1, 2, 2, 1, 2]
+    assert all(fate == "out" for _, fate, _ in fates(case.model, 3, 1))
+    assert [seq for seq, _, rank in sorted(fates(case.model, 3, 1), key=lambda item: item[2])] == [0, 1, 2]
+
+
+def test_reserve_corner_drops_the_large_lossy_packet(built):
+    model = built["admission"].model
+    corner = [packet for packet in model.packets if packet.source == 6 and packet.cls == 5]
+    assert [packet.fate for packet in corner] == ["dropped"]
+    lossless = [packet for packet in model.packets if packet.cls == 7]
+    assert len(lossless) == 68 and all(packet.fate == "out" for packet in lossless)
+
+
+def test_thresholds_on_back_to_back_packets(built):
+    model = built["admission"].model
+    assert [fate for _, fate, _ in fates(model, 1, 0)] == ["out"] * 2 + ["dropped"] * 10
+    assert [fate for _, fate, _ in fates(model, 2, 1)] == ["out"] * 13 + ["dropped"] * 3
+    assert [fate for _, fate, _ in fates(model, 3, 2)] == ["out"] * 4 + ["dropped"] * 2
+
+
+def test_drop_returns_follow_the_dropped_units(built):
+    block = built["admission"].blocks[0]
+    lane1 = block[42:]
+    assert lane1[1 * 8 + 0] == 10
+    assert lane1[2 * 8 + 1] == 3
+    assert lane1[3 * 8 + 2] == 32
+    assert lane1[4 * 8 + 3] == 144
+
+
+def test_late_duplicate_takes_no_room():
+    model = Model(Config())
+    model.packet(0, 0, 0, 64)
+    late = model.packet(0, 0, 0, 9216)
+    assert late.fate == "late" and model.occupancy[0] == 1
+    assert model.counters.lane1[0] == 144 and model.counters.admitted[0] == 1
+
+
+def test_first_packet_of_an_invalid_record_is_in_order():
+    model = Model(Config())
+    first = model.packet(5, 3, 77, 64)
+    second = model.packet(5, 3, 76, 64)
+    assert (first.fate, first.rank) == ("out", 0)
+    assert second.fate == "late"
+
+
+def test_timing_that_the_specification_leaves_free_is_refused():
+    config = Config()
+    config.gap_timeout = 64
+    model = Model(config)
+    model.packet(0, 0, 0, 64)
+    model.packet(0, 0, 2, 64)
+    model.idle(140)
+    with pytest.raises(AmbiguousCase):
+        model.packet(0, 0, 1, 64)
+
+
+def test_lossless_packet_waits_and_is_never_dropped():
+    config = Config()
+    config.lossless[7] = True
+    config.alpha_exp = [9] * 8
+    model = Model(config)
+    model.tx(0)
+    for cls in range(7):
+        for seq in range(5 if cls < 6 else 1):
+            model.packet(1, cls, seq, 1024)
+    assert model.free == 16
+    waiting = model.packet(2, 7, 0, 2048)
+    assert waiting.fate is None and waiting.waiting
+    model.tx(100)
+    assert waiting.fate == "out" and model.counters.dropped[7] == 0
