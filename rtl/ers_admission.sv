@@ -22,6 +22,7 @@ module ers_admission
   input  logic [LENGTH_BITS-1:0] sop_len,
   input  logic sop_epoch,
   input  logic late,
+  input  logic decision_hold,
 
   // Decision
   output logic decision_stall,
@@ -133,7 +134,7 @@ module ers_admission
 
   // The late flag of the first cycle comes from the memory, so only a later cycle may use it to end a wait
   assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late);
-  assign decision_valid = deciding & ~decision_stall;
+  assign decision_valid = deciding & ~decision_stall & ~decision_hold;
   assign decision_admit = packet_lossless | (below_threshold & fits_shared);
   assign decision_keep = decision_valid & decision_admit & ~late;
   assign added_units = decision_keep ? {2'd0, packet_units} : 10'd0;

@@ -22,6 +22,7 @@ module ers_ingress
 
   // Packet start
   input  logic sop_allow,
+  input  logic beat_hold,
   output logic sop_take,
   output logic [SOURCE_BITS-1:0] sop_src,
   output logic [CLASS_BITS-1:0] sop_cls,
@@ -171,9 +172,9 @@ module ers_ingress
     if (~in_packet) begin
       take = head_valid & (~head_sop | (sop_allow & ~unit_blocked));
     end else if (waiting) begin
-      take = head_valid & ~decision_stall & ~unit_blocked;
+      take = head_valid & ~decision_stall & ~beat_hold & ~unit_blocked;
     end else begin
-      take = head_valid & ~unit_blocked;
+      take = head_valid & ~beat_hold & ~unit_blocked;
     end
   end
 

@@ -28,6 +28,7 @@ module ers_link
   input  logic [22:0] batch_content,
   input  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
   output logic batch_space,
+  output logic batch_space_two,
 
   // Drain walk
   input  logic drain_claim,
@@ -121,6 +122,7 @@ module ers_link
 
   // Queue release batches
   assign batch_space = (32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH);
+  assign batch_space_two = (32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (batch_valid) begin

@@ -15,6 +15,7 @@ module ers_resequencer
   input  logic [SOURCE_BITS-1:0] sop_src,
   input  logic [CLASS_BITS-1:0] sop_cls,
   input  logic [SEQ_BITS-1:0] sop_seq,
+  input  logic decision_stall,
   input  logic decision_valid,
   input  logic decision_admit,
   output logic late,
@@ -33,6 +34,8 @@ module ers_resequencer
   output logic [22:0] batch_content,
   output logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
   input  logic batch_space,
+  input  logic batch_space_two,
+  output logic expiry_active,
 
   // Lost numbers
   output logic count_skip,
@@ -60,6 +63,7 @@ module ers_resequencer
   logic admit_held;
   logic late_held;
   logic read_first;
+  logic packet_read;
   logic [RECORD_BITS-1:0] record_held;
   logic packet_write;
   logic arrival_admit;
@@ -148,6 +152,7 @@ module ers_resequencer
     if (reset) begin
       in_packet <= 1'b0;
       read_first <= 1'b0;
+      packet_read <= 1'b0;
       expiry_write <= 1'b0;
     end else begin
       if (sop_take) begin
@@ -156,6 +161,7 @@ module ers_resequencer
         in_packet <= 1'b0;
       end
       read_first <= sop_take | expiry_start;
+      packet_read <= sop_take;
       expiry_write <= expiry_start;
     end
   end
@@ -168,7 +174,7 @@ module ers_resequencer
     if (expiry_start) begin
       expiry_index <= candidate;
     end
-    if (read_first) begin
+    if (packet_read) begin
       record_held <= memory_read_data;
     end
     if (decision_valid) begin
@@ -410,7 +416,7 @@ module ers_resequencer
       end
     end
 
-    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3);
+    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & (record_index == index));
   end
 
   // Find the next expired record one cycle ahead
@@ -465,9 +471,10 @@ module ers_resequencer
     end
   end
 
-  // Steal two state memory cycles between packets for an expiry
-  assign expiry_start = core_ready & candidate_valid & ~in_packet & ~expiry_write & batch_space & ~(wrote_last & (wrote_index == candidate));
-  assign sop_allow = core_ready & ~in_packet & ~expiry_start & ~expiry_write & batch_space;
+  // Steal two state memory cycles between packets, or while a packet waits for room on another VC
+  assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & ~(wrote_last & (wrote_index == candidate)) & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
+  assign expiry_active = expiry_start | expiry_write;
+  assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
 
   // Count the lost numbers one at a time per class
   always_ff @(posedge clk) begin
