@@ -141,7 +141,11 @@ def admission_config():
 
 
 def reorder_config():
+    """The configuration that the testbench writes before releasing the resets for test=reorder."""
     config = Config()
+    config.lossless[7] = True
+    config.init_grant[7] = 8
+    config.reserve = 256
     config.flight_time = 200
     return config
 
@@ -176,20 +180,23 @@ def build_reorder():
     case.drain()
     case.check()
 
-    case.step(4, "a lost packet skipped by the gap timeout")
+    case.step(4, "a lost packet on a lossless VC skipped by the gap timeout under a 64-byte stream")
     period = 64
     case.write(ADDR_GAP_TIMEOUT, period)
-    case.packet(3, 0, 0, 64)
-    gap = case.packet(3, 0, 2, 64)
-    behind = case.packet(3, 0, 3, 64)
-    case.wait_sent()
+    case.packet(3, 7, 0, 64)
+    gap = case.packet(3, 7, 2, 64)
+    behind = case.packet(3, 7, 3, 64)
+    stream = [(source, cls) for source in range(8, 32) for cls in range(4)]
+    for k in range(160):
+        source, cls = stream[k % len(stream)]
+        case.packet(source, cls, k // len(stream), 64)
     case.held(gap)
     case.held(behind)
-    case.skipped_at(gap, 2 * period - 20, 0)
-    case.skipped_at(gap, 3 * period + 40, 0)
+    case.skipped_at(gap, 2 * period - 20, 7)
+    case.skipped_at(gap, 3 * period + 40, 7)
     case.drain()
     case.out(behind)
-    case.packet(3, 0, 1, 64)
+    case.packet(3, 7, 1, 64)
     case.drain()
     case.check()
 
@@ -213,7 +220,7 @@ def build_reorder():
     case.step(6, "a full window released at once while other VCs stream 64-byte packets")
     case.write(ADDR_GAP_TIMEOUT, 4096)
     stream = [(source, cls) for source in range(8, 24) for cls in range(4)]
-    next_seq = {vc: 0 for vc in stream}
+    next_seq = {vc: 2 for vc in stream}
     beats = 0
     for k, seq in enumerate([0] + list(range(9, 1, -1)) + [1] + list(range(10, 18))):
         case.packet(4, 3, seq, 96)

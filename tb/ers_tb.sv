@@ -353,6 +353,8 @@ module ers_tb;
   int traffic_length_mode = 0;
   int traffic_lossless_limit = 1024;
   int next_seq [VCS];
+  int gap_source = 31;
+  int gap_first = 0;
 
   // Programs of the reference model
   logic [63:0] program_words [PROGRAM_WORDS];
@@ -1422,9 +1424,11 @@ module ers_tb;
       5: length = 256;
       6: length = 96;
       default: begin
-        if (roll < 20) length = 64;
-        else if (roll < 30) length = 65;
-        else if (roll < 40) length = 96;
+        if (roll < 18) length = 64;
+        else if (roll < 28) length = 65;
+        else if (roll < 36) length = 96;
+        else if (roll < 38) length = 1500;
+        else if (roll < 40) length = chance(50) ? MAX_LENGTH : 1500;
         else if (roll < 60) length = random_range(64, 256);
         else if (roll < 80) length = random_range(257, 1024);
         else if (roll < 95) length = random_range(1025, 2048);
@@ -1701,7 +1705,7 @@ module ers_tb;
         write_register(ADDR_RESERVE, 256);
         for (int c = 0; c < CLASSES; c++) write_register(class_address(c, QUANTUM), 1024 << (c % 3));
       end
-      "admission": begin
+      "admission", "reorder": begin
         set_lossless(7, 8);
         write_register(ADDR_RESERVE, 256);
       end
@@ -2269,6 +2273,7 @@ module ers_tb;
 
   // Lossless conservation, lossy grants and floor, lane 1 returns, and the credit bound under load
   task automatic test_credits();
+    traffic_source_high = gap_source - 1;
     traffic_lossless_limit = 256;
     traffic_reorder_percent = 20;
     traffic_on = 1'b1;
@@ -2285,10 +2290,46 @@ module ers_tb;
     traffic_on = 1'b0;
     tx_ready_percent = 100;
     wait_quiet(100000);
+    check_credits_final();
+
+    note("lossy grants with 192 units held by a gap: every other lossy VC comes back to 144 credits");
+    traffic_length_mode = 0;
+    hold_units_by_gap();
+    traffic_on = 1'b1;
+    traffic_classes = 8'hfe;
+    repeat (3000) @(posedge clk_core);
+    traffic_on = 1'b0;
+    wait_quiet(100000);
+    for (int v = 0; v < VCS; v++) begin
+      if (v % CLASSES == 0 || class_lossless(v % CLASSES)) continue;
+      if (balance[v] != LOSSY_FLOOR) begin
+        fail($sformatf("lossy VC %0d holds %0d credits while the buffer is nearly full", v, balance[v]));
+        break;
+      end
+    end
+    release_gap();
+    wait_quiet(100000);
     note($sformatf("%0d grant entries and %0d drop entries", grant_entries, drop_entries));
     if (drop_entries == 0) fail("no lane 1 return seen");
     check_credits_final();
     check_counters();
+  endtask
+
+  // Hold three 4,096-byte packets of class 0 behind a missing sequence number
+
+  task automatic hold_units_by_gap();
+    int vc;
+    vc = vc_of(gap_source, 0);
+    write_register(class_address(0, CTRL), 32'h90);
+    gap_first = next_seq[vc];
+    balance[vc] -= 3 * 64 + 1;
+    if (balance[vc] < 0) fail("gap VC lacks the credits for the held packets");
+    for (int k = 1; k <= 3; k++) send_queue.push_back(new_packet(gap_source, 0, gap_first + k, 4096, bench_epoch, MUST_PASS));
+    next_seq[vc] = (gap_first + 4) & 255;
+  endtask
+
+  task automatic release_gap();
+    send_queue.push_back(new_packet(gap_source, 0, gap_first, 64, bench_epoch, MUST_PASS));
   endtask
 
   // Sustained 64 and 96-byte streams after an egress pause keep both ports at full rate
@@ -2356,6 +2397,16 @@ module ers_tb;
     wait_grants(1'b1);
     repeat (1500) @(posedge clk_core);
 
+    note("old-epoch lossless packets delayed past the resync");
+    traffic_on = 1'b0;
+    while (!source_idle()) @(posedge clk_core);
+    apply_reset(1'b0, 1'b0, 1'b1, 10);
+    while (resync_pending) @(posedge clk_core);
+    send_old_packets(7, 6);
+    wait_grants(1'b1);
+    traffic_on = 1'b1;
+    repeat (1000) @(posedge clk_core);
+
     note("cfg reset alone during a write whose response is held");
     cfg_reset_in_write();
     repeat (1500) @(posedge clk_core);
@@ -2383,8 +2434,12 @@ module ers_tb;
     traffic_queue_depth = 4;
     repeat (1500) @(posedge clk_core);
 
-    note("all three resets together: configuration back to reset values, epoch 0");
+    note("all three resets together with packets of epoch 0 still to arrive");
+    if (bench_epoch !== 1'b0) fail("the reset sequence should leave epoch 0 before the full reset");
+    traffic_queue_depth = 8;
+    repeat (100) @(posedge clk_core);
     apply_reset(1'b1, 1'b1, 1'b1, 10);
+    traffic_queue_depth = 4;
     for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
     check_register(ADDR_RESERVE);
     check_register(ADDR_FLIGHT_TIME);
@@ -2394,6 +2449,18 @@ module ers_tb;
     wait_quiet(100000);
     check_credits_final();
     check_counters();
+  endtask
+
+  // Send lossless packets on the epoch before the current one; they use no credit of the new epoch
+  task automatic send_old_packets(int cls, int count);
+    int id;
+    int vc;
+    for (int k = 0; k < count; k++) begin
+      vc = vc_of(k, cls);
+      id = new_packet(k, cls, next_seq[vc], 512, !bench_epoch, MUST_PASS);
+      next_seq[vc] = (next_seq[vc] + 1) & 255;
+      send_queue.push_back(id);
+    end
   endtask
 
   // A cfg reset while a write response is held keeps the write; a read waits in the first cycle after

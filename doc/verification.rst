@@ -1,0 +1,163 @@
+Tunja-ERS verification
+======================
+
+The top-level testbench ``ers_tb`` (``tb/ers_tb.sv`` with the package ``tb/ers_tb_pkg.sv``) drives every port
+of ``ers`` as the fabric, the egress packet processor, the ingress traffic manager and the configuration master
+would, and checks every output against the interface specification in each cycle in which the specification
+defines it. It was written from ``interface.rst`` and not from the RTL. A packet-level reference model in
+Python (``model/ers_model.py``) writes the directed programs in ``tests/cases/`` together with the outcome it
+expects, and the testbench compares the block with them. Random traffic is checked by a scoreboard inside the
+testbench, so that no run needs DPI or writes a file.
+
+Running the testbench
+---------------------
+
+Each run is selected by a plusarg and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failing
+check prints ``BENCH FAIL`` with the clk_core cycle and stops the run. Both simulators run it from the
+repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - Selects the run (see the table below)
+   * - ``+period_ns=P``
+     - clk_core period in ns, 0.8889 by default. clk_cfg is generated at twice the period with aligned rising
+       edges, clk_fab at 1.0 ns from an odd phase, and scan_clk at 10 ns.
+   * - ``+seed=N``
+     - Seed of the testbench's own random generator, 1 by default. Both simulators draw the same stimulus.
+   * - ``+max_errors=N``
+     - Number of failing checks before the run stops, 1 by default
+   * - ``+watchdog=N``
+     - clk_core cycles after which a hung run fails, 300,000 by default
+   * - ``+window=N``
+     - Measuring window of ``test=workload`` in clk_core cycles, 6,000 by default
+
+You regenerate the directed programs after a change of the model with ``python3 model/cases.py``, and you
+check the model and the programs with ``python3 -m pytest tests/test_model.py``. A case whose outcome would
+depend on timing that the specification leaves free (an expiry that may fall before or after an event, an
+admission that depends on how far the drain has gone) is refused by the model with ``AmbiguousCase`` instead
+of being predicted.
+
+Checks in every run
+-------------------
+
+These checks run all the time, in every run.
+
+* Every beat on ``tx_`` is compared bit for bit with the beat that was sent on ``rx_``, including the bytes
+  past the end of the packet, together with ``tx_sop``, ``tx_eop``, ``tx_empty`` and the tags. The beat data
+  carry the packet's number, so a packet is identified from its first beat.
+* ``tx_`` outputs stay unchanged while ``tx_valid`` is 1 and ``tx_ready`` is 0, and ``tx_sop`` and
+  ``tx_eop`` are 0 while ``tx_valid`` is 0. A packet leaves only after its EOP was accepted on ``rx_``.
+* Order. The testbench keeps its own resequencer with the rules of the specification and predicts the order
+  of every class queue. Each packet must leave in that order, and every packet passed over must be one that
+  admission was allowed to drop. A lossless packet that does not leave fails the run.
+* Credits. The testbench holds the credits of every VC as the sources do and never sends without them. A
+  VC never holds more than its initial grant. Every lossless unit is granted back within 8 clk_core cycles
+  plus 6 clk_fab cycles of the transfer of its last beat on ``tx_``. Every dropped packet of the current epoch
+  must find its lane 1 return, with its exact count, within 10 clk_core cycles plus 6 clk_fab cycles of its
+  SOP, and no return may be left over. Lossy grants never exceed the freed units, with the four units that
+  can be read out ahead of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC whose
+  initial grant exceeds 144 holds between 144 and that grant).
+* Credit entries. Idle lanes carry zeros, counts are never 0, a resync entry carries no grant, and
+  ``cr_epoch`` is 0 without ``cr_resync``. No entry appears between a core or fab reset and its resync, none
+  within FLIGHT_TIME less 6 clk_fab cycles after the resync, and a resync needs a reset before it. The new
+  epoch toggles, or is 0 after all three resets, and a resync never opens an epoch while lossless units of
+  that epoch value are still buffered.
+* The initial grants give every VC exactly CLASS_INIT_GRANT of its class, and STATUS shows the epoch seen at
+  the pins and the end of the initial grants within 2,048 clk_core cycles of the window.
+* Pass-through. ``pt_out_data`` equals ``pt_in_data`` of exactly two clk_fab cycles before, and 0 while
+  either register is in reset.
+* Resets. No transfer is accepted on ``rx_`` in the core reset or up to edge 258 after it, and a waiting beat
+  is accepted by edge 266. ``tx_valid`` is 0 in the core reset, the ``cr_`` valid outputs are 0 in the fab
+  reset and within 4 clk_fab cycles of a core reset, and the AXI4-Lite ready and valid outputs are 0 in the
+  cfg reset with no handshake up to edge 2 and a waiting request taken by edge 5.
+* AXI4-Lite. Responses are held until their handshake, ready outputs are 1 while a channel is idle and 0
+  from a handshake until its response is taken, ``cfg_bvalid`` and ``cfg_rvalid`` come within 4 clk_cfg
+  cycles, and no response comes without a request. Control outputs are never unknown after reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What it drives and checks
+     - Review rows and cases
+   * - ``test=workload``
+     - Random traffic on every VC at full rate on both ports, with reordering within the window, lengths from
+       64 to 9,216 bytes (64, 65, 96, 1,500 and 9,216 among them) and a lossless class. Prints
+       ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE egress_beats_per_kcycle`` over a 6,000-cycle window and
+       fails below 1,000 each. Counters are read while traffic runs and held to the testbench's counts within
+       their 8-cycle lag. This run gives the activity for power.
+     - R1, R2
+   * - ``test=reorder``
+     - Model program: hold and release within the window, the first packet of an invalid record, late
+       duplicates behind E and of a held number, overflow with lost numbers and with every number held, a lost
+       packet on a lossless VC skipped by the gap timeout under a 64-byte stream (SKIPPED read before 2 and
+       after 3 periods), an expiry that falls due during a 9,000-byte packet of the same VC (one that fills
+       the gap and one that does not), and a full window of 96-byte packets released at once while 64-byte
+       packets of other VCs stream, with no ingress stall.
+     - R3, R6, S1, S3
+   * - ``test=admission``
+     - Model program with tx paused behind a 9,216-byte packet: thresholds of alpha 1/64, 1/8 and 1 on
+       back-to-back packets (so each decision must see the one before within two cycles), the reserve corner
+       of the review (238 lossy units, a 144-unit packet of alpha 8 dropped, then every lossless VC fills the
+       reserve without waiting), and a lossless packet that waits for room with ``rx_ready`` low from its
+       first three beats while the buffer is nearly full. Then 64-byte streams during an egress pause
+       followed by 96-byte streams, with and without input bubbles, with no ingress stall and no egress gap.
+     - R1, R5, S2, S5
+   * - ``test=shaping``
+     - Token buckets of 4 and 8 bytes a cycle held to their rate over 8,000 cycles, then the shares of three
+       classes with quanta of 512, 1,024 and 2,048 bytes with ``tx_ready`` at one half, each within its
+       quantum plus two packets of its proportional share.
+     - Drain rules
+   * - ``test=credits``
+     - Two lossless classes filling a reserve of 256, a lossy class with an initial grant of 300, tx paused so
+       that lossless and lossy units fill the buffer, then lossy 64-byte packets dropped while the lossless
+       backlog drains with ``tx_ready`` at 60 percent. Then 192 units held behind a gap while lossy traffic
+       runs, after which every other lossy VC must hold 144 credits.
+     - R4, S4, S5
+   * - ``test=resets``
+     - Each reset alone in mid-traffic: a core reset with an AXI4-Lite write and counter reads during it, a
+       fab reset, old-epoch lossless packets sent after the resync, a cfg reset while a write response is held
+       with a read waiting in the first cycle after it, two fab resets while units of the first epoch stay
+       buffered (no resync may come until they leave), a core reset with old-epoch packets still to arrive, and
+       all three resets with packets of epoch 0 still to arrive. Configuration, counters, epochs, credits per
+       VC and order are checked throughout.
+     - R7, R8, R9, S3, S6
+   * - ``test=axi``
+     - Reset value of every register, byte lanes and field masks of every writable register, ignored address
+       bits, SLVERR on every read-only and unmapped address with data 0 on reads, a read and a write of one
+       register at one edge (old value) and of different registers, back-to-back accesses with random ready and
+       skew, a second request on a busy channel, and W before AW.
+     - Register map
+   * - ``test=backpressure``
+     - Random traffic with ``tx_ready`` at one half, one in eight, a pause of 4,000 cycles and nine in ten with
+       input bubbles, then counters and credits at rest.
+     - Drops, lossless never dropped
+   * - ``test=passthrough``
+     - All-ones, all-zeros, walking one and walking zero, then random data with light traffic and a fab reset.
+       The pass-through check itself runs in every run.
+     - Pass-through bound
+
+What is not checked
+-------------------
+
+* The exact value of a lossy grant. The free-unit count F that it uses is not visible at the ports, so each
+  grant is held only to the freed units, and the floor is checked by the credits at rest and while 192 units
+  are held.
+* The order between classes, apart from the shares and rates of ``test=shaping``, and the latency from
+  ``rx_`` to ``tx_``, which the specification leaves free.
+* The bound of 8 clk_core cycles from a dequeue to the credit FIFO on its own. The dequeue is not visible, so
+  the testbench checks the bound that the specification gives from the transfer on ``tx_``.
+* Which bank a unit goes to. Bank balance is seen only through throughput and through the nearly full buffer
+  of ``test=admission``.
+* Scan shift, ``scan_out`` and the clock muxes, which other checks of the project cover.
+* Configuration changes of the lossless bit, RESERVE or CLASS_INIT_GRANT without a following reset, apart
+  from the deliberate reserve change of the admission program.
