@@ -16,7 +16,10 @@ module ers
   input  logic [255:0] rx_data,
   input  logic rx_sop,
   input  logic rx_eop,
+  // The empty count of a supported packet follows from its length, so only rx_len is used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0] rx_empty,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0] rx_src,
   input  logic [2:0] rx_cls,
   input  logic [7:0] rx_seq,
@@ -74,7 +77,10 @@ module ers
   // Scan
   input  logic scan_mode,
   input  logic scan_en,
+  // The scan inputs reach the chains once the layout stitches them
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0] scan_out
 );
 
@@ -205,6 +211,331 @@ module ers
   logic init_done;
 
   // Packet datapath
+  // Ingress to admission and resequencer
+  logic sop_allow;
+  logic sop_take;
+  logic [4:0] sop_src;
+  logic [2:0] sop_cls;
+  logic [7:0] sop_seq;
+  logic [13:0] sop_len;
+  logic sop_epoch;
+  logic decision_stall;
+  logic decision_valid;
+  logic decision_admit;
+  logic decision_keep;
+  logic [7:0] packet_units;
+  logic packet_epoch;
+  logic packet_lossless;
+  logic late;
+  logic eop_take;
+  logic [8:0] packet_head;
+  logic [8:0] packet_tail;
+  logic [22:0] packet_tail_content;
+  logic packet_end;
+
+  // Ingress to free list and buffer
+  logic alloc_follow;
+  logic [2:0] alloc_class;
+  logic alloc_previous_bank;
+  logic alloc_commit;
+  logic [8:0] alloc_index;
+  logic push_valid;
+  logic [511:0] push_data;
+  logic [8:0] push_index;
+  logic [31:0] push_link;
+  logic push_last;
+  logic push_ready;
+
+  // Buffer to link manager
+  logic write_bank;
+  logic link_write_valid;
+  logic [7:0] link_write_address;
+  logic [31:0] link_write_data;
+  logic packet_written;
+
+  // Resequencer releases to link manager
+  logic batch_valid;
+  logic [2:0] batch_class;
+  logic [9:0] batch_items;
+  logic [9:0] batch_direct;
+  logic [8:0] batch_head;
+  logic [8:0] batch_tail;
+  logic [22:0] batch_content;
+  logic [71:0] batch_tails;
+  logic batch_space;
+  logic batch_space_two;
+  logic expiry_active;
+
+  // Drain walk
+  logic drain_claim;
+  logic read_valid;
+  logic [8:0] read_index;
+  logic [2:0] read_class;
+  logic [31:0] drain_link_data;
+  logic [NUM_CLASSES-1:0] queue_valid;
+  logic [NUM_CLASSES*9-1:0] queue_head;
+  logic [NUM_CLASSES-1:0] queue_head_readable;
+  logic [511:0] read_data;
+
+  // Drain to egress and free list
+  logic unit_valid;
+  logic unit_first;
+  logic unit_last;
+  logic unit_two_beats;
+  logic [4:0] unit_empty;
+  logic [4:0] unit_src;
+  logic [2:0] unit_cls;
+  logic [13:0] unit_len;
+  logic unit_sent;
+  logic [8:0] freed_index;
+  logic freed_lossless;
+
+  ers_ingress u_ingress (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .core_ready(core_ready),
+    .rx_data(rx_data),
+    .rx_sop(rx_sop),
+    .rx_eop(rx_eop),
+    .rx_src(rx_src),
+    .rx_cls(rx_cls),
+    .rx_seq(rx_seq),
+    .rx_len(rx_len),
+    .rx_epoch(rx_epoch),
+    .rx_valid(rx_valid),
+    .rx_ready(rx_ready),
+    .sop_allow(sop_allow),
+    .beat_hold(expiry_active),
+    .sop_take(sop_take),
+    .sop_src(sop_src),
+    .sop_cls(sop_cls),
+    .sop_seq(sop_seq),
+    .sop_len(sop_len),
+    .sop_epoch(sop_epoch),
+    .decision_stall(decision_stall),
+    .decision_valid(decision_valid),
+    .decision_keep(decision_keep),
+    .packet_units(packet_units),
+    .packet_epoch(packet_epoch),
+    .packet_lossless(packet_lossless),
+    .eop_take(eop_take),
+    .packet_head(packet_head),
+    .packet_tail(packet_tail),
+    .packet_tail_content(packet_tail_content),
+    .packet_end(packet_end),
+    .alloc_follow(alloc_follow),
+    .alloc_class(alloc_class),
+    .alloc_previous_bank(alloc_previous_bank),
+    .alloc_commit(alloc_commit),
+    .alloc_index(alloc_index),
+    .push_valid(push_valid),
+    .push_data(push_data),
+    .push_index(push_index),
+    .push_link(push_link),
+    .push_last(push_last),
+    .push_ready(push_ready),
+    .count_rx_beat(count_rx_beat)
+  );
+
+  ers_admission u_admission (
+    .clk(core_clk),
+    .reset(core_reset),
+    .cfg_lossless(cfg_lossless),
+    .cfg_alpha_exp(cfg_alpha_exp),
+    .cfg_reserve(cfg_reserve),
+    .current_epoch(current_epoch),
+    .accept_as_old(accept_as_old),
+    .sop_take(sop_take),
+    .sop_src(sop_src),
+    .sop_cls(sop_cls),
+    .sop_len(sop_len),
+    .sop_epoch(sop_epoch),
+    .late(late),
+    .decision_hold(expiry_active),
+    .decision_stall(decision_stall),
+    .decision_valid(decision_valid),
+    .decision_admit(decision_admit),
+    .decision_keep(decision_keep),
+    .packet_units(packet_units),
+    .packet_epoch(packet_epoch),
+    .packet_lossless(packet_lossless),
+    .free_valid(unit_freed),
+    .free_cls(freed_cls),
+    .free_epoch(freed_epoch),
+    .free_lossless(freed_lossless),
+    .free_units(free_units),
+    .old_epoch_empty(old_epoch_empty),
+    .old_lossless_empty(old_lossless_empty),
+    .drop_valid(drop_valid),
+    .drop_src(drop_src),
+    .drop_cls(drop_cls),
+    .drop_units(drop_units),
+    .drop_epoch(drop_epoch),
+    .count_admit(count_admit),
+    .count_admit_cls(count_admit_cls),
+    .count_drop(count_drop),
+    .count_drop_cls(count_drop_cls),
+    .count_late(count_late),
+    .count_late_cls(count_late_cls)
+  );
+
+  ers_free_list u_free_list (
+    .clk(core_clk),
+    .reset(core_reset),
+    .alloc_follow(alloc_follow),
+    .alloc_class(alloc_class),
+    .alloc_previous_bank(alloc_previous_bank),
+    .alloc_commit(alloc_commit),
+    .alloc_index(alloc_index),
+    .free_valid(unit_freed),
+    .free_index(freed_index)
+  );
+
+  ers_resequencer u_resequencer (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .cfg_gap_timeout(cfg_gap_timeout),
+    .core_ready(core_ready),
+    .sop_allow(sop_allow),
+    .sop_take(sop_take),
+    .sop_src(sop_src),
+    .sop_cls(sop_cls),
+    .sop_seq(sop_seq),
+    .decision_stall(decision_stall),
+    .decision_valid(decision_valid),
+    .decision_admit(decision_admit),
+    .late(late),
+    .eop_take(eop_take),
+    .packet_head(packet_head),
+    .packet_tail(packet_tail),
+    .packet_tail_content(packet_tail_content),
+    .batch_valid(batch_valid),
+    .batch_class(batch_class),
+    .batch_items(batch_items),
+    .batch_direct(batch_direct),
+    .batch_head(batch_head),
+    .batch_tail(batch_tail),
+    .batch_content(batch_content),
+    .batch_tails(batch_tails),
+    .batch_space(batch_space),
+    .batch_space_two(batch_space_two),
+    .expiry_active(expiry_active),
+    .count_skip(count_skip),
+    .count_skip_cls(count_skip_cls)
+  );
+
+  ers_buffer u_buffer (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .write_bank(write_bank),
+    .push_valid(push_valid),
+    .push_data(push_data),
+    .push_index(push_index),
+    .push_link(push_link),
+    .push_last(push_last),
+    .push_ready(push_ready),
+    .link_write_valid(link_write_valid),
+    .link_write_address(link_write_address),
+    .link_write_data(link_write_data),
+    .packet_written(packet_written),
+    .read_valid(read_valid),
+    .read_index(read_index),
+    .read_data(read_data)
+  );
+
+  ers_link u_link (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .write_bank(write_bank),
+    .unit_write_valid(link_write_valid),
+    .unit_write_address(link_write_address),
+    .unit_write_data(link_write_data),
+    .packet_written(packet_written),
+    .packet_end(packet_end),
+    .batch_valid(batch_valid),
+    .batch_class(batch_class),
+    .batch_items(batch_items),
+    .batch_direct(batch_direct),
+    .batch_head(batch_head),
+    .batch_tail(batch_tail),
+    .batch_content(batch_content),
+    .batch_tails(batch_tails),
+    .batch_space(batch_space),
+    .batch_space_two(batch_space_two),
+    .drain_claim(drain_claim),
+    .drain_read_valid(read_valid),
+    .drain_read_index(read_index),
+    .drain_read_class(read_class),
+    .drain_link_data(drain_link_data),
+    .queue_valid(queue_valid),
+    .queue_head(queue_head),
+    .queue_head_readable(queue_head_readable)
+  );
+
+  ers_drain u_drain (
+    .clk(core_clk),
+    .reset(core_reset),
+    .cfg_quantum(cfg_quantum),
+    .cfg_rate(cfg_rate),
+    .cfg_burst(cfg_burst),
+    .write_bank(write_bank),
+    .queue_valid(queue_valid),
+    .queue_head(queue_head),
+    .queue_head_readable(queue_head_readable),
+    .link_data(drain_link_data),
+    .drain_claim(drain_claim),
+    .read_valid(read_valid),
+    .read_index(read_index),
+    .read_class(read_class),
+    .unit_valid(unit_valid),
+    .unit_first(unit_first),
+    .unit_last(unit_last),
+    .unit_two_beats(unit_two_beats),
+    .unit_empty(unit_empty),
+    .unit_src(unit_src),
+    .unit_cls(unit_cls),
+    .unit_len(unit_len),
+    .unit_sent(unit_sent),
+    .unit_freed(unit_freed),
+    .freed_index(freed_index),
+    .freed_src(freed_src),
+    .freed_cls(freed_cls),
+    .freed_epoch(freed_epoch),
+    .freed_lossless(freed_lossless)
+  );
+
+  ers_egress u_egress (
+    .clk(core_clk),
+    .reset(core_reset),
+    .scan_en(scan_en),
+    .unit_valid(unit_valid),
+    .unit_data(read_data),
+    .unit_first(unit_first),
+    .unit_last(unit_last),
+    .unit_two_beats(unit_two_beats),
+    .unit_empty(unit_empty),
+    .unit_src(unit_src),
+    .unit_cls(unit_cls),
+    .unit_len(unit_len),
+    .unit_sent(unit_sent),
+    .tx_data(tx_data),
+    .tx_sop(tx_sop),
+    .tx_eop(tx_eop),
+    .tx_empty(tx_empty),
+    .tx_src(tx_src),
+    .tx_cls(tx_cls),
+    .tx_len(tx_len),
+    .tx_valid(tx_valid),
+    .tx_ready(tx_ready),
+    .count_sent(count_sent),
+    .count_sent_cls(count_sent_cls),
+    .count_tx_beat(count_tx_beat)
+  );
+
 
   // Credit engine
   logic fifo_almost_full;
