@@ -137,27 +137,44 @@ module ers_admission
   assign decision_valid = deciding & ~decision_stall & ~decision_hold;
   assign decision_admit = packet_lossless | (below_threshold & fits_shared);
   assign decision_keep = decision_valid & decision_admit & ~late;
-  assign added_units = decision_keep ? {2'd0, packet_units} : 10'd0;
+  assign added_units = {2'd0, packet_units};
 
-  // Update the counts for admissions and read-outs
+  // Update the counts for admissions and read-outs, with both outcomes formed before the late flag arrives
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_occupancy
+    logic [9:0] without;
+    logic [9:0] with_packet;
+
+    assign without = occupancy[class_index] - {9'd0, free_valid & (free_cls == class_index)};
+    assign with_packet = without + added_units;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         occupancy[class_index] <= 10'd0;
+      end else if (decision_keep & (packet_class == class_index)) begin
+        occupancy[class_index] <= with_packet;
       end else begin
-        occupancy[class_index] <= occupancy[class_index] + ((packet_class == class_index) ? added_units : 10'd0) - {9'd0, free_valid & (free_cls == class_index)};
+        occupancy[class_index] <= without;
       end
     end
   end
 
   for (genvar epoch = 0; epoch < 2; epoch++) begin : g_epoch
+    logic [9:0] without;
+    logic [9:0] lossless_without;
+
+    assign without = epoch_count[epoch] - {9'd0, free_valid & (free_epoch == epoch)};
+    assign lossless_without = lossless_epoch_count[epoch] - {9'd0, free_valid & free_lossless & (free_epoch == epoch)};
+
     always_ff @(posedge clk) begin
       if (reset) begin
         epoch_count[epoch] <= 10'd0;
         lossless_epoch_count[epoch] <= 10'd0;
+      end else if (decision_keep & (packet_epoch == epoch)) begin
+        epoch_count[epoch] <= without + added_units;
+        lossless_epoch_count[epoch] <= packet_lossless ? lossless_without + added_units : lossless_without;
       end else begin
-        epoch_count[epoch] <= epoch_count[epoch] + ((packet_epoch == epoch) ? added_units : 10'd0) - {9'd0, free_valid & (free_epoch == epoch)};
-        lossless_epoch_count[epoch] <= lossless_epoch_count[epoch] + ((packet_lossless & (packet_epoch == epoch)) ? added_units : 10'd0) - {9'd0, free_valid & free_lossless & (free_epoch == epoch)};
+        epoch_count[epoch] <= without;
+        lossless_epoch_count[epoch] <= lossless_without;
       end
     end
   end
@@ -166,9 +183,12 @@ module ers_admission
     if (reset) begin
       free_count <= 10'd512;
       lossless_count <= 10'd0;
+    end else if (decision_keep) begin
+      free_count <= free_count + {9'd0, free_valid} - added_units;
+      lossless_count <= lossless_count - {9'd0, free_valid & free_lossless} + (packet_lossless ? added_units : 10'd0);
     end else begin
-      free_count <= free_count - added_units + {9'd0, free_valid};
-      lossless_count <= lossless_count + (packet_lossless ? added_units : 10'd0) - {9'd0, free_valid & free_lossless};
+      free_count <= free_count + {9'd0, free_valid};
+      lossless_count <= lossless_count - {9'd0, free_valid & free_lossless};
     end
   end
 

@@ -93,7 +93,14 @@ module ers_drain
   logic stay;
   logic any_eligible;
   logic [CLASS_BITS-1:0] next_turn;
-  logic signed [DEFICIT_BITS-1:0] next_turn_deficit;
+  logic [NUM_CLASSES-1:0] next_turn_select;
+  logic move;
+  logic signed [DEFICIT_BITS-1:0] turn_value [NUM_CLASSES];
+  logic signed [DEFICIT_BITS-1:0] kept_deficit [NUM_CLASSES];
+  logic signed [DEFICIT_BITS-1:0] turn_deficit [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] positive;
+  logic [NUM_CLASSES-1:0] turn_positive;
+  logic [NUM_CLASSES-1:0] after_turn;
   logic select_valid;
   logic [CLASS_BITS-1:0] select_class;
   logic charge_valid;
@@ -234,27 +241,41 @@ module ers_drain
     assign eligible[class_index] = queue_valid[class_index] & ~tokens[class_index][TOKEN_BITS-1];
   end
 
-  // Keep serving the class in turn while its deficit lasts
+  // Work out each class's deficit for a new turn, and with the charge, ahead of the choice
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_turn_value
+    logic signed [DEFICIT_BITS-1:0] carried;
+    logic signed [DEFICIT_BITS-1:0] cost;
+
+    assign carried = (deficit[class_index] > 0) ? DEFICIT_BITS'(0) : deficit[class_index];
+    assign turn_value[class_index] = carried + DEFICIT_BITS'(cfg_quantum[class_index*16 +: 16]);
+    assign cost = (charge_valid & (charge_class == class_index)) ? DEFICIT_BITS'(charge_length) : '0;
+    assign kept_deficit[class_index] = deficit[class_index] - cost;
+    assign turn_deficit[class_index] = turn_value[class_index] - cost;
+    assign positive[class_index] = deficit[class_index] > 0;
+    assign turn_positive[class_index] = turn_value[class_index] > 0;
+    assign after_turn[class_index] = 4'(class_index) > {1'b0, turn};
+  end
+
+  // Pick the next eligible class after the one in turn
   always_comb begin
-    logic [NUM_CLASSES-1:0] rotated;
-    logic found;
-    logic [CLASS_BITS-1:0] offset;
-    stay = eligible[turn] & (deficit[turn] > 0);
-    any_eligible = |eligible;
-    for (int step = 0; step < NUM_CLASSES; step++) begin
-      rotated[step] = eligible[(int'(turn) + step + 1) % NUM_CLASSES];
+    logic [NUM_CLASSES-1:0] later;
+    later = eligible & after_turn;
+    if (later != '0) begin
+      next_turn_select = later & (~later + 1'b1);
+    end else begin
+      next_turn_select = eligible & (~eligible + 1'b1);
     end
-    found = 1'b0;
-    offset = '0;
-    for (int step = 0; step < NUM_CLASSES; step++) begin
-      if (rotated[step] & ~found) begin
-        found = 1'b1;
-        offset = CLASS_BITS'(step);
+    next_turn = '0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (next_turn_select[class_index]) begin
+        next_turn = CLASS_BITS'(class_index);
       end
     end
-    next_turn = CLASS_BITS'((int'(turn) + int'(offset) + 1) % NUM_CLASSES);
-    next_turn_deficit = ((deficit[next_turn] > 0) ? DEFICIT_BITS'(0) : deficit[next_turn]) + DEFICIT_BITS'(cfg_quantum[next_turn*16 +: 16]);
   end
+
+  assign stay = eligible[turn] & positive[turn];
+  assign any_eligible = |eligible;
+  assign move = ~stay & any_eligible;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -266,7 +287,7 @@ module ers_drain
       select_class <= turn;
     end else if (any_eligible) begin
       turn <= next_turn;
-      select_valid <= next_turn_deficit > 0;
+      select_valid <= |(next_turn_select & turn_positive);
       select_class <= next_turn;
     end else begin
       select_valid <= 1'b0;
@@ -274,17 +295,13 @@ module ers_drain
   end
 
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_deficit
-    logic signed [DEFICIT_BITS-1:0] base;
-    logic signed [DEFICIT_BITS-1:0] cost;
-
-    assign base = (~stay & any_eligible & (next_turn == class_index)) ? next_turn_deficit : deficit[class_index];
-    assign cost = (charge_valid & (charge_class == class_index)) ? DEFICIT_BITS'(charge_length) : '0;
-
     always_ff @(posedge clk) begin
       if (reset) begin
         deficit[class_index] <= '0;
+      end else if (move & next_turn_select[class_index]) begin
+        deficit[class_index] <= turn_deficit[class_index];
       end else begin
-        deficit[class_index] <= base - cost;
+        deficit[class_index] <= kept_deficit[class_index];
       end
     end
   end

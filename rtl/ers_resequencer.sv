@@ -88,6 +88,10 @@ module ers_resequencer
   logic [RECORD_BITS-1:0] record;
   logic record_valid;
   logic [7:0] expected;
+  logic [WINDOW-1:0] held_slot;
+  logic [WINDOW-1:0] skip_slot;
+  logic [UNIT_INDEX_BITS-1:0] tail_slot [WINDOW];
+  logic [2:0] base_slot;
   logic [WINDOW-1:0] held;
   logic [WINDOW-1:0] skip;
   logic [UNIT_INDEX_BITS-1:0] tail [WINDOW];
@@ -104,11 +108,12 @@ module ers_resequencer
   logic [SPAN-1:0] covered;
   logic [SPAN-1:0] prefix;
   logic [SPAN:0] first_gap;
-  logic [WINDOW-1:0] arrival_slot;
-  logic [WINDOW-1:0] near_held;
-  logic [WINDOW-1:0] near_skip;
-  logic [UNIT_INDEX_BITS-1:0] near_tail [WINDOW];
   logic [7:0] near_expected;
+  logic [WINDOW-1:0] passed;
+  logic [WINDOW-1:0] passed_slot;
+  logic [WINDOW-1:0] arrival_here;
+  logic arrival_released;
+  logic arrival_stays;
   logic [7:0] new_expected;
   logic [WINDOW-1:0] new_held;
   logic [WINDOW-1:0] new_skip;
@@ -118,6 +123,9 @@ module ers_resequencer
   logic [SPAN-1:0] lost_mask;
   logic expected_moved;
   logic record_write;
+  logic memory_slot_write;
+  logic written_pending;
+  logic age_restart;
   logic [7:0] write_index;
 
   // Lost number counting
@@ -189,14 +197,16 @@ module ers_resequencer
   assign arrival_admit = decision_valid ? decision_admit : admit_held;
   assign packet_write = eop_take & ~(decision_valid ? late : late_held);
   assign record_write = packet_write | expiry_write;
+  assign memory_slot_write = eop_take | expiry_write;
   assign write_index = expiry_write ? expiry_index : record_index;
 
+  // Write a late duplicate's record back unchanged, so the late flag steers only the data
   always_comb begin
-    memory_enable = initialising | record_write | sop_take | expiry_start;
-    memory_write = initialising | record_write;
+    memory_enable = initialising | memory_slot_write | sop_take | expiry_start;
+    memory_write = initialising | memory_slot_write;
     if (initialising) begin
       memory_address = init_address;
-    end else if (record_write) begin
+    end else if (memory_slot_write) begin
       memory_address = write_index;
     end else if (sop_take) begin
       memory_address = {sop_src, sop_cls};
@@ -204,7 +214,9 @@ module ers_resequencer
       memory_address = candidate;
     end
     memory_write_data = '0;
-    if (~initialising) begin
+    if (~initialising & ~record_write) begin
+      memory_write_data = record;
+    end else if (~initialising) begin
       memory_write_data[0] = 1'b1;
       memory_write_data[8:1] = new_expected;
       memory_write_data[16:9] = new_held;
@@ -228,14 +240,24 @@ module ers_resequencer
     .read_data(memory_read_data)
   );
 
-  // Unpack the record
+  // Unpack the record, whose window is kept by sequence number modulo eight
   assign record_valid = record[0];
   assign expected = record[8:1];
-  assign held = record[16:9];
-  assign skip = record[24:17];
+  assign held_slot = record[16:9];
+  assign skip_slot = record[24:17];
+  assign base_slot = expected[2:0] + 3'd1;
 
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_unpack
-    assign tail[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+    assign tail_slot[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  end
+
+  // Turn the window into sequence order from the expected number on
+  always_comb begin
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      held[offset] = held_slot[3'(base_slot + 3'(offset))];
+      skip[offset] = skip_slot[3'(base_slot + 3'(offset))];
+      tail[offset] = tail_slot[3'(base_slot + 3'(offset))];
+    end
   end
 
   // Compare the expected number with the near offsets of the packet
@@ -289,31 +311,25 @@ module ers_resequencer
     first_gap[SPAN] = run;
   end
 
-  // Shift the window to the first gap
+  // Clear the slots of the numbers passed over, and place a packet that stays
   always_comb begin
-    near_held = '0;
-    near_skip = '0;
-    arrival_slot = '0;
     near_expected = '0;
-    for (int slot = 0; slot < WINDOW; slot++) begin
-      near_tail[slot] = '0;
-    end
     for (int step = 0; step <= SPAN; step++) begin
       if (first_gap[step]) begin
         near_expected = near_expected | expected_plus[step];
       end
-      for (int slot = 0; slot < WINDOW; slot++) begin
-        if (first_gap[step] & (step + slot < WINDOW)) begin
-          near_held[slot] = near_held[slot] | held[step + slot];
-          near_skip[slot] = near_skip[slot] | skip[step + slot];
-          near_tail[slot] = near_tail[slot] | tail[step + slot];
-        end
-        if (first_gap[step] & (step + slot + 1 < NEAR)) begin
-          arrival_slot[slot] = arrival_slot[slot] | distance_is[step + slot + 1];
-        end
-      end
+    end
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      passed[offset] = far | prefix[offset+1];
+    end
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      passed_slot[slot] = passed[3'(3'(slot) - base_slot)];
+      arrival_here[slot] = packet_seq[2:0] == 3'(slot);
     end
   end
+
+  assign arrival_released = ~far & |(distance_is[SPAN-1:0] & prefix);
+  assign arrival_stays = arrival & ~arrival_released;
 
   // Choose the new record
   always_comb begin
@@ -321,20 +337,16 @@ module ers_resequencer
       new_expected = packet_seq + 8'd1;
       new_held = '0;
       new_skip = '0;
-    end else if (far) begin
-      new_expected = seq_minus[WINDOW];
-      new_held = {arrival_admit, 7'd0};
-      new_skip = {~arrival_admit, 7'd0};
     end else begin
-      new_expected = near_expected;
-      new_held = near_held | (arrival_slot & {WINDOW{arrival_admit}});
-      new_skip = near_skip | (arrival_slot & {WINDOW{~arrival_admit}});
+      new_expected = far ? seq_minus[WINDOW] : near_expected;
+      new_held = (held_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival_stays & arrival_admit}});
+      new_skip = (skip_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival_stays & ~arrival_admit}});
     end
     for (int slot = 0; slot < WINDOW; slot++) begin
-      if (far | arrival_slot[slot]) begin
+      if (arrival & ~distance_is[0] & arrival_here[slot]) begin
         new_tail[slot] = packet_tail;
       end else begin
-        new_tail[slot] = near_tail[slot];
+        new_tail[slot] = tail_slot[slot];
       end
     end
   end
@@ -371,7 +383,7 @@ module ers_resequencer
   end
 
   always_ff @(posedge clk) begin
-    if (record_write) begin
+    if (memory_slot_write) begin
       batch_class <= write_index[CLASS_BITS-1:0];
       batch_items <= {released_arrival[SPAN-1], released_held | released_arrival[WINDOW:1], released_arrival[0]};
       batch_direct <= released_arrival;
@@ -383,6 +395,10 @@ module ers_resequencer
       end
     end
   end
+
+  // Restart the age when the expected number moves, and keep it for a late duplicate
+  assign written_pending = |memory_write_data[16:9];
+  assign age_restart = record_write & expected_moved;
 
   // Keep the gap age of every record in flops
   always_ff @(posedge clk) begin
@@ -406,9 +422,9 @@ module ers_resequencer
       if (reset) begin
         gap_pending[index] <= 1'b0;
         gap_age[index] <= 2'd0;
-      end else if (record_write & (write_index == index)) begin
-        gap_pending[index] <= |new_held;
-        if (expected_moved | ~gap_pending[index]) begin
+      end else if (memory_slot_write & (write_index == index)) begin
+        gap_pending[index] <= written_pending;
+        if (age_restart | ~gap_pending[index]) begin
           gap_age[index] <= 2'd0;
         end
       end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
@@ -486,7 +502,7 @@ module ers_resequencer
   end
 
   always_ff @(posedge clk) begin
-    if (record_write) begin
+    if (memory_slot_write) begin
       lost_far <= far;
       lost_mask_held <= lost_mask;
       lost_distance <= distance;
