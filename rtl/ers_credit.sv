@@ -87,6 +87,9 @@ module ers_credit
   logic issue;
   logic slot_free;
   logic drop_slot_taken;
+  logic init_first;
+  logic init_due;
+  logic [2:0] init_wait;
   logic [4:0] issue_src;
   logic [2:0] issue_cls;
   logic [1:0] issue_count;
@@ -255,13 +258,16 @@ module ers_credit
   // An event reads the memory at issue, writes the FIFO two cycles later and the memory three cycles later.
   // Issues at least two cycles apart, and never three after a memory event, keep the reads off the write
   // slots. A freed unit can take the slot of a drop-only entry issued one cycle earlier, so that a burst
-  // never starts late, and the drop waits for the next entry.
+  // never starts late, and the drop waits for the next entry. An initial grant takes at least every third
+  // slot, so that the initial grants end in bounded time under full traffic, and the freed units that
+  // wait meanwhile merge into batches.
   assign slot_free = ~capture_valid & ~write_valid & ~fifo_almost_full & ~fab_reset & ~reset;
   assign drop_slot_taken = capture_valid & ~capture_memory & ~capture_resync & ~write_valid & ~fifo_almost_full & ~fab_reset & ~reset;
   assign issue_resync = slot_free & (state == STATE_OPEN) & core_ready & old_epoch_empty;
-  assign issue_freed = (slot_free | drop_slot_taken) & accepting & (queue_used != '0);
-  assign issue_bypass = (slot_free | drop_slot_taken) & freed_accepted & (queue_used == '0);
-  assign issue_init = slot_free & (state == STATE_INIT) & (queue_used == '0) & ~freed_accepted;
+  assign init_first = slot_free & (state == STATE_INIT) & init_due & (queue_used != USED_BITS'(QUEUE_DEPTH));
+  assign issue_freed = (slot_free | drop_slot_taken) & accepting & (queue_used != '0) & ~init_first;
+  assign issue_bypass = (slot_free | drop_slot_taken) & freed_accepted & (queue_used == '0) & ~init_first;
+  assign issue_init = init_first | (slot_free & (state == STATE_INIT) & (queue_used == '0) & ~freed_accepted);
   assign issue_drop = slot_free & (state == STATE_RUN) & (queue_used == '0) & ~freed_accepted & (drop_used != '0);
   assign issue = issue_resync | issue_freed | issue_bypass | issue_init | issue_drop;
 
@@ -498,6 +504,17 @@ module ers_credit
       init_vc <= init_vc + 1'b1;
     end
   end
+
+  // Count the cycles since the last initial grant
+  always_ff @(posedge clk) begin
+    if ((state != STATE_INIT) | issue_init) begin
+      init_wait <= '0;
+    end else if (~init_due) begin
+      init_wait <= init_wait + 1'b1;
+    end
+  end
+
+  assign init_due = init_wait == 3'd6;
 
   // Time the flight from the resync entry
   always_ff @(posedge clk) begin
