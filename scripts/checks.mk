@@ -1,0 +1,60 @@
+# Checks of the project's own
+
+PYTHON ?= python3
+CHECKS_DIR = $(BUILD_DIR)/checks
+
+# Routed design and sign-off results
+FINAL_DIR ?= $(BUILD_DIR)/final
+ROUTED_DB ?= $(FINAL_DIR)/ers.odb
+ROUTED_DEF ?= $(FINAL_DIR)/ers.def
+ROUTED_SPEF ?= $(FINAL_DIR)/ers_{corner}.spef
+FINAL_NETLIST ?= $(FINAL_DIR)/ers.v
+SIGNOFF_REPORT ?= $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR),$(BUILD_DIR)/signoff/ers)/report.json
+BENCH_LOG ?=
+CELLS_DEF ?= $(ROUTED_DEF)
+
+OWN_CHECKS = clock-report hold-buffer-report vt-share scan-shift-sim xprop-sim bench-figures
+
+.PHONY: check-floorplan own-checks placed-cells test-checks $(OWN_CHECKS)
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(PLACE_DIR)/ers.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/ers.def --floorplan-def $(FLOORPLAN_DIR)/ers.def
+
+# Checks of the routed design, each run to its end, with one verdict
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+clock-report:
+	$(PYTHON) scripts/clock_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
+	  --layout-command "$(LAYOUT)" --work $(CHECKS_DIR)/clock --output $(CHECKS_DIR)/clock_report.txt
+
+hold-buffer-report:
+	$(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
+	  --layout-command "$(LAYOUT)" --work $(CHECKS_DIR)/hold --output $(CHECKS_DIR)/hold_buffer_report.txt
+
+vt-share:
+	$(PYTHON) scripts/vt_share.py --def $(ROUTED_DEF)
+
+scan-shift-sim:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/scan_shift
+
+xprop-sim:
+	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/xprop
+
+bench-figures:
+	$(PYTHON) scripts/bench_figures.py $(if $(BENCH_LOG),--log $(BENCH_LOG),--report $(SIGNOFF_REPORT))
+
+# Placed cells against the size plan
+placed-cells:
+	$(PYTHON) scripts/placed_cells.py --def $(CELLS_DEF)
+
+# Each check fails on its bad input in tests/cases
+test-checks:
+	LAYOUT="$(LAYOUT)" SIMULATE="$(SIMULATE)" $(PYTHON) -m pytest -q tests/test_checks.py

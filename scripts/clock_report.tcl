@@ -1,0 +1,84 @@
+# Clock arrival at every sink of the routed design
+
+read_db $::env(ROUTED_DB)
+source $::env(FLOW_DIR)/setup.tcl
+
+# Constraints of the mode with the tree built, and the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set corners $::env(CORNERS)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_$corner)
+}
+
+set table [open $::env(CLOCK_TABLE) w]
+puts $table "# sink clock master pin, arrival or estimate mode corner clock master pin latency_ps"
+
+# Sinks of each clock, clock gates left out
+set sinks {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    lappend sinks [list $name $master $pin]
+    puts $table "sink $name $master [get_full_name $pin]"
+  }
+}
+
+# Late latency at each sink that ends a hold check, whose capture clock takes the late derate
+foreach corner $corners {
+  set seen [dict create]
+  set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 100000000 \
+              -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $ends {
+    set clock [$end target_clk]
+    if {$clock eq "NULL" || [$end is_output_delay]} {
+      continue
+    }
+    set pin_name [get_full_name [[$end target_clk_path] pin]]
+    if {![dict exists $seen $pin_name]} {
+      dict set seen $pin_name [list [get_name $clock] [sta::time_sta_ui [$end target_clk_delay]]]
+    }
+  }
+
+  # A sink that ends no hold check, such as the first stage of a synchronizer with its input
+  # tied, takes the mean latency of the timed sinks on its own clock net
+  set estimated [dict create]
+  foreach sink $sinks {
+    lassign $sink clock master pin
+    set pin_name [get_full_name $pin]
+    if {[dict exists $seen $pin_name]} {
+      continue
+    }
+    set neighbours {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      if {[dict exists $seen $load_name]} {
+        lappend neighbours [lindex [dict get $seen $load_name] 1]
+      }
+    }
+    if {[llength $neighbours] == 0} {
+      puts $table "unreached $::env(MODE) $corner $clock $master $pin_name"
+      continue
+    }
+    dict set estimated $pin_name [list $clock [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}]]
+  }
+  set seen [dict merge $seen $estimated]
+
+  foreach sink $sinks {
+    lassign $sink clock master pin
+    set pin_name [get_full_name $pin]
+    if {[dict exists $seen $pin_name]} {
+      lassign [dict get $seen $pin_name] timed_clock latency
+      set kind [expr {[dict exists $estimated $pin_name] ? "estimate" : "arrival"}]
+      puts $table [format "%s %s %s %s %s %s %.2f" $kind $::env(MODE) $corner $timed_clock $master $pin_name $latency]
+    }
+  }
+  puts "clock report: $corner, [dict size $seen] clock pins, [dict size $estimated] of them estimated from their clock net"
+}
+puts $table "end"
+close $table
+puts "clock report: written $::env(CLOCK_TABLE)"

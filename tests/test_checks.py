@@ -1,0 +1,192 @@
+# Each check of the project's own fails on its bad input and when it cannot run
+
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *arguments):
+    environment = dict(os.environ)
+    environment.setdefault("THREADS", "1")
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            cwd=ROOT, env=environment, capture_output=True, text=True, timeout=600)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def failed_items(output):
+    return {line.split("FAIL", 1)[1].strip().split(":")[0] for line in output.splitlines() if line.startswith("  FAIL")}
+
+
+def simulator():
+    command = os.environ.get("SIMULATE", "")
+    if not command:
+        pytest.fail("SIMULATE is not set, so the simulations cannot run")
+    return command
+
+
+# Floorplan
+def test_floorplan_bad_case():
+    status, output = run("check_floorplan.py", "--def", CASES / "floorplan_bad.def",
+                         "--floorplan-def", CASES / "floorplan_bad.def")
+    assert status == 1
+    assert {"utilization", "channel C keep-out", "u_bank1_hi pins", "pin sides", "pin layers", "scan chains",
+            "chain lengths"} <= failed_items(output)
+    assert "tx_valid (north, wants south)" in output
+    assert "cfg_awvalid (M5)" in output
+    assert "stray_flop" in output
+
+
+def test_floorplan_missing_def(tmp_path):
+    status, output = run("check_floorplan.py", "--def", tmp_path / "none.def")
+    assert status == 1
+    assert "cannot run: missing placed DEF" in output
+
+
+def test_floorplan_cut_def(tmp_path):
+    cut = tmp_path / "cut.def"
+    cut.write_text((CASES / "floorplan_bad.def").read_text().split("NETS")[0])
+    status, output = run("check_floorplan.py", "--def", cut, "--floorplan-def", cut)
+    assert status == 1
+    assert "cannot run" in output and "no NETS" in output
+
+
+# Clock trees
+def test_clock_bad_tables():
+    status, output = run("clock_report.py", "--tables", CASES / "clock_tables", "--output", "/dev/null")
+    assert status == 1
+    assert {"func sinks timed", "clk_core SS skew", "clk_core SS insertion"} <= failed_items(output)
+    assert "110.0 ps over 3 sinks" in output
+
+
+def test_clock_unparsed_line(tmp_path):
+    for mode in ("func", "shift"):
+        lines = (CASES / "clock_tables" / f"clock_{mode}.txt").read_text().splitlines()
+        lines.insert(3, "arrival func SS clk_core")
+        (tmp_path / f"clock_{mode}.txt").write_text("\n".join(lines) + "\n")
+    status, output = run("clock_report.py", "--tables", tmp_path, "--output", "/dev/null")
+    assert status == 1
+    assert "cannot run: unparsed line" in output
+
+
+def test_clock_session_without_table(tmp_path):
+    database = tmp_path / "ers.odb"
+    spef = tmp_path / "ers.spef"
+    database.write_text("stand-in\n")
+    spef.write_text("stand-in\n")
+    status, output = run("clock_report.py", "--database", database, "--spef", spef, "--layout-command", "true",
+                         "--work", tmp_path, "--output", "/dev/null")
+    assert status == 1
+    assert "stopped before its table was complete" in output
+
+
+def test_clock_missing_database(tmp_path):
+    status, output = run("clock_report.py", "--database", tmp_path / "none.odb", "--layout-command", "true")
+    assert status == 1
+    assert "cannot run: missing routed database" in output
+
+
+# Hold buffers
+def test_hold_bad_tables():
+    status, output = run("hold_buffer_report.py", "--tables", CASES / "hold_tables", "--output", "/dev/null")
+    assert status == 1
+    assert failed_items(output) == {"hold buffer area"}
+    assert "14.00% of the standard-cell area" in output
+    for row in ("func   FF     core-to-cfg        1", "shift  FF     macro pins         1",
+                "shift  FF     scan               1", "none   none   other              1"):
+        assert row in output
+
+
+def test_hold_table_without_end(tmp_path):
+    for mode in ("func", "shift"):
+        text = (CASES / "hold_tables" / f"hold_{mode}.txt").read_text()
+        (tmp_path / f"hold_{mode}.txt").write_text(text.replace("end\n", ""))
+    status, output = run("hold_buffer_report.py", "--tables", tmp_path, "--output", "/dev/null")
+    assert status == 1
+    assert "does not end with its end line" in output
+
+
+# Threshold mix and cell count
+def test_vt_bad_case():
+    status, output = run("vt_share.py", "--def", CASES / "cells_bad.def")
+    assert status == 1
+    assert failed_items(output) == {"SLVT share"}
+    assert "2 of 5 cells, 40.0%" in output
+
+
+def test_placed_cells_bad_case():
+    status, output = run("placed_cells.py", "--def", CASES / "cells_bad.def")
+    assert status == 1
+    assert failed_items(output) == {"unplaced cells", "placed cells"}
+
+
+def test_placed_cells_missing_def(tmp_path):
+    status, output = run("placed_cells.py", "--def", tmp_path / "none.def")
+    assert status == 1
+    assert "cannot run: missing DEF" in output
+
+
+# Simulations
+def test_scan_shift_bad_case(tmp_path):
+    status, output = run("scan_shift_sim.py", "--netlist", CASES / "scan_bad.v", "--simulate", simulator(),
+                         "--work", tmp_path)
+    assert status == 1
+    assert failed_items(output) == {"shift"}
+    assert "SCAN MISMATCH chain 5" in output
+    assert "MISMATCH chain 2" not in output and "MISMATCH chain 7" not in output
+
+
+def test_scan_shift_time_out(tmp_path):
+    status, output = run("scan_shift_sim.py", "--netlist", CASES / "scan_bad.v", "--work", tmp_path, "--timeout", "2",
+                         "--simulate", f"{sys.executable} -c 'import time; time.sleep(60)' {{files}} {{top}}")
+    assert status == 1
+    assert "cannot run: the simulation ran past 2 s" in output
+
+
+def test_scan_shift_missing_simulator(tmp_path):
+    status, output = run("scan_shift_sim.py", "--netlist", CASES / "scan_bad.v", "--work", tmp_path,
+                         "--simulate", "no-such-simulator -f {files} {top}")
+    assert status == 1
+    assert "is not installed" in output
+
+
+def test_xprop_bad_case(tmp_path):
+    status, output = run("xprop_sim.py", "--netlist", CASES / "xprop_bad.v", "--simulate", simulator(),
+                         "--work", tmp_path)
+    assert status == 1
+    assert failed_items(output) == {"control outputs"}
+    assert "XPROP UNKNOWN tx_valid" in output
+    assert "XPROP UNKNOWN rx_ready" not in output
+
+
+def test_xprop_simulator_without_verdict(tmp_path):
+    status, output = run("xprop_sim.py", "--netlist", CASES / "xprop_bad.v", "--work", tmp_path,
+                         "--simulate", "true {files} {top}")
+    assert status == 1
+    assert "without a verdict" in output
+
+
+# Bench figures
+def test_bench_bad_log():
+    status, output = run("bench_figures.py", "--log", CASES / "bench_bad.log")
+    assert status == 1
+    assert failed_items(output) == {"egress_beats_per_kcycle", "credit_grant_ns"}
+
+
+def test_bench_report_without_latency():
+    status, output = run("bench_figures.py", "--report", CASES / "bench_report.json")
+    assert status == 1
+    assert failed_items(output) == {"credit_grant_ns"}
+    assert "not reported" in output
+
+
+def test_bench_missing_report(tmp_path):
+    status, output = run("bench_figures.py", "--report", tmp_path / "report.json")
+    assert status == 1
+    assert "cannot run: missing sign-off report" in output
