@@ -136,6 +136,30 @@ foreach channel $channels {
 swap_scan_flops
 read_sdc $::env(FUNC_SDC)
 
+# Pass-through registers in the edge columns
+set column_boxes [dict create \
+  west [list $core_x0 [expr {$core_x0 + $west_column - $macro_halo}]] \
+  east [list [expr {$core_x1 - $east_column + $macro_halo}] $core_x1]]
+foreach {side pattern} $edge_registers {
+  lassign [dict get $column_boxes $side] column_x0 column_x1
+  set region [odb::dbRegion_create $block ${side}_column]
+  odb::dbBox_create $region [expr {int(round($column_x0 * $dbu))}] [expr {int(round($core_y0 * $dbu))}] \
+    [expr {int(round($column_x1 * $dbu))}] [expr {int(round($core_y1 * $dbu))}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${side}_column]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "floorplan: no register matches $pattern"
+  }
+  puts "floorplan: $members registers held in the $side column"
+}
+
 # Taps, and rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -69,7 +69,7 @@ puts $report "scan chains: [join $chain_lengths { }] flops, $latch_count lockup 
 close $report
 report_design_area >> $stage_dir/report.txt
 report_checks -path_delay max -corner $report_corner -group_path_count $report_path_count \
-  -format end >> $stage_dir/report.txt
+  -format summary >> $stage_dir/report.txt
 report_checks -path_delay max -corner $report_corner -group_path_count 3 \
   -fields {slew cap fanout} -digits 1 > $stage_dir/paths.txt
 puts "place: written to $stage_dir"

@@ -42,8 +42,9 @@ foreach corner {SS TT FF} {
   }
 }
 
-# Keep SLVT for timing repair, and small or non-scan cells out
+# Keep SLVT for timing repair, sequential cells on RVT, and small or non-scan cells out
 set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+set_dont_use {DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L DLL*_ASAP7_75t_L DHL*_ASAP7_75t_L}
 
 # Wire values
 source $platform_dir/setRC.tcl

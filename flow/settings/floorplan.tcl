@@ -29,6 +29,12 @@ set west_column 16.2
 set credit_memory {u_credit_state fakeram7_128x64 R0}
 set credit_memory_x 0.62
 
+# Pass-through registers: the west stage in the west column, the east stage in the east column
+set edge_registers {
+  west {u_passthrough.west_data*}
+  east {u_passthrough.pt_out_data*}
+}
+
 # Rows beside a macro and the macro grid keep this margin
 set macro_halo 2.0
 
