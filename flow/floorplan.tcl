@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core: rows come in steps of eight (2.16 um), which also keeps M4 and M5 tracks in step
+# Size the core in steps of eight rows (2.16 um) and eight sites (0.432 um), which fall on the M4
+# and M5 track pitches too
 set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]

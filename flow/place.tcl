@@ -32,9 +32,10 @@ if {[file exists $::env(LAYOUT_HOOKS)/place.tcl]} {
   source $::env(LAYOUT_HOOKS)/place.tcl
 }
 
-# Write the database
+# Write the database, and the netlist with the scan chains for the equivalence check
 write_db $stage_dir/ers.odb
 write_def $stage_dir/ers.def
+write_verilog $stage_dir/ers.v
 
 # Slack of each clock at the slow corner
 proc clock_slack {clock} {
