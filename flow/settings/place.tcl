@@ -7,7 +7,7 @@ set placement_density 0.55
 set scan_chain_count 12
 set scan_domains {clk_core clk_cfg clk_fab}
 set scan_band 10.8
-set synchronizer_first_stage {*.first_stage\[*}
+set synchronizer_first_stage {*.first_stage*}
 
 # Timing report
 set report_corner SS
