@@ -79,9 +79,8 @@ class Case:
         self.model.wait_sent()
         self._op(OP_WAIT_SENT, limit)
 
-    def wait(self, cycles, after_sent=True):
-        if after_sent:
-            self.wait_sent()
+    def wait(self, cycles):
+        self.wait_sent()
         self.model.wait(cycles)
         self._op(OP_WAIT, cycles)
 
@@ -99,8 +98,9 @@ class Case:
     def out(self, packet):
         self._op(OP_OUT, packet.index)
 
-    def stalled(self, packet):
-        self._op(OP_STALLED, packet.index)
+    def stalled(self, packet, cycles=200):
+        """The packet, once offered, is still held at its first beats some cycles later."""
+        self._op(OP_STALLED, (cycles << 16) | packet.index)
 
     def skipped_at(self, reference, delay, cls):
         """Read SKIPPED(cls) a number of cycles after the EOP of a reference packet."""
@@ -287,7 +287,6 @@ def build_admission():
     case.packet(2, 7, 2, 512)
     waiting = case.packet(3, 7, 2, 512)
     case.packet(4, 7, 2, 512)
-    case.wait(300, after_sent=False)
     case.stalled(waiting)
     case.tx(100)
     case.drain()

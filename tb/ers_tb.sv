@@ -279,6 +279,7 @@ module ers_tb;
   real lossless_due [VCS][$];
   int lossy_dequeued [VCS];
   int lossy_granted [VCS];
+  int drop_pending [VCS][$];
   int drop_message_count [VCS][$];
   real drop_message_time [VCS][$];
   int drop_returned [VCS];
@@ -353,6 +354,7 @@ module ers_tb;
   int traffic_length_mode = 0;
   int traffic_lossless_limit = 1024;
   int next_seq [VCS];
+  bit vc_started [VCS];
   int gap_source = 31;
   int gap_first = 0;
 
@@ -839,6 +841,7 @@ module ers_tb;
       lossy_granted[v] = 0;
       drop_message_count[v].delete();
       drop_message_time[v].delete();
+      drop_pending[v].delete();
       drop_returned[v] = 0;
     end
   endfunction
@@ -1011,20 +1014,50 @@ module ers_tb;
     return id;
   endfunction
 
-  // Find the lane 1 return of a dropped packet within the drop bound after its SOP
-  function automatic void match_drop_return(int id, int vc, int units);
+  // Pair dropped packets with lane 1 returns, earliest SOP first with the earliest return that fits its bound.
+  // A drop whose bound ended before settled must have found its return.
+  function automatic void match_drops(real settled);
+    int id;
+    int units;
     real latest;
-    latest = packet_sop_time[id] + DROP_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01;
-    for (int m = 0; m < drop_message_count[vc].size(); m++) begin
-      if (drop_message_count[vc][m] == units && drop_message_time[vc][m] >= packet_sop_time[id] &&
-          drop_message_time[vc][m] <= latest) begin
-        drop_message_count[vc].delete(m);
-        drop_message_time[vc].delete(m);
-        return;
+    bit found;
+    for (int v = 0; v < VCS; v++) begin
+      for (int k = 0; k < drop_pending[v].size(); k++) begin
+        id = drop_pending[v][k];
+        units = units_of(packet_length[id]);
+        latest = packet_sop_time[id] + DROP_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01;
+        found = 1'b0;
+        for (int m = 0; m < drop_message_count[v].size() && !found; m++) begin
+          if (drop_message_count[v][m] == units && drop_message_time[v][m] >= packet_sop_time[id] &&
+              drop_message_time[v][m] <= latest) begin
+            drop_message_count[v].delete(m);
+            drop_message_time[v].delete(m);
+            found = 1'b1;
+          end
+        end
+        if (found) begin
+          drop_pending[v].delete(k);
+          k--;
+        end else if (latest < settled) begin
+          for (int m = 0; m < drop_message_count[v].size(); m++) begin
+            note($sformatf("lane 1 return of %0d credits for that VC at %0.1f ns after the SOP", drop_message_count[v][m],
+                           drop_message_time[v][m] - packet_sop_time[id]));
+          end
+          fail($sformatf("no lane 1 return of %0d credits within the bound for dropped packet %0d (src %0d cls %0d seq %0d)",
+                         units, id, packet_source[id], packet_class[id], packet_seq[id]));
+          drop_pending[v].delete(k);
+          k--;
+        end
       end
     end
-    fail($sformatf("no lane 1 return of %0d credits within the bound for dropped packet %0d (src %0d cls %0d seq %0d)",
-                   units, id, packet_source[id], packet_class[id], packet_seq[id]));
+  endfunction
+
+  // Keep the pending drops of a VC in SOP order
+  function automatic void add_drop(int vc, int id);
+    int k;
+    k = drop_pending[vc].size();
+    while (k > 0 && packet_sop_time[drop_pending[vc][k - 1]] > packet_sop_time[id]) k--;
+    drop_pending[vc].insert(k, id);
   endfunction
 
   // Account a packet that did not come out
@@ -1038,7 +1071,7 @@ module ers_tb;
     end
     packet_state[id] = DISCARDED;
     if (!packet_late[id]) dropped_count[packet_class[id]]++;
-    if (packet_current(id)) match_drop_return(id, vc, units_of(packet_length[id]));
+    if (packet_current(id)) add_drop(vc, id);
   endfunction
 
   // Take a packet from its class queue; every packet queued ahead of it was dropped at admission
@@ -1323,6 +1356,7 @@ module ers_tb;
 
   // Mark the cr_ outputs quiet from a core or fab reset until the resync
   task automatic credits_lost(real quiet_delay);
+    match_drops($realtime);
     cr_quiet = 1'b1;
     cr_quiet_from = $realtime + quiet_delay + 0.01;
     resync_pending = 1'b1;
@@ -1330,6 +1364,7 @@ module ers_tb;
       lossless_due[v].delete();
       drop_message_count[v].delete();
       drop_message_time[v].delete();
+      drop_pending[v].delete();
     end
   endtask
 
@@ -1369,6 +1404,7 @@ module ers_tb;
       if (packet_state[id] == ACCEPTED) packet_state[id] = LOST;
     end
     clear_records();
+    foreach (vc_started[v]) vc_started[v] = 1'b0;
     rx_beats_since_reset = 0;
     tx_beats_since_reset = 0;
     for (int c = 0; c < CLASSES; c++) begin
@@ -1462,7 +1498,8 @@ module ers_tb;
       limit = MAX_LENGTH;
       if (lossless) limit = 64 * class_init_grant(cls) < traffic_lossless_limit ? 64 * class_init_grant(cls) : traffic_lossless_limit;
       if (limit < MIN_LENGTH) continue;
-      size = chance(traffic_reorder_percent) ? random_range(2, WINDOW) : 1;
+      // The first packet of a VC after a core reset sets E, so the first batch goes in order
+      size = chance(traffic_reorder_percent) && vc_started[vc] ? random_range(2, WINDOW) : 1;
       total = 0;
       for (int k = 0; k < size; k++) begin
         lengths[k] = pick_length(traffic_length_mode, limit);
@@ -1485,12 +1522,14 @@ module ers_tb;
         ids[swap] = other;
       end
       for (int k = 0; k < size; k++) send_queue.push_back(ids[k]);
+      vc_started[vc] = 1'b1;
       return;
     end
   endfunction
 
   always @(posedge clk_core) begin
     if (traffic_on && send_queue.size() < traffic_queue_depth) generate_batch();
+    if (core_cycle % 512 == 0) match_drops($realtime - 100.0);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1537,6 +1576,7 @@ module ers_tb;
         resolve_dropped(id, "never sent");
       end
     end
+    match_drops($realtime);
     if (resync_pending) return;
     mismatches = 0;
     for (int v = 0; v < VCS && mismatches < 4; v++) begin
@@ -1559,6 +1599,13 @@ module ers_tb;
     note("credits at rest match the initial grants");
   endtask
 
+  function automatic int sum_of(int counts [CLASSES]);
+    int total;
+    total = 0;
+    foreach (counts[c]) total += counts[c];
+    return total;
+  endfunction
+
   // Compare every counter with the bench's count at rest
   task automatic check_counters();
     logic [31:0] value;
@@ -1578,7 +1625,8 @@ module ers_tb;
     if (value !== 32'(rx_beats_since_reset)) fail($sformatf("RX_BEATS reads %0d, expected %0d", value, rx_beats_since_reset));
     read_register(ADDR_TX_BEATS, value);
     if (value !== 32'(tx_beats_since_reset)) fail($sformatf("TX_BEATS reads %0d, expected %0d", value, tx_beats_since_reset));
-    note("counters match");
+    note($sformatf("counters match: %0d packets sent, %0d dropped at admission, %0d late", sum_of(sent_count),
+                   sum_of(dropped_count), sum_of(late_count)));
   endtask
 
   // Read counters while traffic runs and hold them to the bench's counts around the read
@@ -1701,8 +1749,8 @@ module ers_tb;
   task automatic configure();
     case (test_name)
       "workload", "backpressure": begin
-        set_lossless(7, 8);
-        write_register(ADDR_RESERVE, 256);
+        set_lossless(7, 2);
+        write_register(ADDR_RESERVE, 64);
         for (int c = 0; c < CLASSES; c++) write_register(class_address(c, QUANTUM), 1024 << (c % 3));
       end
       "admission", "reorder": begin
@@ -1790,6 +1838,8 @@ module ers_tb;
         OP_MEASURE: measure_window(int'(word[31:0]), word[32], word[33]);
         OP_BUBBLES: rx_bubble_percent = int'(word[7:0]);
         OP_STALLED: begin
+          while (packet_state[target] == WAITING) @(posedge clk_core);
+          repeat (int'(word[31:16])) @(posedge clk_core);
           if (current_packet != target || current_beat > 3) begin
             fail($sformatf("%s: packet %0d not held at its first beats by rx_ready", name, word[15:0]));
           end
@@ -1854,6 +1904,7 @@ module ers_tb;
     foreach (program_ids[k]) begin
       if (packet_state[program_ids[k]] == ACCEPTED && packet_fate[program_ids[k]] == MUST_DROP) resolve_dropped(program_ids[k], "model");
     end
+    match_drops($realtime);
   endfunction
 
   // Compare counters and lane 1 totals with one expectation block of the model
@@ -2322,14 +2373,15 @@ module ers_tb;
     vc = vc_of(gap_source, 0);
     write_register(class_address(0, CTRL), 32'h90);
     gap_first = next_seq[vc];
-    balance[vc] -= 3 * 64 + 1;
+    balance[vc] -= 3 * 64 + 2;
     if (balance[vc] < 0) fail("gap VC lacks the credits for the held packets");
-    for (int k = 1; k <= 3; k++) send_queue.push_back(new_packet(gap_source, 0, gap_first + k, 4096, bench_epoch, MUST_PASS));
-    next_seq[vc] = (gap_first + 4) & 255;
+    send_queue.push_back(new_packet(gap_source, 0, gap_first, 64, bench_epoch, MUST_PASS));
+    for (int k = 2; k <= 4; k++) send_queue.push_back(new_packet(gap_source, 0, gap_first + k, 4096, bench_epoch, MUST_PASS));
+    next_seq[vc] = (gap_first + 5) & 255;
   endtask
 
   task automatic release_gap();
-    send_queue.push_back(new_packet(gap_source, 0, gap_first, 64, bench_epoch, MUST_PASS));
+    send_queue.push_back(new_packet(gap_source, 0, gap_first + 1, 64, bench_epoch, MUST_PASS));
   endtask
 
   // Sustained 64 and 96-byte streams after an egress pause keep both ports at full rate
@@ -2345,6 +2397,7 @@ module ers_tb;
     traffic_length_mode = 6;
     rx_bubble_percent = bubbles;
     tx_pause = 1'b0;
+    repeat (2) @(posedge clk_core);
     measure_window(600, 1'b1, 1'b1);
     traffic_on = 1'b0;
     rx_bubble_percent = 0;
