@@ -32,7 +32,7 @@ repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator 
    * - ``+max_errors=N``
      - Number of failing checks before the run stops, 1 by default
    * - ``+watchdog=N``
-     - clk_core cycles after which a hung run fails, 300,000 by default
+     - clk_core cycles after which a hung run fails, 100,000 by default
    * - ``+window=N``
      - Measuring window of ``test=workload`` in clk_core cycles, 6,000 by default
 

@@ -24,6 +24,7 @@ module ers_tb;
   localparam int COUNTER_LAG = 8;
   localparam int LOSSY_FLOOR = 144;
 
+  localparam int QUIET_LIMIT = 30000;
   localparam int MAX_PACKETS = 16384;
   localparam int PROGRAM_WORDS = 4096;
   localparam int EXPECT_WORDS = 16384;
@@ -1707,7 +1708,7 @@ module ers_tb;
     start = core_cycle;
     while (resync_pending) begin
       @(posedge clk_core);
-      if (core_cycle - start > 30000) begin
+      if (core_cycle - start > QUIET_LIMIT) begin
         fail("no resync after the reset");
         return;
       end
@@ -1721,7 +1722,7 @@ module ers_tb;
         fail($sformatf("initial grants not done within the bound, STATUS 0x%h", status));
         return;
       end
-      if (core_cycle - start > 60000) begin
+      if (core_cycle - start > QUIET_LIMIT) begin
         fail("initial grants not done");
         return;
       end
@@ -1819,11 +1820,11 @@ module ers_tb;
           tx_ready_percent = int'(word[7:0]);
           tx_pause = word[7:0] == 0;
         end
-        OP_WAIT_SENT: wait_sent(word[31:0] == 0 ? 100000 : int'(word[31:0]));
+        OP_WAIT_SENT: wait_sent(word[31:0] == 0 ? QUIET_LIMIT : int'(word[31:0]));
         OP_WAIT: repeat (int'(word[31:0])) @(posedge clk_core);
         OP_DRAIN: begin
-          wait_released(60000);
-          wait_quiet(200000);
+          wait_released(QUIET_LIMIT);
+          wait_quiet(QUIET_LIMIT);
           resolve_program_drops();
         end
         OP_CHECK: check_block(expect_pointer);
@@ -1967,7 +1968,7 @@ module ers_tb;
     $display("FIGURE egress_beats_per_kcycle %0.1f", figure_egress);
     if (figure_ingress < 1000.0 || figure_egress < 1000.0) fail("throughput below one beat in and one out per cycle");
     traffic_on = 1'b0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
   endtask
@@ -1993,7 +1994,7 @@ module ers_tb;
     traffic_on = 1'b0;
     tx_ready_percent = 100;
     rx_bubble_percent = 0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
   endtask
@@ -2008,7 +2009,7 @@ module ers_tb;
     traffic_on = 1'b1;
     repeat (2000) @(posedge clk_fab);
     traffic_on = 1'b0;
-    wait_quiet(50000);
+    wait_quiet(QUIET_LIMIT);
     apply_reset(1'b0, 1'b0, 1'b1, 10);
     wait_grants(1'b1);
     repeat (500) @(posedge clk_fab);
@@ -2289,7 +2290,7 @@ module ers_tb;
       if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d rate off its bucket", c));
     end
     traffic_on = 1'b0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
 
     note("round robin shares of classes 3, 4 and 5 with tx_ready at one half");
@@ -2317,7 +2318,7 @@ module ers_tb;
     end
     traffic_on = 1'b0;
     tx_ready_percent = 100;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
   endtask
@@ -2340,7 +2341,7 @@ module ers_tb;
     repeat (3000) @(posedge clk_core);
     traffic_on = 1'b0;
     tx_ready_percent = 100;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
 
     note("lossy grants with 192 units held by a gap: every other lossy VC comes back to 144 credits");
@@ -2350,7 +2351,7 @@ module ers_tb;
     traffic_classes = 8'hfe;
     repeat (3000) @(posedge clk_core);
     traffic_on = 1'b0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     for (int v = 0; v < VCS; v++) begin
       if (v % CLASSES == 0 || class_lossless(v % CLASSES)) continue;
       if (balance[v] != LOSSY_FLOOR) begin
@@ -2359,7 +2360,7 @@ module ers_tb;
       end
     end
     release_gap();
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     note($sformatf("%0d grant entries and %0d drop entries", grant_entries, drop_entries));
     if (drop_entries == 0) fail("no lane 1 return seen");
     check_credits_final();
@@ -2401,7 +2402,7 @@ module ers_tb;
     measure_window(600, 1'b1, 1'b1);
     traffic_on = 1'b0;
     rx_bubble_percent = 0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
   endtask
 
   task automatic test_admission();
@@ -2499,7 +2500,7 @@ module ers_tb;
     wait_grants(1'b1);
     repeat (1500) @(posedge clk_core);
     traffic_on = 1'b0;
-    wait_quiet(100000);
+    wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
   endtask
@@ -2580,7 +2581,7 @@ module ers_tb;
   // Stop a run that hangs
   initial begin : watchdog
     longint limit;
-    limit = 300000;
+    limit = 100000;
     void'($value$plusargs("watchdog=%d", limit));
     while (core_cycle < limit) #1000.0;
     fail($sformatf("watchdog after %0d core cycles", limit));
