@@ -1,0 +1,295 @@
+# Clock trees of the ers level
+
+set flow_dir $::env(FLOW_DIR)
+set stage_dir $::env(STAGE_DIR)
+read_db $::env(PLACE_DB)
+source $flow_dir/setup.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/backend.tcl
+read_sdc -mode func $::env(FUNC_SDC)
+
+# Checks and options of the layout tool, where it has its own
+if {[file exists $::env(LAYOUT_HOOKS)/cts.tcl]} {
+  source $::env(LAYOUT_HOOKS)/cts.tcl
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Soften the channel keepouts. They served global placement, and legalization reads a partial
+# keepout as a hard one, which makes the taps under it placement faults.
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+# Centre of a pin of the block, in microns
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Put a cell with its centre at a point, in microns
+proc move_cell {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {int(round($x * $dbu - [$master getWidth] / 2.0))}] \
+    [expr {int(round($y * $dbu - [$master getHeight] / 2.0))}]
+  $inst setPlacementStatus PLACED
+}
+
+# Fix a cell on the row and site nearest a point, in microns, in the row's orientation
+proc fix_cell {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
+    if {[$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $row]
+    }
+  }
+  set row [lindex $best 1]
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set left [expr {$origin + int(round(($x * $dbu - [$master getWidth] / 2.0 - $origin) / double($site))) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# Find the clock muxes: each functional clock port drives one
+set muxes {}
+foreach port {clk_core clk_cfg clk_fab} {
+  set cells [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
+  if {[llength $cells] != 1 || ![string match *clock_mux* [get_full_name $cells]]} {
+    error "cts: $port does not drive exactly one clock mux"
+  }
+  dict set muxes $port [$block findInst [get_full_name $cells]]
+}
+
+# Fix the muxes on a diamond below the clock pins, which sit together in the middle of the north
+# edge: the Manhattan length from the scan_clk pin to each mux input is the same, and each
+# mux stays within a few microns of its own pin
+lassign [port_centre scan_clk] scan_x scan_y
+set order [lsort -real -index 1 [lmap port [dict keys $muxes] {list $port [lindex [port_centre $port] 0]}]]
+foreach item $order offset [list [expr {-$mux_spread}] 0.0 $mux_spread] {
+  set mux [dict get $muxes [lindex $item 0]]
+  fix_cell $mux [expr {$scan_x + $offset}] [expr {$scan_y - ($mux_tap_length - abs($offset))}]
+}
+
+# Take the macro clock pins off the tree, so the tree builder gives them no macro tree
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    dict set macro_clocks $inst [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+}
+puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
+
+# Build the three trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+  -sink_clustering_max_diameter $sink_cluster_diameter {*}$clock_tree_options
+
+# Take out the buffer that the tree builder puts between each clock pin and its mux. The mux
+# stands a few microns from the pin, and the buffer only adds its delay to the insertion.
+set port_buffers {}
+foreach port [dict keys $muxes] {
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] ne [[dict get $muxes $port] getName] && [string match BUF* [get_property $cell ref_name]]} {
+      lappend port_buffers [get_full_name $cell]
+    }
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers $port_buffers
+}
+estimate_parasitics -placement
+
+# Pad the root of each tree that comes out early, until its mean arrival is within the
+# tolerance of the latest tree's. The first pad measures the step; a pad that moves the
+# mean by less than a picosecond means the registers do not hang behind that root.
+set means [dict create]
+foreach clock {clk_core clk_cfg clk_fab} {
+  dict set means $clock [mean_arrival [register_clock_pins $clock]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach port [dict keys $muxes] {
+  set mux [dict get $muxes $port]
+  set root [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]]]
+  set location [$mux getLocation]
+  set pad_location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) - 1.0}]]
+  set mean [dict get $means $port]
+  set pads 0
+  while {$latest - $mean > $mean_tolerance} {
+    insert_buffer -net $root -buffer_cell $root_pad_buffer -buffer_name clock_pad_$port -location $pad_location
+    incr pads
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival [register_clock_pins $port]] - $mean}]
+    set mean [expr {$mean + $step}]
+    if {$step < 1.0} {
+      error "cts: a pad at the root of $port moved its registers by [format %.1f $step] ps"
+    }
+  }
+  puts [format "cts: %s mean arrival %.1f ps after %d root pads (latest %.1f)" $port $mean $pads $latest]
+}
+
+# Hang each macro on the clk_core tree through a buffer of its own, fed from the tree net
+# that brings its clock pin closest to the middle of the lead window before the registers
+# that drive it. A macro clock pin loads as much as 40 register clock pins.
+set core_root [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [[dict get $muxes clk_core] getName]] -filter "direction == output"]]]
+set tree_nets {}
+set frontier [list $core_root]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend tree_nets $net
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend frontier [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+}
+puts "cts: [llength $tree_nets] nets on the ungated clk_core tree"
+
+set macro_leads {}
+set buffer_delays {}
+dict for {inst old_net} $macro_clocks {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs {get_full_name $pin}] */clk]
+  set drivers {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_register_clock]
+        && ![string match fakeram* [get_property [get_cells -of_objects $start] ref_name]]} {
+      lappend drivers $start
+    }
+  }
+  set target [expr {[mean_arrival $drivers] - ($macro_lead_min + $macro_lead_max) / 2.0}]
+
+  # Buffer beside the clock pin
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set side [expr {[[$inst getBBox] xMin] / double($dbu) < $pin_x - 1.0 ? 1.0 : -1.0}]
+  set macro_net [odb::dbNet_create $block "${name}_clock"]
+  $clock_pin connect $macro_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]] "${name}_clock_buffer"]
+  [$buffer findITerm Y] connect $macro_net
+  move_cell $buffer [expr {$pin_x + $side * 3.0}] $pin_y
+
+  # Tree nets by their driver's arrival and distance to the pin
+  set candidates {}
+  foreach net $tree_nets {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set driver_box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu - $pin_x) \
+                      + abs(([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu - $pin_y)}]
+    lappend candidates [list $net [get_property $driver arrival_max_rise] $distance]
+  }
+
+  # Measure the delay of each buffer size once, from the nearest tree net
+  if {![dict size $buffer_delays]} {
+    lassign [lindex [lsort -real -index 2 $candidates] 0] net net_arrival
+    [$buffer findITerm A] connect [$block findNet $net]
+    foreach cell $macro_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      dict set buffer_delays $cell [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $net_arrival}]
+    }
+    [$buffer findITerm A] disconnect
+    puts "cts: macro clock buffer delays [dict map {cell delay} $buffer_delays {format %.1f $delay}]"
+  }
+
+  # Rank the pairs of tree net and buffer size by the arrival they promise, with long wires
+  # counted against them, then keep the first pair that lands in the window
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net net_arrival distance
+    dict for {cell delay} $buffer_delays {
+      set guess [expr {$net_arrival + $delay + $wire_delay_per_um * $distance}]
+      lappend ranked [list [expr {abs($guess - $target) + $distance_weight * $distance}] $net $cell]
+    }
+  }
+  set best ""
+  set middle [expr {($macro_lead_min + $macro_lead_max) / 2.0}]
+  foreach pair [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lassign $pair score net cell
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    [$buffer findITerm A] connect [$block findNet $net]
+    estimate_parasitics -placement
+    set lead [expr {$target + $middle - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    if {$best eq "" || abs($lead - $middle) < abs([lindex $best 2] - $middle)} {
+      set best [list $net $cell $lead]
+    }
+    [$buffer findITerm A] disconnect
+    if {abs($lead - $middle) < $macro_lead_tolerance} {
+      break
+    }
+  }
+  lassign $best net cell lead
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  [$buffer findITerm A] connect [$block findNet $net]
+  dict set macro_leads $name $lead
+  puts [format "cts: %s clocked from %s through %s, %.1f ps ahead of its %d driving registers" \
+    $name $net $cell $lead [llength $drivers]]
+}
+
+# Legalize the muxes, the tree and the macro clock buffers together. Cells stay where global
+# placement left them until now, because legal rows packed the edge columns so tightly that
+# the tree's leaves there landed 50 um from their registers.
+keep_in_regions
+detailed_placement
+estimate_parasitics -placement
+report_clock_spread "cts: legal tree"
+foreach port [dict keys $muxes] {
+  set box [[[dict get $muxes $port] findITerm B1] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  puts [format "cts: %s mux input at %.3f %.3f, scan_clk tap %.2f um" $port $x $y \
+    [expr {abs($x - $scan_x) + abs($y - $scan_y)}]]
+}
+
+# Time both modes with the tree propagated
+load_modes
+estimate_parasitics -placement
+
+# Repair setup at SS, SLVT allowed here alone
+unset_dont_use $repair_flavor_cells
+set_dont_use $small_cells
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $repair_flavor_cells
+
+# Repair hold at every corner of both modes with the hold buffers freed
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+
+# Legalize
+keep_in_regions
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_spread "cts: repaired"
+
+# Write the database and the reports
+write_db $stage_dir/ers.odb
+write_stage_report $stage_dir/report.txt "Clock trees and repair of ers"
+set report [open $stage_dir/report.txt a]
+puts $report ""
+puts $report "macro clock lead over the driving registers (ps at SS)"
+dict for {name lead} $macro_leads {
+  puts $report [format "  %-44s %6.1f" $name $lead]
+}
+close $report
+report_clock_skew -corner SS >> $stage_dir/report.txt
+report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1 > $stage_dir/paths.txt
+report_checks -path_delay min -scenes FF -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $stage_dir/paths.txt
+puts "cts: written to $stage_dir"

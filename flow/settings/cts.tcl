@@ -1,0 +1,50 @@
+# Clock tree settings
+
+# Clock muxes: the Manhattan length from the scan_clk pin to each, and how far apart they
+# stand along the edge, in microns
+set mux_tap_length 6.0
+set mux_spread 2.0
+
+# Tree cells
+# BUFx12-class buffers in LVT: with RVT the clk_core tree of a stand-in netlist with 12,500
+# sinks came out at 390 ps at SS, over the 350 ps limit, and LVT took 50 ps off it.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Leaf clusters stay within this span, in microns. Without a bound the tree of the edge
+# columns reached 110 ps of slew at a register.
+set sink_cluster_diameter 40
+
+# Options of the layout tool for the tree, which its hook adds to
+set clock_tree_options {}
+
+# Insertion, in ps at SS: the plan, the limit, and how close the three means are brought
+set insertion_target 280
+set insertion_limit 350
+set mean_tolerance 12
+
+# Buffer that pads a short tree at its root
+set root_pad_buffer BUFx4f_ASAP7_75t_L
+
+# Macro clock pins lead the registers that drive them by this window, in ps
+set macro_lead_min 5
+set macro_lead_max 25
+set macro_lead_tolerance 4
+
+# Each macro clock pin gets a buffer of its own, sized with the tree net that feeds it to
+# land in the window. Wire is counted at about 0.3 ps a micron, and distance is weighed
+# against the arrival so the buffer does not reach across the die.
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set wire_delay_per_um 0.3
+set distance_weight 0.1
+
+# Repair margins, in ps
+set setup_margin 10
+set hold_margin 8
+
+# Hold buffers, which the platform's list of small cells bars
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# SLVT cells that setup repair may use, the small ones still barred
+set repair_flavor_cells {*_ASAP7_75t_SL}
+set small_cells {*x1p*_ASAP7* *xp*_ASAP7*}
