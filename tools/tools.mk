@@ -7,7 +7,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # that something was dropped or guessed, which includes a constraint that matches nothing
 # and a gap that check_setup finds. Allowed: the cell LEFs share one site (ODB-0394), the
 # platform's Liberty has arcs from outputs (STA-1212), each fakeram view serves all three
-# corners (STA-1140), and the FF corner's XOR2x2 and XNOR2x2 lack one arc group (STA-1122).
+# corners (STA-1140), the FF corner's XOR2x2 and XNOR2x2 lack one arc group (STA-1122), and the
+# end checks time the first corner where a command names none (STA-1556).
 LAYOUT_ALLOW = ODB-0394 STA-1212 STA-1140 STA-1122 STA-1556
 LAYOUT = laypnr --no-guess $(foreach code,$(LAYOUT_ALLOW),--allow $(code)) -exit
 
