@@ -73,3 +73,11 @@ its own. Clock tree, hold and repair were not run.
 
 ``signoff run signoff/ers.toml --early build/place/ers.def`` passed lock,
 placement (taps), sdc, constrained and exceptions in both modes.
+
+Later RTL
+---------
+
+A clean clone at commit c97de4d (RTL of 5990521) ran ``make place`` in one
+minute: 49,458 cells, 12,996 scan flops, a core of 251.856 x 166.320 um, and
+clk_core at -200.1 ps WNS and -148.7 ns TNS over 1,744 endpoints. The other two
+clocks met.
