@@ -36,8 +36,8 @@ set_design_rules -same_polarity
 read_rtl -top ers {*}$env(RTL_FILES)
 link_design
 
-# Keep every instantiated clock gate, also one that is always enabled
-set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+# Keep every clock gate of the wrapper, also one that is always enabled
+set clock_gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
