@@ -14,3 +14,6 @@ LAYOUT = laypnr --no-guess $(foreach code,$(LAYOUT_ALLOW),--allow $(code)) -exit
 
 # Stage hooks with laypnr's own commands
 LAYOUT_HOOKS = tools/hooks
+
+# Simulation of netlists: Poppy in four states, without the cells' specify blocks
+SIMULATE = poppy sim -nospecify --threads $(THREADS) --top {top} -f {files}
