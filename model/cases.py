@@ -171,12 +171,14 @@ def build_reorder():
     case.drain()
     case.check()
 
-    case.step(3, "window overflow with lost numbers, and with every number before held")
+    case.step(3, "window overflow with lost numbers, with every number before held, and far ahead")
     for seq in [0, 3, 12] + list(range(4, 12)):
         case.packet(2, 1, seq, 128)
     case.packet(2, 1, 1, 64)
     for seq in [0] + list(range(2, 10)) + [10]:
         case.packet(2, 2, seq, 64)
+    for seq in [0, 3, 100] + list(range(92, 100)) + [1]:
+        case.packet(2, 3, seq, 64)
     case.drain()
     case.check()
 
@@ -289,6 +291,30 @@ def build_admission():
     case.packet(4, 7, 2, 512)
     case.stalled(waiting)
     case.tx(100)
+    case.drain()
+    case.check()
+    case.write(ADDR_RESERVE, 256)
+
+    case.step(4, "an alpha exponent above 9 acts as 9")
+    case.write(class_ctrl(1), 0xF0)
+    case.write(class_ctrl(2), 0x90)
+    case.tx(0)
+    case.packet(*plug, 3, 9216)
+    for seq in range(45):
+        case.packet(10, 1, seq, 128)
+    for seq in range(15):
+        case.packet(11, 2, seq, 64)
+    case.packet(10, 1, 45, 64)
+    case.wait_sent(4000)
+    case.tx(100)
+    case.drain()
+    case.check()
+
+    case.step(5, "a reserve above 512 leaves no shared space")
+    case.write(ADDR_RESERVE, 0x3FF)
+    for seq in range(2):
+        case.packet(12, 0, seq, 64)
+    case.packet(12, 7, 2, 512)
     case.drain()
     case.check()
     case.write(ADDR_RESERVE, 256)

@@ -64,7 +64,7 @@ def test_reserve_corner_drops_the_large_lossy_packet(built):
     corner = [packet for packet in model.packets if packet.source == 6 and packet.cls == 5]
     assert [packet.fate for packet in corner] == ["dropped"]
     lossless = [packet for packet in model.packets if packet.cls == 7]
-    assert len(lossless) == 68 and all(packet.fate == "out" for packet in lossless)
+    assert len(lossless) == 69 and all(packet.fate == "out" for packet in lossless)
 
 
 def test_thresholds_on_back_to_back_packets(built):
@@ -124,3 +124,26 @@ def test_lossless_packet_waits_and_is_never_dropped():
     assert waiting.fate is None and waiting.waiting
     model.tx(100)
     assert waiting.fate == "out" and model.counters.dropped[7] == 0
+
+
+def test_far_overflow_counts_every_lost_number(built):
+    model = built["reorder"].model
+    far = fates(model, 2, 3)
+    assert [seq for seq, fate, _ in sorted(far, key=lambda item: item[2]) if fate == "out"] == \
+        [0, 3] + list(range(92, 101))
+    assert built["reorder"].blocks[2][5 * 3 + 4] == 90
+
+
+def test_alpha_exponent_above_nine_acts_as_nine(built):
+    model = built["admission"].model
+    probe = [packet for packet in model.packets if packet.source == 10 and packet.cls == 1]
+    assert [packet.fate for packet in probe] == ["out"] * 45 + ["dropped"]
+    clamped = Config()
+    clamped.alpha_exp[1] = 15
+    assert clamped.alpha(1) == 9
+
+
+def test_reserve_above_512_leaves_no_shared_space(built):
+    model = built["admission"].model
+    tail = [packet.fate for packet in model.packets if packet.source == 12][-3:]
+    assert tail == ["dropped", "dropped", "out"]
