@@ -98,7 +98,8 @@ Runs
      - R1, R2
    * - ``test=reorder``
      - Model program: hold and release within the window, the first packet of an invalid record, late
-       duplicates behind E and of a held number, overflow with lost numbers and with every number held, a lost
+       duplicates behind E and of a held number, overflow with lost numbers, with every number held and 99
+       numbers ahead, a lost
        packet on a lossless VC skipped by the gap timeout under a 64-byte stream (SKIPPED read before 2 and
        after 3 periods), an expiry that falls due during a 9,000-byte packet of the same VC (one that fills
        the gap and one that does not), and a full window of 96-byte packets released at once while 64-byte
@@ -108,8 +109,9 @@ Runs
      - Model program with tx paused behind a 9,216-byte packet: thresholds of alpha 1/64, 1/8 and 1 on
        back-to-back packets (so each decision must see the one before within two cycles), the reserve corner
        of the review (238 lossy units, a 144-unit packet of alpha 8 dropped, then every lossless VC fills the
-       reserve without waiting), and a lossless packet that waits for room with ``rx_ready`` low from its
-       first three beats while the buffer is nearly full. Then 64-byte streams during an egress pause
+       reserve without waiting), a lossless packet that waits for room with ``rx_ready`` low from its first
+       three beats while the buffer is nearly full, an alpha exponent of 15 acting as 9, and a reserve above
+       512 that leaves no shared space. Then 64-byte streams during an egress pause
        followed by 96-byte streams, with and without input bubbles, with no ingress stall and no egress gap.
      - R1, R5, S2, S5
    * - ``test=shaping``
