@@ -47,6 +47,7 @@ class Case:
         self.words = []
         self.blocks = []
         self.notes = []
+        self.step_of = {}
 
     def _op(self, op, value=0):
         self.words.append((op << 56) | value)
@@ -57,6 +58,7 @@ class Case:
 
     def packet(self, source, cls, seq, length, old=False):
         packet = self.model.packet(source, cls, seq, length, old)
+        self.step_of[packet.index] = self.notes[-1][0] if self.notes else 0
         self._op(OP_PACKET, (source << 48) | (cls << 44) | ((seq & 255) << 36) | (length << 22) | (int(old) << 21))
         return packet
 
@@ -235,6 +237,48 @@ def build_reorder():
     case.measure(beats - 8)
     case.drain()
     case.check()
+
+    all_vcs = [(source, cls) for cls in range(8) for source in range(32)]
+    expected = {vc: case.model.records[vc[0] * 8 + vc[1]].expected if case.model.records[vc[0] * 8 + vc[1]].valid
+                else 0 for vc in all_vcs}
+    classes = [all_vcs[32 * cls:32 * cls + 32] for cls in range(8)]
+
+    case.step(7, "a gap on every VC, each expiring after two to three periods")
+    case.write(ADDR_RESERVE, 0)
+    case.write(ADDR_GAP_TIMEOUT, 64)
+    for group in classes:
+        for vc in group:
+            case.packet(*vc, expected[vc], 64)
+            case.packet(*vc, expected[vc] + 2, 64)
+        case.drain()
+    for vc in all_vcs:
+        case.packet(*vc, expected[vc] + 1, 64)
+    case.drain()
+    case.check()
+
+    case.step(8, "a gap on every VC filled before its age can expire")
+    for group in classes:
+        for vc in group:
+            case.packet(*vc, expected[vc] + 4, 64)
+            case.packet(*vc, expected[vc] + 3, 64)
+        case.drain()
+    case.check()
+
+    case.step(9, "the age of every gap restarts when E moves while packets stay held")
+    period = 1536
+    case.write(ADDR_GAP_TIMEOUT, period)
+    for half in (all_vcs[:128], all_vcs[128:]):
+        for vc in half:
+            case.packet(*vc, expected[vc] + 7, 64)
+        case.idle(period * 3 // 2 - 2 * len(half))
+        for vc in half:
+            case.packet(*vc, expected[vc] + 5, 64)
+        case.idle(period * 3 // 2 + 500 - 2 * len(half))
+        for vc in half:
+            case.packet(*vc, expected[vc] + 6, 64)
+        case.drain()
+    case.check()
+    case.write(ADDR_RESERVE, 256)
     return case
 
 
@@ -318,6 +362,33 @@ def build_admission():
     case.drain()
     case.check()
     case.write(ADDR_RESERVE, 256)
+
+    case.step(6, "lossless units freed while packets are admitted leave the reserve exact")
+    next_lossless = {source: 3 if source in (1, 2, 3, 4, 12) else 2 for source in range(32)}
+    lossy_seq = {source: 0 for source in range(24, 32)}
+    for source in range(32):
+        case.packet(source, 7, next_lossless[source], 512)
+        next_lossless[source] += 1
+        for k in range(4):
+            lossy = 24 + (4 * source + k) % 8
+            case.packet(lossy, 0, lossy_seq[lossy], 64)
+            lossy_seq[lossy] += 1
+    case.drain()
+    case.check()
+    case.write(class_ctrl(4), 0x90)
+    case.write(class_ctrl(5), 0x90)
+    case.tx(0)
+    case.packet(0, 7, next_lossless[0], 512)
+    for seq in range(13):
+        case.packet(20, 4, seq, 512)
+    for seq in range(12):
+        case.packet(21, 4, seq, 512)
+    case.packet(22, 5, 0, 57 * 64)
+    case.packet(22, 5, 1, 56 * 64)
+    case.wait_sent(4000)
+    case.tx(100)
+    case.drain()
+    case.check()
     return case
 
 

@@ -1460,6 +1460,7 @@ module ers_tb;
       4: length = random_range(1400, 1500);
       5: length = 256;
       6: length = 96;
+      7: length = random_range(64, 128);
       default: begin
         if (roll < 18) length = 64;
         else if (roll < 28) length = 65;
@@ -2259,7 +2260,43 @@ module ers_tb;
     write_busy = 1'b0;
   endtask
 
-  // Token buckets, then deficit round robin shares
+  // Hold four classes to their token buckets while a fifth at line rate takes the rest of the port
+  task automatic bucket_rates(int first, int spare);
+    longint start_bytes [CLASSES];
+    longint bytes;
+    int rates [4];
+    int window;
+    int expected;
+    int tolerance;
+    rates = '{32'h0400, 32'h0300, 32'h0200, 32'h0500};
+    for (int k = 0; k < 4; k++) begin
+      write_register(class_address(first + k, RATE), rates[k]);
+      write_register(class_address(first + k, BURST), 256);
+      write_register(class_address(first + k, CTRL), 32'h90);
+    end
+    traffic_classes = 8'(32'hf << first) | 8'(1 << spare);
+    traffic_length_mode = 5;
+    traffic_on = 1'b1;
+    repeat (1500) @(posedge clk_core);
+    window = 8000;
+    for (int c = 0; c < CLASSES; c++) start_bytes[c] = class_bytes_out[c];
+    repeat (window) @(posedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      bytes = class_bytes_out[first + k] - start_bytes[first + k];
+      expected = window * rates[k] / 256;
+      tolerance = 256 + 2 * 256;
+      note($sformatf("class %0d sent %0d bytes in %0d cycles, its bucket allows %0d", first + k, bytes, window, expected));
+      if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d off the rate of its bucket", first + k));
+    end
+    traffic_on = 1'b0;
+    wait_quiet(QUIET_LIMIT);
+    for (int k = 0; k < 4; k++) begin
+      write_register(class_address(first + k, RATE), field_default(RATE));
+      write_register(class_address(first + k, BURST), field_default(BURST));
+    end
+  endtask
+
+  // Token buckets of every class, then deficit round robin shares of all eight
   task automatic test_shaping();
     longint start_bytes [CLASSES];
     longint bytes;
@@ -2267,40 +2304,20 @@ module ers_tb;
     int window;
     int expected;
     int tolerance;
-    int quantum [3];
 
-    note("token buckets of classes 0 and 1 against class 2 at line rate");
-    write_register(class_address(0, RATE), 32'h0400);
-    write_register(class_address(0, BURST), 256);
-    write_register(class_address(1, RATE), 32'h0800);
-    write_register(class_address(1, BURST), 256);
-    for (int c = 0; c < 3; c++) write_register(class_address(c, CTRL), 32'h90);
-    traffic_classes = 8'h07;
-    traffic_length_mode = 5;
-    traffic_on = 1'b1;
-    repeat (1500) @(posedge clk_core);
-    window = 8000;
-    for (int c = 0; c < CLASSES; c++) start_bytes[c] = class_bytes_out[c];
-    repeat (window) @(posedge clk_core);
-    for (int c = 0; c < 2; c++) begin
-      bytes = class_bytes_out[c] - start_bytes[c];
-      expected = window * int'(model_class[c][RATE]) / 256;
-      tolerance = 256 + 2 * 256;
-      note($sformatf("class %0d sent %0d bytes in %0d cycles, bucket allows %0d", c, bytes, window, expected));
-      if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d rate off its bucket", c));
-    end
-    traffic_on = 1'b0;
-    wait_quiet(QUIET_LIMIT);
+    note("token buckets of classes 0 to 3 against class 4 at line rate");
+    bucket_rates(0, 4);
+    note("token buckets of classes 4 to 7 against class 0 at line rate");
+    bucket_rates(4, 0);
     check_credits_final();
 
-    note("round robin shares of classes 3, 4 and 5 with tx_ready at one half");
-    quantum = '{512, 1024, 2048};
-    for (int k = 0; k < 3; k++) begin
-      write_register(class_address(3 + k, QUANTUM), quantum[k]);
-      write_register(class_address(3 + k, CTRL), 32'h90);
+    note("round robin shares of all eight classes with quanta of 256 to 2048 bytes and tx_ready at one half");
+    for (int c = 0; c < CLASSES; c++) begin
+      write_register(class_address(c, QUANTUM), 256 * (c + 1));
+      write_register(class_address(c, CTRL), 32'h90);
     end
-    traffic_classes = 8'h38;
-    traffic_length_mode = 3;
+    traffic_classes = 8'hff;
+    traffic_length_mode = 7;
     tx_ready_percent = 50;
     traffic_on = 1'b1;
     repeat (2000) @(posedge clk_core);
@@ -2308,13 +2325,13 @@ module ers_tb;
     for (int c = 0; c < CLASSES; c++) start_bytes[c] = class_bytes_out[c];
     repeat (window) @(posedge clk_core);
     total = 0;
-    for (int k = 0; k < 3; k++) total += class_bytes_out[3 + k] - start_bytes[3 + k];
-    for (int k = 0; k < 3; k++) begin
-      bytes = class_bytes_out[3 + k] - start_bytes[3 + k];
-      expected = int'(total * quantum[k] / 3584);
-      tolerance = quantum[k] + 2 * 256;
-      note($sformatf("class %0d sent %0d of %0d bytes, its quantum gives %0d", 3 + k, bytes, total, expected));
-      if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d share off its quantum", 3 + k));
+    for (int c = 0; c < CLASSES; c++) total += class_bytes_out[c] - start_bytes[c];
+    for (int c = 0; c < CLASSES; c++) begin
+      bytes = class_bytes_out[c] - start_bytes[c];
+      expected = int'(total * (c + 1) / 36);
+      tolerance = 256 * (c + 1) + 2 * 128;
+      note($sformatf("class %0d sent %0d of %0d bytes, its quantum gives %0d", c, bytes, total, expected));
+      if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d share off its quantum", c));
     end
     traffic_on = 1'b0;
     tx_ready_percent = 100;

@@ -12,9 +12,10 @@ import cases  # noqa: E402
 from ers_model import AmbiguousCase, Config, Model  # noqa: E402
 
 
-def fates(model, source, cls):
-    return [(packet.seq, packet.fate, packet.rank) for packet in model.packets
-            if packet.source == source and packet.cls == cls]
+def fates(case, source, cls, steps):
+    """Sequence number, fate and rank of the packets of one VC sent in the given steps of a case."""
+    return [(packet.seq, packet.fate, packet.rank) for packet in case.model.packets
+            if packet.source == source and packet.cls == cls and case.step_of[packet.index] in steps]
 
 
 @pytest.fixture(scope="module")
@@ -32,20 +33,20 @@ def test_case_files_match_the_model(built, name):
 
 
 def test_release_order_within_the_window(built):
-    model = built["reorder"].model
-    ranks = {seq: rank for seq, fate, rank in fates(model, 1, 0) if fate == "out"}
+    case = built["reorder"]
+    ranks = {seq: rank for seq, fate, rank in fates(case, 1, 0, (1, 2)) if fate == "out"}
     assert [ranks[seq] for seq in range(17)] == list(range(17))
-    assert [fate for _, fate, _ in fates(model, 1, 0)].count("late") == 2
-    assert fates(model, 6, 4)[0] == (200, "out", 0)
+    assert [fate for _, fate, _ in fates(case, 1, 0, (1, 2))].count("late") == 2
+    assert fates(case, 6, 4, (1,))[0] == (200, "out", 0)
 
 
 def test_window_overflow(built):
-    model = built["reorder"].model
-    overflow = fates(model, 2, 1)
+    case = built["reorder"]
+    overflow = fates(case, 2, 1, (3,))
     assert [seq for seq, fate, _ in sorted(overflow, key=lambda item: item[2]) if fate == "out"] == \
         [0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12]
     assert overflow[-1] == (1, "late", -1)
-    assert all(fate == "out" for _, fate, _ in fates(model, 2, 2))
+    assert all(fate == "out" for _, fate, _ in fates(case, 2, 2, (3,)))
     block = built["reorder"].blocks[2]
     assert block[5 * 1 + 4] == 2 and block[5 * 2 + 4] == 1
 
@@ -55,23 +56,22 @@ def test_gap_timeout_and_expiry_during_a_packet(built):
     skipped_reads = [word & 0xFFFFFFFFFFFFFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
     expected = [(word >> 16) & 0xFFFF for word in skipped_reads]
     assert expected == [0, 1, 2, 2, 1, 2]
-    assert all(fate == "out" for _, fate, _ in fates(case.model, 3, 1))
-    assert [seq for seq, _, rank in sorted(fates(case.model, 3, 1), key=lambda item: item[2])] == [0, 1, 2]
+    assert all(fate == "out" for _, fate, _ in fates(case, 3, 1, (5,)))
+    assert [seq for seq, _, rank in sorted(fates(case, 3, 1, (5,)), key=lambda item: item[2])] == [0, 1, 2]
 
 
 def test_reserve_corner_drops_the_large_lossy_packet(built):
-    model = built["admission"].model
-    corner = [packet for packet in model.packets if packet.source == 6 and packet.cls == 5]
-    assert [packet.fate for packet in corner] == ["dropped"]
-    lossless = [packet for packet in model.packets if packet.cls == 7]
-    assert len(lossless) == 69 and all(packet.fate == "out" for packet in lossless)
+    case = built["admission"]
+    assert [fate for _, fate, _ in fates(case, 6, 5, (2,))] == ["dropped"]
+    lossless = [packet for packet in case.model.packets if packet.cls == 7]
+    assert len(lossless) == 102 and all(packet.fate == "out" for packet in lossless)
 
 
 def test_thresholds_on_back_to_back_packets(built):
-    model = built["admission"].model
-    assert [fate for _, fate, _ in fates(model, 1, 0)] == ["out"] * 2 + ["dropped"] * 10
-    assert [fate for _, fate, _ in fates(model, 2, 1)] == ["out"] * 13 + ["dropped"] * 3
-    assert [fate for _, fate, _ in fates(model, 3, 2)] == ["out"] * 4 + ["dropped"] * 2
+    case = built["admission"]
+    assert [fate for _, fate, _ in fates(case, 1, 0, (1,))] == ["out"] * 2 + ["dropped"] * 10
+    assert [fate for _, fate, _ in fates(case, 2, 1, (1,))] == ["out"] * 13 + ["dropped"] * 3
+    assert [fate for _, fate, _ in fates(case, 3, 2, (1,))] == ["out"] * 4 + ["dropped"] * 2
 
 
 def test_drop_returns_follow_the_dropped_units(built):
@@ -127,23 +127,34 @@ def test_lossless_packet_waits_and_is_never_dropped():
 
 
 def test_far_overflow_counts_every_lost_number(built):
-    model = built["reorder"].model
-    far = fates(model, 2, 3)
+    far = fates(built["reorder"], 2, 3, (3,))
     assert [seq for seq, fate, _ in sorted(far, key=lambda item: item[2]) if fate == "out"] == \
         [0, 3] + list(range(92, 101))
     assert built["reorder"].blocks[2][5 * 3 + 4] == 90
 
 
 def test_alpha_exponent_above_nine_acts_as_nine(built):
-    model = built["admission"].model
-    probe = [packet for packet in model.packets if packet.source == 10 and packet.cls == 1]
-    assert [packet.fate for packet in probe] == ["out"] * 45 + ["dropped"]
+    probe = fates(built["admission"], 10, 1, (4,))
+    assert [fate for _, fate, _ in probe] == ["out"] * 45 + ["dropped"]
     clamped = Config()
     clamped.alpha_exp[1] = 15
     assert clamped.alpha(1) == 9
 
 
 def test_reserve_above_512_leaves_no_shared_space(built):
-    model = built["admission"].model
-    tail = [packet.fate for packet in model.packets if packet.source == 12][-3:]
-    assert tail == ["dropped", "dropped", "out"]
+    case = built["admission"]
+    step = [fate for _, fate, _ in fates(case, 12, 0, (5,)) + fates(case, 12, 7, (5,))]
+    assert step == ["dropped", "dropped", "out"]
+
+
+def test_gap_on_every_vc(built):
+    blocks = built["reorder"].blocks
+    skipped = [blocks[6][5 * cls + 4] - blocks[5][5 * cls + 4] for cls in range(8)]
+    late = [blocks[6][5 * cls + 3] - blocks[5][5 * cls + 3] for cls in range(8)]
+    assert skipped == [32] * 8 and late == [32] * 8
+    for later in (7, 8):
+        assert [blocks[later][5 * cls + 4] - blocks[later - 1][5 * cls + 4] for cls in range(8)] == [0] * 8
+
+
+def test_reserve_stays_exact_after_lossless_frees(built):
+    assert [fate for _, fate, _ in fates(built["admission"], 22, 5, (6,))] == ["dropped", "out"]
