@@ -52,7 +52,6 @@ module ers_drain
 
   // Egress credit
   logic [CREDIT_BITS-1:0] credit_count;
-  logic credit_return;
   logic credit_ok;
 
   // Packet walk
@@ -107,16 +106,14 @@ module ers_drain
   logic [CLASS_BITS-1:0] charge_class;
   logic [LENGTH_BITS-1:0] charge_length;
 
-  // Count units read and not yet sent
-  assign credit_ok = (credit_count != '0) | credit_return;
+  // Count units read and not yet sent, taking back a unit's credit in the cycle its last beat leaves
+  assign credit_ok = (credit_count != '0) | unit_sent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count <= CREDIT_BITS'(EGRESS_UNITS);
-      credit_return <= 1'b0;
     end else begin
-      credit_count <= credit_count + CREDIT_BITS'(credit_return) - CREDIT_BITS'(read_valid);
-      credit_return <= unit_sent;
+      credit_count <= credit_count + CREDIT_BITS'(unit_sent) - CREDIT_BITS'(read_valid);
     end
   end
 

@@ -3,7 +3,8 @@
 module ers_link
   import ers_pkg::*;
 #(
-  parameter int BATCH_DEPTH = 6
+  parameter int BATCH_DEPTH = 20,
+  parameter int TAIL_DEPTH = 4
 ) (
   input  logic clk,
   input  logic reset,
@@ -42,6 +43,7 @@ module ers_link
 );
 
   localparam int POINTER_BITS = $clog2(BATCH_DEPTH);
+  localparam int TAIL_POINTER_BITS = $clog2(TAIL_DEPTH);
 
   typedef enum logic [1:0] {
     STEP_START,
@@ -52,12 +54,19 @@ module ers_link
   // Batch queue
   logic [CLASS_BITS-1:0] stored_class [BATCH_DEPTH];
   logic [9:0] stored_items [BATCH_DEPTH];
-  logic [9:0] stored_direct [BATCH_DEPTH];
+  logic [BATCH_DEPTH-1:0] stored_direct_valid;
+  logic [3:0] stored_direct_position [BATCH_DEPTH];
   logic [UNIT_INDEX_BITS-1:0] stored_head [BATCH_DEPTH];
   logic [UNIT_INDEX_BITS-1:0] stored_tail [BATCH_DEPTH];
-  logic [22:0] stored_content [BATCH_DEPTH];
-  logic [WINDOW*UNIT_INDEX_BITS-1:0] stored_tails [BATCH_DEPTH];
+  logic [20:0] stored_content [BATCH_DEPTH];
+  logic [BATCH_DEPTH-1:0] stored_has_tails;
   logic [7:0] stored_tag [BATCH_DEPTH];
+  logic [WINDOW*UNIT_INDEX_BITS-1:0] tail_list [TAIL_DEPTH];
+  logic [TAIL_POINTER_BITS-1:0] tail_write_pointer;
+  logic [TAIL_POINTER_BITS-1:0] tail_read_pointer;
+  logic [TAIL_POINTER_BITS:0] tail_count;
+  logic batch_has_tails;
+  logic tail_pop;
   logic [POINTER_BITS-1:0] batch_write_pointer;
   logic [POINTER_BITS-1:0] batch_read_pointer;
   logic [POINTER_BITS:0] batch_count;
@@ -65,6 +74,7 @@ module ers_link
   logic [7:0] ended_count;
   logic [7:0] written_count;
   logic [7:0] tag_distance;
+  logic [3:0] direct_position;
 
   // Release engine
   step_t step;
@@ -121,18 +131,31 @@ module ers_link
   end
 
   // Queue release batches
-  assign batch_space = (32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH);
-  assign batch_space_two = (32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1);
+  // Store the place of the arriving packet among the items as a number
+  always_comb begin
+    direct_position = 4'd0;
+    for (int place = 0; place < 10; place++) begin
+      if (batch_direct[place]) begin
+        direct_position = 4'(place);
+      end
+    end
+  end
+
+  // Keep the tails of held packets apart, since few batches release any
+  assign batch_has_tails = (batch_items & ~batch_direct) != 10'd0;
+  assign batch_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH));
+  assign batch_space_two = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (batch_valid) begin
       stored_class[batch_write_pointer] <= batch_class;
       stored_items[batch_write_pointer] <= batch_items;
-      stored_direct[batch_write_pointer] <= batch_direct;
+      stored_direct_valid[batch_write_pointer] <= batch_direct != 10'd0;
+      stored_direct_position[batch_write_pointer] <= direct_position;
       stored_head[batch_write_pointer] <= batch_head;
       stored_tail[batch_write_pointer] <= batch_tail;
-      stored_content[batch_write_pointer] <= batch_content;
-      stored_tails[batch_write_pointer] <= batch_tails;
+      stored_content[batch_write_pointer] <= batch_content[20:0];
+      stored_has_tails[batch_write_pointer] <= batch_has_tails;
       stored_tag[batch_write_pointer] <= ended_count + {7'd0, packet_end};
     end
   end
@@ -153,6 +176,28 @@ module ers_link
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (batch_valid & batch_has_tails) begin
+      tail_list[tail_write_pointer] <= batch_tails;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_write_pointer <= '0;
+      tail_read_pointer <= '0;
+      tail_count <= '0;
+    end else begin
+      if (batch_valid & batch_has_tails) begin
+        tail_write_pointer <= tail_write_pointer + 1'b1;
+      end
+      if (tail_pop) begin
+        tail_read_pointer <= tail_read_pointer + 1'b1;
+      end
+      tail_count <= tail_count + (TAIL_POINTER_BITS + 1)'(batch_valid & batch_has_tails) - (TAIL_POINTER_BITS + 1)'(tail_pop);
+    end
+  end
+
   // Start a batch once all its packets are written
   assign tag_distance = written_count - stored_tag[batch_read_pointer];
   assign batch_ready = (batch_count != '0) & ~tag_distance[7];
@@ -161,14 +206,14 @@ module ers_link
   assign pending_items = stored_items[batch_read_pointer] & ~done_items;
   assign item = pending_items & (~pending_items + 10'd1);
   assign last_item = (pending_items & ~item) == 10'd0;
-  assign item_direct = (item & stored_direct[batch_read_pointer]) != 10'd0;
+  assign item_direct = stored_direct_valid[batch_read_pointer] & item[stored_direct_position[batch_read_pointer]];
   assign item_class = stored_class[batch_read_pointer];
 
   always_comb begin
     held_tail = '0;
     for (int slot = 0; slot < WINDOW; slot++) begin
       if (item[slot + 1]) begin
-        held_tail = stored_tails[batch_read_pointer][slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+        held_tail = tail_list[tail_read_pointer][slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
       end
     end
   end
@@ -186,7 +231,7 @@ module ers_link
     if (step == STEP_START) begin
       release_head = stored_head[batch_read_pointer];
       release_tail = stored_tail[batch_read_pointer];
-      release_content = stored_content[batch_read_pointer];
+      release_content = {2'd0, stored_content[batch_read_pointer]};
     end else if (step == STEP_READ) begin
       release_head = found_head;
       release_tail = walk_tail;
@@ -226,6 +271,7 @@ module ers_link
   assign engine_grant = engine_request & ((engine_address[UNIT_INDEX_BITS-1] == write_bank) ? ~unit_write_valid : ~drain_claim);
   assign item_done = append_now & (append_empty | engine_grant);
   assign batch_pop = item_done & last_item;
+  assign tail_pop = batch_pop & stored_has_tails[batch_read_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
