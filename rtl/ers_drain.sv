@@ -93,6 +93,7 @@ module ers_drain
   logic any_eligible;
   logic [CLASS_BITS-1:0] next_turn;
   logic [NUM_CLASSES-1:0] next_turn_select;
+  logic [NUM_CLASSES-1:0] visited;
   logic move;
   logic signed [DEFICIT_BITS-1:0] turn_value [NUM_CLASSES];
   logic signed [DEFICIT_BITS-1:0] kept_deficit [NUM_CLASSES];
@@ -253,16 +254,27 @@ module ers_drain
     assign after_turn[class_index] = 4'(class_index) > {1'b0, turn};
   end
 
-  // Pick the next eligible class after the one in turn
+  // Move the turn to the first eligible class that a quantum makes positive, visiting those passed over
   always_comb begin
-    logic [NUM_CLASSES-1:0] later;
-    later = eligible & after_turn;
-    if (later != '0) begin
-      next_turn_select = later & (~later + 1'b1);
+    logic [NUM_CLASSES-1:0] ready;
+    logic [NUM_CLASSES-1:0] ready_later;
+    logic [NUM_CLASSES-1:0] up_to_chosen;
+    ready = eligible & turn_positive;
+    ready_later = ready & after_turn;
+    if (ready_later != '0) begin
+      next_turn_select = ready_later & (~ready_later + 1'b1);
     end else begin
-      next_turn_select = eligible & (~eligible + 1'b1);
+      next_turn_select = ready & (~ready + 1'b1);
     end
-    next_turn = '0;
+    up_to_chosen = next_turn_select | (next_turn_select - 1'b1);
+    if (next_turn_select == '0) begin
+      visited = eligible;
+    end else if ((next_turn_select & after_turn) != '0) begin
+      visited = eligible & after_turn & up_to_chosen;
+    end else begin
+      visited = eligible & (after_turn | up_to_chosen);
+    end
+    next_turn = turn;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       if (next_turn_select[class_index]) begin
         next_turn = CLASS_BITS'(class_index);
@@ -284,7 +296,7 @@ module ers_drain
       select_class <= turn;
     end else if (any_eligible) begin
       turn <= next_turn;
-      select_valid <= |(next_turn_select & turn_positive);
+      select_valid <= next_turn_select != '0;
       select_class <= next_turn;
     end else begin
       select_valid <= 1'b0;
@@ -295,7 +307,7 @@ module ers_drain
     always_ff @(posedge clk) begin
       if (reset) begin
         deficit[class_index] <= '0;
-      end else if (move & next_turn_select[class_index]) begin
+      end else if (move & visited[class_index]) begin
         deficit[class_index] <= turn_deficit[class_index];
       end else begin
         deficit[class_index] <= kept_deficit[class_index];
