@@ -132,14 +132,15 @@ module ers_admission
   assign fits_shared = {2'd0, packet_units} <= packet_shared;
   assign fits_free = {2'd0, packet_units} <= free_count;
 
-  // The late flag of the first cycle comes from the memory, so only a later cycle may use it to end a wait
+  // End a wait on the late flag only after the first cycle, when it comes from a register
   assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late);
   assign decision_valid = deciding & ~decision_stall & ~decision_hold;
   assign decision_admit = packet_lossless | (below_threshold & fits_shared);
   assign decision_keep = decision_valid & decision_admit & ~late;
   assign added_units = {2'd0, packet_units};
 
-  // Update the counts for admissions and read-outs, with both outcomes formed before the late flag arrives
+  // Update the counts
+  // Both outcomes are formed before the late flag arrives from the state memory, which then only selects.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_occupancy
     logic [9:0] without;
     logic [9:0] with_packet;

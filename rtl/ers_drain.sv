@@ -107,7 +107,8 @@ module ers_drain
   logic [CLASS_BITS-1:0] charge_class;
   logic [LENGTH_BITS-1:0] charge_length;
 
-  // Count units read and not yet sent, taking back a unit's credit in the cycle its last beat leaves
+  // Count units read and not yet sent
+  // A unit's credit returns in the cycle its last beat leaves, so tx_ready reaches the read enable within the cycle.
   assign credit_ok = (credit_count != '0) | unit_sent;
 
   always_ff @(posedge clk) begin
@@ -239,7 +240,7 @@ module ers_drain
     assign eligible[class_index] = queue_valid[class_index] & ~tokens[class_index][TOKEN_BITS-1];
   end
 
-  // Work out each class's deficit for a new turn, and with the charge, ahead of the choice
+  // Form each class's new-turn deficit ahead of the choice
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_turn_value
     logic signed [DEFICIT_BITS-1:0] carried;
     logic signed [DEFICIT_BITS-1:0] cost;
@@ -251,10 +252,12 @@ module ers_drain
     assign turn_deficit[class_index] = turn_value[class_index] - cost;
     assign positive[class_index] = deficit[class_index] > 0;
     assign turn_positive[class_index] = turn_value[class_index] > 0;
-    assign after_turn[class_index] = 4'(class_index) > {1'b0, turn};
   end
 
-  // Move the turn to the first eligible class that a quantum makes positive, visiting those passed over
+  // Mark the classes after the one in turn
+  assign after_turn = ~((NUM_CLASSES'(2) << turn) - NUM_CLASSES'(1));
+
+  // Move the turn past classes that a quantum leaves non-positive
   always_comb begin
     logic [NUM_CLASSES-1:0] ready;
     logic [NUM_CLASSES-1:0] ready_later;

@@ -291,7 +291,8 @@ module ers_ingress
   assign push_index = unit_index;
   assign push_last = unit_last;
 
-  // The last entry of a longer packet points back to its head until an append rewrites it
+  // Point the last entry of a longer packet back to its head
+  // The entry is read only when a held packet is released, and the append that follows rewrites it.
   always_comb begin
     if (unit_number == 8'd0) begin
       push_link = {2'd0, packet_lossless, packet_epoch, packet_source, packet_length, next_index};

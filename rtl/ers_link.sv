@@ -130,8 +130,7 @@ module ers_link
     end
   end
 
-  // Queue release batches
-  // Store the place of the arriving packet among the items as a number
+  // Encode the place of the arriving packet
   always_comb begin
     direct_position = 4'd0;
     for (int place = 0; place < 10; place++) begin
@@ -141,7 +140,7 @@ module ers_link
     end
   end
 
-  // Keep the tails of held packets apart, since few batches release any
+  // Queue release batches, with tail lists apart since few batches carry one
   assign batch_has_tails = (batch_items & ~batch_direct) != 10'd0;
   assign batch_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH));
   assign batch_space_two = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
@@ -352,7 +351,7 @@ module ers_link
 
     assign queue_head[class_index*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = head_from_link[class_index] ? drain_link_data[UNIT_INDEX_BITS-1:0] : head_register[class_index];
 
-    // Tell early whether the head is in the read bank, taking the alternation for a head still in the memory output
+    // Flag a head in the read bank, assuming alternation while it is still in the memory output
     assign queue_head_readable[class_index] = head_from_link[class_index] | (head_register[class_index][UNIT_INDEX_BITS-1] != write_bank);
   end
 

@@ -200,7 +200,8 @@ module ers_resequencer
   assign memory_slot_write = eop_take | expiry_write;
   assign write_index = expiry_write ? expiry_index : record_index;
 
-  // Write a late duplicate's record back unchanged, so the late flag steers only the data
+  // Drive the state memory
+  // A late duplicate writes its record back unchanged, so the late flag steers data only and the controls stay early.
   always_comb begin
     memory_enable = initialising | memory_slot_write | sop_take | expiry_start;
     memory_write = initialising | memory_slot_write;
@@ -311,7 +312,7 @@ module ers_resequencer
     first_gap[SPAN] = run;
   end
 
-  // Clear the slots of the numbers passed over, and place a packet that stays
+  // Clear passed slots and place a packet that stays
   always_comb begin
     near_expected = '0;
     for (int step = 0; step <= SPAN; step++) begin
@@ -396,7 +397,7 @@ module ers_resequencer
     end
   end
 
-  // Restart the age when the expected number moves, and keep it for a late duplicate
+  // Restart the age when the expected number moves
   assign written_pending = |memory_write_data[16:9];
   assign age_restart = record_write & expected_moved;
 
@@ -487,7 +488,8 @@ module ers_resequencer
     end
   end
 
-  // Steal two state memory cycles between packets, or while a packet waits for room on another VC
+  // Steal two memory cycles for an expiry
+  // An expiry may also run while a packet waits for room, on another VC, so held packets can still free units.
   assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & ~(wrote_last & (wrote_index == candidate)) & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
   assign expiry_active = expiry_start | expiry_write;
   assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
