@@ -17,3 +17,6 @@ LAYOUT_HOOKS = tools/hooks
 
 # Simulation of netlists: Poppy in four states, without the cells' specify blocks
 SIMULATE = poppy sim -nospecify --threads $(THREADS) --top {top} -f {files}
+
+# Equivalence of the netlists with the RTL
+include tools/equiv.mk

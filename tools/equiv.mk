@@ -1,0 +1,22 @@
+# Equivalence of the netlists with the RTL, run by eqcheck
+
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_NETLISTS = synth=$(SYNTH_DIR)/ers.v place=$(PLACE_DIR)/ers.v
+EQUIV_BUDGET_S ?= 240
+
+# Scan is compared in functional mode: scan_en held low and scan_out taken off both sides
+EQUIV_OPTIONS = --platform $(PLATFORM_DIR) --hints $(SYNTH_DIR)/stages \
+  $(foreach netlist,$(EQUIV_NETLISTS),--netlist $(netlist)) \
+  --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_R \
+  --budget $(EQUIV_BUDGET_S) --threads $(THREADS)
+
+.PHONY: equiv equiv-fault
+
+equiv:
+	@$(MAKE) --no-print-directory $(SYNTH_DIR)/ers.v $(PLACE_DIR)/ers.odb
+	python3 tools/equiv.py --work $(EQUIV_DIR) $(EQUIV_OPTIONS) --rtl $(RTL_FILES)
+
+# Copies with one gate swapped, which the step must find
+equiv-fault:
+	@$(MAKE) --no-print-directory $(SYNTH_DIR)/ers.v $(PLACE_DIR)/ers.odb
+	python3 tools/equiv.py --work $(EQUIV_DIR)/fault --fault $(EQUIV_OPTIONS) --rtl $(RTL_FILES)
