@@ -1,6 +1,9 @@
 include = "signoff/ers.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_core divided by two and edge-aligned, so their paths are timed, not synchronized
+related_clocks = [["clk_cfg", "clk_core"]]
+
 # Modes
 [[mode]]
 name = "func"
@@ -45,3 +48,56 @@ reason = "the scan chains are stitched by location after global placement, and t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the shifted bit for half a cycle where a scan chain passes from one clock domain into the next"
+
+# Domain resets, released through their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage_n", "u_core_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released on clk_core through the two stages of u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.first_stage_n", "u_cfg_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "rst_cfg_n is asserted asynchronously and released on clk_cfg through the two stages of u_cfg_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset_sync.first_stage_n", "u_fab_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "rst_fab_n is asserted asynchronously and released on clk_fab through the two stages of u_fab_reset_sync"
+
+# Scan mode
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "with scan_mode high each reset synchronizer passes its pin straight to the domain, so the tester drives the resets as inputs timed against scan_clk"
+
+# Credit FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_fifo.write_pointer_gray", "u_credit_fifo.read_pointer_gray"]
+reason = "both FIFO pointers cross in Gray code, the write pointer into u_write_pointer_sync on clk_fab and the read pointer into u_read_pointer_sync on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_fifo.storage"]
+reason = "an entry is written on the clk_core edge that advances the write pointer, and clk_fab reads it only once that Gray pointer has passed u_write_pointer_sync"
+
+# Resets between core and fab
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_reset_sync.second_stage_n"]
+to = ["u_fab_reset_to_core.first_stage"]
+reason = "the fab reset reaches the FIFO's core side and the credit engine through the two-flop synchronizer u_fab_reset_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage_n"]
+to = ["u_core_reset_to_fab.first_stage"]
+reason = "the core reset reaches the FIFO's fab side through the two-flop synchronizer u_core_reset_to_fab"
