@@ -9,6 +9,7 @@ module ers_reset_sync (
 
   logic first_stage_n;
   logic second_stage_n;
+  logic functional_select;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge async_reset_n) begin
@@ -21,7 +22,20 @@ module ers_reset_sync (
     end
   end
 
-  // The tester drives the reset pin directly in scan mode
-  assign reset = scan_mode ? ~async_reset_n : ~second_stage_n;
+  // Select the pin in scan mode, where the tester drives it directly.
+  // The select is built from cells so that synthesis adds no consensus term, which
+  // would join the raw pin to every register of the domain.
+  INVx2_ASAP7_75t_R u_select (
+    .A(scan_mode),
+    .Y(functional_select)
+  );
+
+  AOI22x1_ASAP7_75t_R u_mux (
+    .A1(async_reset_n),
+    .A2(scan_mode),
+    .B1(second_stage_n),
+    .B2(functional_select),
+    .Y(reset)
+  );
 
 endmodule
