@@ -4,3 +4,4 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include project.mk
