@@ -62,6 +62,14 @@ proc report_clock_spread {label} {
   }
 }
 
+# Extract the routed wires and time them. The extraction goes to the timer through a SPEF
+# file; ASAP7's rules carry one RC corner, which serves every scene.
+proc extract_routes {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Register clock pins of a clock, without clock gates and macros
 proc register_clock_pins {clock} {
   set pins {}
@@ -155,6 +163,7 @@ proc write_stage_report {path title} {
     [dict get $counts hold_area] [expr {100.0 * [dict get $counts hold_area] / max(1.0, [dict get $counts area])}]]
   puts $report ""
   close $report
+  report_design_area >> $path
   foreach scene {SS FF shift_SS shift_FF} {
     puts_report $path "Clock latency at $scene"
     report_clock_latency -scenes $scene >> $path

@@ -1,0 +1,104 @@
+# Timing ECO on the routed ers level
+
+set flow_dir $::env(FLOW_DIR)
+set stage_dir $::env(STAGE_DIR)
+read_db $::env(ROUTE_DB)
+source $flow_dir/setup.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/settings/eco.tcl
+source $flow_dir/backend.tcl
+load_modes
+
+# Checks and options of the layout tool, where it has its own
+if {[file exists $::env(LAYOUT_HOOKS)/eco.tcl]} {
+  source $::env(LAYOUT_HOOKS)/eco.tcl
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Worst setup at SS and worst hold over every scene
+proc worst_slacks {} {
+  set setup [lindex [scene_slack SS max] 0]
+  set hold [tcl::mathfunc::min {*}[lmap scene {SS TT FF shift_SS shift_TT shift_FF} {lindex [scene_slack $scene min] 0}]]
+  list $setup $hold
+}
+
+# Cell, place and nets of every instance, to find what a repair touched
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+# Keep the routed database as it stands; extraction drops the router's patches from memory,
+# so the database is written before each extraction
+write_db $stage_dir/ers.odb
+extract_routes $stage_dir/ers.spef
+write_stage_report $stage_dir/before.txt "ECO of ers, routed and extracted, before repair"
+lassign [worst_slacks] setup_worst hold_worst
+puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
+
+for {set round 1} {$round <= $eco_rounds && ($setup_worst < 0 || $hold_worst < 0)} {incr round} {
+  set before [instance_states]
+
+  # Repair on the extracted routes: hold first, then setup with SLVT allowed
+  global_route -start_incremental
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_buffers
+  unset_dont_use $repair_flavor_cells
+  set_dont_use $small_cells
+  repair_timing -setup -setup_margin $setup_margin
+  set_dont_use $repair_flavor_cells
+  keep_in_regions
+  detailed_placement
+
+  # Drop the wires of every net whose pins changed, moved or were added
+  set touched [dict create]
+  set after [instance_states]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach net [lindex $state 3] {
+        dict set touched $net 1
+      }
+      if {[dict exists $before $name]} {
+        foreach net [lindex [dict get $before $name] 3] {
+          dict set touched $net 1
+        }
+      }
+    }
+  }
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+  puts "eco: round $round rewires $rewired nets"
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.txt -verbose 1
+  write_db $stage_dir/ers.odb
+
+  extract_routes $stage_dir/ers.spef
+  lassign [worst_slacks] setup_worst hold_worst
+  puts [format "eco: after round %d, worst setup %.1f ps, worst hold %.1f ps" $round $setup_worst $hold_worst]
+}
+
+# Report on the extracted routes
+write_stage_report $stage_dir/report.txt "ECO of ers, routed and extracted"
+report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1 > $stage_dir/paths.txt
+report_checks -path_delay min -scenes FF -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $stage_dir/paths.txt
+puts "eco: written to $stage_dir"
