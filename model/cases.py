@@ -28,6 +28,7 @@ OP_MEASURE = 0x0C
 OP_BUBBLES = 0x0D
 OP_OUT = 0x0E
 OP_STALLED = 0x0F
+OP_AFTER = 0x10
 
 FATE_CODES = {"out": 0, "dropped": 1, "late": 2}
 
@@ -99,6 +100,10 @@ class Case:
 
     def out(self, packet):
         self._op(OP_OUT, packet.index)
+
+    def after(self, earlier, later_packet):
+        """Once both have left, later_packet must have left after earlier."""
+        self._op(OP_AFTER, (earlier.index << 16) | later_packet.index)
 
     def stalled(self, packet, cycles=200):
         """The packet, once offered, is still held at its first beats some cycles later."""
@@ -279,6 +284,50 @@ def build_reorder():
         case.drain()
     case.check()
     case.write(ADDR_RESERVE, 256)
+
+    def next_seq(source, cls):
+        record = case.model.records[source * 8 + cls]
+        return record.expected if record.valid else 0
+
+    case.step(10, "two gaps due together while a 9,000-byte packet of one of them is open")
+    period = 64
+    case.write(ADDR_GAP_TIMEOUT, period)
+    first_b, first_a = next_seq(6, 6), next_seq(5, 5)
+    case.packet(6, 6, first_b, 64)
+    held_b = case.packet(6, 6, first_b + 2, 64)
+    case.packet(5, 5, first_a, 64)
+    held_a = case.packet(5, 5, first_a + 2, 64)
+    case.idle(60)
+    open_a = case.packet(5, 5, first_a + 3, 9000)
+    case.skipped_at(held_b, 3 * period + 40, 6)
+    case.skipped_at(held_a, 3 * period + 40, 5)
+    case.skipped_at(open_a, 40, 5)
+    case.drain()
+    case.check()
+
+    case.step(11, "a release of held packets followed at once by appends of the same class")
+    first = next_seq(7, 4)
+    stream_first = next_seq(8, 4)
+    case.packet(7, 4, first + 1, 96)
+    last_held = case.packet(7, 4, first + 2, 96)
+    case.packet(7, 4, first, 96)
+    case.packet(7, 4, first + 3, 96)
+    stream = [case.packet(8, 4, stream_first + k, 64) for k in range(10)]
+    case.drain()
+    for packet in stream:
+        case.after(last_held, packet)
+    case.check()
+
+    case.step(12, "64-byte packets of one VC swapped in pairs at full rate")
+    first = next_seq(9, 2)
+    order = []
+    for pair in range(16):
+        order += [first + 2 * pair + 1, first + 2 * pair]
+    for seq in order:
+        case.packet(9, 2, seq, 64)
+    case.measure(2 * len(order) - 2)
+    case.drain()
+    case.check()
     return case
 
 

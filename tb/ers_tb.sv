@@ -17,9 +17,7 @@ module ers_tb;
   localparam int GRANT_CORE_CYCLES = 8;
   localparam int DROP_CORE_CYCLES = 10;
   localparam int FIFO_FAB_CYCLES = 6;
-  localparam int RESYNC_FAB_CYCLES = 64;
   localparam int INIT_DONE_CYCLES = 2048;
-  localparam int EXPIRY_SLACK = 16;
   localparam int UNITS_AHEAD = 4;
   localparam int COUNTER_LAG = 8;
   localparam int LOSSY_FLOOR = 144;
@@ -59,6 +57,7 @@ module ers_tb;
   localparam int OP_BUBBLES = 8'h0d;
   localparam int OP_OUT = 8'h0e;
   localparam int OP_STALLED = 8'h0f;
+  localparam int OP_AFTER = 8'h10;
 
   // Design ports
   logic clk_core = 1'b0;
@@ -269,6 +268,8 @@ module ers_tb;
   longint packet_eop_cycle [MAX_PACKETS];
   real packet_sop_time [MAX_PACKETS];
   int packet_units_sent [MAX_PACKETS];
+  int packet_out_order [MAX_PACKETS];
+  int packets_out = 0;
 
   // Credits held by the bench as the sources
   int credit_generation = 0;
@@ -316,6 +317,9 @@ module ers_tb;
   longint rx_beats_total = 0;
   longint rx_beats_since_reset = 0;
   longint rx_stall_cycles = 0;
+  bit lossless_never_waits = 1'b0;
+  int lossless_wait = 0;
+  longint rx_ready_low_cycles = 0;
   longint rx_beat_history [64];
 
   // Sink
@@ -944,6 +948,16 @@ module ers_tb;
     cut = 1'b0;
     rx_beat_history[core_cycle % 64] <= rx_beats_since_reset;
     if (rx_valid === 1'b1 && rx_ready !== 1'b1) rx_stall_cycles++;
+    if (rst_core_n && core_edges_high > READY_BY_EDGE && rx_ready !== 1'b1) rx_ready_low_cycles++;
+
+    // With N x G <= RESERVE a lossless packet always fits at once; an expiry or a bank slot costs at most two cycles
+    if (rx_valid === 1'b1 && rx_ready !== 1'b1 && current_packet >= 0 && rst_core_n && core_edges_high > READY_BY_EDGE &&
+        class_lossless(packet_class[current_packet])) begin
+      lossless_wait++;
+      if (lossless_never_waits && lossless_wait == 3) fail($sformatf("lossless packet %0d waits for room", current_packet));
+    end else begin
+      lossless_wait = 0;
+    end
 
     // Judge the transfer against the reset
     if (transfer && !rst_core_n && core_edges_low >= 1) fail("rx beat accepted in the core reset");
@@ -1217,6 +1231,7 @@ module ers_tb;
               BEAT_BYTES - empty_of(packet_length[out_packet]) : BEAT_BYTES;
           if (out_beat % 2 == 1 || out_beat == beats - 1) unit_left(out_packet);
           if (out_beat == beats - 1) begin
+            packet_out_order[out_packet] = packets_out++;
             if (class_lossless(packet_class[out_packet]) && !packet_current(out_packet)) last_old_lossless_out = core_cycle;
             packet_state[out_packet] = EMITTED;
             sent_count[packet_class[out_packet]]++;
@@ -1839,6 +1854,13 @@ module ers_tb;
         OP_SKIPPED_AT: check_skipped_at(target, int'(word[55:40]), int'(word[39:32]), int'(word[31:16]));
         OP_MEASURE: measure_window(int'(word[31:0]), word[32], word[33]);
         OP_BUBBLES: rx_bubble_percent = int'(word[7:0]);
+        OP_AFTER: begin
+          index = int'(word[31:16]);
+          if (packet_state[target] != EMITTED || packet_state[program_ids[index]] != EMITTED ||
+              packet_out_order[target] < packet_out_order[program_ids[index]]) begin
+            fail($sformatf("%s: packet %0d left before packet %0d", name, word[15:0], index));
+          end
+        end
         OP_STALLED: begin
           while (packet_state[target] == WAITING) @(posedge clk_core);
           repeat (int'(word[31:16])) @(posedge clk_core);
@@ -1951,6 +1973,7 @@ module ers_tb;
   // Sustained mixed traffic at full rate on both ports
   task automatic test_workload();
     int window;
+    lossless_never_waits = 1'b1;
     window = 6000;
     void'($value$plusargs("window=%d", window));
     traffic_reorder_percent = 30;
@@ -1975,6 +1998,7 @@ module ers_tb;
   endtask
 
   task automatic test_backpressure();
+    lossless_never_waits = 1'b1;
     traffic_reorder_percent = 20;
     traffic_lossless_limit = 512;
     traffic_on = 1'b1;
@@ -2342,6 +2366,7 @@ module ers_tb;
 
   // Lossless conservation, lossy grants and floor, lane 1 returns, and the credit bound under load
   task automatic test_credits();
+    lossless_never_waits = 1'b1;
     traffic_source_high = gap_source - 1;
     traffic_lossless_limit = 256;
     traffic_reorder_percent = 20;
@@ -2436,11 +2461,105 @@ module ers_tb;
   task automatic test_reorder();
     run_program("reorder");
     check_credits_final();
+    expiry_meets_sop();
+    check_credits_final();
+  endtask
+
+  // The number after the last one that left each VC, once a program has released everything
+  function automatic void expected_after_program(ref int expected [VCS]);
+    int best_rank [VCS];
+    int vc;
+    foreach (best_rank[v]) begin
+      best_rank[v] = -1;
+      expected[v] = 0;
+    end
+    foreach (program_ids[k]) begin
+      vc = vc_of(packet_source[program_ids[k]], packet_class[program_ids[k]]);
+      if (packet_state[program_ids[k]] == EMITTED && packet_rank[program_ids[k]] > best_rank[vc]) begin
+        best_rank[vc] = packet_rank[program_ids[k]];
+        expected[vc] = (packet_seq[program_ids[k]] + 1) & 255;
+      end
+    end
+  endfunction
+
+  // Hold E+1 and send E at every offset around the expiry of its gap: either E arrives first and both leave,
+  // or the gap expires, E is a late duplicate and SKIPPED and LATE grow by one, with rx_ready low in pairs
+  task automatic expiry_meets_sop();
+    int expected [VCS];
+    int filler [$];
+    int vc;
+    int id;
+    int lost;
+    int low_start;
+    logic [31:0] skipped_before [2];
+    logic [31:0] late_before [2];
+    logic [31:0] value;
+    note("an expiry meeting the SOP that fills the gap, at every offset");
+    expected_after_program(expected);
+    write_register(ADDR_GAP_TIMEOUT, 16);
+    for (int k = 0; k < 2; k++) begin
+      read_register(counter_address(5 + k, SKIPPED), skipped_before[k]);
+      read_register(counter_address(5 + k, LATE), late_before[k]);
+    end
+    low_start = int'(rx_ready_low_cycles);
+    for (int offset = 24; offset <= 72; offset++) begin
+      vc = vc_of((offset - 24) % SOURCES, 5 + (offset - 24) / SOURCES);
+      vc_last_rank[vc] = -1;
+      for (int k = 0; k < 3; k++) begin
+        id = new_packet(vc / CLASSES, vc % CLASSES, expected[vc] + (k == 0 ? 0 : k == 1 ? 2 : 1), 64, bench_epoch,
+                        k == 2 ? MAY_DROP : MUST_PASS);
+        packet_rank[id] = k == 0 ? 0 : k == 1 ? 2 : 1;
+        balance[vc]--;
+        if (k == 2) filler.push_back(id);
+        if (k == 2) send_queue.push_back(-offset);
+        send_queue.push_back(id);
+      end
+    end
+    wait_sent(QUIET_LIMIT);
+    repeat (200) @(posedge clk_core);
+    wait_quiet(QUIET_LIMIT);
+    lost = 0;
+    foreach (filler[k]) begin
+      if (packet_state[filler[k]] != EMITTED) begin
+        lost++;
+        resolve_dropped(filler[k], "late after its expiry");
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      read_register(counter_address(5 + k, SKIPPED), value);
+      lost -= int'(value - skipped_before[k]);
+    end
+    note($sformatf("%0d of %0d gaps expired before their filler", filler.size() - count_emitted(filler), filler.size()));
+    if (lost != 0) fail("SKIPPED does not match the fillers that did not leave");
+    late_matches_lost(filler, late_before);
+    if (int'(rx_ready_low_cycles) - low_start != 2 * (filler.size() - count_emitted(filler))) begin
+      fail($sformatf("rx_ready low for %0d cycles with %0d expiries", int'(rx_ready_low_cycles) - low_start,
+                     filler.size() - count_emitted(filler)));
+    end
+  endtask
+
+  function automatic int count_emitted(int ids [$]);
+    int count;
+    count = 0;
+    foreach (ids[k]) if (packet_state[ids[k]] == EMITTED) count++;
+    return count;
+  endfunction
+
+  task automatic late_matches_lost(int ids [$], logic [31:0] late_before [2]);
+    logic [31:0] value;
+    int late;
+    late = 0;
+    for (int k = 0; k < 2; k++) begin
+      read_register(counter_address(5 + k, LATE), value);
+      late += int'(value - late_before[k]);
+    end
+    if (late != ids.size() - count_emitted(ids)) fail($sformatf("LATE grew by %0d for %0d fillers that did not leave", late, ids.size() - count_emitted(ids)));
   endtask
 
   // Each reset alone in mid-traffic, all three together, and the epoch cases
   task automatic test_resets();
     logic [31:0] value;
+    lossless_never_waits = 1'b1;
     traffic_lossless_limit = 512;
     traffic_on = 1'b1;
     repeat (1500) @(posedge clk_core);
@@ -2478,6 +2597,9 @@ module ers_tb;
     traffic_on = 1'b1;
     repeat (1000) @(posedge clk_core);
 
+    note("an old-epoch lossless packet arriving at the end of the flight time after a core reset");
+    resync_flight_edge();
+
     note("cfg reset alone during a write whose response is held");
     cfg_reset_in_write();
     repeat (1500) @(posedge clk_core);
@@ -2505,8 +2627,13 @@ module ers_tb;
     traffic_queue_depth = 4;
     repeat (1500) @(posedge clk_core);
 
+    if (bench_epoch !== 1'b0) begin
+      note("fab reset to bring the epoch to 0 before the full reset");
+      apply_reset(1'b0, 1'b0, 1'b1, 10);
+      wait_grants(1'b0);
+      repeat (500) @(posedge clk_core);
+    end
     note("all three resets together with packets of epoch 0 still to arrive");
-    if (bench_epoch !== 1'b0) fail("the reset sequence should leave epoch 0 before the full reset");
     traffic_queue_depth = 8;
     repeat (100) @(posedge clk_core);
     apply_reset(1'b1, 1'b1, 1'b1, 10);
@@ -2520,6 +2647,30 @@ module ers_tb;
     wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
+  endtask
+
+  // Send an old-epoch lossless packet so that its SOP arrives 16 cycles before FLIGHT_TIME has passed since
+  // the resync was seen; the window must still mark it old
+  task automatic resync_flight_edge();
+    longint seen;
+    int vc;
+    int id;
+    traffic_on = 1'b0;
+    while (!source_idle()) @(posedge clk_core);
+    wait_quiet(QUIET_LIMIT);
+    write_register(ADDR_FLIGHT_TIME, 200);
+    apply_reset(1'b1, 1'b0, 1'b0, 10);
+    while (resync_pending) @(posedge clk_core);
+    seen = core_cycle;
+    vc = vc_of(9, 7);
+    id = new_packet(9, 7, next_seq[vc], 512, !bench_epoch, MUST_PASS);
+    next_seq[vc] = (next_seq[vc] + 1) & 255;
+    while (core_cycle < seen + model_flight_time - 16 - 2) @(posedge clk_core);
+    send_queue.push_back(id);
+    wait_grants(1'b1);
+    write_register(ADDR_FLIGHT_TIME, 600);
+    traffic_on = 1'b1;
+    repeat (1000) @(posedge clk_core);
   endtask
 
   // Send lossless packets on the epoch before the current one; they use no credit of the new epoch

@@ -55,7 +55,7 @@ def test_gap_timeout_and_expiry_during_a_packet(built):
     case = built["reorder"]
     skipped_reads = [word & 0xFFFFFFFFFFFFFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
     expected = [(word >> 16) & 0xFFFF for word in skipped_reads]
-    assert expected == [0, 1, 2, 2, 1, 2]
+    assert expected[:6] == [0, 1, 2, 2, 1, 2]
     assert all(fate == "out" for _, fate, _ in fates(case, 3, 1, (5,)))
     assert [seq for seq, _, rank in sorted(fates(case, 3, 1, (5,)), key=lambda item: item[2])] == [0, 1, 2]
 
@@ -158,3 +158,24 @@ def test_gap_on_every_vc(built):
 
 def test_reserve_stays_exact_after_lossless_frees(built):
     assert [fate for _, fate, _ in fates(built["admission"], 22, 5, (6,))] == ["dropped", "out"]
+
+
+def test_two_gaps_due_together(built):
+    case = built["reorder"]
+    reads = [(word >> 16) & 0xFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
+    before = case.blocks[8]
+    assert reads[-3:] == [before[5 * 6 + 4] + 1, before[5 * 5 + 4], before[5 * 5 + 4] + 1]
+
+
+def test_release_then_appends_of_the_class(built):
+    case = built["reorder"]
+    held = [packet for packet in case.model.packets if packet.source == 7 and packet.cls == 4]
+    assert [packet.rank for packet in sorted(held, key=lambda packet: packet.seq)][-4:] == sorted(
+        packet.rank for packet in held)[-4:]
+    assert sum(1 for word in case.words if word >> 56 == cases.OP_AFTER) == 10
+
+
+def test_pairs_swapped_on_one_vc(built):
+    swapped = fates(built["reorder"], 9, 2, (12,))
+    assert all(fate == "out" for _, fate, _ in swapped)
+    assert [seq for seq, _, _ in sorted(swapped, key=lambda item: item[2])] == sorted(seq for seq, _, _ in swapped)
