@@ -75,6 +75,8 @@ These checks run all the time, in every run.
   is accepted by edge 266. ``tx_valid`` is 0 in the core reset, the ``cr_`` valid outputs are 0 in the fab
   reset and within 4 clk_fab cycles of a core reset, and the AXI4-Lite ready and valid outputs are 0 in the
   cfg reset with no handshake up to edge 2 and a waiting request taken by edge 5.
+* Where the configuration keeps N x G <= RESERVE (every random run), ``rx_ready`` is never 0 for more than
+  two cycles on a lossless packet.
 * AXI4-Lite. Responses are held until their handshake, ready outputs are 1 while a channel is idle and 0
   from a handshake until its response is taken, ``cfg_bvalid`` and ``cfg_rvalid`` come within 4 clk_cfg
   cycles, and no response comes without a request. Control outputs are never unknown after reset.
@@ -103,8 +105,15 @@ Runs
        packet on a lossless VC skipped by the gap timeout under a 64-byte stream (SKIPPED read before 2 and
        after 3 periods), an expiry that falls due during a 9,000-byte packet of the same VC (one that fills
        the gap and one that does not), and a full window of 96-byte packets released at once while 64-byte
-       packets of other VCs stream, with no ingress stall.
-     - R3, R6, S1, S3
+       packets of other VCs stream, with no ingress stall. Then a gap on every one of the 256 VCs that
+       expires, one filled before it can expire and one whose age restarts when E moves, because the gap
+       age exists once per record. The protocol models' cases follow: two gaps due together while one VC has
+       a 9,000-byte packet open (the other expiry must not wait), a release followed at once by appends of
+       the same class (order in the class queue), 64-byte packets swapped in pairs at full rate with no
+       ingress stall, and the SOP that fills a gap sent at every offset from 24 to 72 cycles with
+       GAP_TIMEOUT 16. Each filler either leaves in order or is a late duplicate with one SKIPPED, and
+       ``rx_ready`` is low for exactly two cycles per expiry.
+     - R3, R6, S1, S3, protocol cases
    * - ``test=admission``
      - Model program with tx paused behind a 9,216-byte packet: thresholds of alpha 1/64, 1/8 and 1 on
        back-to-back packets (so each decision must see the one before within two cycles), the reserve corner
@@ -127,12 +136,13 @@ Runs
      - R4, S4, S5
    * - ``test=resets``
      - Each reset alone in mid-traffic: a core reset with an AXI4-Lite write and counter reads during it, a
-       fab reset, old-epoch lossless packets sent after the resync, a cfg reset while a write response is held
+       fab reset, old-epoch lossless packets sent after the resync, an old-epoch lossless packet whose SOP
+       arrives 16 cycles before FLIGHT_TIME ends after a core reset, a cfg reset while a write response is held
        with a read waiting in the first cycle after it, two fab resets while units of the first epoch stay
        buffered (no resync may come until they leave), a core reset with old-epoch packets still to arrive, and
        all three resets with packets of epoch 0 still to arrive. Configuration, counters, epochs, credits per
        VC and order are checked throughout.
-     - R7, R8, R9, S3, S6
+     - R7, R8, R9, S3, S6, protocol cases
    * - ``test=axi``
      - Reset value of every register, byte lanes and field masks of every writable register, ignored address
        bits, SLVERR on every read-only and unmapped address with data 0 on reads, a read and a write of one
