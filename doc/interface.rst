@@ -20,8 +20,8 @@ The following terms are used throughout:
 * A *unit* is 64 bytes, one buffer word, which holds two beats. A packet of L bytes has ceil(L/32) beats and
   ceil(L/64) units, and its last unit can hold a single beat.
 * A *credit* is the right to send one unit.
-* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES classes, so 256
-  VCs with the planned NUM_CLASSES = 8. Each VC has its own sequence numbers and credits.
+* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES = 6 classes
+  (0 to 5), so 192 VCs. Each VC has its own sequence numbers and credits.
 * *Lossless* and *lossy* classes are set by CLASS_CTRL. A lossless class is never dropped at admission.
 * Cycles are counted in rising edges of the clock named. *Edge 1* after a reset is the first rising edge at
   which the reset pin is high again.
@@ -142,7 +142,7 @@ Reassembly input
      - 3
      - in
      - clk_core
-     - Class, valid with ``rx_sop``, less than NUM_CLASSES
+     - Class, valid with ``rx_sop``. Classes 6 and 7 are discarded (see `Admission`_).
    * - ``rx_seq``
      - 8
      - in
@@ -431,8 +431,9 @@ the corresponding ``rx_data`` beat, including the bytes past the end of the pack
 ``tx_len`` and ``tx_empty`` equal the values the packet carried on ``rx_``. The beats of one packet leave
 together from SOP to EOP, and packets never interleave on ``tx_``.
 
-A packet whose beat count, ``empty`` or length do not agree, or whose length or class is out of range, is not
-supported. Its outcome is not specified, and the testbench does not send one.
+A packet whose beat count, ``empty`` or length do not agree, or whose length is out of range, is not
+supported. Its outcome is not specified, and the testbench does not send one. A class of 6 or 7 is supported
+and is discarded as described in `Admission`_.
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -522,10 +523,10 @@ the drain (see `Drain`_).
 Admission
 ---------
 
-Admission decides for each packet at its SOP, from its length and class, and counts it in exactly one of
-ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units at once. The units
-count in the *occupancy* of the class until each is read out for ``tx_``, and *free units* is 512 less every
-unit reserved and not yet read out. *Lossless units* is the sum of the occupancies of the classes whose
+Admission decides for each packet of a class below 6 at its SOP, from its length and class, and counts it in
+exactly one of ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units at once.
+The units count in the *occupancy* of the class until each is read out for ``tx_``, and *free units* is 512 less
+every unit reserved and not yet read out. *Lossless units* is the sum of the occupancies of the classes whose
 CLASS_CTRL lossless bit is set, and R is the RESERVE value (capped at 512). The shared free space is::
 
     shared_free = max(0, free_units - max(0, R - lossless_units))
@@ -543,6 +544,15 @@ nothing and the next packet's decision does not see it.
 
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
 SOP sees both. A unit read out and a packet admitted in the same cycle both change the occupancy.
+
+Classes 6 and 7
+~~~~~~~~~~~~~~~
+
+The ``rx_cls`` field has three bits, and a packet of class 6 or 7 (NUM_CLASSES or more) has no VC. Its beats are
+accepted at full rate and discarded. It takes no part in admission or ordering, so it reads and writes no
+resequencer record, takes no buffer unit, changes no occupancy or class queue and returns no credit on either
+lane. It is counted only in RX_BEATS. Its source holds no credit for such a class, because no initial grant is
+sent for one.
 
 Drain
 -----
@@ -629,12 +639,12 @@ The resync window ends when both of these hold:
 * FLIGHT_TIME clk_core cycles have passed since the resync entry was written
 * the buffer holds no lossless unit of an old epoch
 
-Every packet accepted while the window is open is marked old, whatever its ``rx_epoch``. After the window a
-packet is old when ``rx_epoch`` differs from the current epoch. Old packets are admitted by the same rules
-(a lossless one may use the reserve), they are sent normally, and they return no credit when freed or
-dropped. After the window the engine sends one initial grant of CLASS_INIT_GRANT(c) credits to every VC of
-every class c, one VC per entry, in any order. Initial grants and other lane 0 grants can interleave. STATUS
-shows the current epoch, the open window and the end of the initial grants.
+Every packet accepted while the window is open is marked old, whatever its ``rx_epoch``. After the window a packet
+is old when ``rx_epoch`` differs from the current epoch. Old packets are admitted by the same rules (a lossless
+one may use the reserve), they are sent normally, and they return no credit when freed or dropped. After the
+window the engine sends one initial grant of CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5,
+one VC per entry, in any order. Initial grants and other lane 0 grants can interleave. STATUS shows the current
+epoch, the open window and the end of the initial grants.
 
 You must set FLIGHT_TIME to at least the longest time, in clk_core cycles, from a source sending a packet to
 its SOP reaching ``rx_``, counted from the ``cr_resync`` pulse at the pins.
@@ -693,8 +703,9 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses of 32-bit little-endian registers. A class block at 0x100 + 0x20 x c and a
-counter block at 0x200 + 0x20 x c exist for every class c < NUM_CLASSES. Every address not in the table,
-including offsets 0x14 to 0x1C of each block and the blocks of classes c >= NUM_CLASSES, is unmapped.
+counter block at 0x200 + 0x20 x c exist for every class c from 0 to 5. Every address not in the table,
+including offsets 0x14 to 0x1C of each block and the blocks of classes 6 and 7 (0x1C0 to 0x1FC and 0x2C0 to
+0x2FC), is unmapped.
 
 .. list-table::
    :header-rows: 1

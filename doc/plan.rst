@@ -171,31 +171,52 @@ alternate, its reads alternate too.
 Links
 ~~~~~
 
-The head entry of a packet holds the next unit (9 bits), the length in bytes (14), the source (5) and the
-credit epoch (1). The second entry of a multi-unit packet holds the next unit and the packet's tail unit, and
-every other entry holds the next unit. Every unit but the last is full, so the byte count of each unit follows
-from the length. Each entry is written in full with its unit, with an empty next on the last unit. Appending a
-packet to a class queue rewrites the old tail entry from a tail register per class, so it needs no read. A
-release of a held packet costs one write and up to two reads (none for one unit, one for two units, two for
-longer packets), in slots that ingress and drain leave free, and later appends of the class wait behind it.
-The drain forms the next-unit address from the link memory output in the same cycle.
+Each unit has a 32-bit link entry at its address in the link memory of its bank, written in full with the unit.
+Its content depends on the unit's place in the packet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Entry
+   * - Head
+     - Next unit [8:0], length in bytes [22:9], source [27:23], credit epoch [28], lossless [29]
+   * - Middle
+     - Next unit [8:0]
+   * - Last of a multi-unit packet
+     - Head unit [17:9] and the back-pointer flag [31], with an empty next
+
+A single-unit packet has only its head entry, with an empty next. Every unit but the last is full, so the byte
+count of each unit follows from the length.
+
+The class queues are lists of packets linked through these entries. Each class keeps its head unit, its tail
+unit and, when the tail packet has one unit, that unit's head fields in registers. Appending a packet rewrites
+the old tail entry with the new head as its next, from those registers, so an in-order packet costs one write
+and no read. The resequencer keeps the tail unit of every held packet in its record. When a held packet is
+released, the link manager reads its tail entry, whose back-pointer gives the head, and then rewrites the old
+tail entry of the class. A held release therefore costs one read and one write, in slots that ingress and drain
+leave free, and later appends of the class wait behind it. The drain forms the next-unit address from the link
+memory output in the same cycle.
 
 The link slot budget is tightest for packets of two units and three beats. An in-order packet then uses five of
 the six link slots of its three cycles (two entry writes, two drain reads and one tail rewrite). A held packet
-uses four at its EOP and three at its release, so a stream in which every packet is held fills every slot. Any
-other length leaves slots to spare.
+uses four with its own units and two at its release, so a stream in which every packet is held fills every
+slot. Any other length leaves slots to spare.
 
 Resequencer state
 ~~~~~~~~~~~~~~~~~
 
 A record holds a valid bit, the expected number (8 bits), a held map and a skip map over the next eight numbers
-(8 bits each) and eight head handles (9 bits each), 97 of the 128 bits. A packet reads its record at SOP and
+(8 bits each) and the tail units of the held packets (eight of 9 bits), 97 of the 128 bits. A packet reads its record at SOP and
 writes it at EOP, so 64-byte packets at line rate use every cycle of the memory. A record written in one cycle
 can be read in the next, so the update closes from the memory output to its input in one cycle. The gap age
-lives in flops, a pending bit and a two-bit age per record. An expiry takes one read and one write of the
-memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
+lives in flops, a pending bit and a two-bit age per record in use. An expiry takes one read and one write of
+the memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
 
-Thirty-two sources and eight classes fill the 256 records, so the resequencer bounds the class count at 8.
+A record is addressed by {source, class}, so the 256 records serve 32 sources and up to eight classes, and the
+resequencer bounds the class count at 8. With six classes the 64 records of classes 6 and 7 are never read or
+written and have no gap age.
 
 Credit state
 ~~~~~~~~~~~~
@@ -204,7 +225,8 @@ A record holds the credits outstanding at the source (11 bits) and the credits o
 counted per VC and handed to the engine at each change of VC and at least every two cycles, so the engine does
 at most one read-modify-write every two cycles, with forwarding between back-to-back events on one word. The
 engine writes the credit FIFO at most once every two core cycles with both lanes in one entry, so the FIFO
-fills at 0.5625 G entries/s against a read rate of 1.0 G/s. The reset sweep writes all 128 words.
+fills at 0.5625 G entries/s against a read rate of 1.0 G/s. The reset sweep writes all 128 words, and with six
+classes the 32 words of classes 6 and 7 stay unused.
 
 Protocol
 --------
@@ -612,11 +634,42 @@ and stays under 25% of the cells. The ``cells`` setting of the limits is a ceili
 because synthesis settings alone move the count by half. The 50,000 figure is held by the class count and by
 the placed-cell count that the project reports.
 
-The class count is NUM_CLASSES = 8 in ``rtl/ers_pkg.sv``. It is set from the first synthesis within 6 to 8,
-the range this architecture supports inside the accepted 6 to 12. If eight classes fall short of 50,000 cells,
-the planned size is corrected, and no logic is added to reach it.
+The class count is NUM_CLASSES = 6 in ``rtl/ers_pkg.sv``. It was set from the first synthesis (the RTL of
+commit 5e6973c) within 6 to 8, the range this architecture supports inside the accepted 6 to 12, as the count
+that comes nearest 50,000 placed cells. No logic is added to reach the figure.
 
-Cell count at first synthesis: to be recorded.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Classes
+     - Cells after synthesis
+     - Placed cells
+   * - First synthesis
+     - 8
+     - 50,898
+     - 56,348
+   * - First synthesis
+     - 7
+     - 47,955
+     -
+   * - First synthesis
+     - 6
+     - 45,732
+     -
+   * - Class count change
+     - 6
+     - 47,417
+     - 52,544
+
+Placed cells are the standard cells of the global placement without taps. The RTL had grown between the first
+synthesis and the class count change, so the two rows at six classes differ. At six classes the block lies 5%
+above 50,000 and above the band of 47,000 to 52,000, and six is the least count the architecture accepts.
+
+The rx_cls field keeps three bits, and a packet of class 6 or 7 is discarded at ingress (``interface.rst``).
+The memories keep their full size: the resequencer state still holds 256 records addressed by {source, class}
+and the credit state 128 words.
 
 Margins
 -------

@@ -68,6 +68,9 @@ module ers_admission
   logic [9:0] lossless_epoch_count [2];
 
   // First stage, at the SOP
+  logic [CLASS_SLOTS*4-1:0] alpha_slots;
+  logic [CLASS_SLOTS-1:0] lossless_slots;
+  logic [9:0] occupancy_slots [CLASS_SLOTS];
   logic [9:0] reserve;
   logic [10:0] reserve_gap;
   logic [9:0] reserve_held;
@@ -90,13 +93,25 @@ module ers_admission
   logic fits_free;
   logic [9:0] added_units;
 
+  // Read the class arrays through every value of the class field, with zeros past the class count
+  assign alpha_slots = (CLASS_SLOTS*4)'(cfg_alpha_exp);
+  assign lossless_slots = CLASS_SLOTS'(cfg_lossless);
+
+  for (genvar class_index = 0; class_index < CLASS_SLOTS; class_index++) begin : g_slot
+    if (class_index < NUM_CLASSES) begin : g_used
+      assign occupancy_slots[class_index] = occupancy[class_index];
+    end else begin : g_unused
+      assign occupancy_slots[class_index] = '0;
+    end
+  end
+
   // Work out the shared free space from the counts
   assign reserve = (cfg_reserve > 10'd512) ? 10'd512 : cfg_reserve;
   assign reserve_gap = {1'b0, reserve} - {1'b0, lossless_count};
   assign reserve_held = reserve_gap[10] ? 10'd0 : reserve_gap[9:0];
   assign shared_difference = {1'b0, free_count} - {1'b0, reserve_held};
   assign shared_free = shared_difference[10] ? 10'd0 : shared_difference[9:0];
-  assign exponent = (cfg_alpha_exp[sop_cls*4 +: 4] > 4'd9) ? 4'd9 : cfg_alpha_exp[sop_cls*4 +: 4];
+  assign exponent = (alpha_slots[sop_cls*4 +: 4] > 4'd9) ? 4'd9 : alpha_slots[sop_cls*4 +: 4];
   assign units = sop_len[13:6] + {7'd0, |sop_len[5:0]};
 
   always_ff @(posedge clk) begin
@@ -104,10 +119,10 @@ module ers_admission
       packet_class <= sop_cls;
       packet_source <= sop_src;
       packet_units <= units;
-      packet_lossless <= cfg_lossless[sop_cls];
+      packet_lossless <= lossless_slots[sop_cls];
       packet_epoch <= accept_as_old ? ~current_epoch : sop_epoch;
       packet_shared <= shared_free;
-      packet_occupancy <= occupancy[sop_cls];
+      packet_occupancy <= occupancy_slots[sop_cls];
       packet_exponent <= exponent;
     end
   end

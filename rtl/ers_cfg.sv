@@ -118,19 +118,19 @@ module ers_cfg
   logic [9:0] reserve_value;
   logic [15:0] gap_timeout_value;
   logic [15:0] flight_time_value;
-  logic class_lossless [NUM_CLASSES];
-  logic [3:0] class_alpha [NUM_CLASSES];
-  logic [15:0] class_quantum [NUM_CLASSES];
-  logic [15:0] class_rate [NUM_CLASSES];
-  logic [15:0] class_burst [NUM_CLASSES];
-  logic [9:0] class_init_grant [NUM_CLASSES];
+  logic class_lossless [CLASS_SLOTS];
+  logic [3:0] class_alpha [CLASS_SLOTS];
+  logic [15:0] class_quantum [CLASS_SLOTS];
+  logic [15:0] class_rate [CLASS_SLOTS];
+  logic [15:0] class_burst [CLASS_SLOTS];
+  logic [9:0] class_init_grant [CLASS_SLOTS];
 
   // Counters
-  logic [31:0] admitted_count [NUM_CLASSES];
-  logic [31:0] dropped_count [NUM_CLASSES];
-  logic [31:0] sent_count [NUM_CLASSES];
-  logic [31:0] late_count [NUM_CLASSES];
-  logic [31:0] skipped_count [NUM_CLASSES];
+  logic [31:0] admitted_count [CLASS_SLOTS];
+  logic [31:0] dropped_count [CLASS_SLOTS];
+  logic [31:0] sent_count [CLASS_SLOTS];
+  logic [31:0] late_count [CLASS_SLOTS];
+  logic [31:0] skipped_count [CLASS_SLOTS];
   logic [31:0] rx_beat_count;
   logic [31:0] tx_beat_count;
 
@@ -317,6 +317,21 @@ module ers_cfg
     assign cfg_rate[c*16 +: 16] = rate;
     assign cfg_burst[c*16 +: 16] = burst;
     assign cfg_init_grant[c*10 +: 10] = init_grant;
+  end
+
+  // Fill the read-out slots past the class count, whose addresses are unmapped
+  for (genvar c = NUM_CLASSES; c < CLASS_SLOTS; c++) begin : g_unused
+    assign class_lossless[c] = 1'b0;
+    assign class_alpha[c] = '0;
+    assign class_quantum[c] = '0;
+    assign class_rate[c] = '0;
+    assign class_burst[c] = '0;
+    assign class_init_grant[c] = '0;
+    assign admitted_count[c] = '0;
+    assign dropped_count[c] = '0;
+    assign sent_count[c] = '0;
+    assign late_count[c] = '0;
+    assign skipped_count[c] = '0;
   end
 
   // A reserve above the buffer size acts as the buffer size

@@ -56,6 +56,7 @@ module ers_credit
   localparam int USED_BITS = 3;
   localparam int INDEX_BITS = 2;
   localparam logic [10:0] FLOOR_CREDITS = 11'(MAX_PACKET_UNITS);
+  localparam logic [2:0] LAST_CLASS = 3'(NUM_CLASSES - 1);
 
   typedef enum logic [2:0] {
     STATE_SWEEP,
@@ -101,6 +102,8 @@ module ers_credit
   logic [4:0] capture_src;
   logic [2:0] capture_cls;
   logic [1:0] capture_count;
+  logic [CLASS_SLOTS-1:0] lossless_slots;
+  logic [CLASS_SLOTS*10-1:0] init_grant_slots;
   // Only 21 bits of each 32-bit record are stored
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data;
@@ -314,8 +317,10 @@ module ers_credit
     end
   end
 
-  // Start a VC from its initial grant
-  assign initial_grant = (int'(capture_cls) < NUM_CLASSES) ? cfg_init_grant[capture_cls*10 +: 10] : 10'd0;
+  // Start a VC from its initial grant, with zeros past the class count
+  assign lossless_slots = CLASS_SLOTS'(cfg_lossless);
+  assign init_grant_slots = (CLASS_SLOTS*10)'(cfg_init_grant);
+  assign initial_grant = init_grant_slots[capture_cls*10 +: 10];
 
   // Move the batch from outstanding to owed
   always_ff @(posedge clk) begin
@@ -330,7 +335,7 @@ module ers_credit
     grant_memory <= capture_memory;
     grant_init <= capture_init;
     grant_resync <= capture_resync;
-    grant_lossless <= cfg_lossless[capture_cls];
+    grant_lossless <= lossless_slots[capture_cls];
     grant_src <= capture_src;
     grant_cls <= capture_cls;
     grant_other <= other_record;
@@ -473,7 +478,7 @@ module ers_credit
         STATE_INIT: begin
           if (fab_reset) begin
             state <= STATE_OPEN;
-          end else if (issue_init & (init_vc == 8'hff)) begin
+          end else if (issue_init & (init_vc == {5'd31, LAST_CLASS})) begin
             state <= STATE_RUN;
           end
         end
@@ -497,9 +502,12 @@ module ers_credit
     end
   end
 
+  // Walk the VCs of the classes below the class count
   always_ff @(posedge clk) begin
     if (state != STATE_INIT) begin
       init_vc <= '0;
+    end else if (issue_init & (init_vc[2:0] == LAST_CLASS)) begin
+      init_vc <= {init_vc[7:3] + 5'd1, 3'd0};
     end else if (issue_init) begin
       init_vc <= init_vc + 1'b1;
     end

@@ -74,6 +74,9 @@ module ers_drain
   logic [7:0] units_left;
   logic in_packet;
   logic [CLASS_BITS-1:0] candidate_class;
+  logic [CLASS_SLOTS*UNIT_INDEX_BITS-1:0] head_slots;
+  logic [CLASS_SLOTS-1:0] valid_slots;
+  logic [CLASS_SLOTS-1:0] readable_slots;
   logic [UNIT_INDEX_BITS-1:0] continue_index;
   logic [UNIT_INDEX_BITS-1:0] start_index;
   logic candidate_ok;
@@ -127,15 +130,18 @@ module ers_drain
   assign units_left = head_now ? head_units - 8'd1 : (active ? remaining : 8'd0);
   assign in_packet = head_now ? head_more : (active & (remaining != 8'd0));
 
-  // Continue the packet or start the selected class
-  assign continue_index = queue_head[packet_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
-  assign start_index = queue_head[select_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  // Continue the packet or start the selected class, reading the queues through every value of the class field
+  assign head_slots = (CLASS_SLOTS*UNIT_INDEX_BITS)'(queue_head);
+  assign valid_slots = CLASS_SLOTS'(queue_valid);
+  assign readable_slots = CLASS_SLOTS'(queue_head_readable);
+  assign continue_index = head_slots[packet_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+  assign start_index = head_slots[select_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
   assign candidate_class = in_packet ? packet_class : select_class;
   assign read_index = in_packet ? continue_index : start_index;
   assign read_class = candidate_class;
-  assign candidate_ok = in_packet | (select_valid & queue_valid[select_class]);
+  assign candidate_ok = in_packet | (select_valid & valid_slots[select_class]);
   assign read_valid = credit_ok & candidate_ok & (read_index[UNIT_INDEX_BITS-1] != write_bank);
-  assign drain_claim = credit_ok & ((((active & (remaining != 8'd0)) | head_now) & queue_head_readable[packet_class]) | (select_valid & queue_valid[select_class] & queue_head_readable[select_class]));
+  assign drain_claim = credit_ok & ((((active & (remaining != 8'd0)) | head_now) & readable_slots[packet_class]) | (select_valid & valid_slots[select_class] & readable_slots[select_class]));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,7 +291,7 @@ module ers_drain
     end
   end
 
-  assign stay = eligible[turn] & positive[turn];
+  assign stay = |(CLASS_SLOTS'(eligible & positive) & (CLASS_SLOTS'(1) << turn));
   assign any_eligible = |eligible;
   assign move = ~stay & any_eligible;
 

@@ -22,6 +22,7 @@ module ers_free_list
   logic [7:0] candidate [2];
   logic [1:0] candidate_valid;
   logic [NUM_CLASSES-1:0] last_bank;
+  logic [CLASS_SLOTS-1:0] last_bank_slots;
   logic preferred_bank;
   logic chosen_bank;
   logic [1:0] commit_bank;
@@ -56,7 +57,8 @@ module ers_free_list
   endfunction
 
   // Choose the bank, alternating per class
-  assign preferred_bank = alloc_follow ? ~alloc_previous_bank : ~last_bank[alloc_class];
+  assign last_bank_slots = CLASS_SLOTS'(last_bank);
+  assign preferred_bank = alloc_follow ? ~alloc_previous_bank : ~last_bank_slots[alloc_class];
   assign chosen_bank = candidate_valid[preferred_bank] ? preferred_bank : ~preferred_bank;
   assign alloc_index = {chosen_bank, candidate[chosen_bank]};
 

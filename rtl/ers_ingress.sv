@@ -88,7 +88,9 @@ module ers_ingress
   logic [1:0] beat_count_next;
 
   // Packet state
+  logic class_valid;
   logic in_packet;
+  logic discard;
   logic waiting;
   logic keep;
   logic [SOURCE_BITS-1:0] packet_source;
@@ -178,25 +180,30 @@ module ers_ingress
     end
   end
 
-  assign sop_take = take & ~in_packet & head_sop;
-  assign eop_take = take & in_packet & head_eop;
+  // Discard a packet of a class above the class count without telling admission or the resequencer
+  assign class_valid = int'(head_cls) < NUM_CLASSES;
+  assign sop_take = take & ~in_packet & head_sop & class_valid;
+  assign eop_take = take & in_packet & head_eop & ~discard;
   assign sop_src = head_src;
   assign sop_cls = head_cls;
   assign sop_seq = head_seq;
   assign sop_len = head_len;
   assign sop_epoch = head_epoch;
-  assign complete = take & in_packet & (high_half | head_eop);
+  assign complete = take & in_packet & ~discard & (high_half | head_eop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_packet <= 1'b0;
+      discard <= 1'b0;
       waiting <= 1'b0;
       keep <= 1'b0;
     end else begin
-      if (sop_take) begin
+      if (take & ~in_packet & head_sop) begin
         in_packet <= 1'b1;
-      end else if (eop_take) begin
+        discard <= ~class_valid;
+      end else if (take & in_packet & head_eop) begin
         in_packet <= 1'b0;
+        discard <= 1'b0;
       end
       if (sop_take) begin
         waiting <= 1'b1;
@@ -236,8 +243,8 @@ module ers_ingress
     end
   end
 
-  assign half_load[0] = take & ~high_half & (sop_take | in_packet);
-  assign half_load[1] = take & high_half & in_packet;
+  assign half_load[0] = take & ~high_half & (sop_take | (in_packet & ~discard));
+  assign half_load[1] = take & high_half & in_packet & ~discard;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     ers_clock_gate u_half_gate (

@@ -111,6 +111,11 @@ module ers_link
   logic [UNIT_INDEX_BITS-1:0] tail_register [NUM_CLASSES];
   logic [22:0] tail_content [NUM_CLASSES];
   logic [NUM_CLASSES-1:0] head_from_link;
+  logic [CLASS_SLOTS-1:0] active_slots;
+  logic [UNIT_INDEX_BITS-1:0] tail_slots [CLASS_SLOTS];
+  logic [22:0] content_slots [CLASS_SLOTS];
+  logic [UNIT_INDEX_BITS-1:0] item_tail;
+  logic [22:0] item_content;
 
   // Link memories
   logic [1:0] memory_enable;
@@ -222,8 +227,24 @@ module ers_link
   assign found_head = tail_entry[31] ? tail_entry[17:9] : walk_tail;
   assign found_content = tail_entry[31] ? 23'd0 : tail_entry[31:9];
 
+  // Read the queue of the item's class, with empty queues past the class count
+  assign active_slots = CLASS_SLOTS'(queue_active);
+
+  for (genvar class_index = 0; class_index < CLASS_SLOTS; class_index++) begin : g_slot
+    if (class_index < NUM_CLASSES) begin : g_used
+      assign tail_slots[class_index] = tail_register[class_index];
+      assign content_slots[class_index] = tail_content[class_index];
+    end else begin : g_unused
+      assign tail_slots[class_index] = '0;
+      assign content_slots[class_index] = '0;
+    end
+  end
+
+  assign item_tail = tail_slots[item_class];
+  assign item_content = content_slots[item_class];
+
   // Append a direct item at once, a held one as its read returns
-  assign append_empty = ~queue_active[item_class];
+  assign append_empty = ~active_slots[item_class];
   assign append_now = batch_ready & (((step == STEP_START) & item_direct) | (step == STEP_APPEND) | (step == STEP_READ));
 
   always_comb begin
@@ -246,23 +267,23 @@ module ers_link
     engine_request = 1'b0;
     engine_write = 1'b0;
     engine_address = held_tail;
-    engine_data = {tail_content[item_class], walk_head};
+    engine_data = {item_content, walk_head};
     if (batch_ready & (step == STEP_START) & item_direct & ~append_empty) begin
       engine_request = 1'b1;
       engine_write = 1'b1;
-      engine_address = tail_register[item_class];
-      engine_data = {tail_content[item_class], stored_head[batch_read_pointer]};
+      engine_address = item_tail;
+      engine_data = {item_content, stored_head[batch_read_pointer]};
     end else if (batch_ready & (step == STEP_START) & ~item_direct) begin
       engine_request = 1'b1;
     end else if (batch_ready & (step == STEP_READ) & ~append_empty) begin
       engine_request = 1'b1;
       engine_write = 1'b1;
-      engine_address = tail_register[item_class];
-      engine_data = {tail_content[item_class], found_head};
+      engine_address = item_tail;
+      engine_data = {item_content, found_head};
     end else if (batch_ready & (step == STEP_APPEND) & ~append_empty) begin
       engine_request = 1'b1;
       engine_write = 1'b1;
-      engine_address = tail_register[item_class];
+      engine_address = item_tail;
     end
   end
 

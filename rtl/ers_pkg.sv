@@ -3,8 +3,9 @@
 package ers_pkg;
 
   // Traffic classes and sources
-  localparam int NUM_CLASSES = 8;
+  localparam int NUM_CLASSES = 6;
   localparam int CLASS_BITS = 3;
+  localparam int CLASS_SLOTS = 1 << CLASS_BITS;
   localparam int NUM_SOURCES = 32;
   localparam int SOURCE_BITS = 5;
   localparam int NUM_VCS = NUM_SOURCES * NUM_CLASSES;

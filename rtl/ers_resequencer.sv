@@ -418,19 +418,25 @@ module ers_resequencer
     end
   end
 
+  // Records of the classes above the class count are never written, so they get no age
   for (genvar index = 0; index < RECORDS; index++) begin : g_age
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        gap_pending[index] <= 1'b0;
-        gap_age[index] <= 2'd0;
-      end else if (memory_slot_write & (write_index == index)) begin
-        gap_pending[index] <= written_pending;
-        if (age_restart | ~gap_pending[index]) begin
+    if ((index % 8) < NUM_CLASSES) begin : g_used
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          gap_pending[index] <= 1'b0;
           gap_age[index] <= 2'd0;
+        end else if (memory_slot_write & (write_index == index)) begin
+          gap_pending[index] <= written_pending;
+          if (age_restart | ~gap_pending[index]) begin
+            gap_age[index] <= 2'd0;
+          end
+        end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
+          gap_age[index] <= gap_age[index] + 2'd1;
         end
-      end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
-        gap_age[index] <= gap_age[index] + 2'd1;
       end
+    end else begin : g_unused
+      assign gap_pending[index] = 1'b0;
+      assign gap_age[index] = 2'd0;
     end
 
     assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & (record_index == index));
