@@ -876,7 +876,8 @@ Fields
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits, wraps, is cleared only by the core reset and counts one event at a time:
+Every counter is 32 bits, wraps and is cleared only by the core reset. SKIPPED adds every number that one
+window overflow or one expiry declares lost in a single step, and the other counters count one event at a time:
 
 .. list-table::
    :header-rows: 1
@@ -893,7 +894,7 @@ Every counter is 32 bits, wraps, is cleared only by the core reset and counts on
    * - LATE(c)
      - A packet of class c is dropped as a late duplicate
    * - SKIPPED(c)
-     - A sequence number of class c is declared lost, by overflow or by expiry
+     - Sequence numbers of class c are declared lost, by overflow or by expiry
    * - RX_BEATS
      - A beat is transferred on ``rx_``, including the beats of dropped packets
    * - TX_BEATS

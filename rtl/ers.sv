@@ -201,6 +201,7 @@ module ers
   logic [2:0] count_late_cls;
   logic count_skip;
   logic [2:0] count_skip_cls;
+  logic [7:0] count_skip_count;
   logic count_rx_beat;
   logic count_tx_beat;
 
@@ -423,7 +424,8 @@ module ers
     .batch_space_two(batch_space_two),
     .expiry_active(expiry_active),
     .count_skip(count_skip),
-    .count_skip_cls(count_skip_cls)
+    .count_skip_cls(count_skip_cls),
+    .count_skip_count(count_skip_count)
   );
 
   ers_buffer u_buffer (
@@ -669,6 +671,7 @@ module ers
     .count_late_cls(count_late_cls),
     .count_skip(count_skip),
     .count_skip_cls(count_skip_cls),
+    .count_skip_count(count_skip_count),
     .count_rx_beat(count_rx_beat),
     .count_tx_beat(count_tx_beat),
     .cfg_lossless(cfg_lossless),

@@ -49,6 +49,7 @@ module ers_cfg
   input  logic [2:0] count_late_cls,
   input  logic count_skip,
   input  logic [2:0] count_skip_cls,
+  input  logic [7:0] count_skip_count,
   input  logic count_rx_beat,
   input  logic count_tx_beat,
 
@@ -352,6 +353,7 @@ module ers_cfg
   logic [2:0] sent_class;
   logic [2:0] late_class;
   logic [2:0] skip_class;
+  logic [7:0] skip_amount;
 
   always_ff @(posedge core_clk) begin
     if (counter_reset) begin
@@ -379,6 +381,7 @@ module ers_cfg
     sent_class <= count_sent_cls;
     late_class <= count_late_cls;
     skip_class <= count_skip_cls;
+    skip_amount <= count_skip_count;
   end
 
   // Count per class on a gated clock
@@ -426,7 +429,7 @@ module ers_cfg
           late <= late + 1'b1;
         end
         if (hit[4]) begin
-          skipped <= skipped + 1'b1;
+          skipped <= skipped + 32'(skip_amount);
         end
       end
     end

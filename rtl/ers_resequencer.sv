@@ -39,7 +39,8 @@ module ers_resequencer
 
   // Lost numbers
   output logic count_skip,
-  output logic [CLASS_BITS-1:0] count_skip_cls
+  output logic [CLASS_BITS-1:0] count_skip_cls,
+  output logic [7:0] count_skip_count
 );
 
   localparam int RECORDS = 256;
@@ -136,9 +137,6 @@ module ers_resequencer
   logic [WINDOW-1:0] lost_occupied;
   logic [CLASS_BITS-1:0] lost_class;
   logic [7:0] lost_count;
-  logic [11:0] skip_backlog [NUM_CLASSES];
-  logic [NUM_CLASSES-1:0] skip_waiting;
-  logic [CLASS_BITS-1:0] skip_class;
 
   // Sweep every record after reset
   always_ff @(posedge clk) begin
@@ -500,7 +498,7 @@ module ers_resequencer
   assign expiry_active = expiry_start | expiry_write;
   assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
 
-  // Count the lost numbers one at a time per class
+  // Count the lost numbers of each record write in one event
   always_ff @(posedge clk) begin
     if (reset) begin
       lost_valid <= 1'b0;
@@ -533,41 +531,17 @@ module ers_resequencer
     end
   end
 
-  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_skip
-    assign skip_waiting[class_index] = skip_backlog[class_index] != 12'd0;
-  end
-
-  always_comb begin
-    skip_class = '0;
-    for (int class_index = NUM_CLASSES - 1; class_index >= 0; class_index--) begin
-      if (skip_waiting[class_index]) begin
-        skip_class = CLASS_BITS'(class_index);
-      end
-    end
-  end
-
-  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_backlog
-    logic [12:0] added;
-
-    assign added = {1'b0, skip_backlog[class_index]} + ((lost_valid & (lost_class == class_index)) ? {5'd0, lost_count} : 13'd0) - {12'd0, (|skip_waiting) & (skip_class == class_index)};
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        skip_backlog[class_index] <= 12'd0;
-      end else begin
-        skip_backlog[class_index] <= added[12] ? 12'hfff : added[11:0];
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_skip <= 1'b0;
+    end else begin
+      count_skip <= lost_valid & (lost_count != 8'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      count_skip <= 1'b0;
-      count_skip_cls <= '0;
-    end else begin
-      count_skip <= |skip_waiting;
-      count_skip_cls <= skip_class;
-    end
+    count_skip_cls <= lost_class;
+    count_skip_count <= lost_count;
   end
 
 endmodule
