@@ -263,6 +263,7 @@ module ers
   logic [8:0] batch_tail;
   logic [22:0] batch_content;
   logic [71:0] batch_tails;
+  logic [2:0] batch_base;
   logic batch_space;
   logic batch_space_two;
   logic expiry_active;
@@ -420,6 +421,7 @@ module ers
     .batch_tail(batch_tail),
     .batch_content(batch_content),
     .batch_tails(batch_tails),
+    .batch_base(batch_base),
     .batch_space(batch_space),
     .batch_space_two(batch_space_two),
     .expiry_active(expiry_active),
@@ -443,6 +445,7 @@ module ers
     .link_write_address(link_write_address),
     .link_write_data(link_write_data),
     .packet_written(packet_written),
+    .read_claim(drain_claim),
     .read_valid(read_valid),
     .read_index(read_index),
     .read_data(read_data)
@@ -466,6 +469,7 @@ module ers
     .batch_tail(batch_tail),
     .batch_content(batch_content),
     .batch_tails(batch_tails),
+    .batch_base(batch_base),
     .batch_space(batch_space),
     .batch_space_two(batch_space_two),
     .drain_claim(drain_claim),

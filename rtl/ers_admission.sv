@@ -82,6 +82,7 @@ module ers_admission
   // Second stage, until decided
   logic deciding;
   logic first_cycle;
+  logic late_seen;
   logic [CLASS_BITS-1:0] packet_class;
   logic [SOURCE_BITS-1:0] packet_source;
   logic [9:0] packet_shared;
@@ -142,13 +143,20 @@ module ers_admission
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      late_seen <= late;
+    end
+  end
+
   assign threshold = {9'd0, packet_shared} << packet_exponent;
   assign below_threshold = {3'd0, packet_occupancy, 6'd0} < threshold;
   assign fits_shared = {2'd0, packet_units} <= packet_shared;
   assign fits_free = {2'd0, packet_units} <= free_count;
 
-  // End a wait on the late flag only after the first cycle, when it comes from a register
-  assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late);
+  // End a wait on the late flag only after the first cycle, from its own register, so the memory output never
+  // reaches the stall and the beat handshake behind it
+  assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late_seen);
   assign decision_valid = deciding & ~decision_stall & ~decision_hold;
   assign decision_admit = packet_lossless | (below_threshold & fits_shared);
   assign decision_keep = decision_valid & decision_admit & ~late;

@@ -25,6 +25,7 @@ module ers_buffer
   output logic packet_written,
 
   // Drain reads in the read slot
+  input  logic read_claim,
   input  logic read_valid,
   input  logic [UNIT_INDEX_BITS-1:0] read_index,
   output logic [UNIT_BITS-1:0] read_data
@@ -126,9 +127,10 @@ module ers_buffer
   assign packet_written = unit_write & entry_last[read_pointer];
 
   // Drive each bank from its slot
+  // The read slot is enabled on the drain's early claim, and the read register loads only on a real read.
   for (genvar bank = 0; bank < 2; bank++) begin : g_slot
     assign bank_write[bank] = (phase == bank);
-    assign bank_enable[bank] = bank_write[bank] ? unit_write : read_valid;
+    assign bank_enable[bank] = bank_write[bank] ? unit_write : read_claim;
     assign bank_address[bank] = bank_write[bank] ? entry_index[read_pointer][7:0] : read_index[7:0];
   end
 

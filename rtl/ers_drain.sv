@@ -125,7 +125,7 @@ module ers_drain
   // Learn the length of a packet from its head entry
   assign head_now = read_done & read_head;
   assign link_length = link_data[22:9];
-  assign head_more = link_length > 14'd64;
+  assign head_more = link_data[30];
   assign head_units = link_length[13:6] + {7'd0, |link_length[5:0]};
   assign units_left = head_now ? head_units - 8'd1 : (active ? remaining : 8'd0);
   assign in_packet = head_now ? head_more : (active & (remaining != 8'd0));
@@ -224,22 +224,29 @@ module ers_drain
   end
 
   // Fill each bucket up to its burst
+  // The overflow test and both outcomes are three-input sums side by side, not a chain of adders.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_bucket
-    logic signed [TOKEN_BITS-1:0] filled;
+    logic signed [TOKEN_BITS-1:0] rate;
     logic signed [TOKEN_BITS-1:0] depth;
     logic signed [TOKEN_BITS-1:0] cost;
+    logic signed [TOKEN_BITS-1:0] excess;
+    logic signed [TOKEN_BITS-1:0] topped;
+    logic signed [TOKEN_BITS-1:0] kept;
 
+    assign rate = TOKEN_BITS'(cfg_rate[class_index*16 +: 16]);
     assign depth = TOKEN_BITS'({cfg_burst[class_index*16 +: 16], 8'd0});
-    assign filled = tokens[class_index] + TOKEN_BITS'(cfg_rate[class_index*16 +: 16]);
     assign cost = (charge_valid & (charge_class == class_index)) ? TOKEN_BITS'({charge_length, 8'd0}) : '0;
+    assign excess = tokens[class_index] + rate + ~depth;
+    assign topped = depth - cost;
+    assign kept = tokens[class_index] + rate - cost;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         tokens[class_index] <= depth;
-      end else if (filled > depth) begin
-        tokens[class_index] <= depth - cost;
+      end else if (~excess[TOKEN_BITS-1]) begin
+        tokens[class_index] <= topped;
       end else begin
-        tokens[class_index] <= filled - cost;
+        tokens[class_index] <= kept;
       end
     end
 
@@ -247,17 +254,23 @@ module ers_drain
   end
 
   // Form each class's new-turn deficit ahead of the choice
+  // The new-turn value takes the charge off the quantum first, so it shares no adder with the kept value and the
+  // choice only selects between two finished sums.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_turn_value
     logic signed [DEFICIT_BITS-1:0] carried;
+    logic signed [DEFICIT_BITS-1:0] quantum;
     logic signed [DEFICIT_BITS-1:0] cost;
+    logic signed [DEFICIT_BITS-1:0] quantum_left;
 
-    assign carried = (deficit[class_index] > 0) ? DEFICIT_BITS'(0) : deficit[class_index];
-    assign turn_value[class_index] = carried + DEFICIT_BITS'(cfg_quantum[class_index*16 +: 16]);
+    assign positive[class_index] = ~deficit[class_index][DEFICIT_BITS-1] & (deficit[class_index] != '0);
+    assign carried = positive[class_index] ? DEFICIT_BITS'(0) : deficit[class_index];
+    assign quantum = DEFICIT_BITS'(cfg_quantum[class_index*16 +: 16]);
     assign cost = (charge_valid & (charge_class == class_index)) ? DEFICIT_BITS'(charge_length) : '0;
+    assign quantum_left = quantum - cost;
+    assign turn_value[class_index] = carried + quantum;
     assign kept_deficit[class_index] = deficit[class_index] - cost;
-    assign turn_deficit[class_index] = turn_value[class_index] - cost;
-    assign positive[class_index] = deficit[class_index] > 0;
-    assign turn_positive[class_index] = turn_value[class_index] > 0;
+    assign turn_deficit[class_index] = carried + quantum_left;
+    assign turn_positive[class_index] = ~turn_value[class_index][DEFICIT_BITS-1] & (turn_value[class_index] != '0);
   end
 
   // Mark the classes after the one in turn

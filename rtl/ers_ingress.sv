@@ -293,6 +293,7 @@ module ers_ingress
   end
 
   // Build the link entry of the pushed unit
+  // A head entry also flags a packet of more than one unit, so the drain need not compare the length.
   assign next_index = unit_last ? '0 : alloc_index;
   assign push_data = unit_data;
   assign push_index = unit_index;
@@ -302,7 +303,7 @@ module ers_ingress
   // The entry is read only when a held packet is released, and the append that follows rewrites it.
   always_comb begin
     if (unit_number == 8'd0) begin
-      push_link = {2'd0, packet_lossless, packet_epoch, packet_source, packet_length, next_index};
+      push_link = {1'b0, packet_length > 14'(UNIT_BYTES), packet_lossless, packet_epoch, packet_source, packet_length, next_index};
     end else if (unit_last) begin
       push_link = {1'b1, 13'd0, head_index, 9'd0};
     end else begin

@@ -28,6 +28,7 @@ module ers_link
   input  logic [UNIT_INDEX_BITS-1:0] batch_tail,
   input  logic [22:0] batch_content,
   input  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
+  input  logic [2:0] batch_base,
   output logic batch_space,
   output logic batch_space_two,
 
@@ -61,6 +62,7 @@ module ers_link
   logic [20:0] stored_content [BATCH_DEPTH];
   logic [BATCH_DEPTH-1:0] stored_has_tails;
   logic [7:0] stored_tag [BATCH_DEPTH];
+  logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails_ordered;
   logic [WINDOW*UNIT_INDEX_BITS-1:0] tail_list [TAIL_DEPTH];
   logic [TAIL_POINTER_BITS-1:0] tail_write_pointer;
   logic [TAIL_POINTER_BITS-1:0] tail_read_pointer;
@@ -180,9 +182,16 @@ module ers_link
     end
   end
 
+  // Store the tails in sequence order
+  always_comb begin
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      batch_tails_ordered[offset*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = batch_tails[3'(batch_base + 3'(offset))*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (batch_valid & batch_has_tails) begin
-      tail_list[tail_write_pointer] <= batch_tails;
+      tail_list[tail_write_pointer] <= batch_tails_ordered;
     end
   end
 
@@ -340,9 +349,13 @@ module ers_link
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_queue
     logic drain_here;
     logic append_here;
+    logic head_is_tail;
 
     assign drain_here = drain_read_valid & (drain_read_class == class_index);
     assign append_here = item_done & (item_class == class_index);
+
+    // Compare the head with the tail beside the drain's choice, which always reads the head of its class
+    assign head_is_tail = head_from_link[class_index] ? (drain_link_data[UNIT_INDEX_BITS-1:0] == tail_register[class_index]) : (head_register[class_index] == tail_register[class_index]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -351,10 +364,10 @@ module ers_link
       end else begin
         if (append_here & append_empty) begin
           queue_active[class_index] <= 1'b1;
-        end else if (drain_here & (drain_read_index == tail_register[class_index])) begin
+        end else if (drain_here & head_is_tail) begin
           queue_active[class_index] <= 1'b0;
         end
-        head_from_link[class_index] <= drain_here & (drain_read_index != tail_register[class_index]);
+        head_from_link[class_index] <= drain_here & ~head_is_tail;
       end
     end
 
@@ -382,6 +395,7 @@ module ers_link
   assign drain_link_data = memory_read_data[write_bank];
 
   // Share each link memory between its slot owner and the engine
+  // The drain's early claim steers the read slot, and a claim that ends in no read only reads a word unused.
   for (genvar bank = 0; bank < 2; bank++) begin : g_memory
     logic engine_here;
 
@@ -394,9 +408,9 @@ module ers_link
         memory_address[bank] = unit_write_valid ? unit_write_address : engine_address[7:0];
         memory_write_data[bank] = unit_write_valid ? unit_write_data : engine_data;
       end else begin
-        memory_enable[bank] = drain_read_valid | engine_here;
-        memory_write[bank] = ~drain_read_valid & engine_write;
-        memory_address[bank] = drain_read_valid ? drain_read_index[7:0] : engine_address[7:0];
+        memory_enable[bank] = drain_claim | engine_here;
+        memory_write[bank] = ~drain_claim & engine_write;
+        memory_address[bank] = drain_claim ? drain_read_index[7:0] : engine_address[7:0];
         memory_write_data[bank] = engine_data;
       end
     end

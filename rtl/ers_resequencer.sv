@@ -33,6 +33,7 @@ module ers_resequencer
   output logic [UNIT_INDEX_BITS-1:0] batch_tail,
   output logic [22:0] batch_content,
   output logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails,
+  output logic [2:0] batch_base,
   input  logic batch_space,
   input  logic batch_space_two,
   output logic expiry_active,
@@ -78,12 +79,19 @@ module ers_resequencer
   logic [RECORDS-1:0] gap_due;
   logic candidate_valid;
   logic [7:0] candidate;
+  logic candidate_fresh;
   logic search_found;
   logic [7:0] search_index;
   logic [15:0] tick_count;
   logic tick;
   logic wrote_last;
   logic [7:0] wrote_index;
+  logic wrote_earlier;
+  logic [7:0] wrote_earlier_index;
+  logic gap_write;
+  logic [7:0] gap_index;
+  logic gap_held;
+  logic gap_restart;
 
   // Record update
   logic [RECORD_BITS-1:0] record;
@@ -104,6 +112,13 @@ module ers_resequencer
   logic far;
   logic behind;
   logic duplicate;
+  logic [7:0] read_expected;
+  logic [7:0] read_distance;
+  logic [WINDOW-1:0] read_near_match;
+  logic read_near;
+  logic read_occupied;
+  logic late_now;
+  logic late_kept;
   logic [SPAN-1:0] present;
   logic [SPAN-1:0] forced;
   logic [SPAN-1:0] covered;
@@ -273,7 +288,26 @@ module ers_resequencer
   assign behind = distance[7];
   assign far = arrival & ~behind & (distance >= 8'(NEAR));
   assign duplicate = |(distance_is[WINDOW:1] & (held | skip));
-  assign late = arrival & record_valid & (behind | duplicate);
+
+  // Judge a late duplicate straight from the memory output in the cycle after the SOP, and keep the flag
+  // The held and skip bits of a number sit in its slot, seq mod 8, so no rotation by the expected number is needed.
+  assign read_expected = memory_read_data[8:1];
+  assign read_distance = packet_seq - read_expected;
+  assign read_near = |(read_near_match);
+  assign read_occupied = memory_read_data[9 + packet_seq[2:0]] | memory_read_data[17 + packet_seq[2:0]];
+  assign late_now = memory_read_data[0] & (read_distance[7] | (read_near & read_occupied));
+
+  for (genvar offset = 1; offset <= WINDOW; offset++) begin : g_near
+    assign read_near_match[offset-1] = read_expected == seq_minus[offset];
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_read) begin
+      late_kept <= late_now;
+    end
+  end
+
+  assign late = packet_read ? late_now : late_kept;
 
   // Mark the numbers that are present, and those the advance must pass
   always_comb begin
@@ -372,7 +406,7 @@ module ers_resequencer
     end
   end
 
-  // Hand the releases to the link manager
+  // Hand the releases to the link manager, with the tails in slot order and the slot of the first
   always_ff @(posedge clk) begin
     if (reset) begin
       batch_valid <= 1'b0;
@@ -389,8 +423,9 @@ module ers_resequencer
       batch_head <= packet_head;
       batch_tail <= packet_tail;
       batch_content <= packet_tail_content;
+      batch_base <= base_slot;
       for (int slot = 0; slot < WINDOW; slot++) begin
-        batch_tails[slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] <= tail[slot];
+        batch_tails[slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] <= tail_slot[slot];
       end
     end
   end
@@ -398,6 +433,21 @@ module ers_resequencer
   // Restart the age when the expected number moves
   assign written_pending = |memory_write_data[16:9];
   assign age_restart = record_write & expected_moved;
+
+  // Apply each write to the gap ages a cycle later, off the memory output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gap_write <= 1'b0;
+    end else begin
+      gap_write <= memory_slot_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gap_index <= write_index;
+    gap_held <= written_pending;
+    gap_restart <= age_restart;
+  end
 
   // Keep the gap age of every record in flops
   always_ff @(posedge clk) begin
@@ -423,9 +473,9 @@ module ers_resequencer
         if (reset) begin
           gap_pending[index] <= 1'b0;
           gap_age[index] <= 2'd0;
-        end else if (memory_slot_write & (write_index == index)) begin
-          gap_pending[index] <= written_pending;
-          if (age_restart | ~gap_pending[index]) begin
+        end else if (gap_write & (gap_index == index)) begin
+          gap_pending[index] <= gap_held;
+          if (gap_restart | ~gap_pending[index]) begin
             gap_age[index] <= 2'd0;
           end
         end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
@@ -484,17 +534,23 @@ module ers_resequencer
       candidate <= 8'd0;
       wrote_last <= 1'b0;
       wrote_index <= 8'd0;
+      wrote_earlier <= 1'b0;
+      wrote_earlier_index <= 8'd0;
     end else begin
       candidate_valid <= search_found;
       candidate <= search_index;
       wrote_last <= record_write;
       wrote_index <= write_index;
+      wrote_earlier <= wrote_last;
+      wrote_earlier_index <= wrote_index;
     end
   end
 
   // Steal two memory cycles for an expiry
   // An expiry may also run while a packet waits for room, on another VC, so held packets can still free units.
-  assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & ~(wrote_last & (wrote_index == candidate)) & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
+  // The ages follow a record write two cycles late, so a candidate written in either of the last two cycles waits.
+  assign candidate_fresh = ~(wrote_last & (wrote_index == candidate)) & ~(wrote_earlier & (wrote_earlier_index == candidate));
+  assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & candidate_fresh & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
   assign expiry_active = expiry_start | expiry_write;
   assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
 

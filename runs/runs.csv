@@ -2,3 +2,5 @@ run,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc_count,area_um2
 synth_first,synthesis,-221.4,-217272.6,,,,20931.4
 place_first,global placement,-156.8,-122858.1,,0.095,,22791
 place_5990521,global placement,-200.1,-148717.7,,,,22736
+place_rtl_0,global placement,-181.6,-88318.5,,0.095,,22459
+place_rtl_1,global placement,-59.5,-1515.5,,0.098,,22361
