@@ -181,7 +181,8 @@ Its content depends on the unit's place in the packet:
    * - Unit
      - Entry
    * - Head
-     - Next unit [8:0], length in bytes [22:9], source [27:23], credit epoch [28], lossless [29]
+     - Next unit [8:0], length in bytes [22:9], source [27:23], credit epoch [28], lossless [29], more than one
+       unit [30]
    * - Middle
      - Next unit [8:0]
    * - Last of a multi-unit packet
@@ -207,12 +208,14 @@ slot. Any other length leaves slots to spare.
 Resequencer state
 ~~~~~~~~~~~~~~~~~
 
-A record holds a valid bit, the expected number (8 bits), a held map and a skip map over the next eight numbers
-(8 bits each) and the tail units of the held packets (eight of 9 bits), 97 of the 128 bits. A packet reads its record at SOP and
-writes it at EOP, so 64-byte packets at line rate use every cycle of the memory. A record written in one cycle
-can be read in the next, so the update closes from the memory output to its input in one cycle. The gap age
-lives in flops, a pending bit and a two-bit age per record in use. An expiry takes one read and one write of
-the memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
+A record holds a valid bit, the expected number (8 bits), a held map and a skip map over the next eight numbers (8
+bits each) and the tail units of the held packets (eight of 9 bits), 97 of the 128 bits. A packet reads its record
+at SOP and writes it at EOP, so 64-byte packets at line rate use every cycle of the memory. A record written in
+one cycle can be read in the next, so the update closes from the memory output to its input in one cycle. An
+arrival's update reads the window from the slot of its own number, which a register holds, and takes every new
+expected number from that number plus a constant, so the expected number from the memory only meets compares. The
+gap age lives in flops, a pending bit and a two-bit age per record in use. An expiry takes one read and one write
+of the memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
 
 A record is addressed by {source, class}, so the 256 records serve 32 sources and up to eight classes, and the
 resequencer bounds the class count at 8. With six classes the 64 records of classes 6 and 7 are never read or
@@ -682,7 +685,8 @@ Margins
      - Derivation
    * - Memory output to memory input, 596 ps
      - 889 ps less 218 ps clock to output, 50 ps setup and 25 ps uncertainty. It carries the resequencer
-       record update and the drain's next-unit address. The early macro clock moves both ends alike.
+       record update and the drain's next-unit address. The early macro clock moves both ends alike. The
+       timing runs derate the typical-only macro view by 10%, which puts the output at 240 ps and leaves 574 ps.
    * - Macro input hold, 33 ps to buffer
      - 50 ps hold and 8 ps uncertainty less the 25 ps early macro clock
    * - Core to cfg paths, 889 ps

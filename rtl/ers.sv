@@ -269,14 +269,18 @@ module ers
   logic expiry_active;
 
   // Drain walk
-  logic drain_claim;
+  logic read_claim;
+  logic claim_busy;
+  logic [2:0] claim_class;
+  logic claim_select_valid;
+  logic [2:0] claim_select_class;
+  logic claim_credit;
   logic read_valid;
   logic [8:0] read_index;
   logic [2:0] read_class;
   logic [31:0] drain_link_data;
   logic [NUM_CLASSES-1:0] queue_valid;
   logic [NUM_CLASSES*9-1:0] queue_head;
-  logic [NUM_CLASSES-1:0] queue_head_readable;
   logic [511:0] read_data;
 
   // Drain to egress and free list
@@ -289,6 +293,7 @@ module ers
   logic [2:0] unit_cls;
   logic [13:0] unit_len;
   logic unit_sent;
+  logic unit_ending;
   logic [8:0] freed_index;
   logic freed_lossless;
 
@@ -445,7 +450,7 @@ module ers
     .link_write_address(link_write_address),
     .link_write_data(link_write_data),
     .packet_written(packet_written),
-    .read_claim(drain_claim),
+    .read_claim(read_claim),
     .read_valid(read_valid),
     .read_index(read_index),
     .read_data(read_data)
@@ -472,14 +477,18 @@ module ers
     .batch_base(batch_base),
     .batch_space(batch_space),
     .batch_space_two(batch_space_two),
-    .drain_claim(drain_claim),
+    .claim_busy(claim_busy),
+    .claim_class(claim_class),
+    .claim_select_valid(claim_select_valid),
+    .claim_select_class(claim_select_class),
+    .claim_credit(claim_credit),
+    .read_claim(read_claim),
     .drain_read_valid(read_valid),
     .drain_read_index(read_index),
     .drain_read_class(read_class),
     .drain_link_data(drain_link_data),
     .queue_valid(queue_valid),
-    .queue_head(queue_head),
-    .queue_head_readable(queue_head_readable)
+    .queue_head(queue_head)
   );
 
   ers_drain u_drain (
@@ -491,9 +500,12 @@ module ers
     .write_bank(write_bank),
     .queue_valid(queue_valid),
     .queue_head(queue_head),
-    .queue_head_readable(queue_head_readable),
     .link_data(drain_link_data),
-    .drain_claim(drain_claim),
+    .claim_busy(claim_busy),
+    .claim_class(claim_class),
+    .claim_select_valid(claim_select_valid),
+    .claim_select_class(claim_select_class),
+    .claim_credit(claim_credit),
     .read_valid(read_valid),
     .read_index(read_index),
     .read_class(read_class),
@@ -506,6 +518,7 @@ module ers
     .unit_cls(unit_cls),
     .unit_len(unit_len),
     .unit_sent(unit_sent),
+    .unit_ending(unit_ending),
     .unit_freed(unit_freed),
     .freed_index(freed_index),
     .freed_src(freed_src),
@@ -528,6 +541,7 @@ module ers
     .unit_cls(unit_cls),
     .unit_len(unit_len),
     .unit_sent(unit_sent),
+    .unit_ending(unit_ending),
     .tx_data(tx_data),
     .tx_sop(tx_sop),
     .tx_eop(tx_eop),

@@ -163,10 +163,11 @@ module ers_admission
   assign added_units = {2'd0, packet_units};
 
   // Update the counts
-  // Both outcomes are formed before the late flag arrives from the state memory, which then only selects.
+  // Each count forms both outcomes as whole sums that synthesis keeps apart, so the late flag from the state memory
+  // only selects between them and never enters an adder.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_occupancy
-    logic [9:0] without;
-    logic [9:0] with_packet;
+    (* keep *) logic [9:0] without;
+    (* keep *) logic [9:0] with_packet;
 
     assign without = occupancy[class_index] - {9'd0, free_valid & (free_cls == class_index)};
     assign with_packet = without + added_units;
@@ -183,19 +184,23 @@ module ers_admission
   end
 
   for (genvar epoch = 0; epoch < 2; epoch++) begin : g_epoch
-    logic [9:0] without;
-    logic [9:0] lossless_without;
+    (* keep *) logic [9:0] without;
+    (* keep *) logic [9:0] with_packet;
+    (* keep *) logic [9:0] lossless_without;
+    (* keep *) logic [9:0] lossless_with;
 
     assign without = epoch_count[epoch] - {9'd0, free_valid & (free_epoch == epoch)};
+    assign with_packet = without + added_units;
     assign lossless_without = lossless_epoch_count[epoch] - {9'd0, free_valid & free_lossless & (free_epoch == epoch)};
+    assign lossless_with = lossless_without + added_units;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         epoch_count[epoch] <= 10'd0;
         lossless_epoch_count[epoch] <= 10'd0;
       end else if (decision_keep & (packet_epoch == epoch)) begin
-        epoch_count[epoch] <= without + added_units;
-        lossless_epoch_count[epoch] <= packet_lossless ? lossless_without + added_units : lossless_without;
+        epoch_count[epoch] <= with_packet;
+        lossless_epoch_count[epoch] <= packet_lossless ? lossless_with : lossless_without;
       end else begin
         epoch_count[epoch] <= without;
         lossless_epoch_count[epoch] <= lossless_without;
@@ -203,16 +208,23 @@ module ers_admission
     end
   end
 
+  (* keep *) logic [9:0] free_without;
+  (* keep *) logic [9:0] free_with;
+  (* keep *) logic [9:0] lossless_without;
+  (* keep *) logic [9:0] lossless_with;
+
+  assign free_without = free_count + {9'd0, free_valid};
+  assign free_with = free_without - added_units;
+  assign lossless_without = lossless_count - {9'd0, free_valid & free_lossless};
+  assign lossless_with = lossless_without + added_units;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       free_count <= 10'd512;
       lossless_count <= 10'd0;
-    end else if (decision_keep) begin
-      free_count <= free_count + {9'd0, free_valid} - added_units;
-      lossless_count <= lossless_count - {9'd0, free_valid & free_lossless} + (packet_lossless ? added_units : 10'd0);
     end else begin
-      free_count <= free_count + {9'd0, free_valid};
-      lossless_count <= lossless_count - {9'd0, free_valid & free_lossless};
+      free_count <= decision_keep ? free_with : free_without;
+      lossless_count <= (decision_keep & packet_lossless) ? lossless_with : lossless_without;
     end
   end
 

@@ -17,11 +17,14 @@ module ers_drain
   input  logic write_bank,
   input  logic [NUM_CLASSES-1:0] queue_valid,
   input  logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head,
-  input  logic [NUM_CLASSES-1:0] queue_head_readable,
   input  logic [31:0] link_data,
 
-  // Unit read
-  output logic drain_claim,
+  // Unit read, with the state behind the claim of the read slot
+  output logic claim_busy,
+  output logic [CLASS_BITS-1:0] claim_class,
+  output logic claim_select_valid,
+  output logic [CLASS_BITS-1:0] claim_select_class,
+  output logic claim_credit,
   output logic read_valid,
   output logic [UNIT_INDEX_BITS-1:0] read_index,
   output logic [CLASS_BITS-1:0] read_class,
@@ -36,6 +39,7 @@ module ers_drain
   output logic [CLASS_BITS-1:0] unit_cls,
   output logic [LENGTH_BITS-1:0] unit_len,
   input  logic unit_sent,
+  input  logic unit_ending,
 
   // Units freed
   output logic unit_freed,
@@ -76,7 +80,6 @@ module ers_drain
   logic [CLASS_BITS-1:0] candidate_class;
   logic [CLASS_SLOTS*UNIT_INDEX_BITS-1:0] head_slots;
   logic [CLASS_SLOTS-1:0] valid_slots;
-  logic [CLASS_SLOTS-1:0] readable_slots;
   logic [UNIT_INDEX_BITS-1:0] continue_index;
   logic [UNIT_INDEX_BITS-1:0] start_index;
   logic candidate_ok;
@@ -99,20 +102,21 @@ module ers_drain
   logic [NUM_CLASSES-1:0] visited;
   logic move;
   logic signed [DEFICIT_BITS-1:0] turn_value [NUM_CLASSES];
-  logic signed [DEFICIT_BITS-1:0] kept_deficit [NUM_CLASSES];
-  logic signed [DEFICIT_BITS-1:0] turn_deficit [NUM_CLASSES];
+  (* keep *) logic signed [DEFICIT_BITS-1:0] kept_deficit [NUM_CLASSES];
+  (* keep *) logic signed [DEFICIT_BITS-1:0] turn_deficit [NUM_CLASSES];
   logic [NUM_CLASSES-1:0] positive;
   logic [NUM_CLASSES-1:0] turn_positive;
   logic [NUM_CLASSES-1:0] after_turn;
   logic select_valid;
   logic [CLASS_BITS-1:0] select_class;
-  logic charge_valid;
-  logic [CLASS_BITS-1:0] charge_class;
+  logic [NUM_CLASSES-1:0] charge_hit;
   logic [LENGTH_BITS-1:0] charge_length;
 
   // Count units read and not yet sent
   // A unit's credit returns in the cycle its last beat leaves, so tx_ready reaches the read enable within the cycle.
+  // The slot claim counts that credit while the last beat waits on tx, so tx_ready stays out of the arbitration.
   assign credit_ok = (credit_count != '0) | unit_sent;
+  assign claim_credit = (credit_count != '0) | unit_ending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,7 +137,6 @@ module ers_drain
   // Continue the packet or start the selected class, reading the queues through every value of the class field
   assign head_slots = (CLASS_SLOTS*UNIT_INDEX_BITS)'(queue_head);
   assign valid_slots = CLASS_SLOTS'(queue_valid);
-  assign readable_slots = CLASS_SLOTS'(queue_head_readable);
   assign continue_index = head_slots[packet_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
   assign start_index = head_slots[select_class*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
   assign candidate_class = in_packet ? packet_class : select_class;
@@ -141,7 +144,11 @@ module ers_drain
   assign read_class = candidate_class;
   assign candidate_ok = in_packet | (select_valid & valid_slots[select_class]);
   assign read_valid = credit_ok & candidate_ok & (read_index[UNIT_INDEX_BITS-1] != write_bank);
-  assign drain_claim = credit_ok & ((((active & (remaining != 8'd0)) | head_now) & readable_slots[packet_class]) | (select_valid & valid_slots[select_class] & readable_slots[select_class]));
+  // Hand the link manager what it needs to claim the read slot beside the memories
+  assign claim_busy = (active & (remaining != 8'd0)) | head_now;
+  assign claim_class = packet_class;
+  assign claim_select_valid = select_valid;
+  assign claim_select_class = select_class;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,14 +219,13 @@ module ers_drain
   // Charge the bucket and deficit once the length is known
   always_ff @(posedge clk) begin
     if (reset) begin
-      charge_valid <= 1'b0;
+      charge_hit <= '0;
     end else begin
-      charge_valid <= head_now;
+      charge_hit <= head_now ? NUM_CLASSES'(1) << read_done_class : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    charge_class <= read_done_class;
     charge_length <= link_length;
   end
 
@@ -230,12 +236,12 @@ module ers_drain
     logic signed [TOKEN_BITS-1:0] depth;
     logic signed [TOKEN_BITS-1:0] cost;
     logic signed [TOKEN_BITS-1:0] excess;
-    logic signed [TOKEN_BITS-1:0] topped;
-    logic signed [TOKEN_BITS-1:0] kept;
+    (* keep *) logic signed [TOKEN_BITS-1:0] topped;
+    (* keep *) logic signed [TOKEN_BITS-1:0] kept;
 
     assign rate = TOKEN_BITS'(cfg_rate[class_index*16 +: 16]);
     assign depth = TOKEN_BITS'({cfg_burst[class_index*16 +: 16], 8'd0});
-    assign cost = (charge_valid & (charge_class == class_index)) ? TOKEN_BITS'({charge_length, 8'd0}) : '0;
+    assign cost = charge_hit[class_index] ? TOKEN_BITS'({charge_length, 8'd0}) : '0;
     assign excess = tokens[class_index] + rate + ~depth;
     assign topped = depth - cost;
     assign kept = tokens[class_index] + rate - cost;
@@ -254,8 +260,8 @@ module ers_drain
   end
 
   // Form each class's new-turn deficit ahead of the choice
-  // The new-turn value takes the charge off the quantum first, so it shares no adder with the kept value and the
-  // choice only selects between two finished sums.
+  // The new-turn value takes the charge off the quantum first, and both sums are kept whole, so the choice of the
+  // round robin only selects between two finished sums.
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_turn_value
     logic signed [DEFICIT_BITS-1:0] carried;
     logic signed [DEFICIT_BITS-1:0] quantum;
@@ -265,7 +271,7 @@ module ers_drain
     assign positive[class_index] = ~deficit[class_index][DEFICIT_BITS-1] & (deficit[class_index] != '0);
     assign carried = positive[class_index] ? DEFICIT_BITS'(0) : deficit[class_index];
     assign quantum = DEFICIT_BITS'(cfg_quantum[class_index*16 +: 16]);
-    assign cost = (charge_valid & (charge_class == class_index)) ? DEFICIT_BITS'(charge_length) : '0;
+    assign cost = charge_hit[class_index] ? DEFICIT_BITS'(charge_length) : '0;
     assign quantum_left = quantum - cost;
     assign turn_value[class_index] = carried + quantum;
     assign kept_deficit[class_index] = deficit[class_index] - cost;

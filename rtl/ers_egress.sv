@@ -20,6 +20,7 @@ module ers_egress
   input  logic [CLASS_BITS-1:0] unit_cls,
   input  logic [LENGTH_BITS-1:0] unit_len,
   output logic unit_sent,
+  output logic unit_ending,
 
   // Egress output
   output logic [BEAT_BITS-1:0] tx_data,
@@ -184,6 +185,7 @@ module ers_egress
   // Return the credit of a unit when its last beat leaves
   assign tx_fire = tx_valid & tx_ready;
   assign unit_sent = tx_fire & out_end;
+  assign unit_ending = tx_valid & out_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin

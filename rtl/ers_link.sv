@@ -33,14 +33,18 @@ module ers_link
   output logic batch_space_two,
 
   // Drain walk
-  input  logic drain_claim,
+  input  logic claim_busy,
+  input  logic [CLASS_BITS-1:0] claim_class,
+  input  logic claim_select_valid,
+  input  logic [CLASS_BITS-1:0] claim_select_class,
+  input  logic claim_credit,
+  output logic read_claim,
   input  logic drain_read_valid,
   input  logic [UNIT_INDEX_BITS-1:0] drain_read_index,
   input  logic [CLASS_BITS-1:0] drain_read_class,
   output logic [31:0] drain_link_data,
   output logic [NUM_CLASSES-1:0] queue_valid,
-  output logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head,
-  output logic [NUM_CLASSES-1:0] queue_head_readable
+  output logic [NUM_CLASSES*UNIT_INDEX_BITS-1:0] queue_head
 );
 
   localparam int POINTER_BITS = $clog2(BATCH_DEPTH);
@@ -62,6 +66,7 @@ module ers_link
   logic [20:0] stored_content [BATCH_DEPTH];
   logic [BATCH_DEPTH-1:0] stored_has_tails;
   logic [7:0] stored_tag [BATCH_DEPTH];
+  logic [9:0] batch_items_ordered;
   logic [WINDOW*UNIT_INDEX_BITS-1:0] batch_tails_ordered;
   logic [WINDOW*UNIT_INDEX_BITS-1:0] tail_list [TAIL_DEPTH];
   logic [TAIL_POINTER_BITS-1:0] tail_write_pointer;
@@ -114,6 +119,9 @@ module ers_link
   logic [22:0] tail_content [NUM_CLASSES];
   logic [NUM_CLASSES-1:0] head_from_link;
   logic [CLASS_SLOTS-1:0] active_slots;
+  logic [NUM_CLASSES-1:0] queue_head_readable;
+  logic [CLASS_SLOTS-1:0] readable_slots;
+  logic drain_claim;
   logic [UNIT_INDEX_BITS-1:0] tail_slots [CLASS_SLOTS];
   logic [22:0] content_slots [CLASS_SLOTS];
   logic [UNIT_INDEX_BITS-1:0] item_tail;
@@ -155,7 +163,7 @@ module ers_link
   always_ff @(posedge clk) begin
     if (batch_valid) begin
       stored_class[batch_write_pointer] <= batch_class;
-      stored_items[batch_write_pointer] <= batch_items;
+      stored_items[batch_write_pointer] <= batch_items_ordered;
       stored_direct_valid[batch_write_pointer] <= batch_direct != 10'd0;
       stored_direct_position[batch_write_pointer] <= direct_position;
       stored_head[batch_write_pointer] <= batch_head;
@@ -182,9 +190,12 @@ module ers_link
     end
   end
 
-  // Store the tails in sequence order
+  // Store the held items and their tails in sequence order, from the slot of E + 1 on
   always_comb begin
+    batch_items_ordered[0] = batch_items[0];
+    batch_items_ordered[WINDOW+1] = batch_items[WINDOW+1];
     for (int offset = 0; offset < WINDOW; offset++) begin
+      batch_items_ordered[offset + 1] = batch_items[3'(batch_base + 3'(offset)) + 1];
       batch_tails_ordered[offset*UNIT_INDEX_BITS +: UNIT_INDEX_BITS] = batch_tails[3'(batch_base + 3'(offset))*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
     end
   end
@@ -390,6 +401,12 @@ module ers_link
   end
 
   assign queue_valid = queue_active;
+
+  // Claim the read slot for the drain here, beside the memories, from its state and the queues
+  // The buffer bank is enabled on the claim without egress credit, so tx_ready stays off its enable.
+  assign readable_slots = CLASS_SLOTS'(queue_head_readable);
+  assign read_claim = (claim_busy & readable_slots[claim_class]) | (claim_select_valid & active_slots[claim_select_class] & readable_slots[claim_select_class]);
+  assign drain_claim = claim_credit & read_claim;
 
   // The drain read last cycle the memory that is now the write bank
   assign drain_link_data = memory_read_data[write_bank];

@@ -61,13 +61,15 @@ module ers_resequencer
   // Packet in progress
   logic in_packet;
   logic [7:0] record_index;
+  logic [15:0] record_group;
+  logic [15:0] record_member;
   logic [SEQ_BITS-1:0] packet_seq;
   logic admit_held;
   logic late_held;
   logic read_first;
   logic packet_read;
   logic [RECORD_BITS-1:0] record_held;
-  logic packet_write;
+  logic arrival_late;
   logic arrival_admit;
 
   // Gap expiry
@@ -88,6 +90,8 @@ module ers_resequencer
   logic [7:0] wrote_index;
   logic wrote_earlier;
   logic [7:0] wrote_earlier_index;
+  logic wrote_earliest;
+  logic [7:0] wrote_earliest_index;
   logic gap_write;
   logic [7:0] gap_index;
   logic gap_held;
@@ -99,46 +103,65 @@ module ers_resequencer
   logic [7:0] expected;
   logic [WINDOW-1:0] held_slot;
   logic [WINDOW-1:0] skip_slot;
+  logic [WINDOW-1:0] occupied_slot;
   logic [UNIT_INDEX_BITS-1:0] tail_slot [WINDOW];
   logic [2:0] base_slot;
-  logic [WINDOW-1:0] held;
-  logic [WINDOW-1:0] skip;
-  logic [UNIT_INDEX_BITS-1:0] tail [WINDOW];
   logic arrival;
-  logic [7:0] seq_minus [NEAR];
-  logic [7:0] expected_plus [SPAN+1];
-  logic [NEAR-1:0] distance_is;
-  logic [7:0] distance;
-  logic far;
-  logic behind;
-  logic duplicate;
   logic [7:0] read_expected;
-  logic [7:0] read_distance;
-  logic [WINDOW-1:0] read_near_match;
+  logic behind_top;
+  logic [6:0] behind_low;
+  logic [4:0] near_high;
+  logic [4:0] near_next_high;
+  logic [2:0] near_low;
+  logic [WINDOW-1:0] arrival_slot;
+  logic read_behind;
   logic read_near;
   logic read_occupied;
   logic late_now;
   logic late_kept;
+
+  // Arrival update
+  logic [7:0] seq_minus [NEAR];
+  logic [7:0] seq_plus [1:WINDOW+1];
+  logic [NEAR-1:0] distance_is;
+  logic [7:0] distance;
+  logic far;
+  logic in_order;
+  logic ahead;
+  logic overflow;
+  logic [WINDOW-1:0] occupied_from_seq;
+  logic [WINDOW+1:0] order_gap;
+  logic [WINDOW-1:0] order_passed;
+  logic [WINDOW-1:0] window_kept;
+  logic [WINDOW+1:0] overflow_gap;
+  logic [WINDOW-1:0] overflow_passed;
+  logic arrival_moves;
+  logic arrival_stays;
+  logic arrival_first;
+  logic arrival_last;
+  logic [7:0] arrival_expected;
+  logic [WINDOW-1:0] passed_from_seq;
+  logic [WINDOW-1:0] arrival_passed_slot;
+
+  // Expiry update
   logic [SPAN-1:0] present;
-  logic [SPAN-1:0] forced;
-  logic [SPAN-1:0] covered;
-  logic [SPAN-1:0] prefix;
-  logic [SPAN:0] first_gap;
-  logic [7:0] near_expected;
-  logic [WINDOW-1:0] passed;
+  logic [7:0] expected_plus [SPAN+1];
+  logic [SPAN:0] expiry_gap;
+  logic [SPAN-1:0] expiry_prefix;
+  logic [7:0] expiry_expected;
+  logic [WINDOW-1:0] expiry_passed_slot;
+
+  // New record
   logic [WINDOW-1:0] passed_slot;
   logic [WINDOW-1:0] arrival_here;
-  logic arrival_released;
-  logic arrival_stays;
   logic [7:0] new_expected;
   logic [WINDOW-1:0] new_held;
   logic [WINDOW-1:0] new_skip;
   logic [UNIT_INDEX_BITS-1:0] new_tail [WINDOW];
-  logic [WINDOW-1:0] released_held;
-  logic [SPAN-1:0] released_arrival;
-  logic [SPAN-1:0] lost_mask;
+  logic [WINDOW-1:0] released_slot;
+  logic released_first;
+  logic released_last;
   logic expected_moved;
-  logic record_write;
   logic memory_slot_write;
   logic written_pending;
   logic age_restart;
@@ -146,7 +169,7 @@ module ers_resequencer
 
   // Lost number counting
   logic lost_valid;
-  logic lost_far;
+  logic lost_by_distance;
   logic [SPAN-1:0] lost_mask_held;
   logic [7:0] lost_distance;
   logic [WINDOW-1:0] lost_occupied;
@@ -187,9 +210,12 @@ module ers_resequencer
     end
   end
 
+  // Keep the record in decoded form too, split in groups of sixteen, for the expiry search
   always_ff @(posedge clk) begin
     if (sop_take) begin
       record_index <= {sop_src, sop_cls};
+      record_group <= 16'd1 << sop_src[4:1];
+      record_member <= 16'd1 << {sop_src[0], sop_cls};
       packet_seq <= sop_seq;
     end
     if (expiry_start) begin
@@ -208,13 +234,13 @@ module ers_resequencer
   assign record = read_first ? memory_read_data : record_held;
   assign arrival = ~expiry_write;
   assign arrival_admit = decision_valid ? decision_admit : admit_held;
-  assign packet_write = eop_take & ~(decision_valid ? late : late_held);
-  assign record_write = packet_write | expiry_write;
+  assign arrival_late = decision_valid ? late : late_held;
   assign memory_slot_write = eop_take | expiry_write;
   assign write_index = expiry_write ? expiry_index : record_index;
 
   // Drive the state memory
-  // A late duplicate writes its record back unchanged, so the late flag steers data only and the controls stay early.
+  // A late duplicate writes its record back unchanged. Its arrival moves nothing, so the late flag only keeps it
+  // out of its own slot, and the controls and the choice of the written word stay clear of the flag.
   always_comb begin
     memory_enable = initialising | memory_slot_write | sop_take | expiry_start;
     memory_write = initialising | memory_slot_write;
@@ -228,9 +254,7 @@ module ers_resequencer
       memory_address = candidate;
     end
     memory_write_data = '0;
-    if (~initialising & ~record_write) begin
-      memory_write_data = record;
-    end else if (~initialising) begin
+    if (~initialising) begin
       memory_write_data[0] = 1'b1;
       memory_write_data[8:1] = new_expected;
       memory_write_data[16:9] = new_held;
@@ -259,47 +283,31 @@ module ers_resequencer
   assign expected = record[8:1];
   assign held_slot = record[16:9];
   assign skip_slot = record[24:17];
+  assign occupied_slot = held_slot | skip_slot;
   assign base_slot = expected[2:0] + 3'd1;
 
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_unpack
     assign tail_slot[slot] = record[25 + slot*UNIT_INDEX_BITS +: UNIT_INDEX_BITS];
   end
 
-  // Turn the window into sequence order from the expected number on
-  always_comb begin
-    for (int offset = 0; offset < WINDOW; offset++) begin
-      held[offset] = held_slot[3'(base_slot + 3'(offset))];
-      skip[offset] = skip_slot[3'(base_slot + 3'(offset))];
-      tail[offset] = tail_slot[3'(base_slot + 3'(offset))];
+  // Judge a late duplicate straight from the memory output in the cycle after the SOP, and keep the flag
+  // The bounds are prepared at the SOP, so the memory output meets only short compares: the packet is behind
+  // when E - (s + 1) mod 256 is below 128, and near when E - (s - 8) mod 256 is below 8. The held and skip
+  // bits of a number sit in its slot, s mod 8, so no rotation by E is needed.
+  always_ff @(posedge clk) begin
+    if (sop_take) begin
+      {behind_top, behind_low} <= sop_seq + 8'd1;
+      {near_high, near_low} <= sop_seq - 8'(WINDOW);
+      near_next_high <= sop_seq[7:3];
+      arrival_slot <= WINDOW'(1) << sop_seq[2:0];
     end
   end
 
-  // Compare the expected number with the near offsets of the packet
-  for (genvar offset = 0; offset < NEAR; offset++) begin : g_offset
-    assign seq_minus[offset] = packet_seq - 8'(offset);
-    assign distance_is[offset] = arrival & (expected == seq_minus[offset]);
-  end
-
-  for (genvar offset = 0; offset <= SPAN; offset++) begin : g_advance
-    assign expected_plus[offset] = expected + 8'(offset);
-  end
-
-  assign distance = packet_seq - expected;
-  assign behind = distance[7];
-  assign far = arrival & ~behind & (distance >= 8'(NEAR));
-  assign duplicate = |(distance_is[WINDOW:1] & (held | skip));
-
-  // Judge a late duplicate straight from the memory output in the cycle after the SOP, and keep the flag
-  // The held and skip bits of a number sit in its slot, seq mod 8, so no rotation by the expected number is needed.
   assign read_expected = memory_read_data[8:1];
-  assign read_distance = packet_seq - read_expected;
-  assign read_near = |(read_near_match);
-  assign read_occupied = memory_read_data[9 + packet_seq[2:0]] | memory_read_data[17 + packet_seq[2:0]];
-  assign late_now = memory_read_data[0] & (read_distance[7] | (read_near & read_occupied));
-
-  for (genvar offset = 1; offset <= WINDOW; offset++) begin : g_near
-    assign read_near_match[offset-1] = read_expected == seq_minus[offset];
-  end
+  assign read_behind = ~(read_expected[7] ^ behind_top ^ (read_expected[6:0] < behind_low));
+  assign read_near = ((read_expected[7:3] == near_high) & (read_expected[2:0] >= near_low)) | ((read_expected[7:3] == near_next_high) & (read_expected[2:0] < near_low));
+  assign read_occupied = |((memory_read_data[16:9] | memory_read_data[24:17]) & arrival_slot);
+  assign late_now = memory_read_data[0] & (read_behind | (read_near & read_occupied));
 
   always_ff @(posedge clk) begin
     if (packet_read) begin
@@ -309,74 +317,160 @@ module ers_resequencer
 
   assign late = packet_read ? late_now : late_kept;
 
-  // Mark the numbers that are present, and those the advance must pass
+  // Update for an arrival
+  // The packet's number s is known a cycle ahead, so the window is read from its slot on and every new
+  // expected number is s plus a constant. The expected number E from the memory only meets compares.
+  for (genvar offset = 0; offset < NEAR; offset++) begin : g_minus
+    assign seq_minus[offset] = packet_seq - 8'(offset);
+    assign distance_is[offset] = expected == seq_minus[offset];
+  end
+
+  for (genvar offset = 1; offset <= WINDOW + 1; offset++) begin : g_plus
+    assign seq_plus[offset] = packet_seq + 8'(offset);
+  end
+
+  assign distance = packet_seq - expected;
+  assign far = ~distance[7] & (distance >= 8'(NEAR));
+  assign in_order = distance_is[0];
+  assign ahead = |distance_is[WINDOW:1];
+  assign overflow = |distance_is[NEAR-1:WINDOW+1];
+
   always_comb begin
-    present[0] = distance_is[0];
-    for (int index = 1; index <= WINDOW; index++) begin
-      present[index] = held[index-1] | skip[index-1] | distance_is[index];
-    end
-    present[SPAN-1] = distance_is[SPAN-1];
-    for (int index = 0; index < SPAN; index++) begin
-      if (arrival) begin
-        forced[index] = far | |(distance_is >> (index + WINDOW + 1));
-      end else begin
-        forced[index] = 1'b1;
-        for (int earlier = 1; earlier <= WINDOW; earlier++) begin
-          if ((earlier <= index) & present[earlier]) begin
-            forced[index] = 1'b0;
-          end
-        end
-      end
+    for (int position = 0; position < WINDOW; position++) begin
+      occupied_from_seq[position] = occupied_slot[3'(packet_seq[2:0] + 3'(position))];
     end
   end
 
-  // Find the first number neither present nor passed
-  assign covered = present | forced;
-
+  // In order: pass the covered numbers after s
   always_comb begin
     logic run;
     run = 1'b1;
-    for (int index = 0; index < SPAN; index++) begin
-      first_gap[index] = run & ~covered[index];
-      run = run & covered[index];
-      prefix[index] = run;
+    for (int step = 1; step <= WINDOW; step++) begin
+      order_gap[step] = run & ~occupied_from_seq[step % WINDOW];
+      run = run & occupied_from_seq[step % WINDOW];
+      order_passed[step % WINDOW] = run;
     end
-    first_gap[SPAN] = run;
+    order_gap[WINDOW+1] = run;
+    order_gap[0] = 1'b0;
   end
 
-  // Clear passed slots and place a packet that stays
+  // Overflow of 9 to 17: E moves to s - 8, passing the older numbers, then on over the covered ones, up to s
   always_comb begin
-    near_expected = '0;
-    for (int step = 0; step <= SPAN; step++) begin
-      if (first_gap[step]) begin
-        near_expected = near_expected | expected_plus[step];
+    logic run;
+    for (int position = 0; position < WINDOW; position++) begin
+      window_kept[position] = 1'b0;
+      for (int step = WINDOW + 1; step < NEAR; step++) begin
+        if (step <= 2 * WINDOW - position) begin
+          window_kept[position] = window_kept[position] | distance_is[step];
+        end
       end
     end
-    for (int offset = 0; offset < WINDOW; offset++) begin
-      passed[offset] = far | prefix[offset+1];
+    run = 1'b1;
+    for (int position = 0; position < WINDOW; position++) begin
+      overflow_gap[position] = run & ~(window_kept[position] & occupied_from_seq[position]);
+      run = run & window_kept[position] & occupied_from_seq[position];
+      overflow_passed[position] = ~window_kept[position] | run;
     end
-    for (int slot = 0; slot < WINDOW; slot++) begin
-      passed_slot[slot] = passed[3'(3'(slot) - base_slot)];
-      arrival_here[slot] = packet_seq[2:0] == 3'(slot);
+    overflow_gap[WINDOW] = 1'b0;
+    overflow_gap[WINDOW+1] = run;
+  end
+
+  // Choose what an arrival does
+  assign arrival_moves = ~record_valid | (~arrival_late & (in_order | overflow | far));
+  assign arrival_stays = record_valid & ~arrival_late & (ahead | (overflow & ~overflow_gap[WINDOW+1]) | far);
+  assign arrival_first = ~record_valid | (~arrival_late & in_order);
+  assign arrival_last = record_valid & ~arrival_late & overflow & overflow_gap[WINDOW+1];
+
+  always_comb begin
+    arrival_expected = '0;
+    if (~record_valid) begin
+      arrival_expected = seq_plus[1];
+    end else if (arrival_late | ahead) begin
+      arrival_expected = expected;
+    end else if (far) begin
+      arrival_expected = seq_minus[WINDOW];
+    end else begin
+      for (int step = 1; step <= WINDOW + 1; step++) begin
+        if (in_order & order_gap[step]) begin
+          arrival_expected = arrival_expected | seq_plus[step];
+        end
+      end
+      for (int position = 0; position <= WINDOW; position++) begin
+        if (overflow & overflow_gap[position]) begin
+          arrival_expected = arrival_expected | seq_minus[WINDOW - position];
+        end
+      end
+      if (overflow & overflow_gap[WINDOW+1]) begin
+        arrival_expected = arrival_expected | seq_plus[1];
+      end
     end
   end
 
-  assign arrival_released = ~far & |(distance_is[SPAN-1:0] & prefix);
-  assign arrival_stays = arrival & ~arrival_released;
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      passed_from_seq[position] = record_valid & ~arrival_late & (far | (in_order & order_passed[position]) | (overflow & overflow_passed[position]));
+    end
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      arrival_passed_slot[slot] = passed_from_seq[3'(3'(slot) - packet_seq[2:0])];
+    end
+  end
+
+  // Update for an expiry
+  // E and the numbers up to the first held or marked one are lost, and the run after it is passed.
+  always_comb begin
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      present[offset + 1] = occupied_slot[3'(base_slot + 3'(offset))];
+    end
+    present[0] = 1'b0;
+    present[SPAN-1] = 1'b0;
+  end
+
+  for (genvar offset = 0; offset <= SPAN; offset++) begin : g_advance
+    assign expected_plus[offset] = expected + 8'(offset);
+  end
+
+  always_comb begin
+    logic run;
+    logic seen;
+    run = 1'b1;
+    seen = 1'b0;
+    for (int index = 0; index < SPAN; index++) begin
+      seen = seen | present[index];
+      expiry_gap[index] = run & ~(present[index] | ~seen);
+      run = run & (present[index] | ~seen);
+      expiry_prefix[index] = run;
+    end
+    expiry_gap[SPAN] = run;
+  end
+
+  always_comb begin
+    expiry_expected = '0;
+    for (int step = 0; step <= SPAN; step++) begin
+      if (expiry_gap[step]) begin
+        expiry_expected = expiry_expected | expected_plus[step];
+      end
+    end
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      expiry_passed_slot[slot] = expiry_prefix[3'(3'(slot) - base_slot) + 1];
+    end
+  end
 
   // Choose the new record
+  assign passed_slot = expiry_write ? expiry_passed_slot : arrival_passed_slot;
+  assign arrival_here = arrival_slot;
+
   always_comb begin
     if (~record_valid) begin
-      new_expected = packet_seq + 8'd1;
+      new_expected = seq_plus[1];
       new_held = '0;
       new_skip = '0;
     end else begin
-      new_expected = far ? seq_minus[WINDOW] : near_expected;
-      new_held = (held_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival_stays & arrival_admit}});
-      new_skip = (skip_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival_stays & ~arrival_admit}});
+      new_expected = expiry_write ? expiry_expected : arrival_expected;
+      new_held = (held_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival & arrival_stays & arrival_admit}});
+      new_skip = (skip_slot & ~passed_slot) | (arrival_here & {WINDOW{arrival & arrival_stays & ~arrival_admit}});
     end
     for (int slot = 0; slot < WINDOW; slot++) begin
-      if (arrival & ~distance_is[0] & arrival_here[slot]) begin
+      if (arrival & arrival_stays & arrival_here[slot]) begin
         new_tail[slot] = packet_tail;
       end else begin
         new_tail[slot] = tail_slot[slot];
@@ -384,42 +478,26 @@ module ers_resequencer
     end
   end
 
-  // List the releases in sequence order
-  always_comb begin
-    if (~record_valid) begin
-      released_held = '0;
-      released_arrival = {{(SPAN-1){1'b0}}, arrival_admit};
-      lost_mask = '0;
-      expected_moved = 1'b1;
-    end else if (far) begin
-      released_held = held;
-      released_arrival = '0;
-      lost_mask = '0;
-      expected_moved = 1'b1;
-    end else begin
-      for (int slot = 0; slot < WINDOW; slot++) begin
-        released_held[slot] = held[slot] & prefix[slot+1];
-      end
-      released_arrival = distance_is[SPAN-1:0] & prefix & {SPAN{arrival_admit}};
-      lost_mask = prefix & ~present;
-      expected_moved = ~first_gap[0];
-    end
-  end
+  // List the releases, the held ones by slot
+  assign released_slot = record_valid ? held_slot & passed_slot : '0;
+  assign released_first = arrival & arrival_first & arrival_admit;
+  assign released_last = arrival & arrival_last & arrival_admit;
+  assign expected_moved = ~arrival | arrival_moves;
 
-  // Hand the releases to the link manager, with the tails in slot order and the slot of the first
+  // Hand the releases to the link manager in slot order, with the slot of E + 1
   always_ff @(posedge clk) begin
     if (reset) begin
       batch_valid <= 1'b0;
     end else begin
-      batch_valid <= record_write & ((|released_held) | (|released_arrival));
+      batch_valid <= memory_slot_write & ((|released_slot) | released_first | released_last);
     end
   end
 
   always_ff @(posedge clk) begin
     if (memory_slot_write) begin
       batch_class <= write_index[CLASS_BITS-1:0];
-      batch_items <= {released_arrival[SPAN-1], released_held | released_arrival[WINDOW:1], released_arrival[0]};
-      batch_direct <= released_arrival;
+      batch_items <= {released_last, released_slot, released_first};
+      batch_direct <= {released_last, {WINDOW{1'b0}}, released_first};
       batch_head <= packet_head;
       batch_tail <= packet_tail;
       batch_content <= packet_tail_content;
@@ -432,7 +510,7 @@ module ers_resequencer
 
   // Restart the age when the expected number moves
   assign written_pending = |memory_write_data[16:9];
-  assign age_restart = record_write & expected_moved;
+  assign age_restart = memory_slot_write & expected_moved;
 
   // Apply each write to the gap ages a cycle later, off the memory output
   always_ff @(posedge clk) begin
@@ -467,6 +545,7 @@ module ers_resequencer
   end
 
   // Records of the classes above the class count are never written, so they get no age
+  // An expiry clears its record's age as it starts, so the search passes on to the next record at once.
   for (genvar index = 0; index < RECORDS; index++) begin : g_age
     if ((index % 8) < NUM_CLASSES) begin : g_used
       always_ff @(posedge clk) begin
@@ -478,6 +557,8 @@ module ers_resequencer
           if (gap_restart | ~gap_pending[index]) begin
             gap_age[index] <= 2'd0;
           end
+        end else if (expiry_start & (candidate == index)) begin
+          gap_age[index] <= 2'd0;
         end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
           gap_age[index] <= gap_age[index] + 2'd1;
         end
@@ -487,10 +568,10 @@ module ers_resequencer
       assign gap_age[index] = 2'd0;
     end
 
-    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & (record_index == index));
+    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & record_group[index / 16] & record_member[index % 16]);
   end
 
-  // Find the next expired record one cycle ahead
+  // Find the next expired record, first within each group of sixteen, then the group a cycle later
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
     if (bits[0]) begin
       first_of_four = 2'd0;
@@ -520,8 +601,17 @@ module ers_resequencer
   logic [3:0] due_group;
 
   for (genvar group = 0; group < 16; group++) begin : g_due
-    assign due_any[group] = |gap_due[group*16 +: 16];
-    assign due_first[group] = first_of_sixteen(gap_due[group*16 +: 16]);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        due_any[group] <= 1'b0;
+      end else begin
+        due_any[group] <= |gap_due[group*16 +: 16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      due_first[group] <= first_of_sixteen(gap_due[group*16 +: 16]);
+    end
   end
 
   assign due_group = first_of_sixteen(due_any);
@@ -536,20 +626,25 @@ module ers_resequencer
       wrote_index <= 8'd0;
       wrote_earlier <= 1'b0;
       wrote_earlier_index <= 8'd0;
+      wrote_earliest <= 1'b0;
+      wrote_earliest_index <= 8'd0;
     end else begin
       candidate_valid <= search_found;
       candidate <= search_index;
-      wrote_last <= record_write;
+      wrote_last <= memory_slot_write;
       wrote_index <= write_index;
       wrote_earlier <= wrote_last;
       wrote_earlier_index <= wrote_index;
+      wrote_earliest <= wrote_earlier;
+      wrote_earliest_index <= wrote_earlier_index;
     end
   end
 
   // Steal two memory cycles for an expiry
   // An expiry may also run while a packet waits for room, on another VC, so held packets can still free units.
-  // The ages follow a record write two cycles late, so a candidate written in either of the last two cycles waits.
-  assign candidate_fresh = ~(wrote_last & (wrote_index == candidate)) & ~(wrote_earlier & (wrote_earlier_index == candidate));
+  // The ages take a record write a cycle late and the search takes two cycles, so a candidate written in any of
+  // the last three cycles waits.
+  assign candidate_fresh = ~(wrote_last & (wrote_index == candidate)) & ~(wrote_earlier & (wrote_earlier_index == candidate)) & ~(wrote_earliest & (wrote_earliest_index == candidate));
   assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & candidate_fresh & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
   assign expiry_active = expiry_start | expiry_write;
   assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
@@ -559,23 +654,25 @@ module ers_resequencer
     if (reset) begin
       lost_valid <= 1'b0;
     end else begin
-      lost_valid <= record_write & record_valid;
+      lost_valid <= memory_slot_write & record_valid;
     end
   end
 
+  // An arrival that moves E past s - 9 loses the numbers from E not held or marked, and an expiry those it passes
+  // that were not present
   always_ff @(posedge clk) begin
     if (memory_slot_write) begin
-      lost_far <= far;
-      lost_mask_held <= lost_mask;
+      lost_by_distance <= arrival & record_valid & ~arrival_late & (far | overflow);
+      lost_mask_held <= expiry_write ? expiry_prefix & ~present : '0;
       lost_distance <= distance;
-      lost_occupied <= held | skip;
+      lost_occupied <= occupied_from_seq & (far ? '1 : ~window_kept);
       lost_class <= write_index[CLASS_BITS-1:0];
     end
   end
 
   always_comb begin
     lost_count = '0;
-    if (lost_far) begin
+    if (lost_by_distance) begin
       lost_count = lost_distance - 8'(WINDOW);
       for (int slot = 0; slot < WINDOW; slot++) begin
         lost_count = lost_count - {7'd0, lost_occupied[slot]};

@@ -4,3 +4,6 @@ place_first,global placement,-156.8,-122858.1,,0.095,,22791
 place_5990521,global placement,-200.1,-148717.7,,,,22736
 place_rtl_0,global placement,-181.6,-88318.5,,0.095,,22459
 place_rtl_1,global placement,-59.5,-1515.5,,0.098,,22361
+place_rtl_2,global placement,-105.4,-15259.7,,0.095,,22416
+place_rtl_3,global placement,-138.1,-15768.9,,0.099,,22534
+place_rtl_4,global placement,-66.1,-14317.7,,0.095,,22501
