@@ -137,28 +137,24 @@ class Case:
         return lines
 
 
-def admission_config():
+def admission_config(classes):
     """The configuration that the testbench writes before releasing the resets for test=admission."""
-    config = Config()
-    config.lossless[7] = True
-    config.init_grant[7] = 8
+    config = Config(classes)
+    config.lossless[classes - 1] = True
+    config.init_grant[classes - 1] = 8
     config.reserve = 256
     config.flight_time = 200
     return config
 
 
-def reorder_config():
+def reorder_config(classes):
     """The configuration that the testbench writes before releasing the resets for test=reorder."""
-    config = Config()
-    config.lossless[7] = True
-    config.init_grant[7] = 8
-    config.reserve = 256
-    config.flight_time = 200
-    return config
+    return admission_config(classes)
 
 
-def build_reorder():
-    case = Case("reorder", reorder_config())
+def build_reorder(classes):
+    case = Case("reorder", reorder_config(classes))
+    lossless = classes - 1
     case.write(ADDR_GAP_TIMEOUT, 0)
 
     case.step(1, "hold and release within the window; first packet of an invalid record")
@@ -192,20 +188,20 @@ def build_reorder():
     case.step(4, "a lost packet on a lossless VC skipped by the gap timeout under a 64-byte stream")
     period = 64
     case.write(ADDR_GAP_TIMEOUT, period)
-    case.packet(3, 7, 0, 64)
-    gap = case.packet(3, 7, 2, 64)
-    behind = case.packet(3, 7, 3, 64)
+    case.packet(3, lossless, 0, 64)
+    gap = case.packet(3, lossless, 2, 64)
+    behind = case.packet(3, lossless, 3, 64)
     stream = [(source, cls) for source in range(8, 32) for cls in range(4)]
     for k in range(160):
         source, cls = stream[k % len(stream)]
         case.packet(source, cls, k // len(stream), 64)
     case.held(gap)
     case.held(behind)
-    case.skipped_at(gap, 2 * period - 20, 7)
-    case.skipped_at(gap, 3 * period + 40, 7)
+    case.skipped_at(gap, 2 * period - 20, lossless)
+    case.skipped_at(gap, 3 * period + 40, lossless)
     case.drain()
     case.out(behind)
-    case.packet(3, 7, 1, 64)
+    case.packet(3, lossless, 1, 64)
     case.drain()
     case.check()
 
@@ -243,15 +239,18 @@ def build_reorder():
     case.drain()
     case.check()
 
-    all_vcs = [(source, cls) for cls in range(8) for source in range(32)]
-    expected = {vc: case.model.records[vc[0] * 8 + vc[1]].expected if case.model.records[vc[0] * 8 + vc[1]].valid
-                else 0 for vc in all_vcs}
-    classes = [all_vcs[32 * cls:32 * cls + 32] for cls in range(8)]
+    def next_number(source, cls):
+        record = case.model.records[source * classes + cls]
+        return record.expected if record.valid else 0
+
+    all_vcs = [(source, cls) for cls in range(classes) for source in range(32)]
+    expected = {vc: next_number(*vc) for vc in all_vcs}
+    by_class = [all_vcs[32 * cls:32 * cls + 32] for cls in range(classes)]
 
     case.step(7, "a gap on every VC, each expiring after two to three periods")
     case.write(ADDR_RESERVE, 0)
     case.write(ADDR_GAP_TIMEOUT, 64)
-    for group in classes:
+    for group in by_class:
         for vc in group:
             case.packet(*vc, expected[vc], 64)
             case.packet(*vc, expected[vc] + 2, 64)
@@ -262,7 +261,7 @@ def build_reorder():
     case.check()
 
     case.step(8, "a gap on every VC filled before its age can expire")
-    for group in classes:
+    for group in by_class:
         for vc in group:
             case.packet(*vc, expected[vc] + 4, 64)
             case.packet(*vc, expected[vc] + 3, 64)
@@ -272,7 +271,8 @@ def build_reorder():
     case.step(9, "the age of every gap restarts when E moves while packets stay held")
     period = 1536
     case.write(ADDR_GAP_TIMEOUT, period)
-    for half in (all_vcs[:128], all_vcs[128:]):
+    half_size = len(all_vcs) // 2
+    for half in (all_vcs[:half_size], all_vcs[half_size:]):
         for vc in half:
             case.packet(*vc, expected[vc] + 7, 64)
         case.idle(period * 3 // 2 - 2 * len(half))
@@ -285,41 +285,37 @@ def build_reorder():
     case.check()
     case.write(ADDR_RESERVE, 256)
 
-    def next_seq(source, cls):
-        record = case.model.records[source * 8 + cls]
-        return record.expected if record.valid else 0
-
     case.step(10, "two gaps due together while a 9,000-byte packet of one of them is open")
     period = 64
     case.write(ADDR_GAP_TIMEOUT, period)
-    first_b, first_a = next_seq(6, 6), next_seq(5, 5)
-    case.packet(6, 6, first_b, 64)
-    held_b = case.packet(6, 6, first_b + 2, 64)
-    case.packet(5, 5, first_a, 64)
-    held_a = case.packet(5, 5, first_a + 2, 64)
+    first_b, first_a = next_number(6, 2), next_number(5, 1)
+    case.packet(6, 2, first_b, 64)
+    held_b = case.packet(6, 2, first_b + 2, 64)
+    case.packet(5, 1, first_a, 64)
+    held_a = case.packet(5, 1, first_a + 2, 64)
     case.idle(60)
-    open_a = case.packet(5, 5, first_a + 3, 9000)
-    case.skipped_at(held_b, 3 * period + 40, 6)
-    case.skipped_at(held_a, 3 * period + 40, 5)
-    case.skipped_at(open_a, 40, 5)
+    open_a = case.packet(5, 1, first_a + 3, 9000)
+    case.skipped_at(held_b, 3 * period + 40, 2)
+    case.skipped_at(held_a, 3 * period + 40, 1)
+    case.skipped_at(open_a, 40, 1)
     case.drain()
     case.check()
 
     case.step(11, "a release of held packets followed at once by appends of the same class")
-    first = next_seq(7, 4)
-    stream_first = next_seq(8, 4)
-    case.packet(7, 4, first + 1, 96)
-    last_held = case.packet(7, 4, first + 2, 96)
-    case.packet(7, 4, first, 96)
-    case.packet(7, 4, first + 3, 96)
-    stream = [case.packet(8, 4, stream_first + k, 64) for k in range(10)]
+    first = next_number(7, 3)
+    stream_first = next_number(8, 3)
+    case.packet(7, 3, first + 1, 96)
+    last_held = case.packet(7, 3, first + 2, 96)
+    case.packet(7, 3, first, 96)
+    case.packet(7, 3, first + 3, 96)
+    stream = [case.packet(8, 3, stream_first + k, 64) for k in range(10)]
     case.drain()
     for packet in stream:
         case.after(last_held, packet)
     case.check()
 
     case.step(12, "64-byte packets of one VC swapped in pairs at full rate")
-    first = next_seq(9, 2)
+    first = next_number(9, 2)
     order = []
     for pair in range(16):
         order += [first + 2 * pair + 1, first + 2 * pair]
@@ -331,9 +327,10 @@ def build_reorder():
     return case
 
 
-def build_admission():
-    case = Case("admission", admission_config())
-    plug = (0, 6)
+def build_admission(classes):
+    case = Case("admission", admission_config(classes))
+    lossless = classes - 1
+    plug = (0, classes - 2)
 
     case.step(1, "thresholds of alpha 1/64, 1/8 and 1 on packets two cycles apart")
     case.tx(0)
@@ -347,7 +344,7 @@ def build_admission():
     for seq in range(6):
         case.packet(3, 2, seq, 1024)
     for source in range(32):
-        case.packet(source, 7, 0, 512)
+        case.packet(source, lossless, 0, 512)
     case.packet(4, 3, 0, 9216)
     case.wait_sent(4000)
     case.tx(100)
@@ -355,15 +352,15 @@ def build_admission():
     case.check()
 
     case.step(2, "the reserve corner: 238 lossy units stored and a 144-unit packet of alpha 8")
-    case.write(class_ctrl(4), 0x90)
-    case.write(class_ctrl(5), 0x90)
+    case.write(class_ctrl(3), 0x90)
+    case.write(class_ctrl(2), 0x90)
     case.tx(0)
     case.packet(*plug, 1, 9216)
     for seq in range(47):
-        case.packet(5, 4, seq, 128)
-    case.packet(6, 5, 0, 9216)
+        case.packet(5, 3, seq, 128)
+    case.packet(6, 2, 0, 9216)
     for source in range(32):
-        case.packet(source, 7, 1, 512)
+        case.packet(source, lossless, 1, 512)
     case.wait_sent(4000)
     case.tx(100)
     case.drain()
@@ -371,17 +368,17 @@ def build_admission():
 
     case.step(3, "a lossless packet waits for room when the reserve is too small")
     case.write(ADDR_RESERVE, 0)
-    for cls in range(5):
+    for cls in range(4):
         case.write(class_ctrl(cls), 0x90)
     case.tx(0)
     case.packet(*plug, 2, 9216)
-    for cls in range(5):
-        for seq in range(5):
-            case.packet(8 + cls, cls, seq, 896)
-    case.packet(1, 7, 2, 512)
-    case.packet(2, 7, 2, 512)
-    waiting = case.packet(3, 7, 2, 512)
-    case.packet(4, 7, 2, 512)
+    for k in range(25):
+        cls = k % 4
+        case.packet(8 + cls, cls, k // 4, 896)
+    case.packet(1, lossless, 2, 512)
+    case.packet(2, lossless, 2, 512)
+    waiting = case.packet(3, lossless, 2, 512)
+    case.packet(4, lossless, 2, 512)
     case.stalled(waiting)
     case.tx(100)
     case.drain()
@@ -407,7 +404,7 @@ def build_admission():
     case.write(ADDR_RESERVE, 0x3FF)
     for seq in range(2):
         case.packet(12, 0, seq, 64)
-    case.packet(12, 7, 2, 512)
+    case.packet(12, lossless, 2, 512)
     case.drain()
     case.check()
     case.write(ADDR_RESERVE, 256)
@@ -416,7 +413,7 @@ def build_admission():
     next_lossless = {source: 3 if source in (1, 2, 3, 4, 12) else 2 for source in range(32)}
     lossy_seq = {source: 0 for source in range(24, 32)}
     for source in range(32):
-        case.packet(source, 7, next_lossless[source], 512)
+        case.packet(source, lossless, next_lossless[source], 512)
         next_lossless[source] += 1
         for k in range(4):
             lossy = 24 + (4 * source + k) % 8
@@ -424,16 +421,16 @@ def build_admission():
             lossy_seq[lossy] += 1
     case.drain()
     case.check()
-    case.write(class_ctrl(4), 0x90)
-    case.write(class_ctrl(5), 0x90)
+    case.write(class_ctrl(3), 0x90)
+    case.write(class_ctrl(2), 0x90)
     case.tx(0)
-    case.packet(0, 7, next_lossless[0], 512)
+    case.packet(0, lossless, next_lossless[0], 512)
     for seq in range(13):
-        case.packet(20, 4, seq, 512)
+        case.packet(20, 3, seq, 512)
     for seq in range(12):
-        case.packet(21, 4, seq, 512)
-    case.packet(22, 5, 0, 57 * 64)
-    case.packet(22, 5, 1, 56 * 64)
+        case.packet(21, 3, seq, 512)
+    case.packet(22, 2, 0, 57 * 64)
+    case.packet(22, 2, 1, 56 * 64)
     case.wait_sent(4000)
     case.tx(100)
     case.drain()
@@ -441,21 +438,31 @@ def build_admission():
     return case
 
 
-def build_all():
-    return [build_reorder(), build_admission()]
+CLASS_COUNTS = (6, 7, 8)
+
+
+def build_all(classes=8):
+    return [build_reorder(classes), build_admission(classes)]
+
+
+def case_path(name, classes, suffix, directory=CASES_DIR):
+    """Programs exist for every class count the design may have, and the testbench picks its own."""
+    return os.path.join(directory, f"{name}.c{classes}.{suffix}.hex")
 
 
 def write_case(case, directory=CASES_DIR):
     os.makedirs(directory, exist_ok=True)
-    with open(os.path.join(directory, f"{case.name}.stim.hex"), "w") as handle:
+    classes = case.model.classes
+    with open(case_path(case.name, classes, "stim", directory), "w") as handle:
         handle.write("\n".join(case.stimulus_lines()) + "\n")
-    with open(os.path.join(directory, f"{case.name}.expect.hex"), "w") as handle:
+    with open(case_path(case.name, classes, "expect", directory), "w") as handle:
         handle.write("\n".join(case.expect_lines()) + "\n")
 
 
 if __name__ == "__main__":
-    for built in build_all():
-        write_case(built)
-        fates = [fate for fate, _ in built.model.outcome()]
-        print(f"{built.name}: {len(built.model.packets)} packets, {fates.count('out')} out, "
-              f"{fates.count('dropped')} dropped, {fates.count('late')} late, {len(built.blocks)} checks")
+    for count in CLASS_COUNTS:
+        for built in build_all(count):
+            write_case(built)
+            fates = [fate for fate, _ in built.model.outcome()]
+            print(f"{built.name} with {count} classes: {len(built.model.packets)} packets, {fates.count('out')} out, "
+                  f"{fates.count('dropped')} dropped, {fates.count('late')} late, {len(built.blocks)} checks")

@@ -7,7 +7,6 @@ timing that the specification leaves free is rejected instead of predicted.
 
 SOURCES = 32
 CLASSES = 8
-VCS = SOURCES * CLASSES
 BUFFER_UNITS = 512
 WINDOW = 8
 UNITS_AHEAD = 4
@@ -27,8 +26,8 @@ def beats_of(length):
     return (length + 31) // 32
 
 
-def vc_of(source, cls):
-    return source * CLASSES + cls
+def vc_of(source, cls, classes=CLASSES):
+    return source * classes + cls
 
 
 class AmbiguousCase(Exception):
@@ -36,16 +35,17 @@ class AmbiguousCase(Exception):
 
 
 class Config:
-    def __init__(self):
+    def __init__(self, classes=CLASSES):
+        self.classes = classes
         self.reserve = 0
         self.gap_timeout = 4096
         self.flight_time = 1024
-        self.lossless = [False] * CLASSES
-        self.alpha_exp = [6] * CLASSES
-        self.quantum = [2048] * CLASSES
-        self.rate = [0x2000] * CLASSES
-        self.burst = [16384] * CLASSES
-        self.init_grant = [144] * CLASSES
+        self.lossless = [False] * classes
+        self.alpha_exp = [6] * classes
+        self.quantum = [2048] * classes
+        self.rate = [0x2000] * classes
+        self.burst = [16384] * classes
+        self.init_grant = [144] * classes
 
     def write(self, address, data):
         """Apply a full-word write with the field masks of the register map."""
@@ -55,7 +55,7 @@ class Config:
             self.gap_timeout = data & 0xFFFF
         elif address == ADDR_FLIGHT_TIME:
             self.flight_time = data & 0xFFFF
-        elif 0x100 <= address < 0x200 and (address & 0x1F) <= 0x10:
+        elif 0x100 <= address < 0x100 + 0x20 * self.classes and (address & 0x1F) <= 0x10:
             cls = (address - 0x100) // 0x20
             field = (address & 0x1F) // 4
             if field == 0:
@@ -77,8 +77,9 @@ class Config:
 
 
 class Packet:
-    def __init__(self, index, source, cls, seq, length, old=False):
+    def __init__(self, index, source, cls, seq, length, old, classes):
         self.index = index
+        self.vc = vc_of(source, cls, classes)
         self.source = source
         self.cls = cls
         self.seq = seq & 255
@@ -88,10 +89,6 @@ class Packet:
         self.rank = -1
         self.eop = None
         self.waiting = False
-
-    @property
-    def vc(self):
-        return vc_of(self.source, self.cls)
 
     @property
     def units(self):
@@ -108,20 +105,21 @@ class Record:
 
 
 class Counters:
-    def __init__(self):
-        self.admitted = [0] * CLASSES
-        self.dropped = [0] * CLASSES
-        self.sent = [0] * CLASSES
-        self.late = [0] * CLASSES
-        self.skipped = [0] * CLASSES
+    def __init__(self, classes):
+        self.classes = classes
+        self.admitted = [0] * classes
+        self.dropped = [0] * classes
+        self.sent = [0] * classes
+        self.late = [0] * classes
+        self.skipped = [0] * classes
         self.rx_beats = 0
         self.tx_beats = 0
-        self.lane1 = [0] * VCS
+        self.lane1 = [0] * (SOURCES * classes)
 
     def block(self):
         """Counters in the order of the expectation block of the testbench."""
         words = []
-        for cls in range(CLASSES):
+        for cls in range(self.classes):
             words += [self.admitted[cls], self.dropped[cls], self.sent[cls], self.late[cls], self.skipped[cls]]
         words += [self.rx_beats, self.tx_beats]
         words += list(self.lane1)
@@ -141,13 +139,15 @@ class Model:
 
     def __init__(self, config=None):
         self.config = config or Config()
-        self.records = [Record() for _ in range(VCS)]
-        self.counters = Counters()
+        self.classes = self.config.classes
+        self.vcs = SOURCES * self.classes
+        self.records = [Record() for _ in range(self.vcs)]
+        self.counters = Counters(self.classes)
         self.packets = []
-        self.occupancy = [0] * CLASSES
+        self.occupancy = [0] * self.classes
         self.free = BUFFER_UNITS
-        self.queues = [[] for _ in range(CLASSES)]
-        self.ranks = [0] * VCS
+        self.queues = [[] for _ in range(self.classes)]
+        self.ranks = [0] * self.vcs
         self.tx_on = True
         self.rx_time = (0, 0)
         self.program_time = (0, 0)
@@ -247,7 +247,7 @@ class Model:
                 if progress is not None and progress[0] == vc:
                     start, end = progress[1], progress[2]
                     if window[1] < start[0]:
-                        self._expire(record, vc % CLASSES, window)
+                        self._expire(record, vc % self.classes, window)
                         changed = True
                     elif window[0] > end[1]:
                         pass
@@ -257,7 +257,7 @@ class Model:
                         raise AmbiguousCase(f"gap expiry of VC {vc} may fall before or during a packet at {start}")
                     continue
                 if window[1] < time[0]:
-                    self._expire(record, vc % CLASSES, window)
+                    self._expire(record, vc % self.classes, window)
                     changed = True
                 elif window[0] <= time[1] and vc == strict_vc:
                     raise AmbiguousCase(f"gap expiry of VC {vc} may fall at {time}, window {window}")
@@ -276,7 +276,7 @@ class Model:
             return count
         period = self.config.gap_timeout
         for vc, record in enumerate(self.records):
-            if vc % CLASSES != cls or record.gap_start is None:
+            if vc % self.classes != cls or record.gap_start is None:
                 continue
             window = self._expiry_window(record)
             if record.deferred == (None, None):
@@ -296,7 +296,7 @@ class Model:
     # Admission
 
     def _lossless_units(self, occupancy):
-        return sum(occupancy[c] for c in range(CLASSES) if self.config.lossless[c])
+        return sum(occupancy[c] for c in range(self.classes) if self.config.lossless[c])
 
     def _admit(self, cls, units, occupancy, free):
         reserve = min(self.config.reserve, BUFFER_UNITS)
@@ -309,7 +309,7 @@ class Model:
         best_occupancy = list(self.occupancy)
         best_free = self.free
         if self.tx_on:
-            for cls in range(CLASSES):
+            for cls in range(self.classes):
                 queued = sum(packet.units for packet in self.queues[cls])
                 best_occupancy[cls] -= queued
                 best_free += queued
@@ -376,7 +376,9 @@ class Model:
 
     def packet(self, source, cls, seq, length, old=False):
         """Send one packet on rx after the ones before it."""
-        packet = Packet(len(self.packets), source, cls, seq, length, old)
+        if not 0 <= cls < self.classes:
+            raise ValueError(f"class {cls} out of range")
+        packet = Packet(len(self.packets), source, cls, seq, length, old, self.classes)
         self.packets.append(packet)
         if self.waiting:
             self.waiting.append(packet)
@@ -448,7 +450,7 @@ class Model:
                         self._arrive(packet)
 
     def _drain_released(self):
-        for cls in range(CLASSES):
+        for cls in range(self.classes):
             for packet in self.queues[cls]:
                 self.occupancy[cls] -= packet.units
                 self.free += packet.units
@@ -461,7 +463,7 @@ class Model:
         if not self.tx_on:
             raise AmbiguousCase("drain with tx paused")
         far = shift(later(self.program_time, self.rx_time), 10 ** 6)
-        for vc in range(VCS):
+        for vc in range(self.vcs):
             self._expire_until(far, strict_vc=vc)
         self._drain_released()
         if any(record.slots for record in self.records):

@@ -278,12 +278,12 @@ module ers_tb;
   int init_left [VCS];
   int init_value [VCS];
   int lossless_pool [VCS];
-  real lossless_due [VCS][$];
+  real lossless_due [VC_SLOTS][$];
   int lossy_dequeued [VCS];
   int lossy_granted [VCS];
-  int drop_pending [VCS][$];
-  int drop_message_count [VCS][$];
-  real drop_message_time [VCS][$];
+  int drop_pending [VC_SLOTS][$];
+  int drop_message_count [VC_SLOTS][$];
+  real drop_message_time [VC_SLOTS][$];
   int drop_returned [VCS];
   bit resync_pending = 1'b0;
   bit resync_after_full_reset = 1'b0;
@@ -299,7 +299,7 @@ module ers_tb;
   bit record_valid [VCS];
   int record_expected [VCS];
   int record_slot [VCS][WINDOW + 1];
-  int class_queue [CLASSES][$];
+  int class_queue [CLASS_SLOTS][$];
   bit class_order_check = 1'b1;
   int vc_last_rank [VCS];
   int accepted_count [CLASSES];
@@ -503,8 +503,8 @@ module ers_tb;
     word = {address[11:2], 2'b00};
     if (word == ADDR_ID || word == ADDR_STATUS) return 2;
     if (word == ADDR_RESERVE || word == ADDR_GAP_TIMEOUT || word == ADDR_FLIGHT_TIME) return 1;
-    if (word >= 12'h100 && word < 12'h200 && word[4:0] <= 5'h10) return 1;
-    if (word >= 12'h200 && word < 12'h300 && word[4:0] <= 5'h10) return 2;
+    if (word >= 12'h100 && word < 12'(12'h100 + 32 * CLASSES) && word[4:0] <= 5'h10) return 1;
+    if (word >= 12'h200 && word < 12'(12'h200 + 32 * CLASSES) && word[4:0] <= 5'h10) return 2;
     if (word == ADDR_RX_BEATS || word == ADDR_TX_BEATS) return 2;
     return 0;
   endfunction
@@ -1316,6 +1316,9 @@ module ers_tb;
         initial_grants_seen = 0;
       end
 
+      if (cr_grant_valid && int'(cr_grant_cls) >= CLASSES) fail("lane 0 grant for a class out of range");
+      if (cr_drop_valid && int'(cr_drop_cls) >= CLASSES) fail("lane 1 return for a class out of range");
+
       // Lane 0: the first grant of each VC after a resync is its initial grant
       if (cr_grant_valid) begin
         grant_entries++;
@@ -1766,22 +1769,22 @@ module ers_tb;
   task automatic configure();
     case (test_name)
       "workload", "backpressure": begin
-        set_lossless(7, 2);
+        set_lossless(CLASSES - 1, 2);
         write_register(ADDR_RESERVE, 64);
         for (int c = 0; c < CLASSES; c++) write_register(class_address(c, QUANTUM), 1024 << (c % 3));
       end
       "admission", "reorder": begin
-        set_lossless(7, 8);
+        set_lossless(CLASSES - 1, 8);
         write_register(ADDR_RESERVE, 256);
       end
       "credits": begin
-        set_lossless(6, 4);
-        set_lossless(7, 4);
+        set_lossless(CLASSES - 2, 4);
+        set_lossless(CLASSES - 1, 4);
         write_register(ADDR_RESERVE, 256);
         write_register(class_address(0, INIT_GRANT), 300);
       end
       "resets": begin
-        set_lossless(7, 8);
+        set_lossless(CLASSES - 1, 8);
         write_register(ADDR_RESERVE, 256);
       end
       default: ;
@@ -1801,8 +1804,8 @@ module ers_tb;
     int op;
     int target;
     int index;
-    stim_file = {"tests/cases/", name, ".stim.hex"};
-    expect_file = {"tests/cases/", name, ".expect.hex"};
+    stim_file = $sformatf("tests/cases/%s.c%0d.stim.hex", name, CLASSES);
+    expect_file = $sformatf("tests/cases/%s.c%0d.expect.hex", name, CLASSES);
     for (int i = 0; i < PROGRAM_WORDS; i++) program_words[i] = '0;
     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = '0;
     $readmemh(stim_file, program_words);
@@ -2067,6 +2070,12 @@ module ers_tb;
     read_only.push_back(ADDR_STATUS);
     read_only.push_back(ADDR_RX_BEATS);
     read_only.push_back(ADDR_TX_BEATS);
+    for (int c = CLASSES; c < 8; c++) begin
+      for (int o = 0; o <= 5'h1c; o += 4) begin
+        unmapped.push_back(12'h100 + 12'(c * 32 + o));
+        unmapped.push_back(12'h200 + 12'(c * 32 + o));
+      end
+    end
     unmapped.push_back(12'h008);
     unmapped.push_back(12'h00c);
     unmapped.push_back(12'h01c);
@@ -2284,8 +2293,8 @@ module ers_tb;
     write_busy = 1'b0;
   endtask
 
-  // Hold four classes to their token buckets while a fifth at line rate takes the rest of the port
-  task automatic bucket_rates(int first, int spare);
+  // Hold up to four classes to their token buckets while another at line rate takes the rest of the port
+  task automatic bucket_rates(int first, int count, int spare);
     longint start_bytes [CLASSES];
     longint bytes;
     int rates [4];
@@ -2293,19 +2302,21 @@ module ers_tb;
     int expected;
     int tolerance;
     rates = '{32'h0400, 32'h0300, 32'h0200, 32'h0500};
-    for (int k = 0; k < 4; k++) begin
+    traffic_classes = '0;
+    traffic_classes[spare] = 1'b1;
+    for (int k = 0; k < count; k++) begin
       write_register(class_address(first + k, RATE), rates[k]);
       write_register(class_address(first + k, BURST), 256);
       write_register(class_address(first + k, CTRL), 32'h90);
+      traffic_classes[first + k] = 1'b1;
     end
-    traffic_classes = 8'(32'hf << first) | 8'(1 << spare);
     traffic_length_mode = 5;
     traffic_on = 1'b1;
     repeat (1500) @(posedge clk_core);
     window = 8000;
     for (int c = 0; c < CLASSES; c++) start_bytes[c] = class_bytes_out[c];
     repeat (window) @(posedge clk_core);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < count; k++) begin
       bytes = class_bytes_out[first + k] - start_bytes[first + k];
       expected = window * rates[k] / 256;
       tolerance = 256 + 2 * 256;
@@ -2314,13 +2325,13 @@ module ers_tb;
     end
     traffic_on = 1'b0;
     wait_quiet(QUIET_LIMIT);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < count; k++) begin
       write_register(class_address(first + k, RATE), field_default(RATE));
       write_register(class_address(first + k, BURST), field_default(BURST));
     end
   endtask
 
-  // Token buckets of every class, then deficit round robin shares of all eight
+  // Token buckets of every class, then deficit round robin shares of all classes
   task automatic test_shaping();
     longint start_bytes [CLASSES];
     longint bytes;
@@ -2330,17 +2341,17 @@ module ers_tb;
     int tolerance;
 
     note("token buckets of classes 0 to 3 against class 4 at line rate");
-    bucket_rates(0, 4);
-    note("token buckets of classes 4 to 7 against class 0 at line rate");
-    bucket_rates(4, 0);
+    bucket_rates(0, 4, 4);
+    note($sformatf("token buckets of classes 4 to %0d against class 0 at line rate", CLASSES - 1));
+    bucket_rates(4, CLASSES - 4, 0);
     check_credits_final();
 
-    note("round robin shares of all eight classes with quanta of 256 to 2048 bytes and tx_ready at one half");
+    note("round robin shares of every class with quanta of 256 bytes times the class number plus one, tx_ready at one half");
     for (int c = 0; c < CLASSES; c++) begin
       write_register(class_address(c, QUANTUM), 256 * (c + 1));
       write_register(class_address(c, CTRL), 32'h90);
     end
-    traffic_classes = 8'hff;
+    traffic_classes = '1;
     traffic_length_mode = 7;
     tx_ready_percent = 50;
     traffic_on = 1'b1;
@@ -2352,7 +2363,7 @@ module ers_tb;
     for (int c = 0; c < CLASSES; c++) total += class_bytes_out[c] - start_bytes[c];
     for (int c = 0; c < CLASSES; c++) begin
       bytes = class_bytes_out[c] - start_bytes[c];
-      expected = int'(total * (c + 1) / 36);
+      expected = int'(total * (c + 1) / (CLASSES * (CLASSES + 1) / 2));
       tolerance = 256 * (c + 1) + 2 * 128;
       note($sformatf("class %0d sent %0d of %0d bytes, its quantum gives %0d", c, bytes, total, expected));
       if (bytes > expected + tolerance || bytes < expected - tolerance) fail($sformatf("class %0d share off its quantum", c));
@@ -2390,7 +2401,8 @@ module ers_tb;
     traffic_length_mode = 0;
     hold_units_by_gap();
     traffic_on = 1'b1;
-    traffic_classes = 8'hfe;
+    traffic_classes = '1;
+    traffic_classes[0] = 1'b0;
     repeat (3000) @(posedge clk_core);
     traffic_on = 1'b0;
     wait_quiet(QUIET_LIMIT);
@@ -2430,7 +2442,8 @@ module ers_tb;
   // Sustained 64 and 96-byte streams after an egress pause keep both ports at full rate
   task automatic bank_balance(int bubbles);
     for (int c = 0; c < 4; c++) write_register(class_address(c, CTRL), 32'h90);
-    traffic_classes = 8'h0f;
+    traffic_classes = '0;
+    traffic_classes[3:0] = '1;
     traffic_reorder_percent = 0;
     traffic_queue_depth = 8;
     traffic_length_mode = 1;
@@ -2498,12 +2511,12 @@ module ers_tb;
     expected_after_program(expected);
     write_register(ADDR_GAP_TIMEOUT, 16);
     for (int k = 0; k < 2; k++) begin
-      read_register(counter_address(5 + k, SKIPPED), skipped_before[k]);
-      read_register(counter_address(5 + k, LATE), late_before[k]);
+      read_register(counter_address(1 + k, SKIPPED), skipped_before[k]);
+      read_register(counter_address(1 + k, LATE), late_before[k]);
     end
     low_start = int'(rx_ready_low_cycles);
     for (int offset = 24; offset <= 72; offset++) begin
-      vc = vc_of((offset - 24) % SOURCES, 5 + (offset - 24) / SOURCES);
+      vc = vc_of((offset - 24) % SOURCES, 1 + (offset - 24) / SOURCES);
       vc_last_rank[vc] = -1;
       for (int k = 0; k < 3; k++) begin
         id = new_packet(vc / CLASSES, vc % CLASSES, expected[vc] + (k == 0 ? 0 : k == 1 ? 2 : 1), 64, bench_epoch,
@@ -2526,7 +2539,7 @@ module ers_tb;
       end
     end
     for (int k = 0; k < 2; k++) begin
-      read_register(counter_address(5 + k, SKIPPED), value);
+      read_register(counter_address(1 + k, SKIPPED), value);
       lost -= int'(value - skipped_before[k]);
     end
     note($sformatf("%0d of %0d gaps expired before their filler", filler.size() - count_emitted(filler), filler.size()));
@@ -2550,7 +2563,7 @@ module ers_tb;
     int late;
     late = 0;
     for (int k = 0; k < 2; k++) begin
-      read_register(counter_address(5 + k, LATE), value);
+      read_register(counter_address(1 + k, LATE), value);
       late += int'(value - late_before[k]);
     end
     if (late != ids.size() - count_emitted(ids)) fail($sformatf("LATE grew by %0d for %0d fillers that did not leave", late, ids.size() - count_emitted(ids)));
@@ -2592,7 +2605,7 @@ module ers_tb;
     while (!source_idle()) @(posedge clk_core);
     apply_reset(1'b0, 1'b0, 1'b1, 10);
     while (resync_pending) @(posedge clk_core);
-    send_old_packets(7, 6);
+    send_old_packets(CLASSES - 1, 6);
     wait_grants(1'b1);
     traffic_on = 1'b1;
     repeat (1000) @(posedge clk_core);
@@ -2662,8 +2675,8 @@ module ers_tb;
     apply_reset(1'b1, 1'b0, 1'b0, 10);
     while (resync_pending) @(posedge clk_core);
     seen = core_cycle;
-    vc = vc_of(9, 7);
-    id = new_packet(9, 7, next_seq[vc], 512, !bench_epoch, MUST_PASS);
+    vc = vc_of(9, CLASSES - 1);
+    id = new_packet(9, CLASSES - 1, next_seq[vc], 512, !bench_epoch, MUST_PASS);
     next_seq[vc] = (next_seq[vc] + 1) & 255;
     while (core_cycle < seen + model_flight_time - 16 - 2) @(posedge clk_core);
     send_queue.push_back(id);

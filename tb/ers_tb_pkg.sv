@@ -6,8 +6,13 @@ package ers_tb_pkg;
 
   // Sizes of the interface
   localparam int SOURCES = 32;
-  localparam int CLASSES = 8;
+  // The class count is a parameter of the design, 6 to 8
+  localparam int CLASSES = ers_pkg::NUM_CLASSES;
   localparam int VCS = SOURCES * CLASSES;
+
+  // Arrays of queues keep a power-of-two size, because Verilator loses queue elements in others
+  localparam int CLASS_SLOTS = 8;
+  localparam int VC_SLOTS = SOURCES * CLASS_SLOTS;
   localparam int BEAT_BYTES = 32;
   localparam int UNIT_BYTES = 64;
   localparam int BUFFER_UNITS = 512;

@@ -18,16 +18,20 @@ def fates(case, source, cls, steps):
             if packet.source == source and packet.cls == cls and case.step_of[packet.index] in steps]
 
 
-@pytest.fixture(scope="module")
-def built():
-    return {case.name: case for case in cases.build_all()}
+def skipped_reads(case):
+    return [(word >> 16) & 0xFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
+
+
+@pytest.fixture(scope="module", params=cases.CLASS_COUNTS)
+def built(request):
+    return {case.name: case for case in cases.build_all(request.param)}
 
 
 @pytest.mark.parametrize("name", ["reorder", "admission"])
 def test_case_files_match_the_model(built, name):
     case = built[name]
     for suffix, lines in (("stim", case.stimulus_lines()), ("expect", case.expect_lines())):
-        path = os.path.join(ROOT, "tests", "cases", f"{name}.{suffix}.hex")
+        path = cases.case_path(name, case.model.classes, suffix)
         with open(path) as handle:
             assert handle.read().split() == lines, f"{path} is out of date: run python3 model/cases.py"
 
@@ -47,24 +51,54 @@ def test_window_overflow(built):
         [0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12]
     assert overflow[-1] == (1, "late", -1)
     assert all(fate == "out" for _, fate, _ in fates(case, 2, 2, (3,)))
-    block = built["reorder"].blocks[2]
+    block = case.blocks[2]
     assert block[5 * 1 + 4] == 2 and block[5 * 2 + 4] == 1
+
+
+def test_far_overflow_counts_every_lost_number(built):
+    case = built["reorder"]
+    far = fates(case, 2, 3, (3,))
+    assert [seq for seq, fate, _ in sorted(far, key=lambda item: item[2]) if fate == "out"] == \
+        [0, 3] + list(range(92, 101))
+    assert case.blocks[2][5 * 3 + 4] == 90
 
 
 def test_gap_timeout_and_expiry_during_a_packet(built):
     case = built["reorder"]
-    skipped_reads = [word & 0xFFFFFFFFFFFFFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
-    expected = [(word >> 16) & 0xFFFF for word in skipped_reads]
-    assert expected[:6] == [0, 1, 2, 2, 1, 2]
+    assert skipped_reads(case)[:6] == [0, 1, 2, 2, 1, 2]
     assert all(fate == "out" for _, fate, _ in fates(case, 3, 1, (5,)))
     assert [seq for seq, _, rank in sorted(fates(case, 3, 1, (5,)), key=lambda item: item[2])] == [0, 1, 2]
 
 
-def test_reserve_corner_drops_the_large_lossy_packet(built):
-    case = built["admission"]
-    assert [fate for _, fate, _ in fates(case, 6, 5, (2,))] == ["dropped"]
-    lossless = [packet for packet in case.model.packets if packet.cls == 7]
-    assert len(lossless) == 102 and all(packet.fate == "out" for packet in lossless)
+def test_gap_on_every_vc(built):
+    case = built["reorder"]
+    classes = case.model.classes
+    blocks = case.blocks
+    skipped = [blocks[6][5 * cls + 4] - blocks[5][5 * cls + 4] for cls in range(classes)]
+    late = [blocks[6][5 * cls + 3] - blocks[5][5 * cls + 3] for cls in range(classes)]
+    assert skipped == [32] * classes and late == [32] * classes
+    for later in (7, 8):
+        assert [blocks[later][5 * cls + 4] - blocks[later - 1][5 * cls + 4] for cls in range(classes)] == \
+            [0] * classes
+
+
+def test_two_gaps_due_together(built):
+    case = built["reorder"]
+    before = case.blocks[8]
+    assert skipped_reads(case)[-3:] == [before[5 * 2 + 4] + 1, before[5 * 1 + 4], before[5 * 1 + 4] + 1]
+
+
+def test_release_then_appends_of_the_class(built):
+    case = built["reorder"]
+    held = sorted(fates(case, 7, 3, (11,)))
+    assert [rank for _, _, rank in held] == sorted(rank for _, _, rank in held)
+    assert sum(1 for word in case.words if word >> 56 == cases.OP_AFTER) == 10
+
+
+def test_pairs_swapped_on_one_vc(built):
+    swapped = fates(built["reorder"], 9, 2, (12,))
+    assert all(fate == "out" for _, fate, _ in swapped)
+    assert [seq for seq, _, _ in sorted(swapped, key=lambda item: item[2])] == sorted(seq for seq, _, _ in swapped)
 
 
 def test_thresholds_on_back_to_back_packets(built):
@@ -74,13 +108,40 @@ def test_thresholds_on_back_to_back_packets(built):
     assert [fate for _, fate, _ in fates(case, 3, 2, (1,))] == ["out"] * 4 + ["dropped"] * 2
 
 
+def test_reserve_corner_drops_the_large_lossy_packet(built):
+    case = built["admission"]
+    assert [fate for _, fate, _ in fates(case, 6, 2, (2,))] == ["dropped"]
+    lossless = [packet for packet in case.model.packets if packet.cls == case.model.classes - 1]
+    assert len(lossless) == 102 and all(packet.fate == "out" for packet in lossless)
+
+
 def test_drop_returns_follow_the_dropped_units(built):
-    block = built["admission"].blocks[0]
-    lane1 = block[42:]
-    assert lane1[1 * 8 + 0] == 10
-    assert lane1[2 * 8 + 1] == 3
-    assert lane1[3 * 8 + 2] == 32
-    assert lane1[4 * 8 + 3] == 144
+    case = built["admission"]
+    classes = case.model.classes
+    lane1 = case.blocks[0][5 * classes + 2:]
+    assert lane1[1 * classes + 0] == 10
+    assert lane1[2 * classes + 1] == 3
+    assert lane1[3 * classes + 2] == 32
+    assert lane1[4 * classes + 3] == 144
+
+
+def test_alpha_exponent_above_nine_acts_as_nine(built):
+    probe = fates(built["admission"], 10, 1, (4,))
+    assert [fate for _, fate, _ in probe] == ["out"] * 45 + ["dropped"]
+    clamped = Config()
+    clamped.alpha_exp[1] = 15
+    assert clamped.alpha(1) == 9
+
+
+def test_reserve_above_512_leaves_no_shared_space(built):
+    case = built["admission"]
+    lossless = case.model.classes - 1
+    step = [fate for _, fate, _ in fates(case, 12, 0, (5,)) + fates(case, 12, lossless, (5,))]
+    assert step == ["dropped", "dropped", "out"]
+
+
+def test_reserve_stays_exact_after_lossless_frees(built):
+    assert [fate for _, fate, _ in fates(built["admission"], 22, 2, (6,))] == ["dropped", "out"]
 
 
 def test_late_duplicate_takes_no_room():
@@ -126,56 +187,6 @@ def test_lossless_packet_waits_and_is_never_dropped():
     assert waiting.fate == "out" and model.counters.dropped[7] == 0
 
 
-def test_far_overflow_counts_every_lost_number(built):
-    far = fates(built["reorder"], 2, 3, (3,))
-    assert [seq for seq, fate, _ in sorted(far, key=lambda item: item[2]) if fate == "out"] == \
-        [0, 3] + list(range(92, 101))
-    assert built["reorder"].blocks[2][5 * 3 + 4] == 90
-
-
-def test_alpha_exponent_above_nine_acts_as_nine(built):
-    probe = fates(built["admission"], 10, 1, (4,))
-    assert [fate for _, fate, _ in probe] == ["out"] * 45 + ["dropped"]
-    clamped = Config()
-    clamped.alpha_exp[1] = 15
-    assert clamped.alpha(1) == 9
-
-
-def test_reserve_above_512_leaves_no_shared_space(built):
-    case = built["admission"]
-    step = [fate for _, fate, _ in fates(case, 12, 0, (5,)) + fates(case, 12, 7, (5,))]
-    assert step == ["dropped", "dropped", "out"]
-
-
-def test_gap_on_every_vc(built):
-    blocks = built["reorder"].blocks
-    skipped = [blocks[6][5 * cls + 4] - blocks[5][5 * cls + 4] for cls in range(8)]
-    late = [blocks[6][5 * cls + 3] - blocks[5][5 * cls + 3] for cls in range(8)]
-    assert skipped == [32] * 8 and late == [32] * 8
-    for later in (7, 8):
-        assert [blocks[later][5 * cls + 4] - blocks[later - 1][5 * cls + 4] for cls in range(8)] == [0] * 8
-
-
-def test_reserve_stays_exact_after_lossless_frees(built):
-    assert [fate for _, fate, _ in fates(built["admission"], 22, 5, (6,))] == ["dropped", "out"]
-
-
-def test_two_gaps_due_together(built):
-    case = built["reorder"]
-    reads = [(word >> 16) & 0xFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
-    before = case.blocks[8]
-    assert reads[-3:] == [before[5 * 6 + 4] + 1, before[5 * 5 + 4], before[5 * 5 + 4] + 1]
-
-
-def test_release_then_appends_of_the_class(built):
-    case = built["reorder"]
-    held = [packet for packet in case.model.packets if packet.source == 7 and packet.cls == 4]
-    assert [packet.rank for packet in sorted(held, key=lambda packet: packet.seq)][-4:] == sorted(
-        packet.rank for packet in held)[-4:]
-    assert sum(1 for word in case.words if word >> 56 == cases.OP_AFTER) == 10
-
-
-def test_pairs_swapped_on_one_vc(built):
-    swapped = fates(built["reorder"], 9, 2, (12,))
-    assert all(fate == "out" for _, fate, _ in swapped)
-    assert [seq for seq, _, _ in sorted(swapped, key=lambda item: item[2])] == sorted(seq for seq, _, _ in swapped)
+def test_class_out_of_range_is_refused():
+    with pytest.raises(ValueError):
+        Model(Config(6)).packet(0, 6, 0, 64)
