@@ -259,6 +259,7 @@ module ers
   logic [2:0] batch_class;
   logic [9:0] batch_items;
   logic [9:0] batch_direct;
+  logic batch_has_tails;
   logic [8:0] batch_head;
   logic [8:0] batch_tail;
   logic [22:0] batch_content;
@@ -422,6 +423,7 @@ module ers
     .batch_class(batch_class),
     .batch_items(batch_items),
     .batch_direct(batch_direct),
+    .batch_has_tails(batch_has_tails),
     .batch_head(batch_head),
     .batch_tail(batch_tail),
     .batch_content(batch_content),
@@ -470,6 +472,7 @@ module ers
     .batch_class(batch_class),
     .batch_items(batch_items),
     .batch_direct(batch_direct),
+    .batch_has_tails(batch_has_tails),
     .batch_head(batch_head),
     .batch_tail(batch_tail),
     .batch_content(batch_content),

@@ -24,6 +24,7 @@ module ers_link
   input  logic [CLASS_BITS-1:0] batch_class,
   input  logic [9:0] batch_items,
   input  logic [9:0] batch_direct,
+  input  logic batch_has_tails,
   input  logic [UNIT_INDEX_BITS-1:0] batch_head,
   input  logic [UNIT_INDEX_BITS-1:0] batch_tail,
   input  logic [22:0] batch_content,
@@ -72,7 +73,6 @@ module ers_link
   logic [TAIL_POINTER_BITS-1:0] tail_write_pointer;
   logic [TAIL_POINTER_BITS-1:0] tail_read_pointer;
   logic [TAIL_POINTER_BITS:0] tail_count;
-  logic batch_has_tails;
   logic tail_pop;
   logic [POINTER_BITS-1:0] batch_write_pointer;
   logic [POINTER_BITS-1:0] batch_read_pointer;
@@ -156,7 +156,6 @@ module ers_link
   end
 
   // Queue release batches, with tail lists apart since few batches carry one
-  assign batch_has_tails = (batch_items & ~batch_direct) != 10'd0;
   assign batch_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH));
   assign batch_space_two = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
 

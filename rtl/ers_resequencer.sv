@@ -29,6 +29,7 @@ module ers_resequencer
   output logic [CLASS_BITS-1:0] batch_class,
   output logic [9:0] batch_items,
   output logic [9:0] batch_direct,
+  output logic batch_has_tails,
   output logic [UNIT_INDEX_BITS-1:0] batch_head,
   output logic [UNIT_INDEX_BITS-1:0] batch_tail,
   output logic [22:0] batch_content,
@@ -498,6 +499,7 @@ module ers_resequencer
       batch_class <= write_index[CLASS_BITS-1:0];
       batch_items <= {released_last, released_slot, released_first};
       batch_direct <= {released_last, {WINDOW{1'b0}}, released_first};
+      batch_has_tails <= |released_slot;
       batch_head <= packet_head;
       batch_tail <= packet_tail;
       batch_content <= packet_tail_content;

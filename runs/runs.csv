@@ -7,3 +7,4 @@ place_rtl_1,global placement,-59.5,-1515.5,,0.098,,22361
 place_rtl_2,global placement,-105.4,-15259.7,,0.095,,22416
 place_rtl_3,global placement,-138.1,-15768.9,,0.099,,22534
 place_rtl_4,global placement,-66.1,-14317.7,,0.095,,22501
+place_rtl_5,global placement,-26.8,-3366.0,,0.098,,22458
