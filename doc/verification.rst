@@ -36,8 +36,11 @@ repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator 
    * - ``+window=N``
      - Measuring window of ``test=workload`` in clk_core cycles, 6,000 by default
 
-You regenerate the directed programs after a change of the model with ``python3 model/cases.py``, and you
-check the model and the programs with ``python3 -m pytest tests/test_model.py``. A case whose outcome would
+The testbench takes the class count from ``NUM_CLASSES`` of the design package (6 to 8), treats the class
+blocks above it as unmapped and reads the programs written for that count, ``tests/cases/NAME.cN.stim.hex``
+and ``tests/cases/NAME.cN.expect.hex``. You regenerate the programs for all three counts after a change of
+the model with ``python3 model/cases.py``, and you check the model and the programs with
+``python3 -m pytest tests/test_model.py``. A case whose outcome would
 depend on timing that the specification leaves free (an expiry that may fall before or after an event, an
 admission that depends on how far the drain has gone) is refused by the model with ``AmbiguousCase`` instead
 of being predicted.
@@ -92,8 +95,9 @@ Runs
      - What it drives and checks
      - Review rows and cases
    * - ``test=workload``
-     - Random traffic on every VC at full rate on both ports, with reordering within the window, lengths from
-       64 to 9,216 bytes (64, 65, 96, 1,500 and 9,216 among them) and a lossless class. Prints
+     - Random traffic on every VC at full rate on both ports, with reordering within the window (batches of
+       up to 32 units, after a 500-cycle egress pause that builds a backlog), lengths from 64 to 9,216 bytes
+       (64, 65, 96, 1,500 and 9,216 among them) and a lossless class. Prints
        ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE egress_beats_per_kcycle`` over a 6,000-cycle window and
        fails below 1,000 each. Counters are read while traffic runs and held to the testbench's counts within
        their 8-cycle lag. This run gives the activity for power.

@@ -358,6 +358,7 @@ module ers_tb;
   int traffic_queue_depth = 4;
   int traffic_length_mode = 0;
   int traffic_lossless_limit = 1024;
+  int traffic_batch_units = 1000;
   int next_seq [VCS];
   bit vc_started [VCS];
   int gap_source = 31;
@@ -1525,6 +1526,10 @@ module ers_tb;
         lengths[k] = pick_length(traffic_length_mode, limit);
         total += units_of(lengths[k]);
       end
+      while (size > 1 && total > traffic_batch_units) begin
+        size--;
+        total -= units_of(lengths[size]);
+      end
       if (balance[vc] < total) begin
         size = 1;
         total = units_of(lengths[0]);
@@ -1982,9 +1987,10 @@ module ers_tb;
     traffic_reorder_percent = 30;
     traffic_queue_depth = 6;
     traffic_lossless_limit = 512;
+    traffic_batch_units = 32;
     tx_pause = 1'b1;
     traffic_on = 1'b1;
-    repeat (300) @(posedge clk_core);
+    repeat (500) @(posedge clk_core);
     tx_pause = 1'b0;
     repeat (1000) @(posedge clk_core);
     fork
