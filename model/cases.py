@@ -1,9 +1,4 @@
-"""Directed cases of the testbench, written as programs and the model's expectations.
-
-Run from the repository root to rewrite tests/cases/:
-
-    python3 model/cases.py
-"""
+"""Directed programs of the testbench and the model's expectations (python3 model/cases.py)."""
 
 import os
 import sys

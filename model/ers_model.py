@@ -1,9 +1,4 @@
-"""Tunja-ERS reference model at the packet level.
-
-The model follows the rules of the interface specification for order, gap expiry, admission, counters and
-drop returns. Times are kept as intervals of clk_core cycles, so that a case whose outcome would depend on
-timing that the specification leaves free is rejected instead of predicted.
-"""
+"""Packet-level reference model of Tunja-ERS."""
 
 SOURCES = 32
 CLASSES = 8
@@ -31,7 +26,9 @@ def vc_of(source, cls, classes=CLASSES):
 
 
 class AmbiguousCase(Exception):
-    """The outcome depends on timing that the specification leaves free."""
+    """The outcome depends on timing that the specification leaves free.
+
+    Times are kept as intervals of clk_core cycles, so that such a case is refused instead of predicted."""
 
 
 class Config:
