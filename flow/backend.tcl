@@ -52,6 +52,33 @@ proc keep_in_regions {} {
   puts "regions: $joined cells joined the groups of the regions they stand in"
 }
 
+# Put a buffer behind every input port whose net meets anything but one buffer. Hold repair
+# pads scan_in with pairs of inverters, which count as logic at the port.
+proc buffer_bare_inputs {buffer_cell skipped} {
+  set added 0
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $skipped} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1} {
+      set reference [get_property [get_cells -of_objects $loads] ref_name]
+      if {[string match BUF* $reference] || [string match HB* $reference]} {
+        continue
+      }
+    }
+    if {[llength $loads]} {
+      insert_buffer -net [get_full_name $net] -buffer_cell $buffer_cell
+      incr added
+    }
+  }
+  puts "ports: $added input ports got a buffer"
+}
+
 # Mean, least and greatest late arrival at the registers of each clock, in ps
 proc report_clock_spread {label} {
   foreach clock {clk_core clk_cfg clk_fab} {

@@ -60,6 +60,43 @@ proc fix_cell {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# Buffer every port that switches, so that no port meets logic directly. Clock ports drive
+# their mux alone. scan_in and scan_en are held by case analysis in func and switch in shift,
+# so they get their buffers by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [get_ports -quiet {scan_in* scan_en}] {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $port_buffer
+  }
+}
+
+# Stand each port buffer on the cell it serves, so that it is legalized beside that cell, also
+# inside the edge columns, and not at the die edge
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer} {
+      continue
+    }
+    set other [[$buffer findITerm [expr {[$iterm isInputSignal] ? "Y" : "A"}]] getNet]
+    foreach far [$other getITerms] {
+      if {[$far getInst] ne $buffer} {
+        $buffer setLocation {*}[[$far getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+        break
+      }
+    }
+  }
+}
+puts "cts: $port_buffers port buffers"
+
 # Find the clock muxes: each functional clock port drives one
 set muxes {}
 foreach port {clk_core clk_cfg clk_fab} {
@@ -272,7 +309,8 @@ unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers
 
-# Legalize
+# Legalize, with a buffer behind every input port again
+buffer_bare_inputs $port_buffer $unbuffered_ports
 keep_in_regions
 detailed_placement
 check_placement

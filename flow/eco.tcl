@@ -45,7 +45,7 @@ write_stage_report $stage_dir/before.txt "ECO of ers, routed and extracted, befo
 lassign [worst_slacks] setup_worst hold_worst
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
 
-for {set round 1} {$round <= $eco_rounds && ($setup_worst < 0 || $hold_worst < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup_worst < $setup_margin || $hold_worst < $hold_margin)} {incr round} {
   set before [instance_states]
 
   # Repair on the extracted routes: hold first, then setup with SLVT allowed
@@ -57,6 +57,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup_worst < 0 || $hold_worst < 0
   set_dont_use $small_cells
   repair_timing -setup -setup_margin $setup_margin
   set_dont_use $repair_flavor_cells
+  buffer_bare_inputs $port_buffer $unbuffered_ports
   keep_in_regions
   detailed_placement
 

@@ -35,6 +35,7 @@ set_dont_use $repair_flavor_cells
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers
+buffer_bare_inputs $port_buffer $unbuffered_ports
 keep_in_regions
 detailed_placement
 global_route -end_incremental

@@ -23,6 +23,11 @@ set insertion_target 280
 set insertion_limit 350
 set mean_tolerance 12
 
+# Buffer on every port that switches. The clock ports drive their muxes alone, and
+# scan_mode is held in both modes.
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered_ports {clk_core clk_cfg clk_fab scan_clk scan_mode}
+
 # Buffer that pads a short tree at its root
 set root_pad_buffer BUFx4f_ASAP7_75t_L
 
