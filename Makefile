@@ -3,5 +3,6 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 include project.mk

@@ -1,0 +1,99 @@
+# Back end of the ers level, from the placed database to GDS, views and sign-off
+
+SHIFT_SDC ?= constraints/ers_shift.sdc
+CTS_DIR = $(BUILD_DIR)/cts
+ROUTE_DIR = $(BUILD_DIR)/route
+ECO_DIR = $(BUILD_DIR)/eco
+FINAL_DIR = $(BUILD_DIR)/final
+VIEWS_DIR = $(BUILD_DIR)/views
+SIGNOFF_DIR = $(BUILD_DIR)/signoff_full
+ROUTE_PICTURE ?= runs/ers_route.png
+VIEW_CORNERS = SS TT FF
+
+export SHIFT_SDC
+
+.PHONY: cts route eco final gds views signoff route-picture
+
+BACKEND_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/backend.tcl
+
+# Clock trees, then repair of setup and hold
+CTS_INPUTS = $(PLACE_DIR)/ers.odb $(BACKEND_INPUTS) flow/cts.tcl flow/settings/cts.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp)
+
+$(CTS_DIR)/ers.odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DIR)/ers.odb \
+	  $(LAYOUT) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/log.txt
+
+cts: $(CTS_DIR)/ers.odb
+
+# Global and detailed routing
+ROUTE_INPUTS = $(CTS_DIR)/ers.odb $(BACKEND_INPUTS) flow/route.tcl flow/settings/route.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/route.tcl)
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp)
+
+$(ROUTE_DIR)/ers.odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) CTS_DB=$(CTS_DIR)/ers.odb \
+	  $(LAYOUT) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/log.txt
+
+route: $(ROUTE_DIR)/ers.odb
+
+# Routed-database ECO for the last setup and hold misses
+ECO_INPUTS = $(ROUTE_DIR)/ers.odb $(BACKEND_INPUTS) flow/eco.tcl flow/settings/eco.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp)
+
+$(ECO_DIR)/ers.odb: $(ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_DIR) ROUTE_DB=$(ROUTE_DIR)/ers.odb \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/log.txt
+
+eco: $(ECO_DIR)/ers.odb
+
+# Fill, final database, DEF, netlist, SPEF per corner and GDS
+FINAL_INPUTS = $(ECO_DIR)/ers.odb $(BACKEND_INPUTS) flow/finish.tcl flow/settings/finish.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stamp)
+
+$(FINAL_DIR)/ers.odb $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds &: $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) ECO_DB=$(ECO_DIR)/ers.odb \
+	  $(LAYOUT) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/log.txt
+
+final: $(FINAL_DIR)/ers.def
+gds: $(FINAL_DIR)/ers.gds
+
+# Picture of the routed layout
+$(ROUTE_PICTURE): $(FINAL_DIR)/ers.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/ers.def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tail -3
+
+route-picture: $(ROUTE_PICTURE)
+
+# Hand-off views: an abstract LEF, and a Liberty model per corner, each corner in a session of its own
+VIEWS_INPUTS = $(FINAL_DIR)/ers.odb $(FUNC_SDC) flow/views.tcl $(wildcard $(LAYOUT_HOOKS)/views.tcl)
+
+$(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
+	$(call stamp)
+
+$(VIEWS_DIR)/ers.lef: $(VIEWS_DIR)/inputs.sha256
+	for corner in $(VIEW_CORNERS); do \
+	  STAGE_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DIR)/ers.odb FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner \
+	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/log_$$corner.txt || exit 1; \
+	done
+
+views: $(VIEWS_DIR)/ers.lef
+
+# Whole sign-off, then the project's own checks
+signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds
+	signoff run signoff/ers.toml -j $(THREADS) --out $(SIGNOFF_DIR); status=$$?; \
+	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then $(MAKE) own-checks || status=1; \
+	else echo "signoff: no own-checks target, the project's scripts are skipped"; fi; \
+	exit $$status
