@@ -78,6 +78,9 @@ module ers_admission
   logic [9:0] shared_free;
   logic [3:0] exponent;
   logic [7:0] units;
+  logic [18:0] threshold;
+  logic below_threshold;
+  logic fits_shared;
 
   // Second stage, until decided
   logic deciding;
@@ -85,12 +88,7 @@ module ers_admission
   logic late_seen;
   logic [CLASS_BITS-1:0] packet_class;
   logic [SOURCE_BITS-1:0] packet_source;
-  logic [9:0] packet_shared;
-  logic [9:0] packet_occupancy;
-  logic [3:0] packet_exponent;
-  logic [18:0] threshold;
-  logic below_threshold;
-  logic fits_shared;
+  logic packet_fits_lossy;
   logic fits_free;
   logic [9:0] added_units;
 
@@ -115,6 +113,11 @@ module ers_admission
   assign exponent = (alpha_slots[sop_cls*4 +: 4] > 4'd9) ? 4'd9 : alpha_slots[sop_cls*4 +: 4];
   assign units = sop_len[13:6] + {7'd0, |sop_len[5:0]};
 
+  // Judge a lossy packet against the threshold at the SOP already, from the values the decision would take
+  assign threshold = {9'd0, shared_free} << exponent;
+  assign below_threshold = {3'd0, occupancy_slots[sop_cls], 6'd0} < threshold;
+  assign fits_shared = {2'd0, units} <= shared_free;
+
   always_ff @(posedge clk) begin
     if (sop_take) begin
       packet_class <= sop_cls;
@@ -122,9 +125,7 @@ module ers_admission
       packet_units <= units;
       packet_lossless <= lossless_slots[sop_cls];
       packet_epoch <= accept_as_old ? ~current_epoch : sop_epoch;
-      packet_shared <= shared_free;
-      packet_occupancy <= occupancy_slots[sop_cls];
-      packet_exponent <= exponent;
+      packet_fits_lossy <= below_threshold & fits_shared;
     end
   end
 
@@ -149,16 +150,13 @@ module ers_admission
     end
   end
 
-  assign threshold = {9'd0, packet_shared} << packet_exponent;
-  assign below_threshold = {3'd0, packet_occupancy, 6'd0} < threshold;
-  assign fits_shared = {2'd0, packet_units} <= packet_shared;
   assign fits_free = {2'd0, packet_units} <= free_count;
 
   // End a wait on the late flag only after the first cycle, from its own register, so the memory output never
   // reaches the stall and the beat handshake behind it
   assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late_seen);
   assign decision_valid = deciding & ~decision_stall & ~decision_hold;
-  assign decision_admit = packet_lossless | (below_threshold & fits_shared);
+  assign decision_admit = packet_lossless | packet_fits_lossy;
   assign decision_keep = decision_valid & decision_admit & ~late;
   assign added_units = {2'd0, packet_units};
 

@@ -114,8 +114,9 @@ module ers_drain
 
   // Count units read and not yet sent
   // A unit's credit returns in the cycle its last beat leaves, so tx_ready reaches the read enable within the cycle.
-  // The slot claim counts that credit while the last beat waits on tx, so tx_ready stays out of the arbitration.
-  assign credit_ok = (credit_count != '0) | unit_sent;
+  // The slot claim counts that credit while the last beat is offered on tx, so tx_ready stays out of the
+  // arbitration, and the read reuses it only when the claim did.
+  assign credit_ok = (credit_count != '0) | (unit_sent & unit_ending);
   assign claim_credit = (credit_count != '0) | unit_ending;
 
   always_ff @(posedge clk) begin

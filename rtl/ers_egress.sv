@@ -83,6 +83,7 @@ module ers_egress
   logic [BEAT_TAG_BITS-1:0] skid_tags;
   logic out_free;
   logic out_end;
+  logic out_waited;
   logic tx_fire;
 
   // Offer the FIFO head, or the arriving unit when the FIFO is empty
@@ -183,9 +184,19 @@ module ers_egress
   assign {tx_sop, tx_eop, out_end, tx_empty, tx_src, tx_cls, tx_len} = out_tags;
 
   // Return the credit of a unit when its last beat leaves
+  // A last beat that has already waited a cycle is not offered for early reuse of its credit, so a long tx
+  // stall does not keep the drain's claim on the read slots.
   assign tx_fire = tx_valid & tx_ready;
   assign unit_sent = tx_fire & out_end;
-  assign unit_ending = tx_valid & out_end;
+  assign unit_ending = tx_valid & out_end & ~out_waited;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_waited <= 1'b0;
+    end else begin
+      out_waited <= tx_valid & ~tx_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -4,7 +4,7 @@ module ers_link
   import ers_pkg::*;
 #(
   parameter int BATCH_DEPTH = 20,
-  parameter int TAIL_DEPTH = 4
+  parameter int TAIL_DEPTH = 8
 ) (
   input  logic clk,
   input  logic reset,
@@ -155,10 +155,20 @@ module ers_link
     end
   end
 
-  // Queue release batches, with tail lists apart since few batches carry one
-  assign batch_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH));
-  assign batch_space_two = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
+  // Tell the resequencer from registers whether a batch still fits
+  // The room is judged a cycle ahead and so leaves one entry for the batch that may arrive meanwhile, which keeps
+  // the check off the paths from the resequencer's batch registers to the SOP and expiry starts.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      batch_space <= 1'b0;
+      batch_space_two <= 1'b0;
+    end else begin
+      batch_space <= ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
+      batch_space_two <= ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 2)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 2));
+    end
+  end
 
+  // Queue release batches, with tail lists apart since few batches carry one
   always_ff @(posedge clk) begin
     if (batch_valid) begin
       stored_class[batch_write_pointer] <= batch_class;

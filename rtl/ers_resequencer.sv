@@ -292,9 +292,9 @@ module ers_resequencer
   end
 
   // Judge a late duplicate straight from the memory output in the cycle after the SOP, and keep the flag
-  // The bounds are prepared at the SOP, so the memory output meets only short compares: the packet is behind
+  // The bounds are prepared at the SOP, so the memory output meets only short compares. The packet is behind
   // when E - (s + 1) mod 256 is below 128, and near when E - (s - 8) mod 256 is below 8. The held and skip
-  // bits of a number sit in its slot, s mod 8, so no rotation by E is needed.
+  // bits of a number sit in its slot (s mod 8), so no rotation by E is needed.
   always_ff @(posedge clk) begin
     if (sop_take) begin
       {behind_top, behind_low} <= sop_seq + 8'd1;
@@ -318,7 +318,7 @@ module ers_resequencer
 
   assign late = packet_read ? late_now : late_kept;
 
-  // Update for an arrival
+  // Update the record for an arrival
   // The packet's number s is known a cycle ahead, so the window is read from its slot on and every new
   // expected number is s plus a constant. The expected number E from the memory only meets compares.
   for (genvar offset = 0; offset < NEAR; offset++) begin : g_minus
@@ -342,7 +342,7 @@ module ers_resequencer
     end
   end
 
-  // In order: pass the covered numbers after s
+  // Pass the covered numbers after s for a packet in order
   always_comb begin
     logic run;
     run = 1'b1;
@@ -355,7 +355,7 @@ module ers_resequencer
     order_gap[0] = 1'b0;
   end
 
-  // Overflow of 9 to 17: E moves to s - 8, passing the older numbers, then on over the covered ones, up to s
+  // Move E to s - 8 on an overflow of 9 to 17, past the older numbers, then on over the covered ones up to s
   always_comb begin
     logic run;
     for (int position = 0; position < WINDOW; position++) begin
@@ -416,7 +416,7 @@ module ers_resequencer
     end
   end
 
-  // Update for an expiry
+  // Update the record for an expiry
   // E and the numbers up to the first held or marked one are lost, and the run after it is passed.
   always_comb begin
     for (int offset = 0; offset < WINDOW; offset++) begin
@@ -660,8 +660,9 @@ module ers_resequencer
     end
   end
 
-  // An arrival that moves E past s - 9 loses the numbers from E not held or marked, and an expiry those it passes
-  // that were not present
+  // Keep what the lost count needs
+  // An arrival that moves E past s - 9 loses the numbers from E that were not held or marked, and an expiry loses
+  // those it passes before the first present one.
   always_ff @(posedge clk) begin
     if (memory_slot_write) begin
       lost_by_distance <= arrival & record_valid & ~arrival_late & (far | overflow);

@@ -8,3 +8,6 @@ place_rtl_2,global placement,-105.4,-15259.7,,0.095,,22416
 place_rtl_3,global placement,-138.1,-15768.9,,0.099,,22534
 place_rtl_4,global placement,-66.1,-14317.7,,0.095,,22501
 place_rtl_5,global placement,-26.8,-3366.0,,0.098,,22458
+place_rtl_6_claim,global placement,-151.5,-9054.8,,0.096,,
+place_rtl_6_tails,global placement,-110.3,-59049.9,,,,
+place_rtl_6,global placement,-13.6,-16.6,,0.098,,22614
