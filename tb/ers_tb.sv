@@ -986,6 +986,7 @@ module ers_tb;
         packet_eop_cycle[current_packet] = core_cycle;
         if (class_order_check) resequence(current_packet);
         if (!packet_late[current_packet]) accepted_count[packet_class[current_packet]]++;
+        else resolve_dropped(current_packet, "late duplicate");
         current_packet = -1;
       end else begin
         current_beat++;
@@ -1031,16 +1032,28 @@ module ers_tb;
   endfunction
 
   // Pair dropped packets with lane 1 returns, earliest SOP first with the earliest return that fits its bound.
-  // A drop whose bound ended before settled must have found its return.
-  function automatic void match_drops(real settled);
+  // The bench learns of an admission drop only when a later packet passes it, so a drop waits while an earlier
+  // packet of its VC and length in units is still undecided, to avoid handing its return to a later drop.
+  // A drop whose bound ended before settled must have found its return. At a reset every drop is judged.
+  function automatic void match_drops(real settled, bit judge_all = 1'b0);
     int id;
     int units;
     real latest;
     bit found;
+    real undecided_from [int];
+    int key;
+    for (id = 0; id < packet_count && !judge_all; id++) begin
+      if (packet_state[id] == ACCEPTED && packet_current(id)) begin
+        key = vc_of(packet_source[id], packet_class[id]) * 256 + units_of(packet_length[id]);
+        if (!undecided_from.exists(key) || packet_sop_time[id] < undecided_from[key]) undecided_from[key] = packet_sop_time[id];
+      end
+    end
     for (int v = 0; v < VCS; v++) begin
       for (int k = 0; k < drop_pending[v].size(); k++) begin
         id = drop_pending[v][k];
         units = units_of(packet_length[id]);
+        key = v * 256 + units;
+        if (undecided_from.exists(key) && undecided_from[key] < packet_sop_time[id]) continue;
         latest = packet_sop_time[id] + DROP_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01;
         found = 1'b0;
         for (int m = 0; m < drop_message_count[v].size() && !found; m++) begin
@@ -1376,7 +1389,7 @@ module ers_tb;
 
   // Mark the cr_ outputs quiet from a core or fab reset until the resync
   task automatic credits_lost(real quiet_delay);
-    match_drops($realtime);
+    match_drops($realtime, 1'b1);
     cr_quiet = 1'b1;
     cr_quiet_from = $realtime + quiet_delay + 0.01;
     resync_pending = 1'b1;
