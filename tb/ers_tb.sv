@@ -953,7 +953,7 @@ module ers_tb;
 
     // With N x G <= RESERVE a lossless packet always fits at once; an expiry or a bank slot costs at most two cycles
     if (rx_valid === 1'b1 && rx_ready !== 1'b1 && current_packet >= 0 && rst_core_n && core_edges_high > READY_BY_EDGE &&
-        class_lossless(packet_class[current_packet])) begin
+        packet_class[current_packet] < CLASSES && class_lossless(packet_class[current_packet])) begin
       lossless_wait++;
       if (lossless_never_waits && lossless_wait == 3) fail($sformatf("lossless packet %0d waits for room", current_packet));
     end else begin
@@ -981,7 +981,10 @@ module ers_tb;
       rx_beats_total++;
       rx_beats_since_reset++;
       if (current_beat == 0) packet_sop_time[current_packet] = $realtime;
-      if (current_beat == beats_of(packet_length[current_packet]) - 1) begin
+      if (current_beat == beats_of(packet_length[current_packet]) - 1 && packet_class[current_packet] >= CLASSES) begin
+        packet_state[current_packet] = DISCARDED;
+        current_packet = -1;
+      end else if (current_beat == beats_of(packet_length[current_packet]) - 1) begin
         packet_state[current_packet] = ACCEPTED;
         packet_eop_cycle[current_packet] = core_cycle;
         if (class_order_check) resequence(current_packet);
@@ -1125,6 +1128,10 @@ module ers_tb;
   // Check the tags and the order of a packet starting on tx
   function automatic void check_packet_start(int id);
     int vc;
+    if (packet_class[id] >= CLASSES) begin
+      fail($sformatf("packet %0d of class %0d left tx though its class is discarded", id, packet_class[id]));
+      return;
+    end
     vc = vc_of(packet_source[id], packet_class[id]);
     if (tx_src !== 5'(packet_source[id]) || tx_cls !== 3'(packet_class[id]) || tx_len !== 14'(packet_length[id])) begin
       fail($sformatf("tx tags src %0d cls %0d len %0d for packet %0d, expected %0d %0d %0d", tx_src, tx_cls, tx_len,
@@ -2415,6 +2422,7 @@ module ers_tb;
     tx_ready_percent = 100;
     wait_quiet(QUIET_LIMIT);
     check_credits_final();
+    discard_high_classes();
 
     note("lossy grants with 192 units held by a gap: every other lossy VC comes back to 144 credits");
     traffic_length_mode = 0;
@@ -2438,6 +2446,70 @@ module ers_tb;
     if (drop_entries == 0) fail("no lane 1 return seen");
     check_credits_final();
     check_counters();
+  endtask
+
+  // Classes from NUM_CLASSES to 7 have no VC. A record index of source x CLASSES + class would put class k of
+  // source 10 on class k - CLASSES of source 11, so that VC holds a gap whose missing number the discarded packets
+  // carry. More than 512 units of them follow, which would leave no room if they took any.
+  task automatic discard_high_classes();
+    int source;
+    int vc;
+    int id;
+    int beats;
+    int held [$];
+    int fillers [$];
+    longint stalls;
+    if (CLASSES == 8) begin
+      note("no class is discarded with eight classes");
+      return;
+    end
+    note($sformatf("classes %0d to 7 discarded: at full rate, counted only in RX_BEATS, no credit and no record", CLASSES));
+    source = 10;
+
+    // Open a gap on each VC that a discarded class could alias
+    for (int k = CLASSES; k < 8; k++) begin
+      vc = vc_of(source + 1, k - CLASSES);
+      balance[vc] -= 1;
+      held.push_back(new_packet(source + 1, k - CLASSES, next_seq[vc] + 1, 64, bench_epoch, MUST_PASS));
+      send_queue.push_back(held[$]);
+    end
+    wait_quiet(QUIET_LIMIT);
+
+    // Send the discarded packets back to back, the missing and the held numbers first
+    stalls = rx_stall_cycles;
+    beats = 0;
+    for (int k = CLASSES; k < 8; k++) begin
+      vc = vc_of(source + 1, k - CLASSES);
+      send_queue.push_back(new_packet(source, k, next_seq[vc], 64, bench_epoch, MUST_DROP));
+      send_queue.push_back(new_packet(source, k, next_seq[vc] + 1, 65, bench_epoch, MUST_DROP));
+      beats += 5;
+    end
+    for (int n = 0; n < 5; n++) begin
+      id = new_packet(random_range(0, SOURCES - 1), random_range(CLASSES, 7), random_range(0, 255), n == 2 ? 96 : MAX_LENGTH,
+                      bench_epoch, MUST_DROP);
+      send_queue.push_back(id);
+      beats += beats_of(packet_length[id]);
+    end
+    wait_quiet(QUIET_LIMIT);
+    if (rx_stall_cycles != stalls) fail($sformatf("rx_ready 0 for %0d beats of discarded classes", rx_stall_cycles - stalls));
+    foreach (held[k]) begin
+      if (packet_state[held[k]] == EMITTED) fail($sformatf("packet %0d left though its gap is still open", held[k]));
+    end
+    check_counters();
+    note($sformatf("%0d beats of discarded classes taken without a stall", beats));
+
+    // Fill the gaps, after which each VC sends in order
+    for (int k = CLASSES; k < 8; k++) begin
+      vc = vc_of(source + 1, k - CLASSES);
+      balance[vc] -= 1;
+      fillers.push_back(new_packet(source + 1, k - CLASSES, next_seq[vc], 64, bench_epoch, MUST_PASS));
+      send_queue.push_back(fillers[$]);
+      next_seq[vc] = (next_seq[vc] + 2) & 255;
+    end
+    wait_quiet(QUIET_LIMIT);
+    foreach (held[k]) begin
+      if (packet_state[held[k]] != EMITTED || packet_state[fillers[k]] != EMITTED) fail("gap on a VC next to a discarded class not filled");
+    end
   endtask
 
   // Hold three 4,096-byte packets of class 0 behind a missing sequence number
