@@ -319,6 +319,39 @@ def build_reorder(classes):
     case.measure(2 * len(order) - 2)
     case.drain()
     case.check()
+
+    case.step(13, "sixteen numbers lost in one overflow and a duplicate of a held number in every slot")
+    first = next_number(11, 0)
+    case.packet(11, 0, first, 64)
+    case.packet(11, 0, first + 25, 64)
+    for seq in range(first + 17, first + 25):
+        case.packet(11, 0, seq, 64)
+    first = next_number(12, 1)
+    case.packet(12, 1, first, 64)
+    for seq in range(first + 2, first + 10):
+        case.packet(12, 1, seq, 64)
+    for seq in range(first + 2, first + 10):
+        case.packet(12, 1, seq, 96)
+    case.packet(12, 1, first + 1, 64)
+    case.drain()
+    case.check()
+
+    case.step(14, "a gap filled after one or two ticks, then a new gap on that VC ages from 0")
+    period = 256
+    case.write(ADDR_GAP_TIMEOUT, period)
+    first = next_number(13, 1)
+    case.packet(13, 1, first, 64)
+    case.packet(13, 1, first + 2, 64)
+    case.idle(period * 3 // 2)
+    case.packet(13, 1, first + 1, 64)
+    case.idle(20)
+    new_gap = case.packet(13, 1, first + 4, 64)
+    case.skipped_at(new_gap, 2 * period - 20, 1)
+    case.skipped_at(new_gap, 3 * period + 40, 1)
+    case.drain()
+    case.packet(13, 1, first + 3, 64)
+    case.drain()
+    case.check()
     return case
 
 
@@ -372,6 +405,7 @@ def build_admission(classes):
         case.packet(8 + cls, cls, k // 4, 896)
     case.packet(1, lossless, 2, 512)
     case.packet(2, lossless, 2, 512)
+    case.packet(5, lossless, 1, 64)
     waiting = case.packet(3, lossless, 2, 512)
     case.packet(4, lossless, 2, 512)
     case.stalled(waiting)
