@@ -18,8 +18,15 @@ def fates(case, source, cls, steps):
             if packet.source == source and packet.cls == cls and case.step_of[packet.index] in steps]
 
 
-def skipped_reads(case):
-    return [(word >> 16) & 0xFFFF for word in case.words if word >> 56 == cases.OP_SKIPPED_AT]
+def skipped_reads(case, step=None):
+    reads = []
+    current = 0
+    for word in case.words:
+        if word >> 56 == cases.OP_STEP:
+            current = word & 0xFFFFFFFF
+        elif word >> 56 == cases.OP_SKIPPED_AT and step in (None, current):
+            reads.append((word >> 16) & 0xFFFF)
+    return reads
 
 
 @pytest.fixture(scope="module", params=cases.CLASS_COUNTS)
@@ -85,7 +92,7 @@ def test_gap_on_every_vc(built):
 def test_two_gaps_due_together(built):
     case = built["reorder"]
     before = case.blocks[8]
-    assert skipped_reads(case)[-3:] == [before[5 * 2 + 4] + 1, before[5 * 1 + 4], before[5 * 1 + 4] + 1]
+    assert skipped_reads(case, 10) == [before[5 * 2 + 4] + 1, before[5 * 1 + 4], before[5 * 1 + 4] + 1]
 
 
 def test_release_then_appends_of_the_class(built):
@@ -93,6 +100,21 @@ def test_release_then_appends_of_the_class(built):
     held = sorted(fates(case, 7, 3, (11,)))
     assert [rank for _, _, rank in held] == sorted(rank for _, _, rank in held)
     assert sum(1 for word in case.words if word >> 56 == cases.OP_AFTER) == 10
+
+
+def test_sixteen_lost_and_duplicates_in_every_slot(built):
+    case = built["reorder"]
+    before, after = case.blocks[11], case.blocks[12]
+    assert after[5 * 0 + 4] - before[5 * 0 + 4] == 16
+    assert after[5 * 1 + 3] - before[5 * 1 + 3] == 8
+    assert all(fate == "out" for _, fate, _ in fates(case, 11, 0, (13,)))
+    assert sorted(fate for _, fate, _ in fates(case, 12, 1, (13,))) == ["late"] * 8 + ["out"] * 10
+
+
+def test_new_gap_ages_from_zero(built):
+    case = built["reorder"]
+    before = case.blocks[12]
+    assert skipped_reads(case, 14) == [before[5 * 1 + 4], before[5 * 1 + 4] + 1]
 
 
 def test_pairs_swapped_on_one_vc(built):
@@ -112,7 +134,15 @@ def test_reserve_corner_drops_the_large_lossy_packet(built):
     case = built["admission"]
     assert [fate for _, fate, _ in fates(case, 6, 2, (2,))] == ["dropped"]
     lossless = [packet for packet in case.model.packets if packet.cls == case.model.classes - 1]
-    assert len(lossless) == 102 and all(packet.fate == "out" for packet in lossless)
+    assert len(lossless) == 103
+    assert [packet.fate for packet in lossless if packet.fate != "out"] == ["late"]
+
+
+def test_late_duplicate_ahead_of_a_waiting_lossless_packet(built):
+    case = built["admission"]
+    lossless = case.model.classes - 1
+    assert [fate for _, fate, _ in fates(case, 5, lossless, (3,))] == ["late"]
+    assert [fate for _, fate, _ in fates(case, 3, lossless, (3,))] == ["out"]
 
 
 def test_drop_returns_follow_the_dropped_units(built):
