@@ -268,6 +268,9 @@ module ers
   logic batch_space;
   logic batch_space_two;
   logic expiry_active;
+  logic [7:0] expiry_candidate;
+  logic candidate_arriving;
+  logic ready_hold;
 
   // Drain walk
   logic read_claim;
@@ -315,6 +318,9 @@ module ers
     .rx_ready(rx_ready),
     .sop_allow(sop_allow),
     .beat_hold(expiry_active),
+    .ready_hold(ready_hold),
+    .expiry_candidate(expiry_candidate),
+    .candidate_arriving(candidate_arriving),
     .sop_take(sop_take),
     .sop_src(sop_src),
     .sop_cls(sop_cls),
@@ -360,7 +366,6 @@ module ers
     .sop_len(sop_len),
     .sop_epoch(sop_epoch),
     .late(late),
-    .decision_hold(expiry_active),
     .decision_stall(decision_stall),
     .decision_valid(decision_valid),
     .decision_admit(decision_admit),
@@ -411,7 +416,6 @@ module ers
     .sop_src(sop_src),
     .sop_cls(sop_cls),
     .sop_seq(sop_seq),
-    .decision_stall(decision_stall),
     .decision_valid(decision_valid),
     .decision_admit(decision_admit),
     .late(late),
@@ -432,6 +436,9 @@ module ers
     .batch_space(batch_space),
     .batch_space_two(batch_space_two),
     .expiry_active(expiry_active),
+    .expiry_candidate(expiry_candidate),
+    .candidate_arriving(candidate_arriving),
+    .ready_hold(ready_hold),
     .count_skip(count_skip),
     .count_skip_cls(count_skip_cls),
     .count_skip_count(count_skip_count)

@@ -22,7 +22,6 @@ module ers_admission
   input  logic [LENGTH_BITS-1:0] sop_len,
   input  logic sop_epoch,
   input  logic late,
-  input  logic decision_hold,
 
   // Decision
   output logic decision_stall,
@@ -155,7 +154,7 @@ module ers_admission
   // End a wait on the late flag only after the first cycle, from its own register, so the memory output never
   // reaches the stall and the beat handshake behind it
   assign decision_stall = deciding & packet_lossless & ~fits_free & ~(~first_cycle & late_seen);
-  assign decision_valid = deciding & ~decision_stall & ~decision_hold;
+  assign decision_valid = deciding & ~decision_stall;
   assign decision_admit = packet_lossless | packet_fits_lossy;
   assign decision_keep = decision_valid & decision_admit & ~late;
   assign added_units = {2'd0, packet_units};

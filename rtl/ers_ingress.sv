@@ -23,6 +23,9 @@ module ers_ingress
   // Packet start
   input  logic sop_allow,
   input  logic beat_hold,
+  input  logic ready_hold,
+  input  logic [SOURCE_BITS+CLASS_BITS-1:0] expiry_candidate,
+  output logic candidate_arriving,
   output logic sop_take,
   output logic [SOURCE_BITS-1:0] sop_src,
   output logic [CLASS_BITS-1:0] sop_cls,
@@ -86,6 +89,9 @@ module ers_ingress
   logic head_epoch;
   logic take;
   logic [1:0] beat_count_next;
+  logic [1:0] beat_stored;
+  logic [1:0] stored_match;
+  logic pins_match;
 
   // Packet state
   logic class_valid;
@@ -160,10 +166,19 @@ module ers_ingress
       if (take) begin
         beat_read_pointer <= ~beat_read_pointer;
       end
-      rx_ready <= core_ready & (beat_count_next != 2'd2);
+      rx_ready <= core_ready & (beat_count_next != 2'd2) & ~ready_hold;
       count_rx_beat <= rx_fire;
     end
   end
+
+  // Flag an SOP of the expiry candidate that has passed the pins but not yet read its record
+  for (genvar entry = 0; entry < 2; entry++) begin : g_match
+    assign beat_stored[entry] = (beat_count == 2'd2) | ((beat_count == 2'd1) & (beat_read_pointer == entry));
+    assign stored_match[entry] = beat_stored[entry] & beat_tags[entry][TAG_BITS-1] & (beat_tags[entry][TAG_BITS-3 -: SOURCE_BITS+CLASS_BITS] == expiry_candidate);
+  end
+
+  assign pins_match = rx_fire & rx_sop & ({rx_src, rx_cls} == expiry_candidate);
+  assign candidate_arriving = pins_match | (|stored_match);
 
   // Take a beat when its packet step allows it
   assign push_valid = unit_full & keep;

@@ -15,7 +15,6 @@ module ers_resequencer
   input  logic [SOURCE_BITS-1:0] sop_src,
   input  logic [CLASS_BITS-1:0] sop_cls,
   input  logic [SEQ_BITS-1:0] sop_seq,
-  input  logic decision_stall,
   input  logic decision_valid,
   input  logic decision_admit,
   output logic late,
@@ -38,6 +37,11 @@ module ers_resequencer
   input  logic batch_space,
   input  logic batch_space_two,
   output logic expiry_active,
+
+  // Expiry against the beats at the pins
+  output logic [7:0] expiry_candidate,
+  input  logic candidate_arriving,
+  output logic ready_hold,
 
   // Lost numbers
   output logic count_skip,
@@ -74,14 +78,19 @@ module ers_resequencer
   logic arrival_admit;
 
   // Gap expiry
+  logic expiry_decide;
+  logic expiry_wait;
   logic expiry_start;
   logic expiry_write;
   logic [7:0] expiry_index;
+  logic [7:0] expiry_write_index;
   logic [RECORDS-1:0] gap_pending;
   logic [1:0] gap_age [RECORDS];
   logic [RECORDS-1:0] gap_due;
   logic candidate_valid;
   logic [7:0] candidate;
+  logic [15:0] candidate_group;
+  logic [15:0] candidate_member;
   logic candidate_fresh;
   logic search_found;
   logic [7:0] search_index;
@@ -198,6 +207,8 @@ module ers_resequencer
       in_packet <= 1'b0;
       read_first <= 1'b0;
       packet_read <= 1'b0;
+      expiry_wait <= 1'b0;
+      expiry_start <= 1'b0;
       expiry_write <= 1'b0;
     end else begin
       if (sop_take) begin
@@ -207,6 +218,8 @@ module ers_resequencer
       end
       read_first <= sop_take | expiry_start;
       packet_read <= sop_take;
+      expiry_wait <= expiry_decide;
+      expiry_start <= expiry_wait;
       expiry_write <= expiry_start;
     end
   end
@@ -219,8 +232,11 @@ module ers_resequencer
       record_member <= 16'd1 << {sop_src[0], sop_cls};
       packet_seq <= sop_seq;
     end
-    if (expiry_start) begin
+    if (expiry_decide) begin
       expiry_index <= candidate;
+    end
+    if (expiry_start) begin
+      expiry_write_index <= expiry_index;
     end
     if (packet_read) begin
       record_held <= memory_read_data;
@@ -237,7 +253,7 @@ module ers_resequencer
   assign arrival_admit = decision_valid ? decision_admit : admit_held;
   assign arrival_late = decision_valid ? late : late_held;
   assign memory_slot_write = eop_take | expiry_write;
-  assign write_index = expiry_write ? expiry_index : record_index;
+  assign write_index = expiry_write ? expiry_write_index : record_index;
 
   // Drive the state memory
   // A late duplicate writes its record back unchanged. Its arrival moves nothing, so the late flag only keeps it
@@ -252,7 +268,7 @@ module ers_resequencer
     end else if (sop_take) begin
       memory_address = {sop_src, sop_cls};
     end else begin
-      memory_address = candidate;
+      memory_address = expiry_index;
     end
     memory_write_data = '0;
     if (~initialising) begin
@@ -547,7 +563,8 @@ module ers_resequencer
   end
 
   // Records of the classes above the class count are never written, so they get no age
-  // An expiry clears its record's age as it starts, so the search passes on to the next record at once.
+  // An expiry clears its record's age in the cycle after its decision, so the search moves on to the next record
+  // before the next decision can be taken.
   for (genvar index = 0; index < RECORDS; index++) begin : g_age
     if ((index % 8) < NUM_CLASSES) begin : g_used
       always_ff @(posedge clk) begin
@@ -559,7 +576,7 @@ module ers_resequencer
           if (gap_restart | ~gap_pending[index]) begin
             gap_age[index] <= 2'd0;
           end
-        end else if (expiry_start & (candidate == index)) begin
+        end else if (expiry_wait & (expiry_index == index)) begin
           gap_age[index] <= 2'd0;
         end else if (tick & gap_pending[index] & (gap_age[index] != 2'd3)) begin
           gap_age[index] <= gap_age[index] + 2'd1;
@@ -570,10 +587,15 @@ module ers_resequencer
       assign gap_age[index] = 2'd0;
     end
 
-    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & record_group[index / 16] & record_member[index % 16]);
+    assign gap_due[index] = gap_pending[index] & (gap_age[index] == 2'd3) & ~(in_packet & record_group[index / 16] & record_member[index % 16]) & ~(candidate_valid & candidate_group[index / 16] & candidate_member[index % 16]);
   end
 
   // Find the next expired record, first within each group of sixteen, then the group a cycle later
+  // The search leaves out the present candidate, so two candidates take turns when one of them must wait and a
+  // second expiry can be decided while the first reads.
+  assign candidate_group = 16'd1 << candidate[7:4];
+  assign candidate_member = 16'd1 << candidate[3:0];
+
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
     if (bits[0]) begin
       first_of_four = 2'd0;
@@ -642,14 +664,23 @@ module ers_resequencer
     end
   end
 
-  // Steal two memory cycles for an expiry
-  // An expiry may also run while a packet waits for room, on another VC, so held packets can still free units.
-  // The ages take a record write a cycle late and the search takes two cycles, so a candidate written in any of
-  // the last three cycles waits.
+  // Decide an expiry two cycles ahead of its read
+  // rx_ready is 0 in the two cycles after the decision, so no beat accepted then meets the record read or write.
+  // The VCs of an open packet and of an SOP at the pins or in the input FIFO are left out, because that SOP reads
+  // the record first. A candidate written in the last three cycles waits, since its age and the search lag behind.
   assign candidate_fresh = ~(wrote_last & (wrote_index == candidate)) & ~(wrote_earlier & (wrote_earlier_index == candidate)) & ~(wrote_earliest & (wrote_earliest_index == candidate));
-  assign expiry_start = core_ready & candidate_valid & ~expiry_write & batch_space & candidate_fresh & (~in_packet | (decision_stall & batch_space_two & (candidate != record_index)));
+  assign expiry_decide = core_ready & candidate_valid & ~expiry_wait & ~(expiry_active & (candidate == expiry_index)) & batch_space_two & candidate_fresh & ~(in_packet & (candidate == record_index)) & ~candidate_arriving;
+  assign expiry_candidate = candidate;
+  assign ready_hold = expiry_decide | expiry_wait;
   assign expiry_active = expiry_start | expiry_write;
-  assign sop_allow = core_ready & ~in_packet & ~expiry_active & batch_space;
+
+  // Keep the state memory free for the expiry read and write
+  // An SOP in the cycle after the decision still reads in time, and the room it needs then covers its own end.
+  assign sop_allow = core_ready & ~in_packet & ~expiry_active & (expiry_wait ? batch_space_two : batch_space);
+
+  // Check that an expiry has the state memory to itself and never meets an open packet of its VC
+  assert property (@(posedge clk) disable iff (reset) expiry_active |-> ~(sop_take | eop_take));
+  assert property (@(posedge clk) disable iff (reset) expiry_start |-> ~(in_packet & (expiry_index == record_index)));
 
   // Count the lost numbers of each record write in one event
   always_ff @(posedge clk) begin
