@@ -107,14 +107,22 @@ foreach port {clk_core clk_cfg clk_fab} {
   dict set muxes $port [$block findInst [get_full_name $cells]]
 }
 
-# Fix the muxes on a diamond below the clock pins, which sit together in the middle of the north
-# edge: the Manhattan length from the scan_clk pin to each mux input is the same, and each
-# mux stays within a few microns of its own pin
+# Buffer scan_clk in the first row under its pin, so the port drives one cell, and fix the
+# muxes on a diamond below that buffer: the clock pins sit together in the middle of the north
+# edge, the Manhattan length from the buffer to each mux input is the same, and each mux
+# stays within a few microns of its own pin
 lassign [port_centre scan_clk] scan_x scan_y
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set scan_tap [insert_buffer -net scan_clk -buffer_cell $scan_clock_buffer -buffer_name scan_clock_tap]
+set scan_tap [$block findInst [get_full_name $scan_tap]]
+fix_cell $scan_tap $scan_x [expr {$core_top - 0.2}]
+set tap_box [[$scan_tap findITerm Y] getBBox]
+set tap_x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0 / $dbu}]
+set tap_y [expr {([$tap_box yMin] + [$tap_box yMax]) / 2.0 / $dbu}]
 set order [lsort -real -index 1 [lmap port [dict keys $muxes] {list $port [lindex [port_centre $port] 0]}]]
 foreach item $order offset [list [expr {-$mux_spread}] 0.0 $mux_spread] {
   set mux [dict get $muxes [lindex $item 0]]
-  fix_cell $mux [expr {$scan_x + $offset}] [expr {$scan_y - ($mux_tap_length - abs($offset))}]
+  fix_cell $mux [expr {$tap_x + $offset}] [expr {$tap_y - ($mux_tap_length - abs($offset))}]
 }
 
 # Take the macro clock pins off the tree, so the tree builder gives them no macro tree
@@ -291,7 +299,7 @@ foreach port [dict keys $muxes] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   puts [format "cts: %s mux input at %.3f %.3f, scan_clk tap %.2f um" $port $x $y \
-    [expr {abs($x - $scan_x) + abs($y - $scan_y)}]]
+    [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
 }
 
 # Time both modes with the tree propagated

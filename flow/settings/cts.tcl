@@ -1,9 +1,10 @@
 # Clock tree settings
 
-# Clock muxes: the Manhattan length from the scan_clk pin to each, and how far apart they
+# Clock muxes: the Manhattan length from the scan_clk buffer to each, and how far apart they
 # stand along the edge, in microns
 set mux_tap_length 6.0
 set mux_spread 2.0
+set scan_clock_buffer BUFx4f_ASAP7_75t_L
 
 # Tree cells
 # BUFx12-class buffers in LVT: with RVT the clk_core tree of a stand-in netlist with 12,500
@@ -23,8 +24,8 @@ set insertion_target 280
 set insertion_limit 350
 set mean_tolerance 12
 
-# Buffer on every port that switches. The clock ports drive their muxes alone, and
-# scan_mode is held in both modes.
+# Buffer on every port that switches. The functional clock ports drive their muxes alone,
+# scan_clk has a buffer of its own, and scan_mode is held in both modes.
 set port_buffer BUFx2_ASAP7_75t_R
 set unbuffered_ports {clk_core clk_cfg clk_fab scan_clk scan_mode}
 

@@ -21,6 +21,10 @@ set layer_adjustments {
 set setup_margin 10
 set hold_margin 3
 
+# Share of each slew limit kept in hand after hold repair, in percent. 10% resized so many
+# cells that hold repair then added about 2,000 more buffers; only pins at the limit need it.
+set slew_margin 3
+
 # Detailed routing starts only within these slacks at global route, in ps
 set setup_gate -15
 set hold_gate -5
