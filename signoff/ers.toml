@@ -101,3 +101,19 @@ scheme = "synchroniser"
 from = ["u_core_reset_sync.second_stage_n"]
 to = ["u_core_reset_to_fab.first_stage"]
 reason = "the core reset reaches the FIFO's fab side through the two-flop synchronizer u_core_reset_to_fab"
+
+# Inputs that no logic needs
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "every register is one aligned 32-bit word, so the byte offset within the word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "no writable field lies above bit 15, so the upper two byte lanes of a write are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_empty[0]", "rx_empty[1]", "rx_empty[2]", "rx_empty[3]", "rx_empty[4]"]
+reason = "the empty bytes of the last beat follow from rx_len, which arrives with the SOP, so the block does not read rx_empty"
