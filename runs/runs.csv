@@ -11,3 +11,4 @@ place_rtl_5,global placement,-26.8,-3366.0,,0.098,,22458
 place_rtl_6_claim,global placement,-151.5,-9054.8,,0.096,,
 place_rtl_6_tails,global placement,-110.3,-59049.9,,,,
 place_rtl_6,global placement,-13.6,-16.6,,0.098,,22614
+signoff_first,signoff (ff6de5e),34.2,0.0,6.6,,1,23059.6
