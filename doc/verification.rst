@@ -62,7 +62,10 @@ These checks run all the time, in every run.
   VC never holds more than its initial grant. Every lossless unit is granted back within 8 clk_core cycles
   plus 6 clk_fab cycles of the transfer of its last beat on ``tx_``. Every dropped packet of the current epoch
   must find its lane 1 return, with its exact count, within 10 clk_core cycles plus 6 clk_fab cycles of its
-  SOP, and no return may be left over. Lossy grants never exceed the freed units, with the four units that
+  SOP, and no return may be left over. The specification does not fix the order of two returns, so the
+  testbench pairs the drops of a VC in SOP order, each with the earliest unpaired return of its count inside
+  its bound. Because an admission drop becomes known only when a later packet of its class leaves, a drop is
+  paired once every earlier packet of its VC with the same unit count has left or been dropped. Lossy grants never exceed the freed units, with the four units that
   can be read out ahead of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC whose
   initial grant exceeds 144 holds between 144 and that grant).
 * Credit entries. Idle lanes carry zeros, counts are never 0, a resync entry carries no grant, and
@@ -116,14 +119,17 @@ Runs
        the same class (order in the class queue), 64-byte packets swapped in pairs at full rate with no
        ingress stall, and the SOP that fills a gap sent at every offset from 24 to 72 cycles with
        GAP_TIMEOUT 16. Each filler either leaves in order or is a late duplicate with one SKIPPED, and
-       ``rx_ready`` is low for exactly two cycles per expiry.
+       ``rx_ready`` is low for exactly two cycles per expiry. Last come an overflow that loses exactly 16
+       numbers, a duplicate of a held number in each of the eight window slots, and a gap filled after one or
+       two ticks followed by a new gap on that VC, which must not expire within two periods.
      - R3, R6, S1, S3, protocol cases
    * - ``test=admission``
      - Model program with tx paused behind a 9,216-byte packet: thresholds of alpha 1/64, 1/8 and 1 on
        back-to-back packets (so each decision must see the one before within two cycles), the reserve corner
        of the review (238 lossy units, a 144-unit packet of alpha 8 dropped, then every lossless VC fills the
        reserve without waiting), a lossless packet that waits for room with ``rx_ready`` low from its first
-       three beats while the buffer is nearly full, an alpha exponent of 15 acting as 9, and a reserve above
+       three beats while the buffer is nearly full (right behind a late duplicate, whose flag must not end
+       the wait), an alpha exponent of 15 acting as 9, and a reserve above
        512 that leaves no shared space. Then 64-byte streams during an egress pause
        followed by 96-byte streams, with and without input bubbles, with no ingress stall and no egress gap.
      - R1, R5, S2, S5
@@ -136,8 +142,12 @@ Runs
      - Two lossless classes filling a reserve of 256, a lossy class with an initial grant of 300, tx paused so
        that lossless and lossy units fill the buffer, then lossy 64-byte packets dropped while the lossless
        backlog drains with ``tx_ready`` at 60 percent. Then 192 units held behind a gap while lossy traffic
-       runs, after which every other lossy VC must hold 144 credits.
-     - R4, S4, S5
+       runs, after which every other lossy VC must hold 144 credits. Between the two, packets of every class
+       from NUM_CLASSES to 7 (more than 512 units, four of 9,216 bytes) are sent back to back. They must be
+       taken without a stall, never leave, return no credit and count only in RX_BEATS. The VC that a class
+       would reach through an index of source x NUM_CLASSES + class holds a gap whose missing number they
+       carry, and that gap must stay open. Nothing is sent with eight classes.
+     - R4, S4, S5, classes 6 and 7
    * - ``test=resets``
      - Each reset alone in mid-traffic: a core reset with an AXI4-Lite write and counter reads during it, a
        fab reset, old-epoch lossless packets sent after the resync, an old-epoch lossless packet whose SOP
@@ -161,6 +171,65 @@ Runs
      - All-ones, all-zeros, walking one and walking zero, then random data with light traffic and a fab reset.
        The pass-through check itself runs in every run.
      - Pass-through bound
+
+Coverage and mutants
+--------------------
+
+You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants``. The twelve
+runs together take 4.5 s in Verilator, well inside the 40 s budget, and every run passes on the present RTL.
+No coverage exclusion is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Bar
+     - Before the new cases
+     - Now
+   * - Lines
+     - 90 %
+     - 99.3 %
+     - 99.3 % (1,316 of 1,325)
+   * - Branches
+     - 90 %
+     - 97.9 %
+     - 97.9 % (605 of 618)
+   * - Mutants, all modules
+     - 26 of 30
+     - 22 of 30
+     - 25 of 30
+   * - Mutants, control logic
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+
+The late duplicate ahead of the waiting lossless packet catches a first-cycle flag of admission that was
+inverted, the eight held duplicates catch a held bit lost from one window slot, and the overflow of 16
+numbers catches a skip count that ignores bit 4. These survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - Reset synchronizer select stuck at functional (8)
+     - It changes the reset only when the pin is low while the second stage is high, which the asynchronous
+       clear never allows.
+   * - Core clock mux select stuck at functional (13)
+     - It shows only with ``scan_mode`` 1, where the specification defines no port behaviour, so no run
+       enters shift mode.
+   * - Gap age kept when a new gap starts (26)
+     - Every write that ends a gap moves E and restarts the age, and an expiry clears it, so the age is
+       already 0. The new-gap case of ``test=reorder`` checks it anyway.
+   * - SOP in the input FIFO not guarding its VC's expiry (10)
+     - It needs an SOP held behind a waiting lossless packet while its gap falls due. The model refuses
+       that case because the gap would age across a wait of unknown length.
+   * - Expiry guards for records written two and three cycles before (30, 105)
+     - No run places a record write in exactly those cycles before an expiry decision of the same VC.
+   * - Credit memory sweep ended after the first word (92)
+     - Not yet answered.
 
 What is not checked
 -------------------
