@@ -448,18 +448,23 @@ beats of a packet.
 take a beat, and it is 0 only in these cases:
 
 * the core is in reset or initialising its memories (see `Resets`_)
-* a gap expiry is using the resequencer state memory (two cycles per expiry)
+* a gap expiry is about to read the resequencer state memory (two cycles per expiry, see `Gap timeout`_)
 * a lossless packet does not fit in the free units (see `Admission`_)
 * a unit must wait one cycle for a write slot because one bank is full
+* the release queue has no room for the releases that the next SOP may cause (see `Release queue`_)
+
+Behind the pins is an input buffer of two beats. The block acts on a beat in the cycle after its transfer, and
+when a packet's SOP has to wait, the buffer takes at most one more beat before ``rx_ready`` falls.
 
 Throughput
 ~~~~~~~~~~
 
 The block accepts one beat and sends one beat in every clk_core cycle, for every packet length and any mix of
 lengths, when ``rx_valid`` and ``tx_ready`` are held at 1, every class has a non-negative token bucket, no gap
-expires, no lossless packet waits and neither bank is full. Packets dropped at admission are accepted at the
-same rate. A packet is stored before it is sent, so its first beat leaves ``tx_`` only after its EOP beat has
-been accepted on ``rx_``. The latency from ``rx_`` to ``tx_`` is otherwise not specified.
+expires, no lossless packet waits, neither bank is full and the release queue has room. Packets dropped at
+admission are accepted at the same rate. A packet is stored before it is sent, so its first beat leaves ``tx_``
+only after its EOP beat has been accepted on ``rx_``. The latency from ``rx_`` to ``tx_`` is otherwise not
+specified.
 
 Order
 -----
@@ -508,9 +513,34 @@ after its age started. At expiry every number from E up to the first held or mar
 and counted in SKIPPED, and the packets after it are released as for d = 0. A GAP_TIMEOUT of 0 stops the ticks,
 so gaps then end only by arrival or overflow.
 
-An expiry never acts on a VC whose packet is between its SOP and EOP transfers. It waits for that EOP and is
-dropped if the EOP fills the gap. An expiry takes two cycles of the resequencer state memory, one read and one
-write, and ``rx_ready`` is 0 in both. Expiries that fall due together are carried out one after another.
+An expiry is decided two cycles before it reads the VC's record from the resequencer state memory, and it
+writes the record in the cycle after the read. ``rx_ready`` is 0 for exactly two consecutive cycles per expiry,
+the cycle before the read and the read cycle. Because the block acts on a beat in the cycle after its transfer,
+the beats not accepted in those two cycles are the ones that the read and write cycles would have processed.
+Expiries that fall due together are carried out one after another, two cycles each, so n of them hold
+``rx_ready`` at 0 for 2n cycles.
+
+An expiry can fall in the middle of a packet of another VC, whose remaining beats then wait in the input buffer
+for the two cycles. It never acts on the VC of the open packet, whose SOP has been taken and whose EOP has not,
+nor on the VC of an SOP that waits in the input buffer or is transferred at the pins in the cycle of the
+decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap.
+
+Release queue
+~~~~~~~~~~~~~
+
+Released packets wait in a release queue of 20 entries until they are appended to their class queue. The
+releases of one EOP or of one expiry take one entry, however many packets they set free. An entry that frees
+held packets also takes one of 8 places that keep the held packets' tail units. The room is judged from the
+count of the cycle before, so that an entry already on its way still fits:
+
+* an SOP is taken from the input buffer only when at most 18 entries and 6 tail places were in use
+* an expiry is decided only when at most 17 entries and 5 tail places were in use, and while a decided expiry
+  waits for its read, an SOP needs the same room
+
+An SOP that finds too little room waits in the input buffer, and ``rx_ready`` is 0 from the cycle after the
+buffer fills until the queue has room again. An expiry that finds too little room is decided later. The queue
+therefore never holds more than 20 entries. It empties at the rate of the link memory slots that ingress and the
+drain leave free, so it fills only when most packets of a long stream are held and released.
 
 Order at the tx port
 ~~~~~~~~~~~~~~~~~~~~
@@ -557,17 +587,22 @@ sent for one.
 Drain
 -----
 
-Each class has a token bucket in bytes. In every clk_core cycle the bucket gains CLASS_RATE/256 bytes, up to
-CLASS_BURST bytes. A class may start a packet when its bucket is not negative and its queue holds a released
-packet. The packet's length is taken from the bucket when the packet is chosen, so the bucket can go negative
-by less than one packet. A CLASS_RATE of 0x2000 (32 bytes a cycle) is the line rate, and such a class is never
-held back by its bucket for more than one packet.
+Each class has a token bucket in bytes, which is full (CLASS_BURST bytes) after a core reset. In every clk_core
+cycle the bucket gains CLASS_RATE/256 bytes, up to CLASS_BURST bytes. A class may start a packet when its bucket is
+not negative and its queue holds a released packet. The packet's length is taken from the bucket two cycles after
+its first unit is read out, and a packet of the class that starts in those cycles is chosen on the bucket before
+that charge. The bucket can therefore go negative by the lengths of up to four packets. A CLASS_RATE of 0x2000 (32
+bytes a cycle) is the line rate, and such a class is never held back by its bucket for more than one packet.
 
 The classes that may start a packet share the port by deficit weighted round robin with the quantum of
-CLASS_QUANTUM(c) bytes. Over any interval in which a set of classes always has a packet ready and a
-non-negative bucket, the bytes that each sends are in proportion to its quantum, within one quantum plus one
-9,216-byte packet per class. The drain never leaves ``tx_`` idle while a class may start a packet and
-``tx_ready`` is 1, except as `Throughput`_ allows.
+CLASS_QUANTUM(c) bytes. Each class has a deficit in bytes, 0 after a core reset. Each packet that a class starts
+takes its length from the deficit, which can therefore go negative. The class in turn keeps the turn while its
+deficit is above 0 and it may start a packet. The turn then moves to the next class that may start a packet and
+whose deficit plus quantum is above 0. That class gets its quantum added to a negative deficit, or in place of a
+positive one, and every class passed over on the way that may start a packet gets its quantum added. Over any
+interval in which a set of classes always has a packet ready and a non-negative bucket, the bytes that each sends
+are in proportion to its quantum, within one quantum plus one 9,216-byte packet per class. The drain never leaves
+``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_ allows.
 
 A unit is read out (*dequeued*) before its beats reach ``tx_``, and at most four units are read out and not
 yet sent at any time. Dequeuing a unit frees it.
@@ -646,8 +681,16 @@ window the engine sends one initial grant of CLASS_INIT_GRANT(c) credits to ever
 one VC per entry, in any order. Initial grants and other lane 0 grants can interleave. STATUS shows the current
 epoch, the open window and the end of the initial grants.
 
-You must set FLIGHT_TIME to at least the longest time, in clk_core cycles, from a source sending a packet to
-its SOP reaching ``rx_``, counted from the ``cr_resync`` pulse at the pins.
+FLIGHT_TIME is counted in clk_core cycles from the write of the resync entry into the credit FIFO, not from
+the ``cr_resync`` pulse at the pins. You must set it strictly larger than the sum of these times:
+
+* up to 6 clk_fab cycles from the FIFO write to the ``cr_`` pins (6.75 clk_core cycles)
+* the longest time from the ``cr_resync`` pulse until every source has taken the new epoch
+* the longest time from a source sending a packet to its SOP transfer on ``rx_``
+
+A window of exactly that sum lets an old-epoch packet arrive in the cycle the window closes, and it then returns
+credits in the new epoch. For example, if resync delivery and packet flight add up to 900 clk_core cycles,
+FLIGHT_TIME must be at least 907.
 
 Pass-through
 ------------
@@ -734,7 +777,7 @@ including offsets 0x14 to 0x1C of each block and the blocks of classes 6 and 7 (
    * - 0x018
      - FLIGHT_TIME
      - RW
-     - Fabric flight time in clk_core cycles
+     - Resync window length in clk_core cycles
    * - 0x100 + 0x20 x c
      - CLASS_CTRL(c)
      - RW
@@ -835,7 +878,8 @@ Fields
      - [15:0]
      - RW
      - 1024
-     - Fabric flight time in clk_core cycles
+     - Resync window length in clk_core cycles, from the resync entry's FIFO write. It must exceed the fabric
+       flight time as `Resync and epochs`_ gives.
    * - CLASS_CTRL(c)
      - [0]
      - RW
@@ -935,8 +979,8 @@ Wherever two requests can meet on one resource, the outcome is as follows.
    * - A gap expiry and a packet of the same VC in progress
      - The expiry waits for the EOP transfer and does not happen if that EOP fills the gap.
    * - A gap expiry and a packet of another VC
-     - The expiry's two state-memory cycles fall before or after the packet's record access, and the order
-       is free.
+     - The expiry may run at any beat of the packet, also between its SOP and EOP. Its read and write never
+       meet the packet's record read or write, and their order is free.
    * - An AXI write and a core read of one register
      - The core sees the old value until the write edge and the new value from then on, all written bytes at
        once.
@@ -1069,10 +1113,10 @@ These are the numbers that the testbench asserts. Each is given here only.
      - Within 2,048 clk_core cycles after the resync window ends
    * - Gap expiry
      - No earlier than 2 x GAP_TIMEOUT and no later than 3 x GAP_TIMEOUT + 16 clk_core cycles after the EOP
-       transfer that started the age, plus the rest of a packet of that VC in progress and 2 clk_core cycles
-       for each expiry ahead of it
+       transfer that started the age, plus the rest of a packet of that VC in progress, 2 clk_core cycles
+       for each expiry ahead of it and the cycles in which the release queue has too little room
    * - ``rx_ready`` low for one expiry
-     - 2 clk_core cycles
+     - Exactly 2 consecutive clk_core cycles, the cycle before the state-memory read and the read cycle
    * - Units read out and not yet sent
      - At most 4
    * - Counter update, from the event at the pins or the expiry

@@ -6,7 +6,7 @@ one per 200 GbE egress port. It takes reassembled packets from the fabric, resto
 and class, keeps them in one shared 32 KB buffer and drains them to the egress packet processor through a token
 bucket per class and a deficit weighted round robin arbiter. A credit engine returns buffer credits to the
 source cards on the fabric clock. A 528-bit pass-through bus from the ingress traffic manager to fabric transmit
-crosses the block on the same clock. The block is built in ASAP7 at 1.125 GHz with about 50,000 placed cells and
+crosses the block on the same clock. The block is built in ASAP7 at 1.125 GHz with about 61,000 placed cells and
 eight SRAM macros, and it is hardened flat as one level, ``ers``.
 
 This plan is the specification of the design, its floorplan and its clocking. What you see at the ports and
@@ -37,7 +37,8 @@ Data flow
 
 Packets move from north to south, and the pass-through moves from west to east.
 
-#. Ingress registers ``rx_`` at the north pins and packs two beats into one 64-byte unit. The packet length
+#. Ingress registers ``rx_`` at the north pins into an input buffer of two beats and packs two beats into one
+   64-byte unit. The packet length
    comes with SOP, so admission decides before the first unit is written.
 #. Admission compares the class occupancy with its dynamic threshold and keeps the lossless reserve. The free
    list picks a bank and a free unit for each unit of an admitted packet.
@@ -118,6 +119,11 @@ Each unit is one module in ``rtl/``, named ``ers_<unit>.sv``.
 
 The shared sizes and the register map constants are in ``rtl/ers_pkg.sv``. Units exchange configuration as flat
 vectors, with the field of class c at bits [c x W +: W].
+
+The drain keeps a signed token count per class, 26 bits in units of 1/256 byte, and a signed deficit per class,
+18 bits in bytes. A core reset fills every bucket to CLASS_BURST and clears every deficit. Both are charged with
+a packet's length once its head entry has been read, so both can go negative. An egress credit of four units
+bounds the units read out and not yet sent on ``tx_``.
 
 Memories
 --------
@@ -200,6 +206,14 @@ tail entry of the class. A held release therefore costs one read and one write, 
 leave free, and later appends of the class wait behind it. The drain forms the next-unit address from the link
 memory output in the same cycle.
 
+Releases wait for their link slots in a release queue of 20 entries, one entry for the releases of each EOP or
+expiry, with 8 places for the tail units of the held packets that an entry sets free. A held release reads first
+and writes last, so it leaves the queue only when its packet is linked. The queue needs a bound,
+because with every 64-byte packet held and released, ingress, drain and appends take every slot of the two link
+memories and an unbounded list could grow toward 512 packets. It is therefore bounded, and ``rx_ready`` is held
+low while it is short of room, so it never holds more than 20 entries. The rule and its thresholds are in
+``interface.rst`` (Release queue).
+
 The link slot budget is tightest for packets of two units and three beats. An in-order packet then uses five of
 the six link slots of its three cycles (two entry writes, two drain reads and one tail rewrite). A held packet
 uses four with its own units and two at its release, so a stream in which every packet is held fills every
@@ -208,14 +222,40 @@ slot. Any other length leaves slots to spare.
 Resequencer state
 ~~~~~~~~~~~~~~~~~
 
-A record holds a valid bit, the expected number (8 bits), a held map and a skip map over the next eight numbers (8
-bits each) and the tail units of the held packets (eight of 9 bits), 97 of the 128 bits. A packet reads its record
-at SOP and writes it at EOP, so 64-byte packets at line rate use every cycle of the memory. A record written in
-one cycle can be read in the next, so the update closes from the memory output to its input in one cycle. An
-arrival's update reads the window from the slot of its own number, which a register holds, and takes every new
-expected number from that number plus a constant, so the expected number from the memory only meets compares. The
-gap age lives in flops, a pending bit and a two-bit age per record in use. An expiry takes one read and one write
-of the memory and holds ``rx_ready`` low for both. The reset sweep clears all 256 records in 256 cycles.
+A record uses 97 of the 128 bits. The held and skip maps and the tail units are kept in slots indexed by the
+sequence number modulo 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [0]
+     - Valid, cleared by the reset sweep
+   * - [8:1]
+     - Expected number E
+   * - [16:9]
+     - Held map, a packet held in the slot
+   * - [24:17]
+     - Skip map, the number marked by an admission drop
+   * - [96:25]
+     - Tail unit of the held packet of each slot, 9 bits a slot from slot 0 up
+
+A packet reads its record at SOP and writes it at EOP, so 64-byte packets at line rate use every cycle of the
+memory. A record written in one cycle can be read in the next, so the update closes from the memory output to its
+input in one cycle. An arrival's update reads the window from the slot of its own number, which a register holds,
+and takes every new expected number from that number plus a constant, so the expected number from the memory only
+meets compares. The reset sweep clears all 256 records in 256 cycles.
+
+The gap age lives in flops, a pending bit and a two-bit age per record in use. An expiry is decided two cycles
+ahead of its read and writes in the cycle after the read. Because ``rx_ready`` is a register and the resequencer
+acts on a beat a cycle after its transfer, ``rx_ready`` is low in the two cycles after the decision, and the beats
+it keeps out are those that the read and write cycles would have taken. If more register stages are put between the
+pins and the state memory, ``rx_ready`` must fall that many cycles earlier. The decision leaves out the VC of the
+open packet and of an SOP in the input buffer or at the pins, which is a path from ``rx_valid``, ``rx_sop``,
+``rx_src`` and ``rx_cls`` to the ``rx_ready`` register within one cycle. An expiry can run in the middle of another
+VC's packet, whose beats then wait in the input buffer, so a long packet does not delay the expiries of other VCs.
 
 A record is addressed by {source, class}, so the 256 records serve 32 sources and up to eight classes, and the
 resequencer bounds the class count at 8. With six classes the 64 records of classes 6 and 7 are never read or
@@ -224,7 +264,8 @@ written and have no gap age.
 Credit state
 ~~~~~~~~~~~~
 
-A record holds the credits outstanding at the source (11 bits) and the credits owed (10 bits). Freed units are
+A record holds the credits owed in bits [9:0] and the credits outstanding at the source in bits [20:10]. The
+record of the even class of a word is in bits [20:0] and that of the odd class in bits [52:32]. Freed units are
 counted per VC and handed to the engine at each change of VC and at least every two cycles, so the engine does
 at most one read-modify-write every two cycles, with forwarding between back-to-back events on one word. The
 engine writes the credit FIFO at most once every two core cycles with both lanes in one entry, so the FIFO
@@ -243,8 +284,10 @@ together with the bounds that the testbench asserts. In short:
   and never takes room that the lossless reserve promises. A lossless packet is never dropped at admission.
 * Lossless VCs conserve credits. Lossy VCs are granted in proportion to the free space, with a floor that
   always lets a source send a 9,216-byte packet.
-* After a core or fab reset the engine opens a new one-bit epoch, sends a resync, waits for the fabric flight
-  time and for old lossless units to leave, and then sends the initial grants.
+* After a core or fab reset the engine opens a new one-bit epoch, sends a resync, waits FLIGHT_TIME core cycles
+  from the resync's write into the credit FIFO and for old lossless units to leave, and then sends the initial
+  grants. FLIGHT_TIME must be strictly larger than the whole flight from that write to the pins, to the sources
+  and back to ``rx_``.
 
 The credit loop sized the buffer. A credit reaches the credit FIFO within 8 core cycles of the dequeue that
 frees it and the pins within 6 clk_fab cycles after that, 13.1 ns in all.
@@ -431,11 +474,26 @@ cells and macros at the floorplan with the flops already swapped to scan flops. 
      -
      - 13,639.9
 
-With about 7,800 um2 of cells after the scan swap, the core area is (7,800 + 13,639.9) / 0.52 = 41,231 um2.
-At 1.5 to 1 that gives 248.7 by 165.8 um, so the core is about 249 by 166 um. The swap from DFFHQNx1
-(0.2916 um2) to SDFHx1 (0.3645 um2) adds 0.0729 um2 a flop, which is why the outline is sized after it. The
-outline is confirmed from the first synthesis and fixed at RTL freeze, when it joins the specification's
-limits.
+The first estimate of about 7,800 um2 of cells after the scan swap gave a core of (7,800 + 13,639.9) / 0.52 =
+41,231 um2, about 249 by 166 um at 1.5 to 1. The swap from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds
+0.0729 um2 a flop, which is why the outline is sized after it. The 52% outline of the synthesized RTL, on whole
+rows and sites, is the one used for the first whole sign-off (``runs/signoff_first.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Area
+     - Width x height (um)
+     - Area (um2)
+   * - Core
+     - 251.856 x 166.320
+     - 41,888.7
+   * - Die
+     - 256.176 x 170.640
+     - 43,713.9
+
+This is the outline that joins the specification's limits at RTL freeze.
 
 Macro row
 ~~~~~~~~~
@@ -488,11 +546,11 @@ west to east:
      - 33.25
      - Bank 1, high half
 
-The row is 4 x 33.25 + 8.36 + 16.72 + 3 x 20 = 218.1 um wide, which leaves 30.9 um of the 249 um for the two
-edge columns and the macro halos. The channels hold only the read registers, their hold buffers and clock
-gates. A bank's 512 read flops take 187 um2 of SDFHx1, 11% of a 20 by 84 um channel. The write registers sit at
-the channels' north ends or in the north band, where the longer wires also help hold. Tap cells must reach
-every channel row.
+The row is 4 x 33.25 + 8.36 + 16.72 + 3 x 20 = 218.1 um wide, which leaves 33.8 um of the 251.856 um core width for
+the two edge columns and the macro halos. The channels hold only the read registers, their hold buffers and clock
+gates. A bank's 512 read flops take 187 um2 of SDFHx1, 11% of a 20 by 84 um channel. The write registers sit at the
+channels' north ends or in the north band, where the longer wires also help hold. Tap cells must reach every
+channel row.
 
 ``u_credit_state`` sits in the north band near the ``cr_`` pins. The north band, about 41 um tall, holds
 ingress, admission, the free lists, the resequencer control and the credit engine. The south band holds the
@@ -546,6 +604,10 @@ trunks use M5 and M6 with double width and spacing.
      - Up to 25 ps
      -
 
+The first whole sign-off (``runs/signoff_first.rst``) measured clk_core at 46.1 ps of skew and 337.5 ps of
+insertion at SS, with the means of the clk_core and clk_cfg sinks 8.5 ps apart, and every domain passed skew
+and insertion at every corner.
+
 The macros hang on the clk_core register tree up to 25 ps early. Every fakeram input needs 50 ps of hold, and
 with the 8 ps hold uncertainty 58 ps must be covered. The early clock covers 25 ps, and about one hold buffer a
 macro input (an HB cell, which the platform's default dont-use list bars and the flow frees) covers the rest.
@@ -577,7 +639,8 @@ four causes by ``scripts/hold_buffer_report.py``, and the first estimate is:
      - 520 to 690
      - Against 780, so the budget is tight
 
-These figures are estimates, and the report's figures from the routed design replace them.
+These figures were estimates. The report on the routed design of the first whole sign-off gives 4,814 hold
+buffers of 314.7 um2, 3.3% of the 9,419.7 um2 of standard cells (``runs/signoff_first.rst``).
 
 Scan and clock gating
 ---------------------
@@ -633,13 +696,22 @@ Size
      - About 47,000 to 52,000
 
 Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers. SLVT comes only from timing repair
-and stays under 25% of the cells. The ``cells`` setting of the limits is a ceiling at twice the estimate,
-because synthesis settings alone move the count by half. The 50,000 figure is held by the class count and by
-the placed-cell count that the project reports.
+and stays under 25% of the cells.
+
+The table above is the estimate that the plan started from. The routed design is larger: the RTL of commit
+ff6de5e gave 48,886 cells after synthesis and 61,116 placed cells after routing (``runs/signoff_first.rst``).
+About 9,400 of the placed cells are inverters beside flops whose scan cell has only an inverted output, and
+4,814 are hold buffers. The planned size is therefore about 61,000 placed cells at six classes. No logic is
+added to reach a figure and none is cut to meet one. The ``cells`` setting of the limits, 100,000, is a ceiling
+well above this size, because synthesis settings alone move the count by half.
+
+Class count
+~~~~~~~~~~~
 
 The class count is NUM_CLASSES = 6 in ``rtl/ers_pkg.sv``. It was set from the first synthesis (the RTL of
 commit 5e6973c) within 6 to 8, the range this architecture supports inside the accepted 6 to 12, as the count
-that comes nearest 50,000 placed cells. No logic is added to reach the figure.
+that came nearest the 50,000 placed cells first planned. Six is also the least count the specification accepts,
+so the class count cannot bring the block lower.
 
 .. list-table::
    :header-rows: 1
@@ -665,14 +737,20 @@ that comes nearest 50,000 placed cells. No logic is added to reach the figure.
      - 6
      - 47,417
      - 52,544
+   * - First whole sign-off (ff6de5e)
+     - 6
+     - 48,886
+     - 61,116
 
-Placed cells are the standard cells of the global placement without taps. The RTL had grown between the first
-synthesis and the class count change, so the two rows at six classes differ. At six classes the block lies 5%
-above 50,000 and above the band of 47,000 to 52,000, and six is the least count the architecture accepts.
+Placed cells are the standard cells without taps, at global placement in the first rows and after routing in
+the last. The RTL grew between the first synthesis and the first whole sign-off, so the rows at six classes
+differ.
 
 The rx_cls field keeps three bits, and a packet of class 6 or 7 is discarded at ingress (``interface.rst``).
 The memories keep their full size: the resequencer state still holds 256 records addressed by {source, class}
 and the credit state 128 words.
+
+RTL freeze: commit to be named.
 
 Margins
 -------
@@ -695,10 +773,14 @@ Margins
      - 8 core cycles (7.1 ns) to the FIFO and 6 clk_fab cycles (6.0 ns) to the pins
    * - Credit FIFO, 44% read margin
      - 0.5625 G entries/s written against 1.0 G/s read
-   * - Macro row, 30.9 um spare
-     - 249 um core width less the 218.1 um row
-   * - Hold buffers, 90 to 260 um2
-     - 780 um2 budget less the 520 to 690 um2 estimate
+   * - Macro row, 33.8 um spare
+     - 251.856 um core width less the 218.1 um row
+   * - Hold buffers, 627 um2
+     - 10% of the routed 9,419.7 um2 of cells (942 um2) less the 314.7 um2 measured
+   * - Register skew, 33.9 ps
+     - 80 ps limit less the 46.1 ps of clk_core at SS
+   * - Clock insertion, 12.5 ps
+     - 350 ps limit less the 337.5 ps of clk_core at SS
    * - Static drop, 21 mV
      - 3% of 0.7 V per rail
 
