@@ -4,11 +4,12 @@ Tunja-ERS design review
 The plan was reviewed before design work by working concrete cases through it: traffic at line rate, limits,
 errors and resets, and the timing, area and clock budgets. Every finding below comes with the case that fails,
 its severity, the change made to the plan (or the reason for none) and the testbench run or script that shows
-the result. A second reading of the corrected plan followed and is listed after the first.
+the result. A second reading of the corrected plan followed and is listed after the first. The protocol models'
+counterexamples that changed a rule come last.
 
 Rows name the testbench runs by their plusargs (``test=workload`` and so on), the protocol models by ``make
-model`` and the project's checks by their scripts. The rules themselves are in ``interface.rst`` and
-``plan.rst``.
+model``, the project's checks by their scripts and the first whole sign-off by ``runs/signoff_first.rst``. The
+rules themselves are in ``interface.rst`` and ``plan.rst``.
 
 Findings
 --------
@@ -69,9 +70,12 @@ Findings
        wrapped after 58 us.
      - Serious
      - A pending bit and a two-bit age per record in flops, advanced by a tick from GAP_TIMEOUT. An expiry
-       takes two state-memory cycles with ``rx_ready`` low.
+       is decided two cycles ahead of its state-memory read, holds ``rx_ready`` low in the cycle before the
+       read and in the read cycle, and may run in the middle of another VC's packet.
      - ``test=reorder`` (one lost packet on a lossless VC under full 64-byte load from other sources, skip
-       within the expiry bound)
+       within the expiry bound, and two gaps due together while a 9,000-byte packet of one VC is open). The
+       first whole sign-off stopped this run at core cycle 27709, where an expiry waited behind another VC's
+       open packet, which led to running expiries inside other VCs' packets.
    * - R7
      - A core reset cleared the epoch to its old value, and two fab resets in a row brought it back to the old
        value, so stale packets returned credits on top of the new grants.
@@ -101,7 +105,8 @@ Findings
      - Macros at most 25 ps early, a 50 ps register skew target, skew measured with the macro clock pins, and
        about one hold buffer a macro input with HB cells allowed.
      - ``scripts/clock_report.py`` (skew per domain with macro pins), ``scripts/hold_buffer_report.py``
-       (macro-pin cause)
+       (macro-pin cause). First whole sign-off: clk_core skew 46.1 ps at SS, 4,814 hold buffers of 314.7 um2,
+       3.3% of the cell area.
    * - R11
      - scan_clk entered on the south edge. Its 163 um climb, 84 um of it over macros without a buffer, added
        about 100 ps, so shift-mode insertion reached about 400 ps, and the clk_fab tree was not balanced with
@@ -109,27 +114,36 @@ Findings
      - Serious
      - scan_clk enters on the north edge with taps of equal length to the three clock muxes, and all three
        functional trees are built to one insertion target.
-     - ``scripts/clock_report.py`` (insertion and skew in shift mode)
+     - ``scripts/clock_report.py`` (insertion and skew in shift mode). First whole sign-off: clk_core insertion
+       337.5 ps at SS against the 350 ps limit, clk_core and clk_cfg means 8.5 ps apart, every domain within
+       skew and insertion at every corner. The report's completeness item failed on one reset synchronizer's
+       first stage, which had no latency in the func mode.
    * - R12
      - In 12 um channels the 1,034 scan flops used 56% of the rows before hold buffers, which raised it to 66
        to 79%, and short rows could get no tap cells.
      - Moderate
      - 20 um channels holding only the read registers, write registers at the channels' north ends or in the
        north band, and tap cells checked in the channel rows.
-     - ``scripts/check_floorplan.py`` (channel widths and taps), placed utilisation of each channel
+     - ``scripts/check_floorplan.py`` (channel widths and taps), placed utilisation of each channel. The
+       first whole sign-off passed its placement check (legal placement, taps where the kit needs them).
    * - R13
      - The outline was sized before the scan swap. Swapping 11,200 flops to SDFHx1 adds about 816 um2, so
        placed utilisation started at 53.7%.
      - Moderate
-     - The outline is sized from the scan-swapped cells, about 249 by 166 um.
-     - ``scripts/check_floorplan.py`` (utilisation at the floorplan)
+     - The outline is sized from the scan-swapped cells. At 52% it is a core of 251.856 x 166.320 um in a die
+       of 256.176 x 170.640 um, which joins the limits at RTL freeze.
+     - ``scripts/check_floorplan.py`` (utilisation at the floorplan). The first whole sign-off ran on this
+       outline.
    * - R14
      - The limit ``cells = 100000`` allows three times the planned size, because sign-off accepts 1.5 times the
        setting at synthesis.
      - Moderate
-     - No change. The setting is a ceiling at twice the estimate, because synthesis settings alone move the
-       count by half. The 50,000 figure is held by the class count and by the placed-cell count reported.
-     - Cell count of the first synthesis and placed-cell count, recorded in ``runs/``
+     - No change to the setting, which stays a ceiling because synthesis settings alone move the count by
+       half. The planned size is corrected to about 61,000 placed cells at six classes, the least class count
+       accepted, with nothing padded or cut.
+     - First synthesis (45,732, 47,955 and 50,898 cells at six, seven and eight classes). First whole
+       sign-off at commit ff6de5e: 48,886 cells after synthesis and 61,116 placed cells after routing, about
+       9,400 of them inverters beside scan flops and 4,814 hold buffers.
 
 Second reading
 --------------
@@ -147,8 +161,8 @@ Second reading
      - A gap expiry during a packet of the same VC was undone by that packet's EOP write of the record, so the
        held packets were released twice.
      - Fixed
-     - An expiry never acts on a VC whose packet is between SOP and EOP, and it takes two state-memory cycles
-       with ``rx_ready`` low.
+     - An expiry never acts on a VC whose packet is between SOP and EOP, nor on the VC of an SOP in the input
+       buffer or at the pins. It holds ``rx_ready`` low for exactly two cycles, before and at its read.
      - ``test=reorder`` (expiry due in the middle of a packet of that VC), ``make model`` (resequencer
        pipeline model)
    * - S2
@@ -185,3 +199,71 @@ Second reading
      - Every packet that arrives during the resync window, which lasts at least the flight time, is marked old
        whatever its epoch and returns no credit.
      - ``test=resets`` (all three resets with old-epoch packets in flight), ``make model``
+
+Protocol models
+---------------
+
+The credit and resequencer models of ``make model`` (``protocol.rst``) gave these counterexamples, each of which
+changed a rule. The covering cases are those of ``test=reorder`` and ``test=resets`` in ``verification.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 33 22
+
+   * - Row
+     - Failing case
+     - Outcome
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The expiry decision looked only at the packet open in the resequencer. The SOP that fills the gap,
+       transferred at the pins in the cycle of the decision, opened the record a cycle later, so the expiry
+       either acted on an open packet and released the held packets twice, or gave up the two low cycles of
+       ``rx_ready`` it had already taken.
+     - Fixed
+     - The decision also leaves out the VC of an SOP in the input buffer and of an SOP transferred at the
+       pins in that cycle.
+     - ``test=reorder``, the SOP that fills a gap sent at every offset from 24 to 72 cycles with GAP_TIMEOUT
+       16 (``expiry_meets_sop``)
+   * - P2
+     - ``rx_ready`` comes from a register and the resequencer acts on a beat a cycle after its transfer, so
+       low cycles placed on the read and write let a beat reach the state memory in the expiry's read cycle.
+       An expiry with one low cycle failed in the same way.
+     - Fixed
+     - ``rx_ready`` is low for exactly two consecutive cycles per expiry, the cycle before the read and the
+       read cycle. Expiries due together take two cycles each.
+     - ``test=reorder``, ``rx_ready`` low only in pairs that come with a SKIPPED increment
+       (``expiry_meets_sop``) and two gaps due together during an open 9,000-byte packet
+       (``expiry_two_due``)
+   * - P3
+     - An append that linked the packet first and read its tail afterwards kept its list entry after the packet
+       had left, so the list pointed at a unit that a new packet could take.
+     - Fixed
+     - A held release reads first and writes the class queue's tail entry last, and the write removes it from
+       the release queue.
+     - ``test=reorder``, a release followed at once by appends of the same class
+       (``release_then_in_order``)
+   * - P4
+     - A second packet with a number already held took the held position, and the first packet's units never
+       left the buffer.
+     - Fixed
+     - A packet whose number is already held or marked is dropped as a late duplicate, counted in LATE, with
+       its credits returned on lane 1.
+     - ``test=reorder``, duplicates of a held number, one in each of the eight window slots
+       (``duplicate_of_held``)
+   * - P5
+     - A resync window exactly as long as the resync delivery plus the packet flight let an old-epoch packet
+       arrive in the cycle the window closed, and it returned credits in the new epoch.
+     - Fixed
+     - FLIGHT_TIME counts from the resync entry's write into the credit FIFO and must be strictly larger than
+       the time to the pins (up to 6 clk_fab cycles), the resync delivery and the packet flight together.
+     - ``test=resets``, an old-epoch lossless packet whose SOP arrives 16 cycles before FLIGHT_TIME ends after a
+       core reset (``resync_flight_edge``)
+   * - P6
+     - The list of pending appends had no size in the model. With every 64-byte packet held and released, the
+       appends need every link slot left, so the list could grow toward 512 packets.
+     - Fixed
+     - A release queue of 20 entries, with ``rx_ready`` held low while it is short of room, so it never holds
+       more than 20 entries.
+     - No bench case fills the queue. ``test=reorder`` releases a full window of 96-byte packets while other
+       VCs stream, with no ingress stall.
