@@ -38,8 +38,7 @@ Data flow
 Packets move from north to south, and the pass-through moves from west to east.
 
 #. Ingress registers ``rx_`` at the north pins into an input buffer of two beats and packs two beats into one
-   64-byte unit. The packet length
-   comes with SOP, so admission decides before the first unit is written.
+   64-byte unit. The packet length comes with SOP, so admission decides before the first unit is written.
 #. Admission compares the class occupancy with its dynamic threshold and keeps the lossless reserve. The free
    list picks a bank and a free unit for each unit of an admitted packet.
 #. The buffer writes the unit into its bank, and the link manager writes the unit's link entry.
