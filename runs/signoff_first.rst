@@ -77,3 +77,28 @@ but failed its completeness item because one reset synchronizer's first stage ha
 The hold-buffer report passed (4,814 buffers, 314.7 um2, 3.3% of 9,419.7 um2). The Vt mix passed with 6.6%
 SLVT. The scan shift and the four-state reset simulations passed. The bench figures failed, because the bench
 failed and prints no credit latency figure.
+
+Figures
+-------
+
+From the run's report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cells after synthesis (``synth_cells``)
+     - 48,886
+   * - Placed cells, no fill or tap (``placed_cells``)
+     - 61,116, of them 4,814 hold buffers and about 9,400 inverters beside scan flops, which have only an
+       inverted output
+   * - Die and core
+     - 256.176 x 170.640 um (43,713.9 um2), core 251.856 x 166.320 um (41,888.7 um2)
+   * - Standard-cell and macro area
+     - 9,419.7 um2 and 13,639.9 um2, utilization 55.4% after routing
+   * - Setup and hold slack
+     - +34.2 ps at SS, +6.6 ps hold at FF
+   * - Power and IR drop
+     - 99.7 mW on the workload, 2.08% drop
