@@ -142,8 +142,8 @@ Findings
        half. The planned size is corrected to about 61,000 placed cells at six classes, the least class count
        accepted, with nothing padded or cut.
      - First synthesis (45,732, 47,955 and 50,898 cells at six, seven and eight classes). First whole
-       sign-off at commit ff6de5e: 48,886 cells after synthesis and 61,116 placed cells after routing, about
-       9,400 of them inverters beside scan flops and 4,814 hold buffers.
+       sign-off at commit ff6de5e: 48,886 cells after synthesis and 61,116 placed cells after routing, with
+       9,920 single inverters (INVx1), most of them beside scan flops, and 4,814 hold buffers.
 
 Second reading
 --------------

@@ -92,8 +92,8 @@ From the run's report:
    * - Cells after synthesis (``synth_cells``)
      - 48,886
    * - Placed cells, no fill or tap (``placed_cells``)
-     - 61,116, of them 4,814 hold buffers and about 9,400 inverters beside scan flops, which have only an
-       inverted output
+     - 61,116, of them 4,814 hold buffers and 9,920 single inverters (INVx1), most
+       of them beside scan flops, which have only an inverted output
    * - Die and core
      - 256.176 x 170.640 um (43,713.9 um2), core 251.856 x 166.320 um (41,888.7 um2)
    * - Standard-cell and macro area
