@@ -52,9 +52,8 @@ for {set round 1} {$round <= $eco_rounds && ($setup_worst < $setup_margin || $ho
   global_route -start_incremental
   unset_dont_use $hold_buffers
   repair_timing -hold -hold_margin $hold_margin
-  repair_design -slew_margin $slew_margin
-  repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_buffers
+  repair_design -slew_margin $slew_margin
   unset_dont_use $repair_flavor_cells
   set_dont_use $small_cells
   repair_timing -setup -setup_margin $setup_margin

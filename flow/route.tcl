@@ -34,12 +34,11 @@ repair_timing -setup -setup_margin $setup_margin
 set_dont_use $repair_flavor_cells
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
-
-# Hold buffers are weak, and one that drives a long net can pass the slew limit at SS:
-# repair slew with a margin, then hold again for what that took
-repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers
+
+# Hold buffers are weak, and one that drives a long net can pass the slew limit at SS. Slew
+# is repaired with a margin, and what that costs hold is left to the ECO on extracted wires.
+repair_design -slew_margin $slew_margin
 buffer_bare_inputs $port_buffer $unbuffered_ports
 keep_in_regions
 detailed_placement

@@ -21,8 +21,7 @@ set layer_adjustments {
 set setup_margin 10
 set hold_margin 3
 
-# Share of each slew limit kept in hand after hold repair, in percent. 10% resized so many
-# cells that hold repair then added about 2,000 more buffers; only pins at the limit need it.
+# Share of each slew limit kept in hand when slew is repaired after hold repair, in percent
 set slew_margin 3
 
 # Detailed routing starts only within these slacks at global route, in ps
