@@ -169,14 +169,18 @@ Runs
      - Drops, lossless never dropped
    * - ``test=passthrough``
      - All-ones, all-zeros, walking one and walking zero, then random data with light traffic and a fab reset.
-       The pass-through check itself runs in every run.
+       The pass-through check itself runs in every run. At the end of the run, with a packet held on
+       ``tx_``, the functional clocks stop high, all three reset pins go low with ``scan_mode`` and
+       ``scan_en`` at 1, and three ``scan_clk`` edges must bring ``tx_valid``, ``rx_ready``, the AXI4-Lite
+       ready outputs and ``pt_out_data`` to 0. The block then leaves shift mode under all three resets and
+       must reach its initial grants and credits at rest again.
      - Pass-through bound
 
 Coverage and mutants
 --------------------
 
 You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants``. The twelve
-runs together take 4.5 s in Verilator, well inside the 40 s budget, and every run passes on the present RTL.
+runs together take 4.3 s in Verilator, well inside the 40 s budget, and every run passes on the present RTL.
 No coverage exclusion is needed.
 
 .. list-table::
@@ -185,7 +189,7 @@ No coverage exclusion is needed.
 
    * - Figure
      - Bar
-     - Before the new cases
+     - Before the shift-mode check
      - Now
    * - Lines
      - 90 %
@@ -197,8 +201,8 @@ No coverage exclusion is needed.
      - 97.9 % (605 of 618)
    * - Mutants, all modules
      - 26 of 30
-     - 22 of 30
      - 25 of 30
+     - 26 of 30
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20
@@ -206,7 +210,9 @@ No coverage exclusion is needed.
 
 The late duplicate ahead of the waiting lossless packet catches a first-cycle flag of admission that was
 inverted, the eight held duplicates catch a held bit lost from one window slot, and the overflow of 16
-numbers catches a skip count that ignores bit 4. These survive:
+numbers catches a skip count that ignores bit 4. The shift-mode ending of ``test=passthrough`` catches a
+core clock mux whose select is stuck at the functional clock (13), because ``rx_ready`` and ``tx_valid`` then
+see no ``scan_clk`` edge while clk_core is held high. These survive:
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +223,6 @@ numbers catches a skip count that ignores bit 4. These survive:
    * - Reset synchronizer select stuck at functional (8)
      - It changes the reset only when the pin is low while the second stage is high, which the asynchronous
        clear never allows.
-   * - Core clock mux select stuck at functional (13)
-     - It shows only with ``scan_mode`` 1, where the specification defines no port behaviour, so no run
-       enters shift mode.
    * - Gap age kept when a new gap starts (26)
      - Every write that ends a gap moves E and restarts the age, and an expiry clears it, so the age is
        already 0. The new-gap case of ``test=reorder`` checks it anyway.
@@ -243,6 +246,7 @@ What is not checked
   the testbench checks the bound that the specification gives from the transfer on ``tx_``.
 * Which bank a unit goes to. Bank balance is seen only through throughput and through the nearly full buffer
   of ``test=admission``.
-* Scan shift, ``scan_out`` and the clock muxes, which other checks of the project cover.
+* Scan shift and ``scan_out``, which other checks of the project cover. Of the clock muxes, only the
+  selection of ``scan_clk`` in shift mode is checked.
 * Configuration changes of the lossless bit, RESERVE or CLASS_INIT_GRANT without a following reset, apart
   from the deliberate reserve change of the admission program.

@@ -64,6 +64,7 @@ module ers_tb;
   logic clk_cfg = 1'b0;
   logic clk_fab = 1'b0;
   logic scan_clk = 1'b0;
+  bit clocks_held = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
   logic rst_fab_n = 1'b0;
@@ -416,8 +417,8 @@ module ers_tb;
       #(real'(half) * core_period / 2.0 - $realtime);
       if (half % 2 == 1) begin
         clk_core = 1'b1;
-        clk_cfg = ~clk_cfg;
-      end else begin
+        if (!clocks_held) clk_cfg = ~clk_cfg;
+      end else if (!clocks_held) begin
         clk_core = 1'b0;
       end
     end
@@ -429,7 +430,7 @@ module ers_tb;
     forever begin
       clk_fab = 1'b1;
       #(fab_period / 2.0);
-      clk_fab = 1'b0;
+      if (!clocks_held) clk_fab = 1'b0;
       #(fab_period / 2.0);
     end
   end
@@ -2068,6 +2069,81 @@ module ers_tb;
     wait_grants(1'b1);
     repeat (500) @(posedge clk_fab);
     note($sformatf("%0d pass-through cycles compared", pt_checked));
+
+    shift_mode_resets();
+    repeat (500) @(posedge clk_fab);
+    traffic_on = 1'b0;
+    wait_quiet(QUIET_LIMIT);
+    check_credits_final();
+  endtask
+
+  // In shift mode every flop is clocked by scan_clk, so registers behind synchronous resets must take their
+  // reset values from scan_clk edges alone. The functional clocks are held high, because a clock mux that
+  // kept the functional input would then pass no scan edge at all.
+  task automatic shift_mode_resets();
+    int wait_cycles;
+    note("shift mode: scan_clk alone resets the core, cfg and fab registers");
+
+    // Hold a packet on tx
+    tx_pause = 1'b1;
+    traffic_queue_depth = 1;
+    traffic_on = 1'b1;
+    wait_cycles = 0;
+    while (tx_valid !== 1'b1 && wait_cycles < 2000) begin
+      @(posedge clk_core);
+      wait_cycles++;
+    end
+    traffic_on = 1'b0;
+    while (!source_idle()) @(posedge clk_core);
+    wait_cycles = 0;
+    while (rx_ready !== 1'b1 && wait_cycles < 2000) begin
+      @(posedge clk_core);
+      wait_cycles++;
+    end
+    if (tx_valid !== 1'b1 || rx_ready !== 1'b1 || cfg_awready !== 1'b1 || cfg_arready !== 1'b1 || pt_out_data == '0)
+      fail("outputs not in their idle state before shift mode");
+
+    // Stop the functional clocks high
+    @(posedge clk_cfg);
+    clocks_held = 1'b1;
+    #(2.0 * fab_period);
+
+    // Assert every reset pin and enter shift mode between scan edges
+    @(negedge scan_clk);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_fab_n = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #1.0;
+    if (tx_valid !== 1'b1 || rx_ready !== 1'b1 || cfg_awready !== 1'b1 || pt_out_data == '0)
+      fail("registers reset before any scan_clk edge");
+
+    // Clock the resets in with scan_clk
+    repeat (3) @(posedge scan_clk);
+    #1.0;
+    if (tx_valid !== 1'b0) fail("tx_valid not 0 after scan_clk edges in shift mode with rst_core_n low");
+    if (rx_ready !== 1'b0) fail("rx_ready not 0 after scan_clk edges in shift mode with rst_core_n low");
+    if (cfg_awready !== 1'b0 || cfg_arready !== 1'b0)
+      fail("AXI4-Lite ready outputs not 0 after scan_clk edges in shift mode with rst_cfg_n low");
+    if (pt_out_data !== '0) fail("pt_out_data not 0 after scan_clk edges in shift mode with rst_fab_n low");
+    if (cr_grant_valid !== 1'b0 || cr_drop_valid !== 1'b0 || cr_resync !== 1'b0)
+      fail("cr_ valid outputs not 0 after scan_clk edges in shift mode with rst_fab_n low");
+    note("shift mode resets seen on tx, rx, AXI4-Lite and pass-through outputs");
+
+    // Leave shift mode and restart under all three resets
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+
+    // Expect 0 from the pass-through until the fab reset ends, because scan_clk already reset both registers
+    foreach (pt_reset_edge[i]) pt_reset_edge[i] = 1'b1;
+    clocks_held = 1'b0;
+    apply_reset(1'b1, 1'b1, 1'b1, 10);
+    tx_pause = 1'b0;
+    traffic_queue_depth = 2;
+    traffic_on = 1'b1;
+    wait_grants(1'b1);
   endtask
 
 
