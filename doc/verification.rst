@@ -232,7 +232,9 @@ see no ``scan_clk`` edge while clk_core is held high. These survive:
    * - Expiry guards for records written two and three cycles before (30, 105)
      - No run places a record write in exactly those cycles before an expiry decision of the same VC.
    * - Credit memory sweep ended after the first word (92)
-     - Not yet answered.
+     - The initial grants rewrite both records of every credit word in VC order, before any unit of that VC
+       can be freed, so the words that the sweep skips are never read. The resync waits for the core to be
+       ready, which takes longer than the sweep, so its timing does not move either.
 
 What is not checked
 -------------------
