@@ -20,7 +20,7 @@ test-model:
 
 # Specification checks of the sources and the bench
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(PLACE_DIR)/ers.odb
