@@ -62,13 +62,13 @@ proc fix_cell {inst x y} {
 
 # Buffer every port that switches, so that no port meets logic directly. Clock ports drive
 # their mux alone. scan_in and scan_en are held by case analysis in func and switch in shift,
-# so they get their buffers by hand.
+# so they get their buffers by hand. Each scan_in feeds the first scan input of its chain
+# with no logic between, so its buffer is a delay cell: sign-off read the hold of that hop
+# 9 ps worse than the router at FF, and missed it by 0.9 ps.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port [get_ports -quiet {scan_in* scan_en}] {
-  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-  if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
-    insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $port_buffer
-  }
+  set cell [expr {[string match scan_in* [get_full_name $port]] ? $scan_input_buffer : $port_buffer}]
+  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $cell
 }
 
 # Stand each port buffer on the cell it serves, so that it is legalized beside that cell, also
@@ -81,7 +81,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
-    if {[[$buffer getMaster] getName] ne $port_buffer} {
+    if {[[$buffer getMaster] getName] ni [list $port_buffer $scan_input_buffer]} {
       continue
     }
     set other [[$buffer findITerm [expr {[$iterm isInputSignal] ? "Y" : "A"}]] getNet]

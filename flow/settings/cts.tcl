@@ -27,6 +27,7 @@ set mean_tolerance 12
 # Buffer on every port that switches. The functional clock ports drive their muxes alone,
 # scan_clk has a buffer of its own, and scan_mode is held in both modes.
 set port_buffer BUFx2_ASAP7_75t_R
+set scan_input_buffer HB2xp67_ASAP7_75t_R
 set unbuffered_ports {clk_core clk_cfg clk_fab scan_clk scan_mode}
 
 # Buffer that pads a short tree at its root
