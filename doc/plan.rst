@@ -749,7 +749,10 @@ The rx_cls field keeps three bits, and a packet of class 6 or 7 is discarded at 
 The memories keep their full size: the resequencer state still holds 256 records addressed by {source, class}
 and the credit state 128 words.
 
-RTL freeze: commit to be named.
+The RTL is frozen at commit 29e0193. From then on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message. The whole sign-off at that RTL (``runs/signoff_final.rst``) gave
+the same outline, 251.856 x 166.320 um of core in a die of 256.176 x 170.640 um (43,713.9 um2), and 61,616
+placed cells.
 
 Margins
 -------
