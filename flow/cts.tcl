@@ -66,10 +66,12 @@ proc fix_cell {inst x y} {
 # with no logic between, so its buffer is a delay cell: sign-off read the hold of that hop
 # 9 ps worse than the router at FF, and missed it by 0.9 ps.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+unset_dont_use $scan_input_buffer
 foreach port [get_ports -quiet {scan_in* scan_en}] {
   set cell [expr {[string match scan_in* [get_full_name $port]] ? $scan_input_buffer : $port_buffer}]
   insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $cell
 }
+set_dont_use $scan_input_buffer
 
 # Stand each port buffer on the cell it serves, so that it is legalized beside that cell, also
 # inside the edge columns, and not at the die edge
@@ -323,7 +325,7 @@ keep_in_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement
-report_clock_spread "cts: repaired"
+report_clock_spread "cts: repaired, latest of both modes"
 
 # Write the database and the reports
 write_db $stage_dir/ers.odb
