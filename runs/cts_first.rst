@@ -55,6 +55,15 @@ The tree builder reports 334 to 352 ps of insertion for clk_core before the muxe
 input buffers come out, over the 280 ps of the plan but within the 350 ps limit.
 The means of the three trees lie within 13 ps of each other (the limit is 40).
 
+Later runs
+----------
+
+The sign-off runs of ``runs/signoff_layout.rst`` added a buffer on every port, one
+under the scan_clk pin from which the three taps are measured (5.93 to 6.08 um), and
+delay cells on the scan inputs. The stage then ends at +12.8 ps of setup at SS and
++8.0 ps of hold, with 2,753 hold buffers (190 um2) and 9.2% SLVT, and the legal tree
+holds clk_core at 316 to 379 ps around a mean of 332 ps.
+
 Open
 ----
 

@@ -60,3 +60,9 @@ share of cell area               4.4%              4.0%
 SLVT share of cells              15.7%             15.9%
 router violations                9                 9
 ================================ ================= =================
+
+The route as it stands after the sign-off runs (port buffers, slew repair after hold
+repair) ends at +15.6 ps of setup and +7.8 ps of hold with 5,618 hold buffers, and the
+ECO then pads hold to 9.5 ps with 8,164 buffers in all (515 um2, 5.3% of the cell
+area). Global routing still ends with 387 edges over the adjusted capacity, all with
+free tracks, and detailed routing with the same 9 markers.

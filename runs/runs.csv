@@ -12,10 +12,12 @@ place_rtl_6_claim,global placement,-151.5,-9054.8,,0.096,,
 place_rtl_6_tails,global placement,-110.3,-59049.9,,,,
 place_rtl_6,global placement,-13.6,-16.6,,0.098,,22614
 signoff_first,signoff (ff6de5e),34.2,0.0,6.6,,1,23059.6
-cts_first,clock tree and repair,20.6,0.0,8.1,,,23226
-route_first,detailed route,33.2,0.0,8.3,0,9,23405
+cts_first,clock tree and repair,12.8,0.0,8.0,,,23188
+route_first,detailed route,15.6,0.0,7.8,0,9,23416
+eco_first,routed ECO and fill,15.2,0.0,9.5,,9,23555
 signoff_layout_1,signoff,37.7,0.0,6.6,,1,
 signoff_layout_2,signoff,26.9,0.0,2.5,,1,
 signoff_layout_3,signoff,38.0,0.0,5.9,,1,23572
 signoff_layout_4,signoff,37.3,0.0,-0.9,,1,23405
 signoff_final,signoff (b9fdf41),27.2,0.0,9.2,,1,23036.0
+signoff_layout_5,signoff,18.3,0.0,8.6,,1,23555
