@@ -19,9 +19,7 @@ set sink_cluster_diameter 40
 # Options of the layout tool for the tree, which its hook adds to
 set clock_tree_options {}
 
-# Insertion, in ps at SS: the plan, the limit, and how close the three means are brought
-set insertion_target 280
-set insertion_limit 350
+# The three trees' mean arrivals are brought within this much of the latest, in ps
 set mean_tolerance 12
 
 # Buffer on every port that switches. The functional clock ports drive their muxes alone,
