@@ -101,3 +101,18 @@ min = 1000.0
 [[goal]]
 figure = "bench_egress_beats_per_kcycle"
 min = 1000.0
+
+# Credit loop: a credit reaches the clk_fab FIFO within 8 clk_core cycles of the dequeue that
+# frees it and the cr_ pins within 6 more clk_fab cycles, 8 x 0.8889 + 6 x 1.0 ns, as the
+# longest time that any run of the bench prints on its 'FIGURE credit_grant_ns' line
+[[goal]]
+figure = "bench_max_credit_grant_ns"
+max = 13.11
+
+# Outline at RTL freeze: a 1.5:1 rectangle sized for 52% utilization of the standard cells
+# (flops swapped to scan flops) and the macros gives a die of 256.176 x 170.640 um,
+# 43,713.9 um2; the band is one placement-grid step of width or height either way
+[[goal]]
+figure = "die_area_um2"
+min = 43050.0
+max = 44380.0
