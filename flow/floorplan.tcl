@@ -84,14 +84,36 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Macro row across the middle, west to east
+# Height of each macro column. The upper macro of a stacked column stands on the next step of
+# eight rows above the lower one's top, where the row and M4 track grids meet, so its pins stay
+# on tracks and the lower one's top pins get free space around them.
+set column_heights {}
+foreach column $macro_row {
+  if {$column eq "channel"} {
+    continue
+  }
+  set height 0.0
+  foreach macro $column {
+    lassign $macro name master orientation
+    if {$height > 0} {
+      set height [expr {[snap [expr {$height + $row_step - 0.001}] $row_step]}]
+    }
+    set height [expr {$height + [[$db findMaster $master] getHeight] / double($dbu)}]
+  }
+  lappend column_heights $height
+}
+set macro_row_height [tcl::mathfunc::max {*}$column_heights]
+
+# Macro row across the middle, west to east. A column that follows another abuts it back to
+# back, with no gap where the two obstructions would break the spacing rule, and each channel
+# ends on a column step, so the macro east of it starts on the grid.
 set row_y [expr {$core_y0 + [snap [expr {($core_height - $macro_row_height) / 2}] $row_step]}]
 set x [expr {$core_x0 + [snap $west_column $column_step]}]
 set channels {}
 foreach column $macro_row {
   if {$column eq "channel"} {
     set channel_x0 $x
-    set x [expr {$x + [snap $channel_width $column_step]}]
+    set x [expr {[snap [expr {$x + $channel_width + $column_step - 0.001}] $column_step]}]
     lappend channels [list $channel_x0 $x]
     continue
   }
@@ -100,12 +122,15 @@ foreach column $macro_row {
   foreach macro $column {
     lassign $macro name master orientation
     set inst [find_macro $name $master]
+    if {$y > $row_y} {
+      set y [expr {$row_y + [snap [expr {$y - $row_y + $row_step - 0.001}] $row_step]}]
+    }
     put_macro $inst $x $y $orientation
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set column_width [expr {max($column_width, $width)}]
     set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
   }
-  set x [expr {$x + [snap [expr {$column_width + $column_step - 0.001}] $column_step]}]
+  set x [expr {$x + $column_width}]
 }
 set east_column [expr {$core_x1 - $x}]
 puts [format "floorplan: macro row %.3f to %.3f um, west column %.3f um, east column %.3f um" \

@@ -37,6 +37,7 @@ MACRO_ROW = [
 CREDIT_MEMORY = "u_credit_state"
 ROW_HEIGHT = 84.0
 ROW_STEP = 2.16
+ROW = 0.27
 CHANNEL_WIDTH = 20.0
 CHANNEL_TOLERANCE = 1.0
 MACRO_HALO = 2.0
@@ -137,25 +138,28 @@ def check_macros(report, layout, masters):
     names = " | ".join("/".join(column) for column in columns)
     report.check("macro order", ordered, f"west to east {names}" + ("" if ordered else " is not the order placed"))
 
-    # One row across the middle, the link memories stacked in one column
+    # One row across the middle. The stacked link column may stand one row step taller than
+    # the others, for the gap between its memories.
     bottoms = {round(span[1], 3) for span in spans}
     tops = {round(span[3], 3) for span in spans}
     row_y0, row_y1 = min(bottoms), max(tops)
     middle = (core[1] + core[3]) / 2
     offset = (row_y0 + row_y1) / 2 - middle
-    one_row = len(bottoms) == 1 and len(tops) == 1 and abs(row_y1 - row_y0 - ROW_HEIGHT) < 0.01
+    one_row = len(bottoms) == 1 and ROW_HEIGHT - 0.01 < row_y1 - row_y0 <= ROW_HEIGHT + ROW_STEP + 0.01
     report.check("macro row", one_row and abs(offset) <= ROW_STEP,
                  f"bottoms at {sorted(bottoms)} um, tops at {sorted(tops)} um, {row_y1 - row_y0:.2f} um tall "
-                 f"(target {ROW_HEIGHT}), centre {offset:+.2f} um from the core's middle (within {ROW_STEP})")
-    stacked = []
+                 f"(target {ROW_HEIGHT} to {ROW_HEIGHT + ROW_STEP:.2f}), centre {offset:+.2f} um from the core's middle (within {ROW_STEP})")
     for column in columns:
         if len(column) > 1:
             boxes = sorted((macros[name][1] for name in column), key=lambda b: b[1])
             same_x = len({round(b[0], 3) for b in boxes}) == 1
-            abutting = all(abs(boxes[i][3] - boxes[i + 1][1]) < 0.01 for i in range(len(boxes) - 1))
-            stacked.append(("/".join(column), same_x and abutting))
-    for name, good in stacked:
-        report.check("stacked column", good, f"{name} {'share' if good else 'do not share'} one column and abut")
+            gaps = [boxes[i + 1][1] - boxes[i][3] for i in range(len(boxes) - 1)]
+            on_step = all(abs(((b[1] - row_y0) / ROW_STEP) - round((b[1] - row_y0) / ROW_STEP)) < 1e-3 for b in boxes)
+            good = same_x and on_step and all(ROW - 0.001 <= gap <= ROW_STEP + 0.001 for gap in gaps)
+            report.check("stacked column", good,
+                         f"{'/'.join(column)} {'share' if same_x else 'do not share'} one column, gaps "
+                         f"{', '.join(f'{gap:.3f}' for gap in gaps)} um (target {ROW} to {ROW_STEP}), "
+                         f"{'each' if on_step else 'not each'} on a row step from the row's bottom")
 
     # Channels and their keep-outs
     channels = {}

@@ -21,7 +21,6 @@ set macro_row {
 }
 # Bank 0 faces channel A from both sides, the link memories and the resequencer state face
 # channel B, and bank 1 faces channel C. Backs of macros abut, so no row is cut off between them.
-set macro_row_height 84.0
 set channel_width 20.0
 set west_column 16.2
 
