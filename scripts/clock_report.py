@@ -14,7 +14,8 @@ SKEW_LIMIT = 80.0
 INSERTION_LIMIT = 350.0
 CORE_CFG_LIMIT = 80.0
 
-# Plan targets, reported only
+# Plan targets, reported at SS only
+TARGET_CORNER = "SS"
 SKEW_TARGET = 50.0
 INSERTION_TARGET = 280.0
 MEANS_TARGET = 40.0
@@ -46,6 +47,16 @@ def read_table(lines, mode):
 
 def spread(values):
     return max(values) - min(values)
+
+
+def register_sinks(corner_arrivals, sinks, clock):
+    return [(latency, pin) for pin, (timed_clock, master, latency) in corner_arrivals.items()
+            if timed_clock == clock and pin in sinks and not master.startswith("fakeram")]
+
+
+def macro_sinks(corner_arrivals, sinks, clock):
+    return [(latency, pin) for pin, (timed_clock, master, latency) in corner_arrivals.items()
+            if timed_clock == clock and pin in sinks and master.startswith("fakeram")]
 
 
 def main():
@@ -81,32 +92,58 @@ def main():
                      f"{len(sinks)} sinks, {len(estimated)} of them end no hold check and take the latency of their clock net"
                      + (f"; {len(unreached)} without a latency, such as {unreached[0][2]}" if unreached else ""))
         rows = []
+        joint_rows = []
+        macro_pins = {}
+        extremes = []
         for corner in CORNERS:
             if corner not in arrivals:
                 raise CheckError(f"the func table has no arrivals at {corner}")
             means = {}
+            registers_by_clock = {}
             for clock in FUNCTIONAL_CLOCKS:
-                registers = [l for pin, (c, m, l) in arrivals[corner].items() if c == clock and pin in sinks and not m.startswith("fakeram")]
-                macros = [l for pin, (c, m, l) in arrivals[corner].items() if c == clock and pin in sinks and m.startswith("fakeram")]
-                values = registers + macros
+                registers = register_sinks(arrivals[corner], sinks, clock)
+                macros = macro_sinks(arrivals[corner], sinks, clock)
+                values = [latency for latency, _ in registers + macros]
                 if not values:
                     raise CheckError(f"{clock} has no sink at {corner}")
+                registers_by_clock[clock] = registers
+                for latency, pin in macros:
+                    macro_pins.setdefault(pin, {})[corner] = latency
                 means[clock] = statistics.fmean(values)
                 skew = spread(values)
                 insertion = max(values)
-                lead = statistics.fmean(registers) - statistics.fmean(macros) if macros and registers else None
+                lead = None
+                if registers and macros:
+                    lead = statistics.fmean(l for l, _ in registers) - statistics.fmean(l for l, _ in macros)
                 rows.append((corner, clock, len(registers), len(macros), min(values), insertion, skew, means[clock], lead))
                 report.check(f"{clock} {corner} skew", skew <= SKEW_LIMIT,
-                             f"{skew:.1f} ps over {len(values)} sinks (limit {SKEW_LIMIT:g}, target {SKEW_TARGET:g})")
+                             f"{skew:.1f} ps over {len(values)} sinks (limit {SKEW_LIMIT:g})")
                 report.check(f"{clock} {corner} insertion", insertion <= INSERTION_LIMIT,
-                             f"{insertion:.1f} ps at the latest sink (limit {INSERTION_LIMIT:g}, target {INSERTION_TARGET:g})")
-            core_cfg = abs(means["clk_core"] - means["clk_cfg"])
-            report.check(f"core-cfg {corner}", core_cfg <= CORE_CFG_LIMIT,
-                         f"means {means['clk_core']:.1f} and {means['clk_cfg']:.1f} ps, {core_cfg:.1f} apart (limit {CORE_CFG_LIMIT:g})")
-            report.note(f"{corner}: means of the three functional clocks lie {spread(list(means.values())):.1f} ps apart "
-                        f"(plan target {MEANS_TARGET:g})")
+                             f"{insertion:.1f} ps at the latest sink (limit {INSERTION_LIMIT:g})")
+                if corner == TARGET_CORNER:
+                    report.note(f"{clock} {corner} against the plan: skew {skew:.1f} ps (target {SKEW_TARGET:g}), "
+                                f"insertion {insertion:.1f} ps (target {INSERTION_TARGET:g})")
+                    if registers:
+                        extremes.append(("func", clock, min(registers), max(registers)))
+
+            # Core and cfg registers as one group, the macros apart because they lead on purpose
+            joint = registers_by_clock["clk_core"] + registers_by_clock["clk_cfg"]
+            if not joint:
+                raise CheckError(f"clk_core and clk_cfg have no register sink at {corner}")
+            earliest, latest = min(joint), max(joint)
+            joint_spread = latest[0] - earliest[0]
+            joint_rows.append((corner, len(joint), earliest, latest, joint_spread))
+            clock_of = {pin: sinks[pin][0] for _, pin in (earliest, latest)}
+            report.check(f"core-cfg {corner}", joint_spread <= CORE_CFG_LIMIT,
+                         f"{joint_spread:.1f} ps over {len(joint)} clk_core and clk_cfg register clock pins, from "
+                         f"{earliest[0]:.1f} ({clock_of[earliest[1]]} {earliest[1]}) to {latest[0]:.1f} ps "
+                         f"({clock_of[latest[1]]} {latest[1]}) (limit {CORE_CFG_LIMIT:g})")
+            report.note(f"{corner}: means of clk_core and clk_cfg lie {abs(means['clk_core'] - means['clk_cfg']):.1f} ps "
+                        f"apart, of the three functional clocks {spread(list(means.values())):.1f} ps"
+                        + (f" (plan target {MEANS_TARGET:g})" if corner == TARGET_CORNER else ""))
 
         # Scan clock in shift mode drives every flop and macro
+        functional_sinks = sinks
         sinks, arrivals, unreached, estimated = tables["shift"]
         report.check("shift sinks timed", not unreached,
                      f"{len(sinks)} sinks, {len(estimated)} of them end no hold check and take the latency of their clock net"
@@ -114,33 +151,70 @@ def main():
         for corner in CORNERS:
             if corner not in arrivals:
                 raise CheckError(f"the shift table has no arrivals at {corner}")
-            values = [l for pin, (c, m, l) in arrivals[corner].items() if c == SCAN_CLOCK and pin in sinks]
+            registers = register_sinks(arrivals[corner], sinks, SCAN_CLOCK)
+            macros = macro_sinks(arrivals[corner], sinks, SCAN_CLOCK)
+            values = [latency for latency, _ in registers + macros]
             if not values:
                 raise CheckError(f"{SCAN_CLOCK} has no sink at {corner}")
-            macros = [l for pin, (c, m, l) in arrivals[corner].items() if c == SCAN_CLOCK and pin in sinks and m.startswith("fakeram")]
-            rows.append((corner, SCAN_CLOCK, len(values) - len(macros), len(macros), min(values), max(values),
+            rows.append((corner, SCAN_CLOCK, len(registers), len(macros), min(values), max(values),
                          spread(values), statistics.fmean(values), None))
             report.check(f"{SCAN_CLOCK} {corner} spread", spread(values) <= SKEW_LIMIT,
                          f"{spread(values):.1f} ps over all {len(values)} sinks in shift mode (limit {SKEW_LIMIT:g})")
             report.check(f"{SCAN_CLOCK} {corner} insertion", max(values) <= INSERTION_LIMIT,
                          f"{max(values):.1f} ps at the latest sink (limit {INSERTION_LIMIT:g})")
+            if corner == TARGET_CORNER:
+                report.note(f"{SCAN_CLOCK} {corner} against the plan: spread {spread(values):.1f} ps (target "
+                            f"{SKEW_TARGET:g}), insertion {max(values):.1f} ps (target {INSERTION_TARGET:g})")
+
+                # Group the scan_clk registers by the functional clock that drives them in func mode
+                domains = {}
+                for latency, pin in registers:
+                    domain = functional_sinks[pin][0] if pin in functional_sinks else SCAN_CLOCK
+                    domains.setdefault(domain, []).append((latency, pin))
+                order = list(FUNCTIONAL_CLOCKS) + sorted(set(domains) - set(FUNCTIONAL_CLOCKS))
+                for domain in [name for name in order if name in domains]:
+                    extremes.append(("shift", domain, min(domains[domain]), max(domains[domain])))
 
         # Written report
         output = Path(args.output)
         output.parent.mkdir(parents=True, exist_ok=True)
-        with open(output, "w") as stream:
-            stream.write("Clock trees of ers\n\n")
-            stream.write(f"Database {database}, parasitics {args.spef}. Latencies are the late arrivals (SDC derates "
-                         "included) at register and macro clock pins; clock gates are left out.\n\n")
-            stream.write(f"{'corner':6} {'clock':9} {'registers':>9} {'macros':>6} {'earliest':>9} {'latest':>8} "
-                         f"{'skew':>7} {'mean':>7} {'macro lead':>10}\n")
-            for corner, clock, registers, macros, earliest, latest, skew, mean, lead in rows:
-                lead_text = f"{lead:10.1f}" if lead is not None else f"{'':10}"
-                stream.write(f"{corner:6} {clock:9} {registers:9d} {macros:6d} {earliest:9.1f} {latest:8.1f} "
-                             f"{skew:7.1f} {mean:7.1f} {lead_text}\n")
-            stream.write("\nTimes in ps. The macro lead is how far the macro clock pins arrive ahead of the mean of the "
-                         "registers (plan: up to 25 ps).\n\n")
-            stream.write("\n".join(report.lines) + "\n")
+        source = f"Tables {args.tables}" if args.tables else f"Database {database}, parasitics {args.spef}"
+        lines = ["Clock trees of ers", "",
+                 f"{source}. Latencies are the late arrivals (SDC derates included) at register and macro clock "
+                 "pins. Clock gates are left out.", "",
+                 f"{'corner':6} {'clock':9} {'registers':>9} {'macros':>6} {'earliest':>9} {'latest':>8} "
+                 f"{'skew':>7} {'mean':>7} {'macro lead':>10}"]
+        for corner, clock, registers, macros, earliest, latest, skew, mean, lead in rows:
+            lead_text = f"{lead:10.1f}" if lead is not None else f"{'':10}"
+            lines.append(f"{corner:6} {clock:9} {registers:9d} {macros:6d} {earliest:9.1f} {latest:8.1f} "
+                         f"{skew:7.1f} {mean:7.1f} {lead_text}")
+        lines += ["", "Times in ps. The macro lead is how far the macro clock pins arrive ahead of the mean of the "
+                  "registers (plan: up to 25 ps).", "",
+                  "The clk_core and clk_cfg registers together, func mode. The limit is on this spread, the latest "
+                  f"register clock pin less the earliest, {CORE_CFG_LIMIT:g} ps at each corner.", "",
+                  f"{'corner':6} {'registers':>9} {'earliest':>9} {'latest':>8} {'spread':>7}  latest and earliest pin"]
+        for corner, count, earliest, latest, joint_spread in joint_rows:
+            lines.append(f"{corner:6} {count:9d} {earliest[0]:9.1f} {latest[0]:8.1f} {joint_spread:7.1f}  "
+                         f"{latest[1]}, {earliest[1]}")
+        lines += ["", "Macro clock pins, func mode, left out of the spread above. Each column gives the arrival and, "
+                  "after the slash, how far it lies ahead of the earliest clk_core or clk_cfg register.", "",
+                  f"{'pin':52} " + " ".join(f"{corner:>14}" for corner in CORNERS)]
+        earliest_register = {corner: earliest[0] for corner, _, earliest, _, _ in joint_rows}
+        for pin in sorted(macro_pins):
+            cells = []
+            for corner in CORNERS:
+                latency = macro_pins[pin].get(corner)
+                cells.append(f"{'-':>14}" if latency is None
+                             else f"{latency:7.1f}/{earliest_register[corner] - latency:6.1f}")
+            lines.append(f"{pin:52} " + " ".join(cells))
+        branches = [f"{'mode':5} {'domain':9} {'earliest':>9}  {'pin':52} {'latest':>8}  pin"]
+        for mode, domain, earliest, latest in extremes:
+            branches.append(f"{mode:5} {domain:9} {earliest[0]:9.1f}  {earliest[1]:52} {latest[0]:8.1f}  {latest[1]}")
+        lines += ["", f"Earliest and latest register clock pin of each domain at {TARGET_CORNER}. In shift mode the "
+                  "scan_clk registers are grouped by their functional clock.", ""] + branches
+        for line in branches:
+            print(f"  {line}", flush=True)
+        output.write_text("\n".join(lines + [""] + report.lines) + "\n")
         report.progress(f"written {output}")
         return report.finish()
 

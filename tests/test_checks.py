@@ -63,6 +63,19 @@ def test_clock_bad_tables():
     assert status == 1
     assert {"func sinks timed", "clk_core SS skew", "clk_core SS insertion"} <= failed_items(output)
     assert "110.0 ps over 3 sinks" in output
+    assert "func  clk_core      270.0  core_a/CLK" in output
+
+
+# At FF each domain is within its skew and the means lie 56 ps apart, yet the registers
+# of the two spread over 95 ps. At TT the macro pin would stretch the spread to 85 ps.
+def test_clock_core_cfg_spread():
+    status, output = run("clock_report.py", "--tables", CASES / "clock_tables", "--output", "/dev/null")
+    assert status == 1
+    failed = failed_items(output)
+    assert {"core-cfg SS", "core-cfg FF"} <= failed
+    assert not {"clk_core FF skew", "clk_cfg FF skew", "core-cfg TT"} & failed
+    assert "core-cfg FF: 95.0 ps over 4 clk_core and clk_cfg register clock pins, from 105.0 (clk_cfg cfg_a/CLK)" in output
+    assert "core-cfg TT: 45.0 ps" in output
 
 
 def test_clock_unparsed_line(tmp_path):
