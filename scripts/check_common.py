@@ -9,6 +9,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# Hold buffers: the cells that hold repair names, and every HB delay cell
+HOLD_NAME_PATTERN = r"^hold[0-9]+$"
+HOLD_MASTER_PATTERN = r"^HB[0-9]"
+
+
 
 class CheckError(Exception):
     pass

@@ -1,35 +1,47 @@
 #!/usr/bin/env python3
 # Hold buffer report of the routed design
-"""Hold buffers of the routed design by mode, corner and cause, against 10% of the standard-cell area.
-
-A hold buffer is a cell that the hold repair added, which it names hold followed by a number, or any
-HB delay cell, which the flow frees for hold repair alone. Every hold buffer is counted once, under the
-mode and corner where the hold slack through it is smallest, because that scene set its need. Its cause
-follows the worst hold path through it in that scene, and the first rule that matches gives it:
-
-  macro pins     the path ends at an input pin of a macro
-  scan           the path ends at a scan input (SI), at a lockup latch or at scan_out
-  pass-through   the path starts at an input port or in the pass-through registers, or ends at an
-                 output port or in the pass-through registers (ports of every interface count here)
-  core-to-cfg    the path starts on clk_core and ends on clk_cfg, or the reverse
-  other          every other path, and a buffer on no timed hold path
-
-The budget is 10% of the standard-cell area, taps, fill and decap left out.
-"""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-from check_common import ROOT, CheckError, Report, number, run_guarded
+from check_common import HOLD_MASTER_PATTERN, HOLD_NAME_PATTERN, ROOT, CheckError, Report, number, run_guarded
 from layout_session import CORNERS, MODES, routed_inputs, run_table, saved_table
 
-HOLD_NAME_PATTERN = r"^hold[0-9]+$"
-HOLD_MASTER_PATTERN = r"^HB[0-9]"
 BUDGET_SHARE = 0.10
-CAUSES = ("macro pins", "scan", "pass-through", "core-to-cfg", "other")
-PASS_THROUGH = re.compile(r"(^|[./])u_passthrough[./]")
+NEED_SLACK = 0.0
+REPAIR_MARGIN = 8.0
+CAUSES = ("macro pins", "pass-through bus", "core-to-cfg", "scan", "other ports", "other")
+
+PASS_THROUGH_PORT = re.compile(r"^pt_(in|out)_data(\[\d+\])?$")
+PASS_THROUGH_REGISTER = re.compile(r"(^|[./])u_passthrough[./]")
+SCAN_PORT = re.compile(r"^scan_(in|out|en)(\[\d+\])?$")
+INTERFACE_PORT = re.compile(r"^(rx|tx|cr|cfg)_\w+(\[\d+\])?$")
+RESET_PORT = re.compile(r"^rst_(core|cfg|fab)_n$")
+
+RULES = """\
+A hold buffer is a cell that the hold repair added, which it names hold followed by a number, or any
+HB delay cell, which the flow frees for hold repair alone.
+
+A scene is a mode at a corner. A buffer is needed in a scene when the worst hold path through it there
+would fail without the hold buffers on it, that is when its slack less the delay of every hold buffer
+on the path is below 0 ps. A buffer needed in several scenes is counted in the column of each of them
+and once in the last column. In a scene's column its cause follows its worst hold path in that scene,
+by the first rule that matches:
+
+  macro pins        the path ends at an input pin of a macro
+  scan              the path ends at a scan input (SI) or scan enable (SE), at a lockup latch or at
+                    scan_out, or starts at scan_in or scan_en
+  pass-through bus  the path starts or ends at pt_in_data, pt_out_data or a pass-through register
+  core-to-cfg       the path starts on clk_core and ends on clk_cfg, or the reverse
+  other ports       the path starts or ends at a port of rx_, tx_, cr_ or cfg_
+  other             every other path, the reset ports included
+
+A path at any other port cannot be classified. The last column counts every hold buffer once, under
+the cause of the scene where its slack less that delay is smallest, whether a scene needs it or not.
+A buffer on no timed hold path in any scene cannot be classified. The budget is 10% of the
+standard-cell area, taps, fill and decap left out."""
 
 
 def read_table(lines, mode):
@@ -42,11 +54,11 @@ def read_table(lines, mode):
             buffers[words[1]] = (words[2], number(words[3], "area"))
         elif words[0] == "cells" and len(words) == 2:
             cell_area = number(words[1], "cell area")
-        elif words[0] == "path" and len(words) == 11 and words[1] == mode:
+        elif words[0] == "path" and len(words) == 13 and words[1] == mode:
             paths[(mode, words[2], words[3])] = {
-                "slack": number(words[4], "slack"),
-                "start": words[5], "start_clock": words[6], "start_master": words[7],
-                "end": words[8], "end_clock": words[9], "end_master": words[10],
+                "slack": number(words[4], "slack"), "pad": number(words[5], "pad"), "own": number(words[6], "delay"),
+                "start": words[7], "start_clock": words[8], "start_master": words[9],
+                "end": words[10], "end_clock": words[11], "end_master": words[12],
             }
         elif words[0] == "nopath" and len(words) == 4 and words[1] == mode:
             paths[(mode, words[2], words[3])] = None
@@ -57,25 +69,48 @@ def read_table(lines, mode):
     return buffers, cell_area, paths
 
 
+def ports_of(path):
+    ports = []
+    if path["start_master"] == "port":
+        ports.append(path["start"])
+    if path["end_master"] == "port":
+        ports.append(path["end"])
+    return ports
+
+
+# Cause of a hold path, or None where a port is none of the design's
 def cause_of(path):
-    if path is None:
-        return "other"
+    ports = ports_of(path)
     end_pin = path["end"].rsplit("/", 1)[-1]
     if path["end_master"].startswith("fakeram"):
         return "macro pins"
-    if (path["end_master"].startswith("SDF") and end_pin == "SI") or path["end_master"].startswith("DLL") \
-            or path["end"].startswith("scan_out"):
+    if (path["end_master"].startswith("SDF") and end_pin in ("SI", "SE")) or path["end_master"].startswith("DLL") \
+            or any(SCAN_PORT.match(port) for port in ports):
         return "scan"
-    if path["start_master"] == "port" or path["end_master"] == "port" \
-            or PASS_THROUGH.search(path["start"]) or PASS_THROUGH.search(path["end"]):
-        return "pass-through"
+    if any(PASS_THROUGH_PORT.match(port) for port in ports) \
+            or PASS_THROUGH_REGISTER.search(path["start"]) or PASS_THROUGH_REGISTER.search(path["end"]):
+        return "pass-through bus"
     if {path["start_clock"], path["end_clock"]} == {"clk_core", "clk_cfg"}:
         return "core-to-cfg"
-    return "other"
+    if any(INTERFACE_PORT.match(port) for port in ports):
+        return "other ports"
+    if all(RESET_PORT.match(port) for port in ports):
+        return "other"
+    return None
+
+
+def add(tallies, key, area):
+    entry = tallies.setdefault(key, [0, 0.0])
+    entry[0] += 1
+    entry[1] += area
+
+
+def cell(count, area):
+    return f"{count:6d} {area:7.1f}"
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Hold buffers by cause, mode and corner against 10% of the standard-cell area.")
     parser.add_argument("--database", default=ROOT / "build/final/ers.odb")
     parser.add_argument("--spef", default=ROOT / "build/final/ers_{corner}.spef",
                         help="SPEF, with {corner} where each corner has its own")
@@ -110,44 +145,78 @@ def main():
             paths.update(mode_paths)
         report.progress(f"{len(buffers)} hold buffers, {cell_area:.1f} um2 of standard cells")
 
-        # Binding scene and cause of each buffer
         scenes = [(mode, corner) for mode in MODES for corner in CORNERS]
         for mode, corner in scenes:
             missing = [name for name in buffers if (mode, corner, name) not in paths]
             if missing:
                 raise CheckError(f"no {mode} {corner} figure for {len(missing)} hold buffers, such as {missing[0]}")
-        table = {}
-        untimed = []
-        for name, (master, area) in buffers.items():
-            timed = [(paths[(mode, corner, name)]["slack"], mode, corner) for mode, corner in scenes
-                     if paths[(mode, corner, name)] is not None]
-            if timed:
-                slack, mode, corner = min(timed)
-                cause = cause_of(paths[(mode, corner, name)])
-            else:
-                mode, corner, cause = "none", "none", "other"
-                untimed.append(name)
-            count, total = table.get((mode, corner, cause), (0, 0.0))
-            table[(mode, corner, cause)] = (count + 1, total + area)
 
-        # Totals against the budget
-        buffer_area = sum(area for _, area in buffers.values())
-        budget = BUDGET_SHARE * cell_area
-        by_cause = {cause: sum(v[1] for k, v in table.items() if k[2] == cause) for cause in CAUSES}
-        lines = ["Hold buffers of ers", "", __doc__.split("\n", 2)[2].strip(), "",
-                 f"{'mode':6} {'corner':6} {'cause':13} {'count':>6} {'area um2':>9}"]
-        for (mode, corner, cause), (count, area) in sorted(table.items(), key=lambda item: (item[0][0], item[0][1], CAUSES.index(item[0][2]))):
-            lines.append(f"{mode:6} {corner:6} {cause:13} {count:6d} {area:9.2f}")
-        lines.append("")
+        # Scenes that need each buffer, with the cause there, and its cause overall
+        table = {}
+        totals = {}
+        summary = {}
+        at_margin = {}
+        unclassified = []
+        narrow = 0
+        mixed = 0
+        for name, (_, area) in buffers.items():
+            timed = [(paths[(mode, corner, name)], mode, corner) for mode, corner in scenes
+                     if paths[(mode, corner, name)] is not None]
+            causes = {(mode, corner): cause_of(path) for path, mode, corner in timed}
+            if not timed or None in causes.values():
+                unclassified.append(name)
+                continue
+            needs = [(mode, corner) for path, mode, corner in timed if path["slack"] - path["pad"] < NEED_SLACK]
+            for scene in needs:
+                add(table, (causes[scene], scene), area)
+            add(summary, "needed" if needs else "needed in no scene", area)
+            margin_needs = [(mode, corner) for path, mode, corner in timed if path["slack"] - path["pad"] < REPAIR_MARGIN]
+            for scene in margin_needs + ["all"] * bool(margin_needs):
+                add(at_margin, scene, area)
+            if len({causes[scene] for scene in needs}) > 1:
+                mixed += 1
+            if any(path["slack"] - path["own"] < NEED_SLACK for path, _, _ in timed):
+                narrow += 1
+            _, mode, corner = min(timed, key=lambda item: item[0]["slack"] - item[0]["pad"])
+            add(totals, causes[(mode, corner)], area)
+
+        # Table of causes by scene
+        width = 18
+        lines = ["Hold buffers of ers", "", RULES, "",
+                 " " * width + "".join(f"{mode + ' ' + corner:>15}" for mode, corner in scenes) + f"{'all scenes':>15}",
+                 " " * width + f" {'count':>6} {'um2':>7}" * (len(scenes) + 1)]
         for cause in CAUSES:
-            lines.append(f"{'all':6} {'all':6} {cause:13} {sum(v[0] for k, v in table.items() if k[2] == cause):6d} {by_cause[cause]:9.2f}")
-        lines.append(f"{'all':6} {'all':6} {'total':13} {len(buffers):6d} {buffer_area:9.2f}")
-        lines.append("")
-        lines.append(f"Budget {budget:.2f} um2: 10% of {cell_area:.2f} um2 of standard cells.")
-        if untimed:
-            lines.append(f"{len(untimed)} hold buffers lie on no timed hold path in any mode, such as {untimed[0]}.")
+            row = [cell(*table.get((cause, scene), (0, 0.0))) for scene in scenes]
+            row.append(cell(*totals.get(cause, (0, 0.0))))
+            lines.append(f"{cause:{width}}" + "".join(f" {text}" for text in row))
+        column_sums = [[sum(table.get((cause, scene), (0, 0.0))[index] for cause in CAUSES) for index in (0, 1)]
+                       for scene in scenes]
+        blank = " " * 14
+        lines.append(f"{'needed':{width}}" + "".join(f" {cell(*sums)}" for sums in column_sums)
+                     + f" {cell(*summary.get('needed', (0, 0.0)))}")
+        lines.append(f"{f'needed below {REPAIR_MARGIN:g} ps':{width}}"
+                     + "".join(f" {cell(*at_margin.get(scene, (0, 0.0)))}" for scene in scenes + ["all"]))
+        lines.append(f"{'needed in no scene':{width}}" + f" {blank}" * len(scenes)
+                     + f" {cell(*summary.get('needed in no scene', (0, 0.0)))}")
+        unclassified_area = sum(buffers[name][1] for name in unclassified)
+        if unclassified:
+            lines.append(f"{'unclassified':{width}}" + f" {blank}" * len(scenes)
+                         + f" {cell(len(unclassified), unclassified_area)}")
+        buffer_area = sum(area for _, area in buffers.values())
+        lines.append(f"{'total':{width}}" + f" {blank}" * len(scenes) + f" {cell(len(buffers), buffer_area)}")
+
+        budget = BUDGET_SHARE * cell_area
+        lines += ["", f"Budget {budget:.2f} um2: 10% of {cell_area:.2f} um2 of standard cells.",
+                  f"The row 'needed below {REPAIR_MARGIN:g} ps' counts the buffers that the rule would need if the "
+                  f"hold repair's margin of {REPAIR_MARGIN:g} ps stood in for 0 ps.",
+                  f"{mixed} buffers have different causes in the scenes that need them.",
+                  f"Taking out only its own delay, {narrow} buffers would fail a hold path in some scene."]
         for line in lines[4:]:
             print(f"  {line}", flush=True)
+        report.check("hold buffers classified", not unclassified,
+                     f"{len(buffers) - len(unclassified)} of {len(buffers)} buffers"
+                     + (f"; {len(unclassified)} on no timed hold path or at an unknown port, such as {unclassified[0]}"
+                        if unclassified else ""))
         report.check("hold buffer area", buffer_area <= budget,
                      f"{buffer_area:.2f} um2 in {len(buffers)} buffers, {100 * buffer_area / cell_area:.2f}% of the "
                      f"standard-cell area (budget {budget:.2f} um2, 10%)")

@@ -12,7 +12,7 @@ foreach corner $corners {
 }
 
 set table [open $::env(HOLD_TABLE) w]
-puts $table "# cells area, buffer name master area, path mode corner name slack_ps start start_clock start_master end end_clock end_master"
+puts $table "# cells area, buffer name master area, path mode corner name slack_ps pad_ps own_ps start start_clock start_master end end_clock end_master"
 
 # Standard-cell area, without taps, fill and decap
 set block [ord::get_db_block]
@@ -43,6 +43,11 @@ proc describe {pin clock} {
   return [list [get_full_name $pin] $clock_name [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
+set is_buffer [dict create]
+foreach name $buffers {
+  dict set is_buffer $name 1
+}
+
 foreach corner $corners {
   set timed 0
   foreach name $buffers {
@@ -53,10 +58,29 @@ foreach corner $corners {
       puts $table "nopath $::env(MODE) $corner $name"
       continue
     }
+
+    # Add up the delay of the hold buffers on the path, and of this one
+    set pad 0.0
+    set own 0.0
+    set previous ""
+    foreach point [$end points] {
+      set pin [$point pin]
+      set pin_name [get_full_name $pin]
+      set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      if {$previous ne "" && [dict exists $is_buffer $cell_name] && [get_property $pin direction] eq "output"} {
+        set delay [sta::time_sta_ui [expr {[$point arrival] - [$previous arrival]}]]
+        set pad [expr {$pad + $delay}]
+        if {$cell_name eq $name} {
+          set own $delay
+        }
+      }
+      set previous $point
+    }
+
     set start [describe [$end startpoint] [$end startpoint_clock]]
     set finish [describe [$end pin] [$end target_clk]]
-    puts $table [format "path %s %s %s %.2f %s %s" $::env(MODE) $corner $name \
-      [sta::time_sta_ui [$end slack]] [join $start] [join $finish]]
+    puts $table [format "path %s %s %s %.2f %.2f %.2f %s %s" $::env(MODE) $corner $name \
+      [sta::time_sta_ui [$end slack]] $pad $own [join $start] [join $finish]]
     incr timed
   }
   puts "hold buffers: $corner, $timed of [llength $buffers] on a timed hold path"

@@ -106,14 +106,36 @@ def test_clock_missing_database(tmp_path):
 
 
 # Hold buffers
+def hold_row(output, label):
+    for line in output.splitlines():
+        if line.startswith(f"  {label}  "):
+            return [int(count) for count in line[len(label) + 2:].split()[0::2]]
+    raise AssertionError(f"the hold buffer table has no row '{label}'")
+
+
+# One buffer for each cause rule, two needed in two scenes, one whose cause changes with the
+# mode, two needed in no scene, one on no timed path and one at a port that the design lacks
 def test_hold_bad_tables():
     status, output = run("hold_buffer_report.py", "--tables", CASES / "hold_tables", "--output", "/dev/null")
     assert status == 1
-    assert failed_items(output) == {"hold buffer area"}
-    assert "14.00% of the standard-cell area" in output
-    for row in ("func   FF     core-to-cfg        1", "shift  FF     macro pins         1",
-                "shift  FF     scan               1", "none   none   other              1"):
-        assert row in output
+    assert failed_items(output) == {"hold buffers classified", "hold buffer area"}
+    assert "13.00% of the standard-cell area" in output
+    assert "11 of 13 buffers; 2 on no timed hold path or at an unknown port, such as hold3" in output
+
+    # Columns: func SS, TT, FF, shift SS, TT, FF, all scenes
+    assert hold_row(output, "macro pins") == [0, 0, 1, 0, 0, 1, 1]
+    assert hold_row(output, "pass-through bus") == [1, 0, 0, 1, 0, 0, 2]
+    assert hold_row(output, "core-to-cfg") == [0, 0, 1, 0, 0, 0, 1]
+    assert hold_row(output, "scan") == [0, 0, 1, 1, 1, 1, 3]
+    assert hold_row(output, "other ports") == [0, 1, 0, 0, 0, 0, 1]
+    assert hold_row(output, "other") == [0, 0, 1, 0, 0, 1, 3]
+    assert hold_row(output, "needed") == [1, 1, 4, 2, 1, 3, 9]
+    assert hold_row(output, "needed below 8 ps") == [1, 4, 5, 2, 1, 3, 10]
+    assert hold_row(output, "needed in no scene") == [2]
+    assert hold_row(output, "unclassified") == [2]
+    assert hold_row(output, "total") == [13]
+    assert "1 buffers have different causes" in output
+    assert "Taking out only its own delay, 8 buffers" in output
 
 
 def test_hold_table_without_end(tmp_path):
