@@ -14,6 +14,9 @@ HOLD_NAME_PATTERN = r"^hold[0-9]+$"
 HOLD_MASTER_PATTERN = r"^HB[0-9]"
 
 
+def is_hold_buffer(name, master):
+    return bool(re.search(HOLD_NAME_PATTERN, name) or re.search(HOLD_MASTER_PATTERN, master))
+
 
 class CheckError(Exception):
     pass

@@ -155,10 +155,27 @@ def test_vt_bad_case():
     assert "2 of 5 cells, 40.0%" in output
 
 
+# Each cause once or more, a hold buffer between a port and its buffer, another between a
+# scan flop and its inverter, and a QN inverter of a flop without scan that counts as logic
 def test_placed_cells_bad_case():
-    status, output = run("placed_cells.py", "--def", CASES / "cells_bad.def")
+    status, output = run("placed_cells.py", "--def", CASES / "cells_causes.def")
     assert status == 1
     assert failed_items(output) == {"unplaced cells", "placed cells"}
+    counts = {}
+    for line in output.splitlines():
+        words = line.rsplit(None, 1)
+        if len(words) == 2 and words[1].isdigit():
+            counts[words[0].strip()] = int(words[1])
+    assert counts == {"hold buffers": 4, "clock tree buffers and inverters": 5, "port buffers": 2,
+                      "inverters on a scan flop's QN": 2, "remaining logic": 8, "placed cells": 21}
+    assert "taps, fill and decap                     3  left out of the placed cells" in output
+    assert "3 INVx1 cells in all, 2 of them on a scan flop's QN" in output
+
+
+def test_placed_cells_without_nets():
+    status, output = run("placed_cells.py", "--def", CASES / "cells_bad.def")
+    assert status == 1
+    assert "cannot run" in output and "no NETS" in output
 
 
 def test_placed_cells_missing_def(tmp_path):
