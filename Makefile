@@ -4,5 +4,6 @@
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include project.mk

@@ -77,19 +77,7 @@ $(ROUTE_PICTURE): $(FINAL_DIR)/ers.def flow/picture.tcl
 
 route-picture: $(ROUTE_PICTURE)
 
-# Hand-off views: an abstract LEF, and a Liberty model per corner, each corner in a session of its own
-VIEWS_INPUTS = $(FINAL_DIR)/ers.odb $(FUNC_SDC) flow/views.tcl $(wildcard $(LAYOUT_HOOKS)/views.tcl)
-
-$(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
-	$(call stamp)
-
-$(VIEWS_DIR)/ers.lef: $(VIEWS_DIR)/inputs.sha256
-	for corner in $(VIEW_CORNERS); do \
-	  STAGE_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DIR)/ers.odb FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner \
-	    $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/log_$$corner.txt || exit 1; \
-	done
-
-views: $(VIEWS_DIR)/ers.lef
+# Hand-off views and folder: flow/handoff.mk
 
 # Whole sign-off, then the project's own checks
 signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds

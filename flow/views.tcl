@@ -1,5 +1,6 @@
-# Hand-off views of the ers level at one corner
+# Timing model of the ers level at one corner
 
+set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
@@ -11,28 +12,11 @@ if {[file exists $::env(LAYOUT_HOOKS)/views.tcl]} {
   source $::env(LAYOUT_HOOKS)/views.tcl
 }
 
-# Cells of every threshold at this corner alone, macros after them. A session with all three
-# corners would give the fast view the slow clock-to-output.
-set cell_groups {
-  AO 211120
-  INVBUF 220122
-  OA 211120
-  SEQ 220123
-  SIMPLE 211120
-}
-foreach flavor {RVT LVT SLVT} {
-  foreach {group version} $cell_groups {
-    set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${version}.$suffix
-  }
-}
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+source $flow_dir/view_libraries.tcl
 
 # Functional constraints without set_driving_cell, whose cell would count into every arc
 set source [open $::env(FUNC_SDC)]
-set constraints [open $stage_dir/ers_func_views.sdc w]
+set constraints [open $stage_dir/ers_func_views_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $constraints $line
@@ -40,14 +24,14 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-set ::clock_tree_built 1
-read_sdc $stage_dir/ers_func_views.sdc
-read_spef $::env(FINAL_DIR)/ers_$corner.spef
 
-# Timing model of this corner, and the abstract once
+# Read the wires ahead of the constraints, so that the port budgets take their reference
+# registers on the extracted tree
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $stage_dir/ers_func_views_$corner.sdc
+
+# Timing model of this corner
 write_timing_model -library_name ers_$corner -cell_name ers $stage_dir/ers_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/ers.lef
-}
 report_checks -path_delay min_max -group_path_count 1 > $stage_dir/check_$corner.txt
 puts "views: $corner written to $stage_dir"
