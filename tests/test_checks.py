@@ -242,3 +242,47 @@ def test_bench_missing_report(tmp_path):
     status, output = run("bench_figures.py", "--report", tmp_path / "report.json")
     assert status == 1
     assert "cannot run: missing sign-off report" in output
+
+
+# Hand-off views
+VIEWS_BAD = CASES / "views_bad"
+
+
+def test_views_bad_case(tmp_path):
+    status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--tables", VIEWS_BAD / "tables",
+                         "--corners", "SS", "--work", tmp_path, "--output", tmp_path / "check.txt")
+    assert status == 1
+    assert failed_items(output) == {"size", "pins", "blockages", "integration func SS",
+                                    "SS egress output clock-to-output late"}
+    assert "4 of 5 pins match" in output and "tx_valid (1 shapes" in output
+    assert "not blocked: M3" in output
+    assert "tx_valid +9.00 ps" in output
+    assert "tx_valid max 212.50 against 200.00 ps" in output
+
+
+def test_views_missing_abstract(tmp_path):
+    status, output = run("check_views.py", "--handoff", tmp_path, "--tables", VIEWS_BAD / "tables", "--corners", "SS",
+                         "--work", tmp_path)
+    assert status == 1
+    assert "cannot run: missing LEF abstract" in output
+
+
+def test_views_unparsed_table(tmp_path):
+    tables = tmp_path / "tables"
+    tables.mkdir()
+    for table in (VIEWS_BAD / "tables").iterdir():
+        (tables / table.name).write_text(table.read_text())
+    lines = (tables / "model_func_SS.txt").read_text().splitlines()
+    lines.insert(9, "path rx_valid max")
+    (tables / "model_func_SS.txt").write_text("\n".join(lines) + "\n")
+    status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--tables", tables, "--corners", "SS",
+                         "--work", tmp_path)
+    assert status == 1
+    assert "cannot run: unparsed line in model_func_SS" in output
+
+
+def test_views_session_without_table(tmp_path):
+    status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--layout-command", "true",
+                         "--model-command", "true", "--corners", "SS", "--work", tmp_path)
+    assert status == 1
+    assert "stopped before its table was complete" in output
