@@ -118,6 +118,12 @@ proc mean_arrival {pins} {
   expr {[llength $pins] ? $total / [llength $pins] : 0.0}
 }
 
+# Latest less earliest late arrival of the rising edge at some pins, in ps
+proc arrival_spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
 # Worst slack, negative sum and failing endpoints of one scene and side
 proc scene_slack {scene side} {
   set worst ""

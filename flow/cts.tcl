@@ -127,6 +127,89 @@ foreach item $order offset [list [expr {-$mux_spread}] 0.0 $mux_spread] {
   fix_cell $mux [expr {$tap_x + $offset}] [expr {$tap_y - ($mux_tap_length - abs($offset))}]
 }
 
+# Copy each clock gate whose registers spread over more than gate_span_max microns, one copy
+# for each tile of gate_tile microns that holds at least gate_tile_min of them, so that every
+# gated subtree stays local. Each copy takes the gate's clock, enable and test enable.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set xs [lmap iterm $sinks {expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}}]
+  set ys [lmap iterm $sinks {expr {[lindex [$iterm getAvgXY] 2] / double($dbu)}}]
+  if {![llength $sinks]} {
+    continue
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - $x0, [tcl::mathfunc::max {*}$ys] - $y0)}]
+  if {$span <= $gate_span_max} {
+    continue
+  }
+
+  # Sinks by tile, small tiles joined to the nearest large one
+  set tiles [dict create]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend tiles [list [expr {int(($x - $x0) / $gate_tile)}] [expr {int(($y - $y0) / $gate_tile)}]] [list $iterm $x $y]
+  }
+  set large [dict filter $tiles script {key members} {expr {[llength $members] >= $gate_tile_min}}]
+  if {[dict size $large] < 2} {
+    continue
+  }
+  dict for {key members} $tiles {
+    if {[dict exists $large $key]} {
+      continue
+    }
+    lassign $key tx ty
+    set nearest [lindex [lsort -real -index 1 [lmap other [dict keys $large] {
+      list $other [expr {hypot([lindex $other 0] - $tx, [lindex $other 1] - $ty)}]}]] 0 0]
+    dict set large $nearest [concat [dict get $large $nearest] $members]
+  }
+
+  # The gate keeps the tile nearest to it, each other tile gets a copy at its centroid
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set centroids [dict map {key members} $large {
+    list [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}] \
+         [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 2}]] / [llength $members]}]
+  }]
+  set kept [lindex [lsort -real -index 1 [lmap key [dict keys $centroids] {
+    lassign [dict get $centroids $key] cx cy
+    list $key [expr {hypot($cx - $gate_x, $cy - $gate_y)}]}]] 0 0]
+  set copy 0
+  dict for {key members} $large {
+    if {$key eq $kept} {
+      continue
+    }
+    incr copy
+    set name "[$inst getName]_copy$copy"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$clone findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [dict get $centroids $key] cx cy
+    move_cell $clone $cx $cy
+    incr gate_copies
+  }
+}
+puts "cts: $gate_copies copies of wide clock gates"
+
 # Take the macro clock pins off the tree, so the tree builder gives them no macro tree
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -138,9 +221,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macro clock pins taken off the tree"
 
+# Clock muxes and clock gates in LVT, like the tree buffers: each mux took 40 ps at SS in RVT.
+# The tree builder may copy LVT gates too, so they are freed while it runs.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set mux_cell [expr {[string match AO22x2_ASAP7_75t_R $master] && [string match *clock_mux* [$inst getName]]}]
+  if {[string match ICG*_ASAP7_75t_R $master] || $mux_cell} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock muxes and gates swapped to LVT"
+unset_dont_use $clock_gate_cells
+
+# Keep each clock mux single while the builder copies gates, so every tree has one root
+foreach mux [dict values $muxes] {
+  set_dont_touch [get_cells [$mux getName]]
+}
+
 # Build the three trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
   -sink_clustering_max_diameter $sink_cluster_diameter {*}$clock_tree_options
+foreach mux [dict values $muxes] {
+  unset_dont_touch [get_cells [$mux getName]]
+}
+set_dont_use $clock_gate_cells
 
 # Take out the buffer that the tree builder puts between each clock pin and its mux. The mux
 # stands a few microns from the pin, and the buffer only adds its delay to the insertion.
@@ -158,32 +264,36 @@ if {[llength $port_buffers]} {
 }
 estimate_parasitics -placement
 
-# Pad the root of each tree that comes out early, until its mean arrival is within the
-# tolerance of the latest tree's. The first pad measures the step; a pad that moves the
-# mean by less than a picosecond means the registers do not hang behind that root.
-set means [dict create]
-foreach clock {clk_core clk_cfg clk_fab} {
-  dict set means $clock [mean_arrival [register_clock_pins $clock]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach port [dict keys $muxes] {
+# Pad the roots of clk_cfg and clk_fab until their registers lie among those of clk_core.
+# The core and cfg registers must stand within the specification's spread of each other, and
+# scan_clk reaches all three trees in shift mode. A pad stays only while it narrows the joint
+# spread, so no tree is delayed further than its registers need.
+set core_pins [register_clock_pins clk_core]
+foreach port {clk_cfg clk_fab} {
   set mux [dict get $muxes $port]
   set root [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]]]
   set location [$mux getLocation]
   set pad_location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu) - 1.0}]]
-  set mean [dict get $means $port]
+  set pins [concat $core_pins [register_clock_pins $port]]
+  set spread [arrival_spread $pins]
   set pads 0
-  while {$latest - $mean > $mean_tolerance} {
-    insert_buffer -net $root -buffer_cell $root_pad_buffer -buffer_name clock_pad_$port -location $pad_location
-    incr pads
+  while {1} {
+    set pad [insert_buffer -net $root -buffer_cell $root_pad_buffer -buffer_name clock_pad_$port -location $pad_location]
     estimate_parasitics -placement
-    set step [expr {[mean_arrival [register_clock_pins $port]] - $mean}]
-    set mean [expr {$mean + $step}]
-    if {$step < 1.0} {
-      error "cts: a pad at the root of $port moved its registers by [format %.1f $step] ps"
+    set padded [arrival_spread $pins]
+    set pad_name [get_full_name $pad]
+    if {$pad_name eq ""} {
+      error "cts: no pad was inserted at the root of $port"
     }
+    if {$padded > $spread - $pad_gain_min} {
+      remove_buffers $pad_name
+      estimate_parasitics -placement
+      break
+    }
+    set spread $padded
+    incr pads
   }
-  puts [format "cts: %s mean arrival %.1f ps after %d root pads (latest %.1f)" $port $mean $pads $latest]
+  puts [format "cts: clk_core and %s registers within %.1f ps after %d root pads" $port $spread $pads]
 }
 
 # Hang each macro on the clk_core tree through a buffer of its own, fed from the tree net

@@ -4,13 +4,23 @@
 # stand along the edge, in microns
 set mux_tap_length 6.0
 set mux_spread 2.0
-set scan_clock_buffer BUFx4f_ASAP7_75t_L
+set scan_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Tree cells
 # BUFx12-class buffers in LVT: with RVT the clk_core tree of a stand-in netlist with 12,500
 # sinks came out at 390 ps at SS, over the 350 ps limit, and LVT took 50 ps off it.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Clock gates whose registers spread wider than this get a copy for each tile that holds enough
+# of them, in microns. A gate of the buffer's entries reached across bank 0 and both its
+# channels, and its subtree came out 70 ps late after legalization.
+set gate_span_max 60
+set gate_tile 40
+set gate_tile_min 24
+
+# LVT clock gates, freed for the tree builder's copies
+set clock_gate_cells {ICG*_ASAP7_75t_L}
 
 # Leaf clusters stay within this span, in microns. Without a bound the tree of the edge
 # columns reached 110 ps of slew at a register.
@@ -19,8 +29,9 @@ set sink_cluster_diameter 40
 # Options of the layout tool for the tree, which its hook adds to
 set clock_tree_options {}
 
-# The three trees' mean arrivals are brought within this much of the latest, in ps
-set mean_tolerance 12
+# A root pad stays only if it narrows the joint spread of clk_core and the padded tree by this
+# much, in ps
+set pad_gain_min 1.0
 
 # Buffer on every port that switches. The functional clock ports drive their muxes alone,
 # scan_clk has a buffer of its own, and scan_mode is held in both modes.
