@@ -1,8 +1,9 @@
 # laypnr checks and options of the clock tree stage
 
-# The tree is balanced with no skew on purpose, so that repair keeps it, and the clock muxes
-# are not copied, so that each tree keeps one root
-lappend clock_tree_options -max_skew 0 -no_gate_clones
+# The tree is balanced with no skew on purpose, so that repair keeps it. Clock gates may be
+# copied where their registers spread (the muxes are held by the stage), and leaves aim at 50 ps
+# of slew at SS in place of the libraries' 37.5 ps, which takes a level off the deepest branches.
+lappend clock_tree_options -max_skew 0 -clone_clock_gates -max_slew 50
 
 # Repairs keep a buffer on every port. Without this, setup repair took some port buffers
 # out and put pairs of inverters behind scan_in. The setting is stored in the database, so
