@@ -4,7 +4,6 @@ set corner $::env(VIEW_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 read_db $::env(FINAL_DB)
-
 source $::env(FLOW_DIR)/view_libraries.tcl
 
 # Read the wires before the constraints, so that the budgets pick their reference register on

@@ -1,6 +1,4 @@
 # Integration copy of a mode's constraints
-#
-# Usage: tclsh flow/integration_sdc.tcl SOURCE_SDC ARRIVALS TARGET_SDC CORNER DATABASE
 
 lassign $argv source_path arrivals_path target_path corner database
 if {$database eq ""} {
@@ -46,7 +44,7 @@ if {$pending ne ""} {
   exit 1
 }
 
-# Plain values of the source, such as periods and budgets, are worked out in an interpreter of their own
+# Work out plain values of the source, such as periods and budgets, in an interpreter of their own
 set values [interp create]
 set budget_clocks [dict create]
 set inner_sets [dict create]
@@ -66,7 +64,7 @@ proc close_guard {} {
   }
 }
 
-# Header
+# Write the header
 set title [lindex [lindex $items 0] 1]
 if {![string match "# *" $title]} {
   fail "$source_path does not begin with a title"
@@ -100,7 +98,7 @@ foreach item $items {
     continue
   }
 
-  # Budgets after the clock tree: record the clock of each
+  # Record the clock of each budget, and resolve the budget to a number on that clock
   if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $command -> name clock]} {
     if {![dict exists $arrivals $clock]} {
       fail "no arrival of $clock was measured"
@@ -125,7 +123,7 @@ foreach item $items {
     continue
   }
 
-  # The routed block has its trees, so the clocks propagate
+  # Propagate the clocks, since the routed block has its trees
   if {[string match *clock_tree_built* $command]} {
     if {![regexp {^if\s+\{\[info exists ::clock_tree_built\] && \$::clock_tree_built\}\s+\{\n(.*)\n\}$} $command -> body]} {
       fail "cannot resolve '[lindex [split $command \n] 0]'"
@@ -137,8 +135,8 @@ foreach item $items {
     continue
   }
 
-  # Cells inside the block exist in its netlist and not in its timing model, so exceptions that
-  # name them are kept behind a test
+  # Keep exceptions that name cells inside the block behind a test, since the timing model has no
+  # such cells
   if {[regexp {^set\s+(\w+)\s+\[get_cells\s+(\{[^\]]*\})\]$} $command -> name pattern]} {
     dict set inner_sets $name 1
     close_guard
@@ -161,7 +159,7 @@ foreach item $items {
     continue
   }
 
-  # Everything else is copied, and plain values are kept for the budgets
+  # Copy everything else, and keep plain values for the budgets
   close_guard
   if {[regexp {^set\s+\w+\s+} $command]} {
     catch {$values eval $command}
