@@ -1,7 +1,8 @@
-# Synthesis of the ers level
+# Synthesis of the ers level, or of a unit that SYNTH_TOP names
 
 set platform_dir $env(PLATFORM_DIR)
 set out_dir $env(STAGE_DIR)
+set top [expr {[info exists env(SYNTH_TOP)] ? $env(SYNTH_TOP) : "ers"}]
 source $env(FLOW_DIR)/settings/synth.tcl
 set_thread_count $env(THREADS)
 
@@ -33,7 +34,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top ers {*}$env(RTL_FILES)
+read_rtl -top $top {*}$env(RTL_FILES)
 link_design
 
 # Keep every clock gate of the wrapper, also one that is always enabled
@@ -50,5 +51,5 @@ read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 synthesize -effort $synth_effort -stages $out_dir/stages
 report_results > $out_dir/report.txt
 report_cell_usage >> $out_dir/report.txt
-write_netlist $out_dir/ers.v
-puts "synthesis: netlist written to $out_dir/ers.v"
+write_netlist $out_dir/$top.v
+puts "synthesis: netlist written to $out_dir/$top.v"

@@ -18,5 +18,9 @@ LAYOUT_HOOKS = tools/hooks
 # Simulation of netlists: Poppy in four states, without the cells' specify blocks
 SIMULATE = poppy sim -nospecify --threads $(THREADS) --top {top} -f {files}
 
+# Simulation of a netlist with the delays of an SDF file that the bench annotates, and no
+# timing checks, so that a flop takes whatever its data pin shows at its clock edge
+SIMULATE_TIMED = poppy sim +notimingchecks --threads $(THREADS) --top {top} -f {files}
+
 # Equivalence of the netlists with the RTL
 include tools/equiv.mk
