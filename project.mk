@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: model setup ci ci-function ci-early test-model
+.PHONY: model setup ci ci-function ci-early test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -26,8 +26,33 @@ ci-function:
 ci-early: $(PLACE_DIR)/ers.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/ers.def --out $(CI_DIR)/early
 
+# Credit FIFO reset phases, in the RTL and in the unit's gates with slow-corner delays
+FIFO_RESET_DIR = $(BUILD_DIR)/fifo_reset
+FIFO_RESET_TB = ers_credit_fifo_reset_tb
+FIFO_RESET_UNIT = ers_credit_fifo_unit
+FIFO_RESET_RTL = rtl/ers_sync.sv rtl/ers_reset_sync.sv rtl/ers_credit_fifo.sv tb/$(FIFO_RESET_UNIT).sv
+FIFO_RESET_LIST = tb/$(FIFO_RESET_TB).f
+
+test-fifo-reset:
+	@mkdir -p $(FIFO_RESET_DIR)/synth
+	@echo "test-fifo-reset: reset phases in the RTL"
+	$(subst {top},$(FIFO_RESET_TB),$(subst {files},$(FIFO_RESET_LIST),$(SIMULATE))) 2>&1 | tee $(FIFO_RESET_DIR)/rtl.log
+	grep -q "FIFO RESET PASS" $(FIFO_RESET_DIR)/rtl.log
+	@echo "test-fifo-reset: synthesis of the unit"
+	STAGE_DIR=$(FIFO_RESET_DIR)/synth SYNTH_TOP=$(FIFO_RESET_UNIT) RTL_FILES="$(FIFO_RESET_RTL)" \
+	  FUNC_SDC=tb/$(FIFO_RESET_UNIT).sdc $(SYNTHESIS) > $(FIFO_RESET_DIR)/synth.log 2>&1
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(FIFO_RESET_DIR)/synth/$(FIFO_RESET_UNIT).v > $(FIFO_RESET_DIR)/unit.v
+	@echo "test-fifo-reset: cell delays"
+	NETLIST=$(FIFO_RESET_DIR)/unit.v TOP=$(FIFO_RESET_UNIT) SDC=tb/$(FIFO_RESET_UNIT).sdc SDF=$(FIFO_RESET_DIR)/unit.sdf \
+	  sta -no_init -no_splash -exit scripts/unit_sdf.tcl > $(FIFO_RESET_DIR)/sdf.log 2>&1
+	@echo "test-fifo-reset: reset phases in the gates"
+	$(subst {top},$(FIFO_RESET_TB),$(subst {files},tb/ers_credit_fifo_reset_gates.f,$(SIMULATE_TIMED))) \
+	  $(FIFO_RESET_DIR)/unit.v +sdf=$(FIFO_RESET_DIR)/unit.sdf 2>&1 | tee $(FIFO_RESET_DIR)/gates.log
+	grep -q "FIFO RESET PASS" $(FIFO_RESET_DIR)/gates.log
+	@echo "test-fifo-reset: PASS"
+
 # Everything that CI runs, in order of cost
-ci: test-model test-checks ci-function place equiv check-floorplan ci-early
+ci: test-model test-checks test-fifo-reset ci-function place equiv check-floorplan ci-early
 	@echo "ci: PASS"
 
 # Clock paths of the latest and earliest register of every clock at SS, both modes, on the

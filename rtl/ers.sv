@@ -111,29 +111,37 @@ module ers
   );
 
   // Domain resets
+  // Each reset clears its registers from the pin at once. Registers that a reset holds or
+  // steers rather than clears take the retimed copy, which changes only at clock edges.
   logic core_reset;
   logic cfg_reset;
   logic fab_reset;
+  logic core_reset_retimed;
+  logic cfg_reset_retimed;
+  logic fab_reset_retimed;
 
   ers_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .async_reset_n(rst_core_n),
     .scan_mode(scan_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .retimed_reset(core_reset_retimed)
   );
 
   ers_reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
     .async_reset_n(rst_cfg_n),
     .scan_mode(scan_mode),
-    .reset(cfg_reset)
+    .reset(cfg_reset),
+    .retimed_reset(cfg_reset_retimed)
   );
 
   ers_reset_sync u_fab_reset_sync (
     .clk(fab_clk),
     .async_reset_n(rst_fab_n),
     .scan_mode(scan_mode),
-    .reset(fab_reset)
+    .reset(fab_reset),
+    .retimed_reset(fab_reset_retimed)
   );
 
   // Carry the core and fab resets across
@@ -155,16 +163,12 @@ module ers
     .sync_out(core_reset_fab)
   );
 
-  // Combine the resets
+  // Combine the resets that only clear when asserted together
   logic register_reset;
-  logic fifo_core_hold;
-  logic fifo_core_clear;
-  logic fifo_fab_flush;
+  logic epoch_reset;
 
-  assign register_reset = core_reset & cfg_reset;
-  assign fifo_core_hold = core_reset | fab_reset_core;
-  assign fifo_core_clear = core_reset & fab_reset_core;
-  assign fifo_fab_flush = fab_reset | core_reset_fab;
+  assign register_reset = core_reset_retimed & cfg_reset_retimed;
+  assign epoch_reset = core_reset_retimed & cfg_reset_retimed & fab_reset_core;
 
   // Configuration fields
   logic [NUM_CLASSES-1:0] cfg_lossless;
@@ -584,7 +588,7 @@ module ers
   ers_credit u_credit (
     .clk(core_clk),
     .reset(core_reset),
-    .cfg_reset(cfg_reset),
+    .epoch_reset(epoch_reset),
     .fab_reset(fab_reset_core),
     .scan_en(scan_en),
     .core_ready(core_ready),
@@ -624,8 +628,8 @@ module ers
   // Credit FIFO
   ers_credit_fifo u_credit_fifo (
     .core_clk(core_clk),
-    .core_hold(fifo_core_hold),
-    .core_clear(fifo_core_clear),
+    .core_reset_retimed(core_reset_retimed),
+    .fab_reset_core(fab_reset_core),
     .write_enable(fifo_write),
     .write_grant_valid(fifo_grant_valid),
     .write_grant_src(fifo_grant_src),
@@ -639,7 +643,9 @@ module ers
     .write_epoch(fifo_epoch),
     .almost_full(fifo_almost_full),
     .fab_clk(fab_clk),
-    .fab_flush(fifo_fab_flush),
+    .fab_reset(fab_reset),
+    .fab_reset_retimed(fab_reset_retimed),
+    .core_reset_fab(core_reset_fab),
     .cr_grant_valid(cr_grant_valid),
     .cr_grant_src(cr_grant_src),
     .cr_grant_cls(cr_grant_cls),

@@ -5,7 +5,7 @@ module ers_credit
 (
   input  logic clk,
   input  logic reset,
-  input  logic cfg_reset,
+  input  logic epoch_reset,
   input  logic fab_reset,
   input  logic scan_en,
 
@@ -442,8 +442,10 @@ module ers_credit
 
   // Open the new epoch at the resync
   // A reset of all three domains clears the epoch, and the resync that follows keeps it at 0.
+  // The clear comes from retimed resets, because a short overlap of resets asserted between
+  // edges could clear one of the two registers and not the other.
   always_ff @(posedge clk) begin
-    if (reset & cfg_reset & fab_reset) begin
+    if (epoch_reset) begin
       current_epoch <= 1'b0;
       epoch_cleared <= 1'b1;
     end else if (issue_resync) begin

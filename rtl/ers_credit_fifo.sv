@@ -3,8 +3,8 @@
 module ers_credit_fifo (
   // Write side, core clock
   input  logic core_clk,
-  input  logic core_hold,
-  input  logic core_clear,
+  input  logic core_reset_retimed,
+  input  logic fab_reset_core,
   input  logic write_enable,
   input  logic write_grant_valid,
   input  logic [4:0] write_grant_src,
@@ -20,7 +20,9 @@ module ers_credit_fifo (
 
   // Read side, fabric clock
   input  logic fab_clk,
-  input  logic fab_flush,
+  input  logic fab_reset,
+  input  logic fab_reset_retimed,
+  input  logic core_reset_fab,
   output logic cr_grant_valid,
   output logic [4:0] cr_grant_src,
   output logic [2:0] cr_grant_cls,
@@ -35,6 +37,7 @@ module ers_credit_fifo (
 
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 4;
+  localparam int INDEX_BITS = POINTER_BITS - 1;
 
   typedef struct packed {
     logic grant_valid;
@@ -66,17 +69,21 @@ module ers_credit_fifo (
   entry_t write_entry;
   entry_t read_entry;
 
-  logic [POINTER_BITS-1:0] write_pointer;
+  logic core_hold;
+  logic core_clear;
   logic [POINTER_BITS-1:0] write_pointer_gray;
+  logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer_gray_core;
   logic [POINTER_BITS-1:0] read_pointer_core;
   logic [POINTER_BITS-1:0] used_entries;
   logic write_accepted;
 
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic fab_flush;
+  logic pin_clear;
   logic [POINTER_BITS-1:0] read_pointer_gray;
+  logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer_gray_fab;
-  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] read_pointer_gray_next;
   logic entry_available;
   logic grant_present;
 
@@ -92,6 +99,12 @@ module ers_credit_fifo (
   assign write_entry.resync = write_resync;
   assign write_entry.epoch = write_epoch;
 
+  // Hold the write side while either side is in reset, and clear it while both are
+  // Both resets come from core flops. A reset that reached the write enable between edges
+  // could advance some pointer bits and hold others, and the hold would keep that split.
+  assign core_hold = core_reset_retimed | fab_reset_core;
+  assign core_clear = core_reset_retimed & fab_reset_core;
+
   // Bring the read pointer into the core clock
   ers_sync #(
     .WIDTH(POINTER_BITS)
@@ -103,6 +116,7 @@ module ers_credit_fifo (
   );
 
   assign read_pointer_core = gray_to_binary(read_pointer_gray_core);
+  assign write_pointer = gray_to_binary(write_pointer_gray);
   assign used_entries = write_pointer - read_pointer_core;
 
   // Keep room for the two writes that one check can commit
@@ -113,18 +127,16 @@ module ers_credit_fifo (
   // Store the entry
   always_ff @(posedge core_clk) begin
     if (write_accepted) begin
-      storage[write_pointer[POINTER_BITS-2:0]] <= write_entry;
+      storage[write_pointer[INDEX_BITS-1:0]] <= write_entry;
     end
   end
 
-  // Advance the write pointer
-  // A reset of one side holds the write pointer, so the read side never sees it move back.
+  // Advance the write pointer in Gray code alone
+  // A reset of one side holds it, so the read side never sees it move back.
   always_ff @(posedge core_clk) begin
     if (core_clear) begin
-      write_pointer <= '0;
       write_pointer_gray <= '0;
     end else if (write_accepted) begin
-      write_pointer <= write_pointer + 1'b1;
       write_pointer_gray <= binary_to_gray(write_pointer + 1'b1);
     end
   end
@@ -140,21 +152,26 @@ module ers_credit_fifo (
   );
 
   assign entry_available = read_pointer_gray != write_pointer_gray_fab;
-  assign read_entry = storage[read_pointer[POINTER_BITS-2:0]];
+  assign read_pointer = gray_to_binary(read_pointer_gray);
+  assign read_entry = storage[read_pointer[INDEX_BITS-1:0]];
 
   // Flush by catching up with the write pointer
+  // The flush loads the read pointer, so it takes the fab reset from flops, as the write side
+  // does. The pins are cleared from the fab reset at once.
+  assign fab_flush = fab_reset_retimed | core_reset_fab;
+  assign pin_clear = fab_reset | fab_flush | ~entry_available;
+
   always_comb begin
-    read_pointer_next = read_pointer;
+    read_pointer_gray_next = read_pointer_gray;
     if (fab_flush) begin
-      read_pointer_next = gray_to_binary(write_pointer_gray_fab);
+      read_pointer_gray_next = write_pointer_gray_fab;
     end else if (entry_available) begin
-      read_pointer_next = read_pointer + 1'b1;
+      read_pointer_gray_next = binary_to_gray(read_pointer + 1'b1);
     end
   end
 
   always_ff @(posedge fab_clk) begin
-    read_pointer <= read_pointer_next;
-    read_pointer_gray <= binary_to_gray(read_pointer_next);
+    read_pointer_gray <= read_pointer_gray_next;
   end
 
   // Register the credit pins
@@ -163,7 +180,7 @@ module ers_credit_fifo (
   assign grant_present = read_entry.grant_valid & (read_entry.grant_count != '0);
 
   always_ff @(posedge fab_clk) begin
-    if (fab_flush | ~entry_available) begin
+    if (pin_clear) begin
       cr_grant_valid <= 1'b0;
       cr_grant_src <= '0;
       cr_grant_cls <= '0;

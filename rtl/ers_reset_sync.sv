@@ -4,12 +4,15 @@ module ers_reset_sync (
   input  logic clk,
   input  logic async_reset_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic retimed_reset
 );
 
   logic first_stage_n;
   logic second_stage_n;
   logic functional_select;
+  logic retimed_first;
+  logic retimed_second;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge async_reset_n) begin
@@ -37,5 +40,17 @@ module ers_reset_sync (
     .B2(functional_select),
     .Y(reset)
   );
+
+  // Retime the assertion onto the clock
+  // A register that a reset holds or steers rather than clears must see it change only at an
+  // edge. The output needs both stages, so a first stage that caught the pin's fall near an
+  // edge is masked until it has had a cycle to settle. It rises two or three edges after the
+  // pin falls and falls one edge after the reset is released.
+  always_ff @(posedge clk) begin
+    retimed_first <= reset;
+    retimed_second <= retimed_first;
+  end
+
+  assign retimed_reset = retimed_first & retimed_second;
 
 endmodule

@@ -1,0 +1,7 @@
+rtl/ers_sync.sv
+rtl/ers_reset_sync.sv
+rtl/ers_credit_fifo.sv
+tb/ers_credit_fifo_unit.sv
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+tb/ers_credit_fifo_reset_tb.sv
