@@ -11,6 +11,22 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_$corner)
 }
 
+# Late clock arrival at a register clock pin, from the expanded clock path of the setup path
+# that the register launches, or nothing where it launches none
+proc launch_arrival {pin_name corner} {
+  set report [file join [file dirname $::env(CLOCK_TABLE)] launch_path.txt]
+  report_checks -from [get_pins $pin_name] -path_delay max -corner $corner -format full_clock_expanded > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s} $line -> time name] && $name eq $pin_name} {
+      return $time
+    }
+  }
+  return ""
+}
+
 set table [open $::env(CLOCK_TABLE) w]
 puts $table "# sink clock master pin, arrival or estimate mode corner clock master pin latency_ps"
 
@@ -45,7 +61,8 @@ foreach corner $corners {
   }
 
   # A sink that ends no hold check, such as the first stage of a synchronizer with its input
-  # tied, takes the mean latency of the timed sinks on its own clock net
+  # tied, takes the mean latency of the timed sinks on its own clock net, or alone on a leaf the
+  # clock arrival of the setup path that it launches
   set estimated [dict create]
   foreach sink $sinks {
     lassign $sink clock master pin
@@ -61,7 +78,13 @@ foreach corner $corners {
       }
     }
     if {[llength $neighbours] == 0} {
-      puts $table "unreached $::env(MODE) $corner $clock $master $pin_name"
+      # Alone on its leaf: read the late clock arrival at the pin from the setup path it launches
+      set launch [launch_arrival $pin_name $corner]
+      if {$launch eq ""} {
+        puts $table "unreached $::env(MODE) $corner $clock $master $pin_name"
+        continue
+      }
+      dict set estimated $pin_name [list $clock $launch]
       continue
     }
     dict set estimated $pin_name [list $clock [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}]]
