@@ -57,6 +57,7 @@ module ers_credit
   localparam int INDEX_BITS = 2;
   localparam logic [10:0] FLOOR_CREDITS = 11'(MAX_PACKET_UNITS);
   localparam logic [2:0] LAST_CLASS = 3'(NUM_CLASSES - 1);
+  localparam int GRANT_BOUND = 8;
 
   typedef enum logic [2:0] {
     STATE_SWEEP,
@@ -549,5 +550,43 @@ module ers_credit
       assert (!drop_overflow) else $error("drop queue overflow");
     end
   end
+
+  // Age each batch by the cycles since its oldest unit was freed
+  // A unit freed in cycle a and written to the FIFO in cycle w took w - a cycles, as a
+  // bypass takes two. Nothing but the checks below reads the ages.
+  logic [7:0] queue_age [QUEUE_DEPTH];
+  logic [7:0] queue_age_next [QUEUE_DEPTH];
+  logic [7:0] capture_age;
+  logic [7:0] grant_age;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_age_next[i] = queue_age[i] + 1'b1;
+    end
+    if (issue_freed) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        queue_age_next[i] = queue_age[i+1] + 1'b1;
+      end
+    end
+    if (freed_accepted & ~issue_bypass & ~freed_merge & ~queue_overflow) begin
+      queue_age_next[append_index] = 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_age <= queue_age_next;
+    capture_age <= issue_bypass ? 8'd1 : queue_age[0] + 1'b1;
+    grant_age <= capture_age + 1'b1;
+  end
+
+  // Check the grant bound from the freed unit to the FIFO write
+  // A batch that still waits must issue in time for the two pipeline stages after it.
+  assert property (@(posedge clk) disable iff (reset | fab_reset)
+    (queue_used != '0) |-> (queue_age[0] <= 8'(GRANT_BOUND - 2)));
+  assert property (@(posedge clk) disable iff (reset | fab_reset)
+    (grant_valid & grant_memory & ~grant_init) |-> (grant_age <= 8'(GRANT_BOUND)));
+
+  // Check that the FIFO is written at most every second cycle
+  assert property (@(posedge clk) disable iff (reset | fab_reset) fifo_write |=> ~fifo_write);
 
 endmodule

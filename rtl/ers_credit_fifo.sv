@@ -38,6 +38,7 @@ module ers_credit_fifo (
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 4;
   localparam int INDEX_BITS = POINTER_BITS - 1;
+  localparam int PIN_BOUND = 6;
 
   typedef struct packed {
     logic grant_valid;
@@ -212,5 +213,33 @@ module ers_credit_fifo (
         else $error("credit FIFO overflow");
     end
   end
+
+  // Count the fab edges since each entry was written
+  // The monitor samples the write pointer without a synchronizer, so an entry counts the
+  // first fab edge after its write as edge 1. Nothing but the check below reads it.
+  logic [POINTER_BITS-1:0] write_pointer_gray_seen;
+  logic [POINTER_BITS-1:0] entries_seen;
+  logic [7:0] entry_edges [DEPTH];
+
+  assign entries_seen = gray_to_binary(write_pointer_gray_seen) - read_pointer;
+
+  always_ff @(posedge fab_clk) begin
+    write_pointer_gray_seen <= write_pointer_gray;
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry_edges
+    logic [INDEX_BITS-1:0] place;
+
+    assign place = INDEX_BITS'(slot) - read_pointer[INDEX_BITS-1:0];
+
+    always_ff @(posedge fab_clk) begin
+      entry_edges[slot] <= (POINTER_BITS'(place) < entries_seen) ? entry_edges[slot] + 1'b1 : 8'd1;
+    end
+  end
+
+  // Check that the oldest entry reaches the pins within six fab edges of its write
+  // The pins load it at the edge after its read, so it may wait five edges here.
+  assert property (@(posedge fab_clk) disable iff (fab_reset | fab_flush)
+    (entries_seen != '0) |-> (entry_edges[read_pointer[INDEX_BITS-1:0]] < 8'(PIN_BOUND)));
 
 endmodule
