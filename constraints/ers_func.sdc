@@ -108,32 +108,41 @@ set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # Credit FIFO, core to fab
-# The write pointer crosses in Gray code into a two-flop synchronizer. Its bits must arrive
-# within one fab period of each other, so the crossing is bounded to that and not held.
+# The write pointer is held in Gray code alone and crosses into a two-flop synchronizer. It
+# can move at every clk_core edge, so its bits must reach the first stage within one core
+# period of each other, or the fab side could catch two moves at once. The crossing is
+# bounded to that and not held.
 set write_pointer_sync [get_cells {u_credit_fifo.u_write_pointer_sync.first_stage*}]
-set_max_delay $fab_period -ignore_clock_latency -from [get_clocks clk_core] -to $write_pointer_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $write_pointer_sync
 
-# An entry is written two fab edges before its pointer reaches the fab side, and the credit
-# pins read it only then, so the data is bounded to one fab period and not held.
+# An entry is written at the core edge that moves the write pointer. The pointer takes two
+# fab edges through the synchronizer and the credit pins load the entry at the next one, so
+# the entry has at least two fab periods. It is bounded to one fab period and not held,
+# because an entry is written again only after the read pointer has passed it and crossed
+# back to the core side.
 set fifo_storage [get_cells {u_credit_fifo.storage*}]
 set_max_delay $fab_period -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_fab]
 set_false_path -hold -from $fifo_storage -to [get_clocks clk_fab]
 
 # Core reset to fab
-# The core reset reaches the fab side of the FIFO through a two-flop synchronizer.
+# The core reset reaches the fab side of the FIFO through a two-flop synchronizer. The wire
+# is bounded to one fab period, so the fab side follows within three fab edges.
 set core_reset_sync [get_cells {u_core_reset_to_fab.first_stage*}]
 set_max_delay $fab_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_reset_sync
 set_false_path -hold -from [get_clocks clk_core] -to $core_reset_sync
 
 # Credit FIFO, fab to core
-# The read pointer crosses back in Gray code into a two-flop synchronizer on clk_core.
+# The read pointer is held in Gray code alone and crosses back into a two-flop synchronizer
+# on clk_core. It moves at most once a fab period, and the shorter core period bounds the
+# spread of its bits.
 set read_pointer_sync [get_cells {u_credit_fifo.u_read_pointer_sync.first_stage*}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk_fab] -to $read_pointer_sync
 
 # Fab reset to core
-# The fab reset reaches the credit engine and the FIFO's core side through a two-flop synchronizer.
+# The fab reset reaches the credit engine and the FIFO's core side through a two-flop
+# synchronizer, whose output holds the FIFO's write pointer from a core flop.
 set fab_reset_sync [get_cells {u_fab_reset_to_core.first_stage*}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $fab_reset_sync
 set_false_path -hold -from [get_clocks clk_fab] -to $fab_reset_sync

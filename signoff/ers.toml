@@ -55,21 +55,21 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.first_stage_n", "u_core_reset_sync.second_stage_n"]
 modes = ["func"]
-reason = "rst_core_n is asserted asynchronously and released on clk_core through the two stages of u_core_reset_sync"
+reason = "rst_core_n is asserted asynchronously and released on clk_core through the two stages of u_core_reset_sync; the registers that the core reset holds rather than clears take its retimed copy, which two more clk_core flops launch"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_cfg_reset_sync.first_stage_n", "u_cfg_reset_sync.second_stage_n"]
 modes = ["func"]
-reason = "rst_cfg_n is asserted asynchronously and released on clk_cfg through the two stages of u_cfg_reset_sync"
+reason = "rst_cfg_n is asserted asynchronously and released on clk_cfg through the two stages of u_cfg_reset_sync; the configuration registers and the epoch take its retimed copy, which two more clk_cfg flops launch"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fab_n"]
 to = ["u_fab_reset_sync.first_stage_n", "u_fab_reset_sync.second_stage_n"]
 modes = ["func"]
-reason = "rst_fab_n is asserted asynchronously and released on clk_fab through the two stages of u_fab_reset_sync"
+reason = "rst_fab_n is asserted asynchronously and released on clk_fab through the two stages of u_fab_reset_sync; the flush of the FIFO's read pointer takes its retimed copy, which two more clk_fab flops launch"
 
 # Scan mode
 [[crossing]]
@@ -82,25 +82,25 @@ reason = "with scan_mode high each reset synchronizer passes its pin straight to
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_credit_fifo.write_pointer_gray", "u_credit_fifo.read_pointer_gray"]
-reason = "both FIFO pointers cross in Gray code, the write pointer into u_write_pointer_sync on clk_fab and the read pointer into u_read_pointer_sync on clk_core"
+reason = "each FIFO pointer is held in Gray code alone, so one bit moves at a time; the write pointer crosses into u_write_pointer_sync on clk_fab and the read pointer into u_read_pointer_sync on clk_core"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_credit_fifo.storage"]
-reason = "an entry is written on the clk_core edge that advances the write pointer, and clk_fab reads it only once that Gray pointer has passed u_write_pointer_sync"
+reason = "an entry is written on the clk_core edge that advances the Gray write pointer, and clk_fab reads it only once that pointer has passed u_write_pointer_sync"
 
 # Resets between core and fab
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fab_reset_sync.second_stage_n"]
 to = ["u_fab_reset_to_core.first_stage"]
-reason = "the fab reset reaches the FIFO's core side and the credit engine through the two-flop synchronizer u_fab_reset_to_core"
+reason = "the fab reset reaches the credit engine and the FIFO's core side through the two-flop synchronizer u_fab_reset_to_core, whose output holds the write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.second_stage_n"]
 to = ["u_core_reset_to_fab.first_stage"]
-reason = "the core reset reaches the FIFO's fab side through the two-flop synchronizer u_core_reset_to_fab"
+reason = "the core reset reaches the FIFO's fab side through the two-flop synchronizer u_core_reset_to_fab, whose output flushes the read pointer and clears the credit pins"
 
 # Inputs that no logic needs
 [[allow]]
