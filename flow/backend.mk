@@ -79,9 +79,9 @@ route-picture: $(ROUTE_PICTURE)
 
 # Hand-off views and folder: flow/handoff.mk
 
-# Whole sign-off, then the project's own checks
+# Whole sign-off, then the project's own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds handoff
-	signoff run signoff/ers.toml -j $(THREADS) --out $(SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/ers.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then $(MAKE) own-checks || status=1; \
 	else echo "signoff: no own-checks target, the project's scripts are skipped"; fi; \
 	exit $$status
