@@ -454,7 +454,10 @@ take a beat, and it is 0 only in these cases:
 * the release queue has no room for the releases that the next SOP may cause (see `Release queue`_)
 
 Behind the pins is an input buffer of two beats. The block acts on a beat in the cycle after its transfer, and
-when a packet's SOP has to wait, the buffer takes at most one more beat before ``rx_ready`` falls.
+when a packet's SOP has to wait, the buffer takes at most one more beat before ``rx_ready`` falls. A lossless
+packet that waits for room has had its SOP taken, so the buffer takes the two beats offered after the SOP
+before ``rx_ready`` falls. Behind a waiting packet of two beats these are its EOP and the SOP of the next
+packet, which then waits in the buffer until the waiting packet is admitted.
 
 Throughput
 ~~~~~~~~~~
@@ -511,19 +514,23 @@ pending, and again whenever E changes while packets stay held. A tick every GAP_
 the age of every pending gap, and the gap expires at its third tick, which lies between two and three periods
 after its age started. At expiry every number from E up to the first held or marked number is declared lost
 and counted in SKIPPED, and the packets after it are released as for d = 0. A GAP_TIMEOUT of 0 stops the ticks,
-so gaps then end only by arrival or overflow.
+so gaps then end only by arrival or overflow. No age moves while the ticks are stopped, and the ticks start again
+from the write of a value other than 0, so the gaps that became pending while GAP_TIMEOUT was 0 all fall due at
+the third tick after that write.
 
 An expiry is decided two cycles before it reads the VC's record from the resequencer state memory, and it
 writes the record in the cycle after the read. ``rx_ready`` is 0 for exactly two consecutive cycles per expiry,
 the cycle before the read and the read cycle. Because the block acts on a beat in the cycle after its transfer,
 the beats not accepted in those two cycles are the ones that the read and write cycles would have processed.
 Expiries that fall due together are carried out one after another, two cycles each, so n of them hold
-``rx_ready`` at 0 for 2n cycles.
+``rx_ready`` at 0 for 2n consecutive cycles, unless the release queue runs short of room on the way.
 
 An expiry can fall in the middle of a packet of another VC, whose remaining beats then wait in the input buffer
 for the two cycles. It never acts on the VC of the open packet, whose SOP has been taken and whose EOP has not,
 nor on the VC of an SOP that waits in the input buffer or is transferred at the pins in the cycle of the
-decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap.
+decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap. An SOP can wait in
+the input buffer for a long time, behind a lossless packet of two beats that waits for room, and the expiry of
+its VC waits for as long.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -568,8 +575,8 @@ A packet of a lossy class c is admitted when both of these hold, and is otherwis
 
 A dropped packet's beats are accepted at full rate and discarded, its number is marked in its VC's window,
 and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. When n exceeds
-the free units, ``rx_ready`` falls within the packet's first three beats and stays 0 until n units are free,
-and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission, so it reserves
+the free units, the input buffer takes the two beats offered after the SOP, ``rx_ready`` then stays 0 until n
+units are free, and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission, so it reserves
 nothing and the next packet's decision does not see it.
 
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
@@ -605,7 +612,7 @@ are in proportion to its quantum, within one quantum plus one 9,216-byte packet 
 ``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_ allows.
 
 A unit is read out (*dequeued*) before its beats reach ``tx_``, and at most four units are read out and not
-yet sent at any time. Dequeuing a unit frees it.
+yet sent at any time. Units are read out in the order in which they leave ``tx_``. Dequeuing a unit frees it.
 
 Credits
 -------
@@ -632,6 +639,22 @@ A lossless VC conserves its credits. Each freed unit of the current epoch return
 credits that a source holds, plus those in its packets in flight and in the buffer, plus the grants on their
 way back, always equal the VC's initial grant less the credits of packets that the fabric lost. Those credits
 do not come back until the next epoch.
+
+The dequeue itself is not visible at the pins. The testbench takes the later of two events at the pins in its
+place, and both come no later than the dequeue:
+
+* The transfer on ``tx_`` of the last beat of the unit four places earlier on ``tx_``. Units are read out in
+  ``tx_`` order and at most four are read out and not yet sent, so when a unit is read out, the unit four places
+  before it has left.
+* The EOP transfer on ``rx_`` of the packet itself, or of the later packet whose arrival released it. A packet
+  is stored before it is sent and is read out only after its release.
+
+The grant is taken at the clk_fab edge that drives it onto the pins, the edge before the one at which it is
+sampled. The time from the event to the grant is therefore never shorter than the time from the dequeue to the
+grant, and the testbench prints the longest such time of a run as ``FIGURE credit_grant_ns``, to be compared
+with 8 clk_core cycles plus 6 clk_fab cycles (13.11 ns). The event can lie well before the dequeue when the
+drain was idle, because the time from a release to the read of its first unit is not specified. The figure then
+exceeds the time from the dequeue by up to that delay.
 
 Lossy classes
 ~~~~~~~~~~~~~

@@ -99,6 +99,7 @@ class Record:
         self.slots = {}
         self.gap_start = None
         self.deferred = None
+        self.buffered = False
 
 
 class Counters:
@@ -152,6 +153,7 @@ class Model:
         self.skip_log = []
         self.inexact = False
         self.drain_head = None
+        self.wait_start = None
 
     # Resequencer
 
@@ -238,7 +240,7 @@ class Model:
         while changed:
             changed = False
             for vc, record in enumerate(self.records):
-                if record.gap_start is None:
+                if record.gap_start is None or record.buffered:
                     continue
                 window = self._expiry_window(record)
                 if progress is not None and progress[0] == vc:
@@ -340,7 +342,8 @@ class Model:
     # Program operations
 
     def _gaps_pending(self):
-        return self.config.gap_timeout != 0 and any(record.gap_start is not None for record in self.records)
+        return self.config.gap_timeout != 0 and any(record.gap_start is not None and not record.buffered
+                                                    for record in self.records)
 
     def _new_segment(self, delay):
         """Start a stretch of exact timing after an operation of unknown length.
@@ -378,6 +381,8 @@ class Model:
         packet = Packet(len(self.packets), source, cls, seq, length, old, self.classes)
         self.packets.append(packet)
         if self.waiting:
+            if len(self.waiting) == 1 and beats_of(self.waiting[0].length) == 2:
+                self._buffer_behind_wait(packet)
             self.waiting.append(packet)
             return packet
         self._arrive(packet)
@@ -397,14 +402,29 @@ class Model:
         if decision is None:
             packet.waiting = True
             self.waiting.append(packet)
+            self.wait_start = start
             self.rx_time = shift(start, 3)
             return
         self._finish_arrival(packet, start, decision)
+
+    def _buffer_behind_wait(self, packet):
+        """Take the SOP behind a waiting packet of two beats into the input buffer.
+
+        That SOP is transferred right after the waiting packet's EOP, and no expiry acts on its VC while it
+        waits in the buffer, so the gap is judged at the transfer and then waits for the packet's EOP."""
+        if self.inexact and self._gaps_pending():
+            raise AmbiguousCase(f"packet {packet.index} enters the input buffer at an inexact time")
+        self._expire_until(shift(self.wait_start, 3), strict_vc=packet.vc)
+        record = self.records[packet.vc]
+        if record.gap_start is not None:
+            record.buffered = True
+            record.deferred = (None, None)
 
     def _finish_arrival(self, packet, start, admitted):
         """Complete a packet at its EOP: admitted True or False, or None for a late duplicate."""
         packet.eop = shift(start, beats_of(packet.length))
         self._expire_until(packet.eop, progress=(packet.vc, start, packet.eop))
+        self.records[packet.vc].buffered = False
         self.rx_time = packet.eop
         if admitted is None:
             packet.fate = "late"
@@ -431,20 +451,43 @@ class Model:
             raise AmbiguousCase("tx paused while released packets may still be leaving")
         self.tx_on = percent > 0
         self.drain_head = None
-        if self.tx_on:
-            waiting = self.waiting
-            self.waiting = []
-            if waiting:
-                self._drain_released()
-                self._new_segment(10 ** 5)
-                for packet in waiting:
-                    if packet.waiting:
-                        if packet.units > self.free:
-                            raise AmbiguousCase(f"lossless packet {packet.index} still has no room")
-                        packet.waiting = False
-                        self._finish_arrival(packet, later(self.rx_time, self.program_time), True)
-                    else:
-                        self._arrive(packet)
+        if self.tx_on and self.waiting:
+            self._drain_released()
+            self._resume()
+
+    def _resume(self):
+        """Let the waiting packet in once the drain has made room, and the packets behind it after it."""
+        waiting = self.waiting
+        self.waiting = []
+        self._new_segment(10 ** 5)
+        for packet in waiting:
+            if packet.waiting:
+                if packet.units > self.free:
+                    raise AmbiguousCase(f"lossless packet {packet.index} still has no room")
+                packet.waiting = False
+                self._finish_arrival(packet, later(self.rx_time, self.program_time), True)
+            else:
+                self._arrive(packet)
+
+    def _room_by_expiry(self):
+        """Resume a lossless packet that waits while every stored unit is held.
+
+        Only the expiry of a held gap can make room, at a time that the specification leaves free. The gaps of
+        VCs that get no packet meanwhile expire in any order without changing an outcome, and the waiting
+        packets must be lossless, whose admission does not depend on the room left."""
+        if any(not self.config.lossless[packet.cls] for packet in self.waiting):
+            raise AmbiguousCase("a lossy packet waits behind a lossless one for room that expiries make")
+        if self.config.gap_timeout == 0 or not self._gaps_pending():
+            raise AmbiguousCase("a lossless packet waits for room that nothing can make")
+        for packet in self.waiting:
+            record = self.records[packet.vc]
+            if record.gap_start is not None and not record.buffered:
+                raise AmbiguousCase(f"VC {packet.vc} waits with a gap that may expire before or after its packet")
+        far = shift(later(self.program_time, self.rx_time), 10 ** 6)
+        for vc in range(self.vcs):
+            self._expire_until(far, strict_vc=vc)
+        self._drain_released()
+        self._resume()
 
     def _drain_released(self):
         for cls in range(self.classes):
@@ -459,6 +502,8 @@ class Model:
         """Let tx take every released packet and every gap that can expire do so."""
         if not self.tx_on:
             raise AmbiguousCase("drain with tx paused")
+        if self.waiting:
+            self._room_by_expiry()
         far = shift(later(self.program_time, self.rx_time), 10 ** 6)
         for vc in range(self.vcs):
             self._expire_until(far, strict_vc=vc)

@@ -34,12 +34,13 @@ def built(request):
     return {case.name: case for case in cases.build_all(request.param)}
 
 
-@pytest.mark.parametrize("name", ["reorder", "admission"])
+@pytest.mark.parametrize("name", ["reorder", "admission", "waiting"])
 def test_case_files_match_the_model(built, name):
     case = built[name]
     for suffix, lines in (("stim", case.stimulus_lines()), ("expect", case.expect_lines())):
         path = cases.case_path(name, case.model.classes, suffix)
         with open(path) as handle:
+            assert handle.readline().strip() == cases.HEADER, f"{path} does not name its generator"
             assert handle.read().split() == lines, f"{path} is out of date: run python3 model/cases.py"
 
 
@@ -172,6 +173,76 @@ def test_reserve_above_512_leaves_no_shared_space(built):
 
 def test_reserve_stays_exact_after_lossless_frees(built):
     assert [fate for _, fate, _ in fates(built["admission"], 22, 2, (6,))] == ["dropped", "out"]
+
+
+def test_sop_behind_a_waiting_lossless_packet_fills_its_gap(built):
+    case = built["waiting"]
+    lossless = case.model.classes - 1
+    assert [(seq, fate) for seq, fate, _ in sorted(fates(case, 14, lossless, (2,)), key=lambda item: item[2])] == \
+        [(1, "out"), (2, "out")]
+    waiting = [packet for packet in case.model.packets if packet.source == 24 and case.step_of[packet.index] == 2]
+    assert [packet.fate for packet in waiting] == ["out"]
+    before, after = case.blocks
+    assert [after[5 * cls + 4] - before[5 * cls + 4] for cls in range(4)] == [1] * 4
+    assert after[5 * lossless + 4] - before[5 * lossless + 4] == 4
+    assert all(after[5 * cls + 3] == 0 for cls in range(case.model.classes))
+
+
+def test_held_gap_falls_due_while_the_sop_waits(built):
+    """The gap of the waiting SOP is due before any other gap can expire and make room, so an expiry that ignored
+    the SOP in the input buffer would act while it waits."""
+    case = built["waiting"]
+    model = case.model
+    lossless = model.classes - 1
+    step = [packet for packet in model.packets if case.step_of[packet.index] == 2]
+    held_x, first_filler = step[0], step[1]
+    pending = sum(1 for packet in step if packet.source != 24) - 1 - 3 * 8
+    due_by = held_x.eop[1] + 3 * model.config.gap_timeout + 16 + 2 * pending
+    assert (held_x.source, held_x.cls) == (14, lossless)
+    assert due_by < first_filler.eop[0] + 2 * model.config.gap_timeout
+
+
+def _full_of_held_packets(waiting_length):
+    config = cases.reorder_config(8)
+    config.reserve = 0
+    config.alpha_exp = [9] * 8
+    config.gap_timeout = 2048
+    model = Model(config)
+    for source in range(4):
+        model.packet(source, source, 0, 64)
+    for source in range(8, 13):
+        model.packet(source, 7, 0, 64)
+    model.drain()
+    for source in range(4):
+        for seq in range(2, 10):
+            model.packet(source, source, seq, 960)
+    model.packet(8, 7, 2, 64)
+    for source, length in zip(range(9, 13), [512, 512, 512, 448]):
+        model.packet(source, 7, 2, length)
+    assert model.free == 0
+    waiting = model.packet(20, 7, 0, waiting_length)
+    return model, waiting
+
+
+def test_sop_behind_a_longer_waiting_packet_is_refused():
+    model, waiting = _full_of_held_packets(64)
+    assert waiting.waiting
+    model.packet(8, 7, 1, 64)
+    assert model.records[8 * 8 + 7].buffered
+    model.drain()
+    assert model.counters.skipped[7] == 4 and model.counters.late[7] == 0
+    model, waiting = _full_of_held_packets(96)
+    model.packet(8, 7, 1, 64)
+    assert not model.records[8 * 8 + 7].buffered
+    with pytest.raises(AmbiguousCase):
+        model.drain()
+
+
+def test_lossy_packet_behind_a_wait_that_expiries_end_is_refused():
+    model, waiting = _full_of_held_packets(64)
+    model.packet(30, 1, 0, 64)
+    with pytest.raises(AmbiguousCase):
+        model.drain()
 
 
 def test_late_duplicate_takes_no_room():
