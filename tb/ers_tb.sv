@@ -268,6 +268,8 @@ module ers_tb;
   bit packet_late [MAX_PACKETS];
   longint packet_eop_cycle [MAX_PACKETS];
   real packet_sop_time [MAX_PACKETS];
+  real packet_release_time [MAX_PACKETS];
+  longint packet_sop_low [MAX_PACKETS];
   int packet_units_sent [MAX_PACKETS];
   int packet_out_order [MAX_PACKETS];
   int packets_out = 0;
@@ -280,6 +282,14 @@ module ers_tb;
   int init_value [VCS];
   int lossless_pool [VCS];
   real lossless_due [VC_SLOTS][$];
+  real lossless_read_bound [VC_SLOTS][$];
+  real lossless_grant_time [VC_SLOTS][$];
+  bit lossless_bound_behind [VC_SLOTS][$];
+  longint units_out = 0;
+  real unit_sent_time [UNITS_AHEAD];
+  real credit_grant_ns = -1.0;
+  real credit_grant_behind_ns = -1.0;
+  int credit_grants_paired = 0;
   int lossy_dequeued [VCS];
   int lossy_granted [VCS];
   int drop_pending [VC_SLOTS][$];
@@ -321,6 +331,8 @@ module ers_tb;
   bit lossless_never_waits = 1'b0;
   int lossless_wait = 0;
   longint rx_ready_low_cycles = 0;
+  int rx_ready_low_run = 0;
+  int rx_ready_longest_run = 0;
   longint rx_beat_history [64];
 
   // Sink
@@ -844,6 +856,9 @@ module ers_tb;
       init_value[v] = 0;
       lossless_pool[v] = 0;
       lossless_due[v].delete();
+      lossless_read_bound[v].delete();
+      lossless_grant_time[v].delete();
+      lossless_bound_behind[v].delete();
       lossy_dequeued[v] = 0;
       lossy_granted[v] = 0;
       drop_message_count[v].delete();
@@ -867,7 +882,10 @@ module ers_tb;
 
   // Move E past one number: release it if held, else count it lost when asked
   function automatic void pass_expected(int vc, bit count_lost);
-    if (record_slot[vc][0] >= 0) class_queue[vc % CLASSES].push_back(record_slot[vc][0]);
+    if (record_slot[vc][0] >= 0) begin
+      class_queue[vc % CLASSES].push_back(record_slot[vc][0]);
+      packet_release_time[record_slot[vc][0]] = $realtime;
+    end
     else if (count_lost) skipped_count[vc % CLASSES]++;
     for (int s = 0; s < WINDOW; s++) record_slot[vc][s] = record_slot[vc][s + 1];
     record_slot[vc][WINDOW] = -1;
@@ -950,7 +968,13 @@ module ers_tb;
     cut = 1'b0;
     rx_beat_history[core_cycle % 64] <= rx_beats_since_reset;
     if (rx_valid === 1'b1 && rx_ready !== 1'b1) rx_stall_cycles++;
-    if (rst_core_n && core_edges_high > READY_BY_EDGE && rx_ready !== 1'b1) rx_ready_low_cycles++;
+    if (rst_core_n && core_edges_high > READY_BY_EDGE && rx_ready !== 1'b1) begin
+      rx_ready_low_cycles++;
+      rx_ready_low_run++;
+      if (rx_ready_low_run > rx_ready_longest_run) rx_ready_longest_run = rx_ready_low_run;
+    end else begin
+      rx_ready_low_run = 0;
+    end
 
     // With N x G <= RESERVE a lossless packet always fits at once; an expiry or a bank slot costs at most two cycles
     if (rx_valid === 1'b1 && rx_ready !== 1'b1 && current_packet >= 0 && rst_core_n && core_edges_high > READY_BY_EDGE &&
@@ -981,13 +1005,17 @@ module ers_tb;
     if (transfer && current_packet >= 0 && rst_core_n) begin
       rx_beats_total++;
       rx_beats_since_reset++;
-      if (current_beat == 0) packet_sop_time[current_packet] = $realtime;
+      if (current_beat == 0) begin
+        packet_sop_time[current_packet] = $realtime;
+        packet_sop_low[current_packet] = rx_ready_low_cycles;
+      end
       if (current_beat == beats_of(packet_length[current_packet]) - 1 && packet_class[current_packet] >= CLASSES) begin
         packet_state[current_packet] = DISCARDED;
         current_packet = -1;
       end else if (current_beat == beats_of(packet_length[current_packet]) - 1) begin
         packet_state[current_packet] = ACCEPTED;
         packet_eop_cycle[current_packet] = core_cycle;
+        packet_release_time[current_packet] = $realtime;
         if (class_order_check) resequence(current_packet);
         if (!packet_late[current_packet]) accepted_count[packet_class[current_packet]]++;
         else resolve_dropped(current_packet, "late duplicate");
@@ -1161,13 +1189,36 @@ module ers_tb;
     end
   endfunction
 
-  // Account a unit whose last beat left tx: a lossless one is owed a grant within the bound
+  // Pair lossless grants with the units of their VC in the order in which the units left
+  function automatic void pair_grants(int vc);
+    real latency;
+    while (lossless_read_bound[vc].size() > 0 && lossless_grant_time[vc].size() > 0) begin
+      latency = lossless_grant_time[vc].pop_front() - lossless_read_bound[vc].pop_front();
+      credit_grants_paired++;
+      if (latency > credit_grant_ns) credit_grant_ns = latency;
+      if (lossless_bound_behind[vc].pop_front() && latency > credit_grant_behind_ns) credit_grant_behind_ns = latency;
+    end
+  endfunction
+
+  // Account a unit whose last beat left tx: a lossless one is owed a grant within the bound.
+  // Units are read out in tx order and at most four ahead, so a unit was read no earlier than the last beat of the
+  // unit four places before it, and no earlier than the EOP transfer that released its packet.
   function automatic void unit_left(int id);
     int vc;
+    real read_bound;
+    bit behind;
     vc = vc_of(packet_source[id], packet_class[id]);
     packet_units_sent[id]++;
+    read_bound = packet_release_time[id];
+    behind = units_out >= UNITS_AHEAD && unit_sent_time[units_out % UNITS_AHEAD] > read_bound;
+    if (behind) read_bound = unit_sent_time[units_out % UNITS_AHEAD];
+    unit_sent_time[units_out % UNITS_AHEAD] = $realtime;
+    units_out++;
     if (!packet_current(id)) return;
     if (class_lossless(packet_class[id])) begin
+      lossless_read_bound[vc].push_back(read_bound);
+      lossless_bound_behind[vc].push_back(behind);
+      pair_grants(vc);
       if (lossless_pool[vc] > 0) lossless_pool[vc]--;
       else lossless_due[vc].push_back($realtime + GRANT_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01);
     end else begin
@@ -1356,6 +1407,9 @@ module ers_tb;
         end
         if (count > 0) begin
           if (class_lossless(vc % CLASSES)) begin
+            // The entry sampled at this edge was launched at the one before
+            repeat (count) lossless_grant_time[vc].push_back($realtime - fab_period);
+            pair_grants(vc);
             while (count > 0 && lossless_due[vc].size() > 0) begin
               void'(lossless_due[vc].pop_front());
               count--;
@@ -1403,6 +1457,9 @@ module ers_tb;
     resync_pending = 1'b1;
     for (int v = 0; v < VCS; v++) begin
       lossless_due[v].delete();
+      lossless_read_bound[v].delete();
+      lossless_grant_time[v].delete();
+      lossless_bound_behind[v].delete();
       drop_message_count[v].delete();
       drop_message_time[v].delete();
       drop_pending[v].delete();
@@ -1448,6 +1505,7 @@ module ers_tb;
     foreach (vc_started[v]) vc_started[v] = 1'b0;
     rx_beats_since_reset = 0;
     tx_beats_since_reset = 0;
+    units_out = 0;
     for (int c = 0; c < CLASSES; c++) begin
       accepted_count[c] = 0;
       sent_count[c] = 0;
@@ -1718,6 +1776,17 @@ module ers_tb;
     if (require_egress && tx_beats_total - tx_start != cycles) fail($sformatf("tx sent %0d beats in %0d cycles", tx_beats_total - tx_start, cycles));
   endtask
 
+  // Print the longest time from a lossless unit's read to its grant at the cr_ pins
+  task automatic print_credit_figure();
+    if (credit_grant_ns < 0.0) begin
+      fail("no lossless grant was paired with its unit, so credit_grant_ns has no value");
+      return;
+    end
+    note($sformatf("%0d lossless grants paired; %0.2f ns at most for units read behind the unit four places ahead",
+                   credit_grants_paired, credit_grant_behind_ns));
+    $display("FIGURE credit_grant_ns %0.2f", credit_grant_ns);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Start-up
 
@@ -1842,6 +1911,8 @@ module ers_tb;
     end
     note($sformatf("program %s", stim_file));
     class_order_check = 1'b0;
+    program_ids.delete();
+    foreach (vc_last_rank[v]) vc_last_rank[v] = -1;
 
     // Find the first expectation block after the packet fates
     expect_pointer = 0;
@@ -2025,6 +2096,7 @@ module ers_tb;
     wait_quiet(QUIET_LIMIT);
     check_credits_final();
     check_counters();
+    print_credit_figure();
   endtask
 
   task automatic test_backpressure();
@@ -2522,6 +2594,7 @@ module ers_tb;
     if (drop_entries == 0) fail("no lane 1 return seen");
     check_credits_final();
     check_counters();
+    print_credit_figure();
   endtask
 
   // Classes from NUM_CLASSES to 7 have no VC. A record index of source x CLASSES + class would put class k of
@@ -2643,6 +2716,10 @@ module ers_tb;
     check_credits_final();
     expiry_meets_sop();
     check_credits_final();
+    expiries_due_together(8);
+    check_credits_final();
+    expiry_meets_sop_in_buffer(16);
+    check_credits_final();
   endtask
 
   // The number after the last one that left each VC, once a program has released everything
@@ -2716,6 +2793,122 @@ module ers_tb;
       fail($sformatf("rx_ready low for %0d cycles with %0d expiries", int'(rx_ready_low_cycles) - low_start,
                      filler.size() - count_emitted(filler)));
     end
+  endtask
+
+  // Open gaps while GAP_TIMEOUT is 0, so that no age moves, then start the ticks: every gap falls due at the same
+  // tick, and the expiries must follow one another with rx_ready low for two cycles each and no break
+  task automatic expiries_due_together(int count);
+    int expected [VCS];
+    int held [$];
+    int vc;
+    int id;
+    int low_start;
+    logic [31:0] skipped_before;
+    logic [31:0] value;
+    note($sformatf("%0d gaps falling due at one tick", count));
+    expected_after_program(expected);
+    write_register(ADDR_GAP_TIMEOUT, 0);
+    read_register(counter_address(3, SKIPPED), skipped_before);
+
+    // Hold E + 2 on VCs spread over every group of the expiry search
+    for (int k = 0; k < count; k++) begin
+      vc = vc_of(k * SOURCES / count, 3);
+      vc_last_rank[vc] = -1;
+      for (int j = 0; j < 2; j++) begin
+        id = new_packet(vc / CLASSES, 3, expected[vc] + 2 * j, 64, bench_epoch, MUST_PASS);
+        packet_rank[id] = j;
+        balance[vc]--;
+        send_queue.push_back(id);
+        if (j == 1) held.push_back(id);
+      end
+    end
+    wait_sent(QUIET_LIMIT);
+    repeat (100) @(posedge clk_core);
+    foreach (held[k]) begin
+      if (packet_state[held[k]] == EMITTED) fail($sformatf("packet %0d left though its gap cannot expire", held[k]));
+    end
+
+    // Start the ticks and count the cycles with rx_ready low
+    low_start = int'(rx_ready_low_cycles);
+    rx_ready_longest_run = 0;
+    write_register(ADDR_GAP_TIMEOUT, 64);
+    repeat (3 * 64 + 16 + 2 * count + 64) @(posedge clk_core);
+    note($sformatf("rx_ready low for %0d cycles, %0d of them in one run", int'(rx_ready_low_cycles) - low_start,
+                   rx_ready_longest_run));
+    if (int'(rx_ready_low_cycles) - low_start != 2 * count || rx_ready_longest_run != 2 * count) begin
+      fail($sformatf("%0d expiries due together held rx_ready low for %0d cycles, %0d in one run, expected %0d in one",
+                     count, int'(rx_ready_low_cycles) - low_start, rx_ready_longest_run, 2 * count));
+    end
+    read_register(counter_address(3, SKIPPED), value);
+    if (value - skipped_before != 32'(count)) fail($sformatf("SKIPPED(3) grew by %0d for %0d expiries", value - skipped_before, count));
+    wait_quiet(QUIET_LIMIT);
+    foreach (held[k]) begin
+      if (packet_state[held[k]] != EMITTED) fail($sformatf("packet %0d not released by its expiry", held[k]));
+    end
+  endtask
+
+  // Restart the ticks with a single gap pending, so that its expiry is decided at the same distance from the write
+  // in every trial, and send its filler one cycle later each time. A filler may be late only if its expiry held
+  // rx_ready low before its SOP was transferred, since an SOP at the pins or in the input buffer guards its VC.
+  // The second half of the trials sends three-beat packets, so that the filler's SOP lands in the other entry
+  // of the input buffer.
+  task automatic expiry_meets_sop_in_buffer(int offsets);
+    int trials;
+    int expected [VCS];
+    int vc;
+    int ids [3];
+    int late;
+    longint low_start;
+    logic [31:0] skipped_before;
+    logic [31:0] late_before;
+    logic [31:0] value;
+    trials = 2 * offsets;
+    note($sformatf("a filler sent at %0d offsets around the decision of its expiry, with the ticks restarted", offsets));
+    expected_after_program(expected);
+    read_register(counter_address(4, SKIPPED), skipped_before);
+    read_register(counter_address(4, LATE), late_before);
+    late = 0;
+    for (int k = 0; k < trials; k++) begin
+      vc = vc_of(k % SOURCES, 4);
+      vc_last_rank[vc] = -1;
+      for (int j = 0; j < 3; j++) begin
+        ids[j] = new_packet(vc / CLASSES, 4, expected[vc] + j, k >= offsets && j < 2 ? 96 : 64, bench_epoch,
+                            j == 1 ? MAY_DROP : MUST_PASS);
+        packet_rank[ids[j]] = j;
+        balance[vc] -= units_of(packet_length[ids[j]]);
+      end
+      expected[vc] = (expected[vc] + 3) & 255;
+
+      // Open the gap with the ticks stopped
+      write_register(ADDR_GAP_TIMEOUT, 0);
+      send_queue.push_back(ids[0]);
+      send_queue.push_back(ids[2]);
+      wait_sent(QUIET_LIMIT);
+      repeat (20) @(posedge clk_core);
+
+      // Start the ticks and send the filler at this trial's offset
+      write_register(ADDR_GAP_TIMEOUT, 16);
+      low_start = rx_ready_low_cycles;
+      send_queue.push_back(-(3 * 16 - offsets / 2 + k % offsets));
+      send_queue.push_back(ids[1]);
+      wait_quiet(QUIET_LIMIT);
+
+      // Judge the filler by the expiries seen before its SOP
+      if (packet_state[ids[1]] != EMITTED) begin
+        late++;
+        resolve_dropped(ids[1], "late after its expiry");
+        if (packet_sop_low[ids[1]] - low_start < 2) fail($sformatf("filler %0d late though no expiry came before its SOP", ids[1]));
+        if (rx_ready_low_cycles - low_start != 2) fail($sformatf("rx_ready low for %0d cycles with one expiry", rx_ready_low_cycles - low_start));
+      end else if (rx_ready_low_cycles != low_start) begin
+        fail($sformatf("rx_ready low for %0d cycles though filler %0d filled its gap", rx_ready_low_cycles - low_start, ids[1]));
+      end
+      if (packet_state[ids[2]] != EMITTED) fail($sformatf("packet %0d not released", ids[2]));
+    end
+    read_register(counter_address(4, SKIPPED), value);
+    if (value - skipped_before != 32'(late)) fail($sformatf("SKIPPED(4) grew by %0d for %0d late fillers", value - skipped_before, late));
+    read_register(counter_address(4, LATE), value);
+    if (value - late_before != 32'(late)) fail($sformatf("LATE(4) grew by %0d for %0d late fillers", value - late_before, late));
+    note($sformatf("%0d of %0d fillers came after their expiry", late, trials));
   endtask
 
   function automatic int count_emitted(int ids [$]);
