@@ -117,3 +117,12 @@ reason = "no writable field lies above bit 15, so the upper two byte lanes of a 
 what = "unread_input"
 names = ["rx_empty[0]", "rx_empty[1]", "rx_empty[2]", "rx_empty[3]", "rx_empty[4]"]
 reason = "the empty bytes of the last beat follow from rx_len, which arrives with the SOP, so the block does not read rx_empty"
+
+# Hand-off views, written by make handoff from the routed layout
+[[rebuilt]]
+committed = "views/ers.lef"
+built = "build/handoff/ers.lef"
+
+[[rebuilt]]
+committed = "views/ers_*.lib"
+built = "build/handoff/ers_*.lib"
