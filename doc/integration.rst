@@ -1,0 +1,620 @@
+Tunja-ERS integration
+=====================
+
+``ers`` is a hard block of 256.176 by 170.640 um, and the chip places four of them, one for each 200 GbE egress
+port. It is routed flat on M1 to M7 and takes its supply on straps of M8 and M9. Packets enter on the north edge
+and leave on the south edge, the 528-bit pass-through bus enters on the west edge and leaves at the same height
+on the east edge, and the AXI4-Lite slave sits on the east edge. The three functional clocks and the scan clock
+enter together near the middle of the north edge. You integrate the block from the folder that ``make handoff``
+builds, which holds the layout, both netlists, the parasitics, the abstract, a timing model for each corner and
+the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
+*Tunja-ERS interface*, and this guide does not repeat it.
+
+The figures in this guide come from the routed layout of commit 739dac5 (``make final clock-report
+clock-paths``), unless a table names another run. The layout will be rebuilt from a later commit, so each
+figure stands in a table, and `Updating the figures`_ says where each one is read.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 1.5 to 1 with its long side east to west. The core lies 2.16 um inside the die on
+all four sides, and the margin between the two holds no cells.
+
+============================ ==========================================================
+Figure                       Value
+============================ ==========================================================
+Die                          256.176 x 170.640 um, 43,713.9 um2
+Core                         251.856 x 166.320 um, lower left corner at (2.160, 2.160) um
+Utilization after routing    55%, standard cells and macros
+Signal pins                  1,818
+Supply pins                  VDD and VSS, straps on M8 and M9 (`Power grid`_)
+============================ ==========================================================
+
+The signal pins lie on the die edge. Pins on the north and south edges are on M5 and M7, and pins on the west
+and east edges on M4 and M6. Positions below are measured along the edge from the south-west corner of the die,
+in x on the north and south edges and in y on the west and east edges. The DEF and the abstract of the hand-off
+give the exact place of each pin.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 8 24 8 7 7 7 7 32
+
+   * - Edge
+     - Pins
+     - Count
+     - M4
+     - M5
+     - M6
+     - M7
+     - Position along the edge (um)
+   * - North
+     - ``rx_``
+     - 296
+     -
+     - 174
+     -
+     - 122
+     - 48.8 to 130.1, and ``rx_empty`` at 0.8 and 255.0 to 255.4
+   * - North
+     - ``clk_core``, ``clk_cfg``, ``clk_fab``, ``scan_clk``
+     - 4
+     -
+     - 2
+     -
+     - 2
+     - 137.9 to 138.1
+   * - North
+     - ``cr_``
+     - 40
+     -
+     - 23
+     -
+     - 17
+     - 148.1 to 150.6
+   * - North
+     - ``rst_core_n``, ``rst_cfg_n``, ``rst_fab_n``
+     - 3
+     -
+     - 2
+     -
+     - 1
+     - 150.9 to 151.9
+   * - South
+     - ``tx_``
+     - 287
+     -
+     - 179
+     -
+     - 108
+     - 55.1 to 75.7 and 159.3 to 198.7
+   * - South
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 26
+     -
+     - 18
+     -
+     - 8
+     - See `Scan`_
+   * - West
+     - ``pt_in_data``
+     - 528
+     -
+     -
+     - 528
+     -
+     - 2.3 to 168.3 (`Pass-through bus`_)
+   * - East
+     - ``pt_out_data``
+     - 528
+     -
+     -
+     - 528
+     -
+     - 2.3 to 168.3, each bit level with its input
+   * - East
+     - ``cfg_``
+     - 106
+     - 67
+     -
+     - 39
+     -
+     - 141.7 to 149.4, and 22 unread inputs at 0.8 to 0.9 and 168.2 to 169.8
+
+Of the clock pins, ``clk_core`` and ``scan_clk`` are on M7 and ``clk_cfg`` and ``clk_fab`` on M5. Of the
+resets, ``rst_fab_n`` is on M7 and the other two on M5.
+
+=========== ====================== ====================== =======
+Layer       Width along the edge   Depth into the die     Pins
+=========== ====================== ====================== =======
+M4          0.024 um               0.084 um               67
+M5          0.024 um               0.084 um               398
+M6          0.032 um               0.069 to 0.070 um      1,095
+M7          0.032 um               0.069 um               258
+=========== ====================== ====================== =======
+
+Twenty-seven inputs are connected to nothing inside the block, because it has no use for them:
+``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``, ``cfg_wdata[31:16]``, ``cfg_wstrb[3:2]`` and ``rx_empty[4:0]``. The pin
+placement put them near the corners of the die. Tie them off as your rules for unused inputs require.
+
+Clocks
+------
+
+=========== ======= =========== ================================ ============= ===========================
+Clock       Layer   Period      Relation                         Uncertainty,  Sinks
+                                                                 setup / hold
+=========== ======= =========== ================================ ============= ===========================
+clk_core    M7      888.9 ps    Reference of clk_cfg             25 / 8 ps     11,659 registers, 8 macros
+clk_cfg     M5      1,777.8 ps  clk_core divided by 2, rising    40 / 8 ps     494 registers
+                                edges aligned at the pins
+clk_fab     M5      1,000.0 ps  Asynchronous to the others       30 / 8 ps     1,116 registers
+scan_clk    M7      10,000 ps   Shift mode only                  25 / 8 ps     13,269 registers, 8 macros
+=========== ======= =========== ================================ ============= ===========================
+
+Each functional clock pin drives only its clock mux (an AO22x2 cell) near the pin, and ``scan_clk`` drives one
+BUFx12f buffer that feeds the three muxes. In the functional mode each mux passes the clock of its domain. In
+shift mode all three pass ``scan_clk``, which then clocks all registers and macros of the block.
+
+The constraints declare ``clk_cfg`` on a pin of its own with its rising edge at the rising edge of ``clk_core``,
+and they time the paths between the two domains within one clk_core period. Inside the block both trees are
+built to one target, and the means of their registers lie 1.1 ps apart at SS. The constraints allow no skew
+between the two pins, so any skew that the chip leaves there comes straight off the paths between the domains.
+The worst setup path of the block runs from a clk_cfg register to a clk_core register with +14.8 ps at SS, and it
+fails if the ``clk_cfg`` pin lags the ``clk_core`` pin by that much. Time the skew you leave between the two pins
+with the netlist and the parasitics, because the timing model has no internal paths.
+
+``clk_fab`` needs no phase relation to the other clocks. The core and fab domains meet only in the credit FIFO
+and in the reset synchronizers, which the constraints bound without clock latency.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance each clock pin against the mean arrival at the registers of its domain, which is also the point the port
+budgets count from (`Port budgets`_). The arrivals below run from the clock pin to the register and macro clock
+pins, on extracted wires, as late arrivals with the 5% late derate of the block constraints. The earliest
+arrival of clk_core and scan_clk is at a macro clock pin, because the macros are clocked up to 25 ps ahead of
+their registers on purpose. The specification's limits are 350 ps of insertion and 80 ps of skew, and all trees
+are within both.
+
+.. list-table:: Functional mode, arrivals in ps
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Corner
+     - Clock
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - SS
+     - clk_core
+     - 242.9
+     - 276.9
+     - 301.4
+     - 58.6
+   * - SS
+     - clk_cfg
+     - 267.7
+     - 275.8
+     - 281.3
+     - 13.7
+   * - SS
+     - clk_fab
+     - 255.2
+     - 268.7
+     - 278.5
+     - 23.3
+   * - TT
+     - clk_core
+     - 172.8
+     - 204.1
+     - 223.5
+     - 50.7
+   * - TT
+     - clk_cfg
+     - 194.9
+     - 201.3
+     - 205.2
+     - 10.3
+   * - TT
+     - clk_fab
+     - 187.8
+     - 200.6
+     - 209.6
+     - 21.7
+   * - FF
+     - clk_core
+     - 133.5
+     - 163.8
+     - 181.1
+     - 47.5
+   * - FF
+     - clk_cfg
+     - 152.7
+     - 158.6
+     - 161.6
+     - 8.9
+   * - FF
+     - clk_fab
+     - 149.7
+     - 162.3
+     - 171.0
+     - 21.2
+
+.. list-table:: Shift mode, arrivals in ps
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Corner
+     - Clock
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - SS
+     - scan_clk
+     - 263.6
+     - 296.9
+     - 322.1
+     - 58.6
+   * - TT
+     - scan_clk
+     - 187.9
+     - 218.8
+     - 238.6
+     - 50.7
+   * - FF
+     - scan_clk
+     - 144.7
+     - 174.7
+     - 192.3
+     - 47.5
+
+In shift mode the clock passes the ``scan_clk`` buffer before the muxes, which adds about 20 ps at SS to the
+arrivals of the functional trees.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a two-flop synchronizer on the clock of
+its domain. You can therefore drive the pins from the reset controller of the chip without timing them to a
+clock, but the clock must run while a reset is released, because the release takes two of its edges. The
+constraints bound the wire from each pin to its synchronizer without clock latency and check no hold on it.
+
+=============== =========== ===================== ======================= ===========================
+Pin             Clock       Synchronizer          Bound, pin to both      Worst slack at SS
+                                                  stages
+=============== =========== ===================== ======================= ===========================
+``rst_core_n``  clk_core    ``u_core_reset_sync`` 888.9 ps                +676.5 ps
+``rst_cfg_n``   clk_cfg     ``u_cfg_reset_sync``  1,777.8 ps              Above +801.3 ps
+``rst_fab_n``   clk_fab     ``u_fab_reset_sync``  1,000.0 ps              +801.3 ps
+=============== =========== ===================== ======================= ===========================
+
+Assert all three resets together at power-up and after every use of shift mode. To configure the block before
+traffic, release ``rst_cfg_n`` first, write the configuration over AXI4-Lite, and then release ``rst_core_n``
+and ``rst_fab_n``. The minimum assertion time, the overlap that counts as together and what each reset does alone
+are specified in *Tunja-ERS interface*, sections Resets and Timing bounds.
+
+With ``scan_mode`` at 1 each synchronizer passes its pin straight to its domain, and the tester drives the resets
+as inputs timed against ``scan_clk`` (`Scan`_).
+
+Port budgets
+------------
+
+Each external delay counts from the mean arrival of the port clock at the registers of its domain, not from
+the clock pin. The constraints take the register at that mean as the reference, and the time left inside
+the block is the period less the external delay and the setup uncertainty. All minimum delays are 0. Each input
+is driven by a BUFx4_ASAP7_75t_R cell, and each output drives 10 fF.
+
+.. list-table:: Functional mode, times in ps
+   :header-rows: 1
+   :widths: 18 8 22 10 14 14 14
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Inside
+   * - Reassembly input
+     - North
+     - ``rx_``, with ``rx_ready`` out
+     - clk_core
+     - 355
+     - 355
+     - 508.9
+   * - Egress output
+     - South
+     - ``tx_``, with ``tx_ready`` in
+     - clk_core
+     - 445
+     - 445
+     - 418.9
+   * - Credit output
+     - North
+     - ``cr_``
+     - clk_fab
+     -
+     - 450
+     - 520.0
+   * - Pass-through input
+     - West
+     - ``pt_in_data``
+     - clk_fab
+     - 500
+     -
+     - 470.0
+   * - Pass-through output
+     - East
+     - ``pt_out_data``
+     - clk_fab
+     -
+     - 550
+     - 420.0
+   * - AXI4-Lite
+     - East
+     - ``cfg_``
+     - clk_cfg
+     - 710
+     - 710
+     - 1,027.8
+   * - Scan outputs
+     - South
+     - ``scan_out``
+     - None
+     -
+     -
+     - 888.9 to the pin, without clock latency and with no hold check
+   * - Resets
+     - North
+     - ``rst_``
+     - None
+     -
+     -
+     - See `Resets`_
+
+At a clock pin a budget becomes the external delay plus the arrival of the clock at the reference register,
+which lies close to the mean in the tables of `Insertion delay`_. The integration constraints that ``make
+handoff`` writes for each mode and corner (``ers_func_SS.sdc`` and so on) hold these sums as plain numbers.
+*ers hand-off*, section Integration constraints, tells how they are formed and how much stricter they are on the
+outputs.
+
+Pass-through bus
+----------------
+
+The bus crosses the block in exactly two clk_fab cycles pin to pin, through one register in a column at the west
+edge and one in a column at the east edge, with no logic between them (*Tunja-ERS interface*, section
+Pass-through). The wire between the two registers runs the whole width of the block on M6, over the macro row
+too, and has one clk_fab period.
+
+======================================= ====================================== =====================
+Stage                                   clk_fab edge                           Time inside
+======================================= ====================================== =====================
+West pin to west register               n, which samples the pin               470 ps
+West register to east register          n + 1                                  970 ps
+East register to east pin               Driven from n + 1 until n + 2          420 ps
+======================================= ====================================== =====================
+
+The external budgets are 500 ps at the west pins and 550 ps at the east pins. In this layout the worst setup slack
+at SS is +146.4 ps into the west register and +140.5 ps out of the east register.
+
+Bit i of ``pt_in_data`` and bit i of ``pt_out_data`` lie at the same height on M6, so the chip can run the bus
+straight through the row of blocks.
+
+================= ==================================================================
+Figure            Value
+================= ==================================================================
+Layer             M6, on both edges
+Bit 0             y = 2.320 um, at the south end
+Bit 527           y = 168.336 um
+Spacing           0.320 um (five M6 tracks) or 0.256 um (four), 0.315 um on average
+================= ==================================================================
+
+Scan
+----
+
+The block has twelve scan chains of SDFH scan flops, stitched by location after placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. A chain that inverts shows the complement of the shifted bits at its output.
+The six reset-synchronizer flops have an asynchronous reset and are on no chain. A full load takes 1,106
+``scan_clk`` cycles, 11.06 us at 100 MHz.
+
+================ ================ ================ ======================================== ========
+Chains           Flops            Lockup latches   Domains                                  Inverts
+================ ================ ================ ======================================== ========
+0 to 9           1,105 each       None             clk_core                                 Yes
+10               1,105            2                clk_core (606), clk_cfg (491),           Yes
+                                                   clk_fab (8)
+11               1,106            None             clk_fab                                  No
+All              13,261           2
+================ ================ ================ ======================================== ========
+
+================== ======= ===================================================== ==================
+Port               Layer   Position on the south edge (um)                       In shift mode
+================== ======= ===================================================== ==================
+``scan_mode``      M5      145.2                                                 1
+``scan_en``        M7      125.5                                                 1 to shift
+``scan_in[0]``     M5      0.8                                                   Chain input
+``scan_in[11:1]``  M5, M7  254.6 to 255.4                                        Chain inputs
+``scan_out``       M5, M7  153.0 to 155.6                                        Chain outputs
+================== ======= ===================================================== ==================
+
+``scan_clk`` enters on the north edge with the functional clocks. In the functional mode you must hold
+``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` at 0, which the functional constraints assume.
+
+.. list-table:: Shift-mode constraints
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Value
+   * - ``scan_clk``
+     - 10,000 ps, uncertainty 25 ps for setup and 8 ps for hold
+   * - ``scan_mode``
+     - Held at 1
+   * - ``scan_en``
+     - Free, so shift, capture under ``scan_clk`` and the ``scan_en`` tree are all timed
+   * - All other inputs, resets and ``scan_in`` included
+     - 4,000 ps maximum and 0 minimum, from the mean ``scan_clk`` arrival
+   * - All outputs
+     - 4,000 ps maximum and 0 minimum, from the mean ``scan_clk`` arrival
+   * - Derates
+     - 5% on cells and wires, 10% on the macro cells
+   * - Time left inside
+     - 5,975 ps
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows, and straps on M5 to M9 cover the core and the macros. The M8 and M9 straps are
+the VDD and VSS pins of the block, where your grid lands. The macros take their supply on M4 under the M5 straps.
+
+======= ================ ========== ========== ========= =============== ==============================
+Layer   Direction        Width      Spacing    Pitch     Straps per net  Use
+======= ================ ========== ========== ========= =============== ==============================
+M1      East to west     0.018 um                                        Rails on the row edges
+M2      East to west     0.018 um                                        Rails on the row edges
+M5      North to south   0.120 um   0.072 um   5.4 um    47              Core and macros
+M6      East to west     0.288 um   0.096 um   5.4 um    31              Core and macros
+M7      North to south   0.544 um   0.544 um   21.6 um   12              Joins M6 to M8
+M8      East to west     1.600 um   1.600 um   21.6 um   8               Supply pins
+M9      North to south   1.600 um   1.600 um   21.6 um   12              Supply pins
+======= ================ ========== ========== ========= =============== ==============================
+
+======= ======= ========================================= ===========================
+Net     Layer   Strap centres (um)                        Extent (um)
+======= ======= ========================================= ===========================
+VDD     M9      x = 7.56 + 21.6 k, k = 0 to 11             y = 2.151 to 168.489
+VSS     M9      x = 10.76 + 21.6 k, k = 0 to 11            y = 2.151 to 168.489
+VDD     M8      y = 7.56 + 21.6 k, k = 0 to 7              x = 2.160 to 254.016
+VSS     M8      y = 10.76 + 21.6 k, k = 0 to 7             x = 2.160 to 254.016
+======= ======= ========================================= ===========================
+
+The static drop budget is the specification's 3% per rail at the typical corner. Sign-off feeds each rail at the
+M9 straps of the block, so the 3% covers the drop inside the block alone, and the drop of your grid down to the
+straps is outside it. The drop has not yet been measured on the layout of commit 739dac5.
+
+.. list-table:: Static drop
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Value
+     - Source
+   * - Limit
+     - 3% per rail at TT, 21 mV of 0.7 V
+     - The specification
+   * - Macro power taken
+     - 8 mW for each fakeram7_256x256, 4 mW for the fakeram_256x128, 2 mW for each other macro, 42 mW in all
+     - The specification
+   * - Measured drop
+     - 2.09%
+     - Whole sign-off of commit b9fdf41 (``signoff run signoff/ers.toml``)
+   * - Block power, sustained workload at TT
+     - 99.0 mW
+     - The same run
+
+Keep-outs and routing blockages
+-------------------------------
+
+The abstract blocks all metal layers from M1 to M9, and the threshold-voltage implant layers, over the whole die.
+No wire of the chip can cross the block and no cell can be placed over it. Inside the block, signals are routed
+on M1 to M7, and M8 and M9 carry only the grid. You reach each signal pin from outside the die on the layer of the
+pin, and your grid lands on the M8 and M9 straps, which the abstract gives as pin shapes inside the blocked area.
+The block asks for no halo, and the 2.16 um margin between its die and its core holds no cells.
+
+Timing model
+------------
+
+The hand-off has a timing model of the functional mode for each corner (``ers_SS.lib``, ``ers_TT.lib`` and
+``ers_FF.lib``), each written in a session that loaded that corner alone. *ers hand-off*, sections Timing model,
+View check and Limits, gives the detail and the results of its check against flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - The model covers
+     - The model leaves out
+   * - Setup and hold at every input and clock to output at every output, in the functional mode with the scan
+       inputs at 0
+     - Shift mode. Time scan with ``ers.v``, the SPEF and ``ers_shift_*.sdc``.
+   * - Minimum and maximum clock tree paths, minimum pulse width and minimum period on ``clk_core``,
+       ``clk_cfg`` and ``clk_fab``
+     - Paths inside the block, among them those between clk_core and clk_cfg, which depend on the skew between
+       the two pins
+   * - The 5% derates of the block in its setup and hold arcs
+     - Derates on the clock-to-output arcs. You apply them at the top with ``set_timing_derate -cell_delay``,
+       as the integration constraints do.
+   * - Timing within 5 ps of flat timing at each port but the resets and ``scan_out``, which the view check
+       of ``make handoff`` tests
+     - The bound on the reset pins. The model has only a recovery arc from the clock pin, which is looser, so
+       time the resets with the netlist.
+   * -
+     - The functional bound on ``scan_out``, which the model counts with clock latency and so times more
+       strictly
+   * -
+     - A driver at the clock pins
+
+The abstract and the three models committed in ``views/`` come from an earlier development layout, whose die is
+256.608 um wide, and not from the layout of commit 739dac5. Build the hand-off from the final layout and replace
+them (``make handoff``, then ``make update-views``) before you use them in the chip.
+
+Open items
+----------
+
+``signoff/pending`` lists what sign-off has not yet passed. Its rows, with what they mean for integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Item
+     - Figure
+     - For integration
+   * - Router marker
+     - One M4 spacing marker beside the pin corner of ``u_link0`` at (112.9, 85.2) um, in the whole sign-offs
+       of commits ff6de5e and b9fdf41
+     - The fix is a gap between the two link memories. This layout has a gap of 1.2 um there, but its router
+       report is not among the files this guide was read from, so whether the marker has gone is not known.
+       A change of the floorplan can move pins and clock arrivals.
+   * - scan_clk insertion
+     - 362.3 ps at SS in shift mode in the whole sign-off of commit b9fdf41, against the specification's 350 ps
+     - This layout reads 322.1 ps (`Insertion delay`_). The row stays until a whole sign-off confirms it.
+   * - Credit latency figure
+     - The testbench asserts the credit bound but prints no figure of it
+     - None at the pins
+   * - Placed cells
+     - 61,616 in the whole sign-off of commit b9fdf41, against the specification's 50,000 or so
+     - None. The die is held to the specification's area band.
+
+Three more points are open and are not rows of the file. The static drop has not been measured on this layout.
+The hand-off views in ``views/`` come from the development layout, and their check has not been run on this
+layout. The flow changes after commit b9fdf41 have not been through a whole sign-off.
+
+Updating the figures
+--------------------
+
+When the layout is rebuilt, read the figures again from the files of the new build. The DEF of this layout has no
+SCANCHAINS section, so the chains were traced through the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tables
+     - Where the figures are read
+   * - Outline, pins by edge, pin shapes, pass-through positions, supply straps
+     - ``build/final/ers.def``, sections DIEAREA, PINS and SPECIALNETS
+   * - Clock sinks, insertion delay, skew and means of clk_core and clk_cfg
+     - ``build/checks/clock_report.txt``, and ``build/clock_paths/`` for the buffers at each clock pin
+   * - Worst slacks of the reset pins, the pass-through and the clk_cfg to clk_core paths
+     - ``build/final/paths.txt``
+   * - Scan chains
+     - ``build/final/ers.v``, each chain traced from ``scan_in[i]`` through buffers, inverters and lockup
+       latches to ``scan_out[i]``, counting each inverter and each QN output as an inversion
+   * - Port budgets, shift-mode constraints, reset bounds
+     - ``constraints/ers_func.sdc``, ``constraints/ers_shift.sdc`` and ``signoff/ers.limits.toml``
+   * - Grid widths, spacings and pitches
+     - ``flow/pdn.tcl``
+   * - Static drop and block power
+     - The latest whole sign-off recorded in ``runs/``

@@ -83,4 +83,5 @@ Build results go to `build/`, which you can link to a folder outside the checkou
 - `doc/protocol.rst`: the protocol models, what they check and what they found.
 - `doc/verification.rst`: the test plan of the testbench.
 - `doc/design_review.rst`: the design review findings with their fixes and covering runs.
+- `doc/integration.rst`: the outline, pins, clocks, budgets, scan, power grid and open items for placing the block.
 - `tools/README.rst`: which tool runs each step, with versions.
