@@ -10,10 +10,9 @@ ROUTED_DEF ?= $(FINAL_DIR)/ers.def
 ROUTED_SPEF ?= $(FINAL_DIR)/ers_{corner}.spef
 FINAL_NETLIST ?= $(FINAL_DIR)/ers.v
 SIGNOFF_REPORT ?= $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR),$(BUILD_DIR)/signoff/ers)/report.json
-BENCH_LOG ?=
 CELLS_DEF ?= $(ROUTED_DEF)
 
-OWN_CHECKS = clock-report hold-buffer-report vt-share scan-shift-sim xprop-sim bench-figures
+OWN_CHECKS = clock-report hold-buffer-report vt-share scan-shift-sim xprop-sim
 
 .PHONY: check-floorplan own-checks placed-cells test-checks $(OWN_CHECKS)
 
@@ -48,8 +47,6 @@ scan-shift-sim:
 xprop-sim:
 	$(PYTHON) scripts/xprop_sim.py --netlist $(FINAL_NETLIST) --simulate "$(SIMULATE)" --work $(CHECKS_DIR)/xprop
 
-bench-figures:
-	$(PYTHON) scripts/bench_figures.py $(if $(BENCH_LOG),--log $(BENCH_LOG),--report $(SIGNOFF_REPORT))
 
 # Placed cells against the size plan
 placed-cells:

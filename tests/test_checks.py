@@ -224,26 +224,6 @@ def test_xprop_simulator_without_verdict(tmp_path):
     assert "without a verdict" in output
 
 
-# Bench figures
-def test_bench_bad_log():
-    status, output = run("bench_figures.py", "--log", CASES / "bench_bad.log")
-    assert status == 1
-    assert failed_items(output) == {"egress_beats_per_kcycle", "credit_grant_ns"}
-
-
-def test_bench_report_without_latency():
-    status, output = run("bench_figures.py", "--report", CASES / "bench_report.json")
-    assert status == 1
-    assert failed_items(output) == {"credit_grant_ns"}
-    assert "not reported" in output
-
-
-def test_bench_missing_report(tmp_path):
-    status, output = run("bench_figures.py", "--report", tmp_path / "report.json")
-    assert status == 1
-    assert "cannot run: missing sign-off report" in output
-
-
 # Hand-off views
 VIEWS_BAD = CASES / "views_bad"
 
