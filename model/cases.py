@@ -353,6 +353,28 @@ def build_reorder(classes):
     case.drain()
     case.check()
 
+    case.step(15, "a stream of SOPs that each release held packets fills the release queue")
+    case.write(ADDR_GAP_TIMEOUT, 0)
+    case.write(ADDR_RESERVE, 0)
+    for cls in range(4):
+        case.write(class_ctrl(cls), 0x90)
+    stream = [(source, cls) for cls in range(3) for source in range(32)]
+    first = {vc: next_number(*vc) for vc in stream}
+    for vc in stream:
+        case.packet(*vc, first[vc] + 1, 64)
+    in_order = [(source, 3) for source in range(32)]
+    following = {vc: next_number(*vc) for vc in in_order}
+    for k, vc in enumerate(stream):
+        case.packet(*vc, first[vc], 64)
+        other = in_order[k % len(in_order)]
+        case.packet(*other, following[other], 64)
+        following[other] += 1
+    case.measure(600, ingress=False)
+    case.drain()
+    case.check()
+    for cls in range(4):
+        case.write(class_ctrl(cls), 0x60)
+    case.write(ADDR_RESERVE, 256)
     return case
 
 

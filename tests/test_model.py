@@ -118,6 +118,14 @@ def test_new_gap_ages_from_zero(built):
     assert skipped_reads(case, 14) == [before[5 * 1 + 4], before[5 * 1 + 4] + 1]
 
 
+def test_releases_of_a_long_stream_fill_the_release_queue(built):
+    case = built["reorder"]
+    stream = [packet for packet in case.model.packets if case.step_of[packet.index] == 15]
+    assert len(stream) == 3 * 3 * 32 and all(packet.fate == "out" for packet in stream)
+    before, after = case.blocks[13], case.blocks[14]
+    assert all(after[5 * cls + 4] == before[5 * cls + 4] for cls in range(case.model.classes))
+
+
 def test_pairs_swapped_on_one_vc(built):
     swapped = fates(built["reorder"], 9, 2, (12,))
     assert all(fate == "out" for _, fate, _ in swapped)
