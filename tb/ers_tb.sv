@@ -3000,6 +3000,17 @@ module ers_tb;
     traffic_queue_depth = 4;
     repeat (1500) @(posedge clk_core);
 
+    note("cfg and fab resets together: without the core reset the epoch toggles and the configuration stays");
+    if (bench_epoch !== 1'b0) begin
+      apply_reset(1'b0, 1'b0, 1'b1, 10);
+      wait_grants(1'b0);
+    end
+    apply_reset(1'b0, 1'b1, 1'b1, 10);
+    for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
+    check_register(ADDR_RESERVE);
+    wait_grants(1'b1);
+    repeat (500) @(posedge clk_core);
+
     if (bench_epoch !== 1'b0) begin
       note("fab reset to bring the epoch to 0 before the full reset");
       apply_reset(1'b0, 1'b0, 1'b1, 10);
