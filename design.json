@@ -80,7 +80,13 @@
       "tests/cases/reorder.c7.expect.hex",
       "tests/cases/reorder.c7.stim.hex",
       "tests/cases/reorder.c8.expect.hex",
-      "tests/cases/reorder.c8.stim.hex"
+      "tests/cases/reorder.c8.stim.hex",
+      "tests/cases/waiting.c6.expect.hex",
+      "tests/cases/waiting.c6.stim.hex",
+      "tests/cases/waiting.c7.expect.hex",
+      "tests/cases/waiting.c7.stim.hex",
+      "tests/cases/waiting.c8.expect.hex",
+      "tests/cases/waiting.c8.stim.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

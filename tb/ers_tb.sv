@@ -2720,6 +2720,13 @@ module ers_tb;
     check_credits_final();
     expiry_meets_sop_in_buffer(16);
     check_credits_final();
+
+    // Start the last program from empty records, as the model does
+    note("core reset before the program of a lossless packet that waits in a full buffer");
+    apply_reset(1'b1, 1'b0, 1'b0, 10);
+    wait_grants(1'b1);
+    run_program("waiting");
+    check_credits_final();
   endtask
 
   // The number after the last one that left each VC, once a program has released everything
