@@ -15,6 +15,8 @@ Running the testbench
 Each run is selected by a plusarg and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failing
 check prints ``BENCH FAIL`` with the clk_core cycle and stops the run. Both simulators run it from the
 repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``.
+The two do not order every event of a clock edge alike, so a run can take a different path in each. Sign-off
+runs Verilator, and the results of both are listed under `Known failures`_.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +40,19 @@ repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator 
 
 The testbench takes the class count from ``NUM_CLASSES`` of the design package (6 to 8), treats the class
 blocks above it as unmapped and reads the programs written for that count, ``tests/cases/NAME.cN.stim.hex``
-and ``tests/cases/NAME.cN.expect.hex``. You regenerate the programs for all three counts after a change of
-the model with ``python3 model/cases.py``, and you check the model and the programs with
-``python3 -m pytest tests/test_model.py``. A case whose outcome would
-depend on timing that the specification leaves free (an expiry that may fall before or after an event, an
+and ``tests/cases/NAME.cN.expect.hex``. There are three programs: ``reorder``, ``admission`` and ``waiting``.
+You regenerate the programs for all three counts after a change of the model with ``python3 model/cases.py``,
+and you check the model and the programs with ``python3 -m pytest tests/test_model.py``. A case whose outcome
+would depend on timing that the specification leaves free (an expiry that may fall before or after an event, an
 admission that depends on how far the drain has gone) is refused by the model with ``AmbiguousCase`` instead
 of being predicted.
+
+A lossless packet that waits for room is resumed in two ways. When tx was paused, the program lets tx run again.
+When every stored unit is held, only the expiry of another gap can make room, at a time that the specification
+leaves free. The model then accepts the case only if the packets behind the wait are lossless, so that the room
+left does not decide their admission, and if none of their VCs has a gap that could expire before or after them.
+The exception is a gap whose SOP waits in the input buffer behind a waiting packet of two beats, which the
+specification protects for as long as the wait lasts.
 
 Checks in every run
 -------------------
@@ -65,9 +74,14 @@ These checks run all the time, in every run.
   SOP, and no return may be left over. The specification does not fix the order of two returns, so the
   testbench pairs the drops of a VC in SOP order, each with the earliest unpaired return of its count inside
   its bound. Because an admission drop becomes known only when a later packet of its class leaves, a drop is
-  paired once every earlier packet of its VC with the same unit count has left or been dropped. Lossy grants never exceed the freed units, with the four units that
-  can be read out ahead of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC whose
-  initial grant exceeds 144 holds between 144 and that grant).
+  paired once every earlier packet of its VC with the same unit count has left or been dropped. Lossy grants
+  never exceed the freed units, with the four units that can be read out ahead of ``tx_``. At rest every VC
+  holds exactly its initial grant (a lossy VC whose initial grant exceeds 144 holds between 144 and that grant).
+* Credit latency figure. Each lossless grant is paired with the units of its VC in ``tx_`` order and timed
+  from the event at the pins that stands for the dequeue, as the interface specification describes under
+  Lossless classes. ``test=workload`` and ``test=credits`` print the longest of these times as
+  ``FIGURE credit_grant_ns``, and a run that pairs no grant fails. The testbench does not fail on the value.
+  It also prints the longest time of the units whose event is the last beat of the unit four places ahead.
 * Credit entries. Idle lanes carry zeros, counts are never 0, a resync entry carries no grant, and
   ``cr_epoch`` is 0 without ``cr_resync``. No entry appears between a core or fab reset and its resync, none
   within FLIGHT_TIME less 6 clk_fab cycles after the resync, and a resync needs a reset before it. The new
@@ -103,7 +117,7 @@ Runs
        (64, 65, 96, 1,500 and 9,216 among them) and a lossless class. Prints
        ``FIGURE ingress_beats_per_kcycle`` and ``FIGURE egress_beats_per_kcycle`` over a 6,000-cycle window and
        fails below 1,000 each. Counters are read while traffic runs and held to the testbench's counts within
-       their 8-cycle lag. This run gives the activity for power.
+       their 8-cycle lag. Prints ``FIGURE credit_grant_ns``. This run gives the activity for power.
      - R1, R2
    * - ``test=reorder``
      - Model program: hold and release within the window, the first packet of an invalid record, late
@@ -120,8 +134,17 @@ Runs
        ingress stall, and the SOP that fills a gap sent at every offset from 24 to 72 cycles with
        GAP_TIMEOUT 16. Each filler either leaves in order or is a late duplicate with one SKIPPED, and
        ``rx_ready`` is low for exactly two cycles per expiry. Last come an overflow that loses exactly 16
-       numbers, a duplicate of a held number in each of the eight window slots, and a gap filled after one or
-       two ticks followed by a new gap on that VC, which must not expire within two periods.
+       numbers, a duplicate of a held number in each of the eight window slots, a gap filled after one or
+       two ticks followed by a new gap on that VC, which must not expire within two periods, and a stream in
+       which every SOP releases a held packet, with in-order packets of another class between them, so that
+       SOPs wait for room in the release queue. After the program, eight gaps opened while GAP_TIMEOUT is 0
+       must expire at one tick with ``rx_ready`` low for 16 cycles in one run. Then a single gap is opened
+       with the ticks stopped 32 times, and its filler is sent at 16 offsets around the decision of the
+       expiry, with the SOP in either entry of the input buffer. A filler may be late only if ``rx_ready``
+       was low for its expiry before its SOP was transferred. Last, after a core reset, the ``waiting``
+       program fills the buffer with held packets alone, lets a 64-byte lossless packet wait for room and
+       sends behind it the filler of a gap that falls due during the wait. Only the expiry of another gap
+       can make room, and the filler must still fill its gap.
      - R3, R6, S1, S3, protocol cases
    * - ``test=admission``
      - Model program with tx paused behind a 9,216-byte packet: thresholds of alpha 1/64, 1/8 and 1 on
@@ -146,14 +169,16 @@ Runs
        from NUM_CLASSES to 7 (more than 512 units, four of 9,216 bytes) are sent back to back. They must be
        taken without a stall, never leave, return no credit and count only in RX_BEATS. The VC that a class
        would reach through an index of source x NUM_CLASSES + class holds a gap whose missing number they
-       carry, and that gap must stay open. Nothing is sent with eight classes.
+       carry, and that gap must stay open. Nothing is sent with eight classes. Prints
+       ``FIGURE credit_grant_ns``.
      - R4, S4, S5, classes 6 and 7
    * - ``test=resets``
      - Each reset alone in mid-traffic: a core reset with an AXI4-Lite write and counter reads during it, a
        fab reset, old-epoch lossless packets sent after the resync, an old-epoch lossless packet whose SOP
        arrives 16 cycles before FLIGHT_TIME ends after a core reset, a cfg reset while a write response is held
        with a read waiting in the first cycle after it, two fab resets while units of the first epoch stay
-       buffered (no resync may come until they leave), a core reset with old-epoch packets still to arrive, and
+       buffered (no resync may come until they leave), a core reset with old-epoch packets still to arrive,
+       the cfg and fab resets together from epoch 0 (the epoch must toggle and the configuration stay), and
        all three resets with packets of epoch 0 still to arrive. Configuration, counters, epochs, credits per
        VC and order are checked throughout.
      - R7, R8, R9, S3, S6, protocol cases
@@ -179,9 +204,11 @@ Runs
 Coverage and mutants
 --------------------
 
-You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants``. The twelve
-runs together take 4.3 s in Verilator, well inside the 40 s budget, and every run passes on the present RTL.
-No coverage exclusion is needed.
+You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants --out DIR``
+from a clean checkout. The figures below come from such a run of commit 49b6189, the last commit at which every
+run passes, with the output in ``/var/cache/ers-tb/signoff_function``. The twelve runs together took 5.4 s of
+simulation in Verilator, well inside the 40 s budget, and the whole command took 4 min 4 s (bench 58 s with the
+build, mutants 241 s). No coverage exclusion is needed.
 
 .. list-table::
    :header-rows: 1
@@ -189,30 +216,88 @@ No coverage exclusion is needed.
 
    * - Figure
      - Bar
-     - Before the shift-mode check
-     - Now
+     - Commit e7ef514
+     - Commit 49b6189
    * - Lines
      - 90 %
-     - 99.3 %
      - 99.3 % (1,316 of 1,325)
+     - 99.4 % (1,334 of 1,342)
    * - Branches
      - 90 %
-     - 97.9 %
      - 97.9 % (605 of 618)
+     - 98.1 % (614 of 626)
    * - Mutants, all modules
      - 26 of 30
-     - 25 of 30
      - 26 of 30
+     - 27 of 30
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20
-     - 18 of 20
+     - 19 of 20
 
-The late duplicate ahead of the waiting lossless packet catches a first-cycle flag of admission that was
-inverted, the eight held duplicates catch a held bit lost from one window slot, and the overflow of 16
-numbers catches a skip count that ignores bit 4. The shift-mode ending of ``test=passthrough`` catches a
-core clock mux whose select is stuck at the functional clock (13), because ``rx_ready`` and ``tx_valid`` then
-see no ``scan_clk`` edge while clk_core is held high. These survive:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Run
+     - Seconds
+     - credit_grant_ns
+     - Result
+   * - ``test=workload``
+     - 0.24
+     - 9.18
+     - pass
+   * - ``test=reorder``
+     - 1.23
+     -
+     - pass
+   * - ``test=admission``
+     - 0.48
+     -
+     - pass
+   * - ``test=shaping``
+     - 1.03
+     -
+     - pass
+   * - ``test=credits``
+     - 0.41
+     - 16.51
+     - pass
+   * - ``test=resets``
+     - 0.64
+     -
+     - pass
+   * - ``test=axi``
+     - 0.07
+     -
+     - pass
+   * - ``test=backpressure``
+     - 0.35
+     -
+     - pass
+   * - ``test=passthrough``
+     - 0.21
+     -
+     - pass
+   * - ``test=backpressure +seed=2``
+     - 0.24
+     -
+     - pass
+   * - ``test=credits +seed=2``
+     - 0.36
+     - 15.04
+     - pass
+   * - ``test=resets +seed=2``
+     - 0.59
+     -
+     - pass
+
+The eight gaps that fall due at one tick catch an expiry guard that holds back every candidate, not only the
+one written three cycles before (105 at commit e7ef514), because each expiry's own write then breaks the run of
+``rx_ready``-low cycles. The filler sent around its expiry with the ticks restarted catches an input buffer entry
+that no longer guards the VC of its SOP (10). That mutant disables one entry only, so the sweep is repeated with
+the SOP in the other entry. The cfg and fab resets together catch an epoch clear that ignores the retimed core
+reset (17 at commit 3662014). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -220,21 +305,54 @@ see no ``scan_clk`` edge while clk_core is held high. These survive:
 
    * - Mutant
      - Reason
-   * - Reset synchronizer select stuck at functional (8)
-     - It changes the reset only when the pin is low while the second stage is high, which the asynchronous
-       clear never allows.
+   * - Core reset synchronizer select forced to the functional side (8)
+     - In functional mode the select is already on that side. In scan mode the output becomes the NOR of the
+       pin and the second stage instead of the inverted pin. The two differ only while the pin is low and the
+       second stage is high, and the asynchronous clear holds the second stage at 0 for as long as the pin is
+       low. This holds for every input.
    * - Gap age kept when a new gap starts (26)
-     - Every write that ends a gap moves E and restarts the age, and an expiry clears it, so the age is
-       already 0. The new-gap case of ``test=reorder`` checks it anyway.
-   * - SOP in the input FIFO not guarding its VC's expiry (10)
-     - It needs an SOP held behind a waiting lossless packet while its gap falls due. The model refuses
-       that case because the gap would age across a wait of unknown length.
-   * - Expiry guards for records written two and three cycles before (30, 105)
-     - No run places a record write in exactly those cycles before an expiry decision of the same VC.
-   * - Credit memory sweep ended after the first word (92)
-     - The initial grants rewrite both records of every credit word in VC order, before any unit of that VC
-       can be freed, so the words that the sweep skips are never read. The resync waits for the core to be
-       ready, which takes longer than the sweep, so its timing does not move either.
+     - The age is 0 whenever no gap is pending: a write that ends a gap moves E and restarts the age, an expiry
+       clears it, and ticks advance only pending gaps. Clearing it again when a gap starts changes nothing, for
+       every input. The new-gap case of ``test=reorder`` checks it anyway.
+   * - Expiry guard for a record written two cycles before the decision (30)
+     - The candidate of a cycle comes from the due flags of two cycles before. If the record was written in
+       that cycle by the EOP of its packet, the packet was still open then, which already takes its VC out of
+       the due flags. If it was written by its own expiry, the age was cleared in the cycle after the decision,
+       before the write. So the candidate is never that VC, and the guard never acts, for every input. The
+       guards for one and three cycles before do act.
+   * - Credit memory sweep ended after the first word (91, formerly 92)
+     - The initial grants rewrite both records of every credit word in VC order before a unit of that VC can
+       be freed in the new epoch, so the words that the sweep skips are never read. The resync waits for the
+       core to be ready, which takes longer than the sweep, so its timing does not move either. This holds for
+       every input that keeps the source rules of the specification. A source that sent a packet of the new
+       epoch without credits, before the initial grant of its VC, would make the engine read a record that the
+       sweep should have cleared. The specification leaves the outcome of such a source open, so no test can
+       judge it.
+
+Known failures
+--------------
+
+These runs fail and stay in the testbench:
+
+* ``test=reorder`` fails at the ``waiting`` program from commit 221fc3f on. The buffer is full and a 64-byte
+  lossless packet waits. When the first unit is freed, the packet is admitted in the next cycle, before the
+  free list has found that unit, so the allocation takes no valid unit. Verilator stops at the assertion of
+  ``rtl/ers_free_list.sv`` line 125, the simulator reports the assertion and then packets that never leave, and
+  the mutant runs, which have no assertions, send a packet twice or never. Because the reorder run fails, the
+  coverage and mutants checks stop with an error at that commit (the same command as above on commit 221fc3f,
+  verdict SIGNOFF FAIL), so their figures above come from commit 49b6189. The program also reaches the input
+  buffer guard of mutant 10 in its intended form, a gap that falls due while its SOP waits for as long as the
+  lossless packet does.
+* ``credit_grant_ns`` is 16.51 ns in ``test=credits`` and 15.04 ns in ``test=credits +seed=2`` at commit
+  49b6189, above the 13.11 ns of 8 clk_core cycles plus 6 clk_fab cycles, and 9.18 ns in ``test=workload``.
+  The figure is an upper bound of the time from the dequeue. When the drain is idle, a unit is read about ten
+  cycles after the EOP that releases it, and no event at the pins comes later than that EOP and surely no
+  later than the read. Units whose event is the last beat of the unit four places ahead reach 13.97 ns in
+  ``test=credits``. The bound itself is asserted in the RTL and checked from ``tx_``, and both hold in every
+  run. The sign-off goal on the largest figure of the runs therefore fails with 16.51 ns.
+* ``test=workload`` fails in the simulator with 994.8 egress beats per 1,000 cycles, against 1,000 in
+  Verilator. The testbench of commit e7ef514 fails the same way, so the cause predates the present changes,
+  and it has not been found. Every other run gives the same result in both simulators.
 
 What is not checked
 -------------------
@@ -244,8 +362,12 @@ What is not checked
   are held.
 * The order between classes, apart from the shares and rates of ``test=shaping``, and the latency from
   ``rx_`` to ``tx_``, which the specification leaves free.
-* The bound of 8 clk_core cycles from a dequeue to the credit FIFO on its own. The dequeue is not visible, so
-  the testbench checks the bound that the specification gives from the transfer on ``tx_``.
+* The bounds of 8 clk_core cycles from a dequeue to the credit FIFO and 6 clk_fab cycles from there to the pins,
+  each on its own. The dequeue and the FIFO write are not visible, so the testbench checks the bound from the
+  transfer on ``tx_`` and prints ``credit_grant_ns`` from the event that stands for the dequeue.
+* How many of the 20 release queue entries are in use. The stream of step 15 of the reorder program makes SOPs
+  wait for room, and the testbench checks that nothing is lost or reordered meanwhile, but it cannot see the
+  count, so an overflow that lost no release would pass.
 * Which bank a unit goes to. Bank balance is seen only through throughput and through the nearly full buffer
   of ``test=admission``.
 * Scan shift and ``scan_out``, which other checks of the project cover. Of the clock muxes, only the
