@@ -576,8 +576,8 @@ A packet of a lossy class c is admitted when both of these hold, and is otherwis
 A dropped packet's beats are accepted at full rate and discarded, its number is marked in its VC's window,
 and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. When n exceeds
 the free units, the input buffer takes the two beats offered after the SOP, ``rx_ready`` then stays 0 until n
-units are free, and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission, so it reserves
-nothing and the next packet's decision does not see it.
+units are free, and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission,
+so it reserves nothing and the next packet's decision does not see it.
 
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
 SOP sees both. A unit read out and a packet admitted in the same cycle both change the occupancy.
