@@ -352,7 +352,15 @@ These runs fail and stay in the testbench:
   run. The sign-off goal on the largest figure of the runs therefore fails with 16.51 ns.
 * ``test=workload`` fails in the simulator with 994.8 egress beats per 1,000 cycles, against 1,000 in
   Verilator. The testbench of commit e7ef514 fails the same way, so the cause predates the present changes,
-  and it has not been found. Every other run gives the same result in both simulators.
+  and it has not been found.
+* ``test=resets`` fails in the simulator at commit 2aa5ad3, though the testbench prints ``BENCH PASS``. The
+  RTL assertions of the credit loop in ``rtl/ers_credit.sv`` (lines 584 and 586) fail at 26,010 ns, while the
+  initial grants follow the fab reset that brings the epoch back to 0 after the cfg and fab reset case. A
+  freed unit then waits more than 8 clk_core cycles for the credit FIFO. The testbench of commit 9c8ed68,
+  without that case, passes in the simulator, and Verilator reports no assertion in either. ``test=resets
+  +seed=2`` passes in both.
+
+Every other run gives the same result in both simulators.
 
 What is not checked
 -------------------
