@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/ers_physical.v: $(VIEWS_DIR)/ers_physical.v
 	cp $< $@
 
 # Views, with their generator and source in the first line in place of the writer's stamp
-source_line = make handoff (flow/$(1)) from the routed layout $(HANDOFF_SOURCE)/ers.odb
+source_line = make handoff (flow/$(1)) from the routed layout of the final stage
 
 $(HANDOFF_DIR)/ers.lef: $(VIEWS_DIR)/ers.lef
 	@mkdir -p $(@D)
