@@ -21,3 +21,5 @@ signoff_layout_3,signoff,38.0,0.0,5.9,,1,23572
 signoff_layout_4,signoff,37.3,0.0,-0.9,,1,23405
 signoff_final,signoff (b9fdf41),27.2,0.0,9.2,,1,23036.0
 signoff_layout_5,signoff,18.3,0.0,8.6,,1,23555
+route_739dac5,signoff (partial),16.8,0.0,8.0,,0,23190
+final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233
