@@ -307,17 +307,17 @@ Clocks, resets and modes
      - Chip PLL, port ``clk_core``
      - 0.8889 ns
      - 25 / 8 ps
-     - About 8,500 flops and all eight macros
+     - About 11,700 flops and all eight macros
    * - clk_cfg
      - clk_core / 2 from the clock controller, port ``clk_cfg``, edge-aligned
      - 1.7778 ns
      - 40 / 8 ps
-     - About 1,500 flops
+     - About 500 flops
    * - clk_fab
      - Fabric SerDes PLL, port ``clk_fab``, asynchronous
      - 1.0 ns
      - 30 / 8 ps
-     - About 1,200 flops
+     - About 1,100 flops
    * - scan_clk
      - Port ``scan_clk``, shift mode only
      - 10 ns
@@ -497,8 +497,10 @@ This is the outline that joins the specification's limits at RTL freeze.
 Macro row
 ~~~~~~~~~
 
-The macros form one row across the middle of the core, 84 um tall, with their pins facing into channels. From
-west to east:
+The macros form one row across the middle of the core, 84 um tall, with their pins facing into channels. A
+column that follows another abuts it back to back, so their obstructions leave no gap narrower than the
+spacing rule. The two link memories stack with a 1.2 um gap, the upper one on the next eight-row step, where
+rows and M4 tracks line up, so their column is 85.2 um tall. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +564,8 @@ Pins and routing
 Pins on the north and south edges are on M5 and M7, and pins on the west and east edges on M4 and M6. Signals
 route on M1 to M7. The pass-through crosses the macro row on M6 with no repeater over the macros, and its 528
 wires take 33.8 um of M6 tracks (at the 0.064 um pitch) of the row's 84 um. North-south buses cross the row
-on M5 and M7. The east edge is the most crowded. Its 634 pins, half on M4 and half on M6 at one pin every
-four tracks, take 61 um of the 166 um edge on M4 and 81 um on M6.
+on M5 and M7. The east edge is the most crowded. Its 634 pins are the 528 pass-through outputs on M6, level
+with their inputs, and the 106 ``cfg_`` pins, 67 on M4 and 39 on M6.
 
 Power grid
 ----------
@@ -579,9 +581,13 @@ Clock trees and hold
 --------------------
 
 The four clock ports are on the north edge. Each functional tree starts at its clock mux near its pin, and
-scan_clk reaches the three muxes over taps of equal length. All three functional trees are built to one
-insertion target, so scan_clk, which drives every flop in shift mode, also stays within the skew limit. Clock
-trunks use M5 and M6 with double width and spacing.
+one 12-drive buffer under the scan_clk pin reaches the three muxes over taps of equal length. The muxes and
+the clock gates are LVT, like the tree. A clock gate whose registers spread over more than 60 um gets a copy
+for each 40 um tile that holds 24 of them or more, so no gated subtree reaches across the macro row. The roots
+of clk_cfg and clk_fab are padded only as far as their registers come to lie among those of clk_core, which
+keeps core and cfg sinks together and scan_clk, which drives every flop in shift mode, within the skew limit.
+Clock trunks use M5 and M6 with double width and spacing. ``runs/clock_trees.rst`` traces the latest and
+earliest register of each clock stage by stage.
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +602,9 @@ trunks use M5 and M6 with double width and spacing.
    * - Register skew per domain, macro clock pins included
      - 50 ps
      - 80 ps
-   * - Means of clk_core, clk_cfg and clk_fab sinks
-     - Within 40 ps
-     - Core and cfg within 80 ps
+   * - Spread of the clk_core and clk_cfg register sinks together
+     - 60 ps
+     - 80 ps
    * - Macro clock pins ahead of the registers that drive them
      - Up to 25 ps
      -
@@ -645,7 +651,7 @@ Scan and clock gating
 ---------------------
 
 Flops are swapped to SDFHx1 after the floorplan and stitched by location after global placement into twelve
-chains whose lengths differ by at most 10%. With about 11,800 flops a chain holds about 980. Chains stay within
+chains whose lengths differ by at most 10%. With 13,261 flops a chain holds 1,105 or 1,106. Chains stay within
 one clock domain where they can, and a lockup latch (DLLx1) is placed wherever a chain changes domain. No chain
 ends on a synchronizer's first stage. The six reset-synchronizer flops, two a domain, have an asynchronous reset
 and stay outside the chains. ``scan_en`` gets its own buffer tree.
