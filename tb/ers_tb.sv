@@ -19,6 +19,7 @@ module ers_tb;
   localparam int FIFO_FAB_CYCLES = 6;
   localparam int INIT_DONE_CYCLES = 2048;
   localparam int UNITS_AHEAD = 4;
+  localparam int RELEASE_READ_CYCLES = 6;
   localparam int COUNTER_LAG = 8;
   localparam int LOSSY_FLOOR = 144;
 
@@ -1202,14 +1203,14 @@ module ers_tb;
 
   // Account a unit whose last beat left tx: a lossless one is owed a grant within the bound.
   // Units are read out in tx order and at most four ahead, so a unit was read no earlier than the last beat of the
-  // unit four places before it, and no earlier than the EOP transfer that released its packet.
+  // unit four places before it, and no earlier than 6 clk_core cycles after the EOP transfer that released its packet.
   function automatic void unit_left(int id);
     int vc;
     real read_bound;
     bit behind;
     vc = vc_of(packet_source[id], packet_class[id]);
     packet_units_sent[id]++;
-    read_bound = packet_release_time[id];
+    read_bound = packet_release_time[id] + RELEASE_READ_CYCLES * core_period;
     behind = units_out >= UNITS_AHEAD && unit_sent_time[units_out % UNITS_AHEAD] > read_bound;
     if (behind) read_bound = unit_sent_time[units_out % UNITS_AHEAD];
     unit_sent_time[units_out % UNITS_AHEAD] = $realtime;
