@@ -646,15 +646,18 @@ place, and both come no later than the dequeue:
 * The transfer on ``tx_`` of the last beat of the unit four places earlier on ``tx_``. Units are read out in
   ``tx_`` order and at most four are read out and not yet sent, so when a unit is read out, the unit four places
   before it has left.
-* The EOP transfer on ``rx_`` of the packet itself, or of the later packet whose arrival released it. A packet
-  is stored before it is sent and is read out only after its release.
+* The clk_core edge 6 cycles after the EOP transfer on ``rx_`` of the packet itself, or of the later packet
+  whose arrival released it. A unit is never read out earlier, because the release and the bank write of the
+  packet's last unit take the first three cycles, the append to the class queue waits for that write and takes
+  the fourth, and the round robin selects the class in the fifth and reads the unit in its bank's read slot at
+  the sixth edge.
 
 The grant is taken at the clk_fab edge that drives it onto the pins, the edge before the one at which it is
 sampled. The time from the event to the grant is therefore never shorter than the time from the dequeue to the
 grant, and the testbench prints the longest such time of a run as ``FIGURE credit_grant_ns``, to be compared
-with 8 clk_core cycles plus 6 clk_fab cycles (13.11 ns). The event can lie well before the dequeue when the
-drain was idle, because the time from a release to the read of its first unit is not specified. The figure then
-exceeds the time from the dequeue by up to that delay.
+with 8 clk_core cycles plus 6 clk_fab cycles (13.11 ns). When the read of a unit waits longer than 6 cycles
+after its release, for its bank slot, a token bucket or the turn of its class, the figure exceeds the time from
+the dequeue by up to that wait.
 
 Lossy classes
 ~~~~~~~~~~~~~
