@@ -1087,6 +1087,13 @@ When resets are combined, each does what the table gives. In addition, the confi
 their reset values when the core and cfg resets are asserted together, and the epoch becomes 0 when all three
 are. Core and fab resets that overlap open one new epoch and send one resync.
 
+Inside the block each reset clears its domain from the pin at once. Registers that a reset only holds, or
+clears only together with another reset, act on a copy of it retimed onto the domain's clock: the credit
+FIFO's write side, the flush of its read side, the configuration registers and the epoch. The copy takes
+effect two or three edges after the pin falls and ends one edge after the domain leaves reset, so none of
+this shows at the ports. A credit entry written in the first edges of a core or fab reset is lost with the
+FIFO, and the ``cr_`` outputs are still 0 within the bound in `Timing bounds`_.
+
 To configure the block before traffic, assert all three resets, release ``rst_cfg_n`` first, write the
 configuration and then release ``rst_core_n`` and ``rst_fab_n``. The initial grants then use the values you
 wrote.
