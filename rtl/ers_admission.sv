@@ -62,6 +62,7 @@ module ers_admission
   // Buffer counts
   logic [9:0] occupancy [NUM_CLASSES];
   logic [9:0] free_count;
+  logic [9:0] found_count;
   logic [9:0] lossless_count;
   logic [9:0] epoch_count [2];
   logic [9:0] lossless_epoch_count [2];
@@ -149,7 +150,7 @@ module ers_admission
     end
   end
 
-  assign fits_free = {2'd0, packet_units} <= free_count;
+  assign fits_free = {2'd0, packet_units} <= found_count;
 
   // End a wait on the late flag only after the first cycle, from its own register, so the memory output never
   // reaches the stall and the beat handshake behind it
@@ -222,6 +223,21 @@ module ers_admission
     end else begin
       free_count <= decision_keep ? free_with : free_without;
       lossless_count <= (decision_keep & packet_lossless) ? lossless_with : lossless_without;
+    end
+  end
+
+  // Count a freed unit for a lossless fit one cycle after free_count does
+  // The free list finds a freed unit only in the second cycle after it is read out, so a waiting packet admitted
+  // on free_count alone could allocate a unit that has no candidate yet.
+  (* keep *) logic [9:0] found_with;
+
+  assign found_with = free_count - added_units;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      found_count <= 10'd512;
+    end else begin
+      found_count <= decision_keep ? found_with : free_count;
     end
   end
 
