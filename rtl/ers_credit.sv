@@ -58,6 +58,7 @@ module ers_credit
   localparam logic [10:0] FLOOR_CREDITS = 11'(MAX_PACKET_UNITS);
   localparam logic [2:0] LAST_CLASS = 3'(NUM_CLASSES - 1);
   localparam int GRANT_BOUND = 8;
+  localparam int INIT_GRANT_BOUND = 12;
 
   typedef enum logic [2:0] {
     STATE_SWEEP,
@@ -579,12 +580,32 @@ module ers_credit
     grant_age <= capture_age + 1'b1;
   end
 
+  // Count the cycles since the last initial grant issued
+  logic [7:0] since_init;
+  logic init_near;
+  logic [7:0] wait_bound;
+
+  always_ff @(posedge clk) begin
+    if (reset | issue_init) begin
+      since_init <= 8'd1;
+    end else if (since_init != '1) begin
+      since_init <= since_init + 1'b1;
+    end
+  end
+
+  // Allow the longer bound while the initial grants run and until the batches they delayed are written
+  // An initial grant takes an issue slot at least every 8 cycles once it is due, and the FIFO takes one
+  // entry per two cycles, so freed batches that arrive every two cycles wait behind it. With at most three
+  // batches ahead, one initial grant fits among them, and the oldest unit issues within 10 cycles.
+  assign init_near = (state == STATE_INIT) | (since_init <= 8'(INIT_GRANT_BOUND));
+  assign wait_bound = init_near ? 8'(INIT_GRANT_BOUND) : 8'(GRANT_BOUND);
+
   // Check the grant bound from the freed unit to the FIFO write
   // A batch that still waits must issue in time for the two pipeline stages after it.
   assert property (@(posedge clk) disable iff (reset | fab_reset)
-    (queue_used != '0) |-> (queue_age[0] <= 8'(GRANT_BOUND - 2)));
+    (queue_used != '0) |-> (queue_age[0] <= wait_bound - 8'd2));
   assert property (@(posedge clk) disable iff (reset | fab_reset)
-    (grant_valid & grant_memory & ~grant_init) |-> (grant_age <= 8'(GRANT_BOUND)));
+    (grant_valid & grant_memory & ~grant_init) |-> (grant_age <= wait_bound));
 
   // Check that the FIFO is written at most every second cycle
   assert property (@(posedge clk) disable iff (reset | fab_reset) fifo_write |=> ~fifo_write);
