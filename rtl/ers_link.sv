@@ -472,4 +472,37 @@ module ers_link
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> drain_claim);
   assert property (@(posedge clk) disable iff (reset) drain_read_valid |-> (drain_read_index[UNIT_INDEX_BITS-1] != write_bank));
 
+  // Remember the batch that arrived and the packet head appended in the last cycle
+  logic arrived_valid;
+  logic [POINTER_BITS-1:0] arrived_pointer;
+  logic appended_valid;
+  logic [UNIT_INDEX_BITS-1:0] appended_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrived_valid <= 1'b0;
+      appended_valid <= 1'b0;
+    end else begin
+      arrived_valid <= batch_valid;
+      appended_valid <= item_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_pointer <= batch_write_pointer;
+    appended_head <= release_head;
+  end
+
+  // Check the release to read bound
+  // A batch arrives a cycle after the resequencer's EOP or expiry write that releases its packets, and that EOP
+  // write comes at least a cycle after the EOP transfer on rx_. No item is appended in the cycle after its batch
+  // arrives, and no packet's head is read in the cycle of its append or the next, so no unit is read earlier than
+  // 5 cycles after its release or 6 cycles after the EOP transfer.
+  assert property (@(posedge clk) disable iff (reset)
+    item_done |-> ~(arrived_valid & (arrived_pointer == batch_read_pointer)));
+  assert property (@(posedge clk) disable iff (reset)
+    drain_read_valid |-> ~(item_done & (drain_read_index == release_head)));
+  assert property (@(posedge clk) disable iff (reset)
+    drain_read_valid |-> ~(appended_valid & (drain_read_index == appended_head)));
+
 endmodule
