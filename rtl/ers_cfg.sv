@@ -136,7 +136,9 @@ module ers_cfg
   logic [31:0] tx_beat_count;
 
   // Write channel
-  // The write takes effect at the edge of the later of the AW and W handshakes.
+  // The write takes effect at the edge of the later of the AW and W handshakes. The cfg reset stays out of
+  // write_go because it asserts between edges: a write whose handshakes end at the edge where the reset arrives
+  // is carried out whole, as the ready outputs were still high for it, and only its response is lost.
   logic aw_handshake;
   logic w_handshake;
   logic aw_held;
@@ -157,7 +159,7 @@ module ers_cfg
 
   assign aw_handshake = cfg_awvalid & cfg_awready;
   assign w_handshake = cfg_wvalid & cfg_wready;
-  assign write_go = (aw_held | aw_handshake) & (w_held | w_handshake) & ~slave_reset;
+  assign write_go = (aw_held | aw_handshake) & (w_held | w_handshake);
 
   // Take address and data from the pins at their handshake
   assign aw_word = aw_held ? aw_word_held : cfg_awaddr[11:2];
