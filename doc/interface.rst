@@ -611,8 +611,9 @@ interval in which a set of classes always has a packet ready and a non-negative 
 are in proportion to its quantum, within one quantum plus one 9,216-byte packet per class. The drain never leaves
 ``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_ allows.
 
-A unit is read out (*dequeued*) before its beats reach ``tx_``, and at most four units are read out and not
-yet sent at any time. Units are read out in the order in which they leave ``tx_``. Dequeuing a unit frees it.
+A unit is read out before its beats reach ``tx_``, and at most four units are read out and not yet sent at
+any time. Units are read out in the order in which they leave ``tx_``. The drain frees a unit two clk_core
+cycles after it reads the unit out, and that free is the *dequeue* from which the credit bounds count.
 
 Credits
 -------
@@ -641,7 +642,7 @@ way back, always equal the VC's initial grant less the credits of packets that t
 do not come back until the next epoch.
 
 The dequeue itself is not visible at the pins. The testbench takes the later of two events at the pins in its
-place, and both come no later than the dequeue:
+place, and both come no later than the read-out, which precedes the dequeue:
 
 * The transfer on ``tx_`` of the last beat of the unit four places earlier on ``tx_``. Units are read out in
   ``tx_`` order and at most four are read out and not yet sent, so when a unit is read out, the unit four places
@@ -1069,7 +1070,9 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - Works. Counters read 0 and STATUS[0] reads 0.
      - Works.
      - Ready outputs and ``valid`` outputs 0. A transaction in progress is abandoned without a response, and
-       the master must treat it as lost. A write whose write edge came before the reset is kept.
+       the master must treat it as lost. A write whose write edge came before the reset is kept, and so is a
+       write whose AW and W handshakes both complete at the clk_cfg edge at which the reset takes effect,
+       whose response is lost. A write with only one handshake complete by that edge has no effect.
    * - Configuration registers
      - Kept.
      - Kept.
@@ -1112,7 +1115,9 @@ These are the numbers that the testbench asserts. Each is given here only.
    * - Pass-through, pin to pin
      - Exactly 2 clk_fab cycles
    * - Grant, from the dequeue of the unit to the credit FIFO
-     - At most 8 clk_core cycles
+     - At most 8 clk_core cycles, and at most 12 while the initial grants are sent (from the end of the resync
+       window until 12 clk_core cycles after the last initial grant), because the FIFO takes one entry every
+       second cycle and an initial grant can only go out by delaying freed units
    * - Drop return, from the SOP transfer of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins
