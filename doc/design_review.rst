@@ -267,3 +267,107 @@ changed a rule. The covering cases are those of ``test=reorder`` and ``test=rese
        more than 20 entries.
      - No bench case fills the queue. ``test=reorder`` releases a full window of 96-byte packets while other
        VCs stream, with no ingress stall.
+
+Review of the first full pass
+-----------------------------
+
+The first whole sign-off (``runs/signoff_final.rst``, SIGNOFF FAIL with 25 checks passed) was reviewed like the
+plan, by working its failing items and the design's hazards through concrete cases. Rows F9 to F12 came from the
+cases that the bench gained while these were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 33 22
+
+   * - Row
+     - Failing case
+     - Outcome
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The link column stood 14 nm east of ``u_bank0_hi``, and ``u_link1`` sat on ``u_link0`` with no gap. The
+       router left 9 markers in fixed shapes and sign-off's routing check one M4 spacing fault at the top pins
+       of ``u_link0``.
+     - Fixed
+     - Macro columns that follow a column abut it, and the upper link memory stands on the next eight-row step,
+       1.2 um above the lower one.
+     - ``make check-floorplan`` (stacked column, macro row), sign-off's routing check,
+       ``runs/route_second.rst``
+   * - F2
+     - A core reset asserted 162 to 247 ps before a clk_core edge that carries a credit FIFO write left the
+       binary and Gray write pointers split, and the reset then held the split. In the unit's gates with
+       slow-corner delays, 61 of 888 reset phases stopped the credits for good.
+     - Fixed
+     - Registers that a reset holds or steers act on a copy retimed onto their clock. Each FIFO pointer is one
+       Gray register, with the binary value derived from it.
+     - ``make test-fifo-reset`` (1,887 reset phases in the RTL and in the gates), sign-off's crossings check
+   * - F3
+     - Mutants 10, 30 and 105 survived because no run held an SOP behind a waiting lossless packet while its gap
+       fell due, or wrote a record just before an expiry of its VC. Mutants 8, 26 and 92 were called
+       unobservable without an argument.
+     - Fixed, three listed
+     - Directed cases: expiries due at one tick, a filler at 16 offsets around its expiry, a waiting lossless
+       packet, and cfg and fab resets together (which also catches 17, added by F2). The argument for each
+       survivor is in ``verification.rst``.
+     - Sign-off's mutants check, 27 of 30 and 19 of 20 at 07b16dc
+   * - F4
+     - The clock trees reached 362 ps at SS in shift mode (limit 350), and the last layout of the old tree
+       stage had 377 ps and 77 ps of register skew on clk_core, behind clock gates whose subtrees reached
+       across the macro row.
+     - Fixed
+     - Wide clock gates are copied per 40 um tile, muxes and gates are LVT, and the clk_cfg and clk_fab roots
+       are padded only while the joint spread narrows.
+     - ``make clock-report``, ``make clock-paths``, ``runs/clock_trees.rst``
+   * - F5
+     - "Core and cfg sinks within 80 ps" was measured as the distance between the two means, so a table whose
+       means lay 56 ps apart passed with a joint spread of 95 ps.
+     - Fixed
+     - The clock report measures the spread over every clk_core and clk_cfg register clock pin together, lists
+       the macro pins apart, and the tree stage pads to that spread.
+     - ``tests/test_checks.py`` (bad clock table), ``make clock-report``
+   * - F6
+     - The Gray write pointer was bounded to one clk_fab period, which does not keep its bits within one write
+       interval of each other, and the reason of the FIFO data bound read backwards.
+     - Fixed
+     - The pointer is bounded to the clk_core period, with the reason, and an RTL assertion holds the credit
+       engine to one FIFO write every second cycle.
+     - Sign-off's exceptions and crossings checks, RTL assertion in every bench run
+   * - F7
+     - The bench asserted the credit bound but printed no figure, so sign-off had nothing to judge.
+     - Fixed
+     - The workload and credits runs print ``FIGURE credit_grant_ns`` from pin events that come no later than
+       the read-out, and the RTL asserts both parts of the loop.
+     - Sign-off's goal ``bench_max_credit_grant_ns`` (11.71 ns at most in the bench)
+   * - F8
+     - 61,616 placed cells at six classes against about 50,000.
+     - Listed
+     - Neither padded nor cut. ``placed_cells`` counts the causes: hold buffers, tree and port buffers, and
+       single inverters beside the QN-only scan flops.
+     - ``make placed-cells``, ``signoff/pending``
+   * - F9
+     - With the buffer full, a waiting 64-byte lossless packet was admitted in the cycle after a unit was freed,
+       before the free list held it, so the allocation took no valid unit and packets were sent twice or never.
+     - Fixed
+     - The lossless fit counts only units that the free list has found.
+     - ``test=reorder`` (``waiting`` program)
+   * - F10
+     - During the initial grants a freed unit waited up to 9 clk_core cycles for its FIFO entry, against the
+       8 that the architecture gives, because the FIFO takes one entry every second cycle and each initial
+       grant takes a slot.
+     - Open
+     - The interface allows 12 cycles while the initial grants are sent, and the end-to-end figure stays within
+       13.11 ns. Meeting 8 there needs the owner's choice: a wider FIFO entry, or initial grants held back
+       while units are freed.
+     - ``test=resets`` in the simulator, RTL assertions
+   * - F11
+     - An AXI write whose handshakes completed at the edge where the cfg reset arrived could be half taken.
+     - Fixed
+     - The cfg reset stays out of the write decision, so such a write is carried out whole and only its
+       response is lost.
+     - Not covered by a bench case; the rule is in ``interface.rst``
+   * - F12
+     - The epoch toggles when a resync is issued. A core or fab reset that discards that resync before it
+       reaches ``cr_`` makes the next resync repeat the epoch the sources last saw.
+     - Open
+     - Not fixed. It needs a reset within the few cycles between the resync's FIFO write and the pins.
+     - None
