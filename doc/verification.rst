@@ -420,9 +420,11 @@ What is not checked
   are held.
 * The order between classes, apart from the shares and rates of ``test=shaping``, and the latency from
   ``rx_`` to ``tx_``, which the specification leaves free.
-* The bounds of 8 clk_core cycles from a dequeue to the credit FIFO and 6 clk_fab cycles from there to the pins,
-  each on its own. The dequeue and the FIFO write are not visible, so the testbench checks the bound from the
-  transfer on ``tx_`` and prints ``credit_grant_ns`` from the event that stands for the dequeue.
+* The bounds of 8 clk_core cycles from a dequeue to the credit FIFO (12 while the initial grants are sent) and
+  6 clk_fab cycles from there to the pins, each on its own, by the testbench. The dequeue and the FIFO write
+  are not visible, so the testbench checks the bound from the transfer on ``tx_`` and prints
+  ``credit_grant_ns`` from the event that stands for the dequeue. Assertions in the RTL of the credit engine
+  and the FIFO hold each part in every run.
 * How many of the 20 release queue entries are in use. The stream of step 15 of the reorder program makes SOPs
   wait for room, and the testbench checks that nothing is lost or reordered meanwhile, but it cannot see the
   count, so an overflow that lost no release would pass.
