@@ -264,6 +264,64 @@ if {[llength $port_buffers]} {
 }
 estimate_parasitics -placement
 
+# Move each lockup latch beside the flop that shifts into it and clock it from that flop's leaf.
+# The latch stood beside the next flop of its chain, in the other domain's area, where the builder
+# gave it a leaf of its own that came 10 ps ahead of every register of its clock.
+set latches {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend latches $inst
+  }
+}
+set moved_latches 0
+foreach latch $latches {
+  set launch ""
+  set net [[$latch findITerm D] getNet]
+  for {set step 0} {$step < 8 && $launch eq ""} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set clock_iterm [$driver findITerm CLK]
+    if {$clock_iterm ne "NULL"} {
+      set launch $clock_iterm
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$launch eq ""} {
+    error "cts: no flop shifts into [$latch getName]"
+  }
+  set clock_pin [$latch findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [$launch getNet]
+  $latch setLocation {*}[[$launch getInst] getLocation]
+  $latch setPlacementStatus PLACED
+  incr moved_latches
+
+  # Take out a leaf buffer that drove the latch alone
+  set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    foreach iterm [$old_net getITerms] {
+      set buffer [$iterm getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+estimate_parasitics -placement
+puts "cts: $moved_latches lockup latches moved beside the flops that shift into them"
+
 # Pad the roots of clk_cfg and clk_fab until their registers lie among those of clk_core.
 # The core and cfg registers must stand within the specification's spread of each other, and
 # scan_clk reaches all three trees in shift mode. A pad stays only while it narrows the joint
