@@ -197,9 +197,11 @@ Runs
    * - ``test=passthrough``
      - All-ones, all-zeros, walking one and walking zero, then random data with light traffic and a fab reset.
        The pass-through check itself runs in every run. At the end of the run, with a packet held on
-       ``tx_``, the functional clocks stop high, all three reset pins go low with ``scan_mode`` and
-       ``scan_en`` at 1, and three ``scan_clk`` edges must bring ``tx_valid``, ``rx_ready``, the AXI4-Lite
-       ready outputs and ``pt_out_data`` to 0. The block then leaves shift mode under all three resets and
+       ``tx_``, the functional clocks stop high, all three reset pins go low with ``scan_mode`` at 1 and
+       ``scan_en`` at 0 (a capture), and three ``scan_clk`` edges must bring ``tx_valid``, ``rx_ready``, the
+       AXI4-Lite ready outputs and ``pt_out_data`` to 0. With ``scan_en`` at 1 the scan flops of the final
+       netlist shift their chains, so no register takes its reset value there. The block then leaves scan
+       mode under all three resets and
        must reach its initial grants and credits at rest again.
      - Pass-through bound
 
@@ -431,6 +433,6 @@ What is not checked
 * Which bank a unit goes to. Bank balance is seen only through throughput and through the nearly full buffer
   of ``test=admission``.
 * Scan shift and ``scan_out``, which other checks of the project cover. Of the clock muxes, only the
-  selection of ``scan_clk`` in shift mode is checked.
+  selection of ``scan_clk`` with ``scan_mode`` at 1 is checked.
 * Configuration changes of the lossless bit, RESERVE or CLASS_INIT_GRANT without a following reset, apart
   from the deliberate reserve change of the admission program.

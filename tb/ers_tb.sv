@@ -2150,12 +2150,12 @@ module ers_tb;
     check_credits_final();
   endtask
 
-  // In shift mode every flop is clocked by scan_clk, so registers behind synchronous resets must take their
-  // reset values from scan_clk edges alone. The functional clocks are held high, because a clock mux that
-  // kept the functional input would then pass no scan edge at all.
+  // With scan_mode high every flop is clocked by scan_clk, so in a capture cycle registers behind synchronous
+  // resets must take their reset values from scan_clk edges alone. The functional clocks are held high,
+  // because a clock mux that kept the functional input would then pass no scan edge at all.
   task automatic shift_mode_resets();
     int wait_cycles;
-    note("shift mode: scan_clk alone resets the core, cfg and fab registers");
+    note("scan mode: scan_clk alone resets the core, cfg and fab registers");
 
     // Hold a packet on tx
     tx_pause = 1'b1;
@@ -2174,20 +2174,22 @@ module ers_tb;
       wait_cycles++;
     end
     if (tx_valid !== 1'b1 || rx_ready !== 1'b1 || cfg_awready !== 1'b1 || cfg_arready !== 1'b1 || pt_out_data == '0)
-      fail("outputs not in their idle state before shift mode");
+      fail("outputs not in their idle state before scan mode");
 
     // Stop the functional clocks high
     @(posedge clk_cfg);
     clocks_held = 1'b1;
     #(2.0 * fab_period);
 
-    // Assert every reset pin and enter shift mode between scan edges
+    // Assert every reset pin and select scan_clk between scan edges, with scan_en low so that every
+    // flop takes its functional input (a capture cycle). With scan_en high the netlist's scan flops
+    // would shift their chains instead, so no register could take its reset value.
     @(negedge scan_clk);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     rst_fab_n = 1'b0;
     scan_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     #1.0;
     if (tx_valid !== 1'b1 || rx_ready !== 1'b1 || cfg_awready !== 1'b1 || pt_out_data == '0)
       fail("registers reset before any scan_clk edge");
@@ -2195,16 +2197,16 @@ module ers_tb;
     // Clock the resets in with scan_clk
     repeat (3) @(posedge scan_clk);
     #1.0;
-    if (tx_valid !== 1'b0) fail("tx_valid not 0 after scan_clk edges in shift mode with rst_core_n low");
-    if (rx_ready !== 1'b0) fail("rx_ready not 0 after scan_clk edges in shift mode with rst_core_n low");
+    if (tx_valid !== 1'b0) fail("tx_valid not 0 after scan_clk capture edges with rst_core_n low");
+    if (rx_ready !== 1'b0) fail("rx_ready not 0 after scan_clk capture edges with rst_core_n low");
     if (cfg_awready !== 1'b0 || cfg_arready !== 1'b0)
-      fail("AXI4-Lite ready outputs not 0 after scan_clk edges in shift mode with rst_cfg_n low");
-    if (pt_out_data !== '0) fail("pt_out_data not 0 after scan_clk edges in shift mode with rst_fab_n low");
+      fail("AXI4-Lite ready outputs not 0 after scan_clk capture edges with rst_cfg_n low");
+    if (pt_out_data !== '0) fail("pt_out_data not 0 after scan_clk capture edges with rst_fab_n low");
     if (cr_grant_valid !== 1'b0 || cr_drop_valid !== 1'b0 || cr_resync !== 1'b0)
-      fail("cr_ valid outputs not 0 after scan_clk edges in shift mode with rst_fab_n low");
-    note("shift mode resets seen on tx, rx, AXI4-Lite and pass-through outputs");
+      fail("cr_ valid outputs not 0 after scan_clk capture edges with rst_fab_n low");
+    note("scan_clk capture resets seen on tx, rx, AXI4-Lite and pass-through outputs");
 
-    // Leave shift mode and restart under all three resets
+    // Leave scan mode and restart under all three resets
     @(negedge scan_clk);
     scan_mode = 1'b0;
     scan_en = 1'b0;
