@@ -10,9 +10,10 @@ builds, which holds the layout, both netlists, the parasitics, the abstract, a t
 the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
 *Tunja-ERS interface*, and this guide does not repeat it.
 
-The figures in this guide come from the routed layout of commit 739dac5 (``make final clock-report
-clock-paths``), unless a table names another run. The layout will be rebuilt from a later commit, so each
-figure stands in a table, and `Updating the figures`_ says where each one is read.
+The figures in this guide come from the layout of commit babc331, built from a clean checkout by ``make
+signoff``. They are read from its routed database and reports, its hand-off folder and its sign-off. The clock
+figures come from ``make clock-report`` and ``make clock-paths`` at the same commit, with ``FINAL_DIR`` and
+``CLOCK_PATHS_DB`` set to that build. `Updating the figures`_ says where each one is read.
 
 Outline and pins
 ----------------
@@ -25,7 +26,7 @@ Figure                       Value
 ============================ ==========================================================
 Die                          256.176 x 170.640 um, 43,713.9 um2
 Core                         251.856 x 166.320 um, lower left corner at (2.160, 2.160) um
-Utilization after routing    55%, standard cells and macros
+Utilization after routing    56%, standard cells and macros
 Signal pins                  1,818
 Supply pins                  VDD and VSS, straps on M8 and M9 (`Power grid`_)
 ============================ ==========================================================
@@ -51,10 +52,10 @@ give the exact place of each pin.
      - ``rx_``
      - 296
      -
-     - 174
+     - 168
      -
-     - 122
-     - 48.8 to 130.1, and ``rx_empty`` at 0.8 and 255.0 to 255.4
+     - 128
+     - 44.4 to 134.7, and ``rx_empty`` at 0.8 and 255.0 to 255.4
    * - North
      - ``clk_core``, ``clk_cfg``, ``clk_fab``, ``scan_clk``
      - 4
@@ -70,7 +71,7 @@ give the exact place of each pin.
      - 23
      -
      - 17
-     - 148.1 to 150.6
+     - 148.1 to 150.3
    * - North
      - ``rst_core_n``, ``rst_cfg_n``, ``rst_fab_n``
      - 3
@@ -78,22 +79,22 @@ give the exact place of each pin.
      - 2
      -
      - 1
-     - 150.9 to 151.9
+     - 143.8 to 145.2
    * - South
      - ``tx_``
      - 287
      -
-     - 179
+     - 172
      -
-     - 108
-     - 55.1 to 75.7 and 159.3 to 198.7
+     - 115
+     - 51.0 to 100.6 and 161.1 to 197.8
    * - South
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 26
      -
-     - 18
+     - 17
      -
-     - 8
+     - 9
      - See `Scan`_
    * - West
      - ``pt_in_data``
@@ -114,22 +115,22 @@ give the exact place of each pin.
    * - East
      - ``cfg_``
      - 106
-     - 67
+     - 70
      -
-     - 39
+     - 36
      -
-     - 141.7 to 149.4, and 22 unread inputs at 0.8 to 0.9 and 168.2 to 169.8
+     - 138.6 to 147.0, and 22 unread inputs at 0.8 to 0.9 and 168.2 to 169.8
 
 Of the clock pins, ``clk_core`` and ``scan_clk`` are on M7 and ``clk_cfg`` and ``clk_fab`` on M5. Of the
-resets, ``rst_fab_n`` is on M7 and the other two on M5.
+resets, ``rst_cfg_n`` is on M7 and the other two on M5.
 
 =========== ====================== ====================== =======
 Layer       Width along the edge   Depth into the die     Pins
 =========== ====================== ====================== =======
-M4          0.024 um               0.084 um               67
-M5          0.024 um               0.084 um               398
-M6          0.032 um               0.069 to 0.070 um      1,095
-M7          0.032 um               0.069 um               258
+M4          0.024 um               0.084 um               70
+M5          0.024 um               0.084 um               384
+M6          0.032 um               0.069 to 0.070 um      1,092
+M7          0.032 um               0.069 um               272
 =========== ====================== ====================== =======
 
 Twenty-seven inputs are connected to nothing inside the block, because it has no use for them:
@@ -143,11 +144,11 @@ Clocks
 Clock       Layer   Period      Relation                         Uncertainty,  Sinks
                                                                  setup / hold
 =========== ======= =========== ================================ ============= ===========================
-clk_core    M7      888.9 ps    Reference of clk_cfg             25 / 8 ps     11,659 registers, 8 macros
-clk_cfg     M5      1,777.8 ps  clk_core divided by 2, rising    40 / 8 ps     494 registers
+clk_core    M7      888.9 ps    Reference of clk_cfg             25 / 8 ps     11,667 registers, 8 macros
+clk_cfg     M5      1,777.8 ps  clk_core divided by 2, rising    40 / 8 ps     496 registers
                                 edges aligned at the pins
-clk_fab     M5      1,000.0 ps  Asynchronous to the others       30 / 8 ps     1,116 registers
-scan_clk    M7      10,000 ps   Shift mode only                  25 / 8 ps     13,269 registers, 8 macros
+clk_fab     M5      1,000.0 ps  Asynchronous to the others       30 / 8 ps     1,114 registers
+scan_clk    M7      10,000 ps   Shift mode only                  25 / 8 ps     13,277 registers, 8 macros
 =========== ======= =========== ================================ ============= ===========================
 
 Each functional clock pin drives only its clock mux (an AO22x2 cell) near the pin, and ``scan_clk`` drives one
@@ -155,12 +156,13 @@ BUFx12f buffer that feeds the three muxes. In the functional mode each mux passe
 shift mode all three pass ``scan_clk``, which then clocks all registers and macros of the block.
 
 The constraints declare ``clk_cfg`` on a pin of its own with its rising edge at the rising edge of ``clk_core``,
-and they time the paths between the two domains within one clk_core period. Inside the block both trees are
-built to one target, and the means of their registers lie 1.1 ps apart at SS. The constraints allow no skew
-between the two pins, so any skew that the chip leaves there comes straight off the paths between the domains.
-The worst setup path of the block runs from a clk_cfg register to a clk_core register with +14.8 ps at SS, and it
-fails if the ``clk_cfg`` pin lags the ``clk_core`` pin by that much. Time the skew you leave between the two pins
-with the netlist and the parasitics, because the timing model has no internal paths.
+and they time the paths between the two domains within one clk_core period. Inside the block the two trees are
+balanced together. At SS the arrivals at all their registers spread over 60.2 ps, and the mean of clk_cfg lies
+17.7 ps after the mean of clk_core. The constraints allow no skew between the two pins, so any skew that the
+chip leaves there comes straight off the paths between the domains. The worst setup path of the block runs from
+a clk_cfg register to a clk_core register with +43.0 ps at SS, and it fails if the ``clk_cfg`` pin lags the
+``clk_core`` pin by that much. Time the skew you leave between the two pins with the netlist and the
+parasitics, because the timing model has no internal paths.
 
 ``clk_fab`` needs no phase relation to the other clocks. The core and fab domains meet only in the credit FIFO
 and in the reset synchronizers, which the constraints bound without clock latency.
@@ -172,8 +174,8 @@ Balance each clock pin against the mean arrival at the registers of its domain, 
 budgets count from (`Port budgets`_). The arrivals below run from the clock pin to the register and macro clock
 pins, on extracted wires, as late arrivals with the 5% late derate of the block constraints. The earliest
 arrival of clk_core and scan_clk is at a macro clock pin, because the macros are clocked up to 25 ps ahead of
-their registers on purpose. The specification's limits are 350 ps of insertion and 80 ps of skew, and all trees
-are within both.
+their registers on purpose. The specification's limits are 350 ps of insertion and 80 ps of skew, where the
+skew of clk_core and clk_cfg is taken over their registers together, and all trees are within both.
 
 .. list-table:: Functional mode, arrivals in ps
    :header-rows: 1
@@ -187,58 +189,58 @@ are within both.
      - Skew
    * - SS
      - clk_core
-     - 242.9
-     - 276.9
-     - 301.4
-     - 58.6
+     - 244.8
+     - 274.8
+     - 308.8
+     - 63.9
    * - SS
      - clk_cfg
-     - 267.7
-     - 275.8
-     - 281.3
-     - 13.7
+     - 278.9
+     - 292.5
+     - 300.8
+     - 21.9
    * - SS
      - clk_fab
-     - 255.2
-     - 268.7
-     - 278.5
-     - 23.3
+     - 249.6
+     - 263.9
+     - 272.5
+     - 22.9
    * - TT
      - clk_core
-     - 172.8
-     - 204.1
-     - 223.5
-     - 50.7
+     - 178.8
+     - 205.4
+     - 236.9
+     - 58.1
    * - TT
      - clk_cfg
-     - 194.9
-     - 201.3
+     - 202.3
+     - 213.5
+     - 219.7
+     - 17.3
+   * - TT
+     - clk_fab
+     - 185.4
+     - 197.2
      - 205.2
-     - 10.3
-   * - TT
-     - clk_fab
-     - 187.8
-     - 200.6
-     - 209.6
-     - 21.7
+     - 19.8
    * - FF
      - clk_core
-     - 133.5
-     - 163.8
-     - 181.1
-     - 47.5
+     - 140.7
+     - 167.2
+     - 197.2
+     - 56.5
    * - FF
      - clk_cfg
-     - 152.7
      - 158.6
-     - 161.6
-     - 8.9
+     - 168.0
+     - 173.0
+     - 14.4
    * - FF
      - clk_fab
      - 149.7
-     - 162.3
-     - 171.0
-     - 21.2
+     - 160.2
+     - 168.2
+     - 18.5
 
 .. list-table:: Shift mode, arrivals in ps
    :header-rows: 1
@@ -252,22 +254,22 @@ are within both.
      - Skew
    * - SS
      - scan_clk
-     - 263.6
-     - 296.9
-     - 322.1
-     - 58.6
+     - 265.7
+     - 295.5
+     - 329.6
+     - 63.9
    * - TT
      - scan_clk
-     - 187.9
-     - 218.8
-     - 238.6
-     - 50.7
+     - 194.0
+     - 220.3
+     - 252.1
+     - 58.1
    * - FF
      - scan_clk
-     - 144.7
-     - 174.7
-     - 192.3
-     - 47.5
+     - 152.1
+     - 178.0
+     - 208.5
+     - 56.5
 
 In shift mode the clock passes the ``scan_clk`` buffer before the muxes, which adds about 20 ps at SS to the
 arrivals of the functional trees.
@@ -284,10 +286,12 @@ constraints bound the wire from each pin to its synchronizer without clock laten
 Pin             Clock       Synchronizer          Bound, pin to both      Worst slack at SS
                                                   stages
 =============== =========== ===================== ======================= ===========================
-``rst_core_n``  clk_core    ``u_core_reset_sync`` 888.9 ps                +676.5 ps
-``rst_cfg_n``   clk_cfg     ``u_cfg_reset_sync``  1,777.8 ps              Above +801.3 ps
-``rst_fab_n``   clk_fab     ``u_fab_reset_sync``  1,000.0 ps              +801.3 ps
+``rst_core_n``  clk_core    ``u_core_reset_sync`` 888.9 ps                +738.9 ps
+``rst_cfg_n``   clk_cfg     ``u_cfg_reset_sync``  1,777.8 ps              +1,545.4 ps
+``rst_fab_n``   clk_fab     ``u_fab_reset_sync``  1,000.0 ps              +863.6 ps
 =============== =========== ===================== ======================= ===========================
+
+The worst path of ``rst_cfg_n`` ends at the scan bypass gate of its synchronizer, which the same bound covers.
 
 Assert all three resets together at power-up and after every use of shift mode. To configure the block before
 traffic, release ``rst_cfg_n`` first, write the configuration over AXI4-Lite, and then release ``rst_core_n``
@@ -375,9 +379,86 @@ is driven by a BUFx4_ASAP7_75t_R cell, and each output drives 10 fF.
 
 At a clock pin a budget becomes the external delay plus the arrival of the clock at the reference register,
 which lies close to the mean in the tables of `Insertion delay`_. The integration constraints that ``make
-handoff`` writes for each mode and corner (``ers_func_SS.sdc`` and so on) hold these sums as plain numbers.
-*ers hand-off*, section Integration constraints, tells how they are formed and how much stricter they are on the
-outputs.
+handoff`` writes for each mode and corner (``ers_func_SS.sdc`` and so on) hold these sums as plain numbers, and
+the table below gives their maximum delays. *ers hand-off*, section Integration constraints, tells how they are
+formed, gives the arrivals that the minimum delays take, and says how much stricter they are on the outputs.
+
+.. list-table:: Maximum delays at the clock pins, in ps
+   :header-rows: 1
+   :widths: 22 26 10 14 14 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - Reassembly input
+     - ``rx_`` inputs
+     - clk_core
+     - 630.56
+     - 560.40
+     - 522.45
+   * - Reassembly input
+     - ``rx_ready``
+     - clk_core
+     - 123.30
+     - 180.04
+     - 211.79
+   * - Egress output
+     - ``tx_`` outputs
+     - clk_core
+     - 213.30
+     - 270.04
+     - 301.79
+   * - Egress output
+     - ``tx_ready``
+     - clk_core
+     - 720.56
+     - 650.40
+     - 612.45
+   * - Credit output
+     - ``cr_``
+     - clk_fab
+     - 222.25
+     - 279.29
+     - 310.93
+   * - Pass-through input
+     - ``pt_in_data``
+     - clk_fab
+     - 763.19
+     - 696.61
+     - 659.99
+   * - Pass-through output
+     - ``pt_out_data``
+     - clk_fab
+     - 322.25
+     - 379.29
+     - 410.93
+   * - AXI4-Lite
+     - ``cfg_`` inputs
+     - clk_cfg
+     - 1,002.61
+     - 924.00
+     - 877.86
+   * - AXI4-Lite
+     - ``cfg_`` outputs
+     - clk_cfg
+     - 458.53
+     - 526.12
+     - 564.00
+   * - Shift mode
+     - All inputs but the clocks
+     - scan_clk
+     - 4,296.19
+     - 4,220.62
+     - 4,178.56
+   * - Shift mode
+     - All outputs
+     - scan_clk
+     - 3,751.91
+     - 3,813.55
+     - 3,847.94
 
 Pass-through bus
 ----------------
@@ -396,7 +477,7 @@ East register to east pin               Driven from n + 1 until n + 2          4
 ======================================= ====================================== =====================
 
 The external budgets are 500 ps at the west pins and 550 ps at the east pins. In this layout the worst setup slack
-at SS is +146.4 ps into the west register and +140.5 ps out of the east register.
+at SS is +215.3 ps into the west register and +110.1 ps out of the east register.
 
 Bit i of ``pt_in_data`` and bit i of ``pt_out_data`` lie at the same height on M6, so the chip can run the bus
 straight through the row of blocks.
@@ -418,24 +499,25 @@ The block has twelve scan chains of SDFH scan flops, stitched by location after 
 The six reset-synchronizer flops have an asynchronous reset and are on no chain. A full load takes 1,106
 ``scan_clk`` cycles, 11.06 us at 100 MHz.
 
-================ ================ ================ ======================================== ========
-Chains           Flops            Lockup latches   Domains                                  Inverts
-================ ================ ================ ======================================== ========
-0 to 9           1,105 each       None             clk_core                                 Yes
-10               1,105            2                clk_core (606), clk_cfg (491),           Yes
-                                                   clk_fab (8)
-11               1,106            None             clk_fab                                  No
-All              13,261           2
-================ ================ ================ ======================================== ========
+=================== ============ ================ ======================================== ========
+Chains              Flops        Lockup latches   Domains                                  Inverts
+=================== ============ ================ ======================================== ========
+0, 4 and 8          1,105 each   None             clk_core                                 Yes
+1 to 3, 5 to 7, 9   1,106 each   None             clk_core                                 No
+10                  1,106        2                clk_core (607), clk_cfg (493),           No
+                                                  clk_fab (6)
+11                  1,106        None             clk_fab                                  No
+All                 13,269       2
+=================== ============ ================ ======================================== ========
 
 ================== ======= ===================================================== ==================
 Port               Layer   Position on the south edge (um)                       In shift mode
 ================== ======= ===================================================== ==================
-``scan_mode``      M5      145.2                                                 1
-``scan_en``        M7      125.5                                                 1 to shift
+``scan_mode``      M5      141.7                                                 1
+``scan_en``        M5      123.7                                                 1 to shift
 ``scan_in[0]``     M5      0.8                                                   Chain input
 ``scan_in[11:1]``  M5, M7  254.6 to 255.4                                        Chain inputs
-``scan_out``       M5, M7  153.0 to 155.6                                        Chain outputs
+``scan_out``       M5, M7  154.7 to 158.4                                        Chain outputs
 ================== ======= ===================================================== ==================
 
 ``scan_clk`` enters on the north edge with the functional clocks. In the functional mode you must hold
@@ -491,7 +573,7 @@ VSS     M8      y = 10.76 + 21.6 k, k = 0 to 7             x = 2.160 to 254.016
 
 The static drop budget is the specification's 3% per rail at the typical corner. Sign-off feeds each rail at the
 M9 straps of the block, so the 3% covers the drop inside the block alone, and the drop of your grid down to the
-straps is outside it. The drop has not yet been measured on the layout of commit 739dac5.
+straps is outside it. In this layout the worst drop is 2.10%, on VSS, and VDD drops 2.04%.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -507,11 +589,11 @@ straps is outside it. The drop has not yet been measured on the layout of commit
      - 8 mW for each fakeram7_256x256, 4 mW for the fakeram_256x128, 2 mW for each other macro, 42 mW in all
      - The specification
    * - Measured drop
-     - 2.09%
-     - Whole sign-off of commit b9fdf41 (``signoff run signoff/ers.toml``)
+     - 2.10%, 14.7 mV
+     - Sign-off's ``ir`` check of this layout
    * - Block power, sustained workload at TT
-     - 99.0 mW
-     - The same run
+     - 100.4 mW
+     - Sign-off's ``power`` check of this layout
 
 Keep-outs and routing blockages
 -------------------------------
@@ -555,14 +637,13 @@ View check and Limits, gives the detail and the results of its check against fla
    * -
      - A driver at the clock pins
 
-The abstract and the three models committed in ``views/`` come from an earlier development layout, whose die is
-256.608 um wide, and not from the layout of commit 739dac5. Build the hand-off from the final layout and replace
-them (``make handoff``, then ``make update-views``) before you use them in the chip.
+The abstract and the three models committed in ``views/`` are those of this layout. They match the files that
+``make handoff`` built in its run byte for byte, and sign-off compares them with each new build.
 
 Open items
 ----------
 
-``signoff/pending`` lists what sign-off has not yet passed. Its rows, with what they mean for integration:
+``signoff/pending`` lists what sign-off has not yet passed. It holds one row:
 
 .. list-table::
    :header-rows: 1
@@ -571,25 +652,40 @@ Open items
    * - Item
      - Figure
      - For integration
-   * - Router marker
-     - One M4 spacing marker beside the pin corner of ``u_link0`` at (112.9, 85.2) um, in the whole sign-offs
-       of commits ff6de5e and b9fdf41
-     - The fix is a gap between the two link memories. This layout has a gap of 1.2 um there, but its router
-       report is not among the files this guide was read from, so whether the marker has gone is not known.
-       A change of the floorplan can move pins and clock arrivals.
-   * - scan_clk insertion
-     - 362.3 ps at SS in shift mode in the whole sign-off of commit b9fdf41, against the specification's 350 ps
-     - This layout reads 322.1 ps (`Insertion delay`_). The row stays until a whole sign-off confirms it.
-   * - Credit latency figure
-     - The testbench asserts the credit bound but prints no figure of it
-     - None at the pins
    * - Placed cells
-     - 61,616 in the whole sign-off of commit b9fdf41, against the specification's 50,000 or so
+     - 60,599 in this layout, against the specification's 50,000 or so
      - None. The die is held to the specification's area band.
 
-Three more points are open and are not rows of the file. The static drop has not been measured on this layout.
-The hand-off views in ``views/`` come from the development layout, and their check has not been run on this
-layout. The flow changes after commit b9fdf41 have not been through a whole sign-off.
+The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, with a gap of 1.2 um between its
+two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the
+insertion limit (`Insertion delay`_), and the testbench prints the credit figure that sign-off judges.
+
+The whole sign-off of this layout failed one check, which is not on the pending list. Its gate-level
+simulation (``gatesim``) of the routed netlist failed ``test=passthrough`` with every seed. After ``scan_clk``
+edges in shift mode with the resets low, ``tx_valid``, ``rx_ready``, the AXI4-Lite ready outputs,
+``pt_out_data`` and the ``cr_`` valid outputs were not 0. The netlist of synthesis passed the same test. The
+cause has not been traced, so do not rely on the functional outputs being 0 while the block is in shift mode.
+Functional behaviour after shift mode still needs all three resets asserted together.
+
+*Tunja-ERS design review*, section Review of the first full pass, leaves two rows open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Row
+     - Case
+     - For integration
+   * - F10
+     - During the initial grants a freed unit can wait up to 9 clk_core cycles for its credit FIFO entry,
+       against the 8 of the architecture.
+     - The interface allows 12 cycles while the initial grants are sent (*Tunja-ERS interface*, section Timing
+       bounds), and the credit figure stays within 13.11 ns.
+   * - F12
+     - A core or fab reset that discards a resync before it reaches ``cr_`` makes the next resync repeat the
+       epoch that the sources last saw.
+     - It needs a second core or fab reset within the few cycles between the resync's FIFO write and the pins.
+       A reset asserted after the previous ``cr_resync`` has appeared at the pins cannot cause it.
 
 Updating the figures
 --------------------
@@ -604,17 +700,28 @@ SCANCHAINS section, so the chains were traced through the netlist.
    * - Tables
      - Where the figures are read
    * - Outline, pins by edge, pin shapes, pass-through positions, supply straps
-     - ``build/final/ers.def``, sections DIEAREA, PINS and SPECIALNETS
+     - ``build/final/ers.def``, sections DIEAREA, PINS and SPECIALNETS, and the utilization from
+       ``build/final/report.txt``
    * - Clock sinks, insertion delay, skew and means of clk_core and clk_cfg
-     - ``build/checks/clock_report.txt``, and ``build/clock_paths/`` for the buffers at each clock pin
+     - ``build/checks/clock_report.txt`` (``make clock-report``), and ``build/clock_paths/`` (``make
+       clock-paths``) for the buffers at each clock pin
    * - Worst slacks of the reset pins, the pass-through and the clk_cfg to clk_core paths
-     - ``build/final/paths.txt``
+     - ``build/final/paths.txt``. It lists the three worst endpoints of each path group, so the west registers
+       and ``rst_cfg_n`` were read with ``report_checks -from`` on ``build/final/ers.odb`` with the SS parasitics
+       and ``constraints/ers_func.sdc`` in the layout tool.
    * - Scan chains
-     - ``build/final/ers.v``, each chain traced from ``scan_in[i]`` through buffers, inverters and lockup
-       latches to ``scan_out[i]``, counting each inverter and each QN output as an inversion
+     - ``make scan-shift-sim``, which traces each chain of ``build/final/ers.v`` from ``scan_in[i]`` through
+       buffers, inverters and lockup latches to ``scan_out[i]``, counting each inverter and each QN output as
+       an inversion, and shifts a pattern through it. The domains were counted from the clock mux above each
+       flop's clock pin.
    * - Port budgets, shift-mode constraints, reset bounds
      - ``constraints/ers_func.sdc``, ``constraints/ers_shift.sdc`` and ``signoff/ers.limits.toml``
+   * - Maximum delays at the clock pins
+     - ``build/handoff/ers_func_SS.sdc`` and the five other integration constraints
    * - Grid widths, spacings and pitches
      - ``flow/pdn.tcl``
    * - Static drop and block power
-     - The latest whole sign-off recorded in ``runs/``
+     - ``build/signoff_full/report.json`` of the whole sign-off, and ``ir/VDD.log`` and ``ir/VSS.log`` in the
+       same folder for each rail
+   * - Placed cells
+     - ``build/signoff_full/report.json``, or ``make placed-cells``, which reads ``build/final/ers.def``
