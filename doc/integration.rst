@@ -660,15 +660,12 @@ The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, w
 two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the
 insertion limit (`Insertion delay`_), and the testbench prints the credit figure that sign-off judges.
 
-The whole sign-off of this layout failed one check, which is not on the pending list. Its gate-level
-simulation (``gatesim``) of the routed netlist failed ``test=passthrough`` with every seed, because the bench
-expected ``tx_valid``, ``rx_ready``, the AXI4-Lite ready outputs, ``pt_out_data`` and the ``cr_`` valid outputs
-to reach 0 after ``scan_clk`` edges with the resets low and ``scan_en`` at 1. There the scan flops of the
-routed netlist shift their chains, and no register takes its reset value. From commit 63db886 the bench applies
-those resets in a capture cycle, with ``scan_en`` at 0, and the record of that commit gives gatesim 24 of 24 on
-this layout (``signoff run --only bench,gatesim,mutants``). No whole sign-off has run since. For the chip this
-means that the functional outputs follow the chains, not the resets, while ``scan_en`` is 1. Functional
-behaviour after shift mode needs all three resets asserted together.
+The whole sign-off of a clean checkout of commit 63db886, which rebuilds this layout byte for byte, gave
+SIGNOFF PASS (``runs/signoff_closing.rst``). The run of babc331 before it had failed the gate-level simulation of
+the routed netlist alone, because a testbench case clocked the resets in with ``scan_en`` at 1, where the scan
+flops shift their chains; the case now uses a capture cycle. For the chip this means that the functional outputs
+follow the chains, not the resets, while ``scan_en`` is 1, and functional behaviour after shift mode needs all
+three resets asserted together.
 
 *Tunja-ERS design review*, section Review of the first full pass, leaves two rows open:
 

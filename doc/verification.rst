@@ -209,10 +209,12 @@ Coverage and mutants
 --------------------
 
 You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants --out DIR``
-from a clean checkout. The figures below come from such a run of commit 49b6189, the last commit at which every
-run passes, with the output in ``/var/cache/ers-tb/signoff_function``. The twelve runs together took 5.4 s of
-simulation in Verilator, well inside the 40 s budget, and the whole command took 4 min 4 s (bench 58 s with the
-build, mutants 241 s). No coverage exclusion is needed.
+from a clean checkout. The whole sign-off of commit 63db886 (``runs/signoff_closing.rst``) gave 99.3% of lines
+(1,354 of 1,363), 98.0% of branches (624 of 637), 27 of 30 mutants over all modules and 19 of 20 in the control
+logic, with every run passing in Verilator and on both netlists. The tables below come from the function checks
+of commits 49b6189 and e30afc4, before the passthrough run moved its scan-clock resets into a capture cycle,
+which took 0.1 points off both coverage figures. The twelve runs together took 5.4 s of simulation in
+Verilator, well inside the 40 s budget. No coverage exclusion is needed.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +337,9 @@ build, mutants 241 s). No coverage exclusion is needed.
      -
      - pass
 
-The columns of commit e30afc4 come from the same command on that commit, with the output in
-``/var/cache/ers-tb2/function``. There ``test=reorder`` fails (see `Known failures`_), so coverage and
-mutants stop with an error and their figures above stay those of commit 49b6189. Commit e30afc4 changes only
+The columns of commit e30afc4 come from the same command on that commit. There ``test=reorder`` failed on
+the free-list fault that commit 482bad4 then fixed, so coverage and mutants stopped with an error and their
+figures above stay those of commit 49b6189. Commit e30afc4 changes only
 the event of the credit figure, which no check depends on, so it does not change what the testbench covers or
 which mutants it kills.
 
@@ -391,26 +393,17 @@ reset (17 at commit 3662014). These survive:
 Known failures
 --------------
 
-These runs fail and stay in the testbench:
+One run fails in the simulator alone and stays in the testbench:
 
-* ``test=reorder`` fails at the ``waiting`` program from commit 221fc3f on. The buffer is full and a 64-byte
-  lossless packet waits. When the first unit is freed, the packet is admitted in the next cycle, before the
-  free list has found that unit, so the allocation takes no valid unit. Verilator stops at the assertion of
-  ``rtl/ers_free_list.sv`` line 125, the simulator reports the assertion and then packets that never leave, and
-  the mutant runs, which have no assertions, send a packet twice or never. Because the reorder run fails, the
-  coverage and mutants checks stop with an error at that commit (the same command as above on commits 221fc3f
-  and e30afc4, verdict SIGNOFF FAIL), so their figures above come from commit 49b6189. The program also
-  reaches the input buffer guard of mutant 10 in its intended form, a gap that falls due while its SOP waits
-  for as long as the lossless packet does.
 * ``test=workload`` fails in the simulator with 994.8 egress beats per 1,000 cycles, against 1,000 in
-  Verilator. The testbench of commit e7ef514 fails the same way, so the cause predates the present changes,
-  and it has not been found.
-* ``test=resets`` fails in the simulator at commit 2aa5ad3, though the testbench prints ``BENCH PASS``. The
-  RTL assertions of the credit loop in ``rtl/ers_credit.sv`` (lines 584 and 586) fail at 26,010 ns, while the
-  initial grants follow the fab reset that brings the epoch back to 0 after the cfg and fab reset case. A
-  freed unit then waits more than 8 clk_core cycles for the credit FIFO. The testbench of commit 9c8ed68,
-  without that case, passes in the simulator, and Verilator reports no assertion in either. ``test=resets
-  +seed=2`` passes in both.
+  Verilator, which sign-off runs. The testbench of commit e7ef514 fails the same way, so the cause predates the
+  present changes, and it has not been found.
+
+Two failures that the testbench found were fixed in the RTL: ``test=reorder`` at the ``waiting`` program, where
+a waiting lossless packet was admitted before the free list had found the freed unit (commit 482bad4), and the
+credit loop assertions of ``test=resets`` in the simulator, where a freed unit waits up to 9 clk_core cycles for
+the credit FIFO while the initial grants are sent (commit 45eb68d, which allows 12 there; row F10 of the design
+review keeps the 8-cycle bound open).
 
 Every other run gives the same result in both simulators.
 

@@ -23,3 +23,5 @@ signoff_final,signoff (b9fdf41),27.2,0.0,9.2,,1,23036.0
 signoff_layout_5,signoff,18.3,0.0,8.6,,1,23555
 route_739dac5,signoff (partial),16.8,0.0,8.0,,0,23190
 final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233
+signoff_babc331,signoff (clean checkout),44.5,0.0,4.0,,0,23267
+signoff_63db886,signoff (clean checkout),44.5,0.0,4.0,,0,23267
