@@ -25,3 +25,4 @@ route_739dac5,signoff (partial),16.8,0.0,8.0,,0,23190
 final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233
 signoff_babc331,signoff (clean checkout),44.5,0.0,4.0,,0,23267
 signoff_63db886,signoff (clean checkout),44.5,0.0,4.0,,0,23267
+release_480b5b1,signoff --release (clean checkout),44.5,0.0,4.0,,0,23267

@@ -16,7 +16,9 @@ The figures below come from the whole sign-off run of `make THREADS=8 SIGNOFF_FL
 clean checkout of commit 63db886 (record `runs/signoff_closing.rst`), unless a row names another run. Its layout
 is byte for byte that of the clean-checkout run of babc331, which differed only in one check of the testbench.
 The sign-off command's verdict was **SIGNOFF PASS**, and every project check of `make signoff` passed. The
-placed-cell count misses the specification's size and stays listed in `signoff/pending`.
+release run of `make SIGNOFF_FLAGS=--release signoff` on a clean checkout of commit 480b5b1 rebuilt the same
+layout and hand-off and gave SIGNOFF PASS under the release bars as well (`runs/release.rst`); this release is
+tagged `v1.0`. The placed-cell count misses the specification's size and stays listed in `signoff/pending`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
