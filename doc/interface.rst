@@ -627,11 +627,13 @@ duplicates, without touching the credit memory. Only packets of the current epoc
 Credit output entries
 ~~~~~~~~~~~~~~~~~~~~~
 
-The credit engine writes entries into a FIFO toward clk_fab at most once every two clk_core cycles. An entry
-holds a lane 0 grant, a lane 1 return, both, or a resync message. An entry appears at the ``cr_`` pins for
-exactly one clk_fab cycle, and at most one entry appears per clk_fab cycle. A lane's ``src``, ``cls`` and
-``count`` are 0 while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is 0, and a resync entry
-carries no grant. A count is never 0.
+The credit engine writes entries into a FIFO toward clk_fab. An entry holds a lane 0 grant, a lane 1 return,
+both, or a resync message. Entries for freed units, drop returns and resyncs are written at most once every two
+clk_core cycles. An initial grant is written in its own entry, which may carry a drop return as well, in a
+clk_core cycle between two of those, so the FIFO takes at most three entries in any four clk_core cycles. An
+entry appears at the ``cr_`` pins for exactly one clk_fab cycle, and at most one entry appears per clk_fab cycle.
+A lane's ``src``, ``cls`` and ``count`` are 0 while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is
+0, and a resync entry carries no grant. A count is never 0.
 
 Lossless classes
 ~~~~~~~~~~~~~~~~
@@ -690,22 +692,28 @@ Credits belong to an epoch, a single bit. A source tags every packet with the ep
 (``rx_epoch``). When a source sees ``cr_resync``, it discards every credit it holds, takes ``cr_epoch`` as its
 epoch and waits for the initial grants that follow.
 
-After a reset of the core or of the fabric the engine opens a new epoch. When all three resets are asserted
-together the epoch becomes 0. After any other core or fab reset the epoch toggles, but only once the buffer
-holds no unit of an epoch other than the current one, so that a one-bit epoch never aliases. The engine then
-writes a resync entry with the new epoch into the FIFO, which requires the core to be ready and the fabric out
-of reset. From the reset until the end of the *resync window* the engine sends no grant and no drop return.
+After a reset of the core or of the fabric the engine opens a new epoch. Its value is the complement of the
+epoch of the last resync that appeared at the ``cr_`` pins, so the epoch that the sources see never repeats: a
+resync that a core or fab reset discards before it reaches the pins is not counted. When all three resets are
+asserted together, the block starts over as if no resync had appeared, and the first resync after them carries
+epoch 0. The engine writes the resync entry with the new epoch into the FIFO once the core is ready, the fabric
+is out of reset and the buffer holds no unit of the new epoch, so that a one-bit epoch never aliases. The
+current epoch takes the new value at that write. From the reset until the end of the *resync window* the engine
+sends no grant and no drop return.
 
-The resync window ends when both of these hold:
+The resync window ends when all of these hold:
 
 * FLIGHT_TIME clk_core cycles have passed since the resync entry was written
 * the buffer holds no lossless unit of an old epoch
+* the engine has set the credit state of every VC to a fresh initial grant, which takes 128 clk_core cycles from
+  the start of the window
 
 Every packet accepted while the window is open is marked old, whatever its ``rx_epoch``. After the window a packet
 is old when ``rx_epoch`` differs from the current epoch. Old packets are admitted by the same rules (a lossless
 one may use the reserve), they are sent normally, and they return no credit when freed or dropped. After the
 window the engine sends one initial grant of CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5,
-one VC per entry, in any order. Initial grants and other lane 0 grants can interleave. STATUS shows the current
+one VC per entry, in any order. Initial grants and other lane 0 grants can interleave, and initial grants follow
+each other within the bound given in `Timing bounds`_, whatever other traffic runs. STATUS shows the current
 epoch, the open window and the end of the initial grants.
 
 FLIGHT_TIME is counted in clk_core cycles from the write of the resync entry into the credit FIFO, not from
@@ -992,7 +1000,7 @@ Wherever two requests can meet on one resource, the outcome is as follows.
    * - Two lane 1 returns ready for one entry
      - One is written, and the other waits for the next entry.
    * - Initial grants and other grants
-     - They share lane 0 in any order.
+     - They share lane 0 in any order. An initial grant never delays another grant.
    * - A release and an append of a new packet on one class queue
      - Packets enter the queue in the order of the EOP transfers that released them. The releases set free by
        one EOP follow that packet in sequence order. The order between the releases of an expiry and a release
@@ -1082,17 +1090,20 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - Kept.
      - Kept.
    * - Epoch
-     - Toggles, once the buffer holds no unit of an epoch other than the current one.
-     - Toggles, with the same condition.
+     - The complement of the last epoch at the ``cr_`` pins, once the buffer holds no unit of that epoch.
+     - The complement of the last epoch at the ``cr_`` pins, with the same condition.
      - Kept.
 
 When resets are combined, each does what the table gives. In addition, the configuration registers return to
 their reset values when the core and cfg resets are asserted together, and the epoch becomes 0 when all three
-are. Core and fab resets that overlap open one new epoch and send one resync.
+are, the first resync after them carrying 0 as well. Core and fab resets that overlap open one new epoch and
+send one resync. Under any order and timing of the three resets, two resyncs that follow each other at the
+``cr_`` pins carry different epochs, except across the three resets together.
 
 Inside the block each reset clears its domain from the pin at once. Registers that a reset only holds, or
 clears only together with another reset, act on a copy of it retimed onto the domain's clock: the credit
-FIFO's write side, the flush of its read side, the configuration registers and the epoch. The copy takes
+FIFO's write side, the flush of its read side, the configuration registers, the epoch and the epoch of the
+last resync at the pins. The copy takes
 effect two or three edges after the pin falls and ends one edge after the domain leaves reset, so none of
 this shows at the ports. A credit entry written in the first edges of a core or fab reset is lost with the
 FIFO, and the ``cr_`` outputs are still 0 within the bound in `Timing bounds`_.
@@ -1115,9 +1126,10 @@ These are the numbers that the testbench asserts. Each is given here only.
    * - Pass-through, pin to pin
      - Exactly 2 clk_fab cycles
    * - Grant, from the dequeue of the unit to the credit FIFO
-     - At most 8 clk_core cycles, and at most 12 while the initial grants are sent (from the end of the resync
-       window until 12 clk_core cycles after the last initial grant), because the FIFO takes one entry every
-       second cycle and an initial grant can only go out by delaying freed units
+     - At most 8 clk_core cycles, in every state
+   * - Initial grants, from the end of the resync window
+     - The first within 16 clk_core cycles, and each next one at least 4 and at most 16 clk_core cycles after the
+       one before, so all 192 are in the FIFO within 3,072 clk_core cycles
    * - Drop return, from the SOP transfer of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins

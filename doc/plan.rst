@@ -266,10 +266,17 @@ Credit state
 A record holds the credits owed in bits [9:0] and the credits outstanding at the source in bits [20:10]. The
 record of the even class of a word is in bits [20:0] and that of the odd class in bits [52:32]. Freed units are
 counted per VC and handed to the engine at each change of VC and at least every two cycles, so the engine does
-at most one read-modify-write every two cycles, with forwarding between back-to-back events on one word. The
-engine writes the credit FIFO at most once every two core cycles with both lanes in one entry, so the FIFO
-fills at 0.5625 G entries/s against a read rate of 1.0 G/s. The reset sweep writes all 128 words, and with six
-classes the 32 words of classes 6 and 7 stay unused.
+at most one read-modify-write every two cycles, with forwarding between back-to-back events on one word. A
+drain at full rate frees a unit every second cycle, so these events can take every memory cycle and every
+second core cycle. They write the credit FIFO at most once every two core cycles, with both lanes in one entry.
+
+The initial grants therefore touch neither the memory nor those slots. In the resync window, while no grant is
+sent, a second sweep writes every word with the records of a fresh grant (CLASS_INIT_GRANT outstanding, none
+owed), one word per cycle, and the window stays open until it has finished. After the window each initial grant
+is its own FIFO entry, written in a core cycle in which the pipeline writes nothing, at least four cycles after
+the previous one and only while the FIFO holds three entries or fewer. The FIFO then fills at up to three
+entries in four core cycles, 0.84 G entries/s, against a read rate of 1.0 G/s. The reset sweep after a core
+reset writes all 128 words with zeros, and with six classes the 32 words of classes 6 and 7 stay unused.
 
 Protocol
 --------
@@ -284,12 +291,16 @@ together with the bounds that the testbench asserts. In short:
 * Lossless VCs conserve credits. Lossy VCs are granted in proportion to the free space, with a floor that
   always lets a source send a 9,216-byte packet.
 * After a core or fab reset the engine opens a new one-bit epoch, sends a resync, waits FLIGHT_TIME core cycles
-  from the resync's write into the credit FIFO and for old lossless units to leave, and then sends the initial
-  grants. FLIGHT_TIME must be strictly larger than the whole flight from that write to the pins, to the sources
-  and back to ``rx_``.
+  from the resync's write into the credit FIFO, for old lossless units to leave and for the record sweep, and
+  then sends the initial grants. FLIGHT_TIME must be strictly larger than the whole flight from that write to
+  the pins, to the sources and back to ``rx_``.
+* The epoch of a resync is the complement of the epoch of the last resync that reached the ``cr_`` pins. A
+  clk_fab register beside the pins keeps that epoch, and only the three resets together clear it, so a resync
+  that a reset discards on its way to the pins never makes the next one repeat the epoch that the sources
+  hold.
 
 The credit loop sized the buffer. A credit reaches the credit FIFO within 8 core cycles of the dequeue that
-frees it and the pins within 6 clk_fab cycles after that, 13.1 ns in all.
+frees it, in every state, and the pins within 6 clk_fab cycles after that, 13.1 ns in all.
 
 Clocks, resets and modes
 ------------------------
@@ -325,8 +336,10 @@ Clocks, resets and modes
      - Every flop
 
 clk_cfg is a generated clock, clk_core divided by 2, on its own port, so paths between core and cfg are timed
-in one clk_core cycle and need no synchronizer. The core and fab domains meet only in the credit FIFO and in
-the reset and resync synchronizers.
+in one clk_core cycle and need no synchronizer. The core and fab domains meet only in the credit FIFO, in the
+epoch of the last resync at the pins, which the engine reads through a synchronizer, and in the reset
+synchronizers. The cfg reset reaches clk_fab through its own synchronizer, so that the fab side can tell when
+all three resets are asserted together.
 
 Each domain has its own active-low reset, asserted asynchronously and released through ``ers_reset_sync`` two
 edges later. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
@@ -351,8 +364,8 @@ gives every port's behaviour and timing):
      - AXI4-Lite slave only
      - All traffic and the configuration registers
 
-The configuration registers reset only when the core and cfg resets are asserted together, and the epoch
-register only when all three are.
+The configuration registers reset only when the core and cfg resets are asserted together, and the two epoch
+registers, the engine's and the one beside the pins, only when all three are.
 
 Two modes are signed off. ``func`` has ``scan_mode`` and ``scan_en`` at 0. ``shift`` has both at 1, the clock
 mux at each domain root (``ers_clock_mux``) then selects scan_clk, and the SRAM enables are held off.
@@ -779,8 +792,9 @@ Margins
      - One clk_core cycle, because clk_cfg is edge-aligned with clk_core
    * - Credit loop, 13.1 ns
      - 8 core cycles (7.1 ns) to the FIFO and 6 clk_fab cycles (6.0 ns) to the pins
-   * - Credit FIFO, 44% read margin
-     - 0.5625 G entries/s written against 1.0 G/s read
+   * - Credit FIFO, 16% read margin
+     - 0.84 G entries/s written at most (three entries in four core cycles while the initial grants are sent,
+       0.5625 G/s otherwise) against 1.0 G/s read
    * - Macro row, 33.8 um spare
      - 251.856 um core width less the 218.1 um row
    * - Hold buffers, 627 um2
