@@ -354,20 +354,100 @@ cases that the bench gained while these were fixed.
      - During the initial grants a freed unit waited up to 9 clk_core cycles for its FIFO entry, against the
        8 that the architecture gives, because the FIFO takes one entry every second cycle and each initial
        grant takes a slot.
-     - Open
-     - The interface allows 12 cycles while the initial grants are sent, and the end-to-end figure stays within
-       13.11 ns. Meeting 8 there needs the owner's choice: a wider FIFO entry, or initial grants held back
-       while units are freed.
-     - ``test=resets`` in the simulator, RTL assertions
+     - Fixed in release 1.1
+     - The initial grants take neither a memory cycle nor a pipeline slot. The resync window sets every
+       record to a fresh grant, and each initial grant is an entry of its own in a cycle that the pipeline
+       leaves free, 4 or 5 cycles apart. The RTL asserts 8 cycles with no exception.
+     - ``test=resets`` (initial grants under a full-rate drain), RTL assertions, rows E1 to E8
    * - F11
      - An AXI write whose handshakes completed at the edge where the cfg reset arrived could be half taken.
      - Fixed
      - The cfg reset stays out of the write decision, so such a write is carried out whole and only its
        response is lost.
-     - Not covered by a bench case; the rule is in ``interface.rst``
+     - ``test=axi`` (a write whose handshakes meet the cfg reset), from release 1.1
    * - F12
      - The epoch toggles when a resync is issued. A core or fab reset that discards that resync before it
        reaches ``cr_`` makes the next resync repeat the epoch the sources last saw.
-     - Open
-     - Not fixed. It needs a reset within the few cycles between the resync's FIFO write and the pins.
+     - Fixed in release 1.1
+     - The next resync carries the complement of the epoch of the last resync that reached the pins, which
+       a clk_fab register keeps and only the three resets together clear.
+     - ``test=resets`` (a core or fab reset in each cycle between a resync's FIFO write and the pins)
+
+Review of the release 1.1 change
+--------------------------------
+
+The change to the credit engine for release 1.1 (rows F10 and F12) was reviewed from the requirements and the
+changed plan and interface specification alone, by working the domain resets in mid-traffic, all three resets
+together and in shorter overlaps, the initial grants under a full-rate drain with drops, a reset in each cycle
+between a resync's FIFO write and the pins, and a CLASS_INIT_GRANT write in the window through them. A cycle
+model of the credit FIFO with several synchronizer latencies gave the FIFO figures. The specification was
+corrected before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An initial grant waited while the FIFO held more than three entries. Under a full-rate drain the write
+       side counts each entry for the whole loop through both synchronizers, and with one more register in
+       that loop it saw four entries in every free cycle, so after the first initial grant no other was
+       written.
+     - High
+     - The count condition is dropped. Grants 4 or 5 cycles apart keep the FIFO at three entries in four
+       cycles, and the model never held more than five of its eight entries.
+     - RTL assertion of the spacing, ``test=resets``
+   * - E2
+     - With the spacing allowed up to 16 cycles, the last initial grant could come 3,072 cycles after the
+       window, later than STATUS[3] was bound to rise (2,048 cycles).
+     - High
+     - The spacing is 4 or 5 cycles, all grants are in the FIFO within 960 cycles, and STATUS[3] is bound to
+       1,024 cycles.
+     - ``test=resets``, ``test=credits``
+   * - E3
+     - The spacing was stated at the FIFO write, which the pins do not show. Two grants written 4 core cycles
+       apart can reach the pins 3 clk_fab cycles apart, so a testbench that checked the minimum at the pins
+       would fail a correct design.
+     - Medium
+     - A bound at the pins is added: each initial grant within 5 clk_core plus 6 clk_fab cycles of the one
+       before, with no minimum.
+     - ``test=resets``
+   * - E4
+     - The start of the record sweep was not defined, and a unit freed between a fab reset and the resync
+       write could have moved credits in a record already swept, leaving the VC one credit off.
+     - Medium
+     - A unit freed or a packet dropped from the reset to the end of the window returns nothing and does not
+       touch the credit memory. The window starts at the resync write, and the sweep ends 126 cycles after it.
+       The 8-cycle bound is stated for units freed after the window.
+     - ``test=resets``, credit checks at rest
+   * - E5
+     - A CLASS_INIT_GRANT write in the window, after the sweep, left the records at the old value while the
+       entries carried the new one, so a lossy VC was granted by the wrong floor.
+     - Medium
+     - Not fixed in the RTL, because capturing the six values costs 60 registers. The register rule now says
+       that a change between the sweep and the grant leaves them apart until the reset that must follow it.
+     - None, outside the register rule
+   * - E6
+     - The condition for the resync was written three ways ("the new epoch", "that epoch", "an old epoch"),
+       which wait for different units after a fab reset.
+     - Medium
+     - Every place says "no unit of the new epoch", and a packet marked old is said to carry the complement of
+       the current epoch.
+     - ``test=resets``
+   * - E7
+     - The engine and the pins judge "all three resets together" each on its own, so an overlap of 2 ns could
+       clear STATUS[1] while the first resync carried 1.
+     - Low
+     - Allowed and stated: for an overlap shorter than eight clk_cfg cycles, STATUS[1] can read 0 until a first
+       resync that carries 1. The epoch at the pins never repeats.
+     - None, the outcome is free
+   * - E8
+     - Wording: an initial grant "between two of those" entries, and "all 192" grants where a VC whose initial
+       grant is 0 gets no entry.
+     - Low
+     - Reworded.
      - None

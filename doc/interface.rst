@@ -630,10 +630,10 @@ Credit output entries
 The credit engine writes entries into a FIFO toward clk_fab. An entry holds a lane 0 grant, a lane 1 return,
 both, or a resync message. Entries for freed units, drop returns and resyncs are written at most once every two
 clk_core cycles. An initial grant is written in its own entry, which may carry a drop return as well, in a
-clk_core cycle between two of those, so the FIFO takes at most three entries in any four clk_core cycles. An
-entry appears at the ``cr_`` pins for exactly one clk_fab cycle, and at most one entry appears per clk_fab cycle.
-A lane's ``src``, ``cls`` and ``count`` are 0 while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is
-0, and a resync entry carries no grant. A count is never 0.
+clk_core cycle in which no other entry is written, so the FIFO takes at most three entries in any four clk_core
+cycles. An entry appears at the ``cr_`` pins for exactly one clk_fab cycle, and at most one entry appears per
+clk_fab cycle. A lane's ``src``, ``cls`` and ``count`` are 0 while its ``valid`` is 0, ``cr_epoch`` is 0 while
+``cr_resync`` is 0, and a resync entry carries no grant. A count is never 0.
 
 Lossless classes
 ~~~~~~~~~~~~~~~~
@@ -692,29 +692,31 @@ Credits belong to an epoch, a single bit. A source tags every packet with the ep
 (``rx_epoch``). When a source sees ``cr_resync``, it discards every credit it holds, takes ``cr_epoch`` as its
 epoch and waits for the initial grants that follow.
 
-After a reset of the core or of the fabric the engine opens a new epoch. Its value is the complement of the
-epoch of the last resync that appeared at the ``cr_`` pins, so the epoch that the sources see never repeats: a
-resync that a core or fab reset discards before it reaches the pins is not counted. When all three resets are
-asserted together, the block starts over as if no resync had appeared, and the first resync after them carries
-epoch 0. The engine writes the resync entry with the new epoch into the FIFO once the core is ready, the fabric
-is out of reset and the buffer holds no unit of the new epoch, so that a one-bit epoch never aliases. The
-current epoch takes the new value at that write. From the reset until the end of the *resync window* the engine
-sends no grant and no drop return.
+After a reset of the core or of the fabric the engine opens a new epoch. Its value is the complement of the epoch
+of the last resync that appeared at the ``cr_`` pins, so the epoch that the sources see never repeats: a resync
+that a core or fab reset discards before it reaches the pins is not counted. When all three resets are asserted
+together, the block starts over as if no resync had appeared, and the first resync after them carries epoch 0.
+The engine writes the resync entry with the new epoch into the FIFO once the core is ready, the fabric is out of
+reset and the buffer holds no unit of the new epoch, so that a one-bit epoch never aliases. The current epoch
+(STATUS[1]) takes the new value at that write, and the *resync window* starts there. From the reset until the end
+of the resync window the engine sends no grant and no drop return, and a unit freed or a packet dropped in that
+time returns nothing.
 
 The resync window ends when all of these hold:
 
 * FLIGHT_TIME clk_core cycles have passed since the resync entry was written
 * the buffer holds no lossless unit of an old epoch
-* the engine has set the credit state of every VC to a fresh initial grant, which takes 128 clk_core cycles from
-  the start of the window
+* the engine has set the credit state of every VC to a fresh initial grant, which ends 126 clk_core cycles after
+  the resync entry is written
 
-Every packet accepted while the window is open is marked old, whatever its ``rx_epoch``. After the window a packet
-is old when ``rx_epoch`` differs from the current epoch. Old packets are admitted by the same rules (a lossless
-one may use the reserve), they are sent normally, and they return no credit when freed or dropped. After the
-window the engine sends one initial grant of CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5,
-one VC per entry, in any order. Initial grants and other lane 0 grants can interleave, and initial grants follow
-each other within the bound given in `Timing bounds`_, whatever other traffic runs. STATUS shows the current
-epoch, the open window and the end of the initial grants.
+Every packet accepted while the window is open is marked old, whatever its ``rx_epoch``, and carries the
+complement of the current epoch in the buffer. After the window a packet is old when ``rx_epoch`` differs from
+the current epoch. Old packets are admitted by the same rules (a lossless one may use the reserve), they are sent
+normally, and they return no credit when freed or dropped. After the window the engine sends one initial grant of
+CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5, one VC per entry, in any order. Initial
+grants and other lane 0 grants can interleave, and initial grants follow each other within the bound given in
+`Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0 gets no entry at the pins. STATUS
+shows the current epoch, the open window and the end of the initial grants.
 
 FLIGHT_TIME is counted in clk_core cycles from the write of the resync entry into the credit FIFO, not from
 the ``cr_resync`` pulse at the pins. You must set it strictly larger than the sum of these times:
@@ -774,8 +776,10 @@ decisions taken from the bound given in `Timing bounds`_, and which value a deci
 free.
 
 Change the lossless bit of CLASS_CTRL, RESERVE and CLASS_INIT_GRANT only while no traffic runs on the class
-concerned, and follow the change with a core or fab reset, because initial grants are taken only after a
-resync. The other fields can be changed at any time.
+concerned, and follow the change with a core or fab reset, because initial grants are taken only after a resync.
+The credit state of a VC takes CLASS_INIT_GRANT during the resync window and its initial grant takes it when the
+grant is written, so a change between the two leaves them apart until the reset that follows it. The other fields
+can be changed at any time.
 
 Register map
 ~~~~~~~~~~~~
@@ -1090,7 +1094,7 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - Kept.
      - Kept.
    * - Epoch
-     - The complement of the last epoch at the ``cr_`` pins, once the buffer holds no unit of that epoch.
+     - The complement of the last epoch at the ``cr_`` pins, once the buffer holds no unit of the new epoch.
      - The complement of the last epoch at the ``cr_`` pins, with the same condition.
      - Kept.
 
@@ -1098,7 +1102,9 @@ When resets are combined, each does what the table gives. In addition, the confi
 their reset values when the core and cfg resets are asserted together, and the epoch becomes 0 when all three
 are, the first resync after them carrying 0 as well. Core and fab resets that overlap open one new epoch and
 send one resync. Under any order and timing of the three resets, two resyncs that follow each other at the
-``cr_`` pins carry different epochs, except across the three resets together.
+``cr_`` pins carry different epochs, except across the three resets together. The engine and the pins judge
+whether the three resets were together each on its own, so after an overlap shorter than eight clk_cfg cycles
+STATUS[1] can read 0 until a first resync that carries 1.
 
 Inside the block each reset clears its domain from the pin at once. Registers that a reset only holds, or
 clears only together with another reset, act on a copy of it retimed onto the domain's clock: the credit
@@ -1126,10 +1132,14 @@ These are the numbers that the testbench asserts. Each is given here only.
    * - Pass-through, pin to pin
      - Exactly 2 clk_fab cycles
    * - Grant, from the dequeue of the unit to the credit FIFO
-     - At most 8 clk_core cycles, in every state
-   * - Initial grants, from the end of the resync window
-     - The first within 16 clk_core cycles, and each next one at least 4 and at most 16 clk_core cycles after the
-       one before, so all 192 are in the FIFO within 3,072 clk_core cycles
+     - At most 8 clk_core cycles for every unit of the current epoch freed after the resync window, also while
+       the initial grants are sent
+   * - Initial grants, from the end of the resync window to the credit FIFO
+     - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before, so
+       every initial grant is in the FIFO within 960 clk_core cycles
+   * - Initial grants at the pins
+     - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, and the first within that time of
+       the end of the resync window
    * - Drop return, from the SOP transfer of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins
@@ -1156,11 +1166,11 @@ These are the numbers that the testbench asserts. Each is given here only.
      - Within 2 clk_cfg cycles of the response handshake
    * - Resync at the pins
      - Within 64 clk_fab cycles after the core is ready, the fabric is out of reset and the buffer holds no
-       unit of an old epoch, whichever comes last
+       unit of the new epoch, whichever comes last
    * - First grant after a resync
      - At the pins no earlier than FLIGHT_TIME clk_core cycles less 6 clk_fab cycles after ``cr_resync``
    * - Initial grants done (STATUS[3])
-     - Within 2,048 clk_core cycles after the resync window ends
+     - Within 1,024 clk_core cycles after the resync window ends
    * - Gap expiry
      - No earlier than 2 x GAP_TIMEOUT and no later than 3 x GAP_TIMEOUT + 16 clk_core cycles after the EOP
        transfer that started the age, plus the rest of a packet of that VC in progress, 2 clk_core cycles

@@ -273,9 +273,9 @@ second core cycle. They write the credit FIFO at most once every two core cycles
 The initial grants therefore touch neither the memory nor those slots. In the resync window, while no grant is
 sent, a second sweep writes every word with the records of a fresh grant (CLASS_INIT_GRANT outstanding, none
 owed), one word per cycle, and the window stays open until it has finished. After the window each initial grant
-is its own FIFO entry, written in a core cycle in which the pipeline writes nothing, at least four cycles after
-the previous one and only while the FIFO holds three entries or fewer. The FIFO then fills at up to three
-entries in four core cycles, 0.84 G entries/s, against a read rate of 1.0 G/s. The reset sweep after a core
+is its own FIFO entry, written in a core cycle in which the pipeline writes nothing, four or five cycles after
+the previous one. The FIFO then fills at up to three entries in four core cycles, 0.84 G entries/s, against a
+read rate of 1.0 G/s, so it never holds more than five entries and never stops a freed unit. The reset sweep after a core
 reset writes all 128 words with zeros, and with six classes the 32 words of classes 6 and 7 stay unused.
 
 Protocol
