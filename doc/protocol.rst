@@ -19,7 +19,7 @@ model with Rumur, compiles the verifier with ``gcc -O2 -mcx16`` and runs it on f
 
 .. code-block:: text
 
-   PASS credit: 2361324 states, 17176610 rules fired in 122s. (123 s wall)
+   PASS credit: 2083352 states, 14986876 rules fired in 112s. (114 s wall)
 
 The script exits with 1 when a model finds an error, when a verifier runs longer than five minutes
 (``MODEL_TIME_LIMIT``, in seconds), or when the log has no closing summary. A failing check prints the
@@ -36,8 +36,15 @@ block admits each packet by the rules of the interface specification (Admission)
 epoch tag, and frees units in any order, which stands for the drain. The credit engine keeps owed and
 outstanding per VC, grants freed lossless units one for one and freed lossy units by the proportional rule
 with its floor, and returns the credits of dropped packets on the second lane. Its entries go through the
-credit FIFO and the return path to the source in order. A core reset, a fab reset and all three resets
-together can happen in any state, also several within one flight time.
+credit FIFO and the return path to the source in order. An entry that has left the FIFO has passed the
+``cr_`` pins and always reaches the source. A core reset, a fab reset and all three resets together can
+happen in any state, also several within one flight time, and a core or fab reset discards the entries
+still in the FIFO.
+
+Every resync carries the complement of the epoch of the last resync that left the FIFO, which a register
+beside the pins keeps. Only the three resets together clear that register, and the first resync after them
+carries epoch 0. The engine writes the resync once the buffer holds no unit of the new epoch. A core reset
+empties the buffer, and after a fab reset the resync waits until such units have left.
 
 Time advances in ticks. A packet reaches the block within two ticks of leaving the source, and an entry
 reaches the source within two ticks of its FIFO write. The resync window closes five ticks after the resync
@@ -98,6 +105,9 @@ checked in every reachable state.
    * - Grant crosses a resync, source above its initial grant
      - The source never takes a grant of one generation after the resync of another, and never holds more
        credits than its initial grant.
+   * - Resync repeats the source epoch
+     - Every resync that reaches the source carries the complement of the epoch that the source holds. Only
+       the first resync to leave the FIFO after the three resets together may carry the same epoch.
    * - Traffic drains and every VC can send again (liveness)
      - From every state the model can reach a state where nothing is in flight or buffered, the lossless
        source holds its initial grant and the lossy source at least the largest packet.
@@ -219,14 +229,14 @@ Both models pass. The figures are from one run of ``protocol/run_models.sh`` on 
      - Time
      - Result
    * - credit
-     - 2,361,324
-     - 17,176,610
-     - 122 s
+     - 2,083,352
+     - 14,986,876
+     - 112 s
      - No error
    * - reseq
      - 1,205,592
      - 21,241,091
-     - 105 s
+     - 109 s
      - No error
 
 A credit model with a second lossless VC (two lossless VCs sharing a reserve of 4 in a buffer of 7) did not
@@ -253,6 +263,17 @@ buffer, which never left. Both must be dropped as late duplicates, as the interf
 A resync window exactly as long as the resync delivery plus the packet flight let an old-epoch packet
 arrive in the cycle the window closed, and it returned credits in the new epoch. The window must be longer
 than that sum (rule C1).
+
+The epoch rule of release 1.0 toggled the epoch at every resync that the engine wrote. The model then gave
+the source two resyncs of epoch 0 in a row. After the source had taken epoch 0, a core reset wrote a resync
+of epoch 1, and a second core reset discarded it in the credit FIFO and wrote epoch 0 again. The resync must
+carry the complement of the last epoch that left the FIFO (rule C9). A register that follows the epoch the
+source has taken instead is not enough. A core reset while a resync of epoch 1 is on the return path then
+writes a second resync of epoch 1.
+
+With the new epoch rule, the model also passes with the release 1.0 condition for the deferred epoch (no
+unit of an epoch other than the current one). After a discarded resync that condition waits for units of
+the epoch that the source still holds, which the new epoch does not reuse, so it only delays the resync.
 
 Each of the other credit rules was removed once from a copy of the model, and each removal gave a
 counterexample. Without the deferred epoch, a fab reset with an old lossy unit still buffered made that unit
@@ -296,10 +317,17 @@ keep the order of entries, because grants carry no epoch and a source discards i
 
 C6. A freed unit or a dropped packet of an old epoch returns nothing (Lossless classes, Drop returns).
 
-C7. A new epoch opens only when no unit of another epoch is buffered (Resync and epochs).
+C7. A new epoch opens only when no unit of that epoch is buffered (Resync and epochs). Normally this is
+the epoch other than the current one. After a resync that a reset discarded before the pins, the engine
+opens its current epoch again.
 
 C8. A lossy grant is computed only when freed units arrive, so owed may stay above 0 at rest while the VC
 holds at least 144 credits (Lossy classes).
+
+C9. A resync carries the complement of the epoch of the last resync that left the credit FIFO for the
+``cr_`` pins. The register that keeps this epoch is written as the resync leaves the FIFO, not when the
+sources take it, and only the three resets together clear it. The first resync after them carries 0
+(Resync and epochs, Resets).
 
 Resequencer:
 
@@ -347,11 +375,15 @@ What the models leave out
 -------------------------
 
 The credit model has one source with one VC of each kind. It has no fabric loss of lossless packets, no
-late duplicates, no FIFO rate (one entry every two core cycles with both lanes in one entry) and none of the
-timing bounds in clk_core or clk_fab cycles. It has no cfg reset, alpha is 1, and resets take no time. A
-reset needs one free entry on the return path for its resync, which a real reset, longer than the return
-path, always finds. Resync delivery to several sources at different times and the shared reserve of several
-lossless VCs are not covered.
+late duplicates and no entry that carries both lanes. It has no FIFO write rate, no timing of the initial
+grants and none of the timing bounds in clk_core or clk_fab cycles. These are cycle-level, and the RTL
+assertions and the testbench cover them. It has no cfg reset, alpha is 1, and resets take no time. The
+engine reads the epoch register beside the pins at once, where the block reads it through a synchronizer,
+and the engine and the pins always agree on whether the three resets were together, which the interface
+specification (Resets) does not promise for overlaps shorter than eight clk_cfg cycles. A reset needs one
+free entry on the return path for its resync, which a real reset, longer than the return path, always
+finds. Resync delivery to several sources at different times and the shared reserve of several lossless VCs
+are not covered.
 
 The resequencer model has sequence numbers of 4 bits with a window of 2, two VCs of one class and three
 buffered packets. It leaves out the bank slots of the buffer and the two link memories, which it replaces by
@@ -421,6 +453,13 @@ of the verification plan.
        low past FLIGHT_TIME.
      - No grant until the old lossless units leave. Then every lossless VC spends its initial grant at
        once and ``rx_ready`` never waits for room.
+   * - ``resync_discarded_in_fifo``
+     - ``test=resets``
+     - After the sources have taken a resync, reset the core, then reset the core or the fabric again in
+       each cycle from the write of the new resync into the credit FIFO to its cycle at the ``cr_`` pins,
+       one case per cycle.
+     - Two resyncs that follow each other at the ``cr_`` pins carry different epochs, and every VC holds
+       exactly its initial grant at rest.
    * - ``fab_reset_grants_lost``
      - ``test=resets``
      - Reset the fabric while the credit FIFO holds grants of every lane.

@@ -40,6 +40,7 @@ type
     count: credit_t;
     epoch: epoch_t;
     stale: boolean;
+    restart: boolean;
     age: 0..MESSAGE_AGE;
   end;
 
@@ -70,6 +71,10 @@ var
   queue: array[queue_index_t] of message_t;
   queue_count: queue_count_t;
   queue_sent: queue_count_t;
+
+  -- Epoch of the next resync, kept beside the pins
+  next_epoch: epoch_t;
+  pins_cleared: boolean;
 
 -- Configuration
 
@@ -131,14 +136,26 @@ begin
   return free_units() >= unclaimed ? free_units() - unclaimed : 0;
 end;
 
-function old_present(lossless_only: boolean): boolean;
+function old_lossless_present(): boolean;
 begin
   for v: vc_t do
-    if !lossless_only | lossless(v) then
+    if lossless(v) then
       for f: flag_t do
         if stored[v][1 - epoch][f] > 0 then
           return true;
         end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function next_epoch_present(): boolean;
+begin
+  for v: vc_t do
+    for f: flag_t do
+      if stored[v][next_epoch][f] > 0 then
+        return true;
       end;
     end;
   end;
@@ -161,6 +178,7 @@ begin
   queue[queue_count].age := 0;
   if kind = RESYNC then
     queue[queue_count].epoch := epoch;
+    queue[queue_count].restart := false;
   else
     queue[queue_count].vc := v;
     queue[queue_count].count := count;
@@ -225,9 +243,9 @@ begin
   end;
 end;
 
-procedure open_epoch(next: epoch_t);
+procedure open_epoch();
 begin
-  epoch := next;
+  epoch := next_epoch;
   phase := WINDOW;
   accept_old := true;
   timer := 0;
@@ -250,8 +268,10 @@ startstate "power up"
   undefine queue;
   queue_count := 0;
   queue_sent := 0;
+  next_epoch := 0;
+  pins_cleared := true;
   reset_engine();
-  open_epoch(0);
+  open_epoch();
 end;
 
 -- Source card
@@ -287,6 +307,7 @@ begin
   queue_sent := queue_sent - 1;
 
   if head.kind = RESYNC then
+    assert head.restart | head.epoch != source_epoch "resync repeats the source epoch";
     for v: vc_t do
       credits[v] := 0;
     end;
@@ -399,14 +420,14 @@ ruleset v: vc_t do
 endruleset;
 
 rule "engine opens the deferred epoch"
-  phase = WAIT_OPEN & !old_present(false) & !queue_full()
+  phase = WAIT_OPEN & !next_epoch_present() & !queue_full()
 ==>
 begin
-  open_epoch(1 - epoch);
+  open_epoch();
 end;
 
 rule "engine closes the resync window"
-  phase = WINDOW & timer = FLIGHT_TIME & !old_present(true)
+  phase = WINDOW & timer = FLIGHT_TIME & !old_lossless_present()
 ==>
 begin
   phase := RUN;
@@ -415,10 +436,18 @@ end;
 
 -- FIFO to pins
 
+-- The register beside the pins takes the complement of every resync that
+-- leaves the FIFO. Only the checker reads the restart mark, which the first
+-- resync after the three resets together carries.
 rule "FIFO sends an entry"
   queue_sent < queue_count
 ==>
 begin
+  if queue[queue_sent].kind = RESYNC then
+    next_epoch := 1 - queue[queue_sent].epoch;
+    queue[queue_sent].restart := pins_cleared;
+    pins_cleared := false;
+  end;
   queue_sent := queue_sent + 1;
 end;
 
@@ -483,7 +512,7 @@ begin
   clear_buffer();
   reset_fifo();
   reset_engine();
-  open_epoch(1 - epoch);
+  open_epoch();
 end;
 
 rule "fab reset"
@@ -493,10 +522,10 @@ begin
   retire_generation();
   reset_fifo();
   reset_engine();
-  if old_present(false) then
+  if next_epoch_present() then
     phase := WAIT_OPEN;
   else
-    open_epoch(1 - epoch);
+    open_epoch();
   end;
 end;
 
@@ -508,7 +537,9 @@ begin
   clear_buffer();
   reset_fifo();
   reset_engine();
-  open_epoch(0);
+  next_epoch := 0;
+  pins_cleared := true;
+  open_epoch();
 end;
 
 -- Properties
