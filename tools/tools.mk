@@ -12,6 +12,15 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT_ALLOW = ODB-0394 STA-1212 STA-1140 STA-1122 STA-1556
 LAYOUT = laypnr --no-guess $(foreach code,$(LAYOUT_ALLOW),--allow $(code)) -exit
 
+# End of a clock report session on the inputs that the design leaves unread (signoff/ers.toml,
+# [[allow]] unread_input). check_setup finds them unconstrained after the table is written
+# (STA-9764, laypnr's own code), and --no-guess stops the session there with status 2. The
+# report accepts exactly these two messages, with {count}, {first} and {where} for their
+# variable parts, and checks the endpoints against that list.
+LAYOUT_UNREAD_END = --end-status 2 \
+  --end-message '[ERROR STA-9764] check_setup: {count} unconstrained endpoint(s), first {first}.' \
+  --end-message '[ERROR LPN-0300] {where}: --no-guess stops here. --allow CODE lets a message pass.'
+
 # Stage hooks with laypnr's own commands
 LAYOUT_HOOKS = tools/hooks
 
