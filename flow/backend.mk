@@ -83,5 +83,5 @@ route-picture: $(ROUTE_PICTURE)
 signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds handoff
 	signoff run signoff/ers.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); status=$$?; \
 	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then $(MAKE) own-checks || status=1; \
-	else echo "signoff: no own-checks target, the project's scripts are skipped"; fi; \
+	else echo "signoff: FAIL, there is no own-checks target, so the project's own checks cannot run"; status=1; fi; \
 	exit $$status

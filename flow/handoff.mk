@@ -1,10 +1,12 @@
 # Hand-off of the ers level
 
-# The finished layout that the hand-off reads. Give a folder from elsewhere as HANDOFF_SOURCE,
-# never as FINAL_DIR: the final stage's rule writes into FINAL_DIR and would run the whole
-# flow into that folder.
-HANDOFF_SOURCE ?= $(FINAL_DIR)
+# The finished layout that the hand-off reads, and the folders that it writes. For another level
+# give its layout as HANDOFF_SOURCE, never as FINAL_DIR: the final stage's rule writes into
+# FINAL_DIR and would run the whole flow into that folder. Give that level's own VIEWS_DIR,
+# HANDOFF_DIR and COMMITTED_VIEWS too, and its name as HANDOFF_LEVEL for the views' first line.
+HANDOFF_SOURCE = $(FINAL_DIR)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_LEVEL =
 COMMITTED_VIEWS = views
 MODEL_COMMAND ?= openroad -no_init -no_splash -exit
 
@@ -70,7 +72,7 @@ $(HANDOFF_DIR)/ers_physical.v: $(VIEWS_DIR)/ers_physical.v
 	cp $< $@
 
 # Views, with their generator and source in the first line in place of the writer's stamp
-source_line = make handoff (flow/$(1)) from the routed layout of the final stage
+source_line = make handoff (flow/$(1)) from the routed layout of the final stage$(if $(HANDOFF_LEVEL), of level $(HANDOFF_LEVEL))
 
 $(HANDOFF_DIR)/ers.lef: $(VIEWS_DIR)/ers.lef
 	@mkdir -p $(@D)

@@ -1,16 +1,16 @@
 # Checks of the project's own
 
 PYTHON ?= python3
-CHECKS_DIR = $(BUILD_DIR)/checks
 
-# Routed design and sign-off results
-FINAL_DIR ?= $(BUILD_DIR)/final
-ROUTED_DB ?= $(FINAL_DIR)/ers.odb
-ROUTED_DEF ?= $(FINAL_DIR)/ers.def
-ROUTED_SPEF ?= $(FINAL_DIR)/ers_{corner}.spef
-FINAL_NETLIST ?= $(FINAL_DIR)/ers.v
-SIGNOFF_REPORT ?= $(if $(SIGNOFF_DIR),$(SIGNOFF_DIR),$(BUILD_DIR)/signoff/ers)/report.json
-CELLS_DEF ?= $(ROUTED_DEF)
+# Routed design under check and the checks' work folder. Give another level's layout as
+# CHECKS_SOURCE and its own CHECKS_DIR: the checks only read the layout and never build it.
+CHECKS_SOURCE = $(FINAL_DIR)
+CHECKS_DIR = $(BUILD_DIR)/checks
+ROUTED_DB = $(CHECKS_SOURCE)/ers.odb
+ROUTED_DEF = $(CHECKS_SOURCE)/ers.def
+ROUTED_SPEF = $(CHECKS_SOURCE)/ers_{corner}.spef
+FINAL_NETLIST = $(CHECKS_SOURCE)/ers.v
+CELLS_DEF = $(ROUTED_DEF)
 
 OWN_CHECKS = clock-report hold-buffer-report vt-share scan-shift-sim xprop-sim
 
@@ -32,7 +32,8 @@ own-checks:
 
 clock-report:
 	$(PYTHON) scripts/clock_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
-	  --layout-command "$(LAYOUT)" --work $(CHECKS_DIR)/clock --output $(CHECKS_DIR)/clock_report.txt
+	  --layout-command "$(LAYOUT)" $(LAYOUT_UNREAD_END) --signoff-config $(SIGNOFF_CONFIG) \
+	  --work $(CHECKS_DIR)/clock --output $(CHECKS_DIR)/clock_report.txt
 
 hold-buffer-report:
 	$(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
@@ -54,4 +55,5 @@ placed-cells:
 
 # Each check fails on its bad input in tests/cases
 test-checks:
-	LAYOUT="$(LAYOUT)" SIMULATE="$(SIMULATE)" $(PYTHON) -m pytest -q tests/test_checks.py
+	LAYOUT="$(LAYOUT)" LAYOUT_UNREAD_END="$(LAYOUT_UNREAD_END)" SIMULATE="$(SIMULATE)" \
+	  $(PYTHON) -m pytest -q tests/test_checks.py

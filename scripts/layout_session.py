@@ -12,7 +12,7 @@ MODES = {"func": "constraints/ers_func.sdc", "shift": "constraints/ers_shift.sdc
 
 
 # Run a Tcl script in the layout tool and return its table, which must close with "end"
-def run_table(command, script, table, environment, timeout, report):
+def run_table(command, script, table, environment, timeout, report, judge_end=None):
     if not command:
         raise CheckError("no layout tool command was given (make passes $(LAYOUT))")
     table = Path(table)
@@ -40,8 +40,10 @@ def run_table(command, script, table, environment, timeout, report):
         tail = " | ".join(log.read_text().splitlines()[-4:])
         raise CheckError(f"{script.name} stopped before its table was complete (status {result.returncode}): {tail}")
 
-    # The layout tool ends a session with checks of its own, which this report does not name
+    # The layout tool ends a session with checks of its own, which judge_end, where given, must accept
     if result.returncode != 0:
+        if judge_end:
+            judge_end(result.returncode, log)
         report.progress(f"the session ended with status {result.returncode} after writing its table")
     return [line for line in lines[:-1] if line and not line.startswith("#")]
 

@@ -1,6 +1,7 @@
 # Each check of the project's own fails on its bad input and when it cannot run
 
 import os
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -103,6 +104,62 @@ def test_clock_missing_database(tmp_path):
     status, output = run("clock_report.py", "--database", tmp_path / "none.odb", "--layout-command", "true")
     assert status == 1
     assert "cannot run: missing routed database" in output
+
+
+# Timing sessions that write the saved tables and then end with a given status and log
+def unread_end():
+    options = shlex.split(os.environ.get("LAYOUT_UNREAD_END", ""))
+    if "--end-status" not in options or "--end-message" not in options:
+        pytest.fail("LAYOUT_UNREAD_END is not set, so the end of a timing session cannot be judged")
+    status = int(options[options.index("--end-status") + 1])
+    messages = [options[index + 1] for index, word in enumerate(options) if word == "--end-message"]
+    return options, status, messages
+
+
+def run_session(tmp_path, status, log_lines):
+    options = unread_end()[0]
+    for name in ("ers.odb", "ers.spef"):
+        (tmp_path / name).write_text("stand-in\n")
+    end = tmp_path / "end.txt"
+    end.write_text("".join(f"{line}\n" for line in log_lines))
+    session = f"{sys.executable} {CASES / 'clock_session' / 'session.py'} {status} {end}"
+    return run("clock_report.py", "--database", tmp_path / "ers.odb", "--spef", tmp_path / "ers.spef",
+               "--layout-command", session, *options, "--work", tmp_path, "--output", "/dev/null")
+
+
+def test_clock_session_unread_inputs(tmp_path):
+    _, end_status, messages = unread_end()
+    log = [message.format(count=27, first="cfg_araddr[0]", where="check_run") for message in messages]
+    status, output = run_session(tmp_path, end_status, log)
+    assert status == 1
+    assert "cannot run" not in output
+    assert "stopped on 27 unconstrained endpoints, first cfg_araddr[0], within the 27 unread inputs" in output
+    assert {"func sinks timed", "clk_core SS skew", "core-cfg SS"} <= failed_items(output)
+
+
+def test_clock_session_other_end(tmp_path):
+    _, end_status, messages = unread_end()
+    other = (CASES / "clock_session" / "other_end.txt").read_text().splitlines()
+    log = other + [message.format(where="check_run") for message in messages if "{count}" not in message]
+    status, output = run_session(tmp_path, end_status, log)
+    assert status == 1
+    assert "cannot run: the session ended on other messages than unconstrained unread inputs" in output
+    assert other[0] in output
+
+
+# The allowed messages after another status, or naming an input that is not listed, or more
+# endpoints than there are unread inputs
+@pytest.mark.parametrize("other_status, count, first, expected", [
+    (True, 27, "cfg_araddr[0]", "the session ended with status 1 on"),
+    (False, 27, "tx_valid", "the session ended on an unconstrained endpoint, tx_valid,"),
+    (False, 28, "cfg_araddr[0]", "the session ended on 28 unconstrained endpoints, more than the 27"),
+])
+def test_clock_session_bad_unread_end(tmp_path, other_status, count, first, expected):
+    _, end_status, messages = unread_end()
+    log = [message.format(count=count, first=first, where="check_run") for message in messages]
+    status, output = run_session(tmp_path, 1 if other_status else end_status, log)
+    assert status == 1
+    assert f"cannot run: {expected}" in output
 
 
 # Hold buffers
