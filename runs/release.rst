@@ -10,7 +10,6 @@ simulation time is the same, so the record check compared them with ``runs/signo
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 9 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 43 s
@@ -44,6 +43,9 @@ simulation time is the same, so the record check compared them with ``runs/signo
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ers: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The line of the lock check is left out of the excerpt above. That check was not applicable, because no locked copy
+stood beside the checkout, so it had nothing to compare.
 
 The hand-off check passed all 84 items (``check-views: PASS (84 checks)``), ``make own-checks`` passed all
 five with the figures of the closing run, and ``make placed-cells`` still fails as listed in

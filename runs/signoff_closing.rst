@@ -12,7 +12,6 @@ First run: babc331
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 8 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 44 s
@@ -47,6 +46,9 @@ First run: babc331
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL ers (not signed off): 27 passed; failed: gatesim; not applicable: lock, frozen, antenna, levels, faults, record
 
+The line of the lock check is left out of the excerpt above. That check was not applicable, because no locked copy
+stood beside the checkout, so it had nothing to compare.
+
 Gate-level simulation failed ``test=passthrough`` on the final netlist alone::
 
   fail final/test=passthrough: fails from seed1, seed2, seed3, ones: BENCH FAIL core cycle 7843 (7006.000 ns):
@@ -67,7 +69,6 @@ The second run took 42 minutes, rebuilt the DEF of the first byte for byte and w
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 10 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 42 s
@@ -101,6 +102,9 @@ The second run took 42 minutes, rebuilt the DEF of the first byte for byte and w
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ers: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The line of the lock check is left out of the excerpt above. That check was not applicable, because no locked copy
+stood beside the checkout, so it had nothing to compare.
 
 Coverage fell from 99.4% to 99.3% of lines (1,354 of 1,363) and from 98.1% to 98.0% of branches (624 of 637),
 because the passthrough run no longer shifts with the resets low. The mutant survivors are 8, 26 and 30 of all
