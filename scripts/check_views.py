@@ -2,6 +2,7 @@
 # Check of the hand-off views against the layout
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -31,7 +32,8 @@ CLOCK_PORTS = ("clk_core", "clk_cfg", "clk_fab", "scan_clk")
 UNJUDGED = ("resets",)
 
 MODES = ("func", "shift")
-MODE_SDC = {"func": "constraints/ers_func.sdc", "shift": "constraints/ers_shift.sdc"}
+MODE_SDC = {"func": os.environ.get("FUNC_SDC", "constraints/ers_func.sdc"),
+            "shift": os.environ.get("SHIFT_SDC", "constraints/ers_shift.sdc")}
 SUPPLIES = ("VDD", "VSS")
 HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival::", "clock_tree_built", "/opt/signoff")
 

@@ -8,7 +8,9 @@ from pathlib import Path
 from check_common import ROOT, CheckError, need_file
 
 CORNERS = ("SS", "TT", "FF")
-MODES = {"func": "constraints/ers_func.sdc", "shift": "constraints/ers_shift.sdc"}
+# Mode constraints, from make where it exports them, so a second level times with its own
+MODES = {"func": os.environ.get("FUNC_SDC", "constraints/ers_func.sdc"),
+         "shift": os.environ.get("SHIFT_SDC", "constraints/ers_shift.sdc")}
 
 
 # Run a Tcl script in the layout tool and return its table, which must close with "end"
