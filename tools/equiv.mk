@@ -20,3 +20,20 @@ equiv:
 equiv-fault:
 	@$(MAKE) --no-print-directory $(SYNTH_DIR)/ers.v $(PLACE_DIR)/ers.odb
 	python3 tools/equiv.py --work $(EQUIV_DIR)/fault --fault $(EQUIV_OPTIONS) --rtl $(RTL_FILES)
+
+# Equivalence of the patched RTL of release 1.1 with its synthesized netlist (flow/eco1.mk).
+# The routed ECO netlist holds the tree's copies of the clock gates and the lockup latches,
+# which left the job without a verdict in its budget, as release 1.0's routed netlist does;
+# sign-off's equiv check compares it with this synthesized netlist.
+ECO1_EQUIV_DIR = $(ECO1_DIR)/equiv
+ECO1_EQUIV_NETLISTS ?= synth=$(ECO1_SYNTH_DIR)/ers.v
+ECO1_EQUIV_OPTIONS = --platform $(PLATFORM_DIR) --hints $(ECO1_SYNTH_DIR)/stages \
+  $(foreach netlist,$(ECO1_EQUIV_NETLISTS),--netlist $(netlist)) \
+  --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_R \
+  --budget $(EQUIV_BUDGET_S) --threads $(THREADS)
+
+.PHONY: eco1-equiv
+
+eco1-equiv:
+	@$(MAKE) --no-print-directory $(ECO1_SYNTH_DIR)/ers.v
+	python3 tools/equiv.py --work $(ECO1_EQUIV_DIR) $(ECO1_EQUIV_OPTIONS) --rtl $(ECO1_RTL_FILES)
