@@ -1,4 +1,4 @@
-# ers level
+# ers level and its functional ECO ers_eco1
 
 .DEFAULT_GOAL := place
 
@@ -6,4 +6,5 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include flow/eco1.mk
 include project.mk

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: model setup ci ci-function ci-early test-model test-fifo-reset
+.PHONY: model setup ci ci-function ci-function-eco1 ci-early ci-early-eco1 test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -21,6 +21,14 @@ test-model:
 # Specification checks of the sources and the bench
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The same checks of release 1.1 on the patched copy, and its constraints on its synthesized
+# netlist, since CI does not place the ECO level
+ci-function-eco1: eco1-sources
+	signoff run signoff/ers_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco1
+
+ci-early-eco1: eco1-synth
+	signoff run signoff/ers_eco1.toml --early $(ECO1_SYNTH_DIR)/ers.v --out $(CI_DIR)/early_eco1
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(PLACE_DIR)/ers.odb
@@ -52,7 +60,8 @@ test-fifo-reset:
 	@echo "test-fifo-reset: PASS"
 
 # Everything that CI runs, in order of cost
-ci: test-model test-checks test-fifo-reset ci-function place equiv check-floorplan ci-early
+ci: test-model test-checks test-fifo-reset ci-function ci-function-eco1 place equiv check-floorplan ci-early \
+  eco1-equiv ci-early-eco1
 	@echo "ci: PASS"
 
 # Clock paths of the latest and earliest register of every clock at SS, both modes, on the

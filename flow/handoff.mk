@@ -11,7 +11,10 @@ COMMITTED_VIEWS = views
 MODEL_COMMAND ?= openroad -no_init -no_splash -exit
 
 MODES = func shift
-MODE_SDC_func = $(FUNC_SDC)
+# Functional constraints of the level whose layout is handed off; another level gives its own
+# here, never as FUNC_SDC, which would rebuild release 1.0's stages with them
+LEVEL_FUNC_SDC = $(FUNC_SDC)
+MODE_SDC_func = $(LEVEL_FUNC_SDC)
 MODE_SDC_shift = $(SHIFT_SDC)
 SOURCE_SPEF = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SOURCE)/ers_$(corner).spef)
 
@@ -21,7 +24,7 @@ SOURCE_SPEF = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SOURCE)/ers_$(corner).s
 $(FINAL_DIR)/ers.v $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/ers_$(corner).spef): $(FINAL_DIR)/ers.odb ;
 
 # Timing model per corner, each corner in a session of its own
-VIEWS_INPUTS = $(HANDOFF_SOURCE)/ers.odb $(SOURCE_SPEF) $(FUNC_SDC) flow/views.tcl flow/view_libraries.tcl \
+VIEWS_INPUTS = $(HANDOFF_SOURCE)/ers.odb $(SOURCE_SPEF) $(LEVEL_FUNC_SDC) flow/views.tcl flow/view_libraries.tcl \
   $(wildcard $(LAYOUT_HOOKS)/views.tcl)
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
@@ -29,7 +32,7 @@ $(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
 
 $(VIEWS_DIR)/ers_%.lib: $(VIEWS_DIR)/inputs.sha256
 	STAGE_DIR=$(VIEWS_DIR) FINAL_DB=$(HANDOFF_SOURCE)/ers.odb VIEW_SPEF=$(HANDOFF_SOURCE)/ers_$*.spef \
-	  VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/log_$*.txt
+	  VIEW_CORNER=$* FUNC_SDC=$(LEVEL_FUNC_SDC) $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/log_$*.txt
 
 # Abstract and netlist with physical cells
 $(VIEWS_DIR)/abstract.sha256: $(HANDOFF_SOURCE)/ers.odb flow/abstract.tcl FORCE
@@ -42,7 +45,7 @@ $(VIEWS_DIR)/ers.lef $(VIEWS_DIR)/ers_physical.v &: $(VIEWS_DIR)/abstract.sha256
 views: $(VIEWS_DIR)/ers.lef $(VIEWS_DIR)/ers_physical.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ers_$(corner).lib)
 
 # Clock arrivals of each mode and corner, and its constraints with the budgets as numbers
-ARRIVAL_INPUTS = $(HANDOFF_SOURCE)/ers.odb $(SOURCE_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl \
+ARRIVAL_INPUTS = $(HANDOFF_SOURCE)/ers.odb $(SOURCE_SPEF) $(LEVEL_FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl \
   flow/view_libraries.tcl
 
 $(VIEWS_DIR)/arrivals.sha256: $(ARRIVAL_INPUTS) FORCE
@@ -55,7 +58,7 @@ $(VIEWS_DIR)/arrivals_%.txt: $(VIEWS_DIR)/arrivals.sha256
 	  VIEW_CORNER=$(lastword $(subst _, ,$*)) MODE_SDC=$(MODE_SDC_$(firstword $(subst _, ,$*))) ARRIVALS=$@ \
 	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(VIEWS_DIR)/log_arrivals_$*.txt
 
-$(HANDOFF_DIR)/ers_%.sdc: $(VIEWS_DIR)/arrivals_%.txt flow/integration_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/ers_%.sdc: $(VIEWS_DIR)/arrivals_%.txt flow/integration_sdc.tcl $(LEVEL_FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	tclsh flow/integration_sdc.tcl $(MODE_SDC_$(firstword $(subst _, ,$*))) $< $@ $(lastword $(subst _, ,$*)) \
 	  $(HANDOFF_SOURCE)/ers.odb
@@ -90,7 +93,7 @@ $(HANDOFF_DIR)/README.rst: $(COMMITTED_VIEWS)/README.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --layout-command "$(LAYOUT)" \
+CHECK_VIEWS = FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --layout-command "$(LAYOUT)" \
   --model-command "$(MODEL_COMMAND)" --work $(VIEWS_DIR)/check --output $(HANDOFF_DIR)/check.txt
 
 $(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/check_views.py

@@ -31,12 +31,12 @@ own-checks:
 	echo "own-checks: PASS"
 
 clock-report:
-	$(PYTHON) scripts/clock_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
+	FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/clock_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
 	  --layout-command "$(LAYOUT)" $(LAYOUT_UNREAD_END) --signoff-config $(SIGNOFF_CONFIG) \
 	  --work $(CHECKS_DIR)/clock --output $(CHECKS_DIR)/clock_report.txt
 
 hold-buffer-report:
-	$(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
+	FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
 	  --layout-command "$(LAYOUT)" --work $(CHECKS_DIR)/hold --output $(CHECKS_DIR)/hold_buffer_report.txt
 
 vt-share:
