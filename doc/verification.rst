@@ -9,14 +9,21 @@ Python (``model/ers_model.py``) writes the directed programs in ``tests/cases/``
 expects, and the testbench compares the block with them. Random traffic is checked by a scoreboard inside the
 testbench, so that no run needs DPI or writes a file.
 
+Release 1.1 changes the testbench only through ``eco/tb.patch``, as it changes the RTL only through
+``eco/rtl.patch``. ``make eco1-sources`` applies both to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``,
+and the sign-off of the level ``ers_eco1`` (``signoff/ers_eco1.toml`` with ``eco/design.json``) runs that copy.
+``tb/`` keeps the testbench of release 1.0. This plan describes the patched testbench, and states briefly where
+the release 1.0 testbench differs.
+
 Running the testbench
 ---------------------
 
-Each run is selected by a plusarg and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failing
-check prints ``BENCH FAIL`` with the clk_core cycle and stops the run. Both simulators run it from the
-repository root, the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``.
-The two do not order every event of a clock edge alike, so a run can take a different path in each. Sign-off
-runs Verilator, and the results of both are listed under `Known failures`_.
+Each run is selected by a plusarg and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failing check
+prints ``BENCH FAIL`` with the clk_core cycle and stops the run. Both simulators run it from the repository root,
+the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``. For release 1.1 you
+take ``rtl/`` and ``tb/`` from the patched copy. The two simulators do not order every event of a clock edge
+alike, so a run can take a different path in each. Sign-off runs Verilator, and where the two differ is
+described under `Known failures`_.
 
 .. list-table::
    :header-rows: 1
@@ -67,38 +74,66 @@ These checks run all the time, in every run.
 * Order. The testbench keeps its own resequencer with the rules of the specification and predicts the order
   of every class queue. Each packet must leave in that order, and every packet passed over must be one that
   admission was allowed to drop. A lossless packet that does not leave fails the run.
-* Credits. The testbench holds the credits of every VC as the sources do and never sends without them. A
-  VC never holds more than its initial grant. Every lossless unit is granted back within 8 clk_core cycles
-  plus 6 clk_fab cycles of the transfer of its last beat on ``tx_``. Every dropped packet of the current epoch
-  must find its lane 1 return, with its exact count, within 10 clk_core cycles plus 6 clk_fab cycles of its
-  SOP, and no return may be left over. The specification does not fix the order of two returns, so the
-  testbench pairs the drops of a VC in SOP order, each with the earliest unpaired return of its count inside
-  its bound. Because an admission drop becomes known only when a later packet of its class leaves, a drop is
-  paired once every earlier packet of its VC with the same unit count has left or been dropped. Lossy grants
-  never exceed the freed units, with the four units that can be read out ahead of ``tx_``. At rest every VC
-  holds exactly its initial grant (a lossy VC whose initial grant exceeds 144 holds between 144 and that grant).
-* Credit latency figure. Each lossless grant is paired with the units of its VC in ``tx_`` order and timed
-  from the event that stands for the dequeue, as the interface specification describes under Lossless
-  classes: the later of the last beat of the unit four places ahead on ``tx_`` and the edge 6 clk_core cycles
-  after the EOP transfer that released the unit's packet. ``test=workload`` and ``test=credits`` print the
-  longest of these times as ``FIGURE credit_grant_ns``, and a run that pairs no grant fails. The testbench
-  does not fail on the value. It also prints the longest time of the units whose event is the last beat of the
-  unit four places ahead.
-* Credit entries. Idle lanes carry zeros, counts are never 0, a resync entry carries no grant, and
-  ``cr_epoch`` is 0 without ``cr_resync``. No entry appears between a core or fab reset and its resync, none
-  within FLIGHT_TIME less 6 clk_fab cycles after the resync, and a resync needs a reset before it. The new
-  epoch toggles, or is 0 after all three resets, and a resync never opens an epoch while lossless units of
-  that epoch value are still buffered.
-* The initial grants give every VC exactly CLASS_INIT_GRANT of its class, and STATUS shows the epoch seen at
-  the pins and the end of the initial grants within 2,048 clk_core cycles of the window.
+* Credits. The testbench holds the credits of every VC as the sources do and never sends without them. A VC never
+  holds more than its initial grant. Every unit of a lossless VC, and of a lossy VC whose initial grant is at
+  most 144, is granted back within 8 clk_core cycles plus 6 clk_fab cycles of the transfer of its last beat on
+  ``tx_``. The bound holds while the initial grants are sent as well, with no allowance, and so does the RTL
+  assertion of its 8 clk_core cycles from the dequeue, which release 1.0 relaxed to 12 there. The floor rule
+  grants such a lossy VC every freed unit at once, because its credits never exceed 144. The release 1.0
+  testbench held lossless units alone to this bound. Every dropped packet of the current epoch must find its
+  lane 1 return, with its exact count, within 10 clk_core cycles plus 6 clk_fab cycles of its SOP, and no return
+  may be left over. The specification does not fix the order of two returns, so the testbench pairs the drops of
+  a VC in SOP order, each with the earliest unpaired return of its count inside its bound. Because an admission
+  drop becomes known only when a later packet of its class leaves, a drop is paired once every earlier packet of
+  its VC with the same unit count has left or been dropped. Lossy grants never exceed the freed units, with the
+  four units that can be read out ahead of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC
+  whose initial grant exceeds 144 holds between 144 and that grant).
+* Credit latency figure. Each lossless grant is paired with the units of its VC in ``tx_`` order and timed from
+  the event that stands for the dequeue, as the interface specification describes under Lossless classes: the
+  later of the last beat of the unit four places ahead on ``tx_`` and the edge 6 clk_core cycles after the EOP
+  transfer that released the unit's packet. ``test=workload`` and ``test=credits`` print the longest of these
+  times as ``FIGURE credit_grant_ns``, and a run that pairs no grant fails. The figure counts lossless units
+  only, and the testbench does not fail on its value. It also prints the longest time of the units whose event is
+  the last beat of the unit four places ahead.
+* Credit entries. Idle lanes carry zeros, counts are never 0, a resync entry carries no grant, and ``cr_epoch``
+  is 0 without ``cr_resync``. No entry appears between a core or fab reset and its resync, and a resync needs a
+  reset before it. Each resync carries the complement of the epoch of the last resync seen at the pins, and the
+  first after all three resets carries 0. A resync never opens an epoch while lossless units of that epoch value
+  are still buffered. A resync that appears within the 4 clk_fab cycles in which the ``cr_`` outputs may still
+  follow a core reset belongs to the reset before, and the ``cr_`` outputs are also read at the first clk_fab
+  edge after ``rst_fab_n`` falls. These two cases came with the resync sweeps of release 1.1, and the release 1.0
+  testbench handled neither.
+* Resync window. No grant or return appears earlier than FLIGHT_TIME or 128 clk_core cycles after ``cr_resync``,
+  whichever is longer, less 6 clk_fab cycles, because the window also lasts until the record sweep has finished.
+  The release 1.0 testbench waited for FLIGHT_TIME alone. Note that the interface specification ends the sweep
+  126 clk_core cycles after the resync is written, so with FLIGHT_TIME below 128 the check can be up to two
+  cycles stricter than the specification. The patched RTL writes its first initial grant 130 cycles after the
+  resync at the earliest, so the difference does not show there.
+* Initial grants. Each VC gets exactly CLASS_INIT_GRANT of its class, alone in its entry. The testbench takes the
+  latest end of the window that the pins allow, the later of the window length after ``cr_resync`` and the
+  transfer on ``tx_`` of the last old lossless unit. From there initial grant n must come within 5n clk_core
+  cycles plus 6 clk_fab cycles, and each within 5 clk_core cycles plus 6 clk_fab cycles (10.44 ns) of the one
+  before, so the last of at most 192 comes within 960 clk_core cycles plus 6 clk_fab cycles. Because the FIFO
+  writes them 4 or 5 cycles apart, no two initial grants k places apart may come less than 4k clk_core cycles
+  less 6 clk_fab cycles apart. An entry can reach the pins up to 6 clk_fab cycles after its write, so this lower
+  bound shows only over three places or more. STATUS shows the epoch seen at the pins and the end of the initial
+  grants within 1,024 clk_core cycles of the window. The release 1.0 testbench checked the counts and STATUS,
+  within 2,048 cycles, and none of these bounds.
 * Pass-through. ``pt_out_data`` equals ``pt_in_data`` of exactly two clk_fab cycles before, and 0 while
   either register is in reset.
 * Resets. No transfer is accepted on ``rx_`` in the core reset or up to edge 258 after it, and a waiting beat
   is accepted by edge 266. ``tx_valid`` is 0 in the core reset, the ``cr_`` valid outputs are 0 in the fab
   reset and within 4 clk_fab cycles of a core reset, and the AXI4-Lite ready and valid outputs are 0 in the
   cfg reset with no handshake up to edge 2 and a waiting request taken by edge 5.
-* Where the configuration keeps N x G <= RESERVE (every random run), ``rx_ready`` is never 0 for more than
-  two cycles on a lossless packet.
+* Where the configuration keeps N x G <= RESERVE (every random run), a lossless packet never waits for room. A
+  packet that waits for room has had its SOP taken, so the testbench counts a stall only while the older of the
+  two beats in the input buffer is a later beat of a lossless packet, and fails at the third such cycle in a
+  row. The release 1.0 testbench counted every cycle of ``rx_ready`` at 0 while a beat of a lossless packet was
+  offered. That rule failed ``test=credits`` on the patched RTL, and with the release 1.0 testbench it failed
+  ``test=credits +seed=14`` on the released RTL. There the SOP of a lossy packet waited in the input buffer for
+  room in the full release queue and held up the lossless packet behind it, which fitted. The interface
+  specification allows that wait with no bound (Valid and ready, Release queue), so an SOP that waits is left
+  out. On an RTL copy in which a lossless packet needs 256 spare units to fit, the check still fails.
 * AXI4-Lite. Responses are held until their handshake, ready outputs are 1 while a channel is idle and 0
   from a handshake until its response is taken, ``cfg_bvalid`` and ``cfg_rvalid`` come within 4 clk_cfg
   cycles, and no response comes without a request. Control outputs are never unknown after reset.
@@ -183,13 +218,35 @@ Runs
        the cfg and fab resets together from epoch 0 (the epoch must toggle and the configuration stay), and
        all three resets with packets of epoch 0 still to arrive. Configuration, counters, epochs, credits per
        VC and order are checked throughout.
-     - R7, R8, R9, S3, S6, protocol cases
+
+       Two cases were added for release 1.1. After a fab reset, 64-byte packets of one unit stream at full rate
+       through all 192 initial grants and for 300 cycles after them, never two in a row on one VC, so that the
+       drain frees a unit every second cycle. Units stored before the resync are old and return nothing, so the
+       stream uses only VCs whose initial grant has come, and every sixth packet is a late duplicate, so that
+       lane 1 returns run meanwhile. The case prints what it sent and the longest times against their bounds::
+
+         [27771] 533 packets on 161 VCs, 88 of them late duplicates, through 192 initial grants
+         [27771] longest gap between initial grants 4.00 ns (bound 10.44 ns), longest grant after its unit left tx 4.02 ns (bound 13.11 ns)
+
+       Then a second reset discards the resync of a first one. It is moved one clk_fab cycle per trial, from
+       12 cycles before that resync reaches the pins until 2 cycles after, in three sweeps: a fab reset followed
+       by a core reset, a fab reset followed by a fab reset, both with FLIGHT_TIME at 32 so that the 128-cycle
+       window counts, and near the end all three resets followed by a fab reset. Each trial waits for the resync
+       of the second reset and checks its epoch. Each sweep prints its trials and the resyncs of the first reset
+       that did not reach the pins::
+
+         [32182] 14 trials with a core reset up to 13 clk_fab cycles after the release of the first, 7 resyncs of the first reset not seen at the pins
+     - R7, R8, R9, S3, S6, F10, F12, protocol cases
    * - ``test=axi``
      - Reset value of every register, byte lanes and field masks of every writable register, ignored address
        bits, SLVERR on every read-only and unmapped address with data 0 on reads, a read and a write of one
        register at one edge (old value) and of different registers, back-to-back accesses with random ready and
-       skew, a second request on a busy channel, and W before AW.
-     - Register map
+       skew, a second request on a busy channel, and W before AW. Last, added for release 1.1, three writes
+       meet the clk_cfg edge at which a cfg reset acts. With AW and W together the write must be carried out
+       whole, and with AW alone or W alone it must have no effect. Every writable register is then read back
+       against the model. The case prints ``a write whose handshakes meet the edge at which the cfg reset
+       acts`` and ``writes with AW and W, AW alone and W alone at the cfg reset edge checked``.
+     - Register map, F11
    * - ``test=backpressure``
      - Random traffic with ``tx_ready`` at one half, one in eight, a pause of 4,000 cycles and nine in ten with
        input bubbles, then counters and credits at rest.
@@ -208,13 +265,13 @@ Runs
 Coverage and mutants
 --------------------
 
-You measure both with ``signoff run signoff/ers.toml --only lock,design,bench,coverage,mutants --out DIR``
-from a clean checkout. The whole sign-off of commit 63db886 (``runs/signoff_closing.rst``) gave 99.3% of lines
-(1,354 of 1,363), 98.0% of branches (624 of 637), 27 of 30 mutants over all modules and 19 of 20 in the control
-logic, with every run passing in Verilator and on both netlists. The tables below come from the function checks
-of commits 49b6189 and e30afc4, before the passthrough run moved its scan-clock resets into a capture cycle,
-which took 0.1 points off both coverage figures. The twelve runs together took 5.4 s of simulation in
-Verilator, well inside the 40 s budget. No coverage exclusion is needed.
+You measure both for release 1.1 with ``make eco1-sources`` followed by
+``signoff run signoff/ers_eco1.toml --only lock,design,bench,coverage,mutants -j 8``. On the working tree of
+commit 1244a47, which added ``eco/tb.patch``, this gave the figures below, with every run passing in
+Verilator. The release 1.0 column comes from the whole sign-off of commit 63db886 (run record Closing sign-off),
+with the release 1.0 testbench on the released RTL. The twelve runs took 7.0 s of simulation in Verilator, well
+inside the 40 s budget. No coverage exclusion is needed. One more mutant of the draw (28, in the resequencer) was
+proved equivalent and is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -222,143 +279,110 @@ Verilator, well inside the 40 s budget. No coverage exclusion is needed.
 
    * - Figure
      - Bar
-     - Commit e7ef514
-     - Commit 49b6189
+     - Release 1.0
+     - ``ers_eco1``
    * - Lines
      - 90 %
-     - 99.3 % (1,316 of 1,325)
-     - 99.4 % (1,334 of 1,342)
+     - 99.3 % (1,354 of 1,363)
+     - 99.3 % (1,354 of 1,363)
    * - Branches
      - 90 %
-     - 97.9 % (605 of 618)
-     - 98.1 % (614 of 626)
+     - 98.0 % (624 of 637)
+     - 97.8 % (629 of 643)
    * - Mutants, all modules
      - 26 of 30
-     - 26 of 30
+     - 27 of 30
      - 27 of 30
    * - Mutants, control logic
      - 14 of 20
-     - 18 of 20
+     - 19 of 20
      - 19 of 20
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 34 16 18 18 14
 
    * - Run
-     - Seconds, 49b6189
-     - credit_grant_ns, 49b6189
-     - Result, 49b6189
-     - Seconds, e30afc4
-     - credit_grant_ns, e30afc4
-     - Result, e30afc4
+     - Seconds
+     - credit_grant_ns
+     - credit_grant_ns, release 1.0
+     - Result
    * - ``test=workload``
-     - 0.24
-     - 9.18
-     - pass
-     - 0.23
+     - 0.14
+     - 10.04
      - 9.18
      - pass
    * - ``test=reorder``
-     - 1.23
+     - 1.71
+     -
      -
      - pass
-     -
-     -
-     - fail
    * - ``test=admission``
-     - 0.48
+     - 0.40
      -
-     - pass
-     - 0.28
      -
      - pass
    * - ``test=shaping``
-     - 1.03
+     - 0.93
      -
-     - pass
-     - 0.77
      -
      - pass
    * - ``test=credits``
-     - 0.41
-     - 16.51
-     - pass
-     - 0.30
+     - 0.24
+     - 10.81
      - 11.18
      - pass
    * - ``test=resets``
-     - 0.64
+     - 1.12
      -
-     - pass
-     - 0.77
      -
      - pass
    * - ``test=axi``
      - 0.07
      -
-     - pass
-     - 0.11
      -
      - pass
    * - ``test=backpressure``
-     - 0.35
+     - 0.29
      -
-     - pass
-     - 0.30
      -
      - pass
    * - ``test=passthrough``
-     - 0.21
+     - 0.30
      -
-     - pass
-     - 0.21
      -
      - pass
    * - ``test=backpressure +seed=2``
-     - 0.24
+     - 0.23
      -
-     - pass
-     - 0.31
      -
      - pass
    * - ``test=credits +seed=2``
-     - 0.36
-     - 15.04
-     - pass
-     - 0.32
+     - 0.39
+     - 10.71
      - 11.71
      - pass
    * - ``test=resets +seed=2``
-     - 0.59
+     - 1.19
+     -
      -
      - pass
-     - 0.71
-     -
-     - pass
 
-The columns of commit e30afc4 come from the same command on that commit. There ``test=reorder`` failed on
-the free-list fault that commit 482bad4 then fixed, so coverage and mutants stopped with an error and their
-figures above stay those of commit 49b6189. Commit e30afc4 changes only
-the event of the credit figure, which no check depends on, so it does not change what the testbench covers or
-which mutants it kills.
+Every value of ``credit_grant_ns`` lies below the 13.11 ns of 8 clk_core cycles plus 6 clk_fab cycles, and the
+largest, ``bench_max_credit_grant_ns``, is 10.81 ns. The goals check that compares it with 13.11 ns was not run.
+The figure is an upper bound of the time from the dequeue. When the drain is idle, a unit is read about ten
+cycles after the EOP that releases it, so the figure can exceed the time from the dequeue by about four cycles.
+Units whose event is the last beat of the unit four places ahead reach 10.04 ns in ``test=workload``, 10.81 ns
+in ``test=credits`` and 9.51 ns in ``test=credits +seed=2``.
 
-Commit e30afc4 moved the event of the credit figure from the releasing EOP to 6 clk_core cycles after it, and
-``credit_grant_ns`` fell below the 13.11 ns of 8 clk_core cycles plus 6 clk_fab cycles in every run that prints
-it. The largest value of the runs, ``bench_max_credit_grant_ns``, is 11.71 ns. The goals check that compares it
-with 13.11 ns was not run. The figure is still an upper bound of the time from the dequeue. When the drain is
-idle, a unit is read about ten cycles after the EOP that releases it, so the figure can exceed the time from the
-dequeue by about four cycles. Units whose event is the last beat of the unit four places ahead reach 10.40 ns in
-``test=credits`` (13.97 ns at commit 49b6189) and 11.30 ns in ``test=credits +seed=2``. In the simulator,
-with ``tb/ers_tb.f`` on commit e30afc4, ``test=credits`` passes with 11.39 ns and ``test=credits +seed=2`` with
-10.93 ns.
-
-The eight gaps that fall due at one tick catch an expiry guard that holds back every candidate, not only the
-one written three cycles before (105 at commit e7ef514), because each expiry's own write then breaks the run of
+The eight gaps that fall due at one tick catch an expiry guard that holds back every candidate, not only the one
+written three cycles before (105 at commit e7ef514), because each expiry's own write then breaks the run of
 ``rx_ready``-low cycles. The filler sent around its expiry with the ticks restarted catches an input buffer entry
 that no longer guards the VC of its SOP (10). That mutant disables one entry only, so the sweep is repeated with
 the SOP in the other entry. The cfg and fab resets together catch an epoch clear that ignores the retimed core
-reset (17 at commit 3662014). These survive:
+reset (17 at commit 3662014). In the draw of ``ers_eco1``, mutant 17 inverts part of the condition that clears
+the epoch at the pins, and ``test=resets +seed=2`` catches it. These survive in ``ers_eco1``, and the first three
+are the survivors of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -381,31 +405,67 @@ reset (17 at commit 3662014). These survive:
        the due flags. If it was written by its own expiry, the age was cleared in the cycle after the decision,
        before the write. So the candidate is never that VC, and the guard never acts, for every input. The
        guards for one and three cycles before do act.
-   * - Credit memory sweep ended after the first word (91, formerly 92)
-     - The initial grants rewrite both records of every credit word in VC order before a unit of that VC can
-       be freed in the new epoch, so the words that the sweep skips are never read. The resync waits for the
-       core to be ready, which takes longer than the sweep, so its timing does not move either. This holds for
-       every input that keeps the source rules of the specification. A source that sent a packet of the new
-       epoch without credits, before the initial grant of its VC, would make the engine read a record that the
-       sweep should have cleared. The specification leaves the outcome of such a source open, so no test can
-       judge it.
+   * - Zero sweep of the credit memory after a core reset ended after the first word (92)
+     - The engine reads a record only for a freed unit, which it takes only in the initial-grant and run
+       states, after a resync window. Each window's own sweep writes a fresh record to every word before the
+       window can end, so the words that the zero sweep skips are overwritten before any read. The resync
+       waits for the core to be ready, 256 cycles after the core leaves reset, which is later than the zero
+       sweep of 128 cycles ends, so the resync and every output after it keep their timing. This holds for
+       every input. In release 1.0, where the initial grants rewrote the records, the same mutant (91 there)
+       survived only for inputs that keep the source rules.
 
 Known failures
 --------------
 
-One run fails in the simulator alone and stays in the testbench:
+``test=workload`` of the release 1.0 testbench fails in the simulator with 994.8 egress beats per 1,000
+cycles, against 1,000 in Verilator, which sign-off runs. The cause is a race in the testbench, not in the RTL or
+the simulator. The rx source, the tx sink and the traffic generator woke on the same clk_core edge and drew from
+one random generator, and the generator's queue was filled and emptied at that edge, in an order that the
+language leaves to each simulator. The two simulators took different draws from the first edge after the
+traffic started (cycle 968), so the simulator's run met 30 idle egress cycles, which the specification allows,
+and its window read the beat counters at the edge where the monitors add to them and counted 5,999 cycles. The
+patched testbench draws the source's and the generator's numbers in the source process alone, gives the sink
+and the pass-through driver generators of their own, and reads the window between edges. A check in the
+generator fails when any other process draws from it at a clk_core edge, which the release 1.0 testbench does at
+cycle 0 in both simulators. With the patch, ``test=workload`` reads 1,000 ingress and 1,000 egress beats per
+1,000 cycles in both.
 
-* ``test=workload`` fails in the simulator with 994.8 egress beats per 1,000 cycles, against 1,000 in
-  Verilator, which sign-off runs. The testbench of commit e7ef514 fails the same way, so the cause predates the
-  present changes, and it has not been found.
+Every run of sign-off gives the same result in both simulators. Other processes of the testbench still meet at
+clk_core edges (the test sequence writes controls that the source reads, and a program pushes packets at an
+edge), so seven runs take different paths in the two simulators, and all of them pass. On the patched RTL,
+``test=credits +seed=18``, which sign-off does not run, fails the drop-return check for the reason given under
+`What is not checked`_.
 
-Two failures that the testbench found were fixed in the RTL: ``test=reorder`` at the ``waiting`` program, where
-a waiting lossless packet was admitted before the free list had found the freed unit (commit 482bad4), and the
-credit loop assertions of ``test=resets`` in the simulator, where a freed unit waits up to 9 clk_core cycles for
-the credit FIFO while the initial grants are sent (commit 45eb68d, which allows 12 there; row F10 of the design
-review keeps the 8-cycle bound open).
+Two failures that the testbench found were fixed in the RTL of release 1.0: ``test=reorder`` at the ``waiting``
+program, where a waiting lossless packet was admitted before the free list had found the freed unit (commit
+482bad4), and the credit loop assertions of ``test=resets`` in the simulator, where a freed unit waited up to 9
+clk_core cycles for the credit FIFO while the initial grants were sent. Commit 45eb68d allowed 12 cycles there.
+Release 1.1 removes that allowance and the RTL asserts 8 cycles in every state (row F10 of the design review).
 
-Every other run gives the same result in both simulators.
+The patched testbench fails every run on the released RTL at start-up, on the minimum spacing of initial grants,
+which the released RTL does not keep. It writes them two cycles apart when the block is idle, and each run stops
+with ``initial grant 5 (VC 4) only 7.00 ns after grant 1``. With that one check turned off in a scratch copy, the
+new cases and checks give these results. On the patched RTL all of them pass in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case or check
+     - Released RTL
+   * - Initial grants under a full-rate drain (F10)
+     - Verilator stops on the RTL assertion ``freed-unit queue overflow``. The simulator loses a grant with
+       seed 1 (``grant for VC 8 (src 1 cls 2) later than the bound after its unit left tx``) and exceeds the
+       spacing with seed 2 (``initial grant 38 (VC 37) 32.00 ns after the one before``).
+   * - Resyncs discarded by a second reset (F12)
+     - ``resync repeats epoch`` in both simulators, 2 or 3 times in the sweep with a core reset and 5 times in
+       the sweep with a fab reset, and 6 times ``first resync after a full reset with epoch 1`` in the sweep
+       after all three resets.
+   * - Window of at least 128 cycles
+     - Fails 43 times.
+   * - Write at the edge of the cfg reset (F11)
+     - Passes, because the fix is in release 1.0. With the cfg unit of the commit before 07b16dc it fails with
+       ``write with AW and W at the edge of the cfg reset left 0x000004c9 in 0x124, expected 0x0000fb36``.
 
 What is not checked
 -------------------
@@ -415,11 +475,26 @@ What is not checked
   are held.
 * The order between classes, apart from the shares and rates of ``test=shaping``, and the latency from
   ``rx_`` to ``tx_``, which the specification leaves free.
-* The bounds of 8 clk_core cycles from a dequeue to the credit FIFO (12 while the initial grants are sent) and
-  6 clk_fab cycles from there to the pins, each on its own, by the testbench. The dequeue and the FIFO write
-  are not visible, so the testbench checks the bound from the transfer on ``tx_`` and prints
-  ``credit_grant_ns`` from the event that stands for the dequeue. Assertions in the RTL of the credit engine
-  and the FIFO hold each part in every run.
+* The bounds of 8 clk_core cycles from a dequeue to the credit FIFO and 6 clk_fab cycles from there to the pins,
+  each on its own, by the testbench. The dequeue and the FIFO write are not visible, so the testbench checks the
+  bound from the transfer on ``tx_`` and prints ``credit_grant_ns`` from the event that stands for the dequeue.
+  Assertions in the RTL of the credit engine and the FIFO hold each part in every run. The bound from ``tx_`` is
+  loose. A grant reaches the pins about 4 ns after its unit leaves ``tx_`` on the patched RTL (4.02 ns at most in
+  the drain case of ``test=resets``) and about 11.8 ns after on the released RTL, both inside 13.11 ns, so a wait
+  of 9 to 12 cycles from the dequeue to the FIFO does not show at the pins alone. On the released RTL the drain
+  case catches it through lost grants, the RTL assertion and the spacing of the initial grants.
+* How many resyncs a second reset discards on their way to the pins. The count that the sweeps of ``test=resets``
+  print includes trials in which the second reset came before the first reset's resync was written, so it is an
+  upper bound. The epoch of every resync that reaches the pins is checked.
+* The drop-return bound (10 clk_core cycles) and the admission bound (2 clk_core cycles) as the interface
+  specification states them, from the SOP transfer, where the release queue holds an SOP back. The release queue
+  rule can keep an SOP in the input buffer longer, with no bound. On the released RTL with ``test=credits
+  +seed=14`` a lossy packet was decided 11 cycles after its SOP transfer, and on the patched RTL ``test=credits
+  +seed=18`` fails the drop-return check this way (17.6 ns against 15.9 ns). Seeds 1 and 2, which sign-off runs,
+  pass.
+* Several gap expiries due together while a lossless packet is taken. Each holds ``rx_ready`` low for two cycles,
+  so two in a row would fail the lossless-wait check on a correct design. No run that forbids lossless waits has
+  expiries, so this does not arise.
 * How many of the 20 release queue entries are in use. The stream of step 15 of the reorder program makes SOPs
   wait for room, and the testbench checks that nothing is lost or reordered meanwhile, but it cannot see the
   count, so an overflow that lost no release would pass.
