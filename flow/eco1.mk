@@ -106,7 +106,7 @@ eco1-final: $(ECO1_FINAL_DIR)/ers.def $(ECO1_FINAL_DIR)/ers.gds $(ECO1_FINAL_DIR
 ECO1_HANDOFF_VARS = HANDOFF_SOURCE=$(ECO1_FINAL_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff VIEWS_DIR=$(ECO1_DIR)/views \
   COMMITTED_VIEWS=views/eco1 HANDOFF_LEVEL=ers_eco1 LEVEL_FUNC_SDC=$(ECO1_FUNC_SDC)
 
-.PHONY: eco1-handoff eco1-update-views eco1-own-checks eco1-signoff
+.PHONY: eco1-handoff eco1-update-views eco1-own-checks eco1-signoff eco1-picture
 
 eco1-handoff: eco1-final $(ECO1_FUNC_SDC)
 	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_VARS)
@@ -129,3 +129,16 @@ eco1-signoff: eco1-final eco1-handoff
 	signoff run signoff/ers_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS) || status=1; \
 	exit $$status
+
+# Picture of the ECO layout, with the ECO's own cells in red
+ECO1_PICTURE ?= runs/ers_eco1_route.png
+ECO1_MARKED = eco1_* u_cfg_reset_to_fab.* u_credit_fifo.next_epoch* u_credit_fifo.u_next_epoch_sync.*
+PICTURE_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(ECO1_PICTURE): $(ECO1_FINAL_DIR)/ers.def scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_picture.py --def $< $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+	  $(foreach pattern,$(ECO1_MARKED),--mark '$(pattern)') --output $@
+
+eco1-picture: $(ECO1_PICTURE)
