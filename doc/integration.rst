@@ -10,10 +10,39 @@ builds, which holds the layout, both netlists, the parasitics, the abstract, a t
 the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
 *Tunja-ERS interface*, and this guide does not repeat it.
 
+The block has two releases. Each has a hand-off folder with the same files and its own abstract, timing models
+and hand-off guide committed in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 20 18 18
+
+   * - Release
+     - Layout
+     - Hand-off folder
+     - Committed views
+     - Hand-off guide
+   * - 1.0
+     - Final stage of the flow, built by ``make handoff``
+     - ``build/handoff``
+     - ``views/``
+     - ``views/README.rst``
+   * - 1.1
+     - Functional ECO on the routed database of release 1.0 (level ``ers_eco1``), built by ``make
+       eco1-handoff``
+     - ``build/eco1/handoff``
+     - ``views/eco1/``
+     - ``views/eco1/README.rst``
+
+The first line of each view names the generator and the layout that it was written from. Integrate the views
+and constraints of the release you take from its own folder. Release 1.1 has the pins of release 1.0, and
+`Release 1.1`_ gives what it changes in the timing.
+
 The figures in this guide come from the layout of commit babc331, built from a clean checkout by ``make
 signoff``. They are read from its routed database and reports, its hand-off folder and its sign-off. The clock
 figures come from ``make clock-report`` and ``make clock-paths`` at the same commit, with ``FINAL_DIR`` and
-``CLOCK_PATHS_DB`` set to that build. `Updating the figures`_ says where each one is read.
+``CLOCK_PATHS_DB`` set to that build. `Updating the figures`_ says where each one is read. That layout is
+release 1.0, and every figure outside `Release 1.1`_ is of release 1.0's layout.
 
 Outline and pins
 ----------------
@@ -640,6 +669,171 @@ View check and Limits, gives the detail and the results of its check against fla
 The abstract and the three models committed in ``views/`` are those of this layout. They match the files that
 ``make handoff`` built in its run byte for byte, and sign-off compares them with each new build.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the credit engine, and *Tunja-ERS design review* lists rows F10 and F12 as fixed in it. The
+ECO adds 1,065 cells and removes 976 on the routed database of release 1.0. It resizes and moves no cell, and it
+reroutes 3,058 nets.
+
+Pins and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes nothing at the pins. The ports, pins, pin order and outline are those of release 1.0, and so
+are the placement and the clock tree apart from the ECO's own cells. Sign-off's frozen check of ``ers_eco1``
+holds this, and it passed 7 of 7 items (``signoff run signoff/ers_eco1.toml --only frozen``). The abstract
+``views/eco1/ers.lef`` equals ``views/ers.lef`` apart from its first line, so the pin tables of `Outline and
+pins`_, `Pass-through bus`_ and `Scan`_ and the supply pins hold for release 1.1 as they stand.
+
+The functional constraints of release 1.1 are those of release 1.0 with ``constraints/ers_eco1_func.sdc`` read
+after them. That file bounds two crossings inside the block:
+
+* the cfg reset into its synchronizer on clk_fab
+* the epoch of the last resync that reached ``cr_`` into its synchronizer on clk_core
+
+No port budget changes. The integration constraints of release 1.1 hold the same commands as those of release
+1.0, and only the clock arrivals that they add to the budgets move. The maximum and minimum delays at the clock
+pins therefore differ from those of release 1.0, whose maximum delays `Port budgets`_ lists, by at most 1.02 ps
+in the functional mode and 1.75 ps in shift mode.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make compare-models`` compares the timing models of the two releases at each corner, ``views/ers_SS.lib``
+against ``views/eco1/ers_SS.lib`` and so on. Both models have the same 1,818 ports and the same 10,739 tables.
+The table gives the largest increase and the largest decrease, release 1.1 less release 1.0, over every point
+of every table of that kind at the ports of the interface. A cell holds one figure where the values only rose
+or only fell. Where the two tables have other indices (7,153 of the 10,739, mostly at the last slew index), the
+table of release 1.1 is interpolated at the indices of release 1.0. A positive setup or hold change asks more
+of your paths at the input, and a positive clock-to-output change is a later output. The clock-to-output rows
+take the rise and fall tables, early and late, together.
+
+.. list-table:: Largest increase and decrease from release 1.0 to release 1.1, in ps
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Interface
+     - Value
+     - SS
+     - TT
+     - FF
+   * - Reassembly input
+     - Setup
+     - +8.28, -2.82
+     - +5.23, -1.72
+     - +2.98, -1.21
+   * - Reassembly input
+     - Hold
+     - +2.63, -7.10
+     - +1.82, -4.41
+     - +1.47, -2.66
+   * - Reassembly input
+     - Clock to output (``rx_ready``)
+     - +0.78
+     - +0.52
+     - +0.36
+   * - Egress output
+     - Clock to output
+     - +0.42
+     - +0.36
+     - +0.30, -0.03
+   * - Egress output
+     - Setup (``tx_ready``)
+     - -0.40
+     - -0.28
+     - -0.20
+   * - Egress output
+     - Hold (``tx_ready``)
+     - +0.40
+     - +0.27
+     - +0.22
+   * - Credit output
+     - Clock to output
+     - +8.71, -0.73
+     - +5.93, -0.20
+     - +4.13
+   * - Pass-through input
+     - Setup
+     - -0.65
+     - -0.50
+     - -0.42
+   * - Pass-through input
+     - Hold
+     - +0.73
+     - +0.58
+     - +0.49
+   * - Pass-through output
+     - Clock to output
+     - +0.92
+     - +0.62
+     - +0.64
+   * - AXI4-Lite
+     - Setup
+     - +2.72, -5.73
+     - +1.65, -3.37
+     - +1.13, -2.22
+   * - AXI4-Lite
+     - Hold
+     - +2.00
+     - +1.39
+     - +1.43
+   * - AXI4-Lite
+     - Clock to output
+     - +0.53
+     - +0.34
+     - +0.37
+   * - Scan outputs
+     - Clock to output
+     - +0.70
+     - +0.55
+     - +0.46, -0.10
+   * - Resets
+     - Recovery arc
+     - -1.00
+     - -0.67
+     - -0.43
+   * - Clocks
+     - Clock tree path
+     - +1.57
+     - +1.11
+     - +0.84
+   * - Clocks
+     - Minimum pulse width
+     - +0.19, -0.05
+     - +0.09, -0.04
+     - +0.09
+   * - Clocks
+     - Minimum period
+     - +48.88, -1.14
+     - +8.01, -0.52
+     - +5.43, -0.34
+
+The reassembly inputs and the credit outputs change most. At SS ``rx_seq[1]`` needs 8.28 ps more setup, and
+``cr_drop_src[3]`` switches 8.71 ps later. The setup of the AXI4-Lite inputs changes by -5.73 to +2.72 ps and
+their hold by up to +2.00 ps. At the other data ports the arcs move by less than 1 ps. The output transitions
+change by 0.11 ps or less. Pin capacitance changes by 0.101 fF at ``rst_fab_n``, 0.094 fF at ``rst_core_n``,
+0.051 fF or less at the clock pins and 0.012 fF or less at every other pin, the same at all three corners.
+
+The minimum period of clk_core at SS rises from 826.12 to 875.00 ps, which is 13.9 ps under its period of
+888.9 ps. At TT and FF it does not change. The minimum period of clk_fab rises by 12.03, 8.01 and 5.43 ps at
+SS, TT and FF, to 720.91 ps at SS against its period of 1,000 ps.
+
+The view check of release 1.1 passed 84 of 84 items (``build/eco1/handoff/check.txt``). The table gives its
+largest difference at each interface, model less flat timing, over its arcs and the three corners. The
+tolerance is 5 ps, and the resets are reported but not judged, as in release 1.0.
+
+======================= ============= ========================================
+Interface               Largest (ps)  Where
+======================= ============= ========================================
+Reassembly input        -0.23         ``rx_ready``, clock to output, SS
+Egress output           +0.57         ``tx_data[94]``, clock to output, SS
+Credit output           +0.44         ``cr_grant_count[5]``, clock to output, SS
+Pass-through input      +2.35         ``pt_in_data[269]``, setup, SS
+Pass-through output     +0.49         ``pt_out_data[395]``, clock to output, SS
+AXI4-Lite               +1.13         ``cfg_araddr[2]``, setup, SS
+Scan outputs            -3.83         ``scan_out[6]``, clock to output, SS
+======================= ============= ========================================
+
 Open items
 ----------
 
@@ -725,3 +919,8 @@ SCANCHAINS section, so the chains were traced through the netlist.
        same folder for each rail
    * - Placed cells
      - ``build/signoff_full/report.json``, or ``make placed-cells``, which reads ``build/final/ers.def``
+   * - Release 1.1, changes in the timing models
+     - ``make compare-models``, which reads ``views/`` and ``views/eco1/``
+   * - Release 1.1, view check and integration constraints
+     - ``build/eco1/handoff/check.txt``, and ``build/eco1/handoff/ers_func_SS.sdc`` and the five others against
+       those of ``build/handoff``

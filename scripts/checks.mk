@@ -14,7 +14,7 @@ CELLS_DEF = $(ROUTED_DEF)
 
 OWN_CHECKS = clock-report hold-buffer-report vt-share scan-shift-sim xprop-sim
 
-.PHONY: check-floorplan own-checks placed-cells test-checks $(OWN_CHECKS)
+.PHONY: check-floorplan own-checks placed-cells compare-models test-checks $(OWN_CHECKS)
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(PLACE_DIR)/ers.odb
@@ -52,6 +52,13 @@ xprop-sim:
 # Placed cells against the size plan
 placed-cells:
 	$(PYTHON) scripts/placed_cells.py --def $(CELLS_DEF)
+
+# Timing models of release 1.1 against those of release 1.0, corner by corner
+compare-models:
+	@for corner in SS TT FF; do \
+	  $(PYTHON) scripts/compare_models.py --old views/ers_$$corner.lib --new views/eco1/ers_$$corner.lib \
+	    --corner $$corner || exit 1; \
+	done
 
 # Each check fails on its bad input in tests/cases
 test-checks:

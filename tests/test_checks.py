@@ -323,3 +323,83 @@ def test_views_session_without_table(tmp_path):
                          "--model-command", "true", "--corners", "SS", "--work", tmp_path)
     assert status == 1
     assert "stopped before its table was complete" in output
+
+
+# Timing models of two releases
+MODELS = CASES / "models"
+
+
+def model_rows(output):
+    rows = {}
+    for line in output.splitlines():
+        words = line[44:].split(None, 4)
+        if len(words) >= 4 and words[0].isdigit() and words[1].isdigit():
+            rows[(line[:20].strip(), line[21:43].strip())] = tuple(words[2:])
+    return rows
+
+
+# Setup 3 ps up at one bit and hold 1 ps down at the other, a late clock-to-output 1.5 ps later on
+# other load indices, a pin 0.2 fF heavier, a longer minimum period, one port and one hold arc gone
+# and one port added
+def test_compare_models_good_pair():
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", MODELS / "new_SS.lib",
+                         "--corner", "SS")
+    assert status == 0
+    rows = model_rows(output)
+    assert rows[("reassembly input", "setup")] == ("+3.00", "0.00",
+                                                   "rx_seq[1] rise_constraint setup_rising from clk_core")
+    assert rows[("reassembly input", "hold")] == ("0.00", "-1.00", "rx_seq[0] rise_constraint hold_rising from clk_core")
+    assert rows[("reassembly input", "pin capacitance")] == ("+0.2000", "0.0000", "rx_seq[0] capacitance")
+    assert rows[("egress output", "setup")] == ("0.00", "0.00", "-")
+    assert rows[("egress output", "clock-to-output rise")] == ("+1.50", "0.00",
+                                                               "tx_valid cell_rise rising_edge from clk_core late")
+    assert rows[("clocks", "minimum period")] == ("+49.00", "0.00",
+                                                  "clk_core rise_constraint minimum_period from clk_core")
+    assert "reassembly input     setup                         2        1" in output
+    assert "read at the old table's indices because the new one has other indices: 1" in output
+    assert "Ports only in the old model (1): scan_out[0]" in output
+    assert "Ports only in the new model (1): cfg_awvalid" in output
+    assert ("Arcs only in the old model, at ports of both (1):\n"
+            "  tx_ready rise_constraint hold_rising from clk_core") in output
+    assert "Arcs only in the new model, at ports of both (0): none" in output
+
+
+def test_compare_models_bad_case():
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", MODELS / "bad_SS.lib")
+    assert status == 1
+    assert "cannot run: " in output and "bad_SS.lib line 64: unparsed number in '33,4O'" in output
+
+
+def test_compare_models_cut_file(tmp_path):
+    cut = tmp_path / "cut_SS.lib"
+    cut.write_text((MODELS / "new_SS.lib").read_text().split('pin("tx_ready")')[0])
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", cut)
+    assert status == 1
+    assert "cannot run: " in output and "the file ends inside a group" in output
+
+
+def test_compare_models_other_cell(tmp_path):
+    other = tmp_path / "other_SS.lib"
+    other.write_text((MODELS / "new_SS.lib").read_text().replace('cell ("ers")', 'cell ("ers_top")'))
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", other)
+    assert status == 1
+    assert "cannot run: cell name mismatch, ers in" in output and "ers_top in" in output
+
+
+@pytest.mark.parametrize("library, corner, expected", [
+    ("ers", "SS", "library ers names no corner of SS, TT, FF"),
+    ("ers_SS", "TT", "library ers_SS is not of corner TT"),
+])
+def test_compare_models_missing_corner(tmp_path, library, corner, expected):
+    model = tmp_path / "model.lib"
+    model.write_text((MODELS / "new_SS.lib").read_text().replace("library (ers_SS)", f"library ({library})"))
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", model, "--corner", corner)
+    assert status == 1
+    assert "cannot run: " in output and expected in output
+
+
+def test_compare_models_missing_model(tmp_path):
+    status, output = run("compare_models.py", "--old", MODELS / "old_SS.lib", "--new", tmp_path / "ers_FF.lib",
+                         "--corner", "FF")
+    assert status == 1
+    assert "cannot run: missing timing model" in output
