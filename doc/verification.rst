@@ -266,11 +266,13 @@ Coverage and mutants
 --------------------
 
 You measure both for release 1.1 with ``make eco1-sources`` followed by
-``signoff run signoff/ers_eco1.toml --only lock,design,bench,coverage,mutants -j 8``. On the working tree of
-commit 1244a47, which added ``eco/tb.patch``, this gave the figures below, with every run passing in
-Verilator. The release 1.0 column comes from the whole sign-off of commit 63db886 (run record Closing sign-off),
-with the release 1.0 testbench on the released RTL. The twelve runs took 7.0 s of simulation in Verilator, well
-inside the 40 s budget. No coverage exclusion is needed. One more mutant of the draw (28, in the resequencer) was
+``signoff run signoff/ers_eco1.toml --only lock,design,bench,coverage,mutants -j 8``. The figures below come
+from the whole sign-off of ``ers_eco1`` in the closing run of release 1.1 on a clean checkout of commit 439217c
+(run record *Release 1.1: functional ECO on release 1.0*), with every run passing in Verilator. The same
+coverage and mutant figures came from the function checks alone on the working tree of commit 1244a47, before
+the fix of the testbench race. The release 1.0 column comes from the whole sign-off of commit 63db886 (run
+record Closing sign-off), with the release 1.0 testbench on the released RTL. The twelve runs took 6.7 s of
+simulation in Verilator, well inside the 40 s budget. No coverage exclusion is needed. One more mutant of the draw (28, in the resequencer) was
 proved equivalent and is not counted.
 
 .. list-table::
@@ -308,72 +310,73 @@ proved equivalent and is not counted.
      - credit_grant_ns, release 1.0
      - Result
    * - ``test=workload``
-     - 0.14
-     - 10.04
+     - 0.26
+     - 9.89
      - 9.18
      - pass
    * - ``test=reorder``
-     - 1.71
+     - 1.49
      -
      -
      - pass
    * - ``test=admission``
-     - 0.40
+     - 0.38
      -
      -
      - pass
    * - ``test=shaping``
-     - 0.93
+     - 0.70
      -
      -
      - pass
    * - ``test=credits``
-     - 0.24
-     - 10.81
+     - 0.35
+     - 11.85
      - 11.18
      - pass
    * - ``test=resets``
-     - 1.12
+     - 1.34
      -
      -
      - pass
    * - ``test=axi``
-     - 0.07
+     - 0.12
      -
      -
      - pass
    * - ``test=backpressure``
-     - 0.29
+     - 0.28
      -
      -
      - pass
    * - ``test=passthrough``
-     - 0.30
+     - 0.20
      -
      -
      - pass
    * - ``test=backpressure +seed=2``
-     - 0.23
+     - 0.32
      -
      -
      - pass
    * - ``test=credits +seed=2``
-     - 0.39
-     - 10.71
+     - 0.22
+     - 11.61
      - 11.71
      - pass
    * - ``test=resets +seed=2``
-     - 1.19
+     - 1.10
      -
      -
      - pass
 
 Every value of ``credit_grant_ns`` lies below the 13.11 ns of 8 clk_core cycles plus 6 clk_fab cycles, and the
-largest, ``bench_max_credit_grant_ns``, is 10.81 ns. The goals check that compares it with 13.11 ns was not run.
+largest, ``bench_max_credit_grant_ns``, is 11.85 ns. The goals check that compares it with 13.11 ns passed in the
+closing run.
 The figure is an upper bound of the time from the dequeue. When the drain is idle, a unit is read about ten
 cycles after the EOP that releases it, so the figure can exceed the time from the dequeue by about four cycles.
-Units whose event is the last beat of the unit four places ahead reach 10.04 ns in ``test=workload``, 10.81 ns
-in ``test=credits`` and 9.51 ns in ``test=credits +seed=2``.
+Units whose event is the last beat of the unit four places ahead reach 9.89 ns in ``test=workload``, 9.19 ns
+in ``test=credits`` and 10.17 ns in ``test=credits +seed=2``.
 
 The eight gaps that fall due at one tick catch an expiry guard that holds back every candidate, not only the one
 written three cycles before (105 at commit e7ef514), because each expiry's own write then breaks the run of

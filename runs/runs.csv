@@ -26,3 +26,6 @@ final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233
 signoff_babc331,signoff (clean checkout),44.5,0.0,4.0,,0,23267
 signoff_63db886,signoff (clean checkout),44.5,0.0,4.0,,0,23267
 release_480b5b1,signoff --release (clean checkout),44.5,0.0,4.0,,0,23267
+eco1_layout_439217c,functional ECO (flow extraction),15.1,0.0,10.5,,0,23276
+signoff_ers_439217c,signoff release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267
+signoff_eco1_439217c,signoff release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276

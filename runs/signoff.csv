@@ -15,3 +15,19 @@ ers,setup_slack_ns,0.044453
 ers,synth_cells,49198
 ers,timed_endpoints,71869
 ers,wire_length_um,749372
+ers_eco1,bench_credit_grant_ns,9.89
+ers_eco1,bench_egress_beats_per_kcycle,1000
+ers_eco1,bench_ingress_beats_per_kcycle,1000
+ers_eco1,cell_area_um2,9476.93
+ers_eco1,core_area_um2,41888.7
+ers_eco1,die_area_um2,43713.9
+ers_eco1,excepted_endpoints,152
+ers_eco1,exceptions,29
+ers_eco1,hold_slack_ns,0.003366
+ers_eco1,max_delays_ns,3.6667
+ers_eco1,period_ns,0.8889
+ers_eco1,power_mw,100.11
+ers_eco1,setup_slack_ns,0.026845
+ers_eco1,synth_cells,48951
+ers_eco1,timed_endpoints,71879
+ers_eco1,wire_length_um,755910
