@@ -294,11 +294,30 @@ Hold buffers by cause, ``make hold-buffer-report`` on the ECO layout:
    total                                                                                                          4180   265.7
 
 
+Release run
+-----------
+
+``make THREADS=8 SIGNOFF_FLAGS=--release signoff`` then ran on a clean checkout of commit 1149196, placed beside
+the locked copy, whose build inputs are those of 439217c. It took 83 minutes and rebuilt both layouts byte for
+byte (release 1.0's DEF fc81c551…, release 1.1's DEF 29be4764…). Under the release bars, which leave nothing open,
+sign-off gave SIGNOFF PASS at both levels, and the record check compared every main figure with
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ers: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ers_eco1: 31 passed; not applicable: antenna, levels, faults
+
+``make own-checks`` passed on both layouts again.
+
 What was not run
 ----------------
 
-The closing run ran without ``--release``, so the release bars were not applied to ``ers_eco1``, and the record
-check of ``ers_eco1`` compared nothing, because this run wrote its first figures. ``.ci/run`` on a clone of commit f1fffa4, with an empty home
+The closing run wrote the first figures of ``ers_eco1``, so its record check compared nothing there; the
+release run compared them. ``.ci/run`` on a clone of commit f1fffa4, with an empty home
 folder, failed after 21 minutes in its last step, the early constraint check of ``ers_eco1``: that check runs on
 the synthesized netlist, where the scan outputs are tied low, so the scan-out bound matches no path there. With
 that item listed in ``signoff/pending``, ``make ci`` then passed in the same clone in 14 minutes. The clone had

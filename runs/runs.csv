@@ -29,3 +29,5 @@ release_480b5b1,signoff --release (clean checkout),44.5,0.0,4.0,,0,23267
 eco1_layout_439217c,functional ECO (flow extraction),15.1,0.0,10.5,,0,23276
 signoff_ers_439217c,signoff release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267
 signoff_eco1_439217c,signoff release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276
+release_ers_1149196,signoff --release release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267
+release_eco1_1149196,signoff --release release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276

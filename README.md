@@ -19,7 +19,7 @@ A tag does not travel with every copy of the repository, so each release is name
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and SIGNOFF PASS again in the closing run of 1.1 below |
-| 1.1 | 48dec30 | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c (`runs/eco1.rst`) |
+| 1.1 | 48dec30 | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, and under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`) |
 
 Release 1.1 changes the credit engine. A freed unit's credit now reaches the credit FIFO within 8 clk_core
 cycles in every state, also while the initial grants are sent, because the initial grants take neither a memory
@@ -36,7 +36,10 @@ SIGNOFF_FLAGS=--record signoff` on a clean checkout of commit 439217c placed bes
 `runs/eco1.rst`), unless a row names another run. The same run rebuilt release 1.0 with the DEF of its release
 run (SHA-256 fc81c551…) and gave **SIGNOFF PASS** at both levels: `ers` with 29 checks passed and `ers_eco1`
 with 30 passed, the lock check among them. Every project check of `make signoff` passed on both
-layouts. The placed-cell count misses the specification's size and stays listed in `signoff/pending`. The
+layouts. The release run of `make THREADS=8 SIGNOFF_FLAGS=--release signoff` on a clean checkout of 1149196,
+whose build inputs are those of 439217c, rebuilt both layouts byte for byte and gave SIGNOFF PASS at both levels
+under the release bars, with the record check passing (`ers` 30 passed, `ers_eco1` 31 passed). The placed-cell
+count misses the specification's size and stays listed in `signoff/pending`. The
 column for release 1.0 gives the figures of its release run.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Status |
