@@ -14,12 +14,13 @@ eight SRAM macros and six traffic classes. Release 1.1 is a functional ECO on th
 ## Releases
 
 A tag does not travel with every copy of the repository, so each release is named here by its commit. Commit
-48dec30 adds the records of the closing run to 439217c, whose build inputs it keeps, as a854a0b does for 480b5b1.
+4638cae adds the records of the closing and release runs to 439217c, whose build inputs it keeps, as a854a0b does
+for 480b5b1.
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and SIGNOFF PASS again in the closing run of 1.1 below |
-| 1.1 | 48dec30 | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, and under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`) |
+| 1.1 | 4638cae | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, and under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`) |
 
 Release 1.1 changes the credit engine. A freed unit's credit now reaches the credit FIFO within 8 clk_core
 cycles in every state, also while the initial grants are sent, because the initial grants take neither a memory
