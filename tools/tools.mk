@@ -12,14 +12,20 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT_ALLOW = ODB-0394 STA-1212 STA-1140 STA-1122 STA-1556
 LAYOUT = laypnr --no-guess $(foreach code,$(LAYOUT_ALLOW),--allow $(code)) -exit
 
-# End of a clock report session on the inputs that the design leaves unread (signoff/ers.toml,
-# [[allow]] unread_input). check_setup finds them unconstrained after the table is written
-# (STA-9764, laypnr's own code), and --no-guess stops the session there with status 2. The
-# report accepts exactly these two messages, with {count}, {first} and {where} for their
-# variable parts, and checks the endpoints against that list.
+# End of a timing session of the clock report, the hold buffer report or the view check on the
+# inputs that the design leaves unread (signoff/ers.toml, [[allow]] unread_input). check_setup
+# finds them unconstrained after the table is written (STA-9764, laypnr's own code), and
+# --no-guess stops the session there with status 2. The checks accept exactly these two
+# messages, with {count}, {first} and {where} for their variable parts, and check the endpoints
+# against that list.
 LAYOUT_UNREAD_END = --end-status 2 \
   --end-message '[ERROR STA-9764] check_setup: {count} unconstrained endpoint(s), first {first}.' \
   --end-message '[ERROR LPN-0300] {where}: --no-guess stops here. --allow CODE lets a message pass.'
+
+# End of a timing session whose own end checks all pass: status 0, and this line last in the log
+# without an error message before it. The hold buffer report and the view check accept it as the
+# only end with status 0.
+LAYOUT_PASS_END = --pass-message 'The run ends: pass.'
 
 # Stage hooks with laypnr's own commands
 LAYOUT_HOOKS = tools/hooks
