@@ -93,8 +93,12 @@ $(HANDOFF_DIR)/README.rst: $(COMMITTED_VIEWS)/README.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The flat timing sessions end as the layout tool's pass or on the unread inputs that the level's
+# sign-off configuration allows
+HANDOFF_SIGNOFF_CONFIG = $(if $(HANDOFF_LEVEL),signoff/$(HANDOFF_LEVEL).toml,$(SIGNOFF_CONFIG))
 CHECK_VIEWS = FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/check_views.py --handoff $(HANDOFF_DIR) --layout-command "$(LAYOUT)" \
-  --model-command "$(MODEL_COMMAND)" --work $(VIEWS_DIR)/check --output $(HANDOFF_DIR)/check.txt
+  --model-command "$(MODEL_COMMAND)" $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config $(HANDOFF_SIGNOFF_CONFIG) \
+  --work $(VIEWS_DIR)/check --output $(HANDOFF_DIR)/check.txt
 
 $(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/check_views.py
 	$(CHECK_VIEWS)

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 from check_common import ROOT, CheckError, Report, need_file, run_guarded
-from layout_session import CORNERS, run_table, saved_table
+from layout_session import CORNERS, add_end_options, named_session_judge, run_table, saved_table, session_judge
 
 # Model timing against flat timing, in ps
 TOLERANCE = 5.0
@@ -233,6 +233,12 @@ def read_paths(lines, where):
     return paths
 
 
+# The model timer has no end checks of its own: its session counts only where it ends with status 0,
+# without an error message, on the line with which check_views.tcl closes its table
+def model_end(corner, table):
+    return session_judge(None, [], None, None, f"check views: model at {corner} written to {table}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views against the routed layout that they came from.")
     parser.add_argument("--handoff", default=ROOT / "build/handoff", help="the hand-off folder")
@@ -243,6 +249,7 @@ def main():
     parser.add_argument("--output", default=None)
     parser.add_argument("--corners", default=" ".join(CORNERS), help="the corners to check")
     parser.add_argument("--timeout", type=int, default=1800)
+    add_end_options(parser)
     args = parser.parse_args()
     report = Report("check-views")
     handoff = Path(args.handoff)
@@ -250,6 +257,9 @@ def main():
     corners = args.corners.split()
 
     def body():
+        # A flat session counts only where it ends as the layout tool's pass or on the design's unread inputs
+        flat_end = None if args.tables else named_session_judge(args, report)
+
         # Abstract against the DEF
         report.progress("reading the LEF abstract and the DEF")
         lef = read_lef(handoff / "ers.lef")
@@ -353,7 +363,9 @@ def main():
                                "VIEW_LIB": handoff / f"ers_{corner}.lib", "WRAPPER": work / "wrapper.v"}
                 command = args.layout_command if kind == "flat" else args.model_command
                 tables[name] = read_paths(run_table(command, ROOT / "scripts/check_views.tcl", work / f"{name}.txt",
-                                                    environment, args.timeout, report), name)
+                                                    environment, args.timeout, report,
+                                                    flat_end if kind == "flat" else model_end(corner, work / f"{name}.txt")),
+                                          name)
 
         def entry(table, name, port, side):
             if (port, side) not in table:

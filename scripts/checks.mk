@@ -37,7 +37,8 @@ clock-report:
 
 hold-buffer-report:
 	FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
-	  --layout-command "$(LAYOUT)" --work $(CHECKS_DIR)/hold --output $(CHECKS_DIR)/hold_buffer_report.txt
+	  --layout-command "$(LAYOUT)" $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config $(SIGNOFF_CONFIG) \
+	  --work $(CHECKS_DIR)/hold --output $(CHECKS_DIR)/hold_buffer_report.txt
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py --def $(ROUTED_DEF)
@@ -62,5 +63,6 @@ compare-models:
 
 # Each check fails on its bad input in tests/cases
 test-checks:
-	LAYOUT="$(LAYOUT)" LAYOUT_UNREAD_END="$(LAYOUT_UNREAD_END)" SIMULATE="$(SIMULATE)" \
+	LAYOUT="$(LAYOUT)" LAYOUT_UNREAD_END="$(LAYOUT_UNREAD_END)" LAYOUT_PASS_END="$(LAYOUT_PASS_END)" \
+	  SIMULATE="$(SIMULATE)" \
 	  $(PYTHON) -m pytest -q tests/test_checks.py

@@ -2,14 +2,12 @@
 # Clock tree report of the routed design
 
 import argparse
-import re
 import statistics
 import sys
-import tomllib
 from pathlib import Path
 
-from check_common import ROOT, CheckError, Report, need_file, number, run_guarded
-from layout_session import CORNERS, MODES, routed_inputs, run_table, saved_table
+from check_common import ROOT, CheckError, Report, number, run_guarded
+from layout_session import CORNERS, MODES, add_end_options, routed_inputs, run_table, saved_table, session_judge
 
 # Limits
 SKEW_LIMIT = 80.0
@@ -47,54 +45,6 @@ def read_table(lines, mode):
     return sinks, arrivals, unreached, estimated
 
 
-# Inputs that the sign-off configuration lets the design leave unread
-def unread_inputs(config):
-    with need_file(config, "sign-off configuration").open("rb") as stream:
-        settings = tomllib.load(stream)
-    return {name for entry in settings.get("allow", []) if entry.get("what") == "unread_input"
-            for name in entry.get("names", [])}
-
-
-# A message as the layout tool prints it, with {count}, {first} and {where} for its variable parts
-def message_pattern(text):
-    pattern = re.escape(text)
-    for field, expression in (("count", r"(?P<count>[0-9]+)"), ("first", r"(?P<first>\S+)"), ("where", r".+")):
-        pattern = pattern.replace(re.escape("{" + field + "}"), expression)
-    return re.compile(pattern + "$")
-
-
-# The design leaves some inputs unread on purpose, as signoff/ers.toml lists under [[allow]]
-# unread_input. Each drives nothing, so it is an endpoint without a timing check, and the end
-# checks of a timing session stop the session on it after the table is written. Accept that end,
-# with its own status and messages and no other, and only while every endpoint can be such an input.
-def session_judge(end_status, end_messages, config, report):
-    patterns = [message_pattern(text) for text in end_messages]
-
-    def judge(status, log):
-        errors = [line.strip() for line in log.read_text().splitlines() if line.startswith("[ERROR")]
-        ended = "; ".join(errors[-3:]) or "no error message"
-        if not patterns or status != end_status:
-            raise CheckError(f"the session ended with status {status} on {ended} (log {log})")
-        matches = [pattern.match(line) for pattern, line in zip(patterns, errors)]
-        if len(errors) != len(patterns) or not all(matches):
-            raise CheckError(f"the session ended on other messages than unconstrained unread inputs: {ended} "
-                             f"(log {log})")
-        fields = {name: value for match in matches for name, value in match.groupdict().items()}
-        if "count" not in fields or "first" not in fields:
-            raise CheckError("the end message of the session names no endpoint count and no first endpoint")
-        allowed = unread_inputs(config)
-        if fields["first"] not in allowed:
-            raise CheckError(f"the session ended on an unconstrained endpoint, {fields['first']}, that {config} "
-                             f"does not allow as an unread input (log {log})")
-        if int(fields["count"]) > len(allowed):
-            raise CheckError(f"the session ended on {fields['count']} unconstrained endpoints, more than the "
-                             f"{len(allowed)} unread inputs that {config} allows (log {log})")
-        report.progress(f"the session stopped on {fields['count']} unconstrained endpoints, first {fields['first']}, "
-                        f"within the {len(allowed)} unread inputs that {config} allows")
-
-    return judge
-
-
 def spread(values):
     return max(values) - min(values)
 
@@ -119,15 +69,10 @@ def main():
     parser.add_argument("--tables", default=None, help="read the tables in this folder instead of timing the design")
     parser.add_argument("--output", default=ROOT / "build/checks/clock_report.txt")
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--end-status", type=int, default=None,
-                        help="status of a session that stops on unconstrained unread inputs")
-    parser.add_argument("--end-message", action="append", default=[],
-                        help="each error message of that end in order, with {count}, {first} and {where}")
-    parser.add_argument("--signoff-config", default=ROOT / "signoff/ers.toml",
-                        help="sign-off configuration whose [[allow]] unread_input lists the unread inputs")
+    add_end_options(parser)
     args = parser.parse_args()
     report = Report("clock-report")
-    judge_end = session_judge(args.end_status, args.end_message, args.signoff_config, report)
+    judge_end = session_judge(args.end_status, args.end_message, args.signoff_config, report, args.pass_message)
 
     def body():
         database, spef = (args.database, args.spef) if args.tables else routed_inputs(args.database, args.spef)

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 from check_common import HOLD_MASTER_PATTERN, HOLD_NAME_PATTERN, ROOT, CheckError, Report, number, run_guarded
-from layout_session import CORNERS, MODES, routed_inputs, run_table, saved_table
+from layout_session import CORNERS, MODES, add_end_options, named_session_judge, routed_inputs, run_table, saved_table
 
 BUDGET_SHARE = 0.10
 NEED_SLACK = 0.0
@@ -119,10 +119,13 @@ def main():
     parser.add_argument("--tables", default=None, help="read the tables in this folder instead of timing the design")
     parser.add_argument("--output", default=ROOT / "build/checks/hold_buffer_report.txt")
     parser.add_argument("--timeout", type=int, default=3600)
+    add_end_options(parser)
     args = parser.parse_args()
     report = Report("hold-buffer-report")
 
     def body():
+        # A session counts only where it ends as the layout tool's pass or on the design's unread inputs
+        judge_end = None if args.tables else named_session_judge(args, report)
         buffers = None
         cell_area = None
         paths = {}
@@ -137,7 +140,7 @@ def main():
                                   {"ROUTED_DB": database, "MODE": mode, "MODE_SDC": sdc, "CORNERS": " ".join(CORNERS),
                                    "HOLD_TABLE": table, **spef,
                                    "HOLD_NAME_PATTERN": HOLD_NAME_PATTERN, "HOLD_MASTER_PATTERN": HOLD_MASTER_PATTERN},
-                                  args.timeout, report)
+                                  args.timeout, report, judge_end)
             mode_buffers, mode_area, mode_paths = read_table(lines, mode)
             if buffers is not None and set(mode_buffers) != set(buffers):
                 raise CheckError("the two modes found different hold buffers")

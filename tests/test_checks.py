@@ -1,5 +1,6 @@
 # Each check of the project's own fails on its bad input and when it cannot run
 
+import json
 import os
 import shlex
 import subprocess
@@ -116,15 +117,37 @@ def unread_end():
     return options, status, messages
 
 
-def run_session(tmp_path, status, log_lines):
-    options = unread_end()[0]
+def pass_end():
+    options = shlex.split(os.environ.get("LAYOUT_PASS_END", ""))
+    if "--pass-message" not in options:
+        pytest.fail("LAYOUT_PASS_END is not set, so the pass of a timing session cannot be judged")
+    return options, options[options.index("--pass-message") + 1]
+
+
+def unread_log(count=27, first="cfg_araddr[0]"):
+    _, status, messages = unread_end()
+    return status, [message.format(count=count, first=first, where="check_run") for message in messages]
+
+
+# Command of a stand-in session that copies the saved table of its name from tables and ends as
+# ends gives for that name, or for "*": [status, log lines]
+def session_command(tmp_path, tables, ends):
+    spec = tmp_path / "ends.json"
+    spec.write_text(json.dumps({"tables": str(tables), "ends": ends}))
+    return f"{sys.executable} {CASES / 'clock_session' / 'session.py'} {spec}"
+
+
+def stand_in_layout(tmp_path):
     for name in ("ers.odb", "ers.spef"):
         (tmp_path / name).write_text("stand-in\n")
-    end = tmp_path / "end.txt"
-    end.write_text("".join(f"{line}\n" for line in log_lines))
-    session = f"{sys.executable} {CASES / 'clock_session' / 'session.py'} {status} {end}"
-    return run("clock_report.py", "--database", tmp_path / "ers.odb", "--spef", tmp_path / "ers.spef",
-               "--layout-command", session, *options, "--work", tmp_path, "--output", "/dev/null")
+    return "--database", tmp_path / "ers.odb", "--spef", tmp_path / "ers.spef"
+
+
+def run_session(tmp_path, status, log_lines):
+    options = unread_end()[0]
+    session = session_command(tmp_path, CASES / "clock_tables", {"*": [status, log_lines]})
+    return run("clock_report.py", *stand_in_layout(tmp_path), "--layout-command", session, *options,
+               "--work", tmp_path, "--output", "/dev/null")
 
 
 def test_clock_session_unread_inputs(tmp_path):
@@ -202,6 +225,51 @@ def test_hold_table_without_end(tmp_path):
     status, output = run("hold_buffer_report.py", "--tables", tmp_path, "--output", "/dev/null")
     assert status == 1
     assert "does not end with its end line" in output
+
+
+# Hold buffer sessions, each ending as ends gives, judged by the ends that make names
+def run_hold_session(tmp_path, ends, named=True):
+    options = [*pass_end()[0], *unread_end()[0]] if named else []
+    session = session_command(tmp_path, CASES / "hold_tables", ends)
+    return run("hold_buffer_report.py", *stand_in_layout(tmp_path), "--layout-command", session, *options,
+               "--work", tmp_path, "--output", "/dev/null")
+
+
+# The func session stops on the unread inputs, the shift session passes: the report judges the tables
+def test_hold_session_named_ends(tmp_path):
+    status, output = run_hold_session(tmp_path, {"hold_func": unread_log(), "hold_shift": [0, [pass_end()[1]]]})
+    assert status == 1
+    assert "cannot run" not in output
+    assert "stopped on 27 unconstrained endpoints, first cfg_araddr[0], within the 27 unread inputs" in output
+    assert failed_items(output) == {"hold buffers classified", "hold buffer area"}
+
+
+# Other ends of a session: another message after a pass, no pass line, another status, another
+# error at the status of the unread inputs, a crash
+@pytest.mark.parametrize("end, expected", [
+    ("error before the pass", "the session ended with status 0 on 'The run ends: pass.' and [ERROR ORD-2010]"),
+    ("no pass line", "the session ended with status 0 on 'hold buffers: written"),
+    ("other status", "the session ended with status 1 on no error message"),
+    ("other error", "the session ended on other messages than unconstrained unread inputs: [ERROR ORD-2010]"),
+    ("crash", "the session ended with status 139 on no error message"),
+])
+def test_hold_session_other_end(tmp_path, end, expected):
+    other = (CASES / "clock_session" / "other_end.txt").read_text().splitlines()
+    unread_status, unread = unread_log()
+    ends = {"error before the pass": [0, other + [pass_end()[1]]],
+            "no pass line": [0, ["hold buffers: written {table}"]],
+            "other status": [1, [pass_end()[1]]],
+            "other error": [unread_status, other + unread[1:]],
+            "crash": [139, []]}
+    status, output = run_hold_session(tmp_path, {"hold_func": unread_log(), "*": ends[end]})
+    assert status == 1
+    assert f"cannot run: {expected}" in output
+
+
+def test_hold_session_ends_not_named(tmp_path):
+    status, output = run_hold_session(tmp_path, {"*": [0, [pass_end()[1]]]}, named=False)
+    assert status == 1
+    assert "cannot run: the ends of a timing session are not named" in output
 
 
 # Threshold mix and cell count
@@ -320,9 +388,60 @@ def test_views_unparsed_table(tmp_path):
 
 def test_views_session_without_table(tmp_path):
     status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--layout-command", "true",
-                         "--model-command", "true", "--corners", "SS", "--work", tmp_path)
+                         "--model-command", "true", *pass_end()[0], *unread_end()[0], "--corners", "SS",
+                         "--work", tmp_path)
     assert status == 1
     assert "stopped before its table was complete" in output
+
+
+# Flat sessions that pass, but the func one with the block's own constraints, which stops on the
+# unread inputs, and model sessions that end on the table's own line, each unless ends says otherwise
+def run_views_session(tmp_path, ends, named=True):
+    options = [*pass_end()[0], *unread_end()[0]] if named else []
+    model_line = "check views: model at SS written to {table}"
+    ends = {"*": [0, [pass_end()[1]]], "flat_func_block_SS": unread_log(), "model_func_SS": [0, [model_line]], **ends}
+    session = session_command(tmp_path, VIEWS_BAD / "tables", ends)
+    return run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--layout-command", session,
+               "--model-command", session, *options, "--corners", "SS", "--work", tmp_path / "work",
+               "--output", tmp_path / "check.txt")
+
+
+def test_views_session_named_ends(tmp_path):
+    status, output = run_views_session(tmp_path, {})
+    assert status == 1
+    assert "cannot run" not in output
+    assert "stopped on 27 unconstrained endpoints, first cfg_araddr[0], within the 27 unread inputs" in output
+    assert failed_items(output) == {"size", "pins", "blockages", "integration func SS",
+                                    "SS egress output clock-to-output late"}
+
+
+# A flat session with another error at the status of the unread inputs, one with another status, and
+# model sessions with another status, with a message after the table's line, and without that line
+@pytest.mark.parametrize("name, end, expected", [
+    ("flat_func_block_SS", "other error",
+     "the session ended on other messages than unconstrained unread inputs: [ERROR ORD-2010]"),
+    ("flat_shift_integration_SS", "other status", "the session ended with status 1 on no error message"),
+    ("model_func_SS", "other status", "the session ended with status 1 on no error message"),
+    ("model_func_SS", "message after the table", "the session ended with status 0 on '[ERROR ORD-2010]"),
+    ("model_func_SS", "pass line of the layout tool", "the session ended with status 0 on 'The run ends: pass.'"),
+])
+def test_views_session_other_end(tmp_path, name, end, expected):
+    other = (CASES / "clock_session" / "other_end.txt").read_text().splitlines()
+    unread_status, unread = unread_log()
+    model_line = "check views: model at SS written to {table}"
+    ends = {"other error": [unread_status, other + unread[1:]],
+            "other status": [1, [model_line if name.startswith("model") else pass_end()[1]]],
+            "message after the table": [0, [model_line] + other],
+            "pass line of the layout tool": [0, [model_line, pass_end()[1]]]}
+    status, output = run_views_session(tmp_path, {name: ends[end]})
+    assert status == 1
+    assert f"cannot run: {expected}" in output
+
+
+def test_views_session_ends_not_named(tmp_path):
+    status, output = run_views_session(tmp_path, {}, named=False)
+    assert status == 1
+    assert "cannot run: the ends of a timing session are not named" in output
 
 
 # Timing models of two releases
