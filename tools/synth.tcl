@@ -47,6 +47,12 @@ puts "synthesis: [llength $clock_gates] clock gates kept"
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 
+# Clock gates for register enables, where the level's settings ask for them
+if {[info exists synth_clock_gate]} {
+  set_clock_gating -cells $synth_clock_gate -min_bits $synth_clock_gate_bits
+  puts "synthesis: enables of $synth_clock_gate_bits bits or more get a $synth_clock_gate"
+}
+
 # Build, keeping the inner stages for the equivalence check
 synthesize -effort $synth_effort -stages $out_dir/stages
 report_results > $out_dir/report.txt
