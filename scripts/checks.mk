@@ -35,8 +35,10 @@ clock-report:
 	  --layout-command "$(LAYOUT)" $(LAYOUT_UNREAD_END) --signoff-config $(SIGNOFF_CONFIG) \
 	  --work $(CHECKS_DIR)/clock --output $(CHECKS_DIR)/clock_report.txt
 
+HOLD_REPORT_OPTIONS ?=
+
 hold-buffer-report:
-	FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/hold_buffer_report.py --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
+	FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/hold_buffer_report.py $(HOLD_REPORT_OPTIONS) --database $(ROUTED_DB) --spef "$(ROUTED_SPEF)" \
 	  --layout-command "$(LAYOUT)" $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config $(SIGNOFF_CONFIG) \
 	  --work $(CHECKS_DIR)/hold --output $(CHECKS_DIR)/hold_buffer_report.txt
 
@@ -54,10 +56,14 @@ xprop-sim:
 placed-cells:
 	$(PYTHON) scripts/placed_cells.py --def $(CELLS_DEF)
 
-# Timing models of release 1.1 against those of release 1.0, corner by corner
+# Timing models of one release against those of the one before, corner by corner: release 1.1
+# against release 1.0, or MODELS_OLD=views/eco1 MODELS_NEW=views/area for release 1.2
+MODELS_OLD = views
+MODELS_NEW = views/eco1
+
 compare-models:
 	@for corner in SS TT FF; do \
-	  $(PYTHON) scripts/compare_models.py --old views/ers_$$corner.lib --new views/eco1/ers_$$corner.lib \
+	  $(PYTHON) scripts/compare_models.py --old $(MODELS_OLD)/ers_$$corner.lib --new $(MODELS_NEW)/ers_$$corner.lib \
 	    --corner $$corner || exit 1; \
 	done
 

@@ -119,11 +119,29 @@ def main():
     parser.add_argument("--tables", default=None, help="read the tables in this folder instead of timing the design")
     parser.add_argument("--output", default=ROOT / "build/checks/hold_buffer_report.txt")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--margin", action="append", default=[], metavar="MODE_CORNER=PS",
+                        help="the scene's hold margin: a buffer is needed there when its path, without the hold "
+                             "buffers on it, comes within this much of a miss; give one for every scene or none")
+    parser.add_argument("--unneeded-share", type=float, default=None,
+                        help="fail when the buffers needed in no scene exceed this share of all hold buffers")
     add_end_options(parser)
     args = parser.parse_args()
     report = Report("hold-buffer-report")
 
     def body():
+        # Margins of the scenes, 0 ps where none are given
+        margins = {}
+        for item in args.margin:
+            scene, _, value = item.partition("=")
+            mode, _, corner = scene.partition("_")
+            if mode not in MODES or corner not in CORNERS:
+                raise CheckError(f"unparsed margin '{item}': MODE_CORNER=PS, with a mode of {list(MODES)} "
+                                 f"and a corner of {list(CORNERS)}")
+            margins[(mode, corner)] = number(value, f"the margin of {scene}")
+        if margins and len(margins) != len(MODES) * len(CORNERS):
+            raise CheckError(f"margins for {len(margins)} scenes; give one for each of the "
+                             f"{len(MODES) * len(CORNERS)} or none")
+
         # A session counts only where it ends as the layout tool's pass or on the design's unread inputs
         judge_end = None if args.tables else named_session_judge(args, report)
         buffers = None
@@ -169,11 +187,13 @@ def main():
             if not timed or None in causes.values():
                 unclassified.append(name)
                 continue
-            needs = [(mode, corner) for path, mode, corner in timed if path["slack"] - path["pad"] < NEED_SLACK]
+            needs = [(mode, corner) for path, mode, corner in timed
+                     if path["slack"] - path["pad"] < margins.get((mode, corner), NEED_SLACK)]
             for scene in needs:
                 add(table, (causes[scene], scene), area)
             add(summary, "needed" if needs else "needed in no scene", area)
-            margin_needs = [(mode, corner) for path, mode, corner in timed if path["slack"] - path["pad"] < REPAIR_MARGIN]
+            compared = NEED_SLACK if margins else REPAIR_MARGIN
+            margin_needs = [(mode, corner) for path, mode, corner in timed if path["slack"] - path["pad"] < compared]
             for scene in margin_needs + ["all"] * bool(margin_needs):
                 add(at_margin, scene, area)
             if len({causes[scene] for scene in needs}) > 1:
@@ -197,7 +217,8 @@ def main():
         blank = " " * 14
         lines.append(f"{'needed':{width}}" + "".join(f" {cell(*sums)}" for sums in column_sums)
                      + f" {cell(*summary.get('needed', (0, 0.0)))}")
-        lines.append(f"{f'needed below {REPAIR_MARGIN:g} ps':{width}}"
+        compared_label = "needed at 0 ps" if margins else f"needed below {REPAIR_MARGIN:g} ps"
+        lines.append(f"{compared_label:{width}}"
                      + "".join(f" {cell(*at_margin.get(scene, (0, 0.0)))}" for scene in scenes + ["all"]))
         lines.append(f"{'needed in no scene':{width}}" + f" {blank}" * len(scenes)
                      + f" {cell(*summary.get('needed in no scene', (0, 0.0)))}")
@@ -209,9 +230,14 @@ def main():
         lines.append(f"{'total':{width}}" + f" {blank}" * len(scenes) + f" {cell(len(buffers), buffer_area)}")
 
         budget = BUDGET_SHARE * cell_area
-        lines += ["", f"Budget {budget:.2f} um2: 10% of {cell_area:.2f} um2 of standard cells.",
-                  f"The row 'needed below {REPAIR_MARGIN:g} ps' counts the buffers that the rule would need if the "
-                  f"hold repair's margin of {REPAIR_MARGIN:g} ps stood in for 0 ps.",
+        if margins:
+            compared_note = ("The rows 'needed' and 'needed in no scene' count against each scene's margin ("
+                             + ", ".join(f"{mode} {corner} {value:g} ps" for (mode, corner), value in margins.items())
+                             + "); the row 'needed at 0 ps' counts the buffers that the rule would need at 0 ps.")
+        else:
+            compared_note = (f"The row 'needed below {REPAIR_MARGIN:g} ps' counts the buffers that the rule would need "
+                             f"if the hold repair's margin of {REPAIR_MARGIN:g} ps stood in for 0 ps.")
+        lines += ["", f"Budget {budget:.2f} um2: 10% of {cell_area:.2f} um2 of standard cells.", compared_note,
                   f"{mixed} buffers have different causes in the scenes that need them.",
                   f"Taking out only its own delay, {narrow} buffers would fail a hold path in some scene."]
         for line in lines[4:]:
@@ -223,6 +249,12 @@ def main():
         report.check("hold buffer area", buffer_area <= budget,
                      f"{buffer_area:.2f} um2 in {len(buffers)} buffers, {100 * buffer_area / cell_area:.2f}% of the "
                      f"standard-cell area (budget {budget:.2f} um2, 10%)")
+
+        if args.unneeded_share is not None:
+            unneeded = summary.get("needed in no scene", (0, 0.0))[0]
+            report.check("hold buffers needed in no scene", unneeded <= args.unneeded_share * len(buffers),
+                         f"{unneeded} of {len(buffers)} buffers, {100 * unneeded / max(1, len(buffers)):.1f}% "
+                         f"(at most {100 * args.unneeded_share:g}%)")
 
         output = Path(args.output)
         output.parent.mkdir(parents=True, exist_ok=True)

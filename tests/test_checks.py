@@ -218,6 +218,22 @@ def test_hold_bad_tables():
     assert "Taking out only its own delay, 8 buffers" in output
 
 
+# The same tables against a margin of 3 ps in every scene: more buffers are needed, and the share
+# needed in no scene is held to a tenth
+def test_hold_margins_and_unneeded_share():
+    margins = [f"--margin={mode}_{corner}=3" for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
+    status, output = run("hold_buffer_report.py", "--tables", CASES / "hold_tables", "--output", "/dev/null",
+                         *margins, "--unneeded-share", "0.1")
+    assert status == 1
+    assert "hold buffers needed in no scene" in failed_items(output)
+    assert hold_row(output, "needed at 0 ps") == [1, 1, 4, 2, 1, 3, 9]
+    assert "needed below 8 ps" not in output
+    status, output = run("hold_buffer_report.py", "--tables", CASES / "hold_tables", "--output", "/dev/null",
+                         "--margin=func_SS=3")
+    assert status == 1
+    assert "margins for 1 scenes" in output
+
+
 def test_hold_table_without_end(tmp_path):
     for mode in ("func", "shift"):
         text = (CASES / "hold_tables" / f"hold_{mode}.txt").read_text()
