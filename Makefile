@@ -1,4 +1,4 @@
-# ers level and its functional ECO ers_eco1
+# ers level, its functional ECO ers_eco1 and the area-recovered level ers_area
 
 .DEFAULT_GOAL := place
 
@@ -7,4 +7,5 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include flow/eco1.mk
+include flow/area.mk
 include project.mk

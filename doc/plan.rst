@@ -807,3 +807,153 @@ Margins
      - 3% of 0.7 V per rail
 
 Figures from synthesis, placement and sign-off are recorded in ``runs/`` as the runs produce them.
+
+Area-recovered implementation
+-----------------------------
+
+Release 1.2 is the level ``ers_area``: release 1.1's function, its patched RTL and its testbench, laid out
+anew from synthesis with fewer cells. Its limits are the released block's but for the outline band, which a
+smaller netlist may shrink to 42,000 um2. The pins keep the edge, the layer and the order along the edge of
+release 1.1, so chip integration sees the same block on a smaller outline. Releases 1.0 and 1.1 keep their
+flows and rebuild unchanged. The level's target is at most 54,000 placed cells, aiming at the specification's
+50,000, with at most a tenth of its hold buffers needed in no scene.
+
+Release 1.1 placed 60,688 cells. Most of the difference from 50,000 lies in cells that other choices of
+synthesis and hold repair need not add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cause
+     - Release 1.1
+     - Recovery
+   * - Single inverters on a scan flop's QN
+     - 6,679
+     - Flop polarity
+   * - Hold buffers
+     - 4,180
+     - 2,410 were needed in no scene: repair on sign-off's extraction, then a trim stage
+   * - Port buffers
+     - 1,560
+     - An output that an inverter drives alone needs no buffer besides it
+   * - Clock tree buffers and inverters
+     - 340
+     - None
+   * - Remaining logic, with 13,638 flops, latches and clock gates
+     - 47,929
+     - Clock gates for shared enables, and synthesis at high effort
+
+Synthesis
+~~~~~~~~~
+
+Synthesis runs at high effort, which took 834 cells (1.7%) off release 1.1's synthesized netlist. Register
+enables that 8 bits or more share become clock gates (ICGx1_ASAP7_75t_R) in place of a multiplexer on each
+bit, which holds the register through its own output. On release 1.1's RTL synthesis added 356 gates on 2,646
+bits by its own count, and the netlist went from 48,125 to 45,114 cells. An enable that is late or not timed
+keeps its multiplexer. The RTL's own gates of ``ers_clock_gate`` stay as they are, and no added gate stands
+behind one of them: the registers of the RTL's gates (2,132 in ``u_buffer``, 1,626 in ``u_egress``, 1,444 in
+``u_cfg`` and 1,090 in ``u_ingress``) have no enable left. Synthesis ties the test enable of the gates that it
+adds low, and the floorplan ties it to ``scan_en``, as the wrapper does for the RTL's gates, so that every
+register shifts in scan mode.
+
+The tree builder copies a gate whose registers spread over more than 60 um for each 40 um tile that holds 24
+of them, as for the RTL's gates. Most added gates drive fewer registers than that and are not copied, so a
+gate whose registers lie apart keeps one branch across them. The added gates make the clk_core tree deeper,
+and the roots of clk_cfg and clk_fab are padded to follow it, so the insertion delay rises toward the 350 ps
+limit. The clock report of the project's own checks and sign-off's clock checks judge insertion, skew and the
+core and cfg sinks at every corner.
+
+Flop polarity
+~~~~~~~~~~~~~
+
+Every scan flop of the kit has a QN output only. A flop stores its register's value, so synthesis puts an
+inverter behind QN wherever a load needs the true value. Where every load behind the QN of a flop reads the
+true value, the flop can store the complement: its QN then gives the true value and the inverters go, and the
+inversion moves before its data pin. There it cancels against an inverter that drives the pin, or the gate
+that drives the pin, when it drives nothing else, becomes its inverting twin (AND2 becomes NAND2, AO32 becomes
+AOI32). The twins among the kit's small cells (names with ``xp``), which synthesis does not use, are allowed
+for this, because each drives only the data pin beside it. A flop changes only where that saves cells. It
+does not change where one of its inverters drives an output port, because the port needs a buffer or an
+inverter of its own. The flops of the crossings keep their polarity: the credit FIFO, every synchronizer and
+the reset paths.
+
+``scripts/flop_polarity.py`` makes this change on the synthesized netlist, as the stage ``area-polarity``,
+and writes ``flops.tsv`` beside the netlist with every flop that it changed and the flops before and after by
+what the inverters behind their QN drive. On release 1.1's RTL without clock gates and without the rule for
+output ports it changed 1,885 flops and saved 1,891 cells. With both, most of the flops that it changed before
+drive an output port or lost their multiplexer to a gate, and it changes 772 flops and saves 783 cells. Flops
+whose QN is also read directly gain nothing, since one of the two polarities needs an inverter whatever the
+flop stores.
+
+A flop that stores the complement keeps its name. Sign-off's equivalence check compares the final netlist
+with the netlist after this step, so both store the same polarity, and its RTL check compares the final
+netlist with the RTL. The equivalence proof of the synthesized netlist (``make area-equiv``) checks a copy in
+which every flop that ``flops.tsv`` lists takes an inverter before its data pin and one after QN. That copy
+stores the RTL's values, and the checker pairs registers of one polarity only, so it proves the copy and not
+the netlist itself: the step from one to the other moves an inversion through each listed flop and changes no
+net's value. Sign-off's gate-level simulation runs the testbench on the netlist itself, after the step and
+after layout. The scan chains pass through QN whatever a flop stores, so the scan shift simulation compares
+every chain as before.
+
+Ports
+~~~~~
+
+Sign-off wants a buffer or an inverter at every port that switches. Every input that switches gets a buffer,
+as in release 1.1, which hold repair may make a delay cell. An output that an inverter or a buffer drives
+alone has its port cell already, and gets no other: in release 1.1 an output register drove its pin through
+the inverter behind QN and then a buffer. ``scan_in`` keeps its delay cell and ``scan_en`` its tree.
+``scan_mode``, held in both modes, reaches the clock muxes and the reset synchronizers across the die, and a
+buffer placed among its loads drives it, because repair leaves a net under case analysis alone.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.1 padded every hold path by 8 ps after the clock tree, on estimated wires, and again on the extracted
+routes. The layout tool's own extraction gave more capacitance and less resistance than sign-off's, and on
+the first layout of this level sign-off read hold up to 10.4 ps worse at FF than the flow did, most at macro
+data pins and long leaf nets of the clock tree. The flow now extracts the routed layout as sign-off does, in
+OpenROAD from the DEF with the platform's rules and each cut layer at the platform's resistance
+(``flow/area/extract.tcl``). On sign-off's SPEF the flow's timer gave the same hold slack as sign-off's to
+within 0.1 ps. Hold is then repaired where the parasitics are sign-off's:
+
+* No repair after the clock tree.
+* On the global routes, only the ends that miss hold, so that detailed routing starts near closure.
+* On the extracted routes, a margin of 1 ps.
+* The trim stage (``flow/area/trim.tcl``) takes out, a round at a time, every hold buffer whose paths would
+  keep their scene's margin of 1 ps and a guard of 1 ps without it, never two on one path in a round. It
+  reroutes the touched nets, extracts again and times every scene after each round, and at the end repairs
+  any scene that then misses its margin. Cells on a port net, the delay cells of the scan inputs and the
+  input buffers that hold repair made delay cells among them, are the ports' own cells and stay.
+
+The difference between the flow's hold slack and sign-off's on the same layout is measured for every endpoint
+and scene, and recorded with the run, to show that the margin of 1 ps holds.
+The specification's 8 ps hold uncertainty stays in the constraints. The hold buffer report counts a buffer as
+needed in a scene when its path, without the hold buffers on it, would come within that scene's margin of a
+miss.
+
+Outline
+~~~~~~~
+
+The outline is sized as before, for 52% of the standard cells after the scan swap and the macros, on whole
+steps of eight rows and eight sites, and so follows the netlist. The level's netlist after the polarity step
+holds 8,055.0 um2 of cells after the swap (release 1.1: 8,393.8 um2), which with the 13,639.9 um2 of macros
+asks for 41,721 um2 of core, 250.128 um wide at 1.5 to 1. That is too narrow for the macro row and its two
+edge columns. The row runs 218.578 um from the west column's 15.984 um, and the east column needs a tap row of
+14 um beside the 2 um halo, so the core needs 250.562 um, which is 250.992 um on the column step. The core is
+the larger of the two: 250.992 x 166.320 um, at 52.0% utilization, in a die of 255.312 x 170.640 um
+(43,566.4 um2). That is 0.864 um narrower than release 1.1's at the same height, and inside the band of 42,000
+to 44,380 um2 of the limits.
+
+The macro row keeps its order, orientations and places from the west edge, from 18.144 to 236.722 um, the
+three channels keep their 20 um with their read registers, clock gates and hold buffers, and the west column
+its width. The east column takes what the core loses, 16.430 um against 17.294 um, and still holds the 528
+pass-through output registers.
+
+The pins keep their edges and layers, and their order along each edge is release 1.1's.
+``flow/area/settings/pins.tcl`` is written from release 1.1's final DEF by ``scripts/pin_order.py``. The
+floorplan places each pin at its share of the edge's length on the nearest track of its layer past the pin
+before it, and stops if any edge comes out of order. The west and east edges keep their length, so their 528
+and 634 pins stand where they stood. The north and south edges hold 343 and 313 pins against about 5,300 M5
+tracks and 4,000 M7 tracks each. The power grid keeps its strap pitch and offsets from the core's origin, so
+the straps over the macros stand where they stood, and sign-off checks the static IR drop on the smaller die.

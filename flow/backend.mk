@@ -79,14 +79,24 @@ route-picture: $(ROUTE_PICTURE)
 
 # Hand-off views and folder: flow/handoff.mk
 
-# Whole sign-off of both levels from their layouts: release 1.0 (ers) and its functional ECO
-# (ers_eco1, flow/eco1.mk), each followed by the project's own checks on its layout, with one
-# verdict. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds handoff eco1-final eco1-handoff
+# Whole sign-off of the three levels from their layouts: release 1.0 (ers), its functional ECO
+# (ers_eco1, flow/eco1.mk) and the area-recovered level (ers_area, flow/area.mk), side by side,
+# each followed by the project's own checks on its layout, with one verdict. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv. SIGNOFF_JOBS levels run at once, each on THREADS threads.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LEVELS = ers-signoff eco1-signoff area-signoff
+
+.PHONY: ers-signoff
+
+ers-signoff: $(FINAL_DIR)/ers.def $(FINAL_DIR)/ers.gds handoff
 	status=0; \
 	signoff run signoff/ers.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then $(MAKE) own-checks || status=1; \
+	if grep -qs '^own-checks:' $(MAKEFILE_LIST); then $(MAKE) --no-print-directory own-checks || status=1; \
 	else echo "signoff: FAIL, there is no own-checks target, so the project's own checks cannot run"; status=1; fi; \
-	$(MAKE) eco1-signoff || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL at one level or in the own checks"; fi; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=line -j $(SIGNOFF_JOBS) $(SIGNOFF_LEVELS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL at one level or in the own checks"; else echo "signoff: every level passed"; fi; \
 	exit $$status

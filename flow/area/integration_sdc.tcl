@@ -1,0 +1,1 @@
+../integration_sdc.tcl

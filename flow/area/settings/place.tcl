@@ -1,0 +1,1 @@
+../../settings/place.tcl
