@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: model setup ci ci-function ci-function-eco1 ci-early ci-early-eco1 test-model test-fifo-reset
+.PHONY: model setup ci ci-function ci-function-eco1 ci-early ci-early-eco1 ci-early-area ci-releases ci-area \
+  test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -29,6 +30,10 @@ ci-function-eco1: eco1-sources
 
 ci-early-eco1: eco1-synth
 	signoff run signoff/ers_eco1.toml --early $(ECO1_SYNTH_DIR)/ers.v --out $(CI_DIR)/early_eco1
+
+# Constraints and taps of the area-recovered level's placed design
+ci-early-area: $(AREA_PLACE_DIR)/ers.odb
+	signoff run signoff/ers_area.toml --early $(AREA_PLACE_DIR)/ers.def --out $(CI_DIR)/early_area
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(PLACE_DIR)/ers.odb
@@ -60,8 +65,15 @@ test-fifo-reset:
 	@echo "test-fifo-reset: PASS"
 
 # Everything that CI runs, in order of cost
-ci: test-model test-checks test-fifo-reset ci-function ci-function-eco1 place equiv check-floorplan ci-early \
-  eco1-equiv ci-early-eco1
+ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1 place equiv check-floorplan \
+  ci-early eco1-equiv ci-early-eco1
+
+# The area-recovered level through global placement, its early check and the proof of its netlist
+ci-area: area-place area-check-floorplan ci-early-area area-equiv
+
+# Both in parallel, each on THREADS threads
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-releases ci-area
 	@echo "ci: PASS"
 
 # Clock paths of the latest and earliest register of every clock at SS, both modes, on the

@@ -199,11 +199,20 @@ area-own-checks: area-final $(AREA_FUNC_SDC)
 area-placed-cells: area-final
 	$(MAKE) --no-print-directory placed-cells CELLS_DEF=$(AREA_FINAL_DIR)/ers.def
 
-# Whole sign-off of the area-recovered level, then the own checks on its layout, with one verdict
+# Whole sign-off of the area-recovered level, then the own checks on its layout, with one verdict.
+# The hand-off's view check counts among the own checks here: sign-off reads the views that it
+# leaves, and runs whether the check passed or not.
 AREA_SIGNOFF_DIR = $(AREA_DIR)/signoff_full
 
-area-signoff: area-final area-handoff
+area-signoff: area-final
 	status=0; \
+	$(MAKE) --no-print-directory area-handoff || status=1; \
 	signoff run signoff/ers_area.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(AREA_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(AREA_CHECK_VARS) || status=1; \
 	exit $$status
+
+# Placed design against the floorplan and scan targets
+.PHONY: area-check-floorplan
+
+area-check-floorplan: $(AREA_PLACE_DIR)/ers.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(AREA_PLACE_DIR)/ers.def --floorplan-def $(AREA_FLOORPLAN_DIR)/ers.def

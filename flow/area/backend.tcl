@@ -2,6 +2,18 @@
 
 source $::env(FLOW_DIR)/settings/extraction.tcl
 
+# Libraries of one corner, the macros' among them
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match *_${corner}_* $name] || [string match fakeram* $name]} {
+      lappend libraries $name
+    }
+  }
+  return $libraries
+}
+
 # Time both modes at every corner once the tree stands. func keeps the corners' own scenes
 # (SS, TT, FF) and shift gets scenes of its own (shift_SS and so on), so repair sees the scan
 # paths too. The tree itself is built under func alone, because shift would give scan_clk a
@@ -11,14 +23,7 @@ proc load_modes {} {
   read_sdc -mode func $::env(FUNC_SDC)
   set_mode shift
   foreach corner {SS TT FF} {
-    set libraries {}
-    foreach library [get_libs *] {
-      set name [get_name $library]
-      if {[string match *_${corner}_* $name] || [string match fakeram* $name]} {
-        lappend libraries $name
-      }
-    }
-    define_scene shift_$corner -mode shift -liberty $libraries
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
   }
   read_sdc -mode shift $::env(SHIFT_SDC)
   set_mode func
@@ -114,6 +119,12 @@ proc extract_routes {spef} {
   }
   file delete $spef.def
   read_spef $spef
+
+  # Read the constraints again, so that the port budgets take their reference registers on the
+  # extracted tree, as sign-off's do
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode func
 }
 
 # Register clock pins of a clock, without clock gates and macros

@@ -1,0 +1,26 @@
+# Hold slack of every endpoint near a miss, each scene of the routed design
+
+read_db $::env(ROUTED_DB)
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/backend.tcl
+
+# Read the wires ahead of the constraints, so that the port budgets take their reference
+# registers on the extracted tree, as sign-off does. The extraction has one RC corner, and a file
+# read for no corner in particular serves the shift scenes too.
+read_spef $::env(SPEF)
+load_modes
+
+# Write each endpoint under the limit with its slack, in ps
+set table [open $::env(ENDPOINT_TABLE) w]
+foreach scene {SS TT FF shift_SS shift_TT shift_FF} {
+  set count 0
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+                 -slack_max $::env(SLACK_LIMIT)] {
+    puts $table "$scene\t[get_full_name [$end pin]]\t[format %.3f [sta::time_sta_ui [$end slack]]]"
+    incr count
+  }
+  puts "hold endpoints: $scene, $count endpoints under $::env(SLACK_LIMIT) ps"
+}
+puts $table "end"
+close $table
+puts "hold endpoints: written $::env(ENDPOINT_TABLE)"
