@@ -457,7 +457,7 @@ Review of the area-recovered implementation
 
 The plan of release 1.2 (``plan.rst``, Area-recovered implementation) was reviewed from the requirements and
 the changed plan alone, by working the pass-through bus's hold at FF with fewer hold buffers, scan shift at FF
-with the added clock gates and the flops that store the complement, the core and cfg sinks with the deeper
+with the added clock gates and with flops that store the complement, the core and cfg sinks with the deeper
 tree, the pins of the east, north and south edges on the shorter outline, the channels with the hold buffers
 that remain, and the outline against the band of the limits. The pass-through bus, scan shift, the pins and
 the channels worked. The plan was corrected before the closing layout.
@@ -476,30 +476,29 @@ the channels worked. The plan was corrected before the closing layout.
        that stores the complement, and nothing proved the copy equal to the netlist that is built, while a
        checker that pairs registers by name and polarity would fail on the netlist itself.
      - High
-     - The copy stays: the checker pairs registers of one polarity only where every clock comes through
-       buffers and gates, which the clock muxes rule out, and on the netlist itself it found no relation
-       between the registers within its budget. The step from the copy to the netlist moves an inversion
-       through each flop that ``flops.tsv`` lists and changes no net's value. The plan now says what each
-       check compares: sign-off's equiv (final netlist against the netlist after the polarity step, same
-       polarity), its RTL check (final netlist against the RTL) and its gate-level simulation of the
-       testbench on both netlists.
-     - ``make area-equiv``; sign-off's equiv, rtl and gatesim at ``ers_area``
+     - Confirmed on the layout of commit ddcd784: sign-off's RTL check found the next states of 5,217 of
+       13,203 registers and one output apart from the RTL, though its gate-level simulation of the testbench
+       passed, and the equivalence checker found no relation between the registers of the netlist itself.
+       The flop polarity step left the flow, so every flop stores its register's value, at a cost of 783
+       cells.
+     - ``make area-equiv``; sign-off's equiv and rtl at ``ers_area``
    * - A2
      - Clock gates added by synthesis: gates that drive fewer than 24 registers are never copied, so one gate
        may reach across the die; a gate added behind one of the RTL's gates would add a stage; the deeper
        tree eats the insertion margin of clk_core (12.5 ps in the first whole sign-off).
      - Medium
      - No added gate stands behind an RTL gate: the registers of the RTL's gates have no enable left, which
-       the synthesized netlist shows (0 of 356). The insertion rise is real: after the tree the latest
-       clk_core register came at 356 ps on estimated wires against 349 ps in release 1.1. The plan now
-       states it, and the closing run reports insertion, skew and the core and cfg sinks at every corner.
+       the synthesized netlist shows (0 of 356). The wide small gates were real: without the polarity step
+       one of them left a register 380 ps into the clk_core tree after legalization. A tile now needs 4 of a
+       gate's registers for a copy, not 24, which gave 318 ps. The closing run reports insertion, skew and
+       the core and cfg sinks at every corner.
      - ``make area-own-checks`` (clock report); sign-off's clocks at ``ers_area``
    * - A3
      - The outline came from a netlist without clock gates, and 250.992 x 166.320 um gave 52.3% and not 52%.
      - Medium
-     - The outline now comes from the level's own netlist (8,055.0 um2 after the swap). Its 52% width of
+     - The outline now comes from the level's own netlist (8,095.6 um2 after the swap). Its 52% width of
        250.128 um is too narrow for the macro row and a tap row in the east column, so the core takes the
-       row's least width, 250.992 um, at 52.0%; both cores lie on the steps that release 1.0's rule uses.
+       row's least width, 250.992 um, at 52.1%; both lie on the steps that release 1.0's rule uses.
      - Floorplan report of ``make area-floorplan``; sign-off's die_area_um2 goal
    * - A4
      - The 1 ps margin rested on the flow's timer reading sign-off's SPEF, not on the flow's own extraction,

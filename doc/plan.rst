@@ -830,7 +830,7 @@ synthesis and hold repair need not add:
      - Recovery
    * - Single inverters on a scan flop's QN
      - 6,679
-     - Flop polarity
+     - Clock gates take the multiplexers that read a register back through its inverter
    * - Hold buffers
      - 4,180
      - 2,410 were needed in no scene: repair on sign-off's extraction, then a trim stage
@@ -857,44 +857,49 @@ behind one of them: the registers of the RTL's gates (2,132 in ``u_buffer``, 1,6
 adds low, and the floorplan ties it to ``scan_en``, as the wrapper does for the RTL's gates, so that every
 register shifts in scan mode.
 
-The tree builder copies a gate whose registers spread over more than 60 um for each 40 um tile that holds 24
-of them, as for the RTL's gates. Most added gates drive fewer registers than that and are not copied, so a
-gate whose registers lie apart keeps one branch across them. The added gates make the clk_core tree deeper,
-and the roots of clk_cfg and clk_fab are padded to follow it, so the insertion delay rises toward the 350 ps
-limit. The clock report of the project's own checks and sign-off's clock checks judge insertion, skew and the
-core and cfg sinks at every corner.
+The flow copies a gate whose registers spread over more than 60 um for each 40 um tile that holds 4 of them,
+where release 1.1 asked for 24. The gates that synthesis adds mostly drive 8 to 23 registers, and with 24 one
+of them kept a single branch across the die: after legalization its latest register stood 380 ps into the
+clk_core tree against 318 ps with 4. The added gates still make the clk_core tree deeper, and the roots of
+clk_cfg and clk_fab are padded to follow it. The clock report of the project's own checks and sign-off's clock
+checks judge insertion, skew and the core and cfg sinks at every corner.
 
 Flop polarity
 ~~~~~~~~~~~~~
 
 Every scan flop of the kit has a QN output only. A flop stores its register's value, so synthesis puts an
-inverter behind QN wherever a load needs the true value. Where every load behind the QN of a flop reads the
-true value, the flop can store the complement: its QN then gives the true value and the inverters go, and the
-inversion moves before its data pin. There it cancels against an inverter that drives the pin, or the gate
-that drives the pin, when it drives nothing else, becomes its inverting twin (AND2 becomes NAND2, AO32 becomes
-AOI32). The twins among the kit's small cells (names with ``xp``), which synthesis does not use, are allowed
-for this, because each drives only the data pin beside it. A flop changes only where that saves cells. It
-does not change where one of its inverters drives an output port, because the port needs a buffer or an
-inverter of its own. The flops of the crossings keep their polarity: the credit FIFO, every synchronizer and
-the reset paths.
+inverter behind QN wherever a load needs the true value. The level's synthesized netlist holds 13,271 plain
+flops, by what the inverters behind their QN drive:
 
-``scripts/flop_polarity.py`` makes this change on the synthesized netlist, as the stage ``area-polarity``,
-and writes ``flops.tsv`` beside the netlist with every flop that it changed and the flops before and after by
-what the inverters behind their QN drive. On release 1.1's RTL without clock gates and without the rule for
-output ports it changed 1,885 flops and saved 1,891 cells. With both, most of the flops that it changed before
-drive an output port or lost their multiplexer to a gate, and it changes 772 flops and saves 783 cells. Flops
-whose QN is also read directly gain nothing, since one of the two polarities needs an inverter whatever the
-flop stores.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
 
-A flop that stores the complement keeps its name. Sign-off's equivalence check compares the final netlist
-with the netlist after this step, so both store the same polarity, and its RTL check compares the final
-netlist with the RTL. The equivalence proof of the synthesized netlist (``make area-equiv``) checks a copy in
-which every flop that ``flops.tsv`` lists takes an inverter before its data pin and one after QN. That copy
-stores the RTL's values, and the checker pairs registers of one polarity only, so it proves the copy and not
-the netlist itself: the step from one to the other moves an inversion through each listed flop and changes no
-net's value. Sign-off's gate-level simulation runs the testbench on the netlist itself, after the step and
-after layout. The scan chains pass through QN whatever a flop stores, so the scan shift simulation compares
-every chain as before.
+   * - QN drives
+     - Flops
+   * - No inverter
+     - 8,519
+   * - Inverters, and loads of its own (both polarities)
+     - 2,421
+   * - Inverters only, which drive logic
+     - 785
+   * - Inverters only, which drive data pins of flops (and some logic)
+     - 656
+   * - Inverters only, which drive output ports (and some logic)
+     - 889
+   * - Inverters only, which drive a clock-gate enable and logic
+     - 1
+
+Where every load behind the QN of a flop reads the true value, the flop could store the complement: its QN
+would give the true value and the inverters would go, with the inversion moved before its data pin, where it
+cancels against an inverter or turns the driving gate into its inverting twin. A step that did this on the
+synthesized netlist saved 1,891 cells on release 1.1's netlist, and 783 once the clock gates had taken the
+multiplexers and the inverters that drive output ports stayed as port cells. Sign-off's RTL check pairs each
+register of the final netlist with the RTL's by name, and reads a flop that stores the complement as a
+difference: on the layout of commit ddcd784 it found the next states of 5,217 of 13,203 registers and one
+output apart from the RTL, although its gate-level simulation of the testbench passed on both netlists. The
+equivalence checker proves such a flop only where every clock comes through buffers and gates, which the clock
+muxes rule out. The step is therefore not part of the flow, and every flop stores its register's value.
 
 Ports
 ~~~~~
@@ -914,8 +919,10 @@ routes. The layout tool's own extraction gave more capacitance and less resistan
 the first layout of this level sign-off read hold up to 10.4 ps worse at FF than the flow did, most at macro
 data pins and long leaf nets of the clock tree. The flow now extracts the routed layout as sign-off does, in
 OpenROAD from the DEF with the platform's rules and each cut layer at the platform's resistance
-(``flow/area/extract.tcl``). On sign-off's SPEF the flow's timer gave the same hold slack as sign-off's to
-within 0.1 ps. Hold is then repaired where the parasitics are sign-off's:
+(``flow/area/extract.tcl``), and then reads its constraints again, so that the port budgets take their
+reference registers on the extracted tree, as sign-off's do. On the same layout the flow's timer then gave
+every endpoint's hold slack within 0.75 ps of sign-off's in the functional mode and 0.4 ps at the pass-through
+inputs in shift mode. Hold is then repaired where the parasitics are sign-off's:
 
 * No repair after the clock tree.
 * On the global routes, only the ends that miss hold, so that detailed routing starts near closure.
@@ -936,14 +943,13 @@ Outline
 ~~~~~~~
 
 The outline is sized as before, for 52% of the standard cells after the scan swap and the macros, on whole
-steps of eight rows and eight sites, and so follows the netlist. The level's netlist after the polarity step
-holds 8,055.0 um2 of cells after the swap (release 1.1: 8,393.8 um2), which with the 13,639.9 um2 of macros
-asks for 41,721 um2 of core, 250.128 um wide at 1.5 to 1. That is too narrow for the macro row and its two
-edge columns. The row runs 218.578 um from the west column's 15.984 um, and the east column needs a tap row of
-14 um beside the 2 um halo, so the core needs 250.562 um, which is 250.992 um on the column step. The core is
-the larger of the two: 250.992 x 166.320 um, at 52.0% utilization, in a die of 255.312 x 170.640 um
-(43,566.4 um2). That is 0.864 um narrower than release 1.1's at the same height, and inside the band of 42,000
-to 44,380 um2 of the limits.
+steps of eight rows and eight sites, and so follows the netlist. The level's synthesized netlist holds 8,095.6
+um2 of cells after the swap (release 1.1: 8,393.8 um2), which with the 13,639.9 um2 of macros asks for 41,799
+um2 of core, 250.128 um wide at 1.5 to 1. That is too narrow for the macro row and its two edge columns. The row
+runs 218.578 um from the west column's 15.984 um, and the east column needs a tap row of 14 um beside the 2 um
+halo, so the core needs 250.562 um, which is 250.992 um on the column step. The core is the larger of the two:
+250.992 x 166.320 um, at 52.1% utilization, in a die of 255.312 x 170.640 um (43,566.4 um2). That is 0.864 um
+narrower than release 1.1's at the same height, and inside the band of 42,000 to 44,380 um2 of the limits.
 
 The macro row keeps its order, orientations and places from the west edge, from 18.144 to 236.722 um, the
 three channels keep their 20 um with their read registers, clock gates and hold buffers, and the west column

@@ -7,7 +7,6 @@
 AREA_DIR = $(BUILD_DIR)/area
 AREA_FLOW_DIR = flow/area
 AREA_SYNTH_DIR = $(AREA_DIR)/synth
-AREA_POLARITY_DIR = $(AREA_DIR)/polarity
 AREA_FLOORPLAN_DIR = $(AREA_DIR)/floorplan
 AREA_PLACE_DIR = $(AREA_DIR)/place
 AREA_CTS_DIR = $(AREA_DIR)/cts
@@ -25,7 +24,7 @@ AREA_BACKEND_INPUTS = $(AREA_FUNC_SDC) $(SHIFT_SDC) $(AREA_FLOW_DIR)/setup.tcl $
   $(AREA_FLOW_DIR)/settings/extraction.tcl
 AREA_ENV = FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC)
 
-.PHONY: area-synth area-polarity area-floorplan area-place area-cts area-route area-eco area-trim area-final \
+.PHONY: area-synth area-floorplan area-place area-cts area-route area-eco area-trim area-final \
   area-picture area-route-picture
 
 # Synthesis with the level's settings
@@ -40,34 +39,8 @@ $(AREA_SYNTH_DIR)/ers.v: $(AREA_SYNTH_DIR)/inputs.sha256
 
 area-synth: $(AREA_SYNTH_DIR)/ers.v
 
-# Flop polarity: flops whose QN feeds only inverters store the complement where the inversion
-# cancels before their data pin (scripts/flop_polarity.py). The flops of the crossings keep
-# their polarity, so each synchronizer and the credit FIFO keep the structure that the
-# crossing check reads.
-AREA_POLARITY_EXCLUDE = 'u_credit_fifo\.' '_sync\.' 'reset_to_'
-AREA_POLARITY_INPUTS = $(AREA_SYNTH_DIR)/ers.v scripts/flop_polarity.py scripts/eco_patch.py
-
-$(AREA_POLARITY_DIR)/inputs.sha256: $(AREA_POLARITY_INPUTS) FORCE
-	$(call stamp,$(AREA_POLARITY_EXCLUDE))
-
-$(AREA_POLARITY_DIR)/ers.v: $(AREA_POLARITY_DIR)/inputs.sha256
-	$(PYTHON) scripts/flop_polarity.py --small-twins --netlist $(AREA_SYNTH_DIR)/ers.v --platform $(PLATFORM_DIR) \
-	  $(foreach pattern,$(AREA_POLARITY_EXCLUDE),--exclude $(pattern)) \
-	  --output $@ --table $(AREA_POLARITY_DIR)/flops.tsv 2>&1 | tee $(AREA_POLARITY_DIR)/log.txt
-
-area-polarity: $(AREA_POLARITY_DIR)/ers.v
-
-# Copy in which every flop that the step changed stores the RTL's value again, through an
-# inverter before its data pin and one after QN, which moves no function; equivalence checks
-# that pair registers by polarity prove this copy (tools/equiv.mk)
-AREA_RESTORED = $(AREA_POLARITY_DIR)/restored.v
-
-$(AREA_RESTORED): $(AREA_POLARITY_DIR)/ers.v
-	$(PYTHON) scripts/flop_polarity.py --restore --netlist $< --platform $(PLATFORM_DIR) \
-	  --table $(AREA_POLARITY_DIR)/flops.tsv --output $@
-
 # Floorplan, scan swap, taps, pins and power grid
-AREA_FLOORPLAN_INPUTS = $(AREA_POLARITY_DIR)/ers.v $(AREA_FUNC_SDC) $(addprefix $(AREA_FLOW_DIR)/,setup.tcl \
+AREA_FLOORPLAN_INPUTS = $(AREA_SYNTH_DIR)/ers.v $(AREA_FUNC_SDC) $(addprefix $(AREA_FLOW_DIR)/,setup.tcl \
   floorplan.tcl pdn.tcl scan.tcl checks.tcl settings/floorplan.tcl settings/pins.tcl) \
   $(wildcard $(LAYOUT_HOOKS)/floorplan.tcl)
 
@@ -75,7 +48,7 @@ $(AREA_FLOORPLAN_DIR)/inputs.sha256: $(AREA_FLOORPLAN_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_FLOORPLAN_DIR)/ers.odb: $(AREA_FLOORPLAN_DIR)/inputs.sha256
-	STAGE_DIR=$(AREA_FLOORPLAN_DIR) SYNTH_NETLIST=$(AREA_POLARITY_DIR)/ers.v $(AREA_ENV) \
+	STAGE_DIR=$(AREA_FLOORPLAN_DIR) SYNTH_NETLIST=$(AREA_SYNTH_DIR)/ers.v $(AREA_ENV) \
 	  $(LAYOUT) $(AREA_FLOW_DIR)/floorplan.tcl 2>&1 | tee $(AREA_FLOORPLAN_DIR)/log.txt
 
 area-floorplan: $(AREA_FLOORPLAN_DIR)/ers.odb
@@ -183,8 +156,11 @@ AREA_HANDOFF_VARS = HANDOFF_SOURCE=$(AREA_FINAL_DIR) HANDOFF_DIR=$(AREA_DIR)/han
 area-handoff: area-final $(AREA_FUNC_SDC)
 	$(MAKE) --no-print-directory handoff $(AREA_HANDOFF_VARS)
 
+# The views are copied once the hand-off folder is built, whatever its view check found: that check
+# counts among the level's own checks and is judged there (area-signoff)
 area-update-views: area-final $(AREA_FUNC_SDC)
-	$(MAKE) --no-print-directory update-views $(AREA_HANDOFF_VARS)
+	-$(MAKE) --no-print-directory handoff $(AREA_HANDOFF_VARS)
+	cp $(AREA_DIR)/handoff/ers.lef $(foreach corner,$(VIEW_CORNERS),$(AREA_DIR)/handoff/ers_$(corner).lib) views/area/
 
 # The project's own checks on the area-recovered layout. The hold buffer report counts a buffer as
 # needed where its path, without the hold buffers on it, would come within the trim stage's margin

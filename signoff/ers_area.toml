@@ -30,10 +30,9 @@ model = ["sim/macros/fakeram7_256x32.sv", "sim/macros/ers_fakeram_model.sv"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.sv", "sim/macros/ers_fakeram_model.sv"]
 
-# Built files. The synthesized netlist is the one after the flop polarity step, which the
-# final netlist keeps.
+# Built files
 [files]
-synth = "build/area/polarity/ers.v"
+synth = "build/area/synth/ers.v"
 def = "build/area/final/ers.def"
 gds = "build/area/final/ers.gds"
 
@@ -44,8 +43,8 @@ start = "build/eco1/final/ers.def"
 keep = ["ports", "pin_order"]
 reason = "release 1.2 implements release 1.1's function anew from synthesis on a smaller outline, so the cells, wires and pin positions change while the ports and the edge and order of the pins stay"
 
-# Targets of the area recovery, set before the layout was run. Release 1.1 placed 60,688 cells;
-# high-effort synthesis took 834 off its netlist, the flop polarity step 1,891 of its QN
+# Targets of the area recovery, set before the first layout was run. Release 1.1 placed 60,688
+# cells; high-effort synthesis took 834 off its netlist, a flop polarity step 1,891 of its QN
 # inverters, and outputs without buffers about 900 more. The hold buffers that no scene needed
 # were 2,410 of release 1.1's 4,180.
 [[goal]]

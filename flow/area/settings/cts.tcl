@@ -17,7 +17,11 @@ set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # channels, and its subtree came out 70 ps late after legalization.
 set gate_span_max 60
 set gate_tile 40
-set gate_tile_min 24
+
+# A tile needs this many of a gate's registers for a copy of its own. The gates that synthesis adds
+# mostly drive 8 to 23 registers, and with 24 one of them left a register 380 ps into clk_core's
+# tree after legalization, against 318 ps with 4.
+set gate_tile_min 4
 
 # LVT clock gates, freed for the tree builder's copies
 set clock_gate_cells {ICG*_ASAP7_75t_L}
