@@ -185,6 +185,7 @@ area-signoff: area-final
 	$(MAKE) --no-print-directory area-handoff || status=1; \
 	signoff run signoff/ers_area.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(AREA_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(AREA_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory area-hold-correlation || status=1; \
 	exit $$status
 
 # Placed design against the floorplan and scan targets
@@ -192,3 +193,14 @@ area-signoff: area-final
 
 area-check-floorplan: $(AREA_PLACE_DIR)/ers.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(AREA_PLACE_DIR)/ers.def --floorplan-def $(AREA_FLOORPLAN_DIR)/ers.def
+
+# Hold slack of every endpoint near a miss, the flow's against sign-off's, held to the trim stage's
+# margin; it reads the timing of the level's whole sign-off run
+.PHONY: area-hold-correlation
+
+area-hold-correlation: area-final
+	@mkdir -p $(AREA_DIR)/checks
+	FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC) ROUTED_DB=$(AREA_FINAL_DIR)/ers.odb SPEF=$(AREA_FINAL_DIR)/ers_SS.spef \
+	  ENDPOINT_TABLE=$(AREA_DIR)/checks/hold_endpoints.tsv SLACK_LIMIT=20 \
+	  $(LAYOUT) scripts/hold_endpoints.tcl > $(AREA_DIR)/checks/hold_endpoints.log 2>&1
+	$(PYTHON) scripts/hold_correlation.py --flow $(AREA_DIR)/checks/hold_endpoints.tsv --signoff $(AREA_SIGNOFF_DIR) --margin 1

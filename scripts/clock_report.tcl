@@ -3,13 +3,14 @@
 read_db $::env(ROUTED_DB)
 source $::env(FLOW_DIR)/setup.tcl
 
-# Constraints of the mode with the tree built, and the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+# Extracted wires, then the constraints of the mode with the tree built, so that the port
+# budgets take their reference registers on the extracted tree, as sign-off's do
 set corners $::env(CORNERS)
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_$corner)
 }
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
 
 # Late clock arrival at a register clock pin, from the expanded clock path of the setup path
 # that the register launches, or nothing where it launches none

@@ -3,13 +3,14 @@
 read_db $::env(ROUTED_DB)
 source $::env(FLOW_DIR)/setup.tcl
 
-# Constraints of the mode with the tree built, and the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+# Extracted wires, then the constraints of the mode with the tree built, so that the port
+# budgets take their reference registers on the extracted tree, as sign-off's do
 set corners $::env(CORNERS)
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_$corner)
 }
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
 
 set table [open $::env(HOLD_TABLE) w]
 puts $table "# cells area, buffer name master area, path mode corner name slack_ps pad_ps own_ps start start_clock start_master end end_clock end_master"

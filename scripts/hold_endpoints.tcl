@@ -4,11 +4,14 @@ read_db $::env(ROUTED_DB)
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
-# Read the wires ahead of the constraints, so that the port budgets take their reference
-# registers on the extracted tree, as sign-off does. The extraction has one RC corner, and a file
-# read for no corner in particular serves the shift scenes too.
-read_spef $::env(SPEF)
+# Read the wires for every scene, the shift scenes among them, then the constraints again, so that
+# the port budgets take their reference registers on the extracted tree, as sign-off does. The
+# extraction has one RC corner.
 load_modes
+read_spef $::env(SPEF)
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
 
 # Write each endpoint under the limit with its slack, in ps
 set table [open $::env(ENDPOINT_TABLE) w]

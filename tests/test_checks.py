@@ -538,3 +538,26 @@ def test_compare_models_missing_model(tmp_path):
                          "--corner", "FF")
     assert status == 1
     assert "cannot run: missing timing model" in output
+
+
+# The flow's hold slack against sign-off's: within the margin it passes, beyond it and with an
+# endpoint that sign-off does not list it fails
+def test_hold_correlation(tmp_path):
+    scenes = {"SS": ("func", "SS"), "TT": ("func", "TT"), "FF": ("func", "FF"),
+              "shift_SS": ("shift", "SS"), "shift_TT": ("shift", "TT"), "shift_FF": ("shift", "FF")}
+    flow = tmp_path / "flow.tsv"
+    flow.write_text("".join(f"{scene}\tu_a/D\t5.000\n" for scene in scenes) + "end\n")
+    for mode, corner in scenes.values():
+        folder = tmp_path / "signoff" / "timing" / mode / corner
+        folder.mkdir(parents=True)
+        slack = 0.0035 if (mode, corner) == ("func", "FF") else 0.0045
+        (folder / "sta.tsv").write_text(f"slack\tmin\thold\t0\t{slack}\tu_a/D\tu_b/QN\n")
+    status, output = run("hold_correlation.py", "--flow", flow, "--signoff", tmp_path / "signoff", "--margin", "1")
+    assert status == 1
+    assert "worse in FF" in output
+    status, output = run("hold_correlation.py", "--flow", flow, "--signoff", tmp_path / "signoff", "--margin", "2")
+    assert status == 0
+    flow.write_text("FF\tu_c/D\t5.000\nend\n")
+    status, output = run("hold_correlation.py", "--flow", flow, "--signoff", tmp_path / "signoff", "--margin", "2")
+    assert status == 1
+    assert "cannot run" in output
