@@ -15,6 +15,22 @@ ers,setup_slack_ns,0.044453
 ers,synth_cells,49198
 ers,timed_endpoints,71869
 ers,wire_length_um,749372
+ers_area,bench_credit_grant_ns,9.89
+ers_area,bench_egress_beats_per_kcycle,1000
+ers_area,bench_ingress_beats_per_kcycle,1000
+ers_area,cell_area_um2,8889.06
+ers_area,core_area_um2,41745
+ers_area,die_area_um2,43566.4
+ers_area,excepted_endpoints,152
+ers_area,exceptions,29
+ers_area,hold_slack_ns,0.001714
+ers_area,max_delays_ns,3.6667
+ers_area,period_ns,0.8889
+ers_area,power_mw,95.0948
+ers_area,setup_slack_ns,0.014907
+ers_area,synth_cells,45106
+ers_area,timed_endpoints,73064
+ers_area,wire_length_um,706257
 ers_eco1,bench_credit_grant_ns,9.89
 ers_eco1,bench_egress_beats_per_kcycle,1000
 ers_eco1,bench_ingress_beats_per_kcycle,1000
