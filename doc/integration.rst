@@ -10,8 +10,8 @@ builds, which holds the layout, both netlists, the parasitics, the abstract, a t
 the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
 *Tunja-ERS interface*, and this guide does not repeat it.
 
-The block has two releases. Each has a hand-off folder with the same files and its own abstract, timing models
-and hand-off guide committed in the repository.
+The block has three releases. Each has a hand-off folder with the same files and its own abstract, timing
+models and hand-off guide committed in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +33,17 @@ and hand-off guide committed in the repository.
      - ``build/eco1/handoff``
      - ``views/eco1/``
      - ``views/eco1/README.rst``
+   * - 1.2
+     - Release 1.1's function laid out anew from synthesis with fewer cells (level ``ers_area``), built by
+       ``make area-handoff``
+     - ``build/area/handoff``
+     - ``views/area/``
+     - ``views/area/README.rst``
 
 The first line of each view names the generator and the layout that it was written from. Integrate the views
 and constraints of the release you take from its own folder. Release 1.1 has the pins of release 1.0, and
-`Release 1.1`_ gives what it changes in the timing.
+`Release 1.1`_ gives what it changes in the timing. Release 1.2 keeps release 1.1's ports and the edge, layer
+and order of every pin on a die 0.864 um narrower, and `Release 1.2`_ gives what that changes.
 
 The figures in this guide come from the layout of commit babc331, built from a clean checkout by ``make
 signoff``. They are read from its routed database and reports, its hand-off folder and its sign-off. The clock
@@ -833,6 +840,74 @@ Pass-through output     +0.49         ``pt_out_data[395]``, clock to output, SS
 AXI4-Lite               +1.13         ``cfg_araddr[2]``, setup, SS
 Scan outputs            -3.83         ``scan_out[6]``, clock to output, SS
 ======================= ============= ========================================
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function, RTL and constraints, laid out anew from synthesis as the level
+``ers_area`` with 52,763 placed cells where release 1.1 has 60,688 (*Tunja-ERS plan*, section Area-recovered
+implementation). Its figures come from its own layout, built and signed off by the release run of commit
+4b9f9c8 (``runs/area.rst``).
+
+Pins and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 255.312 by 170.640 um, 0.864 um narrower than release 1.1's, and the core 250.992 by 166.320 um. The
+ports are release 1.1's, and every pin keeps its edge, its layer and its place in the order along its edge.
+Sign-off's frozen check of ``ers_area`` against release 1.1's final layout holds the ports and the pin order,
+and it passed 2 of 2 items. The west and east edges keep their length, so every pin there keeps its height:
+the pass-through inputs stand where they stood, and the east edge with the pass-through outputs and the
+AXI4-Lite slave lies 0.864 um further west. On the north and south edges each pin stands at the same share of
+the edge's length, up to 0.864 um further west: the clock pins by 0.48 um, the ``cr_`` pins by up to 0.53 um
+and the ``rx_`` pins by up to 0.45 um. The macro row keeps its places from the west edge, and the M8 and M9
+supply straps keep their pitch and their offsets from the core's origin.
+
+The functional constraints are release 1.1's, ``constraints/ers_func.sdc`` with ``constraints/ers_eco1_func.sdc``
+after it, and the port budgets are unchanged.
+
+Outputs
+~~~~~~~
+
+Every output that switches has a buffer or an inverter of its own, as in release 1.1. Release 1.2 drives an
+output with the inverter behind its register's QN where that inverter drives nothing else, and release 1.1 put
+a buffer after that inverter. The limits of load in the timing models differ accordingly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Largest load in the model (SS)
+     - Outputs of release 1.2
+     - Outputs of release 1.1
+   * - 23.04 fF
+     - 3
+     - 74
+   * - 46.08 fF
+     - 533
+     - 0
+   * - 92.16 fF
+     - 369
+     - 832
+   * - 184.32 fF
+     - 3
+     - 2
+
+The constraints load every output with 10 fF, within every limit of both releases.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make compare-models MODELS_OLD=views/eco1 MODELS_NEW=views/area`` compares the models of releases 1.1 and 1.2.
+Both have the same 1,818 ports and 10,739 tables, and nearly every table has new indices, since the layout is
+new. The largest changes lie at the tables' outer indices. At SS the setup and hold constraints of the inputs
+move by up to +142 and -163 ps over their tables, and the clock-to-output of the outputs by up to +586 ps at
+the largest load and slew of ``pt_out_data[272]``. Time the block from the models of the release that you
+integrate rather than from these differences.
+
+The view check of release 1.2 (``build/area/handoff/check.txt``) fails 4 of its 84 items. The model reads setup
+more pessimistically than the flat timing at ``cfg_arvalid``, by 16.52 ps at SS, 9.49 ps at TT and 5.06 ps at
+FF, and at ``rx_valid`` by 9.10 ps at SS, against a tolerance of 5 ps. Both ports keep over 100 ps of setup
+slack. Every other arc of every interface lies within the tolerance.
 
 Open items
 ----------

@@ -719,7 +719,7 @@ and stays under 25% of the cells.
 The table above is the estimate that the plan started from. The routed design is larger: the RTL of commit
 ff6de5e gave 48,886 cells after synthesis and 61,116 placed cells after routing (``runs/signoff_first.rst``).
 Of the placed cells, 9,920 are single inverters (INVx1), most of them beside flops whose scan cell has only
-an inverted output, and 4,814 are hold buffers. The planned size is therefore about 61,000 placed cells at six classes. No logic is
+an inverted output, and 4,814 are hold buffers. The planned size is therefore about 61,000 placed cells at six classes, and release 1.2 (`Area-recovered implementation`_) places the same function in 52,763. No logic is
 added to reach a figure and none is cut to meet one. The ``cells`` setting of the limits, 100,000, is a ceiling
 well above this size, because synthesis settings alone move the count by half.
 

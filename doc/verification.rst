@@ -13,7 +13,9 @@ Release 1.1 changes the testbench only through ``eco/tb.patch``, as it changes t
 ``eco/rtl.patch``. ``make eco1-sources`` applies both to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``,
 and the sign-off of the level ``ers_eco1`` (``signoff/ers_eco1.toml`` with ``eco/design.json``) runs that copy.
 ``tb/`` keeps the testbench of release 1.0. This plan describes the patched testbench, and states briefly where
-the release 1.0 testbench differs.
+the release 1.0 testbench differs. Release 1.2 (level ``ers_area``) has release 1.1's RTL and testbench, so its
+sign-off runs the same copy on its own netlists, and the figures of coverage, mutants and the bench are release
+1.1's.
 
 Running the testbench
 ---------------------

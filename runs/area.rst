@@ -90,10 +90,116 @@ in the flow with sign-off's. On this layout sign-off read hold up to 9.7 ps wors
 inputs and up to 17.9 ps worse in shift mode at FF. The flow had read its constraints before the extracted
 wires, so the port budgets took their reference registers on the tree's estimate; read after them, the
 difference at those inputs fell to 0.35 ps. The flow now reads the constraints again after every extraction.
-Sign-off's worst hold slack on this layout was +0.6 ps (``hold_slack_ns``), at a pass-through input in shift
-mode at FF.
+Sign-off's worst hold slack on this layout was +0.61 ps (``hold_slack_ns``).
 
 The hand-off's view check failed 4 of its 84 items: the timing model read setup up to 18.85 ps worse than the
 flat timing at ``cfg_arvalid`` at SS (9.89 at TT, 5.50 at FF) and 6.34 ps worse at ``rx_valid`` at SS, against
 a tolerance of 5 ps. Both ports have over 100 ps of setup slack, and the model is the more pessimistic side.
 The cause was not traced further.
+
+Without the polarity step
+-------------------------
+
+The layout of commit dd3ade7 left every flop storing its register's value. Without the step one of the gates
+that synthesis added kept a single branch across the die, and after legalization its latest register stood 380
+ps into the clk_core tree (skew 143 ps on the tree's estimate). A tile now needs 4 of a gate's registers for a
+copy of the gate where release 1.1 asked for 24, which made 43 copies of wide gates instead of 24 and took the
+latest register to 318 ps. The hold repair after the trim stage put back the 8 buffers whose removal had left
+a scene 0.8 ps short of its margin.
+
+A whole sign-off of that layout, ``signoff run signoff/ers_area.toml -j 8 --record`` on commit d4162aa, which
+carries its views, gave SIGNOFF PASS with 30 checks passed and wrote the level's row of ``runs/signoff.csv``.
+The project's own checks then failed in the clock report and the hold buffer report, whose timing sessions
+read the constraints before the extracted wires: the layout tool's own end check found 8 ends 2.4 ps short of
+hold there, where sign-off found +1.7 ps. Both now read the wires first, as sign-off does, and passed:
+
+.. code-block:: text
+
+   pass  clk_core SS skew: 63.8 ps over 11674 sinks (limit 80)
+   pass  clk_core SS insertion: 300.8 ps at the latest sink (limit 350)
+   pass  core-cfg SS: 56.5 ps over 12162 clk_core and clk_cfg register clock pins (limit 80)
+   pass  scan_clk SS insertion: 324.0 ps at the latest sink (limit 350)
+   pass  hold buffers needed in no scene: 85 of 1655 buffers, 5.1% (at most 10%)
+   pass  SLVT share: 3107 of 52763 cells, 5.9% (limit 25%)
+
+The hold correlation (``make area-hold-correlation``) on that layout and sign-off run:
+
+.. code-block:: text
+
+   scene      endpoints    mean  largest  worst endpoint (flow - sign-off, ps)
+   SS                 2    0.00     0.01  u_cfg.g_class[3].rate[3]$_DFFE_PP_/SI
+   TT               421   -0.02     0.80  u_passthrough.west_data[141]$_SDFF_PP0_/D
+   FF              5708   -0.03     0.92  u_credit.u_credit_state.g_128x64.u_ram/addr_in[6]
+   shift_SS          15    0.31     0.97  u_cfg.cfg_bvalid$_DFF_P_/D
+   shift_TT         464   -0.33     0.11  u_egress.out_data[68]$_DFFE_PP_/SI
+   shift_FF        5823   -0.03     0.92  u_credit.u_credit_state.g_128x64.u_ram/addr_in[6]
+   hold correlation: PASS, sign-off reads hold at most 1 ps worse than the flow in every scene
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - First layout
+     - Release 1.2
+   * - Placed cells
+     - 60,688
+     - 54,652
+     - 52,763
+   * - Hold buffers
+     - 4,180
+     - 2,285
+     - 1,655
+   * - Hold buffers needed in no scene
+     - 2,410
+     - not measured
+     - 85
+   * - Clock tree buffers and inverters
+     - 340
+     - 448
+     - 340
+   * - Port buffers
+     - 1,560
+     - 638
+     - 596
+   * - Inverters on a scan flop's QN
+     - 6,679
+     - 4,850
+     - 4,908
+   * - Remaining logic
+     - 47,929
+     - 46,431
+     - 45,264
+   * - Standard-cell area (um2)
+     - 9,476.9
+     - 9,104.2
+     - 8,889.1
+   * - Die area (um2)
+     - 43,713.9
+     - 43,566.4
+     - 43,566.4
+   * - Power, workload at TT (mW)
+     - 100.1
+     - not measured
+     - 95.1
+   * - Setup, func SS / TT / FF (ps)
+     - +26.8, +167.7, +210.1
+     - flow +34.9, +169.1, +222.0
+     - +14.9, +186.3, +234.3
+   * - Hold, func SS / TT / FF (ps)
+     - +24.1, +12.5, +3.4
+     - -2.1 at FF
+     - +12.9, +10.0, +2.3
+   * - Hold, shift SS / TT / FF (ps)
+     - +19.6, +13.4, +4.4
+     - -2.1 at FF
+     - +10.8, +3.6, +1.7
+
+Release 1.1's column comes from its closing run (``runs/eco1.rst``), the first layout's from its stage reports
+and the timing run above, and release 1.2's from the release run below, which rebuilt the layout of d4162aa.
+The hold buffers of release 1.2 by cause, in all scenes: pass-through bus 891, other ports 524, scan 207,
+macro pins 22, other 11.

@@ -1,33 +1,37 @@
-run,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc_count,area_um2
-synth_first,synthesis,-221.4,-217272.6,,,,20931.4
-place_first,global placement,-156.8,-122858.1,,0.095,,22791
-place_5990521,global placement,-200.1,-148717.7,,,,22736
-place_rtl_0,global placement,-181.6,-88318.5,,0.095,,22459
-place_rtl_1,global placement,-59.5,-1515.5,,0.098,,22361
-place_rtl_2,global placement,-105.4,-15259.7,,0.095,,22416
-place_rtl_3,global placement,-138.1,-15768.9,,0.099,,22534
-place_rtl_4,global placement,-66.1,-14317.7,,0.095,,22501
-place_rtl_5,global placement,-26.8,-3366.0,,0.098,,22458
-place_rtl_6_claim,global placement,-151.5,-9054.8,,0.096,,
-place_rtl_6_tails,global placement,-110.3,-59049.9,,,,
-place_rtl_6,global placement,-13.6,-16.6,,0.098,,22614
-signoff_first,signoff (ff6de5e),34.2,0.0,6.6,,1,23059.6
-cts_first,clock tree and repair,12.8,0.0,8.0,,,23188
-route_first,detailed route,15.6,0.0,7.8,0,9,23416
-eco_first,routed ECO and fill,15.2,0.0,9.5,,9,23555
-signoff_layout_1,signoff,37.7,0.0,6.6,,1,
-signoff_layout_2,signoff,26.9,0.0,2.5,,1,
-signoff_layout_3,signoff,38.0,0.0,5.9,,1,23572
-signoff_layout_4,signoff,37.3,0.0,-0.9,,1,23405
-signoff_final,signoff (b9fdf41),27.2,0.0,9.2,,1,23036.0
-signoff_layout_5,signoff,18.3,0.0,8.6,,1,23555
-route_739dac5,signoff (partial),16.8,0.0,8.0,,0,23190
-final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233
-signoff_babc331,signoff (clean checkout),44.5,0.0,4.0,,0,23267
-signoff_63db886,signoff (clean checkout),44.5,0.0,4.0,,0,23267
-release_480b5b1,signoff --release (clean checkout),44.5,0.0,4.0,,0,23267
-eco1_layout_439217c,functional ECO (flow extraction),15.1,0.0,10.5,,0,23276
-signoff_ers_439217c,signoff release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267
-signoff_eco1_439217c,signoff release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276
-release_ers_1149196,signoff --release release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267
-release_eco1_1149196,signoff --release release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276
+run,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc_count,area_um2,placed_cells,hold_buffers,clock_tree_cells,port_buffers,qn_inverters,remaining_logic,die_area_um2,power_mw,setup_func_ps,hold_func_ps,hold_shift_ps,hold_by_cause
+synth_first,synthesis,-221.4,-217272.6,,,,20931.4,,,,,,,,,,,,
+place_first,global placement,-156.8,-122858.1,,0.095,,22791,,,,,,,,,,,,
+place_5990521,global placement,-200.1,-148717.7,,,,22736,,,,,,,,,,,,
+place_rtl_0,global placement,-181.6,-88318.5,,0.095,,22459,,,,,,,,,,,,
+place_rtl_1,global placement,-59.5,-1515.5,,0.098,,22361,,,,,,,,,,,,
+place_rtl_2,global placement,-105.4,-15259.7,,0.095,,22416,,,,,,,,,,,,
+place_rtl_3,global placement,-138.1,-15768.9,,0.099,,22534,,,,,,,,,,,,
+place_rtl_4,global placement,-66.1,-14317.7,,0.095,,22501,,,,,,,,,,,,
+place_rtl_5,global placement,-26.8,-3366.0,,0.098,,22458,,,,,,,,,,,,
+place_rtl_6_claim,global placement,-151.5,-9054.8,,0.096,,,,,,,,,,,,,,
+place_rtl_6_tails,global placement,-110.3,-59049.9,,,,,,,,,,,,,,,,
+place_rtl_6,global placement,-13.6,-16.6,,0.098,,22614,,,,,,,,,,,,
+signoff_first,signoff (ff6de5e),34.2,0.0,6.6,,1,23059.6,,,,,,,,,,,,
+cts_first,clock tree and repair,12.8,0.0,8.0,,,23188,,,,,,,,,,,,
+route_first,detailed route,15.6,0.0,7.8,0,9,23416,,,,,,,,,,,,
+eco_first,routed ECO and fill,15.2,0.0,9.5,,9,23555,,,,,,,,,,,,
+signoff_layout_1,signoff,37.7,0.0,6.6,,1,,,,,,,,,,,,,
+signoff_layout_2,signoff,26.9,0.0,2.5,,1,,,,,,,,,,,,,
+signoff_layout_3,signoff,38.0,0.0,5.9,,1,23572,,,,,,,,,,,,
+signoff_layout_4,signoff,37.3,0.0,-0.9,,1,23405,,,,,,,,,,,,
+signoff_final,signoff (b9fdf41),27.2,0.0,9.2,,1,23036.0,,,,,,,,,,,,
+signoff_layout_5,signoff,18.3,0.0,8.6,,1,23555,,,,,,,,,,,,
+route_739dac5,signoff (partial),16.8,0.0,8.0,,0,23190,,,,,,,,,,,,
+final_3662014,final (router extraction),19.4,0.0,10.6,,0,23233,,,,,,,,,,,,
+signoff_babc331,signoff (clean checkout),44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+signoff_63db886,signoff (clean checkout),44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+release_480b5b1,signoff --release (clean checkout),44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+eco1_layout_439217c,functional ECO (flow extraction),15.1,0.0,10.5,,0,23276,,,,,,,,,,,,
+signoff_ers_439217c,signoff release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+signoff_eco1_439217c,signoff release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276,,,,,,,,,,,,
+release_ers_1149196,signoff --release release 1.0 rebuilt (clean checkout),44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+release_eco1_1149196,signoff --release release 1.1 (clean checkout),26.8,0.0,3.4,,0,23276,,,,,,,,,,,,
+area_release11,release 1.1 figures for comparison (closing run of 439217c),26.8,0.0,3.4,,0,23276,60688,4180,340,1560,6679,47929,43713.9,100.1,26.8/167.7/210.1,24.1/12.5/3.4,19.6/13.4/4.4,"pass-through 807; other ports 408; scan 2198; macro pins 213; core-to-cfg 13; other 541 (report on release 1.0 layout, whose hold buffers the ECO kept)"
+area_first,final of ers_area first layout (flow timing) and signoff --only timing,34.9,0.0,-2.1,,,,54652,2285,448,638,4850,46431,43566.4,,34.9/169.1/222.0 (flow),-2.1 at FF (signoff),-2.1 at FF (signoff),
+area_ddcd784,"signoff ers_area (layout of ddcd784, clock gates, polarity step)",12.7,0.0,0.6,,0,,52663,2149,388,550,4263,45313,43566.4,95.5,12.7 at SS,0.6 worst,,41 needed in no scene
+area_d4162aa,signoff ers_area --record (layout of d4162aa),14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,pass-through 891; other ports 524; scan 207; macro pins 22; other 11; 85 needed in no scene
