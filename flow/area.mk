@@ -200,7 +200,7 @@ area-check-floorplan: $(AREA_PLACE_DIR)/ers.odb
 
 area-hold-correlation: area-final
 	@mkdir -p $(AREA_DIR)/checks
-	FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC) ROUTED_DB=$(AREA_FINAL_DIR)/ers.odb SPEF=$(AREA_FINAL_DIR)/ers_SS.spef \
-	  ENDPOINT_TABLE=$(AREA_DIR)/checks/hold_endpoints.tsv SLACK_LIMIT=20 \
-	  $(LAYOUT) scripts/hold_endpoints.tcl > $(AREA_DIR)/checks/hold_endpoints.log 2>&1
-	$(PYTHON) scripts/hold_correlation.py --flow $(AREA_DIR)/checks/hold_endpoints.tsv --signoff $(AREA_SIGNOFF_DIR) --margin 1
+	FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC) $(PYTHON) scripts/hold_correlation.py \
+	  --database $(AREA_FINAL_DIR)/ers.odb --spef $(AREA_FINAL_DIR)/ers_SS.spef --layout-command "$(LAYOUT)" \
+	  $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config signoff/ers_area.toml --work $(AREA_DIR)/checks \
+	  --signoff $(AREA_SIGNOFF_DIR) --margin 1

@@ -561,3 +561,7 @@ def test_hold_correlation(tmp_path):
     status, output = run("hold_correlation.py", "--flow", flow, "--signoff", tmp_path / "signoff", "--margin", "2")
     assert status == 1
     assert "cannot run" in output
+    status, output = run("hold_correlation.py", "--database", tmp_path / "none.odb", "--spef", tmp_path / "none.spef",
+                         "--layout-command", "false", "--signoff", tmp_path / "signoff", "--margin", "2")
+    assert status == 1
+    assert "the ends of a timing session are not named" in output
