@@ -505,9 +505,10 @@ the channels worked. The plan was corrected before the closing layout.
        and the trim stage did not say that it extracts again after each round.
      - Medium
      - The flow's extraction runs sign-off's extraction steps in OpenROAD, and the trim stage extracts again
-       after every round; the plan says so. The difference between the flow's hold slack and sign-off's is
-       measured per endpoint and scene on the closing layout.
-     - ``runs/area.rst``
+       after every round, and it reads the constraints again after each extraction, so that the port budgets
+       follow the extracted tree. ``make area-hold-correlation`` measures the difference at every endpoint
+       under 20 ps: on release 1.2's layout sign-off read none more than 0.97 ps worse than the flow.
+     - ``make area-hold-correlation``; ``runs/area.rst``
    * - A5
      - The trim stage could take out a port's own cell once hold repair had made an input buffer a delay
        cell, and sign-off would then find a port that meets logic.

@@ -920,9 +920,8 @@ the first layout of this level sign-off read hold up to 10.4 ps worse at FF than
 data pins and long leaf nets of the clock tree. The flow now extracts the routed layout as sign-off does, in
 OpenROAD from the DEF with the platform's rules and each cut layer at the platform's resistance
 (``flow/area/extract.tcl``), and then reads its constraints again, so that the port budgets take their
-reference registers on the extracted tree, as sign-off's do. On the same layout the flow's timer then gave
-every endpoint's hold slack within 0.75 ps of sign-off's in the functional mode and 0.4 ps at the pass-through
-inputs in shift mode. Hold is then repaired where the parasitics are sign-off's:
+reference registers on the extracted tree, as sign-off's do. Hold is then repaired where the parasitics are
+sign-off's:
 
 * No repair after the clock tree.
 * On the global routes, only the ends that miss hold, so that detailed routing starts near closure.
@@ -933,11 +932,12 @@ inputs in shift mode. Hold is then repaired where the parasitics are sign-off's:
   any scene that then misses its margin. Cells on a port net, the delay cells of the scan inputs and the
   input buffers that hold repair made delay cells among them, are the ports' own cells and stay.
 
-The difference between the flow's hold slack and sign-off's on the same layout is measured for every endpoint
-and scene, and recorded with the run, to show that the margin of 1 ps holds.
-The specification's 8 ps hold uncertainty stays in the constraints. The hold buffer report counts a buffer as
-needed in a scene when its path, without the hold buffers on it, would come within that scene's margin of a
-miss.
+``make area-hold-correlation`` compares the flow's hold slack with sign-off's at every endpoint under 20 ps in
+every scene, and fails where sign-off reads it more than the margin worse. On release 1.2's layout sign-off
+read no endpoint more than 0.97 ps worse. The specification's 8 ps hold uncertainty stays in the constraints.
+The hold buffer report counts a buffer as needed in a scene when its path, without the hold buffers on it,
+would come within that scene's margin of a miss. Release 1.2's layout holds 1,655 hold buffers, 85 of them
+needed in no scene.
 
 Outline
 ~~~~~~~
@@ -960,6 +960,6 @@ The pins keep their edges and layers, and their order along each edge is release
 ``flow/area/settings/pins.tcl`` is written from release 1.1's final DEF by ``scripts/pin_order.py``. The
 floorplan places each pin at its share of the edge's length on the nearest track of its layer past the pin
 before it, and stops if any edge comes out of order. The west and east edges keep their length, so their 528
-and 634 pins stand where they stood. The north and south edges hold 343 and 313 pins against about 5,300 M5
-tracks and 4,000 M7 tracks each. The power grid keeps its strap pitch and offsets from the core's origin, so
+and 634 pins keep their heights, on an east edge 0.864 um further west. The north and south edges hold 343 and
+313 pins against about 5,300 M5 tracks and 4,000 M7 tracks each. The power grid keeps its strap pitch and offsets from the core's origin, so
 the straps over the macros stand where they stood, and sign-off checks the static IR drop on the smaller die.

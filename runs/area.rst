@@ -200,6 +200,31 @@ Before and after
      - +10.8, +3.6, +1.7
 
 Release 1.1's column comes from its closing run (``runs/eco1.rst``), the first layout's from its stage reports
-and the timing run above, and release 1.2's from the release run below, which rebuilt the layout of d4162aa.
+and the timing run above, and release 1.2's from the release run below, which rebuilt the layout of d4162aa
+byte for byte.
 The hold buffers of release 1.2 by cause, in all scenes: pass-through bus 891, other ports 524, scan 207,
 macro pins 22, other 11.
+
+Release run
+-----------
+
+``make THREADS=8 SIGNOFF_FLAGS=--release signoff`` ran on a clean checkout of commit 4b9f9c8 placed beside the
+locked copy, and took 63 minutes with the three levels signed off side by side. It
+rebuilt every layout byte for byte: release 1.0's DEF has SHA-256 fc81c551…, release 1.1's 29be4764…, as in
+their release runs, and release 1.2's d36a4b53…, as the layout of d4162aa.
+
+.. code-block:: text
+
+   SIGNOFF PASS ers: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ers_eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS ers_area: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       18 of 18 items passed, 0 s       (at each level)
+   PASS  frozen       2 of 2 items passed, 206 s       (ers_area: ports, pin order)
+   PASS  goals        8 of 8 items passed, 0 s         (ers_area: placed_cells 52,763, at most 54,000)
+
+The project's own checks passed on all three layouts. The view checks of releases 1.0 and 1.1 passed 84 of 84
+items, and release 1.2's failed 4 of 84, as listed in ``signoff/pending``. ``make signoff`` itself ended in a
+failure at its last step, the hold correlation of release 1.2, because its make rule counted the timing
+session's stop on the design's unread inputs as a failure, which the other checks accept by name. Commit
+efb737e runs that session under the same named ends, and the correlation then passed on this build, with the
+figures of the layout of d4162aa above.
