@@ -912,7 +912,7 @@ slack. Every other arc of every interface lies within the tolerance.
 Open items
 ----------
 
-``signoff/pending`` lists what sign-off has not yet passed. It holds one row:
+``signoff/pending`` lists what sign-off and the project's own checks have not yet passed:
 
 .. list-table::
    :header-rows: 1
@@ -922,8 +922,22 @@ Open items
      - Figure
      - For integration
    * - Placed cells
-     - 60,599 in this layout, against the specification's 50,000 or so
+     - 60,599 in release 1.0, 60,688 in release 1.1 and 52,763 in release 1.2, against the specification's
+       50,000 or so
      - None. The die is held to the specification's area band.
+   * - View check of release 1.2
+     - The timing model reads setup up to 16.52 ps more pessimistically than the flat timing at
+       ``cfg_arvalid`` and 9.10 ps at ``rx_valid``, against a tolerance of 5 ps
+     - The model is the safe side at both ports, which keep over 100 ps of setup slack.
+   * - Drop-return bound
+     - ``test=credits +seed=18`` fails the bench's drop-return check on the RTL of releases 1.1 and 1.2
+     - The interface counts the bound from the SOP transfer, which the release queue can hold back.
+   * - Simulator paths
+     - Seven runs of the testbench take different paths in the two simulators, and all pass in both
+     - None.
+   * - Early check of release 1.1
+     - CI's early check on release 1.1's synthesized netlist finds no path for the scan-out bound
+     - None. The whole sign-off on the layout matches it.
 
 The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, with a gap of 1.2 um between its
 two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the
