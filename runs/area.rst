@@ -228,3 +228,10 @@ failure at its last step, the hold correlation of release 1.2, because its make 
 session's stop on the design's unread inputs as a failure, which the other checks accept by name. Commit
 efb737e runs that session under the same named ends, and the correlation then passed on this build, with the
 figures of the layout of d4162aa above.
+
+A second release run on a clean checkout of efb737e, whose build inputs are those of 4b9f9c8, took 53 minutes.
+It rebuilt the three layouts byte for byte again and gave SIGNOFF PASS at ``ers`` (30 passed) and ``ers_area``
+(31 passed), the hold correlation passing in ``make signoff`` this time. Its sign-off of ``ers_eco1`` was
+stopped by the kernel for want of memory, with three sign-off runs side by side on 48 GB, so ``make signoff``
+now runs two levels at a time (``SIGNOFF_JOBS``). The ``ers_eco1`` sign-off was then run again alone on that
+build (``signoff run signoff/ers_eco1.toml -j 8 --release``).
