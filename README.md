@@ -41,12 +41,11 @@ changes are patches in `eco/` that make applies to a copy, on release 1.0's rout
 The figures below come from the release run, `make THREADS=8 SIGNOFF_FLAGS=--release signoff` on a clean
 checkout of commit 4b9f9c8 placed beside the locked copy (record `runs/area.rst`), unless a row names another
 run. It rebuilt all three levels, releases 1.0 and 1.1 with the DEFs of their release runs, and gave **SIGNOFF
-PASS** under the release bars at `ers` (30 passed), `ers_eco1` (31 passed) and `ers_area` (31 passed),
-with the record check among them, and rebuilt releases 1.0 and 1.1 with the DEFs of their release runs. Every
-project check of `make signoff` passed on the three layouts but two: the view check of release 1.2's
-hand-off, which is listed in `signoff/pending`, and the hold correlation of release 1.2, whose make rule
-refused the timing session's named stop on the design's unread inputs; commit efb737e fixed the rule, and the
-correlation then passed on that build (`runs/area.rst`). The columns of releases 1.1 and 1.0 give the figures
+PASS** under the release bars at `ers` (30 passed), `ers_eco1` (31 passed) and `ers_area` (31 passed), with
+the record check among them. Every project check of `make signoff` passed on the three layouts but two. The
+view check of release 1.2's hand-off fails as listed in `signoff/pending`. The hold correlation of release 1.2
+failed because its make rule refused the timing session's named stop on the design's unread inputs, and after
+commit efb737e fixed the rule it passed on that build (`runs/area.rst`). The columns of releases 1.1 and 1.0 give the figures
 of release 1.1's closing run (`runs/eco1.rst`).
 
 | Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
