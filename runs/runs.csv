@@ -35,3 +35,6 @@ area_release11,release 1.1 figures for comparison (closing run of 439217c),26.8,
 area_first,final of ers_area first layout (flow timing) and signoff --only timing,34.9,0.0,-2.1,,,,54652,2285,448,638,4850,46431,43566.4,,34.9/169.1/222.0 (flow),-2.1 at FF (signoff),-2.1 at FF (signoff),
 area_ddcd784,"signoff ers_area (layout of ddcd784, clock gates, polarity step)",12.7,0.0,0.6,,0,,52663,2149,388,550,4263,45313,43566.4,95.5,12.7 at SS,0.6 worst,,41 needed in no scene
 area_d4162aa,signoff ers_area --record (layout of d4162aa),14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,pass-through 891; other ports 524; scan 207; macro pins 22; other 11; 85 needed in no scene
+release_ers_4b9f9c8,"signoff --release release 1.0 rebuilt (clean checkout, three levels side by side)",44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
+release_eco1_4b9f9c8,signoff --release release 1.1 rebuilt (clean checkout),26.8,0.0,3.4,,0,23276,,,,,,,,,,,,
+release_area_4b9f9c8,signoff --release release 1.2 (clean checkout),14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,pass-through 891; other ports 524; scan 207; macro pins 22; other 11; 85 needed in no scene
