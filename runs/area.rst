@@ -234,4 +234,5 @@ It rebuilt the three layouts byte for byte again and gave SIGNOFF PASS at ``ers`
 (31 passed), the hold correlation passing in ``make signoff`` this time. Its sign-off of ``ers_eco1`` was
 stopped by the kernel for want of memory, with three sign-off runs side by side on 48 GB, so ``make signoff``
 now runs two levels at a time (``SIGNOFF_JOBS``). The ``ers_eco1`` sign-off was then run again alone on that
-build (``signoff run signoff/ers_eco1.toml -j 8 --release``).
+build (``signoff run signoff/ers_eco1.toml -j 8 --release``, 35 minutes) and gave SIGNOFF PASS with 31 checks
+passed, the record among them.
