@@ -1,4 +1,4 @@
-# ers level, its functional ECO ers_eco1 and the area-recovered level ers_area
+# ers level, its functional ECOs ers_eco1 and ers_eco2, and the area-recovered level ers_area
 
 .DEFAULT_GOAL := place
 
@@ -8,4 +8,5 @@ include flow/handoff.mk
 include scripts/checks.mk
 include flow/eco1.mk
 include flow/area.mk
+include flow/eco2.mk
 include project.mk
