@@ -123,27 +123,19 @@
  
    // Drain walk
    input  logic claim_busy,
-@@ -156,15 +157,20 @@
-   end
- 
-   // Tell the resequencer from registers whether a batch still fits
-+  // rx_ready admits a beat that starts a packet only with sop_space, judged two cycles before that SOP reaches the
-+  // head of the input buffer, since two more entries may arrive meanwhile. An expiry is decided only with
-+  // sop_space too, so an SOP in the cycle after the decision still finds the room of batch_space_two.
-   // The room is judged a cycle ahead and so leaves one entry for the batch that may arrive meanwhile, which keeps
-   // the check off the paths from the resequencer's batch registers to the SOP and expiry starts.
-   always_ff @(posedge clk) begin
-     if (reset) begin
-       batch_space <= 1'b0;
-       batch_space_two <= 1'b0;
-+      sop_space <= 1'b0;
-     end else begin
-       batch_space <= ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 1)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 1));
-       batch_space_two <= ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 2)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 2));
-+      sop_space <= ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 3)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 3));
+@@ -168,6 +169,12 @@
      end
    end
  
++  // Judge the room for the next SOP from the counts of this cycle
++  // rx_ready admits a beat that starts a packet only with sop_space, which leaves one entry for the batch that may
++  // arrive before that SOP reaches the head of the input buffer. An expiry is decided only with sop_space too, so
++  // an SOP in the cycle after the decision still finds the room of batch_space_two.
++  assign sop_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 2)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 2));
++
+   // Queue release batches, with tail lists apart since few batches carry one
+   always_ff @(posedge clk) begin
+     if (batch_valid) begin
 --- a/rtl/ers_resequencer.sv
 +++ b/rtl/ers_resequencer.sv
 @@ -11,6 +11,7 @@
