@@ -64,3 +64,35 @@ $(ECO2_PATCH): $(ECO2_LAYOUT_DIR)/patch.sha256
 	  2>&1 | tee $(ECO2_LAYOUT_DIR)/patch_log.txt
 
 eco2-patch: $(ECO2_PATCH)
+
+# ECO stage on release 1.2's final database, routed and unfilled, with the ECO stage of release 1.1
+ECO2_BACKEND_INPUTS = $(ECO2_FUNC_SDC) $(SHIFT_SDC) $(ECO2_FLOW_DIR)/setup.tcl $(ECO2_FLOW_DIR)/backend.tcl \
+  $(ECO2_FLOW_DIR)/settings/extraction.tcl
+ECO2_LAYOUT_INPUTS = $(AREA_FINAL_DIR)/ers.odb $(ECO2_PATCH) $(ECO2_BACKEND_INPUTS) flow/eco1.tcl \
+  $(addprefix $(ECO2_FLOW_DIR)/,scan.tcl settings/cts.tcl settings/route.tcl settings/place.tcl settings/eco1.tcl) \
+  $(wildcard $(LAYOUT_HOOKS)/eco1.tcl)
+
+$(ECO2_LAYOUT_DIR)/inputs.sha256: $(ECO2_LAYOUT_INPUTS) FORCE
+	$(call stamp)
+
+$(ECO2_LAYOUT_DIR)/ers.odb: $(ECO2_LAYOUT_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO2_LAYOUT_DIR) START_DB=$(AREA_FINAL_DIR)/ers.odb ECO_PATCH=$(ECO2_PATCH) $(ECO2_ENV) \
+	  $(LAYOUT) flow/eco1.tcl 2>&1 | tee $(ECO2_LAYOUT_DIR)/log.txt
+
+eco2-layout: $(ECO2_LAYOUT_DIR)/ers.odb
+
+# Fill, database, DEF, netlists, SPEF per corner and GDS, with release 1.2's final stage
+ECO2_FINAL_INPUTS = $(ECO2_LAYOUT_DIR)/ers.odb $(ECO2_BACKEND_INPUTS) $(ECO2_FLOW_DIR)/finish.tcl \
+  $(ECO2_FLOW_DIR)/settings/finish.tcl $(ECO2_FLOW_DIR)/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
+
+$(ECO2_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_INPUTS) FORCE
+	$(call stamp)
+
+$(ECO2_FINAL_DIR)/ers.odb $(ECO2_FINAL_DIR)/ers.def $(ECO2_FINAL_DIR)/ers.gds $(ECO2_FINAL_DIR)/ers.v \
+  $(ECO2_FINAL_DIR)/ers_physical.v &: $(ECO2_FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO2_FINAL_DIR) ECO_DB=$(ECO2_LAYOUT_DIR)/ers.odb $(ECO2_ENV) \
+	  $(LAYOUT) $(ECO2_FLOW_DIR)/finish.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log.txt
+	STAGE_DIR=$(ECO2_FINAL_DIR) FINAL_DB=$(ECO2_FINAL_DIR)/ers.odb $(ECO2_ENV) \
+	  $(LAYOUT) $(ECO2_FLOW_DIR)/abstract.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log_abstract.txt
+
+eco2-final: $(ECO2_FINAL_DIR)/ers.def $(ECO2_FINAL_DIR)/ers.gds $(ECO2_FINAL_DIR)/ers_physical.v
