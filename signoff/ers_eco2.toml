@@ -43,6 +43,29 @@ start = "build/area/final/ers.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 is a functional ECO on release 1.2's routed database: only the patched cones of the input buffer's ready and the release queue's room, the registers that the patch adds or removes and the dead gates of the replaced cones may change"
 
+# ECO targets, from the patch's size (make eco2-patch) before the layout stage runs. The patch
+# holds 235 gates and 1 register, rewires 20 endpoints and reads 172 nets of the database.
+# Added: the patch's 236 cells and a tenth more for repair buffers.
+[[goal]]
+figure = "cells_added"
+max = 260
+
+# Removed: the replaced cones are taken to hold no more gates than the patched ones.
+[[goal]]
+figure = "cells_removed"
+max = 260
+
+# Moved: every start cell is locked while the new cells are placed and the timing repaired.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Rerouted: the 432 nets that the patch creates, reads or rewires, and half as many again for
+# neighbours that the router takes up and routes anew.
+[[goal]]
+figure = "nets_rerouted"
+max = 650
+
 # Scan, stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
