@@ -451,7 +451,8 @@ take a beat, and it is 0 only in these cases:
 * a gap expiry is about to read the resequencer state memory (two cycles per expiry, see `Gap timeout`_)
 * a lossless packet does not fit in the free units (see `Admission`_)
 * a unit must wait one cycle for a write slot because one bank is full
-* the release queue has no room for the releases that the next SOP may cause (see `Release queue`_)
+* the next beat would start a packet and the release queue has no room for the releases that it may cause
+  (see `Release queue`_)
 
 Behind the pins is an input buffer of two beats. The block acts on a beat in the cycle after its transfer, and
 when a packet's SOP has to wait, the buffer takes at most one more beat before ``rx_ready`` falls. A lossless
@@ -464,7 +465,7 @@ Throughput
 
 The block accepts one beat and sends one beat in every clk_core cycle, for every packet length and any mix of
 lengths, when ``rx_valid`` and ``tx_ready`` are held at 1, every class has a non-negative token bucket, no gap
-expires, no lossless packet waits, neither bank is full and the release queue has room. Packets dropped at
+expires, no lossless packet waits, neither bank is full and the release queue has room for the next SOP. Packets dropped at
 admission are accepted at the same rate. A packet is stored before it is sent, so its first beat leaves ``tx_``
 only after its EOP beat has been accepted on ``rx_``. The latency from ``rx_`` to ``tx_`` is otherwise not
 specified.
@@ -537,17 +538,22 @@ Release queue
 
 Released packets wait in a release queue of 20 entries until they are appended to their class queue. The
 releases of one EOP or of one expiry take one entry, however many packets they set free. An entry that frees
-held packets also takes one of 8 places that keep the held packets' tail units. The room is judged from the
-count of the cycle before, so that an entry already on its way still fits:
+held packets also takes one of 8 places that keep the held packets' tail units. The room is counted at the end
+of a cycle, with the entry written in that cycle and without the one read out:
 
-* an SOP is taken from the input buffer only when at most 18 entries and 6 tail places were in use
-* an expiry is decided only when at most 17 entries and 5 tail places were in use, and while a decided expiry
-  waits for its read, an SOP needs the same room
+* ``rx_ready`` is 1 for a beat that would start a packet (the last beat accepted ended a packet, or none has
+  been accepted since the core reset) only when at most 17 entries and 5 tail places were in use in the cycle
+  before. The beats of an open packet are accepted whatever the room.
+* an SOP is taken from the input buffer only when at most 18 entries and 6 tail places were in use in the cycle
+  before
+* an expiry is decided only when at most 17 entries and 5 tail places are in use in its own cycle, and while a
+  decided expiry waits for its read, an SOP needs at most 17 entries and 5 tail places in the cycle before
 
-An SOP that finds too little room waits in the input buffer, and ``rx_ready`` is 0 from the cycle after the
-buffer fills until the queue has room again. An expiry that finds too little room is decided later. The queue
-therefore never holds more than 20 entries. It empties at the rate of the link memory slots that ingress and the
-drain leave free, so it fills only when most packets of a long stream are held and released.
+At most one entry is written in a cycle, so an SOP that passes the pins finds its room when it reaches the head
+of the input buffer, also in the cycle after an expiry is decided, and never waits there for the release queue.
+An expiry that finds too little room is decided later. The queue therefore never holds more than 20 entries. It
+empties at the rate of the link memory slots that ingress and the drain leave free, so it fills only when most
+packets of a long stream are held and released.
 
 Order at the tx port
 ~~~~~~~~~~~~~~~~~~~~
@@ -1121,7 +1127,14 @@ wrote.
 Timing bounds
 -------------
 
-These are the numbers that the testbench asserts. Each is given here only.
+These are the numbers that the testbench and the RTL's assertions check. Each is given here only.
+
+A packet *starts* at the clk_core edge at which its SOP is transferred. An SOP that waits in the input buffer
+behind a lossless packet that waits for room (see `Valid and ready`_) starts instead at the first clk_core edge
+after its transfer at which ``rx_ready`` is 1, because a two-beat input buffer cannot refuse it earlier and it
+cannot be acted on before that packet is admitted. An SOP is taken from the input buffer in the cycle after its
+start, or one cycle later where the unit before it waits for a write slot. The admission decision and the
+occupancy update complete in the cycle after the take, so the next SOP sees both.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1153,13 @@ These are the numbers that the testbench asserts. Each is given here only.
    * - Initial grants at the pins
      - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, and the first within that time of
        the end of the resync window
-   * - Drop return, from the SOP transfer of the dropped packet to the credit FIFO
+   * - Drop return, from the start of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins
      - At most 6 clk_fab cycles
    * - Grant at the pins, checked from ``tx_``
      - At most 8 clk_core cycles plus 6 clk_fab cycles after the transfer of the unit's last beat on ``tx_``
-   * - Admission decision and occupancy update, from the SOP transfer
+   * - Admission decision and occupancy update, from the take of the SOP from the input buffer
      - Within 2 clk_core cycles
    * - Throughput
      - 1 beat in and 1 beat out per clk_core cycle (1,000 beats per 1,000 cycles each way)
