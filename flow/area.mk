@@ -1,11 +1,10 @@
 # Area-recovered level ers_area: release 1.1's patched sources laid out anew from synthesis
 #
-# The stages are those of the ers level, with the scripts and settings of flow/area, which
-# links the released scripts that it uses unchanged and holds its own where it differs. The
-# released files keep their contents, so releases 1.0 and 1.1 still rebuild byte for byte.
+# The stages are those of the ers level, the same scripts of flow/ with the level's own settings
+# in flow/settings/area, which holds only what differs from the ers level's, and its own trim stage.
 
 AREA_DIR = $(BUILD_DIR)/area
-AREA_FLOW_DIR = flow/area
+AREA_SETTINGS_DIR = flow/settings/area
 AREA_SYNTH_DIR = $(AREA_DIR)/synth
 AREA_FLOORPLAN_DIR = $(AREA_DIR)/floorplan
 AREA_PLACE_DIR = $(AREA_DIR)/place
@@ -20,15 +19,16 @@ AREA_ROUTE_PICTURE ?= runs/ers_area_route.png
 # Release 1.1's function: its patched sources and its functional constraints
 AREA_RTL_FILES = $(ECO1_RTL_FILES)
 AREA_FUNC_SDC = $(ECO1_FUNC_SDC)
-AREA_BACKEND_INPUTS = $(AREA_FUNC_SDC) $(SHIFT_SDC) $(AREA_FLOW_DIR)/setup.tcl $(AREA_FLOW_DIR)/backend.tcl \
-  $(AREA_FLOW_DIR)/settings/extraction.tcl
-AREA_ENV = FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC)
+AREA_BACKEND_INPUTS = $(AREA_FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.tcl flow/extract.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),extraction)
+AREA_ENV = SETTINGS_DIR=$(AREA_SETTINGS_DIR) FUNC_SDC=$(AREA_FUNC_SDC)
 
 .PHONY: area-synth area-floorplan area-place area-cts area-route area-eco area-trim area-final \
   area-picture area-route-picture
 
 # Synthesis with the level's settings
-AREA_SYNTH_INPUTS = $(AREA_RTL_FILES) $(AREA_FUNC_SDC) tools/synth.tcl $(AREA_FLOW_DIR)/settings/synth.tcl
+AREA_SYNTH_INPUTS = $(AREA_RTL_FILES) $(AREA_FUNC_SDC) tools/synth.tcl flow/level.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),synth)
 
 $(AREA_SYNTH_DIR)/inputs.sha256: $(AREA_SYNTH_INPUTS) FORCE
 	$(call stamp,$(AREA_RTL_FILES))
@@ -40,8 +40,8 @@ $(AREA_SYNTH_DIR)/ers.v: $(AREA_SYNTH_DIR)/inputs.sha256
 area-synth: $(AREA_SYNTH_DIR)/ers.v
 
 # Floorplan, scan swap, taps, pins and power grid
-AREA_FLOORPLAN_INPUTS = $(AREA_SYNTH_DIR)/ers.v $(AREA_FUNC_SDC) $(addprefix $(AREA_FLOW_DIR)/,setup.tcl \
-  floorplan.tcl pdn.tcl scan.tcl checks.tcl settings/floorplan.tcl settings/pins.tcl) \
+AREA_FLOORPLAN_INPUTS = $(AREA_SYNTH_DIR)/ers.v $(AREA_FUNC_SDC) $(SETUP_FILES) flow/floorplan.tcl flow/pdn.tcl \
+  flow/scan.tcl flow/checks.tcl $(call level_settings,$(AREA_SETTINGS_DIR),floorplan pins) \
   $(wildcard $(LAYOUT_HOOKS)/floorplan.tcl)
 
 $(AREA_FLOORPLAN_DIR)/inputs.sha256: $(AREA_FLOORPLAN_INPUTS) FORCE
@@ -49,20 +49,20 @@ $(AREA_FLOORPLAN_DIR)/inputs.sha256: $(AREA_FLOORPLAN_INPUTS) FORCE
 
 $(AREA_FLOORPLAN_DIR)/ers.odb: $(AREA_FLOORPLAN_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_FLOORPLAN_DIR) SYNTH_NETLIST=$(AREA_SYNTH_DIR)/ers.v $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/floorplan.tcl 2>&1 | tee $(AREA_FLOORPLAN_DIR)/log.txt
+	  $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(AREA_FLOORPLAN_DIR)/log.txt
 
 area-floorplan: $(AREA_FLOORPLAN_DIR)/ers.odb
 
 # Global placement and scan chains
-AREA_PLACE_INPUTS = $(AREA_FLOORPLAN_DIR)/ers.odb $(AREA_FUNC_SDC) $(addprefix $(AREA_FLOW_DIR)/,setup.tcl \
-  place.tcl scan.tcl checks.tcl settings/place.tcl) $(wildcard $(LAYOUT_HOOKS)/place.tcl)
+AREA_PLACE_INPUTS = $(AREA_FLOORPLAN_DIR)/ers.odb $(AREA_FUNC_SDC) $(SETUP_FILES) flow/place.tcl flow/scan.tcl \
+  flow/checks.tcl $(call level_settings,$(AREA_SETTINGS_DIR),place) $(wildcard $(LAYOUT_HOOKS)/place.tcl)
 
 $(AREA_PLACE_DIR)/inputs.sha256: $(AREA_PLACE_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_PLACE_DIR)/ers.odb: $(AREA_PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_PLACE_DIR) FLOORPLAN_DB=$(AREA_FLOORPLAN_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/place.tcl 2>&1 | tee $(AREA_PLACE_DIR)/log.txt
+	  $(LAYOUT) flow/place.tcl 2>&1 | tee $(AREA_PLACE_DIR)/log.txt
 
 $(AREA_PICTURE): $(AREA_PLACE_DIR)/ers.odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -73,60 +73,60 @@ area-picture: $(AREA_PICTURE)
 area-place: $(AREA_PLACE_DIR)/ers.odb $(AREA_PICTURE)
 
 # Clock trees, setup repair (hold waits for the routes)
-AREA_CTS_INPUTS = $(AREA_PLACE_DIR)/ers.odb $(AREA_BACKEND_INPUTS) $(AREA_FLOW_DIR)/cts.tcl \
-  $(AREA_FLOW_DIR)/settings/cts.tcl $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
+AREA_CTS_INPUTS = $(AREA_PLACE_DIR)/ers.odb $(AREA_BACKEND_INPUTS) flow/cts.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),cts) $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
 
 $(AREA_CTS_DIR)/inputs.sha256: $(AREA_CTS_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_CTS_DIR)/ers.odb: $(AREA_CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_CTS_DIR) PLACE_DB=$(AREA_PLACE_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/cts.tcl 2>&1 | tee $(AREA_CTS_DIR)/log.txt
+	  $(LAYOUT) flow/cts.tcl 2>&1 | tee $(AREA_CTS_DIR)/log.txt
 
 area-cts: $(AREA_CTS_DIR)/ers.odb
 
 # Global and detailed routing, with setup and hold repaired on the global routes
-AREA_ROUTE_INPUTS = $(AREA_CTS_DIR)/ers.odb $(AREA_BACKEND_INPUTS) $(AREA_FLOW_DIR)/route.tcl \
-  $(AREA_FLOW_DIR)/settings/cts.tcl $(AREA_FLOW_DIR)/settings/route.tcl $(wildcard $(LAYOUT_HOOKS)/route.tcl)
+AREA_ROUTE_INPUTS = $(AREA_CTS_DIR)/ers.odb $(AREA_BACKEND_INPUTS) flow/route.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),cts route) $(wildcard $(LAYOUT_HOOKS)/route.tcl)
 
 $(AREA_ROUTE_DIR)/inputs.sha256: $(AREA_ROUTE_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_ROUTE_DIR)/ers.odb: $(AREA_ROUTE_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_ROUTE_DIR) CTS_DB=$(AREA_CTS_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/route.tcl 2>&1 | tee $(AREA_ROUTE_DIR)/log.txt
+	  $(LAYOUT) flow/route.tcl 2>&1 | tee $(AREA_ROUTE_DIR)/log.txt
 
 area-route: $(AREA_ROUTE_DIR)/ers.odb
 
 # Repair on the extracted routes, whose parasitics are the nearest to sign-off's
-AREA_ECO_INPUTS = $(AREA_ROUTE_DIR)/ers.odb $(AREA_BACKEND_INPUTS) $(AREA_FLOW_DIR)/eco.tcl \
-  $(addprefix $(AREA_FLOW_DIR)/settings/,cts.tcl route.tcl eco.tcl) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+AREA_ECO_INPUTS = $(AREA_ROUTE_DIR)/ers.odb $(AREA_BACKEND_INPUTS) flow/eco.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),cts route eco) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
 
 $(AREA_ECO_DIR)/inputs.sha256: $(AREA_ECO_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_ECO_DIR)/ers.odb: $(AREA_ECO_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_ECO_DIR) ROUTE_DB=$(AREA_ROUTE_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/eco.tcl 2>&1 | tee $(AREA_ECO_DIR)/log.txt
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(AREA_ECO_DIR)/log.txt
 
 area-eco: $(AREA_ECO_DIR)/ers.odb
 
 # Hold buffers that no scene needs come out, and every scene is timed again
-AREA_TRIM_INPUTS = $(AREA_ECO_DIR)/ers.odb $(AREA_BACKEND_INPUTS) $(AREA_FLOW_DIR)/trim.tcl \
-  $(addprefix $(AREA_FLOW_DIR)/settings/,cts.tcl route.tcl eco.tcl trim.tcl) $(wildcard $(LAYOUT_HOOKS)/trim.tcl)
+AREA_TRIM_INPUTS = $(AREA_ECO_DIR)/ers.odb $(AREA_BACKEND_INPUTS) flow/trim.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),cts route eco trim) $(wildcard $(LAYOUT_HOOKS)/trim.tcl)
 
 $(AREA_TRIM_DIR)/inputs.sha256: $(AREA_TRIM_INPUTS) FORCE
 	$(call stamp)
 
 $(AREA_TRIM_DIR)/ers.odb: $(AREA_TRIM_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_TRIM_DIR) ECO_DB=$(AREA_ECO_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/trim.tcl 2>&1 | tee $(AREA_TRIM_DIR)/log.txt
+	  $(LAYOUT) flow/trim.tcl 2>&1 | tee $(AREA_TRIM_DIR)/log.txt
 
 area-trim: $(AREA_TRIM_DIR)/ers.odb
 
 # Fill, database, DEF, netlists, SPEF per corner and GDS, with the released final stage
-AREA_FINAL_INPUTS = $(AREA_TRIM_DIR)/ers.odb $(AREA_BACKEND_INPUTS) $(AREA_FLOW_DIR)/finish.tcl \
-  $(AREA_FLOW_DIR)/settings/finish.tcl $(AREA_FLOW_DIR)/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
+AREA_FINAL_INPUTS = $(AREA_TRIM_DIR)/ers.odb $(AREA_BACKEND_INPUTS) flow/finish.tcl \
+  $(call level_settings,$(AREA_SETTINGS_DIR),finish) flow/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
 
 $(AREA_FINAL_DIR)/inputs.sha256: $(AREA_FINAL_INPUTS) FORCE
 	$(call stamp)
@@ -134,9 +134,9 @@ $(AREA_FINAL_DIR)/inputs.sha256: $(AREA_FINAL_INPUTS) FORCE
 $(AREA_FINAL_DIR)/ers.odb $(AREA_FINAL_DIR)/ers.def $(AREA_FINAL_DIR)/ers.gds $(AREA_FINAL_DIR)/ers.v \
   $(AREA_FINAL_DIR)/ers_physical.v &: $(AREA_FINAL_DIR)/inputs.sha256
 	STAGE_DIR=$(AREA_FINAL_DIR) ECO_DB=$(AREA_TRIM_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/finish.tcl 2>&1 | tee $(AREA_FINAL_DIR)/log.txt
+	  $(LAYOUT) flow/finish.tcl 2>&1 | tee $(AREA_FINAL_DIR)/log.txt
 	STAGE_DIR=$(AREA_FINAL_DIR) FINAL_DB=$(AREA_FINAL_DIR)/ers.odb $(AREA_ENV) \
-	  $(LAYOUT) $(AREA_FLOW_DIR)/abstract.tcl 2>&1 | tee $(AREA_FINAL_DIR)/log_abstract.txt
+	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(AREA_FINAL_DIR)/log_abstract.txt
 
 area-final: $(AREA_FINAL_DIR)/ers.def $(AREA_FINAL_DIR)/ers.gds $(AREA_FINAL_DIR)/ers_physical.v
 
@@ -200,7 +200,7 @@ area-check-floorplan: $(AREA_PLACE_DIR)/ers.odb
 
 area-hold-correlation: area-final
 	@mkdir -p $(AREA_DIR)/checks
-	FLOW_DIR=$(AREA_FLOW_DIR) FUNC_SDC=$(AREA_FUNC_SDC) $(PYTHON) scripts/hold_correlation.py \
+	SETTINGS_DIR=$(AREA_SETTINGS_DIR) FUNC_SDC=$(AREA_FUNC_SDC) $(PYTHON) scripts/hold_correlation.py \
 	  --database $(AREA_FINAL_DIR)/ers.odb --spef $(AREA_FINAL_DIR)/ers_SS.spef --layout-command "$(LAYOUT)" \
 	  $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config signoff/ers_area.toml --work $(AREA_DIR)/checks \
 	  --signoff $(AREA_SIGNOFF_DIR) --margin 1

@@ -14,10 +14,10 @@ export SHIFT_SDC
 
 .PHONY: cts route eco final gds views signoff route-picture
 
-BACKEND_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/backend.tcl
+BACKEND_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.tcl $(call level_settings,$(SETTINGS_DIR),extraction)
 
 # Clock trees, then repair of setup and hold
-CTS_INPUTS = $(PLACE_DIR)/ers.odb $(BACKEND_INPUTS) flow/cts.tcl flow/settings/cts.tcl \
+CTS_INPUTS = $(PLACE_DIR)/ers.odb $(BACKEND_INPUTS) flow/cts.tcl $(call level_settings,$(SETTINGS_DIR),cts) \
   $(wildcard $(LAYOUT_HOOKS)/cts.tcl)
 
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
@@ -30,7 +30,7 @@ $(CTS_DIR)/ers.odb: $(CTS_DIR)/inputs.sha256
 cts: $(CTS_DIR)/ers.odb
 
 # Global and detailed routing
-ROUTE_INPUTS = $(CTS_DIR)/ers.odb $(BACKEND_INPUTS) flow/route.tcl flow/settings/route.tcl \
+ROUTE_INPUTS = $(CTS_DIR)/ers.odb $(BACKEND_INPUTS) flow/route.tcl $(call level_settings,$(SETTINGS_DIR),cts route) \
   $(wildcard $(LAYOUT_HOOKS)/route.tcl)
 
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
@@ -43,7 +43,7 @@ $(ROUTE_DIR)/ers.odb: $(ROUTE_DIR)/inputs.sha256
 route: $(ROUTE_DIR)/ers.odb
 
 # Routed-database ECO for the last setup and hold misses
-ECO_INPUTS = $(ROUTE_DIR)/ers.odb $(BACKEND_INPUTS) flow/eco.tcl flow/settings/eco.tcl \
+ECO_INPUTS = $(ROUTE_DIR)/ers.odb $(BACKEND_INPUTS) flow/eco.tcl $(call level_settings,$(SETTINGS_DIR),cts route eco) \
   $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
@@ -56,7 +56,7 @@ $(ECO_DIR)/ers.odb: $(ECO_DIR)/inputs.sha256
 eco: $(ECO_DIR)/ers.odb
 
 # Fill, final database, DEF, netlist, SPEF per corner and GDS
-FINAL_INPUTS = $(ECO_DIR)/ers.odb $(BACKEND_INPUTS) flow/finish.tcl flow/settings/finish.tcl \
+FINAL_INPUTS = $(ECO_DIR)/ers.odb $(BACKEND_INPUTS) flow/finish.tcl $(call level_settings,$(SETTINGS_DIR),finish) \
   $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE

@@ -1,5 +1,7 @@
 # Procedures shared by the stages after placement
 
+source_settings extraction
+
 # Time both modes at every corner once the tree stands. func keeps the corners' own scenes
 # (SS, TT, FF) and shift gets scenes of its own (shift_SS and so on), so repair sees the scan
 # paths too. The tree itself is built under func alone, because shift would give scan_clk a
@@ -89,12 +91,44 @@ proc report_clock_spread {label} {
   }
 }
 
-# Extract the routed wires and time them. The extraction goes to the timer through a SPEF
-# file; ASAP7's rules carry one RC corner, which serves every scene.
+# Extract the routed wires and time them. ASAP7's rules carry one RC corner, which serves every
+# scene. The layout tool's own extraction goes to the timer through a SPEF file. Sign-off's runs in
+# OpenROAD on the layout's DEF, with the platform's rules and each cut layer at the platform's
+# resistance, which the technology LEF leaves out: on the layout tool's own, sign-off read hold
+# up to 10 ps worse at FF.
 proc extract_routes {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  if {$::route_extraction eq "signoff"} {
+    write_def $spef.def
+
+    # Drop the placement blockages, soft and partial at once, which OpenROAD's DEF reader refuses
+    set file [open $spef.def]
+    set text [read $file]
+    close $file
+    set file [open $spef.def w]
+    puts -nonewline $file [regsub {\nBLOCKAGES [0-9]+ ;.*?\nEND BLOCKAGES\n} $text "\n"]
+    close $file
+
+    set ::env(EXTRACT_DEF) $spef.def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(VIA_RESISTANCE) $::via_resistance
+    if {[catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl > $spef.log 2>@1} error]} {
+      error "extraction failed, see $spef.log: $error"
+    }
+    file delete $spef.def
+  } elseif {$::route_extraction eq "layout"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+  } else {
+    error "extraction: route_extraction is $::route_extraction, neither layout nor signoff"
+  }
   read_spef $spef
+
+  # Read the constraints again, where the settings ask for it
+  if {$::reread_constraints} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+  }
 }
 
 # Register clock pins of a clock, without clock gates and macros

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(PLACE_DB)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/cts.tcl
+source_settings cts
 source $flow_dir/backend.tcl
 read_sdc -mode func $::env(FUNC_SDC)
 
@@ -65,7 +65,57 @@ proc fix_cell {inst x y} {
 # so they get their buffers by hand. Each scan_in feeds the first scan input of its chain
 # with no logic between, so its buffer is a delay cell: sign-off read the hold of that hop
 # 9 ps worse than the router at FF, and missed it by 0.9 ps.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+if {$keep_port_drivers} {
+  buffer_ports -inputs -buffer_cell $port_buffer
+
+  # An output whose pin an inverter or a buffer drives alone has its port cell already; every other
+  # output gets a buffer
+  set output_buffers 0
+  foreach port [all_outputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in $unbuffered_ports} {
+      continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    set drivers [lsearch -all -inline -exact [lmap pin $pins {get_property $pin direction}] output]
+    if {[llength $pins] == 1 && [llength $drivers] == 1} {
+      set reference [get_property [get_cells -of_objects $pins] ref_name]
+      if {[string match INV* $reference] || [string match BUF* $reference]} {
+        continue
+      }
+    }
+    insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer
+    incr output_buffers
+  }
+  puts "cts: $output_buffers outputs got a buffer"
+} else {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+}
+
+# scan_mode reaches the clock muxes and the reset synchronizers across the die. Where the settings
+# name a buffer for it, that buffer drives it from among its loads, since repair leaves a net under
+# case analysis alone.
+if {$scan_mode_buffer ne ""} {
+  set mode_buffer [insert_buffer -net scan_mode -buffer_cell $scan_mode_buffer -buffer_name scan_mode_buffer \
+    -net_name scan_mode_loads]
+  set mode_buffer [$block findInst [get_full_name $mode_buffer]]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$mode_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  $mode_buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $mode_buffer setPlacementStatus PLACED
+  puts "cts: scan_mode drives $loads loads through [$mode_buffer getName]"
+}
+
+# Delay cells on the scan inputs and a buffer on scan_en
 unset_dont_use $scan_input_buffer
 foreach port [get_ports -quiet {scan_in* scan_en}] {
   set cell [expr {[string match scan_in* [get_full_name $port]] ? $scan_input_buffer : $port_buffer}]
@@ -482,10 +532,15 @@ set_dont_use $small_cells
 repair_timing -setup -setup_margin $setup_margin
 set_dont_use $repair_flavor_cells
 
-# Repair hold at every corner of both modes with the hold buffers freed
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_buffers
+# Repair hold at every corner of both modes with the hold buffers freed, where the settings
+# repair it at this stage at all
+if {$hold_margin ne "none"} {
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_buffers
+} else {
+  puts "cts: hold is left to the later stages"
+}
 
 # Legalize, with a buffer behind every input port again
 buffer_bare_inputs $port_buffer $unbuffered_ports

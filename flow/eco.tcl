@@ -4,9 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(ROUTE_DB)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/eco.tcl
+source_settings cts route eco
 source $flow_dir/backend.tcl
 load_modes
 

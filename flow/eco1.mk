@@ -12,7 +12,8 @@ ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE_DIR)/,$(RTL_FILES))
 # the new synchronizers. The scripts read one file, so the two are joined in the build folder.
 ECO1_SDC_FILES ?= $(FUNC_SDC) constraints/ers_eco1_func.sdc
 ECO1_FUNC_SDC = $(ECO1_DIR)/ers_func.sdc
-ECO1_BACKEND_INPUTS = $(ECO1_FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/backend.tcl
+ECO1_BACKEND_INPUTS = $(ECO1_FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.tcl \
+  $(call level_settings,$(SETTINGS_DIR),extraction)
 
 $(ECO1_FUNC_SDC): $(ECO1_SDC_FILES)
 	@mkdir -p $(@D)
@@ -43,7 +44,8 @@ $(ECO1_RTL_FILES): $(ECO1_SOURCE_DIR)/patched.txt ;
 eco1-sources: $(ECO1_SOURCE_DIR)/patched.txt
 
 # Synthesis of the patched RTL with the released script and settings
-ECO1_SYNTH_INPUTS = $(ECO1_RTL_FILES) $(ECO1_FUNC_SDC) tools/synth.tcl flow/settings/synth.tcl
+ECO1_SYNTH_INPUTS = $(ECO1_RTL_FILES) $(ECO1_FUNC_SDC) tools/synth.tcl flow/level.tcl \
+  $(call level_settings,$(SETTINGS_DIR),synth)
 
 $(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SYNTH_INPUTS) FORCE
 	$(call stamp,$(ECO1_RTL_FILES))
@@ -71,9 +73,8 @@ $(ECO1_PATCH): $(ECO1_LAYOUT_DIR)/patch.sha256
 eco1-patch: $(ECO1_PATCH)
 
 # ECO stage on release 1.0's final database, routed and unfilled
-ECO1_LAYOUT_INPUTS = $(FINAL_DIR)/ers.odb $(ECO1_PATCH) $(ECO1_BACKEND_INPUTS) flow/eco1.tcl flow/settings/eco1.tcl \
-  flow/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/place.tcl \
-  $(wildcard $(LAYOUT_HOOKS)/eco1.tcl)
+ECO1_LAYOUT_INPUTS = $(FINAL_DIR)/ers.odb $(ECO1_PATCH) $(ECO1_BACKEND_INPUTS) flow/eco1.tcl flow/scan.tcl \
+  $(call level_settings,$(SETTINGS_DIR),place cts route eco1) $(wildcard $(LAYOUT_HOOKS)/eco1.tcl)
 
 $(ECO1_LAYOUT_DIR)/inputs.sha256: $(ECO1_LAYOUT_INPUTS) FORCE
 	$(call stamp)
@@ -85,8 +86,8 @@ $(ECO1_LAYOUT_DIR)/ers.odb: $(ECO1_LAYOUT_DIR)/inputs.sha256
 eco1-layout: $(ECO1_LAYOUT_DIR)/ers.odb
 
 # Fill, database, DEF, netlists, SPEF per corner and GDS, with the released final stage
-ECO1_FINAL_INPUTS = $(ECO1_LAYOUT_DIR)/ers.odb $(ECO1_BACKEND_INPUTS) flow/finish.tcl flow/settings/finish.tcl \
-  flow/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
+ECO1_FINAL_INPUTS = $(ECO1_LAYOUT_DIR)/ers.odb $(ECO1_BACKEND_INPUTS) flow/finish.tcl \
+  $(call level_settings,$(SETTINGS_DIR),finish) flow/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
 
 $(ECO1_FINAL_DIR)/inputs.sha256: $(ECO1_FINAL_INPUTS) FORCE
 	$(call stamp)

@@ -13,10 +13,11 @@ if {$first_step == 1} {
 }
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/eco1.tcl
+
+# Settings of the level that SETTINGS_DIR names, with the ECO's own from ECO_SETTINGS (eco1.tcl of
+# release 1.1 unless it names another)
+set eco_settings [expr {[info exists ::env(ECO_SETTINGS)] ? $::env(ECO_SETTINGS) : "eco1"}]
+source_settings place cts route $eco_settings
 source $flow_dir/backend.tcl
 source $::env(ECO_PATCH)
 

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(ECO_DB)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/finish.tcl
+source_settings finish
 source $flow_dir/backend.tcl
 load_modes
 set block [ord::get_db_block]

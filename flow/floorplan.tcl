@@ -3,7 +3,7 @@
 set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/floorplan.tcl
+source_settings floorplan
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
 
@@ -49,6 +49,11 @@ set row_step [expr {8 * $row_height}]
 set column_step [expr {8 * $site_width}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $column_step]
+if {$core_width < $core_width_min} {
+  puts [format "floorplan: %.3f um of core width at the utilization, %.3f um for the macro row and its columns" \
+    $core_width $core_width_min]
+  set core_width $core_width_min
+}
 set core_height [snap [expr {$core_width / $core_aspect}] $row_step]
 puts [format "floorplan: cells %.1f um2 after the swap of %d flops, macros %.1f um2" $cell_area $flop_count $macro_area]
 puts [format "floorplan: core %.3f x %.3f um at %.1f%% utilization" $core_width $core_height \
@@ -160,6 +165,27 @@ foreach channel $channels {
 
 # Scan flops in place of the plain ones, then the constraints, which name some of them
 swap_scan_flops
+# Clock gates that synthesis added hold their test enable low: tie it to scan_en, as the
+# wrapper of the RTL's gates does, so that every register shifts in scan mode
+set scan_enable [$block findNet scan_en]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      error "floorplan: clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor tied low"
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    incr joined
+  }
+}
+puts "floorplan: $joined clock gates of synthesis take scan_en on their test enable"
 read_sdc $::env(FUNC_SDC)
 
 # Pass-through registers in the edge columns
@@ -190,39 +216,107 @@ foreach {side pattern} $edge_registers {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by edge
-foreach {edge patterns} $pin_edges {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# Pins
+if {$keep_pin_order} {
+  # Pins in release 1.1's order: each keeps its edge, its layer and its place in the order along
+  # the edge, at the same share of the edge's length, on the nearest track of its layer past the
+  # pin before it
+  source_settings pins
+  set tech [ord::get_db_tech]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  lassign $release_die release_width release_height
+  foreach {edge pins} $release_pins {
+    set vertical [expr {$edge in {top bottom}}]
+    set scale [expr {$vertical ? $die_width / $release_width : $die_height / $release_height}]
+    set last [dict create]
+    set previous -1
+    foreach pin $pins {
+      lassign $pin name layer place
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+      set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+      set least [expr {max($previous + 1, [dict exists $last $layer] ? [dict get $last $layer] + $pitch : 0)}]
+      set target [expr {max(round($place * $scale * $dbu), $least)}]
+      set best ""
+      foreach track $tracks {
+        if {$track >= $least && ($best eq "" || abs($track - $target) < abs($best - $target))} {
+          set best $track
+        }
+      }
+      if {$best eq ""} {
+        error "floorplan: no track of $layer left for $name on the $edge edge"
+      }
+      dict set last $layer $best
+      set previous $best
+      set along [expr {$best / double($dbu)}]
+      switch $edge {
+        left {set location [list 0 $along]}
+        right {set location [list $die_width $along]}
+        bottom {set location [list $along 0]}
+        top {set location [list $along $die_height]}
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     }
   }
-  set_io_pin_constraint -pin_names $names -region $edge:*
+
+  # Stop unless every edge holds its pins in release 1.1's order
+  foreach {edge pins} $release_pins {
+    set vertical [expr {$edge in {top bottom}}]
+    set found {}
+    foreach pin $pins {
+      set bterm [$block findBTerm [lindex $pin 0]]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      lappend found [list [lindex $pin 0] $centre]
+    }
+    set order [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
+    set expected [lmap pin $pins {lindex $pin 0}]
+    if {$order ne $expected} {
+      set index 0
+      while {[lindex $order $index] eq [lindex $expected $index]} {
+        incr index
+      }
+      error "floorplan: the pins of the $edge edge are out of release 1.1's order from [lindex $expected $index]\
+        ([lsort -integer -index 1 $found] at $index: [lrange [lsort -integer -index 1 $found] $index [expr {$index + 2}]])"
+    }
+  }
+  puts "floorplan: [llength [$block getBTerms]] ports, signal pins in release 1.1's order on every edge"
+} else {
+  # Pins by edge
+  foreach {edge patterns} $pin_edges {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:*
+  }
+
+  # Clock pins in the middle of the north edge
+  set middle [expr {$core_x0 + $core_width / 2}]
+  set_io_pin_constraint -pin_names $clock_pins \
+    -region [format "top:%.3f-%.3f" [expr {$middle - $clock_pin_span / 2}] [expr {$middle + $clock_pin_span / 2}]]
+
+  # Credit pins above the credit memory
+  set credit_pins [lmap port [get_ports cr_*] {get_full_name $port}]
+  set_io_pin_constraint -pin_names $credit_pins \
+    -region [format "top:%.3f-%.3f" [expr {$credit_x - $credit_pin_span / 4}] [expr {$credit_x + 3 * $credit_pin_span / 4}]]
+
+  # Pass-through pins, each output level with its input
+  lassign $pass_through_buses west_bus east_bus
+  set die_x1 [expr {$core_x1 + $core_margin}]
+  set bits [llength [get_ports $west_bus*]]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set y [expr {$core_y0 + ($bit + 0.5) * $core_height / $bits}]
+    place_pin -pin_name "$west_bus\[$bit\]" -layer $pass_through_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "$east_bus\[$bit\]" -layer $pass_through_layer -location [list $die_x1 $y] -force_to_die_boundary
+  }
+
+  # The other pins
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 }
-
-# Clock pins in the middle of the north edge
-set middle [expr {$core_x0 + $core_width / 2}]
-set_io_pin_constraint -pin_names $clock_pins \
-  -region [format "top:%.3f-%.3f" [expr {$middle - $clock_pin_span / 2}] [expr {$middle + $clock_pin_span / 2}]]
-
-# Credit pins above the credit memory
-set credit_pins [lmap port [get_ports cr_*] {get_full_name $port}]
-set_io_pin_constraint -pin_names $credit_pins \
-  -region [format "top:%.3f-%.3f" [expr {$credit_x - $credit_pin_span / 4}] [expr {$credit_x + 3 * $credit_pin_span / 4}]]
-
-# Pass-through pins, each output level with its input
-lassign $pass_through_buses west_bus east_bus
-set die_x1 [expr {$core_x1 + $core_margin}]
-set bits [llength [get_ports $west_bus*]]
-for {set bit 0} {$bit < $bits} {incr bit} {
-  set y [expr {$core_y0 + ($bit + 0.5) * $core_height / $bits}]
-  place_pin -pin_name "$west_bus\[$bit\]" -layer $pass_through_layer -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name "$east_bus\[$bit\]" -layer $pass_through_layer -location [list $die_x1 $y] -force_to_die_boundary
-}
-
-# The other pins
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 
 # Power grid
 source $flow_dir/pdn.tcl

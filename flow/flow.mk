@@ -17,7 +17,10 @@ FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 PLACE_DIR = $(BUILD_DIR)/place
 PICTURE ?= runs/ers_place.png
 
+# Every level runs the stage scripts of flow/ on the ers level's settings in flow/settings, and on
+# its own where SETTINGS_DIR names a folder of them (flow/level.tcl)
 export FLOW_DIR = flow
+export SETTINGS_DIR = flow/settings
 export PLATFORM_DIR THREADS RTL_FILES FUNC_SDC LAYOUT_HOOKS
 
 .PHONY: synth floorplan place picture FORCE
@@ -30,8 +33,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
+# Settings files that a stage reads: the ers level's of each name, and those of the level whose
+# folder is given where it has them
+level_settings = $(sort $(wildcard $(foreach name,$(2),flow/settings/$(name).tcl $(1)/$(name).tcl)))
+SETUP_FILES = flow/setup.tcl flow/level.tcl
+
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/level.tcl $(call level_settings,$(SETTINGS_DIR),synth)
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(RTL_FILES))
@@ -42,8 +50,9 @@ $(SYNTH_DIR)/ers.v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/ers.v
 
 # Floorplan, scan swap, taps, pins and power grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/ers.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
-  flow/scan.tcl flow/checks.tcl flow/settings/floorplan.tcl $(wildcard $(LAYOUT_HOOKS)/floorplan.tcl)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/ers.v $(FUNC_SDC) $(SETUP_FILES) flow/floorplan.tcl flow/pdn.tcl \
+  flow/scan.tcl flow/checks.tcl $(call level_settings,$(SETTINGS_DIR),floorplan pins) \
+  $(wildcard $(LAYOUT_HOOKS)/floorplan.tcl)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp)
@@ -55,8 +64,8 @@ $(FLOORPLAN_DIR)/ers.odb: $(FLOORPLAN_DIR)/inputs.sha256
 floorplan: $(FLOORPLAN_DIR)/ers.odb
 
 # Global placement and scan chains
-PLACE_INPUTS = $(FLOORPLAN_DIR)/ers.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan.tcl \
-  flow/checks.tcl flow/settings/place.tcl $(wildcard $(LAYOUT_HOOKS)/place.tcl)
+PLACE_INPUTS = $(FLOORPLAN_DIR)/ers.odb $(FUNC_SDC) $(SETUP_FILES) flow/place.tcl flow/scan.tcl \
+  flow/checks.tcl $(call level_settings,$(SETTINGS_DIR),place) $(wildcard $(LAYOUT_HOOKS)/place.tcl)
 
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stamp)

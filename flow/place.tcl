@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(FLOORPLAN_DB)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/place.tcl
+source_settings place
 source $flow_dir/scan.tcl
 source $flow_dir/checks.tcl
 read_sdc $::env(FUNC_SDC)

@@ -1,6 +1,7 @@
 # Libraries, corners and wire values
 
 set platform_dir $::env(PLATFORM_DIR)
+source $::env(FLOW_DIR)/level.tcl
 set_thread_count $::env(THREADS)
 
 # Macros of the level

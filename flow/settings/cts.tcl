@@ -39,6 +39,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 set scan_input_buffer HB2xp67_ASAP7_75t_R
 set unbuffered_ports {clk_core clk_cfg clk_fab scan_clk scan_mode}
 
+# An output that an inverter or a buffer drives alone gets a buffer too (0) or keeps that cell as
+# its port cell (1). A level that names a scan_mode buffer places it among scan_mode's loads.
+set keep_port_drivers 0
+set scan_mode_buffer ""
+
 # Buffer that pads a short tree at its root
 set root_pad_buffer BUFx4f_ASAP7_75t_L
 
@@ -54,7 +59,7 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_
 set wire_delay_per_um 0.3
 set distance_weight 0.1
 
-# Repair margins, in ps
+# Repair margins, in ps. A hold margin of none leaves hold to the later stages.
 set setup_margin 10
 set hold_margin 8
 

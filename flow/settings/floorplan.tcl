@@ -5,6 +5,9 @@ set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 2.16
 
+# Least core width, in microns, where the utilization would give less (0 sets none)
+set core_width_min 0
+
 # Macro row, west to east
 # A column lists its macros from south to north as {instance master orientation}.
 # Every fakeram has its pins on its west edge (M4): MY turns them to the east.
@@ -43,6 +46,10 @@ set tap_distance 25.0
 
 # Channels stay half free for the read registers, clock gates and hold buffers
 set channel_density 50
+
+# Pins go by edge as below (0), or keep the edge, layer and order of an earlier release that the
+# level's pins.tcl lists (1)
+set keep_pin_order 0
 
 # Pins by edge: north and south on M5 and M7, east on M4 and M6 (the west edge holds only
 # the pass-through inputs, placed below)

@@ -1,13 +1,10 @@
-# Hold buffer trim of the ers_area level
+# Hold buffer trim of the ers level
 
 set flow_dir $::env(FLOW_DIR)
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(ECO_DB)
 source $flow_dir/setup.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/eco.tcl
-source $flow_dir/settings/trim.tcl
+source_settings cts route eco trim
 source $flow_dir/backend.tcl
 load_modes
 

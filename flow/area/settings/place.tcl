@@ -1,1 +1,0 @@
-../../settings/place.tcl
