@@ -3,7 +3,8 @@
 set platform_dir $env(PLATFORM_DIR)
 set out_dir $env(STAGE_DIR)
 set top [expr {[info exists env(SYNTH_TOP)] ? $env(SYNTH_TOP) : "ers"}]
-source $env(FLOW_DIR)/settings/synth.tcl
+source $env(FLOW_DIR)/level.tcl
+source_settings synth
 set_thread_count $env(THREADS)
 
 # Cells at the slow corner, the first file setting the time unit
