@@ -814,8 +814,8 @@ Area-recovered implementation
 Release 1.2 is the level ``ers_area``: release 1.1's function, its patched RTL and its testbench, laid out
 anew from synthesis with fewer cells. Its limits are the released block's but for the outline band, which a
 smaller netlist may shrink to 42,000 um2. The pins keep the edge, the layer and the order along the edge of
-release 1.1, so chip integration sees the same block on a smaller outline. Releases 1.0 and 1.1 keep their
-flows and rebuild unchanged. The level's target is at most 54,000 placed cells, aiming at the specification's
+release 1.1, so chip integration sees the same block on a smaller outline. Releases 1.0 and 1.1 run the same
+stage scripts on their own settings and rebuild unchanged (Flow scripts and levels). The level's target is at most 54,000 placed cells, aiming at the specification's
 50,000, with at most a tenth of its hold buffers needed in no scene.
 
 Release 1.1 placed 60,688 cells. Most of the difference from 50,000 lies in cells that other choices of
@@ -919,14 +919,14 @@ routes. The layout tool's own extraction gave more capacitance and less resistan
 the first layout of this level sign-off read hold up to 10.4 ps worse at FF than the flow did, most at macro
 data pins and long leaf nets of the clock tree. The flow now extracts the routed layout as sign-off does, in
 OpenROAD from the DEF with the platform's rules and each cut layer at the platform's resistance
-(``flow/area/extract.tcl``), and then reads its constraints again, so that the port budgets take their
+(``flow/extract.tcl``), and then reads its constraints again, so that the port budgets take their
 reference registers on the extracted tree, as sign-off's do. Hold is then repaired where the parasitics are
 sign-off's:
 
 * No repair after the clock tree.
 * On the global routes, only the ends that miss hold, so that detailed routing starts near closure.
 * On the extracted routes, a margin of 1 ps.
-* The trim stage (``flow/area/trim.tcl``) takes out, a round at a time, every hold buffer whose paths would
+* The trim stage (``flow/trim.tcl``) takes out, a round at a time, every hold buffer whose paths would
   keep their scene's margin of 1 ps and a guard of 1 ps without it, never two on one path in a round. It
   reroutes the touched nets, extracts again and times every scene after each round, and at the end repairs
   any scene that then misses its margin. Cells on a port net, the delay cells of the scan inputs and the
@@ -957,9 +957,117 @@ its width. The east column takes what the core loses, 16.430 um against 17.294 u
 pass-through output registers.
 
 The pins keep their edges and layers, and their order along each edge is release 1.1's.
-``flow/area/settings/pins.tcl`` is written from release 1.1's final DEF by ``scripts/pin_order.py``. The
+``flow/settings/area/pins.tcl`` is written from release 1.1's final DEF by ``scripts/pin_order.py``. The
 floorplan places each pin at its share of the edge's length on the nearest track of its layer past the pin
 before it, and stops if any edge comes out of order. The west and east edges keep their length, so their 528
 and 634 pins keep their heights, on an east edge 0.864 um further west. The north and south edges hold 343 and
 313 pins against about 5,300 M5 tracks and 4,000 M7 tracks each. The power grid keeps its strap pitch and offsets from the core's origin, so
 the straps over the macros stand where they stood, and sign-off checks the static IR drop on the smaller die.
+
+Flow scripts and levels
+-----------------------
+
+Every level runs the same stage scripts in ``flow/``, one file for each stage, and differs from the others only
+in its settings. The ers level's settings are in ``flow/settings/``, one file for each stage. Another level names
+a folder of its own as ``SETTINGS_DIR``, which holds only the values that differ from the ers level's. A stage
+reads the ers level's file of each name and then the level's own of the same name (``flow/level.tcl``), so the
+level's value stands. A fix to a stage script or to an ers setting therefore reaches every level, and the files
+of a level's folder are the complete list of where it departs from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Make include
+     - Settings
+     - Stages of its own
+   * - ``ers`` (1.0)
+     - ``flow/flow.mk``, ``flow/backend.mk``
+     - ``flow/settings/``
+     - None
+   * - ``ers_eco1`` (1.1)
+     - ``flow/eco1.mk``
+     - ``flow/settings/``, with ``eco1.tcl``
+     - ``flow/eco1.tcl``, on release 1.0's final database
+   * - ``ers_area`` (1.2)
+     - ``flow/area.mk``
+     - ``flow/settings/area/``
+     - ``flow/trim.tcl``, after the ECO stage
+
+The area-recovered level sets these values in ``flow/settings/area/``. A switch whose ers value is 0, none or
+empty leaves release 1.0's commands as they were, so the ers level runs exactly the commands that it ran before
+the levels shared their scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 20 24
+
+   * - File
+     - Setting
+     - ``ers``
+     - ``ers_area``
+     - Read by
+   * - ``synth.tcl``
+     - ``synth_effort``, ``synth_clock_gate``
+     - medium, none
+     - high, ICGx1_ASAP7_75t_R for 8 bits
+     - synthesis
+   * - ``floorplan.tcl``
+     - ``core_width_min``
+     - 0
+     - 250.992 um
+     - ``flow/floorplan.tcl``
+   * - ``floorplan.tcl``
+     - ``keep_pin_order``
+     - 0 (pins by edge)
+     - 1 (``pins.tcl``)
+     - ``flow/floorplan.tcl``
+   * - ``cts.tcl``
+     - ``gate_tile_min``
+     - 24
+     - 4
+     - ``flow/cts.tcl``
+   * - ``cts.tcl``
+     - ``keep_port_drivers``, ``scan_mode_buffer``
+     - 0, none
+     - 1, BUFx4f_ASAP7_75t_R
+     - ``flow/cts.tcl``
+   * - ``cts.tcl``
+     - ``hold_margin``
+     - 8 ps
+     - none
+     - ``flow/cts.tcl``
+   * - ``route.tcl``
+     - ``hold_margin``
+     - 3 ps
+     - 0 ps
+     - ``flow/route.tcl``
+   * - ``eco.tcl``
+     - ``hold_margin``
+     - 8 ps
+     - 1 ps
+     - ``flow/eco.tcl``
+   * - ``extraction.tcl``
+     - ``route_extraction``, ``reread_constraints``
+     - layout, 0
+     - signoff, 1
+     - ``flow/backend.tcl``, which runs ``flow/extract.tcl`` for sign-off's extraction
+   * - ``trim.tcl``
+     - ``trim_margins``, ``trim_guard``, ``trim_rounds``
+     - not set
+     - 1 ps in every scene, 1.0 ps, 3
+     - ``flow/trim.tcl``
+
+The floorplan ties the test enable of every clock gate that synthesis added to ``scan_en`` at every level. At
+the ers level synthesis adds none, and the step reports 0 gates.
+
+The functional ECO stage ``flow/eco1.tcl`` reads the level's settings from ``SETTINGS_DIR`` and its own from
+the file that ``ECO_SETTINGS`` names (``eco1`` unless it is set). A further ECO on release 1.2's final database
+can therefore run the same stage with ``SETTINGS_DIR=flow/settings/area`` and a settings file of its own.
+
+Each stage's stamp lists every settings file that the stage reads, the ers level's and the level's own, so a
+changed setting reruns only the stages that read it. To add a setting, you give it its ers value in
+``flow/settings/`` and must leave release 1.0's commands as they are with that value. A level that needs
+another value sets it in its own folder. The change to this layout rebuilt the DEFs of all three releases
+byte for byte (``runs/flow_library.rst``).

@@ -25,7 +25,7 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and again in the release runs of 1.1 and 1.2 |
 
 Release 1.2 is release 1.1's RTL, testbench and constraints, laid out anew as the level `ers_area`
-(`flow/area/`, `flow/area.mk`). Synthesis runs at high effort and turns register enables that 8 bits or more
+(`flow/settings/area/`, `flow/area.mk`). Synthesis runs at high effort and turns register enables that 8 bits or more
 share into clock gates. An output that the inverter behind a register's QN drives alone takes no further
 buffer. The flow extracts the routed layout as sign-off does, repairs hold on those wires with a margin of 1 ps,
 and a trim stage then takes out every hold buffer that no scene needs. The ports, the edge, layer and order of
@@ -144,6 +144,10 @@ setup` installs the Debian package for the protocol models.
 | `make model` | The Murphi models of the credit protocol and the resequencer pipeline (about four minutes) |
 
 Build results go to `build/`, which you can link to a folder outside the checkout.
+
+Every level runs the stage scripts of `flow/`. The ers level's settings are in `flow/settings/`, and the
+area-recovered level's folder `flow/settings/area/` holds only the values that differ from them, read after
+them (`doc/plan.rst`, Flow scripts and levels).
 
 ## Documents
 
