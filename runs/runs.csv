@@ -38,3 +38,6 @@ area_d4162aa,signoff ers_area --record (layout of d4162aa),14.9,0.0,1.7,,0,22688
 release_ers_4b9f9c8,"signoff --release release 1.0 rebuilt (clean checkout, three levels side by side)",44.5,0.0,4.0,,0,23267,,,,,,,,,,,,
 release_eco1_4b9f9c8,signoff --release release 1.1 rebuilt (clean checkout),26.8,0.0,3.4,,0,23276,,,,,,,,,,,,
 release_area_4b9f9c8,signoff --release release 1.2 (clean checkout),14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,pass-through 891; other ports 524; scan 207; macro pins 22; other 11; 85 needed in no scene
+library_ers_82c455b,"make THREADS=8 final, release 1.0 rebuilt on the flow library (flow report of the final stage)",43.0,0.0,10.5,,0,23267,60599,4180,,,,,43713.9,,43.0/163.0/207.2,26.0/16.4/10.5,26.0/16.4/10.5,
+library_eco1_82c455b,"make THREADS=8 eco1-final, release 1.1 rebuilt on the flow library (flow report of the final stage)",13.9,0.0,10.5,,0,23276,60688,4180,,,,,43713.9,,13.9/163.0/207.2,26.0/16.4/10.5,26.0/16.4/10.5,
+library_area_82c455b,"make THREADS=8 area-final, release 1.2 rebuilt on the flow library (flow report of the final stage)",16.5,0.0,1.8,,0,22688,52763,1655,,,,,43566.4,,16.5/184.2/232.9,12.9/10.0/2.8,11.7/2.5/1.8,
