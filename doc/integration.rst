@@ -909,6 +909,12 @@ more pessimistically than the flat timing at ``cfg_arvalid``, by 16.52 ps at SS,
 FF, and at ``rx_valid`` by 9.10 ps at SS, against a tolerance of 5 ps. Both ports keep over 100 ps of setup
 slack. Every other arc of every interface lies within the tolerance.
 
+The cause lies in the layout (``runs/views.rst``). The block reads 287 of its outputs back from the port's net,
+behind the output buffer, among them ``cfg_arready`` in the gate after ``cfg_arvalid`` and ``rx_ready`` in the gate
+after ``rx_valid``, so the setup of those inputs grows with the load that the chip puts on those outputs. The model
+states it for each output at the largest load of its tables, 92.16 fF, and the flat timing for the constraints'
+10 fF. Releases 1.0 and 1.1 read no output back from its port.
+
 Open items
 ----------
 
