@@ -57,3 +57,18 @@ area-equiv:
 area-equiv-fault:
 	@$(MAKE) --no-print-directory $(AREA_SYNTH_DIR)/ers.v
 	python3 tools/equiv.py --work $(AREA_EQUIV_DIR)/fault --fault $(AREA_EQUIV_OPTIONS) --rtl $(AREA_RTL_FILES)
+
+# Equivalence of release 1.3's patched RTL with its synthesized netlist (flow/eco2.mk), with
+# the clock gates of synthesis taken as enables as for the area-recovered level
+ECO2_EQUIV_DIR = $(ECO2_DIR)/equiv
+ECO2_EQUIV_NETLISTS ?= synth=$(ECO2_SYNTH_DIR)/ers.v
+ECO2_EQUIV_OPTIONS = --platform $(PLATFORM_DIR) --hints $(ECO2_SYNTH_DIR)/stages \
+  $(foreach netlist,$(ECO2_EQUIV_NETLISTS),--netlist $(netlist)) \
+  --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_R \
+  --budget $(EQUIV_BUDGET_S) --threads $(THREADS)
+
+.PHONY: eco2-equiv
+
+eco2-equiv:
+	@$(MAKE) --no-print-directory $(ECO2_SYNTH_DIR)/ers.v
+	python3 tools/equiv.py --work $(ECO2_EQUIV_DIR) $(ECO2_EQUIV_OPTIONS) --rtl $(ECO2_RTL_FILES)
