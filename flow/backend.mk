@@ -85,7 +85,7 @@ route-picture: $(ROUTE_PICTURE)
 # writes runs/signoff.csv. SIGNOFF_JOBS levels run at once, each on THREADS threads: a sign-off run
 # takes up to 11 GB, and with three at once on 48 GB one was stopped for want of memory.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LEVELS = ers-signoff eco1-signoff area-signoff
+SIGNOFF_LEVELS = ers-signoff eco1-signoff area-signoff eco2-signoff
 
 .PHONY: ers-signoff
 

@@ -961,6 +961,10 @@ foreach {layer adjustment} $layer_adjustments {
 if {$first_step <= 6} {
   reroute "first route"
   save_step 6 routed
+
+  # Give every net the global router's estimate first, since an extraction from the DEF by
+  # another tool leaves the timer without wires until its SPEF is read
+  estimate_parasitics -global_routing
   extract_routes $stage_dir/ers.spef
   write_stage_report $stage_dir/before_repair.txt "Functional ECO of ers, routed and extracted, before repair"
   lassign [worst_slacks] setup_worst hold_worst
@@ -991,6 +995,7 @@ if {$first_step <= 6} {
     puts "eco1: round $round renamed [rename_new] new cells and nets"
     reroute "round $round"
     save_step 6 "routed after round $round"
+    estimate_parasitics -global_routing
     extract_routes $stage_dir/ers.spef
     lassign [worst_slacks] setup_worst hold_worst
     puts [format "eco1: after round %d, worst setup %.1f ps, worst hold %.1f ps" $round $setup_worst $hold_worst]

@@ -8,11 +8,10 @@ ECO2_FINAL_DIR = $(ECO2_DIR)/final
 ECO2_PATCHES = eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch
 ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCE_DIR)/,$(RTL_FILES))
 
-# Release 1.2's constraints, flow library and settings, with the ECO's own stage settings
+# Release 1.2's constraints and settings, with the ECO's own in eco2.tcl of its folder
 ECO2_FUNC_SDC = $(AREA_FUNC_SDC)
-ECO2_FLOW_DIR = $(AREA_FLOW_DIR)
-ECO2_SETTINGS = flow/settings/eco2.tcl
-ECO2_ENV = FLOW_DIR=$(ECO2_FLOW_DIR) FUNC_SDC=$(ECO2_FUNC_SDC)
+ECO2_SETTINGS_DIR = $(AREA_SETTINGS_DIR)
+ECO2_ENV = SETTINGS_DIR=$(ECO2_SETTINGS_DIR) FUNC_SDC=$(ECO2_FUNC_SDC)
 
 .PHONY: eco2-sources eco2-synth eco2-patch eco2-layout eco2-final
 
@@ -39,7 +38,8 @@ $(ECO2_RTL_FILES): $(ECO2_SOURCE_DIR)/patched.txt ;
 eco2-sources: $(ECO2_SOURCE_DIR)/patched.txt
 
 # Synthesis of the patched RTL with release 1.2's script and settings
-ECO2_SYNTH_INPUTS = $(ECO2_RTL_FILES) $(ECO2_FUNC_SDC) tools/synth.tcl $(ECO2_FLOW_DIR)/settings/synth.tcl
+ECO2_SYNTH_INPUTS = $(ECO2_RTL_FILES) $(ECO2_FUNC_SDC) tools/synth.tcl flow/level.tcl \
+  $(call level_settings,$(ECO2_SETTINGS_DIR),synth)
 
 $(ECO2_SYNTH_DIR)/inputs.sha256: $(ECO2_SYNTH_INPUTS) FORCE
 	$(call stamp,$(ECO2_RTL_FILES))
@@ -60,30 +60,29 @@ $(ECO2_LAYOUT_DIR)/patch.sha256: $(ECO2_PATCH_INPUTS) FORCE
 $(ECO2_PATCH): $(ECO2_LAYOUT_DIR)/patch.sha256
 	$(PYTHON) scripts/eco_patch.py --old $(AREA_SYNTH_DIR)/ers.v --new $(ECO2_SYNTH_DIR)/ers.v \
 	  --database $(AREA_FINAL_DIR)/ers.v --platform $(PLATFORM_DIR) --output $(ECO2_LAYOUT_DIR)/patch.json --tcl $@ \
-	  --summary $(ECO2_LAYOUT_DIR)/patch.txt \
+	  --summary $(ECO2_LAYOUT_DIR)/patch.txt --prefix eco2_ \
 	  2>&1 | tee $(ECO2_LAYOUT_DIR)/patch_log.txt
 
 eco2-patch: $(ECO2_PATCH)
 
 # ECO stage on release 1.2's final database, routed and unfilled, with the ECO stage of release 1.1
-ECO2_BACKEND_INPUTS = $(ECO2_FUNC_SDC) $(SHIFT_SDC) $(ECO2_FLOW_DIR)/setup.tcl $(ECO2_FLOW_DIR)/backend.tcl \
-  $(ECO2_FLOW_DIR)/settings/extraction.tcl
-ECO2_LAYOUT_INPUTS = $(AREA_FINAL_DIR)/ers.odb $(ECO2_PATCH) $(ECO2_BACKEND_INPUTS) flow/eco1.tcl \
-  $(addprefix $(ECO2_FLOW_DIR)/,scan.tcl settings/cts.tcl settings/route.tcl settings/place.tcl settings/eco1.tcl) \
-  $(wildcard $(LAYOUT_HOOKS)/eco1.tcl)
+ECO2_BACKEND_INPUTS = $(ECO2_FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.tcl flow/extract.tcl \
+  $(call level_settings,$(ECO2_SETTINGS_DIR),extraction)
+ECO2_LAYOUT_INPUTS = $(AREA_FINAL_DIR)/ers.odb $(ECO2_PATCH) $(ECO2_BACKEND_INPUTS) flow/eco1.tcl flow/scan.tcl \
+  $(call level_settings,$(ECO2_SETTINGS_DIR),place cts route eco2) $(wildcard $(LAYOUT_HOOKS)/eco1.tcl)
 
 $(ECO2_LAYOUT_DIR)/inputs.sha256: $(ECO2_LAYOUT_INPUTS) FORCE
 	$(call stamp)
 
 $(ECO2_LAYOUT_DIR)/ers.odb: $(ECO2_LAYOUT_DIR)/inputs.sha256
-	STAGE_DIR=$(ECO2_LAYOUT_DIR) START_DB=$(AREA_FINAL_DIR)/ers.odb ECO_PATCH=$(ECO2_PATCH) $(ECO2_ENV) \
+	STAGE_DIR=$(ECO2_LAYOUT_DIR) START_DB=$(AREA_FINAL_DIR)/ers.odb ECO_PATCH=$(ECO2_PATCH) ECO_SETTINGS=eco2 $(ECO2_ENV) \
 	  $(LAYOUT) flow/eco1.tcl 2>&1 | tee $(ECO2_LAYOUT_DIR)/log.txt
 
 eco2-layout: $(ECO2_LAYOUT_DIR)/ers.odb
 
 # Fill, database, DEF, netlists, SPEF per corner and GDS, with release 1.2's final stage
-ECO2_FINAL_INPUTS = $(ECO2_LAYOUT_DIR)/ers.odb $(ECO2_BACKEND_INPUTS) $(ECO2_FLOW_DIR)/finish.tcl \
-  $(ECO2_FLOW_DIR)/settings/finish.tcl $(ECO2_FLOW_DIR)/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
+ECO2_FINAL_INPUTS = $(ECO2_LAYOUT_DIR)/ers.odb $(ECO2_BACKEND_INPUTS) flow/finish.tcl \
+  $(call level_settings,$(ECO2_SETTINGS_DIR),finish) flow/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
 
 $(ECO2_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_INPUTS) FORCE
 	$(call stamp)
@@ -91,8 +90,53 @@ $(ECO2_FINAL_DIR)/inputs.sha256: $(ECO2_FINAL_INPUTS) FORCE
 $(ECO2_FINAL_DIR)/ers.odb $(ECO2_FINAL_DIR)/ers.def $(ECO2_FINAL_DIR)/ers.gds $(ECO2_FINAL_DIR)/ers.v \
   $(ECO2_FINAL_DIR)/ers_physical.v &: $(ECO2_FINAL_DIR)/inputs.sha256
 	STAGE_DIR=$(ECO2_FINAL_DIR) ECO_DB=$(ECO2_LAYOUT_DIR)/ers.odb $(ECO2_ENV) \
-	  $(LAYOUT) $(ECO2_FLOW_DIR)/finish.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log.txt
+	  $(LAYOUT) flow/finish.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log.txt
 	STAGE_DIR=$(ECO2_FINAL_DIR) FINAL_DB=$(ECO2_FINAL_DIR)/ers.odb $(ECO2_ENV) \
-	  $(LAYOUT) $(ECO2_FLOW_DIR)/abstract.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log_abstract.txt
+	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(ECO2_FINAL_DIR)/log_abstract.txt
 
 eco2-final: $(ECO2_FINAL_DIR)/ers.def $(ECO2_FINAL_DIR)/ers.gds $(ECO2_FINAL_DIR)/ers_physical.v
+
+# Equivalence of the patched RTL with its synthesized netlist: tools/equiv.mk
+
+# Hand-off of the ECO layout into its own folder, its LEF and Liberty committed in views/eco2
+ECO2_HANDOFF_VARS = HANDOFF_SOURCE=$(ECO2_FINAL_DIR) HANDOFF_DIR=$(ECO2_DIR)/handoff VIEWS_DIR=$(ECO2_DIR)/views \
+  COMMITTED_VIEWS=views/eco2 HANDOFF_LEVEL=ers_eco2 LEVEL_FUNC_SDC=$(ECO2_FUNC_SDC)
+
+.PHONY: eco2-handoff eco2-update-views eco2-own-checks eco2-signoff eco2-picture eco2-placed-cells
+
+eco2-handoff: eco2-final $(ECO2_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_VARS)
+
+eco2-update-views: eco2-final $(ECO2_FUNC_SDC)
+	$(MAKE) --no-print-directory update-views $(ECO2_HANDOFF_VARS)
+
+# The project's own checks on the ECO layout, with release 1.2's hold margins
+ECO2_CHECK_VARS = CHECKS_SOURCE=$(ECO2_FINAL_DIR) CHECKS_DIR=$(ECO2_DIR)/checks LEVEL_FUNC_SDC=$(ECO2_FUNC_SDC) \
+  SIGNOFF_CONFIG=signoff/ers_eco2.toml HOLD_REPORT_OPTIONS="$(AREA_HOLD_MARGINS) --unneeded-share 0.1"
+
+eco2-own-checks: eco2-final $(ECO2_FUNC_SDC)
+	$(MAKE) --no-print-directory own-checks $(ECO2_CHECK_VARS)
+
+eco2-placed-cells: eco2-final
+	$(MAKE) --no-print-directory placed-cells CELLS_DEF=$(ECO2_FINAL_DIR)/ers.def
+
+# Whole sign-off of the ECO level, then the own checks on its layout, with one verdict
+ECO2_SIGNOFF_DIR = $(ECO2_DIR)/signoff_full
+
+eco2-signoff: eco2-final
+	status=0; \
+	$(MAKE) --no-print-directory eco2-handoff || status=1; \
+	signoff run signoff/ers_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO2_CHECK_VARS) || status=1; \
+	exit $$status
+
+# Picture of the ECO layout, with the ECO's own cells in red
+ECO2_PICTURE ?= runs/ers_eco2_route.png
+ECO2_MARKED = eco2_* u_ingress.expect_sop* u_link.space_* u_link.tails_*
+
+$(ECO2_PICTURE): $(ECO2_FINAL_DIR)/ers.def scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_picture.py --def $< $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+	  $(foreach pattern,$(ECO2_MARKED),--mark '$(pattern)') --output $@
+
+eco2-picture: $(ECO2_PICTURE)

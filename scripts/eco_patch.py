@@ -695,7 +695,7 @@ def reduce_miter(miter, outputs, work_dir, label, abc):
 
 # The patch
 
-def build_patch(old, new, database, library, work_dir, abc):
+def build_patch(old, new, database, library, work_dir, abc, prefix):
     if old.netlist.module != new.netlist.module:
         fail(f"the netlists hold different modules ({old.netlist.module}, {new.netlist.module})")
     if old.netlist.ports != new.netlist.ports:
@@ -791,7 +791,7 @@ def build_patch(old, new, database, library, work_dir, abc):
         if not invert:
             return {"database_net": database_net}
         if net not in net_names:
-            net_names[net] = "eco1_" + re.sub(r"[^\w\[\]]", "_", net).strip("_")
+            net_names[net] = prefix + re.sub(r"[^\w\[\]]", "_", net).strip("_")
             inverters[net] = {"name": net_names[net] + "_inverter", "master": INVERTER_MASTER,
                               "inputs": {"A": {"database_net": database_net}}, "outputs": {"Y": net_names[net]}}
         return {"net": net_names[net]}
@@ -829,7 +829,7 @@ def build_patch(old, new, database, library, work_dir, abc):
             pending.append(name)
             cells[name] = None
         if net not in net_names:
-            net_names[net] = "eco1_" + re.sub(r"[^\w\[\]]", "_", net).strip("_")
+            net_names[net] = prefix + re.sub(r"[^\w\[\]]", "_", net).strip("_")
         return {"net": net_names[net]}
 
     pending = []
@@ -866,7 +866,7 @@ def build_patch(old, new, database, library, work_dir, abc):
             "name": name,
             "master": cell["master"],
             "data": data,
-            "output_net": "eco1_" + re.sub(r"[^\w\[\]]", "_", output or name).strip("_"),
+            "output_net": prefix + re.sub(r"[^\w\[\]]", "_", output or name).strip("_"),
             "first_stage": bool(FIRST_STAGE.search(base)),
             "clock_peers": peers,
         })
@@ -879,7 +879,7 @@ def build_patch(old, new, database, library, work_dir, abc):
             if pin_attributes(info, pin).get("direction") == "output":
                 continue
             pins[pin] = reference(net)
-        cells[name] = {"name": "eco1_" + re.sub(r"[^\w\[\]]", "_", name).strip("_"), "master": cell["master"],
+        cells[name] = {"name": prefix + re.sub(r"[^\w\[\]]", "_", name).strip("_"), "master": cell["master"],
                        "inputs": pins, "outputs": {}}
 
     # Name the outputs that the patch reads
@@ -995,6 +995,7 @@ def main():
     parser.add_argument("--summary", required=True, help="summary of the patch, text")
     parser.add_argument("--work", help="folder for the miter and ABC's log (default: beside the output)")
     parser.add_argument("--abc", default="yosys-abc", help="ABC executable")
+    parser.add_argument("--prefix", default="eco1_", help="prefix of the cells and nets that the patch adds")
     args = parser.parse_args()
 
     try:
@@ -1011,7 +1012,7 @@ def main():
             database = Design(Netlist(args.database), library, "database", latches=True)
             print(f"eco_patch: {len(database.netlist.cells)} cells", flush=True)
         work_dir = args.work or os.path.join(os.path.dirname(os.path.abspath(args.output)), "patch_work")
-        patch = build_patch(designs[0], designs[1], database, library, work_dir, args.abc)
+        patch = build_patch(designs[0], designs[1], database, library, work_dir, args.abc, args.prefix)
     except PatchError as error:
         print(f"eco_patch: ERROR: {error}", file=sys.stderr)
         return 1
