@@ -100,7 +100,7 @@ CHECK_VIEWS = FUNC_SDC=$(LEVEL_FUNC_SDC) $(PYTHON) scripts/check_views.py --hand
   --model-command "$(MODEL_COMMAND)" $(LAYOUT_PASS_END) $(LAYOUT_UNREAD_END) --signoff-config $(HANDOFF_SIGNOFF_CONFIG) \
   --work $(VIEWS_DIR)/check --output $(HANDOFF_DIR)/check.txt
 
-$(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/check_views.py
+$(HANDOFF_DIR)/check.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/check_views.py scripts/check_views.tcl
 	$(CHECK_VIEWS)
 
 check-views:

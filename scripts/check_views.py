@@ -202,6 +202,43 @@ def liberty_pins(path):
     return pins
 
 
+# Largest load of each output of a Liberty model, from the load index of its tables, with its
+# max_capacitance beside it
+def model_output_loads(path):
+    text = need_file(path, "timing model").read_text()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}", text):
+        variables = dict(re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", match.group(2)))
+        indices = dict(re.findall(r'index_(\d)\s*\(\s*"([^"]*)"\s*\)', match.group(2)))
+        templates[match.group(1)] = (variables, indices)
+    loads = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
+        depth, index = 1, match.end()
+        while depth:
+            close = text.find("}", index)
+            if close < 0:
+                raise CheckError(f"pin {match.group(1)} of {path} is not closed")
+            depth += text.count("{", index, close) - 1
+            index = close + 1
+        body = text[match.end():index - 1]
+        if not re.search(r"\bdirection\s*:\s*output\s*;", body):
+            continue
+        largest = []
+        for table in re.finditer(r"\b\w+\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}", body):
+            if table.group(1) not in templates:
+                continue
+            variables, indices = templates[table.group(1)]
+            indices = {**indices, **dict(re.findall(r'index_(\d)\s*\(\s*"([^"]*)"\s*\)', table.group(2)))}
+            for number, variable in variables.items():
+                if variable == "total_output_net_capacitance":
+                    if number not in indices:
+                        raise CheckError(f"a table of pin {match.group(1)} in {path} has no index_{number}")
+                    largest.append(max(float(value) for value in indices[number].split(",")))
+        limit = re.search(r"\bmax_capacitance\s*:\s*([\d.]+)\s*;", body)
+        loads[match.group(1)] = (max(largest) if largest else None, float(limit.group(1)) if limit else None)
+    return loads
+
+
 # Wrapper of one model instance, with the block's ports as buses
 def write_wrapper(path, pins):
     buses = {}
@@ -228,9 +265,65 @@ def read_paths(lines, where):
             paths[(words[1], words[2])] = None
         elif words[0] == "path" and len(words) == 5:
             paths[(words[1], words[2])] = (float(words[3]), float(words[4]))
+        elif words[0] == "read_back_outputs" and len(words) == 2:
+            paths["read_back_outputs"] = int(words[1])
+        elif words[0] == "read_back" and len(words) == 7:
+            paths.setdefault("read_back", {})[words[1]] = {
+                "driver": words[2], "constraints": float(words[3]), "model": float(words[4]),
+                "net": float(words[5]), "net loaded": float(words[6])}
+        elif words[0] == "loaded" and len(words) == 5 and words[3] == "none":
+            paths.setdefault("loaded", {})[(words[1], words[2])] = (None, words[4])
+        elif words[0] == "loaded" and len(words) == 6:
+            paths.setdefault("loaded", {})[(words[1], words[2])] = ((float(words[3]), float(words[4])), words[5])
         else:
             raise CheckError(f"unparsed line in {where}: {line[:80]}")
     return paths
+
+
+# Read-back section of the flat table: the outputs whose port net drives cells inside the block,
+# each brought to the model's largest load, and every input timed again at that load
+def read_back_section(table, name, model_loads, inputs):
+    if "read_back_outputs" not in table:
+        raise CheckError(f"the table {name} has no read-back section")
+    outputs = table.get("read_back", {})
+    if len(outputs) != table["read_back_outputs"]:
+        raise CheckError(f"the table {name} lists {len(outputs)} of its {table['read_back_outputs']} read-back outputs")
+    for output, load in outputs.items():
+        largest = model_loads.get(output, (None, None))[0]
+        if largest is None:
+            raise CheckError(f"the model has no load table for the read-back output {output}")
+        if abs(load["net loaded"] - largest) > 0.01:
+            raise CheckError(f"{name} loaded the net of {output} with {load['net loaded']:.3f} fF, not with the "
+                             f"model's largest load of {largest:g} fF")
+    loaded = {}
+    for port in inputs:
+        for side in ("max", "min"):
+            if (port, side) not in table.get("loaded", {}):
+                raise CheckError(f"{port} {side} is missing from the read-back section of {name}")
+            figures, read = table["loaded"][(port, side)]
+            read = [] if read == "-" else read.split(",")
+            if not set(read) <= set(outputs):
+                raise CheckError(f"{name} reads {', '.join(sorted(set(read) - set(outputs)))} back at {port}, "
+                                 "which it does not list as read-back outputs")
+            loaded[(port, side)] = (figures, read)
+    return outputs, loaded
+
+
+def slack_text(figures):
+    return f"{figures[0]:.2f}" if figures else "-"
+
+
+# Difference in slack at an input, positive where the model is stricter
+def slack_gap(flat, model):
+    return f"{round(flat[0] - model[0], 2) + 0.0:+.2f}" if flat and model else "-"
+
+
+def load_source(output, model_loads):
+    largest, limit = model_loads[output]
+    if limit is not None and abs(limit - largest) <= 0.01:
+        return "the largest load of its tables, equal to its max_capacitance"
+    return f"the largest load of its tables; its max_capacitance is {limit:g} fF" if limit is not None else \
+        "the largest load of its tables; it gives no max_capacitance"
 
 
 # The model timer has no end checks of its own: its session counts only where it ends with status 0,
@@ -329,8 +422,10 @@ def main():
 
         # Model pins against the abstract
         lib_pins = {}
+        model_loads = {}
         for corner in corners:
             lib_pins[corner] = liberty_pins(handoff / f"ers_{corner}.lib")
+            model_loads[corner] = model_output_loads(handoff / f"ers_{corner}.lib")
             apart = sorted(set(lib_pins[corner].items()) ^ set(signal_pins.items()))
             report.check(f"model pins {corner}", not apart,
                          f"{len(lib_pins[corner])} pins of ers_{corner}.lib against {len(signal_pins)} signal pins in the LEF"
@@ -343,6 +438,11 @@ def main():
         write_wrapper(work / "wrapper.v", signal_pins)
         tables = {}
         for corner in corners:
+            # The flat session with the latency counted also times the inputs with the read-back outputs at
+            # the model's largest load, which it reads from here
+            (work / f"loads_{corner}.txt").write_text("".join(f"{pin} {largest:g}\n" for pin, (largest, _)
+                                                              in sorted(model_loads[corner].items()) if largest))
+
             # A bound that ignores clock latency has no form in a Liberty model, which counts every check
             # from the clock port. The model is therefore compared with the flat block under the same
             # bounds with their clock latency counted.
@@ -360,7 +460,8 @@ def main():
                 environment = {"VIEW_KIND": kind, "VIEW_CORNER": corner, "VIEW_SDC": sdc, "VIEW_PORTS": work / "ports.txt",
                                "VIEW_TABLE": work / f"{name}.txt", "ROUTED_DB": handoff / "ers.odb",
                                "VIEW_SPEF": handoff / f"ers_{corner}.spef", "VIEW_LEF": handoff / "ers.lef",
-                               "VIEW_LIB": handoff / f"ers_{corner}.lib", "WRAPPER": work / "wrapper.v"}
+                               "VIEW_LIB": handoff / f"ers_{corner}.lib", "WRAPPER": work / "wrapper.v",
+                               "VIEW_LOADS": work / f"loads_{corner}.txt" if name == f"flat_func_latency_{corner}" else ""}
                 command = args.layout_command if kind == "flat" else args.model_command
                 tables[name] = read_paths(run_table(command, ROOT / "scripts/check_views.tcl", work / f"{name}.txt",
                                                     environment, args.timeout, report,
@@ -405,11 +506,16 @@ def main():
                              f"between early and late arrival at a reference register)"
                              if not apart else f"{len(apart)} port slacks apart: {'; '.join(apart[:3])}")
 
-        # Model against the flat block, each under the integration constraints
+        # Model against the flat block, each under the integration constraints. An input whose worst path
+        # reads an output back is compared with the flat block at the model's largest load of that output.
         rows = []
+        read_rows = []
+        inputs = [port for port in ports if signal_pins[port] == "input"]
         for corner in corners:
             names = (f"flat_func_integration_{corner}", f"flat_func_latency_{corner}", f"model_func_{corner}")
             integration, flat, model = (tables[name] for name in names)
+            read_back, loaded = read_back_section(flat, names[1], model_loads[corner], inputs)
+            moved = []
             lef_pins = {name: direction for name, direction in model.get("lef_pin", {}).items() if name not in SUPPLIES}
             apart = sorted(set(lef_pins.items()) ^ set(model.get("lib_pin", {}).items()))
             report.check(f"model read {corner}", bool(lef_pins) and not apart,
@@ -423,7 +529,17 @@ def main():
                         ("clock-to-output late" if side == "max" else "clock-to-output early")
                     a, b = entry(flat, names[1], port, side), entry(model, names[2], port, side)
                     group = groups.setdefault((interface(port), arc), {"ports": 0, "untimed": 0, "worst": None,
-                                                                        "apart": [], "latency": []})
+                                                                        "apart": [], "latency": [], "read": 0})
+                    compared = a
+                    if direction == "input":
+                        figures, read = loaded[(port, side)]
+                        if read:
+                            compared = figures
+                            group["read"] += 1
+                            read_rows.append((corner, interface(port), arc, port, read, a, figures, b))
+                        elif a is not None and figures is not None and abs(figures[0] - a[0]) > 0.005:
+                            moved.append((figures[0] - a[0], port, arc))
+                    a = compared
                     if a is None and b is None:
                         group["untimed"] += 1
                         continue
@@ -441,8 +557,31 @@ def main():
 
                     # How much more slack the model shows than the block's own bound
                     bound = entry(integration, names[0], port, side)
-                    if bound is not None and abs(bound[0] - a[0]) > 0.05:
+                    flat_figure = entry(flat, names[1], port, side)
+                    if bound is not None and flat_figure is not None and abs(bound[0] - flat_figure[0]) > 0.05:
                         group["latency"].append(b[0] - bound[0])
+            # Inputs read back, each with the flat block at both loads
+            corner_rows = [row for row in read_rows if row[0] == corner]
+            concerned = sorted({output for row in corner_rows for output in row[4]}, key=bit_key)
+            report.note(f"{corner}: outputs whose port net drives cells inside the block: {len(read_back)}"
+                        + (f"; read back on the worst path of {len(corner_rows)} input arcs: {', '.join(concerned)}"
+                           if concerned else ""))
+            for output in concerned:
+                load = read_back[output]
+                report.note(f"{corner} {output} (driven by {load['driver']}): {load['constraints']:g} fF on the port "
+                            f"in the constraints, {load['net']:.2f} fF on its net; the model's load "
+                            f"{model_loads[corner][output][0]:g} fF on its net "
+                            f"({load_source(output, model_loads[corner])}), {load['model']:.2f} fF on the port")
+            for _, name, arc, port, read, a, figures, b in corner_rows:
+                report.note(f"{corner} {name} {arc} at {port}, reading {', '.join(read)} back: flat {slack_text(a)} ps "
+                            f"at the constraints' load, {slack_text(figures)} ps at the model's load (compared), model "
+                            f"{slack_text(b)} ps; model less flat {slack_gap(a, b)} and {slack_gap(figures, b)} ps")
+            if moved:
+                shift, port, arc = max(moved, key=lambda item: abs(item[0]))
+                report.note(f"{corner}: {len(moved)} other input arcs move by up to {shift:+.2f} ps ({port} {arc}) with "
+                            "the read-back outputs at the model's load, although their worst path reads no output "
+                            "back, and are compared at the constraints' load")
+
             for (name, arc), group in sorted(groups.items()):
                 worst = group["worst"]
                 rows.append((corner, name, arc, group["ports"], group["untimed"], worst, group["latency"]))
@@ -460,6 +599,8 @@ def main():
                 report.check(f"{corner} {name} {arc}", not group["apart"],
                              (f"{group['ports']} ports, worst {worst[0]:+.2f} ps at {worst[1]} (tolerance {TOLERANCE:g})"
                               if worst else "no port timed in both views")
+                             + (f", {group['read']} compared at the model's load of the outputs that they read back"
+                                if group["read"] else "")
                              + (f"; apart: {', '.join(group['apart'][:4])}" if group["apart"] else ""))
                 if group["latency"]:
                     report.note(f"{corner} {name} {arc}: the block bounds {len(group['latency'])} of these ports without "
@@ -482,6 +623,18 @@ def main():
                              f"The tolerance is {TOLERANCE:g} ps. Bound is the slack that the model shows beyond the block's "
                              "own bound, where that bound ignores clock latency; such ports are compared with the block's bound "
                              "counted with clock latency. The resets are not judged.\n\n")
+                if read_rows:
+                    stream.write(f"{'corner':6} {'interface':20} {'arc':6} {'port':16} {'read back':16} {'flat (ps)':>9} "
+                                 f"{'loaded (ps)':>11} {'model (ps)':>10} {'apart flat':>10} {'apart loaded':>12}\n")
+                    for corner, name, arc, port, read, a, figures, b in read_rows:
+                        stream.write(f"{corner:6} {name:20} {arc:6} {port:16} {','.join(read):16} {slack_text(a):>9} "
+                                     f"{slack_text(figures):>11} {slack_text(b):>10} {slack_gap(a, b):>10} "
+                                     f"{slack_gap(figures, b):>12}\n")
+                    stream.write("\nThese inputs have a worst path through a cell that reads an output back from its "
+                                 "port net. The model states them with every output at the largest load of its tables, "
+                                 "so they are compared with the flat block timed with those outputs at that load "
+                                 "(loaded). Flat is the flat block at the constraints' load. Apart is the model less "
+                                 "the flat block at each load, in slack, positive where the model is stricter.\n\n")
                 stream.write("\n".join(report.lines) + "\n")
             report.progress(f"written {output}")
         return report.finish()

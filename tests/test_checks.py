@@ -374,11 +374,64 @@ def test_views_bad_case(tmp_path):
                          "--corners", "SS", "--work", tmp_path, "--output", tmp_path / "check.txt")
     assert status == 1
     assert failed_items(output) == {"size", "pins", "blockages", "integration func SS",
-                                    "SS egress output clock-to-output late"}
+                                    "SS egress output clock-to-output late", "SS reassembly input setup"}
     assert "4 of 5 pins match" in output and "tx_valid (1 shapes" in output
     assert "not blocked: M3" in output
     assert "tx_valid +9.00 ps" in output
     assert "tx_valid max 212.50 against 200.00 ps" in output
+    assert "apart: rx_valid -10.50 ps" in output
+    assert ("setup at rx_valid, reading tx_valid back: flat 120.00 ps at the constraints' load, 111.00 ps at the "
+            "model's load (compared), model 121.50 ps; model less flat -1.50 and -10.50 ps") in output
+    assert "the model's load 46.08 fF on its net (the largest load of its tables, equal to its max_capacitance)" in output
+
+
+# Copy of the bad case's tables with one table's lines edited
+def edited_tables(tmp_path, name, edit):
+    tables = tmp_path / "tables"
+    tables.mkdir()
+    for table in (VIEWS_BAD / "tables").iterdir():
+        (tables / table.name).write_text(table.read_text())
+    lines = (tables / name).read_text().splitlines()
+    (tables / name).write_text("\n".join(edit(lines)) + "\n")
+    return tables
+
+
+# A model that matches the flat block with tx_valid at its largest load passes, although it lies
+# 8 ps from the flat block at the constraints' load
+def test_views_read_back_at_model_load(tmp_path):
+    tables = edited_tables(tmp_path, "model_func_SS.txt", lambda lines: [
+        "path rx_valid max 112.000 568.000" if line.startswith("path rx_valid max") else line for line in lines])
+    status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--tables", tables,
+                         "--corners", "SS", "--work", tmp_path, "--output", tmp_path / "check.txt")
+    assert status == 1
+    assert "SS reassembly input setup" not in failed_items(output)
+    assert "pass  SS reassembly input setup: 1 ports, worst -1.00 ps at rx_valid" in output
+    assert "flat 120.00 ps at the constraints' load, 111.00 ps at the model's load (compared)" in output
+    report = (tmp_path / "check.txt").read_text()
+    assert "SS     reassembly input     setup  rx_valid         tx_valid            120.00      111.00     112.00" in report
+
+
+# A flat table without its read-back section, with an input missing from it, or with an output
+# loaded otherwise than the model's tables allow
+@pytest.mark.parametrize("edit, expected", [
+    (lambda lines: [line for line in lines if not line.startswith(("read_back", "loaded"))],
+     "the table flat_func_latency_SS has no read-back section"),
+    (lambda lines: [line for line in lines if not line.startswith("loaded rx_valid min")],
+     "rx_valid min is missing from the read-back section of flat_func_latency_SS"),
+    (lambda lines: [line.replace("46.080", "92.160") if line.startswith("read_back tx_valid") else line
+                    for line in lines],
+     "flat_func_latency_SS loaded the net of tx_valid with 92.160 fF, not with the model's largest load of 46.08 fF"),
+    (lambda lines: [line for line in lines if not line.startswith("read_back tx_valid")],
+     "the table flat_func_latency_SS lists 0 of its 1 read-back outputs"),
+    (lambda lines: [line + " extra" if line.startswith("loaded rx_valid max") else line for line in lines],
+     "unparsed line in flat_func_latency_SS: loaded rx_valid max"),
+])
+def test_views_read_back_section(tmp_path, edit, expected):
+    tables = edited_tables(tmp_path, "flat_func_latency_SS.txt", edit)
+    status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--tables", tables,
+                         "--corners", "SS", "--work", tmp_path)
+    assert status == 1
+    assert f"cannot run: {expected}" in output
 
 
 def test_views_missing_abstract(tmp_path):
@@ -389,13 +442,7 @@ def test_views_missing_abstract(tmp_path):
 
 
 def test_views_unparsed_table(tmp_path):
-    tables = tmp_path / "tables"
-    tables.mkdir()
-    for table in (VIEWS_BAD / "tables").iterdir():
-        (tables / table.name).write_text(table.read_text())
-    lines = (tables / "model_func_SS.txt").read_text().splitlines()
-    lines.insert(9, "path rx_valid max")
-    (tables / "model_func_SS.txt").write_text("\n".join(lines) + "\n")
+    tables = edited_tables(tmp_path, "model_func_SS.txt", lambda lines: lines[:9] + ["path rx_valid max"] + lines[9:])
     status, output = run("check_views.py", "--handoff", VIEWS_BAD / "handoff", "--tables", tables, "--corners", "SS",
                          "--work", tmp_path)
     assert status == 1
@@ -428,7 +475,7 @@ def test_views_session_named_ends(tmp_path):
     assert "cannot run" not in output
     assert "stopped on 27 unconstrained endpoints, first cfg_araddr[0], within the 27 unread inputs" in output
     assert failed_items(output) == {"size", "pins", "blockages", "integration func SS",
-                                    "SS egress output clock-to-output late"}
+                                    "SS egress output clock-to-output late", "SS reassembly input setup"}
 
 
 # A flat session with another error at the status of the unread inputs, one with another status, and
