@@ -1,10 +1,11 @@
 View check of release 1.2
 =========================
 
-Release 1.2's view check (``make area-handoff``) fails 4 of its 84 items: the timing model reads setup more
+Release 1.2's view check (``make area-handoff``) failed 4 of its 84 items: the timing model read setup more
 pessimistically than the flat timing of the layout at ``cfg_arvalid`` (16.52 ps at SS, 9.49 at TT, 5.06 at FF) and
 at ``rx_valid`` (9.10 ps at SS), against a tolerance of 5 ps. This record traces the cause on the layout of commit
-d4162aa (DEF d36a4b53…), with the build of release 1.2 and its hand-off folder ``build/area/handoff``.
+d4162aa (DEF d36a4b53…), with the build of release 1.2 and its hand-off folder ``build/area/handoff``, and gives
+the change to the check that followed (`Check at the model's load`_), after which all three releases pass 84 of 84.
 
 Reproduced
 ----------
@@ -89,7 +90,135 @@ the constraints' load, which is why it reads more pessimistic; the two guide not
 port net that the block reads. The layouts stay as released: reading the outputs back ahead of their buffers would
 change release 1.2's layout.
 
+Check at the model's load
+-------------------------
+
+An arc of an input in the model has no load of an output among its indices, so where the input's path runs
+through a cell that reads an output back, the model states the arc at the largest load that its tables allow on
+that output. The view check now judges such an input against the flat block at that same load
+(``scripts/check_views.py`` and ``scripts/check_views.tcl``, commit f9239ed).
+
+The flat session with clock latency counted (``flat_func_latency_<corner>``) writes its port table as before and
+then a read-back section. It lists the outputs whose port net drives cells inside the block and times every input
+twice, at the constraints' load and with the net of each listed output brought to the model's largest load for
+that output. That load is the largest ``total_output_net_capacitance`` index of the output's tables in the
+model, and for every output of the three releases it equals the pin's ``max_capacitance``, which is the library
+limit of its driver (92.16 fF for the ``BUFx2`` behind the ready outputs). The port is loaded with that figure
+less the net's own capacitance, 88.79 fF on ``cfg_arready`` and 90.63 fF on ``rx_ready`` at SS, and the
+constraints' loads are set again before the session's own end checks run.
+
+An input whose worst path at either load crosses a cell with an input on such a net is compared with the model at
+the model's load. Every other item is compared as before, the tolerance stays 5 ps and there are still 84 items.
+For each read-back input the report (``check.txt``) gives both flat figures, the model's and the one compared. The
+check cannot run, and so fails, where the flat table has no read-back section, lacks an input in it, lists fewer
+outputs than it counts, or gives an output's net another load than the model's largest. ``tests/test_checks.py``
+holds a bad case whose model is 10.5 ps looser than the flat block at ``rx_valid`` at the model's load and 1.5 ps
+at the constraints' load, which fails ``SS reassembly input setup``. The same case with the model matching at the
+model's load passes that item, and five edits of the read-back section each stop the check.
+``make THREADS=4 test-checks`` passed 57 of 57.
+
+Results
+-------
+
+The three hand-offs were checked with ``make THREADS=4 handoff``, ``make THREADS=4 eco1-handoff`` and ``make
+THREADS=4 area-handoff`` on commit f9239ed, in the build of the three releases from the flow library
+(``runs/flow_library.rst``). Before each run, every stamp command of ``make -n`` for that target was run into a
+scratch file and matched its stamp in the build (10, 27 and 21 stamps), so no layout stage was due. The logs show
+that only the integration constraints (byte for byte as before), the README copy, the check and the checksums
+ran. The DEFs stay fc81c551…, 29be4764… and d36a4b53…, and every abstract and model in the hand-off folders
+equals the committed one in ``views/``, ``views/eco1/`` and ``views/area/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 18 16
+
+   * - Release
+     - Make target
+     - Before
+     - After
+     - Read-back outputs
+   * - 1.0
+     - ``make THREADS=4 handoff``
+     - 84 of 84
+     - 84 of 84
+     - 0
+   * - 1.1
+     - ``make THREADS=4 eco1-handoff``
+     - 84 of 84
+     - 84 of 84
+     - 0
+   * - 1.2
+     - ``make THREADS=4 area-handoff``
+     - 80 of 84
+     - 84 of 84
+     - 287
+
+Before is the previous check. For releases 1.0 and 1.1 it is the hand-off of the flow library's rebuild
+(``runs/flow_library.rst``, ``make THREADS=8 handoff`` and ``eco1-handoff``), whose reports equal the new ones
+but for a note per corner that no output is read back. For release 1.2 it is the previous
+``check_views.py`` read from this run's tables with the read-back section taken out (``--tables``), which gives
+the four failures above to the hundredth. The four items, in ps of setup slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 11 11
+
+   * - Item and port
+     - Flat, 10 fF
+     - Flat, model's load
+     - Model
+     - Worst of item after
+     - Apart at 10 fF
+     - Apart at model's load
+   * - SS AXI4-Lite slave setup, ``cfg_arvalid``
+     - 548.11
+     - 531.92
+     - 531.59
+     - +1.32 (``cfg_awaddr[10]``)
+     - +16.52
+     - +0.33
+   * - TT AXI4-Lite slave setup, ``cfg_arvalid``
+     - 710.52
+     - 701.35
+     - 701.04
+     - +1.10 (``cfg_awaddr[10]``)
+     - +9.49
+     - +0.31
+   * - FF AXI4-Lite slave setup, ``cfg_arvalid``
+     - 797.55
+     - 792.78
+     - 792.50
+     - +0.84 (``cfg_awaddr[10]``)
+     - +5.06
+     - +0.28
+   * - SS reassembly input setup, ``rx_valid``
+     - 167.24
+     - 158.08
+     - 158.13
+     - +0.22 (``rx_sop``)
+     - +9.10
+     - -0.05
+
+Apart is the flat slack less the model's, positive where the model is stricter. The read-back inputs of release
+1.2 are ``cfg_arvalid``, ``cfg_awvalid``, ``cfg_wvalid`` and ``rx_valid`` at each corner, behind ``cfg_arready``,
+``cfg_awready``, ``cfg_wready`` and ``rx_ready``, and at SS and TT the setup of ``cfg_araddr[10]`` and
+``cfg_araddr[11]``, which read ``cfg_rdata[3]`` back. At the model's load every one of them lies within 0.53 ps
+of the model (``cfg_awvalid`` at SS, +4.07 ps at 10 fF). Their hold reads the same at both loads to 0.03 ps. From
+``build/area/handoff/check.txt``::
+
+  note  SS cfg_arready (driven by BUFx2_ASAP7_75t_R): 10 fF on the port in the constraints, 13.37 fF on its net;
+        the model's load 92.16 fF on its net (the largest load of its tables, equal to its max_capacitance),
+        88.79 fF on the port
+  note  SS AXI4-Lite slave setup at cfg_arvalid, reading cfg_arready back: flat 548.11 ps at the constraints'
+        load, 531.92 ps at the model's load (compared), model 531.59 ps; model less flat +16.52 and +0.33 ps
+  pass  SS AXI4-Lite slave setup: 43 ports, worst +1.32 ps at cfg_awaddr[10] (tolerance 5), 5 compared at the
+        model's load of the outputs that they read back
+
+Up to 10 other input arcs a corner move by at most 0.25 ps at the model's load (``rx_sop`` setup at SS) without a
+read-back net on their worst path, through slews further along it. They are compared at the constraints' load, and
+the report counts them in a note.
+
 Not run
 -------
 
-``make handoff`` and ``make eco1-handoff`` were not run, since nothing on their path changed. No sign-off ran.
+No layout stage and no sign-off ran. The checks took 63.0, 64.5 and 56.6 s.
