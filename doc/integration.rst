@@ -904,16 +904,57 @@ move by up to +142 and -163 ps over their tables, and the clock-to-output of the
 the largest load and slew of ``pt_out_data[272]``. Time the block from the models of the release that you
 integrate rather than from these differences.
 
-The view check of release 1.2 (``build/area/handoff/check.txt``) fails 4 of its 84 items. The model reads setup
-more pessimistically than the flat timing at ``cfg_arvalid``, by 16.52 ps at SS, 9.49 ps at TT and 5.06 ps at
-FF, and at ``rx_valid`` by 9.10 ps at SS, against a tolerance of 5 ps. Both ports keep over 100 ps of setup
-slack. Every other arc of every interface lies within the tolerance.
+The block reads 287 of its outputs back from the port's net, behind the output buffer, among them ``cfg_arready``
+in the gate after ``cfg_arvalid`` and ``rx_ready`` in the gate after ``rx_valid``, so the setup of those inputs
+grows with the load that the chip puts on those outputs. An input arc of a Liberty model cannot follow the load of
+another pin, and the model states these arcs with every output at the largest load of its tables, 92.16 fF on the
+net of a ready output, which is the limit of its ``BUFx2`` driver. The table gives the setup slack at these inputs
+with the ready outputs at the constraints' 10 fF and at 92.16 fF on their nets, from the view check of
+``make THREADS=4 area-handoff`` on commit f9239ed (``runs/views.rst``):
 
-The cause lies in the layout (``runs/views.rst``). The block reads 287 of its outputs back from the port's net,
-behind the output buffer, among them ``cfg_arready`` in the gate after ``cfg_arvalid`` and ``rx_ready`` in the gate
-after ``rx_valid``, so the setup of those inputs grows with the load that the chip puts on those outputs. The model
-states it for each output at the largest load of its tables, 92.16 fF, and the flat timing for the constraints'
-10 fF. Releases 1.0 and 1.1 read no output back from its port.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 17 17 17 17
+
+   * - Input
+     - Corner
+     - Flat, 10 fF (ps)
+     - Flat, 92.16 fF (ps)
+     - Model (ps)
+     - Model stricter at 10 fF (ps)
+   * - ``cfg_arvalid``
+     - SS
+     - 548.11
+     - 531.92
+     - 531.59
+     - 16.52
+   * - ``cfg_arvalid``
+     - TT
+     - 710.52
+     - 701.35
+     - 701.04
+     - 9.49
+   * - ``cfg_arvalid``
+     - FF
+     - 797.55
+     - 792.78
+     - 792.50
+     - 5.06
+   * - ``rx_valid``
+     - SS
+     - 167.24
+     - 158.08
+     - 158.13
+     - 9.10
+
+The model is therefore right for the largest load on the ready outputs and safe for any smaller one. Where you
+load them with less, the block has up to 16.52 ps more setup slack at ``cfg_arvalid`` than the model gives. Both
+ports keep over 100 ps of setup slack. Releases 1.0 and 1.1 read no output back from its port.
+
+The view check of release 1.2 (``build/area/handoff/check.txt``) passes 84 of 84 items. It compares an input
+whose worst path reads an output back with the flat timing at the model's load of that output, and the report
+gives both flat figures for each such input. At the model's load every one of them lies within 0.53 ps of the
+model. Every other arc of every interface lies within the tolerance of 5 ps at the constraints' load.
 
 Open items
 ----------
@@ -931,10 +972,6 @@ Open items
      - 60,599 in release 1.0, 60,688 in release 1.1 and 52,763 in release 1.2, against the specification's
        50,000 or so
      - None. The die is held to the specification's area band.
-   * - View check of release 1.2
-     - The timing model reads setup up to 16.52 ps more pessimistically than the flat timing at
-       ``cfg_arvalid`` and 9.10 ps at ``rx_valid``, against a tolerance of 5 ps
-     - The model is the safe side at both ports, which keep over 100 ps of setup slack.
    * - Drop-return bound
      - ``test=credits +seed=18`` fails the bench's drop-return check on the RTL of releases 1.1 and 1.2
      - The interface counts the bound from the SOP transfer, which the release queue can hold back.

@@ -43,8 +43,9 @@ checkout of commit 4b9f9c8 placed beside the locked copy (record `runs/area.rst`
 run. It rebuilt all three levels, releases 1.0 and 1.1 with the DEFs of their release runs, and gave **SIGNOFF
 PASS** under the release bars at `ers` (30 passed), `ers_eco1` (31 passed) and `ers_area` (31 passed), with
 the record check among them. Every project check of `make signoff` passed on the three layouts but two. The
-view check of release 1.2's hand-off fails as listed in `signoff/pending`. The hold correlation of release 1.2
-failed because its make rule refused the timing session's named stop on the design's unread inputs, and after
+view check of release 1.2's hand-off failed 4 of its 84 items. Since it compares the inputs that read an output
+back at the model's load of that output, it passes 84 of 84 (`make THREADS=4 area-handoff` on commit f9239ed,
+`runs/views.rst`). The hold correlation of release 1.2 failed because its make rule refused the timing session's named stop on the design's unread inputs, and after
 commit efb737e fixed the rule it passed on that build (`runs/area.rst`). The columns of releases 1.1 and 1.0 give the figures
 of release 1.1's closing run (`runs/eco1.rst`).
 
@@ -91,9 +92,10 @@ The placed cells of each release by cause (`make placed-cells`, `make area-place
   release 1.2's cells, 4,908 are inverters behind a scan flop's QN. A step that let flops store the complement
   saved 783 of them, but sign-off's RTL check pairs registers by name and read those flops as differences, so it
   is not part of the flow (`runs/area.rst`).
-- The view check of release 1.2's hand-off fails 4 of its 84 items: its timing model reads setup up to 16.52 ps
-  more pessimistically than the flat timing at `cfg_arvalid` and 9.10 ps at `rx_valid`, against a tolerance of
-  5 ps. Both ports keep over 100 ps of setup slack. The cause was not traced.
+- Release 1.2 reads 287 outputs back from their port nets, so the setup of `cfg_arvalid` and `rx_valid` grows
+  with the load on `cfg_arready` and `rx_ready`. Its timing model states them at the largest load that it allows
+  on those outputs (92.16 fF), up to 16.52 ps stricter than the block at the constraints' 10 fF, and the view
+  check compares them at that load (`runs/views.rst`).
 - 533 outputs of release 1.2 are driven by the inverter behind their register where release 1.1 had a buffer,
   and their timing model allows 46.08 fF of load, against 92.16 fF for most outputs of release 1.1. The 10 fF
   of the constraints lies well within it (`doc/integration.rst`, Release 1.2).
