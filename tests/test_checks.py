@@ -565,3 +565,52 @@ def test_hold_correlation(tmp_path):
                          "--layout-command", "false", "--signoff", tmp_path / "signoff", "--margin", "2")
     assert status == 1
     assert "the ends of a timing session are not named" in output
+
+
+# Transfer logs of the two simulators, from an excerpt of test=credits. Lines of two clocks may swap within
+# one time step; a changed beat, a missing beat and a log without transfers fail.
+def test_transfers_logs(tmp_path):
+    lines = (CASES / "transfers.log").read_text().splitlines(keepends=True)
+    swapped = tmp_path / "swapped.log"
+    fab = [line for line in lines if line.startswith("TRANSFER fab")]
+    swapped.write_text("".join(fab + [line for line in lines if line not in fab]))
+    status, output = run("compare_transfers.py", "logs", CASES / "transfers.log", swapped)
+    assert status == 0
+
+    changed = tmp_path / "changed.log"
+    index = next(k for k, line in enumerate(lines) if line.startswith("TRANSFER core 2190 tx"))
+    changed.write_text("".join(lines[:index] + [lines[index].replace("data be96", "data be97")] + lines[index + 1:]))
+    status, output = run("compare_transfers.py", "logs", CASES / "transfers.log", changed)
+    assert status == 1
+    assert "core transfer 11 differs" in output
+
+    short = tmp_path / "short.log"
+    short.write_text("".join(lines[:-3] + lines[-1:]))
+    status, output = run("compare_transfers.py", "logs", CASES / "transfers.log", short)
+    assert status == 1
+    assert "stops after" in output
+
+    empty = tmp_path / "empty.log"
+    empty.write_text("BENCH PASS\n")
+    status, output = run("compare_transfers.py", "logs", CASES / "transfers.log", empty)
+    assert status == 1
+    assert "no transfer in the log" in output
+
+
+def test_transfers_missing_simulator(tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"files": ["rtl/ers_pkg.sv"], "clocks": [{"port": "clk_core", "period_ns": 1.0}],
+                                  "bench": {"top": "ers_tb", "files": ["tb/ers_tb.sv"], "plusargs": ["+test=axi"]}}))
+    config = tmp_path / "config.toml"
+    config.write_text("")
+    status, output = run("compare_transfers.py", "runs", "--design", design, "--config", config, "--verilator",
+                         tmp_path / "none", "--simulate", "no-such-simulator --top {top} -f {files}", "--work", tmp_path)
+    assert status == 1
+    assert "cannot run: no Verilator build of the bench" in output
+    bench = tmp_path / "bench"
+    bench.write_text("#!/bin/sh\necho BENCH PASS\n")
+    bench.chmod(0o755)
+    status, output = run("compare_transfers.py", "runs", "--design", design, "--config", config, "--verilator", bench,
+                         "--simulate", "no-such-simulator --top {top} -f {files}", "--work", tmp_path)
+    assert status == 1
+    assert "cannot run: 'no-such-simulator' is not installed" in output
