@@ -3,8 +3,8 @@
 SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: model setup ci ci-function ci-function-eco1 ci-early ci-early-eco1 ci-early-area ci-releases ci-area \
-  test-model test-fifo-reset
+.PHONY: model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early ci-early-eco1 \
+  ci-early-area ci-releases ci-area test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -27,6 +27,13 @@ ci-function:
 # netlist, since CI does not place the ECO level
 ci-function-eco1: eco1-sources
 	signoff run signoff/ers_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco1
+
+# Release 1.3's function checks, then its transfers in both simulators on the bench that they built
+ci-function-eco2: eco2-sources
+	signoff run signoff/ers_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco2
+
+ci-transfers-eco2: ci-function-eco2
+	$(MAKE) --no-print-directory eco2-transfers ECO2_TRANSFERS_BENCH=$(CI_DIR)/function_eco2/bench/obj/bench
 
 ci-early-eco1: eco1-synth
 	signoff run signoff/ers_eco1.toml --early $(ECO1_SYNTH_DIR)/ers.v --out $(CI_DIR)/early_eco1
@@ -65,8 +72,8 @@ test-fifo-reset:
 	@echo "test-fifo-reset: PASS"
 
 # Everything that CI runs, in order of cost
-ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1 place equiv check-floorplan \
-  ci-early eco1-equiv ci-early-eco1
+ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 \
+  place equiv check-floorplan ci-early eco1-equiv ci-early-eco1
 
 # The area-recovered level through global placement, its early check and the proof of its netlist
 ci-area: area-place area-check-floorplan ci-early-area area-equiv

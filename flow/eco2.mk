@@ -14,7 +14,7 @@ ECO2_FLOW_DIR = $(AREA_FLOW_DIR)
 ECO2_SETTINGS = flow/settings/eco2.tcl
 ECO2_ENV = FLOW_DIR=$(ECO2_FLOW_DIR) FUNC_SDC=$(ECO2_FUNC_SDC)
 
-.PHONY: eco2-sources eco2-synth eco2-patch eco2-layout eco2-final
+.PHONY: eco2-sources eco2-transfers eco2-synth eco2-patch eco2-layout eco2-final
 
 # Patched copy of the sources
 # Release 1.2's sources are release 1.1's, so the locked patches come first. A hunk that needs
@@ -37,6 +37,22 @@ $(ECO2_SOURCE_DIR)/patched.txt: $(ECO2_SOURCE_DIR)/inputs.sha256
 $(ECO2_RTL_FILES): $(ECO2_SOURCE_DIR)/patched.txt ;
 
 eco2-sources: $(ECO2_SOURCE_DIR)/patched.txt
+
+# Transfers of every run of the bench, in Verilator as sign-off builds it and in the simulator
+# The bench check builds Verilator's copy, unless ECO2_TRANSFERS_BENCH names one already built from the same
+# sources. A failing run does not stop the comparison, which fails on it in turn.
+ECO2_TRANSFERS_DIR = $(ECO2_DIR)/transfers
+ECO2_TRANSFERS_BENCH ?=
+ECO2_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+eco2-transfers: eco2-sources
+ifeq ($(ECO2_TRANSFERS_BENCH),)
+	-signoff run signoff/ers_eco2.toml --only design,bench --out $(ECO2_TRANSFERS_DIR)/signoff
+endif
+	$(PYTHON) scripts/compare_transfers.py runs --design eco/design2.json --config signoff/ers_eco2.toml \
+	  --verilator $(or $(ECO2_TRANSFERS_BENCH),$(ECO2_TRANSFERS_DIR)/signoff/bench/obj/bench) \
+	  --simulate "$(SIMULATE)" --cells $(ECO2_CELL_MODELS) --work $(ECO2_TRANSFERS_DIR)/logs
 
 # Synthesis of the patched RTL with release 1.2's script and settings
 ECO2_SYNTH_INPUTS = $(ECO2_RTL_FILES) $(ECO2_FUNC_SDC) tools/synth.tcl $(ECO2_FLOW_DIR)/settings/synth.tcl
