@@ -1,15 +1,17 @@
 --- a/rtl/ers.sv
 +++ b/rtl/ers.sv
-@@ -286,6 +286,8 @@
+@@ -286,6 +286,10 @@
    logic [2:0] batch_base;
    logic batch_space;
    logic batch_space_two;
 +  logic sop_space;
 +  logic sop_waiting;
++  logic batch_entry;
++  logic batch_entry_tails;
    logic expiry_active;
    logic [7:0] expiry_candidate;
    logic candidate_arriving;
-@@ -338,6 +340,8 @@
+@@ -338,6 +342,8 @@
      .sop_allow(sop_allow),
      .beat_hold(expiry_active),
      .ready_hold(ready_hold),
@@ -18,7 +20,7 @@
      .expiry_candidate(expiry_candidate),
      .candidate_arriving(candidate_arriving),
      .sop_take(sop_take),
-@@ -432,6 +436,7 @@
+@@ -432,6 +438,7 @@
      .cfg_gap_timeout(cfg_gap_timeout),
      .core_ready(core_ready),
      .sop_allow(sop_allow),
@@ -26,18 +28,22 @@
      .sop_take(sop_take),
      .sop_src(sop_src),
      .sop_cls(sop_cls),
-@@ -455,6 +460,7 @@
+@@ -455,6 +462,9 @@
      .batch_base(batch_base),
      .batch_space(batch_space),
      .batch_space_two(batch_space_two),
 +    .sop_space(sop_space),
++    .batch_entry(batch_entry),
++    .batch_entry_tails(batch_entry_tails),
      .expiry_active(expiry_active),
      .expiry_candidate(expiry_candidate),
      .candidate_arriving(candidate_arriving),
-@@ -507,6 +513,7 @@
+@@ -507,6 +517,9 @@
      .batch_base(batch_base),
      .batch_space(batch_space),
      .batch_space_two(batch_space_two),
++    .batch_entry(batch_entry),
++    .batch_entry_tails(batch_entry_tails),
 +    .sop_space(sop_space),
      .claim_busy(claim_busy),
      .claim_class(claim_class),
@@ -115,23 +121,28 @@
    assign sop_cls = head_cls;
 --- a/rtl/ers_link.sv
 +++ b/rtl/ers_link.sv
-@@ -32,6 +32,7 @@
+@@ -32,6 +32,9 @@
    input  logic [2:0] batch_base,
    output logic batch_space,
    output logic batch_space_two,
++  input  logic batch_entry,
++  input  logic batch_entry_tails,
 +  output logic sop_space,
  
    // Drain walk
    input  logic claim_busy,
-@@ -168,6 +169,12 @@
+@@ -168,6 +171,15 @@
      end
    end
  
 +  // Judge the room for the next SOP from the counts of this cycle
 +  // rx_ready admits a beat that starts a packet only with sop_space, which leaves one entry for the batch that may
 +  // arrive before that SOP reaches the head of the input buffer. An expiry is decided only with sop_space too, so
-+  // an SOP in the cycle after the decision still finds the room of batch_space_two.
-+  assign sop_space = ((32'(batch_count) + 32'(batch_valid)) < 32'(BATCH_DEPTH - 2)) & ((32'(tail_count) + 32'(batch_valid & batch_has_tails)) < 32'(TAIL_DEPTH - 2));
++  // an SOP in the cycle after the decision still finds the room of batch_space_two. This cycle's batch only
++  // selects between two compares, from the resequencer's own copies of its flags, because batch_valid enables
++  // every entry of the queue and arrives late.
++  assign sop_space = (batch_entry ? 32'(batch_count) < 32'(BATCH_DEPTH - 3) : 32'(batch_count) < 32'(BATCH_DEPTH - 2)) &
++                     (batch_entry_tails ? 32'(tail_count) < 32'(TAIL_DEPTH - 3) : 32'(tail_count) < 32'(TAIL_DEPTH - 2));
 +
    // Queue release batches, with tail lists apart since few batches carry one
    always_ff @(posedge clk) begin
@@ -146,15 +157,38 @@
    input  logic sop_take,
    input  logic [SOURCE_BITS-1:0] sop_src,
    input  logic [CLASS_BITS-1:0] sop_cls,
-@@ -36,6 +37,7 @@
+@@ -36,6 +37,9 @@
    output logic [2:0] batch_base,
    input  logic batch_space,
    input  logic batch_space_two,
 +  input  logic sop_space,
++  output logic batch_entry,
++  output logic batch_entry_tails,
    output logic expiry_active,
  
    // Expiry against the beats at the pins
-@@ -669,7 +671,7 @@
+@@ -510,6 +514,20 @@
+     end
+   end
+ 
++  // Copy the batch flags for the room of the next SOP
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      batch_entry <= 1'b0;
++      batch_entry_tails <= 1'b0;
++    end else begin
++      batch_entry <= memory_slot_write & ((|released_slot) | released_first | released_last);
++      batch_entry_tails <= memory_slot_write & (|released_slot);
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (reset) (batch_entry == batch_valid) & (batch_entry_tails == (batch_valid & batch_has_tails)))
++    else $error("copies of the batch flags differ");
++
+   always_ff @(posedge clk) begin
+     if (memory_slot_write) begin
+       batch_class <= write_index[CLASS_BITS-1:0];
+@@ -669,7 +687,7 @@
    // The VCs of an open packet and of an SOP at the pins or in the input FIFO are left out, because that SOP reads
    // the record first. A candidate written in the last three cycles waits, since its age and the search lag behind.
    assign candidate_fresh = ~(wrote_last & (wrote_index == candidate)) & ~(wrote_earlier & (wrote_earlier_index == candidate)) & ~(wrote_earliest & (wrote_earliest_index == candidate));
@@ -163,7 +197,7 @@
    assign expiry_candidate = candidate;
    assign ready_hold = expiry_decide | expiry_wait;
    assign expiry_active = expiry_start | expiry_write;
-@@ -678,6 +680,10 @@
+@@ -678,6 +696,10 @@
    // An SOP in the cycle after the decision still reads in time, and the room it needs then covers its own end.
    assign sop_allow = core_ready & ~in_packet & ~expiry_active & (expiry_wait ? batch_space_two : batch_space);
  
