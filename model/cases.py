@@ -358,18 +358,44 @@ def build_reorder(classes):
     case.write(ADDR_RESERVE, 0)
     for cls in range(4):
         case.write(class_ctrl(cls), 0x90)
+
+    # Eight units of class 4 held behind a gap, so that with alpha 1/64 every later packet of the class is dropped
+    # at admission whatever the drain has done
+    plug = (31, 4)
+    plug_first = next_number(*plug)
+    for seq in range(plug_first + 1, plug_first + 9):
+        case.packet(*plug, seq, 64)
+    case.write(class_ctrl(4), 0x00)
+
+    # Once the queue is full, each releasing SOP waits for the entry of the one before, while the in-order SOP
+    # after a releasing packet passes. Every eighth releasing SOP's place goes first to a drop, which so meets
+    # the full queue at the head of the input buffer. Three packets are held on each VC, because a release of
+    # one drains too fast for that wait to pass the drop-return bound where room is judged at the head.
     stream = [(source, cls) for cls in range(3) for source in range(32)]
     first = {vc: next_number(*vc) for vc in stream}
     for vc in stream:
-        case.packet(*vc, first[vc] + 1, 64)
+        for ahead in range(1, 4):
+            case.packet(*vc, first[vc] + ahead, 64)
     in_order = [(source, 3) for source in range(32)]
-    following = {vc: next_number(*vc) for vc in in_order}
+    dropped = [(source, 4) for source in range(12)]
+    following = {vc: next_number(*vc) for vc in in_order + dropped}
     for k, vc in enumerate(stream):
+        if k % 8 == 7:
+            drop = dropped[k // 8]
+            case.packet(*drop, following[drop], 64)
+            following[drop] += 1
         case.packet(*vc, first[vc], 64)
         other = in_order[k % len(in_order)]
         case.packet(*other, following[other], 64)
         following[other] += 1
     case.measure(600, ingress=False)
+    case.packet(*plug, plug_first, 64)
+    case.drain()
+
+    # Move past the drops with one packet that leaves on each of their VCs, since later runs number from it
+    case.write(class_ctrl(4), 0x60)
+    for vc in dropped:
+        case.packet(*vc, following[vc], 64)
     case.drain()
     case.check()
     for cls in range(4):

@@ -120,10 +120,23 @@ def test_new_gap_ages_from_zero(built):
 
 def test_releases_of_a_long_stream_fill_the_release_queue(built):
     case = built["reorder"]
-    stream = [packet for packet in case.model.packets if case.step_of[packet.index] == 15]
-    assert len(stream) == 3 * 3 * 32 and all(packet.fate == "out" for packet in stream)
+    stream = [packet for packet in case.model.packets if case.step_of[packet.index] == 15 and packet.cls < 4]
+    assert len(stream) == 5 * 3 * 32 and all(packet.fate == "out" for packet in stream)
     before, after = case.blocks[13], case.blocks[14]
     assert all(after[5 * cls + 4] == before[5 * cls + 4] for cls in range(case.model.classes))
+
+
+# Packets of class 4 between the releasing SOPs are dropped at admission behind the eight held units of the
+# plug; the plug's filler is dropped too, and its number still releases the held packets
+def test_drops_meet_the_full_release_queue(built):
+    case = built["reorder"]
+    step = [packet for packet in case.model.packets if case.step_of[packet.index] == 15 and packet.cls == 4]
+    plug = [packet for packet in step if packet.source == 31]
+    assert [packet.fate for packet in plug] == ["out"] * 8 + ["dropped"]
+    for source in range(12):
+        assert [packet.fate for packet in step if packet.source == source] == ["dropped", "out"]
+    before, after = case.blocks[13], case.blocks[14]
+    assert after[5 * 4 + 1] - before[5 * 4 + 1] == 13
 
 
 def test_pairs_swapped_on_one_vc(built):
