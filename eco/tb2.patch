@@ -13,7 +13,24 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    longint core_cycle = 0;
    longint fab_cycle = 0;
    longint cfg_cycle = 0;
-@@ -413,10 +413,11 @@
+@@ -276,6 +276,7 @@
+   real packet_sop_time [MAX_PACKETS];
+   real packet_release_time [MAX_PACKETS];
+   longint packet_sop_low [MAX_PACKETS];
++  real packet_bound_time [MAX_PACKETS];
+   int packet_units_sent [MAX_PACKETS];
+   int packet_out_order [MAX_PACKETS];
+   int packets_out = 0;
+@@ -343,6 +344,8 @@
+   longint rx_beats_since_reset = 0;
+   longint rx_stall_cycles = 0;
+   bit lossless_never_waits = 1'b0;
++  int sop_behind_wait = -1;
++  bit sop_behind_low = 1'b0;
+   int lossless_wait = 0;
+   int buffered_packet [2] = '{-1, -1};
+   int buffered_beat [2] = '{0, 0};
+@@ -413,10 +416,11 @@
    endfunction
  
    // Draw from the bench's own generator, so that every simulator sees one stimulus. The processes woken by a
@@ -28,7 +45,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      end
      return next_word(random_state);
    endfunction
-@@ -429,6 +430,11 @@
+@@ -429,6 +433,11 @@
      return int'(random_word() % 100) < percent;
    endfunction
  
@@ -40,7 +57,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    function automatic void fail(string message);
      error_count++;
      $display("BENCH FAIL core cycle %0d (%0.3f ns): %s", core_cycle, $realtime, message);
-@@ -445,6 +451,41 @@
+@@ -445,6 +454,41 @@
    // ---------------------------------------------------------------------------------------------
    // Clocks
  
@@ -82,7 +99,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    // Generate clk_core and clk_cfg in one process so that their rising edges fall in one time step
    initial begin : core_clock
      longint half;
-@@ -452,9 +493,8 @@
+@@ -452,9 +496,8 @@
      half = 0;
      forever begin
        half++;
@@ -93,7 +110,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          clk_core = 1'b1;
          if (!clocks_held) clk_cfg = ~clk_cfg;
        end else if (!clocks_held) begin
-@@ -465,16 +505,18 @@
+@@ -465,16 +508,18 @@
  
    // Start clk_fab at an odd phase against clk_core
    initial begin : fab_clock
@@ -117,7 +134,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      forever #5.0 scan_clk = ~scan_clk;
    end
  
-@@ -588,9 +630,9 @@
+@@ -588,9 +633,9 @@
  
    // Tasks drive the slave just after an edge, because Verilator lets a clocked block see a value that a
    // resumed task writes at that same edge
@@ -130,7 +147,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    endtask
  
    // Write one register; the model changes at the write edge, and a cfg reset abandons the transfer
-@@ -600,7 +642,7 @@
+@@ -600,7 +645,7 @@
      bit data_done;
      int resets_at_start;
      int guard;
@@ -139,7 +156,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      resets_at_start = cfg_resets;
-@@ -664,7 +706,7 @@
+@@ -664,7 +709,7 @@
      int resets_at_start;
      int guard;
      bit address_done;
@@ -148,7 +165,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (read_busy) cfg_step();
      read_busy = 1'b1;
      resets_at_start = cfg_resets;
-@@ -687,7 +729,7 @@
+@@ -687,7 +732,7 @@
        end
      end
      if (address_done) begin
@@ -157,7 +174,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        guard = 0;
        forever begin
          cfg_step();
-@@ -697,7 +739,7 @@
+@@ -697,7 +742,7 @@
            response = cfg_rresp_seen;
            break;
          end
@@ -166,7 +183,70 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          if (++guard > 300) begin
            fail($sformatf("AXI read of 0x%03h got no response", address));
            break;
-@@ -1587,6 +1629,42 @@
+@@ -1022,6 +1067,15 @@
+       lossless_wait = 0;
+     end
+ 
++    // An SOP that waits behind a lossless packet of two beats, which waits for room, counts its drop-return bound from
++    // the first edge after its transfer at which rx_ready is 1 again
++    if (sop_behind_wait >= 0 && rx_ready === 1'b1) begin
++      if (sop_behind_low) packet_bound_time[sop_behind_wait] = $realtime;
++      sop_behind_wait = -1;
++    end else if (sop_behind_wait >= 0) begin
++      sop_behind_low = 1'b1;
++    end
++
+     // Judge the transfer against the reset
+     if (transfer && !rst_core_n && core_edges_low >= 1) fail("rx beat accepted in the core reset");
+     if (transfer && rst_core_n && core_edges_high <= READY_LOW_EDGES - 1 && core_settled) begin
+@@ -1032,7 +1086,10 @@
+     end
+ 
+     // A core reset cuts the packet in progress; the next beat sent is an SOP
+-    if (!rst_core_n) buffered_packet = '{-1, -1};
++    if (!rst_core_n) begin
++      buffered_packet = '{-1, -1};
++      sop_behind_wait = -1;
++    end
+     if (!rst_core_n && current_packet >= 0 && (current_beat > 0 || transfer)) begin
+       packet_state[current_packet] = LOST;
+       current_packet = -1;
+@@ -1049,7 +1106,14 @@
+       buffered_beat[0] = current_beat;
+       if (current_beat == 0) begin
+         packet_sop_time[current_packet] = $realtime;
++        packet_bound_time[current_packet] = $realtime;
+         packet_sop_low[current_packet] = rx_ready_low_cycles;
++        if (!lossless_never_waits && buffered_packet[1] >= 0 && buffered_beat[1] > 0 &&
++            packet_class[buffered_packet[1]] < CLASSES && class_lossless(packet_class[buffered_packet[1]]) &&
++            beats_of(packet_length[buffered_packet[1]]) <= 2) begin
++          sop_behind_wait = current_packet;
++          sop_behind_low = 1'b0;
++        end
+       end
+       if (current_beat == beats_of(packet_length[current_packet]) - 1 && packet_class[current_packet] >= CLASSES) begin
+         packet_state[current_packet] = DISCARDED;
+@@ -1129,7 +1193,7 @@
+         units = units_of(packet_length[id]);
+         key = v * 256 + units;
+         if (undecided_from.exists(key) && undecided_from[key] < packet_sop_time[id]) continue;
+-        latest = packet_sop_time[id] + DROP_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01;
++        latest = packet_bound_time[id] + DROP_CORE_CYCLES * core_period + (FIFO_FAB_CYCLES + 1) * fab_period + 0.01;
+         found = 1'b0;
+         for (int m = 0; m < drop_message_count[v].size() && !found; m++) begin
+           if (drop_message_count[v][m] == units && drop_message_time[v][m] >= packet_sop_time[id] &&
+@@ -1147,6 +1211,10 @@
+             note($sformatf("lane 1 return of %0d credits for that VC at %0.1f ns after the SOP", drop_message_count[v][m],
+                            drop_message_time[v][m] - packet_sop_time[id]));
+           end
++          if (packet_bound_time[id] > packet_sop_time[id]) begin
++            note($sformatf("bound counted from %0.1f ns after the SOP, where rx_ready rose again behind a waiting lossless packet",
++                           packet_bound_time[id] - packet_sop_time[id]));
++          end
+           fail($sformatf("no lane 1 return of %0d credits within the bound for dropped packet %0d (src %0d cls %0d seq %0d)",
+                          units, id, packet_source[id], packet_class[id], packet_seq[id]));
+           drop_pending[v].delete(k);
+@@ -1587,6 +1655,42 @@
    endtask
  
    // ---------------------------------------------------------------------------------------------
@@ -209,7 +289,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    // Pass-through checker
  
    // Expect the value driven three edges back, or 0 when either register was in reset
-@@ -1638,10 +1716,10 @@
+@@ -1638,10 +1742,10 @@
    // Assert a set of resets between edges, hold them and release them together
    task automatic apply_reset(bit core, bit cfg, bit fab, int cfg_cycles);
      @(posedge clk_core);
@@ -222,7 +302,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      release_resets(core, cfg, fab);
    endtask
  
-@@ -1761,7 +1839,8 @@
+@@ -1761,7 +1865,8 @@
      end
    endfunction
  
@@ -232,7 +312,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      if (core_cycle % 512 == 0) match_drops($realtime - 100.0);
    end
  
-@@ -1774,7 +1853,7 @@
+@@ -1774,7 +1879,7 @@
      int idle;
      start = core_cycle;
      while (!source_idle()) begin
@@ -241,7 +321,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > limit) begin
          fail("source did not empty");
          return;
-@@ -1782,7 +1861,7 @@
+@@ -1782,7 +1887,7 @@
      end
      idle = 0;
      while (idle < 300) begin
@@ -250,7 +330,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (tx_valid === 1'b1 || out_packet >= 0) idle = 0;
        else idle++;
        if (core_cycle - start > limit) begin
-@@ -1790,7 +1869,7 @@
+@@ -1790,7 +1895,7 @@
          return;
        end
      end
@@ -259,7 +339,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    endtask
  
    // Resolve the packets that never left, then compare the credits held with the initial grants
-@@ -1871,7 +1950,7 @@
+@@ -1871,7 +1976,7 @@
      int cls;
      start = core_cycle;
      while (core_cycle - start < cycles - 300) begin
@@ -268,7 +348,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        at_read = core_cycle;
        read_register(ADDR_RX_BEATS, value);
        low = rx_beat_history[(at_read - COUNTER_LAG - 1) % 64];
-@@ -1894,12 +1973,12 @@
+@@ -1894,12 +1999,12 @@
      longint tx_start;
      longint stall_start;
  
@@ -284,7 +364,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      figure_ingress = 1000.0 * real'(rx_beats_total - rx_start) / real'(cycles);
      figure_egress = 1000.0 * real'(tx_beats_total - tx_start) / real'(cycles);
      note($sformatf("%0d cycles: %0.1f beats in and %0.1f out per 1000 cycles, rx stalled %0d cycles", cycles,
-@@ -1935,12 +2014,12 @@
+@@ -1935,17 +2040,26 @@
      resync_pending = 1'b1;
      resync_after_full_reset = 1'b1;
      repeat (12) @(posedge clk_cfg);
@@ -300,7 +380,21 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      rst_core_n = 1'b1;
      rst_fab_n = 1'b1;
      wait_grants(1'b1);
-@@ -1953,7 +2032,7 @@
+   endtask
+ 
++  // Start the next test of a run from all three resets, configured as at the start
++  task automatic restart_block();
++    note($sformatf("all three resets before test=%s", test_name));
++    @(posedge clk_core);
++    pause(core_period * 0.3);
++    assert_resets(1'b1, 1'b1, 1'b1);
++    start_block();
++  endtask
++
+   // Wait for the resync and the initial grants, holding STATUS to the epoch seen at the pins
+   task automatic wait_grants(bit strict);
+     logic [31:0] status;
+@@ -1953,7 +2067,7 @@
      longint window_end;
      start = core_cycle;
      while (resync_pending) begin
@@ -309,7 +403,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > QUIET_LIMIT) begin
          fail("no resync after the reset");
          return;
-@@ -1972,12 +2051,12 @@
+@@ -1972,12 +2086,12 @@
          fail("initial grants not done");
          return;
        end
@@ -324,7 +418,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      for (int v = 0; v < VCS; v++) begin
        if (init_left[v] != 0) begin
          fail($sformatf("VC %0d missed %0d initial credits", v, init_left[v]));
-@@ -2069,7 +2148,7 @@
+@@ -2069,7 +2183,7 @@
            tx_pause = word[7:0] == 0;
          end
          OP_WAIT_SENT: wait_sent(word[31:0] == 0 ? QUIET_LIMIT : int'(word[31:0]));
@@ -333,7 +427,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          OP_DRAIN: begin
            wait_released(QUIET_LIMIT);
            wait_quiet(QUIET_LIMIT);
-@@ -2094,8 +2173,8 @@
+@@ -2094,8 +2208,8 @@
            end
          end
          OP_STALLED: begin
@@ -344,7 +438,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
            if (current_packet != target || current_beat > 3) begin
              fail($sformatf("%s: packet %0d not held at its first beats by rx_ready", name, word[15:0]));
            end
-@@ -2129,7 +2208,7 @@
+@@ -2129,7 +2243,7 @@
      longint start;
      start = core_cycle;
      while (!source_idle()) begin
@@ -353,7 +447,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > limit) begin
          fail("program packets not accepted in time");
          return;
-@@ -2147,7 +2226,7 @@
+@@ -2147,7 +2261,7 @@
        foreach (program_ids[k]) begin
          if (packet_fate[program_ids[k]] == MUST_PASS && packet_state[program_ids[k]] != EMITTED) pending = 1'b1;
        end
@@ -362,7 +456,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > limit) begin
          fail("program packets that the model sends did not leave");
          return;
-@@ -2190,9 +2269,9 @@
+@@ -2190,9 +2304,9 @@
    // Read SKIPPED of a class a given number of cycles after the EOP of a packet
    task automatic check_skipped_at(int id, int delay, int cls, int expected);
      logic [31:0] value;
@@ -374,7 +468,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      read_register(counter_address(cls, SKIPPED), value);
      if (value !== 32'(expected)) begin
        fail($sformatf("SKIPPED(%0d) reads %0d at %0d cycles after packet %0d, expected %0d", cls, value, delay, id, expected));
-@@ -2214,9 +2293,9 @@
+@@ -2214,9 +2328,9 @@
      traffic_batch_units = 32;
      tx_pause = 1'b1;
      traffic_on = 1'b1;
@@ -386,7 +480,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      fork
        measure_window(window, 1'b0, 1'b0);
        read_counters_running(window);
-@@ -2238,18 +2317,18 @@
+@@ -2238,18 +2352,18 @@
      traffic_on = 1'b1;
      note("tx_ready at random, one half");
      tx_ready_percent = 50;
@@ -409,7 +503,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      tx_ready_percent = 100;
      rx_bubble_percent = 0;
-@@ -2261,21 +2340,21 @@
+@@ -2261,21 +2375,21 @@
    task automatic test_passthrough();
      for (int p = 1; p <= 4; p++) begin
        pt_pattern = p;
@@ -435,7 +529,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      check_credits_final();
-@@ -2294,40 +2373,41 @@
+@@ -2294,40 +2408,41 @@
      traffic_on = 1'b1;
      wait_cycles = 0;
      while (tx_valid !== 1'b1 && wait_cycles < 2000) begin
@@ -484,7 +578,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      if (tx_valid !== 1'b0) fail("tx_valid not 0 after scan_clk capture edges with rst_core_n low");
      if (rx_ready !== 1'b0) fail("rx_ready not 0 after scan_clk capture edges with rst_core_n low");
      if (cfg_awready !== 1'b0 || cfg_arready !== 1'b0)
-@@ -2339,6 +2419,7 @@
+@@ -2339,6 +2454,7 @@
  
      // Leave scan mode and restart under all three resets
      @(negedge scan_clk);
@@ -492,7 +586,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      scan_mode = 1'b0;
      scan_en = 1'b0;
  
-@@ -2497,7 +2578,7 @@
+@@ -2497,7 +2613,7 @@
    // Hold a write response and offer a second write: neither ready may rise until the response is taken
    task automatic busy_channel_write();
      int guard;
@@ -501,7 +595,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_awaddr = ADDR_FLIGHT_TIME;
-@@ -2545,7 +2626,7 @@
+@@ -2545,7 +2661,7 @@
  
    task automatic busy_channel_read();
      int guard;
@@ -510,7 +604,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (read_busy) cfg_step();
      read_busy = 1'b1;
      cfg_araddr = ADDR_ID;
-@@ -2580,7 +2661,7 @@
+@@ -2580,7 +2696,7 @@
  
    // Offer W three cycles before AW; the write takes effect at the AW edge
    task automatic data_before_address();
@@ -519,7 +613,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_wdata = 32'h0000_0777;
-@@ -2624,10 +2705,10 @@
+@@ -2624,10 +2740,10 @@
      end
      traffic_length_mode = 5;
      traffic_on = 1'b1;
@@ -532,7 +626,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      for (int k = 0; k < count; k++) begin
        bytes = class_bytes_out[first + k] - start_bytes[first + k];
        expected = window * rates[k] / 256;
-@@ -2667,10 +2748,10 @@
+@@ -2667,10 +2783,10 @@
      traffic_length_mode = 7;
      tx_ready_percent = 50;
      traffic_on = 1'b1;
@@ -545,7 +639,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      total = 0;
      for (int c = 0; c < CLASSES; c++) total += class_bytes_out[c] - start_bytes[c];
      for (int c = 0; c < CLASSES; c++) begin
-@@ -2695,15 +2776,15 @@
+@@ -2695,15 +2811,15 @@
      traffic_reorder_percent = 20;
      traffic_on = 1'b1;
      note("mixed traffic with tx at full rate");
@@ -564,7 +658,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      tx_ready_percent = 100;
      wait_quiet(QUIET_LIMIT);
-@@ -2716,7 +2797,7 @@
+@@ -2716,7 +2832,7 @@
      traffic_on = 1'b1;
      traffic_classes = '1;
      traffic_classes[0] = 1'b0;
@@ -573,7 +667,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      for (int v = 0; v < VCS; v++) begin
-@@ -2740,6 +2821,9 @@
+@@ -2740,6 +2856,9 @@
    // carry. More than 512 units of them follow, which would leave no room if they took any.
    task automatic discard_high_classes();
      int source;
@@ -583,7 +677,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      int vc;
      int id;
      int beats;
-@@ -2772,8 +2856,10 @@
+@@ -2772,8 +2891,10 @@
        beats += 5;
      end
      for (int n = 0; n < 5; n++) begin
@@ -596,7 +690,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        send_queue.push_back(id);
        beats += beats_of(packet_length[id]);
      end
-@@ -2827,11 +2913,11 @@
+@@ -2827,11 +2948,11 @@
      traffic_length_mode = 1;
      tx_pause = 1'b1;
      traffic_on = 1'b1;
@@ -610,7 +704,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      measure_window(600, 1'b1, 1'b1);
      traffic_on = 1'b0;
      rx_bubble_percent = 0;
-@@ -2918,7 +3004,7 @@
+@@ -2918,7 +3039,7 @@
        end
      end
      wait_sent(QUIET_LIMIT);
@@ -619,7 +713,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      wait_quiet(QUIET_LIMIT);
      lost = 0;
      foreach (filler[k]) begin
-@@ -2968,7 +3054,7 @@
+@@ -2968,7 +3089,7 @@
        end
      end
      wait_sent(QUIET_LIMIT);
@@ -628,7 +722,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      foreach (held[k]) begin
        if (packet_state[held[k]] == EMITTED) fail($sformatf("packet %0d left though its gap cannot expire", held[k]));
      end
-@@ -2977,7 +3063,7 @@
+@@ -2977,7 +3098,7 @@
      low_start = int'(rx_ready_low_cycles);
      rx_ready_longest_run = 0;
      write_register(ADDR_GAP_TIMEOUT, 64);
@@ -637,7 +731,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      note($sformatf("rx_ready low for %0d cycles, %0d of them in one run", int'(rx_ready_low_cycles) - low_start,
                     rx_ready_longest_run));
      if (int'(rx_ready_low_cycles) - low_start != 2 * count || rx_ready_longest_run != 2 * count) begin
-@@ -3029,7 +3115,7 @@
+@@ -3029,7 +3150,7 @@
        send_queue.push_back(ids[0]);
        send_queue.push_back(ids[2]);
        wait_sent(QUIET_LIMIT);
@@ -646,7 +740,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
        // Start the ticks and send the filler at this trial's offset
        write_register(ADDR_GAP_TIMEOUT, 16);
-@@ -3080,14 +3166,14 @@
+@@ -3080,14 +3201,14 @@
      lossless_never_waits = 1'b1;
      traffic_lossless_limit = 512;
      traffic_on = 1'b1;
@@ -663,7 +757,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          write_register(class_address(3, QUANTUM), 3000);
          read_register(ADDR_RX_BEATS, value);
          if (value !== 32'd0) fail($sformatf("RX_BEATS reads %0d in the core reset", value));
-@@ -3098,52 +3184,52 @@
+@@ -3098,52 +3219,52 @@
      check_register(class_address(3, QUANTUM));
      check_register(ADDR_RESERVE);
      wait_grants(1'b1);
@@ -729,7 +823,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
      note("initial grants while the drain frees a unit of the new epoch every second cycle");
      init_grants_under_load();
-@@ -3155,7 +3241,7 @@
+@@ -3155,7 +3276,7 @@
      wait_grants(1'b1);
      write_register(ADDR_FLIGHT_TIME, 600);
      traffic_on = 1'b1;
@@ -738,7 +832,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
      note("cfg and fab resets together: without the core reset the epoch toggles and the configuration stays");
      if (bench_epoch !== 1'b0) begin
-@@ -3166,17 +3252,17 @@
+@@ -3166,17 +3287,17 @@
      for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
      check_register(ADDR_RESERVE);
      wait_grants(1'b1);
@@ -759,7 +853,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      apply_reset(1'b1, 1'b1, 1'b1, 10);
      traffic_queue_depth = 4;
      for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
-@@ -3190,7 +3276,7 @@
+@@ -3190,7 +3311,7 @@
      discard_resyncs(1'b1, 1'b0);
      wait_grants(1'b1);
      traffic_on = 1'b1;
@@ -768,7 +862,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      check_credits_final();
-@@ -3218,7 +3304,7 @@
+@@ -3218,7 +3339,7 @@
      tx_ready_percent = 100;
      rx_bubble_percent = 0;
      apply_reset(1'b0, 1'b0, 1'b1, 10);
@@ -777,7 +871,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      grant_after_tx_ns = 0.0;
      initial_gap_ns = 0.0;
      grants = 0;
-@@ -3234,7 +3320,7 @@
+@@ -3234,7 +3355,7 @@
      sent = 0;
      duplicates = 0;
      while (done_at < 0 || core_cycle < done_at + 300) begin
@@ -786,7 +880,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > QUIET_LIMIT) begin
          fail($sformatf("%0d of %0d initial grants seen under load", initial_grants_seen, grants));
          break;
-@@ -3299,7 +3385,7 @@
+@@ -3299,7 +3420,7 @@
      apply_reset(first_full, first_full, 1'b1, 10);
      distance = 0;
      while (resync_pending) begin
@@ -795,7 +889,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (++distance > QUIET_LIMIT) begin
          fail("no resync after the first reset");
          return;
-@@ -3314,14 +3400,14 @@
+@@ -3314,14 +3435,14 @@
        apply_reset(first_full, first_full, 1'b1, 10);
        seen = resync_count;
        repeat (offset) @(posedge clk_fab);
@@ -813,7 +907,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          if (core_cycle - start > QUIET_LIMIT) begin
            fail("no resync after the second reset");
            return;
-@@ -3343,7 +3429,7 @@
+@@ -3343,7 +3464,7 @@
      address = class_address(1, QUANTUM);
      for (int variant = 0; variant < 3; variant++) begin
        data = model_value(address) ^ 32'h0000_ffff;
@@ -822,7 +916,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        while (write_busy) cfg_step();
        write_busy = 1'b1;
        while (!(cfg_awready_seen && cfg_wready_seen)) cfg_step();
-@@ -3355,7 +3441,7 @@
+@@ -3355,7 +3476,7 @@
        cfg_wvalid = variant != 1;
  
        // Take the pin low between edges, so that the reset acts at the edge of the handshakes
@@ -831,7 +925,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        assert_resets(1'b0, 1'b1, 1'b0);
        cfg_step();
        if (cfg_awvalid && !cfg_awready_seen || cfg_wvalid && !cfg_wready_seen) fail("write not taken at the edge where the cfg reset acts");
-@@ -3363,7 +3449,7 @@
+@@ -3363,7 +3484,7 @@
        cfg_awvalid = 1'b0;
        cfg_wvalid = 1'b0;
        repeat (10) @(posedge clk_cfg);
@@ -840,7 +934,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        release_resets(1'b0, 1'b1, 1'b0);
        cfg_bready = 1'b0;
        write_busy = 1'b0;
-@@ -3385,21 +3471,21 @@
+@@ -3385,21 +3506,21 @@
      int vc;
      int id;
      traffic_on = 1'b0;
@@ -866,7 +960,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    endtask
  
    // Send lossless packets on the epoch before the current one; they use no credit of the new epoch
-@@ -3417,7 +3503,7 @@
+@@ -3417,7 +3538,7 @@
    // A cfg reset while a write response is held keeps the write; a read waits in the first cycle after
    task automatic cfg_reset_in_write();
      logic [31:0] value;
@@ -875,7 +969,28 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_awaddr = class_address(2, QUANTUM);
-@@ -3456,7 +3542,9 @@
+@@ -3449,31 +3570,55 @@
+   // ---------------------------------------------------------------------------------------------
+   // Main
+ 
++  // Split a list of tests at its commas
++  function automatic void split_tests(string list, ref string names [$]);
++    int start;
++    start = 0;
++    for (int k = 0; k <= list.len(); k++) begin
++      if (k == list.len() || list.getc(k) == 8'h2c) begin
++        names.push_back(list.substr(start, k - 1));
++        start = k + 1;
++      end
++    end
++  endfunction
++
+   initial begin : main
++    string run_name;
++    string tests [$];
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("max_errors=%d", max_errors));
      random_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) << 17) ^ 64'(seed);
      sink_random_state = random_state ^ 64'h9e37_79b9_7f4a_7c15;
      pass_random_state = random_state ^ 64'hc2b2_ae3d_27d4_eb4f;
@@ -884,4 +999,43 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
 +    pause(STEP_NS);
      drive_idle();
      note($sformatf("test=%s seed=%0d clk_core %0.4f ns", test_name, seed, core_period));
-     start_block();
+-    start_block();
+-    case (test_name)
+-      "workload": test_workload();
+-      "backpressure": test_backpressure();
+-      "passthrough": test_passthrough();
+-      "axi": test_axi();
+-      "shaping": test_shaping();
+-      "credits": test_credits();
+-      "admission": test_admission();
+-      "reorder": test_reorder();
+-      "resets": test_resets();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++
++    // Run each test of the list, the later ones from all three resets
++    run_name = test_name;
++    split_tests(run_name, tests);
++    foreach (tests[k]) begin
++      test_name = tests[k];
++      if (k == 0) start_block();
++      else restart_block();
++      case (test_name)
++        "workload": test_workload();
++        "backpressure": test_backpressure();
++        "passthrough": test_passthrough();
++        "axi": test_axi();
++        "shaping": test_shaping();
++        "credits": test_credits();
++        "admission": test_admission();
++        "reorder": test_reorder();
++        "resets": test_resets();
++        default: fail($sformatf("unknown test %s", test_name));
++      endcase
++    end
+     if (error_count == 0) $display("BENCH PASS");
+-    else $display("BENCH FAIL test=%s with %0d errors", test_name, error_count);
++    else $display("BENCH FAIL test=%s with %0d errors", run_name, error_count);
+     $finish;
+   end
+ 
