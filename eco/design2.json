@@ -97,11 +97,11 @@
       "+test=shaping",
       "+test=credits",
       "+test=resets",
-      "+test=axi",
+      "+test=axi,passthrough",
       "+test=backpressure",
-      "+test=passthrough",
       "+test=backpressure +seed=2",
       "+test=credits +seed=2",
+      "+test=credits +seed=18",
       "+test=resets +seed=2"
     ]
   },
