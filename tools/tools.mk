@@ -12,6 +12,12 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT_ALLOW = ODB-0394 STA-1212 STA-1140 STA-1122 STA-1556
 LAYOUT = laypnr --no-guess $(foreach code,$(LAYOUT_ALLOW),--allow $(code)) -exit
 
+# Layout sessions that only write a report, such as the paths through an ECO's cells. They
+# judge nothing, so laypnr's end checks under --no-guess are left out: in a session with all
+# three corners those read up to 2.4 ps of hold misses at FF on the pass-through inputs that
+# sign-off, one corner at a time, does not find.
+LAYOUT_REPORT = laypnr -exit
+
 # End of a timing session of the clock report, the hold buffer report or the view check on the
 # inputs that the design leaves unread (signoff/ers.toml, [[allow]] unread_input). check_setup
 # finds them unconstrained after the table is written (STA-9764, laypnr's own code), and
