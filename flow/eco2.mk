@@ -148,7 +148,7 @@ eco2-signoff: eco2-final
 
 # Picture of the ECO layout, with the ECO's own cells in red
 ECO2_PICTURE ?= runs/ers_eco2_route.png
-ECO2_MARKED = eco2_* u_ingress.expect_sop* u_link.space_* u_link.tails_*
+ECO2_MARKED = eco2_* u_ingress.expect_sop* u_resequencer.batch_entry*
 
 $(ECO2_PICTURE): $(ECO2_FINAL_DIR)/ers.def scripts/eco_picture.py
 	@mkdir -p $(@D)
@@ -156,3 +156,20 @@ $(ECO2_PICTURE): $(ECO2_FINAL_DIR)/ers.def scripts/eco_picture.py
 	  $(foreach pattern,$(ECO2_MARKED),--mark '$(pattern)') --output $@
 
 eco2-picture: $(ECO2_PICTURE)
+
+# Hold at FF and setup at SS of every path through the ECO's cells, in both modes. The session
+# loads all three corners, so a figure at FF can lie a few ps from sign-off's, which judges.
+ECO2_PATHS_DIR = $(ECO2_DIR)/paths
+ECO2_CELLS = eco2_* u_ingress.expect_sop* u_resequencer.batch_entry*
+
+.PHONY: eco2-paths
+eco2-paths: eco2-final
+	@mkdir -p $(ECO2_PATHS_DIR)
+	for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(ECO2_FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  $(ECO2_ENV) ECO_DB=$(ECO2_FINAL_DIR)/ers.odb SPEF=$(ECO2_FINAL_DIR)/ers_SS.spef MODE=$$mode MODE_SDC=$$sdc \
+	    ECO_CELLS="$(ECO2_CELLS)" PATHS_FILE=$(ECO2_PATHS_DIR)/$$mode.txt \
+	    $(LAYOUT_REPORT) scripts/eco_paths.tcl > $(ECO2_PATHS_DIR)/$$mode.log 2>&1 || exit 1; \
+	  grep -q '^eco_paths: written to' $(ECO2_PATHS_DIR)/$$mode.log || exit 1; \
+	done
+	@grep -h "^== \|slack" $(ECO2_PATHS_DIR)/func.txt $(ECO2_PATHS_DIR)/shift.txt | head -40
