@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early ci-early-eco1 \
-  ci-early-area ci-releases ci-area test-model test-fifo-reset
+  ci-early-area ci-early-eco2 ci-releases ci-area test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -37,6 +37,10 @@ ci-transfers-eco2: ci-function-eco2
 
 ci-early-eco1: eco1-synth
 	signoff run signoff/ers_eco1.toml --early $(ECO1_SYNTH_DIR)/ers.v --out $(CI_DIR)/early_eco1
+
+# Release 1.3's constraints on its synthesized netlist, since CI does not place the ECO level
+ci-early-eco2: eco2-synth
+	signoff run signoff/ers_eco2.toml --early $(ECO2_SYNTH_DIR)/ers.v --out $(CI_DIR)/early_eco2
 
 # Constraints and taps of the area-recovered level's placed design
 ci-early-area: $(AREA_PLACE_DIR)/ers.odb
@@ -75,8 +79,9 @@ test-fifo-reset:
 ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 \
   place equiv check-floorplan ci-early eco1-equiv ci-early-eco1
 
-# The area-recovered level through global placement, its early check and the proof of its netlist
-ci-area: area-place area-check-floorplan ci-early-area area-equiv
+# The area-recovered level through global placement, its early check and the proof of its netlist,
+# then release 1.3's proof and early check
+ci-area: area-place area-check-floorplan ci-early-area area-equiv eco2-equiv ci-early-eco2
 
 # Both in parallel, each on THREADS threads
 ci:
