@@ -964,6 +964,60 @@ and 634 pins keep their heights, on an east edge 0.864 um further west. The nort
 313 pins against about 5,300 M5 tracks and 4,000 M7 tracks each. The power grid keeps its strap pitch and offsets from the core's origin, so
 the straps over the macros stand where they stood, and sign-off checks the static IR drop on the smaller die.
 
+Room for an SOP at the pins
+---------------------------
+
+Release 1.3 is the level ``ers_eco2``: release 1.2's layout with one functional change, made as an ECO on
+release 1.2's routed database. In releases 1.0 to 1.2 an SOP could pass the pins and then wait in the input
+buffer until the release queue had room for the releases that its EOP may cause. Its admission decision and, for
+a dropped packet, the return of its credit then came later than the bounds of *Tunja-ERS interface*, section
+Timing bounds, which count from the transfer (``test=credits +seed=18`` returned a drop's credit after 17.6 ns
+against 15.9 ns). The input buffer cannot avoid that wait once the SOP is in it, so ``rx_ready`` now judges the
+room a cycle earlier and refuses a beat that would start a packet while the release queue lacks room for it.
+
+Ingress keeps a register ``expect_sop`` that is 1 when the next beat at the pins starts a packet, that is, when
+the last accepted beat was an EOP, and after the core reset. ``rx_ready`` is then registered with one more term,
+the room for an SOP (``sop_space``), which the link computes from the queue counts of the current cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Batch written in this cycle
+     - Entries in use (of 20)
+     - Tail places in use (of 8)
+   * - None
+     - At most 17
+     - At most 5
+   * - Without tails
+     - At most 16 before the write
+     - At most 5
+   * - With tails
+     - At most 16 before the write
+     - At most 4 before the write
+
+An SOP that passes the pins with this room reaches the head of the input buffer in the next cycle, and at most
+one entry is written meanwhile, so it finds the 18 entries and 6 tail places that taking it needs. The gap
+timeout's decision uses the same room, so an SOP in the cycle after an expiry is decided finds room as well.
+The write of a batch (``batch_valid``) enables every entry of the queue and arrives late in the cycle, so it
+only selects between two compares. The resequencer keeps its own copies of the batch flags for that
+(``batch_entry`` and ``batch_entry_tails``), registered from the memory write that makes the batch. An RTL
+assertion holds the copies equal to the flags, another holds that an SOP at the head of the input buffer never
+waits for the release queue, and a third holds the two-cycle admission loop of a lossy packet in every run.
+
+The rule costs no throughput while the queue has room, and the specification's throughput holds only then. A
+lossless packet that waits for buffer room still holds an SOP in the input buffer behind it, since its EOP and
+the next SOP pass the pins before ``rx_ready`` falls. No design with a two-beat input buffer avoids that wait,
+so the bounds of such an SOP count from the first clk_core edge after its transfer at which ``rx_ready`` is 1
+(*Tunja-ERS interface*, section Timing bounds). The choice between the two routes is in *Tunja-ERS design
+review*, section Review of the release 1.3 change.
+
+The change adds three registers and about 50 gates. ``eco/rtl2.patch`` applies it after the locked patches, and
+``flow/eco1.tcl`` places it on release 1.2's final database with ``ECO_SETTINGS=eco2`` and release 1.2's settings
+(``flow/settings/area/eco2.tcl``). Two other forms were tried first (``runs/eco2.rst``). Registering both margins
+a cycle ahead cost a cycle of throughput in step 12 of the reorder program, and judging the room from
+``batch_valid`` itself missed setup at ``rx_ready`` by 352 ps.
+
 Flow scripts and levels
 -----------------------
 
@@ -994,6 +1048,10 @@ of a level's folder are the complete list of where it departs from release 1.0.
      - ``flow/area.mk``
      - ``flow/settings/area/``
      - ``flow/trim.tcl``, after the ECO stage
+   * - ``ers_eco2`` (1.3)
+     - ``flow/eco2.mk``
+     - ``flow/settings/area/``, with ``eco2.tcl``
+     - ``flow/eco1.tcl``, on release 1.2's final database
 
 The area-recovered level sets these values in ``flow/settings/area/``. A switch whose ers value is 0, none or
 empty leaves release 1.0's commands as they were, so the ers level runs exactly the commands that it ran before
@@ -1063,8 +1121,9 @@ The floorplan ties the test enable of every clock gate that synthesis added to `
 the ers level synthesis adds none, and the step reports 0 gates.
 
 The functional ECO stage ``flow/eco1.tcl`` reads the level's settings from ``SETTINGS_DIR`` and its own from
-the file that ``ECO_SETTINGS`` names (``eco1`` unless it is set). A further ECO on release 1.2's final database
-can therefore run the same stage with ``SETTINGS_DIR=flow/settings/area`` and a settings file of its own.
+the file that ``ECO_SETTINGS`` names (``eco1`` unless it is set). Release 1.3 runs the same stage on release
+1.2's final database with ``SETTINGS_DIR=flow/settings/area`` and ``ECO_SETTINGS=eco2``, whose file sets its cell
+prefix and margins (10 ps of setup, 1 ps of hold).
 
 Each stage's stamp lists every settings file that the stage reads, the ers level's and the level's own, so a
 changed setting reruns only the stages that read it. To add a setting, you give it its ers value in
