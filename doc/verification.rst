@@ -17,15 +17,23 @@ the release 1.0 testbench differs. Release 1.2 (level ``ers_area``) has release 
 sign-off runs the same copy on its own netlists, and the figures of coverage, mutants and the bench are release
 1.1's.
 
+Release 1.3 (level ``ers_eco2``, ``signoff/ers_eco2.toml`` with ``eco/design2.json``) adds ``eco/rtl2.patch`` and
+``eco/tb2.patch``. ``make eco2-sources`` applies the four patches in order to a copy in ``build/eco2/src``, and a
+hunk that needs fuzz fails. The RTL patch makes ``rx_ready`` refuse a beat that would start a packet while the
+release queue lacks room for its SOP. The testbench patch removes the races between the processes of the
+testbench (`Event order`_), adds the transfer log, counts the drop-return bound of an SOP behind a waiting lossless
+packet from the rise of ``rx_ready`` and lets one run hold several tests.
+
 Running the testbench
 ---------------------
 
 Each run is selected by a plusarg and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. Every failing check
 prints ``BENCH FAIL`` with the clk_core cycle and stops the run. Both simulators run it from the repository root,
-the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``. For release 1.1 you
-take ``rtl/`` and ``tb/`` from the patched copy. The two simulators do not order every event of a clock edge
-alike, so a run can take a different path in each. Sign-off runs Verilator, and where the two differ is
-described under `Known failures`_.
+the simulator with the file list ``tb/ers_tb.f`` and Verilator with ``--binary --timing``. For releases 1.1 and
+1.3 you take ``rtl/`` and ``tb/`` from the patched copy. The two simulators do not order the events of one time
+step alike. With the release 1.3 testbench no two of its processes act in one time step, so a run takes the same
+path in both. Sign-off runs Verilator, and ``make eco2-transfers`` runs every run of release 1.3 in both and
+compares their transfer logs (`Transfer logs`_).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +42,8 @@ described under `Known failures`_.
    * - Plusarg
      - Effect
    * - ``+test=NAME``
-     - Selects the run (see the table below)
+     - Selects the run (see the table below). With release 1.3, ``+test=A,B`` runs the tests in turn, and each
+       test after the first starts from all three resets with the configuration of the start.
    * - ``+period_ns=P``
      - clk_core period in ns, 0.8889 by default. clk_cfg is generated at twice the period with aligned rising
        edges, clk_fab at 1.0 ns from an odd phase, and scan_clk at 10 ns.
@@ -46,6 +55,9 @@ described under `Known failures`_.
      - clk_core cycles after which a hung run fails, 100,000 by default
    * - ``+window=N``
      - Measuring window of ``test=workload`` in clk_core cycles, 6,000 by default
+   * - ``+transfer_log``
+     - Release 1.3. Prints every handshake on ``rx_``, ``tx_`` and the AXI4-Lite channels and every valid
+       ``cr_`` entry as a line that begins with ``TRANSFER``, with the cycle of its own clock
 
 The testbench takes the class count from ``NUM_CLASSES`` of the design package (6 to 8), treats the class
 blocks above it as unmapped and reads the programs written for that count, ``tests/cases/NAME.cN.stim.hex``
@@ -62,6 +74,34 @@ leaves free. The model then accepts the case only if the packets behind the wait
 left does not decide their admission, and if none of their VCs has a gap that could expire before or after them.
 The exception is a gap whose SOP waits in the input buffer behind a waiting packet of two beats, which the
 specification protects for as long as the wait lasts.
+
+Event order
+~~~~~~~~~~~
+
+The release 1.3 testbench gives every time step to one clock domain or to the test sequence. Every clock edge falls
+on an even picosecond: clk_core and clk_cfg on multiples of 4 ps, clk_fab (from 314 ps) and scan_clk (from 2 ps)
+2 ps off them, so no two domains share a time step. Rounding to this grid moves a clk_core edge by 2 ps at most.
+The test sequence, the programs, the AXI4-Lite tasks and the reset tasks act only in sequence steps on odd
+picoseconds, 51 ps after an edge of their clock or at the end of a pause. At an edge only the clocked processes
+run: the rx source, which alone draws from the testbench's generator there, the tx sink and the pass-through
+driver with generators of their own, and the monitors. The drop matching runs at the falling edge of clk_core,
+where no other process of the testbench acts. The AXI4-Lite read channel draws its ready from a generator of its
+own, because a read and a write can run side by side. The fields of a discarded packet are drawn in separate
+statements, because the language leaves the order in which a call's arguments are evaluated free. The generator
+check fails a draw at any clock edge by a process other than the source.
+
+The release 1.1 testbench kept the source, the sink and the traffic generator apart at clk_core edges, but the
+test sequence still wrote controls at an edge that the source read, and a program pushed packets at an edge.
+
+Transfer logs
+~~~~~~~~~~~~~
+
+``make eco2-transfers`` runs every run of ``eco/design2.json`` with ``+transfer_log`` in Verilator, on the build
+that sign-off's bench check makes, and in the simulator, and compares the two logs clock by clock, because the
+order of the lines of two clocks within one time step is free. A run fails when a transfer differs or is missing,
+when either log holds no transfer, or when either simulator does not end with ``BENCH PASS``. A missing simulator
+or bench build fails the comparison. To reuse a bench that a sign-off run has built, you give its path as
+``ECO2_TRANSFERS_BENCH`` (``OUT/bench/obj/bench`` of that run's ``--out`` folder).
 
 Checks in every run
 -------------------
@@ -87,9 +127,13 @@ These checks run all the time, in every run.
   may be left over. The specification does not fix the order of two returns, so the testbench pairs the drops of
   a VC in SOP order, each with the earliest unpaired return of its count inside its bound. Because an admission
   drop becomes known only when a later packet of its class leaves, a drop is paired once every earlier packet of
-  its VC with the same unit count has left or been dropped. Lossy grants never exceed the freed units, with the
-  four units that can be read out ahead of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC
-  whose initial grant exceeds 144 holds between 144 and that grant).
+  its VC with the same unit count has left or been dropped. In the release 1.3 testbench, in runs where lossless
+  packets may wait, the bound of an SOP transferred right behind the last beat of a lossless packet of two beats
+  counts from the first edge after the SOP at which ``rx_ready`` is 1 again, if it was 0 at an edge in between. The
+  interface specification keeps such an SOP in the input buffer until the waiting packet is admitted (Valid and
+  ready), with no bound. Lossy grants never exceed the freed units, with the four units that can be read out ahead
+  of ``tx_``. At rest every VC holds exactly its initial grant (a lossy VC whose initial grant exceeds 144 holds
+  between 144 and that grant).
 * Credit latency figure. Each lossless grant is paired with the units of its VC in ``tx_`` order and timed from
   the event that stands for the dequeue, as the interface specification describes under Lossless classes: the
   later of the last beat of the unit four places ahead on ``tx_`` and the edge 6 clk_core cycles after the EOP
@@ -176,8 +220,11 @@ Runs
        numbers, a duplicate of a held number in each of the eight window slots, a gap filled after one or
        two ticks followed by a new gap on that VC, which must not expire within two periods, and a stream in
        which every SOP releases a held packet, with in-order packets of another class between them, so that
-       SOPs wait for room in the release queue. After the program, eight gaps opened while GAP_TIMEOUT is 0
-       must expire at one tick with ``rx_ready`` low for 16 cycles in one run. Then a single gap is opened
+       SOPs wait for room in the release queue. Three packets are held on each releasing VC, and before every
+       eighth releasing SOP comes a packet of class 4, which eight held units of its class at alpha 1/64 make a
+       drop. These 12 drops come while the release queue is full, and each must still return its credit within the
+       drop-return bound. After the program, eight gaps opened while GAP_TIMEOUT is 0 must expire at one tick with
+       ``rx_ready`` low for 16 cycles in one run. Then a single gap is opened
        with the ticks stopped 32 times, and its filler is sent at 16 offsets around the decision of the
        expiry, with the SOP in either entry of the input buffer. A filler may be late only if ``rx_ready``
        was low for its expiry before its SOP was transferred. Last, after a core reset, the ``waiting``
@@ -264,6 +311,9 @@ Runs
        must reach its initial grants and credits at rest again.
      - Pass-through bound
 
+Release 1.3 signs off twelve runs: those of the table above, with ``test=axi`` and ``test=passthrough`` as the
+one run ``+test=axi,passthrough`` and with ``test=credits +seed=18`` added.
+
 Coverage and mutants
 --------------------
 
@@ -277,28 +327,42 @@ record Closing sign-off), with the release 1.0 testbench on the released RTL. Th
 simulation in Verilator, well inside the 40 s budget. No coverage exclusion is needed. One more mutant of the draw (28, in the resequencer) was
 proved equivalent and is not counted.
 
+For release 1.3 you run ``make eco2-sources`` and then
+``signoff run signoff/ers_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/eco2/function``.
+In that run, on the working tree of commit 8302f48, 11 of the 12 runs pass and ``test=workload`` fails on a fault
+of the RTL (`Known failures`_). The coverage and mutant checks need every run to pass, so they stop with an
+error there. The ``ers_eco2`` column comes from the same checks on a copy of ``eco/design2.json`` without
+``test=workload``, with a configuration that differs from ``signoff/ers_eco2.toml`` in the design path alone
+(run record *Release 1.3 testbench*). The survivors are release 1.1's four, and mutant 28 was again proved
+equivalent. The runs of that sign-off run took 4.8 s of simulation in Verilator (third table below).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Bar
      - Release 1.0
      - ``ers_eco1``
+     - ``ers_eco2``, 11 runs
    * - Lines
      - 90 %
      - 99.3 % (1,354 of 1,363)
      - 99.3 % (1,354 of 1,363)
+     - 99.3 % (1,364 of 1,373)
    * - Branches
      - 90 %
      - 98.0 % (624 of 637)
      - 97.8 % (629 of 643)
+     - 97.8 % (633 of 647)
    * - Mutants, all modules
      - 26 of 30
      - 27 of 30
      - 27 of 30
+     - 27 of 30
    * - Mutants, control logic
      - 14 of 20
+     - 19 of 20
      - 19 of 20
      - 19 of 20
 
@@ -372,6 +436,65 @@ proved equivalent and is not counted.
      -
      - pass
 
+The runs of release 1.3 in its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Seconds
+     - credit_grant_ns
+     - Result
+   * - ``test=workload``
+     - 0.10
+     -
+     - fail
+   * - ``test=reorder``
+     - 1.00
+     -
+     - pass
+   * - ``test=admission``
+     - 0.26
+     -
+     - pass
+   * - ``test=shaping``
+     - 0.89
+     -
+     - pass
+   * - ``test=credits``
+     - 0.33
+     - 11.27
+     - pass
+   * - ``test=resets``
+     - 0.61
+     -
+     - pass
+   * - ``test=axi,passthrough``
+     - 0.19
+     -
+     - pass
+   * - ``test=backpressure``
+     - 0.33
+     -
+     - pass
+   * - ``test=backpressure +seed=2``
+     - 0.23
+     -
+     - pass
+   * - ``test=credits +seed=2``
+     - 0.19
+     - 11.51
+     - pass
+   * - ``test=credits +seed=18``
+     - 0.22
+     - 10.95
+     - pass
+   * - ``test=resets +seed=2``
+     - 0.68
+     -
+     - pass
+
 Every value of ``credit_grant_ns`` lies below the 13.11 ns of 8 clk_core cycles plus 6 clk_fab cycles, and the
 largest, ``bench_max_credit_grant_ns``, is 11.85 ns. The goals check that compares it with 13.11 ns passed in the
 closing run.
@@ -435,11 +558,39 @@ generator fails when any other process draws from it at a clk_core edge, which t
 cycle 0 in both simulators. With the patch, ``test=workload`` reads 1,000 ingress and 1,000 egress beats per
 1,000 cycles in both.
 
-Every run of sign-off gives the same result in both simulators. Other processes of the testbench still meet at
-clk_core edges (the test sequence writes controls that the source reads, and a program pushes packets at an
-edge), so seven runs take different paths in the two simulators, and all of them pass. On the patched RTL,
-``test=credits +seed=18``, which sign-off does not run, fails the drop-return check for the reason given under
-`What is not checked`_.
+With the release 1.1 testbench, other processes still met at clk_core edges (`Event order`_), so seven runs took
+different paths in the two simulators, all of them passing. On release 1.3's RTL, ``test=reorder`` of that
+testbench fails in Verilator at core cycle 42791, in the filler sweep after the program, with ``a process other
+than the source draws from the bench generator at a clk_core edge``. With the release 1.3 testbench every one of
+the twelve runs gives the same transfer log in both simulators (``make eco2-transfers``).
+
+``test=workload`` fails on release 1.3 in both simulators, on a fault of the RTL::
+
+   [8828] 6000 cycles: 1000.0 beats in and 999.7 out per 1000 cycles, rx stalled 0 cycles
+   BENCH FAIL core cycle 8828 (7846.815 ns): throughput below one beat in and one out per cycle
+
+``tx_`` is idle at core cycles 2837 and 2838, at the start of the window, while class 0 may start a packet. Class
+1 has sent its last released packet, and class 0's deficit is -6,291 bytes against a quantum of 1,024. The round
+robin then selects no class for three cycles and adds one quantum a cycle to that deficit, until class 4, whose
+9,216-byte packet has just been released, takes the turn. Its first beat leaves at 2839. The interface
+specification does not allow this (Drain: the drain never leaves ``tx_`` idle while a class may start a packet
+and ``tx_ready`` is 1), and none of the exceptions of Throughput applies. Release 1.2's RTL fails the same way at
+the same cycle. The drain is release 1.0's, and no patch changes it. The release 1.1 testbench drew other traffic,
+which does not meet the case, and passes ``test=workload`` on release 1.3's RTL with 1,000 beats each way. The run
+stays in sign-off, so the bench check of ``ers_eco2`` fails, and the coverage and mutant checks cannot run with
+it (`Coverage and mutants`_).
+
+On release 1.2's RTL the release 1.3 testbench fails ``test=reorder`` at step 15, where class 4 drops meet the full
+release queue at the head of the input buffer::
+
+   [35142] lane 1 return of 1 credits for that VC at 16.0 ns after the SOP
+   BENCH FAIL core cycle 35142 (31237.365 ns): no lane 1 return of 1 credits within the bound for dropped packet 2261 (src 2 cls 4 seq 8)
+
+The drops of sources 6 and 10 fail the same way, each against a bound of 15.9 ns. On release 1.3's RTL the longest
+drop return of that run is 9.91 ns. ``test=credits +seed=18`` passes on both RTLs with this testbench, and its
+longest drop return is 11.89 ns on both, so its draw no longer meets an SOP held for room in the release queue and
+only step 15 tells the two RTLs apart. These times come from a scratch copy of the testbench that prints every
+pairing, run in the simulator.
 
 Two failures that the testbench found were fixed in the RTL of release 1.0: ``test=reorder`` at the ``waiting``
 program, where a waiting lossless packet was admitted before the free list had found the freed unit (commit
@@ -491,18 +642,26 @@ What is not checked
 * How many resyncs a second reset discards on their way to the pins. The count that the sweeps of ``test=resets``
   print includes trials in which the second reset came before the first reset's resync was written, so it is an
   upper bound. The epoch of every resync that reaches the pins is checked.
-* The drop-return bound (10 clk_core cycles) and the admission bound (2 clk_core cycles) as the interface
-  specification states them, from the SOP transfer, where the release queue holds an SOP back. The release queue
-  rule can keep an SOP in the input buffer longer, with no bound. On the released RTL with ``test=credits
-  +seed=14`` a lossy packet was decided 11 cycles after its SOP transfer, and on the patched RTL ``test=credits
-  +seed=18`` fails the drop-return check this way (17.6 ns against 15.9 ns). Seeds 1 and 2, which sign-off runs,
-  pass.
+* The drop-return bound (10 clk_core cycles) and the admission bound (2 clk_core cycles) from the SOP transfer,
+  for an SOP behind a lossless packet of two beats that waits for room. The testbench counts the drop-return
+  bound of such an SOP from the rise of ``rx_ready`` (`Checks in every run`_). No drop of a sign-off run of
+  release 1.3 falls under this rule, so the rule itself is not exercised. Up to release 1.2 the RTL also took an
+  SOP while the release queue lacked room for it and held it in the input buffer with no bound. With release
+  1.1's testbench, ``test=credits +seed=18`` failed the drop-return check on that RTL this way (17.6 ns against
+  15.9 ns). Release 1.3 refuses such an SOP at the pins, and step 15 of the reorder program tells the two RTLs
+  apart (`Known failures`_).
+* An SOP behind a unit that waits one cycle for a bank write slot. ``rx_ready`` takes an SOP with one release
+  queue entry to spare, for the batch that can arrive before the SOP reaches the head of the input buffer. If the
+  unit ahead of the SOP waits a cycle for its bank's write slot and entries were written in the two cycles before,
+  the SOP could still find too little room. This follows from the RTL by reasoning, no run has produced it, and
+  the RTL assertion ``SOP waits for release queue room`` would then fire.
 * Several gap expiries due together while a lossless packet is taken. Each holds ``rx_ready`` low for two cycles,
   so two in a row would fail the lossless-wait check on a correct design. No run that forbids lossless waits has
   expiries, so this does not arise.
 * How many of the 20 release queue entries are in use. The stream of step 15 of the reorder program makes SOPs
   wait for room, and the testbench checks that nothing is lost or reordered meanwhile, but it cannot see the
-  count, so an overflow that lost no release would pass.
+  count, so an overflow that lost no release would pass. A wait at the head of the input buffer shows only
+  through the drop-return bound of the drops of step 15, and in release 1.3 through its RTL assertion.
 * Which bank a unit goes to. Bank balance is seen only through throughput and through the nearly full buffer
   of ``test=admission``.
 * Scan shift and ``scan_out``, which other checks of the project cover. Of the clock muxes, only the
