@@ -972,15 +972,16 @@ Open items
      - 60,599 in release 1.0, 60,688 in release 1.1 and 52,763 in release 1.2, against the specification's
        50,000 or so
      - None. The die is held to the specification's area band.
-   * - Drop-return bound
-     - ``test=credits +seed=18`` fails the bench's drop-return check on the RTL of releases 1.1 and 1.2
-     - The interface counts the bound from the SOP transfer, which the release queue can hold back.
-   * - Simulator paths
-     - Seven runs of the testbench take different paths in the two simulators, and all pass in both
-     - None.
    * - Early check of release 1.1
      - CI's early check on release 1.1's synthesized netlist finds no path for the scan-out bound
      - None. The whole sign-off on the layout matches it.
+
+Release 1.3's bench check fails on ``test=workload``, which the list does not hold. When the only class with a
+released packet has a negative deficit, the drain's round robin adds one quantum a cycle and leaves ``tx_`` idle
+until the deficit plus the quantum is above 0 or another class may start a packet (Tunja-ERS verification, Known
+failures). In that run ``tx_`` lost 2 cycles of 6,000. The egress port can therefore fall short of one beat a
+cycle after a long packet of a class with a small quantum. No patch changes the drain, so every release so far
+behaves this way.
 
 The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, with a gap of 1.2 um between its
 two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the

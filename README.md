@@ -99,12 +99,15 @@ The placed cells of each release by cause (`make placed-cells`, `make area-place
 - 533 outputs of release 1.2 are driven by the inverter behind their register where release 1.1 had a buffer,
   and their timing model allows 46.08 fF of load, against 92.16 fF for most outputs of release 1.1. The 10 fF
   of the constraints lies well within it (`doc/integration.rst`, Release 1.2).
-- The interface specification counts the admission decision (2 cycles) and the drop return (10 cycles) from the
-  SOP transfer, while its release-queue rule can hold an SOP in the input buffer longer. `test=credits
-  +seed=18`, which sign-off does not run, fails the drop-return check on the RTL of releases 1.1 and 1.2
-  (17.6 ns against 15.9 ns).
-- The testbench still has processes that meet at a clk_core edge, so seven runs take different paths in the two
-  simulators. All of them pass in both.
+- Release 1.3's `test=workload` fails in both simulators at core cycle 8828 with 999.7 egress beats per 1,000
+  cycles. The drain's round robin leaves `tx_` idle for two cycles while a class with a deep deficit may start a
+  packet, which the interface specification does not allow. The drain is release 1.0's, and release 1.2's RTL
+  fails the same way with release 1.3's testbench. The bench check of `ers_eco2` fails on that run, and its
+  coverage and mutant figures come from the other 11 runs (Tunja-ERS verification, Known failures).
+- Release 1.3 refuses an SOP at the pins while the release queue lacks room for it, and step 15 of the reorder
+  program fails on release 1.2's RTL and passes on release 1.3's. By reasoning, an SOP behind a unit that waits a
+  cycle for its bank write slot could still find too little room after entries were written in the two cycles
+  before. No run has produced that case, and the RTL assertion on the wait would fire.
 - A CLASS_INIT_GRANT write during a resync window leaves the credit records and the initial grants of that epoch
   apart until the reset that the register rule asks for (row E5 of the design review).
 - For resets that overlap by less than eight clk_cfg cycles, STATUS[1] can read 0 until a first resync that
