@@ -41,3 +41,6 @@ release_area_4b9f9c8,signoff --release release 1.2 (clean checkout),14.9,0.0,1.7
 library_ers_82c455b,"make THREADS=8 final, release 1.0 rebuilt on the flow library (flow report of the final stage)",43.0,0.0,10.5,,0,23267,60599,4180,,,,,43713.9,,43.0/163.0/207.2,26.0/16.4/10.5,26.0/16.4/10.5,
 library_eco1_82c455b,"make THREADS=8 eco1-final, release 1.1 rebuilt on the flow library (flow report of the final stage)",13.9,0.0,10.5,,0,23276,60688,4180,,,,,43713.9,,13.9/163.0/207.2,26.0/16.4/10.5,26.0/16.4/10.5,
 library_area_82c455b,"make THREADS=8 area-final, release 1.2 rebuilt on the flow library (flow report of the final stage)",16.5,0.0,1.8,,0,22688,52763,1655,,,,,43566.4,,16.5/184.2/232.9,12.9/10.0/2.8,11.7/2.5/1.8,
+eco2_function_8302f48,"signoff ers_eco2 --only lock,design,bench,coverage,mutants (working tree of 8302f48): 11 of 12 runs pass, test=workload fails, coverage and mutants stop",,,,,,,,,,,,,,,,,,
+eco2_measure_8302f48,"the same checks without test=workload: lines 99.3 % (1364/1373), branches 97.8 % (633/647), mutants 27/30 and 19/20 in control",,,,,,,,,,,,,,,,,,
+eco2_transfers_8302f48,"make eco2-transfers on the sign-off build: 12 of 12 transfer logs alike, test=workload fails in both simulators",,,,,,,,,,,,,,,,,,
