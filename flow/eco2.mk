@@ -42,6 +42,9 @@ eco2-sources: $(ECO2_SOURCE_DIR)/patched.txt
 # sources. A failing run does not stop the comparison, which fails on it in turn.
 ECO2_TRANSFERS_DIR = $(ECO2_DIR)/transfers
 ECO2_TRANSFERS_BENCH ?=
+
+# Runs that signoff/pending lists as failing: they must still fail, alike in both simulators
+ECO2_LISTED_MISSES = test=workload
 ECO2_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
@@ -51,7 +54,8 @@ ifeq ($(ECO2_TRANSFERS_BENCH),)
 endif
 	$(PYTHON) scripts/compare_transfers.py runs --design eco/design2.json --config signoff/ers_eco2.toml \
 	  --verilator $(or $(ECO2_TRANSFERS_BENCH),$(ECO2_TRANSFERS_DIR)/signoff/bench/obj/bench) \
-	  --simulate "$(SIMULATE)" --cells $(ECO2_CELL_MODELS) --work $(ECO2_TRANSFERS_DIR)/logs
+	  --simulate "$(SIMULATE)" --cells $(ECO2_CELL_MODELS) --work $(ECO2_TRANSFERS_DIR)/logs \
+	  $(foreach run,$(ECO2_LISTED_MISSES),--listed-miss $(run))
 
 # Synthesis of the patched RTL with release 1.2's script and settings
 ECO2_SYNTH_INPUTS = $(ECO2_RTL_FILES) $(ECO2_FUNC_SDC) tools/synth.tcl flow/level.tcl \

@@ -92,9 +92,13 @@ def run_all(arguments, report):
                 for word in shlex.split(arguments.simulate)]
     if shutil.which(simulate[0]) is None:
         raise CheckError(f"'{simulate[0]}' is not installed")
+    names = [plusargs.replace("+", "").replace(" ", ",") for plusargs in runs]
+    listed = set(arguments.listed_miss)
+    unknown = sorted(listed - set(names))
+    if unknown:
+        raise CheckError(f"listed misses that are no run of {arguments.design}: {', '.join(unknown)}")
     failed = 0
-    for plusargs in runs:
-        name = plusargs.replace("+", "").replace(" ", ",")
+    for plusargs, name in zip(runs, names):
         extra = shlex.split(plusargs) + [f"+period_ns={period}", "+transfer_log"]
         report.progress(f"{name}: Verilator")
         _, verilator_lines = run_logged([str(bench.resolve())] + extra, folder / f"{name}.verilator.log", arguments.timeout)
@@ -104,6 +108,20 @@ def run_all(arguments, report):
         second = transfers(simulator_lines)
         difference = compare(first, second, ("Verilator", "the simulator"))
         results = (verdict(verilator_lines), verdict(simulator_lines))
+
+        # A listed miss must still fail, and fail alike in both, with the same transfers up to its failure
+        if name in listed:
+            alike = difference is None and results[0] == results[1] and results[0].startswith("BENCH FAIL")
+            if alike:
+                report.check(name, True, f"listed miss: {len(first)} transfers alike, both '{results[0]}'")
+            elif results == ("BENCH PASS", "BENCH PASS"):
+                report.check(name, False, "listed miss passes in both simulators: take it off the list")
+            else:
+                report.check(name, False, f"listed miss differs: {difference or 'transfers alike'}\n"
+                                          f"      Verilator: {results[0]}, the simulator: {results[1]}")
+            failed += not alike
+            continue
+
         if difference is None and results == ("BENCH PASS", "BENCH PASS"):
             report.check(name, True, f"{len(first)} transfers alike, BENCH PASS in both")
         elif difference is None:
@@ -126,6 +144,8 @@ def main():
     every.add_argument("--cells", nargs="*", default=[], help="cell models of the kit")
     every.add_argument("--work", required=True)
     every.add_argument("--timeout", type=int, default=300)
+    every.add_argument("--listed-miss", action="append", default=[],
+                       help="a run that is listed as failing: it must fail alike in both simulators")
     pair = sub.add_parser("logs", help="compare two logs")
     pair.add_argument("first")
     pair.add_argument("second")

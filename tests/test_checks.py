@@ -661,3 +661,39 @@ def test_transfers_missing_simulator(tmp_path):
                          "--simulate", "no-such-simulator --top {top} -f {files}", "--work", tmp_path)
     assert status == 1
     assert "cannot run: 'no-such-simulator' is not installed" in output
+
+
+# A run listed as a miss passes the comparison only while it fails alike in both simulators
+def test_transfers_listed_miss(tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text(json.dumps({"files": ["rtl/ers_pkg.sv"], "clocks": [{"port": "clk_core", "period_ns": 1.0}],
+                                  "bench": {"top": "ers_tb", "files": ["tb/ers_tb.sv"], "plusargs": ["+test=workload"]}}))
+    config = tmp_path / "config.toml"
+    config.write_text("")
+
+    def simulator(name, text):
+        script = tmp_path / name
+        script.write_text("#!/bin/sh\nprintf '" + text + "'\n")
+        script.chmod(0o755)
+        return script
+
+    failing = "TRANSFER core 1 tx sop 1\\nBENCH FAIL core cycle 8828: throughput below one beat\\n"
+    passing = "TRANSFER core 1 tx sop 1\\nBENCH PASS\\n"
+    bench = simulator("bench", failing)
+    other = simulator("other", failing)
+    words = ["compare_transfers.py", "runs", "--design", design, "--config", config, "--verilator", bench,
+             "--simulate", f"{other} --top {{top}} -f {{files}}", "--work", tmp_path / "work"]
+    status, output = run(*words)
+    assert status == 1
+    assert "transfers alike, but Verilator gave 'BENCH FAIL" in output
+    status, output = run(*words, "--listed-miss", "test=workload")
+    assert status == 0
+    assert "listed miss: 1 transfers alike" in output
+    status, output = run(*words, "--listed-miss", "test=reorder")
+    assert status == 1
+    assert "listed misses that are no run" in output
+    simulator("bench", passing)
+    simulator("other", passing)
+    status, output = run(*words, "--listed-miss", "test=workload")
+    assert status == 1
+    assert "listed miss passes in both simulators" in output
