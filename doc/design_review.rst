@@ -523,3 +523,151 @@ the channels worked. The plan was corrected before the closing layout.
        buffers would fail a path without their own delay alone, the trim stage's test, and that count is
        recorded with the closing run.
      - ``make area-own-checks`` (hold buffer report)
+
+Review of the release 1.3 change
+--------------------------------
+
+The change of release 1.3 was reviewed from the requirements and the changed documents alone: the sections Valid
+and ready, Release queue, Gap timeout, Throughput and Timing bounds of *Tunja-ERS interface*, the RTL patch with
+the units behind it, the testbench patch and its twelve sign-off runs, and the report of paths through the ECO's
+cells (``make eco2-paths``). The cases were worked cycle by cycle and checked three ways: the twelve runs in
+Verilator on the release 1.3 sources and on release 1.1's RTL under the release 1.3 testbench, a directed scratch
+simulation of the patched RTL with internal signals forced, and a cycle model of the room, ``rx_ready``, the input
+buffer and the expiry rules searched over every input sequence of 2- and 3-beat packets. Not covered by the
+review were sign-off's own timing of the ECO level, the TT corner and the gate-level runs.
+
+Of the two routes for the drop-return and admission bounds, rows D1, D3 and D6 decided the first: ``rx_ready``
+refuses an SOP that could not be taken in the next cycle for release-queue room, and only the wait behind a
+lossless packet that waits for room moves a packet's start past its transfer, since no design with a two-beat
+input buffer avoids it. Rows D2, D4, D10 and D13 are faults that release 1.3 leaves open. The fix that row D2
+proposes and a work-conserving drain for row D10 were each placed as an ECO and missed setup (``runs/eco2.rst``),
+so both stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Seed 18's case at the pins. With 16 entries and a batch written in cycle *k*-1 (17 in use), ``sop_space``
+       and ``rx_ready`` are 1 in cycle *k*, the SOP is transferred at edge *k*\ +1, at most one entry is written in
+       cycle *k*, and the SOP is taken in *k*\ +1 with 18 in use. With 18 in use in *k*-1 the SOP waits at the
+       pins, outside its bound. The tail places work the same way.
+     - None
+     - Holds. ``sop_space`` is the rule of the interface specification, and ``batch_entry`` and
+       ``batch_entry_tails`` equal ``batch_valid`` and its tail flag in every cycle. A dropped SOP taken in the
+       cycle after its transfer has its credit in the FIFO 5 or 6 cycles after the transfer.
+     - ``test=reorder`` step 15, which fails on release 1.2's RTL (16.0 ns against 15.9 ns); RTL assertion
+       ``copies of the batch flags differ``
+   * - D2
+     - An expiry and a write-slot wait. With 17 entries in use, an expiry is decided in the cycle in which the
+       SOP of packet P is accepted. The expiry's batch is written four cycles later, P's EOP batch a cycle after
+       that because P's unit waits for its write slot, and the SOP of the dropped packet Z, accepted on 17 in
+       use, finds 19 at the head of the input buffer. The RTL assertion ``SOP waits for release queue room``
+       fires. Z's drop credit reaches the FIFO 8 cycles after its transfer when the release engine resumes at
+       once, and 12 or 16 cycles after it when link traffic holds the engine three or six cycles more, against 10.
+     - High
+     - Open (``signoff/pending``, ``release_queue_wait``). Counting the expiries in flight in ``sop_space``, and
+       deciding an expiry only at 16 entries and 4 tail places with them, leaves no waiting SOP in the cycle
+       model and in the scratch simulation. Its ECO missed setup at the expiry and ``rx_ready`` registers by
+       404.9 ps after three rounds of repair.
+     - Not covered. None of the twelve runs meets an expiry, a write-slot wait and 17 entries together.
+   * - D3
+     - An expiry next to an SOP, two expiries in a row, and lost releases. An SOP transferred in the cycle after
+       an expiry's decision is taken on ``batch_space_two`` and reads its record a cycle before the expiry's read.
+       Expiries decided two cycles apart hold ``rx_ready`` at 0 for four cycles.
+     - None
+     - Holds. Without write-slot waits no SOP waits for room, and with them the queue never holds more than 20
+       entries, so no release is lost.
+     - ``test=reorder`` (eight gaps due at one tick, filler at 16 offsets around the decision); the RTL
+       assertions on the state memory in every run
+   * - D4
+     - Two expiries during a lossless wait. An SOP accepted behind a waiting lossless packet, with expiries
+       decided before and during the wait, finds 19 entries in use when it starts.
+     - Medium
+     - Open with D2, whose fix removes it in the cycle model. It needs a configuration in which lossless packets
+       wait.
+     - Not covered
+   * - D5
+     - An expiry's read and write between the start and the take. With a write-slot wait of the packet ahead and
+       an expiry decided in the same cycle, an SOP is taken three cycles after its start, where Timing bounds
+       allows two.
+     - Low
+     - The admission decision then comes four cycles after the start and the drop credit 8 or 9, inside the 10
+       cycles. The specification does not yet state the extra two cycles.
+     - Not covered
+   * - D6
+     - The start cannot be seen at the pins. In runs where lossless packets may wait, the testbench counts the
+       bound of an SOP behind any two-beat lossless packet from the first edge with ``rx_ready`` at 1, whatever
+       made it fall, so an expiry's hold there can widen a bound by three cycles.
+     - Low
+     - The runs that forbid lossless waits count from the transfer. No drop of a sign-off run falls under the
+       rule. An event at the pins for the start would let the testbench narrow it.
+     - The bench's drop-return check in every run
+   * - D7
+     - The two-cycle admission loop is checked by construction. For a lossy packet ``decision_valid`` equals
+       ``deciding``, so the assertion ``lossy admission decision later than the cycle after its SOP`` cannot fail
+       on this RTL, and it does not cover the occupancy update.
+     - Low
+     - The loop's effect, the next SOP seeing the update, is checked by the back-to-back thresholds of the
+       admission program. An assertion on the free count and occupancy in the cycle after a kept decision is
+       not added.
+     - ``test=admission``, and the assertion in every run
+   * - D8
+     - Hold at FF through the ECO's cells. The worst is +23.47 ps, from ``u_ingress.expect_sop`` to a scan input,
+       in both modes, and +41.08 ps at ``expect_sop/D``.
+     - None
+     - Above the layout's 1 ps and sign-off's 0. The report loads the SS extraction at every corner, so sign-off's
+       one-corner timing judges.
+     - Sign-off's hold check of ``ers_eco2``
+   * - D9
+     - Setup at the pins for integration. ``rx_eop`` now reaches the ``rx_ready`` register through four gates after
+       the hold buffer on its input, and its setup slack at SS falls from 308.1 to 11.8 ps at the constraints' load
+       (``rx_valid`` 167.2 to 34.3 ps, ``rx_sop`` 120.9 to 67.3 ps). The hand-off guide pointed to an integration
+       section that did not exist.
+     - Medium
+     - *Tunja-ERS integration*, section Release 1.3, gives the figures, says to time ``rx_`` from the release 1.3
+       models, and says that the three new flops change the scan chains. The 355 ps input budget is met.
+     - The view check of ``make eco2-handoff``, 84 of 84; sign-off's slack at SS
+   * - D10
+     - ``test=workload`` gives 999.7 egress beats per 1,000 cycles under the release 1.3 testbench. ``tx_`` idles in
+       core cycles 2837 and 2838 while class 0 may start a packet at a deficit of -6,291 bytes against a quantum
+       of 1,024: no class has a deficit plus quantum above 0, and the drain adds one quantum a cycle. Seeds 10,
+       14, 20, 26 and 29 fail as well. The fault is release 1.0's and fails the same way on release 1.2's RTL.
+     - High
+     - Open (``signoff/pending``). Taking the next class that may start a packet at once passes all twelve runs
+       with 1,000 beats each way, but its ECO missed setup on the drain's turn and deficit registers by 79.1 ps,
+       and by 41.2 ps with the choice formed from the early eligible set.
+     - ``test=workload`` (fails, listed)
+   * - D11
+     - ``test=credits +seed=18`` no longer tells the two RTLs apart, since the race fix changed its traffic.
+     - Low
+     - Kept as a sign-off run. Step 15 of the reorder program is the case that fails on release 1.2's RTL.
+     - ``test=reorder`` step 15
+   * - D12
+     - The race fix against the checks. Drops are matched at the falling edge, returns are recorded at clk_fab
+       edges that never share a time step with clk_core, and the sequence steps on odd picoseconds read only counts
+       that the clocked monitors keep.
+     - None
+     - Holds. No per-cycle check moved off the edges, and on release 1.1's RTL the release 1.3 testbench fails
+       ``test=reorder`` as it should.
+     - All twelve runs
+   * - D13
+     - The credit engine's drop queue overflows. ``test=credits +seed=96`` stops on ``drop queue overflow`` while
+       64-byte drops arrive one every two cycles and the lossless backlog drains, and a lane 1 return is lost.
+       Seeds 109, 142 and 273 of 300 fail the same way, on release 1.1's RTL too.
+     - High
+     - Open (``signoff/pending``, ``drop_queue_overflow``). A drop return could also take an entry in a cycle
+       between the pipeline's writes, as an initial grant does. Not attempted in release 1.3.
+     - ``test=credits +seed=96``, not a sign-off run
+   * - D14
+     - ``test=credits`` with seeds 70 and 236 fails on ``packet 1764 left though its gap is still open``: the
+       held packet was the first of its VC since the core reset, so it is in order.
+     - Low
+     - A testbench fault in the discarded-class case, open. The case should send an in-order packet on each
+       aliased VC first.
+     - ``test=credits +seed=70``, not a sign-off run
