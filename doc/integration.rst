@@ -39,11 +39,17 @@ models and hand-off guide committed in the repository.
      - ``build/area/handoff``
      - ``views/area/``
      - ``views/area/README.rst``
+   * - 1.3
+     - Functional ECO on the routed database of release 1.2 (level ``ers_eco2``), built by ``make eco2-handoff``
+     - ``build/eco2/handoff``
+     - ``views/eco2/``
+     - ``views/eco2/README.rst``
 
 The first line of each view names the generator and the layout that it was written from. Integrate the views
 and constraints of the release you take from its own folder. Release 1.1 has the pins of release 1.0, and
 `Release 1.1`_ gives what it changes in the timing. Release 1.2 keeps release 1.1's ports and the edge, layer
-and order of every pin on a die 0.864 um narrower, and `Release 1.2`_ gives what that changes.
+and order of every pin on a die 0.864 um narrower, and `Release 1.2`_ gives what that changes. Release 1.3 keeps
+release 1.2's pins and outline, and `Release 1.3`_ gives what its ECO changes in the timing of the ``rx_`` port.
 
 The figures in this guide come from the layout of commit babc331, built from a clean checkout by ``make
 signoff``. They are read from its routed database and reports, its hand-off folder and its sign-off. The clock
@@ -956,6 +962,70 @@ whose worst path reads an output back with the flat timing at the model's load o
 gives both flat figures for each such input. At the model's load every one of them lies within 0.53 ps of the
 model. Every other arc of every interface lies within the tolerance of 5 ps at the constraints' load.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with a functional ECO, as the level ``ers_eco2``. ``rx_ready`` now falls
+before a beat that would start a packet while the release queue lacks room for its SOP, so that an SOP at the
+pins is taken in the next cycle and its admission and drop-return bounds count from its transfer (*Tunja-ERS
+interface*, sections Release queue and Timing bounds). The ECO adds 55 cells and removes 39, moves and resizes
+none, and reroutes 135 nets (``runs/eco2.rst``). The figures of this section come from the layout of ``make
+THREADS=8 eco2-final`` and the view check of ``make THREADS=4 eco2-handoff`` on the working tree of commit 05c7801.
+
+Pins and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, pin order, outline, placement and clock tree are release 1.2's apart from the ECO's own cells,
+and sign-off's frozen check against release 1.2's final layout passed 7 of 7 items. The functional constraints and
+port budgets are release 1.2's. The three registers that the ECO adds join the scan chains, which now hold 1,105
+to 1,107 flops, so scan patterns must be generated again for this release.
+
+Timing of the rx_ port
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rx_ready`` register now also reads ``rx_eop``, through the hold buffer on that input and four new gates, to
+know whether the next beat starts a packet. The setup slack of the ``rx_`` inputs at the constraints' 10 fF falls
+accordingly, and the 355 ps input budget is still met at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Input, setup slack (ps)
+     - 1.2, SS
+     - 1.3, SS
+     - 1.2, TT
+     - 1.3, TT
+     - 1.2, FF
+     - 1.3, FF
+   * - ``rx_eop``
+     - 308.1
+     - 11.8
+     - 372.7
+     - 179.1
+     - 408.7
+     - 269.4
+   * - ``rx_valid``
+     - 167.2
+     - 34.3
+     - 270.2
+     - 186.5
+     - 325.7
+     - 271.5
+   * - ``rx_sop``
+     - 120.9
+     - 67.3
+     - 243.1
+     - 205.4
+     - 309.2
+     - 280.3
+
+``make compare-models MODELS_OLD=views/area MODELS_NEW=views/eco2`` gives the same change in the models: the setup
+of ``rx_eop`` rises by up to 295.9 ps at SS, 195.6 at TT and 140.0 at FF, and every other interface moves by less
+than 0.3 ps. Time the ``rx_`` port of release 1.3 from its own models. ``rx_valid`` still reads ``rx_ready`` back
+behind its output buffer, and the view check compares it at the model's load as for release 1.2, where it passes
+84 of 84 items with ``rx_valid`` at 24.99 ps in the model against 25.01 ps flat at SS.
+
 Open items
 ----------
 
@@ -976,12 +1046,19 @@ Open items
      - CI's early check on release 1.1's synthesized netlist finds no path for the scan-out bound
      - None. The whole sign-off on the layout matches it.
 
-Release 1.3's bench check fails on ``test=workload``, which the list does not hold. When the only class with a
-released packet has a negative deficit, the drain's round robin adds one quantum a cycle and leaves ``tx_`` idle
-until the deficit plus the quantum is above 0 or another class may start a packet (Tunja-ERS verification, Known
-failures). In that run ``tx_`` lost 2 cycles of 6,000. The egress port can therefore fall short of one beat a
-cycle after a long packet of a class with a small quantum. No patch changes the drain, so every release so far
-behaves this way.
+Release 1.3 leaves three faults open, each listed in ``signoff/pending`` (*Tunja-ERS design review*, rows D2, D10
+and D13):
+
+* When the only class with a released packet has a deficit of a quantum or more below 0, the drain's round robin
+  adds one quantum a cycle and leaves ``tx_`` idle until the deficit plus the quantum is above 0 or another class
+  may start a packet. In ``test=workload`` of the release 1.3 testbench ``tx_`` lost 2 cycles of 6,000, so the
+  egress port can fall short of one beat a cycle after a long packet of a class with a small quantum. Every
+  release so far behaves this way.
+* With 17 release queue entries in use, an expiry and a write-slot wait of the packet ahead can leave an SOP that
+  has passed the pins waiting for room, and its drop credit can then come later than 10 clk_core cycles after its
+  transfer.
+* Under a stream of 64-byte drops one every two cycles while a lossless backlog drains, the credit engine's drop
+  queue can overflow and lose a drop return (4 of 300 seeds of ``test=credits``).
 
 The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, with a gap of 1.2 um between its
 two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the

@@ -1005,6 +1005,13 @@ only selects between two compares. The resequencer keeps its own copies of the b
 assertion holds the copies equal to the flags, another holds that an SOP at the head of the input buffer never
 waits for the release queue, and a third holds the two-cycle admission loop of a lossy packet in every run.
 
+The rule leaves one case open. An expiry decided in the cycle in which an SOP is accepted writes its entry four
+cycles later, and where the packet ahead then waits a cycle for its bank write slot, both batches can reach the
+queue before the next SOP is taken. That SOP then waits for room, the assertion fires, and with the release
+engine held by link traffic its drop return can exceed 10 cycles. Counting the expiries in flight in
+``sop_space``, and deciding an expiry only with one entry more to spare, closes it in a cycle model, but its ECO
+missed setup by 405 ps (*Tunja-ERS design review*, row D2, and ``runs/eco2.rst``).
+
 The rule costs no throughput while the queue has room, and the specification's throughput holds only then. A
 lossless packet that waits for buffer room still holds an SOP in the input buffer behind it, since its EOP and
 the next SOP pass the pins before ``rx_ready`` falls. No design with a two-beat input buffer avoids that wait,

@@ -577,8 +577,11 @@ specification does not allow this (Drain: the drain never leaves ``tx_`` idle wh
 and ``tx_ready`` is 1), and none of the exceptions of Throughput applies. Release 1.2's RTL fails the same way at
 the same cycle. The drain is release 1.0's, and no patch changes it. The release 1.1 testbench drew other traffic,
 which does not meet the case, and passes ``test=workload`` on release 1.3's RTL with 1,000 beats each way. The run
-stays in sign-off, so the bench check of ``ers_eco2`` fails, and the coverage and mutant checks cannot run with
-it (`Coverage and mutants`_).
+stays in sign-off as a listed miss (``signoff/pending``), so the bench check of ``ers_eco2`` fails, and the
+coverage and mutant checks cannot run with it (`Coverage and mutants`_). ``make eco2-transfers`` compares it with
+``--listed-miss``, which passes only while it fails alike in both simulators. A drain that takes the next class
+that may start a packet at once passed all twelve runs, with 1,000 beats each way here, but its ECO missed setup
+(*Tunja-ERS design review*, row D10, and ``runs/eco2.rst``).
 
 On release 1.2's RTL the release 1.3 testbench fails ``test=reorder`` at step 15, where class 4 drops meet the full
 release queue at the head of the input buffer::
@@ -652,9 +655,15 @@ What is not checked
   apart (`Known failures`_).
 * An SOP behind a unit that waits one cycle for a bank write slot. ``rx_ready`` takes an SOP with one release
   queue entry to spare, for the batch that can arrive before the SOP reaches the head of the input buffer. If the
-  unit ahead of the SOP waits a cycle for its bank's write slot and entries were written in the two cycles before,
-  the SOP could still find too little room. This follows from the RTL by reasoning, no run has produced it, and
-  the RTL assertion ``SOP waits for release queue room`` would then fire.
+  unit ahead of the SOP waits a cycle for its bank's write slot and an expiry was decided when that unit's
+  packet passed the pins, both batches arrive first and the SOP finds too little room. A scratch simulation with
+  internal signals forced showed it, with the RTL assertion ``SOP waits for release queue room`` firing and the
+  drop credit up to 16 cycles after the transfer (*Tunja-ERS design review*, row D2). No run of the testbench
+  produces it, and the fault is open (``signoff/pending``, ``release_queue_wait``).
+* The credit engine's drop queue under 64-byte drops one every two cycles while a lossless backlog drains.
+  ``test=credits +seed=96``, which sign-off does not run, stops on the RTL assertion ``drop queue overflow``, as
+  do seeds 109, 142 and 273 of 300 (row D13, ``drop_queue_overflow``). Seeds 70 and 236 fail the discarded-class
+  case on a testbench fault, since its held packet is the first of its VC (row D14).
 * Several gap expiries due together while a lossless packet is taken. Each holds ``rx_ready`` low for two cycles,
   so two in a row would fail the lossless-wait check on a correct design. No run that forbids lossless waits has
   expiries, so this does not arise.
