@@ -44,3 +44,8 @@ library_area_82c455b,"make THREADS=8 area-final, release 1.2 rebuilt on the flow
 eco2_function_8302f48,"signoff ers_eco2 --only lock,design,bench,coverage,mutants (working tree of 8302f48): 11 of 12 runs pass, test=workload fails, coverage and mutants stop",,,,,,,,,,,,,,,,,,
 eco2_measure_8302f48,"the same checks without test=workload: lines 99.3 % (1364/1373), branches 97.8 % (633/647), mutants 27/30 and 19/20 in control",,,,,,,,,,,,,,,,,,
 eco2_transfers_8302f48,"make eco2-transfers on the sign-off build: 12 of 12 transfer logs alike, test=workload fails in both simulators",,,,,,,,,,,,,,,,,,
+eco2_layout_v5,"make THREADS=8 eco2-final, released form of eco/rtl2.patch (ECO stage after repair round 1)",10.7,,1.8,,0,,52779,,,,,,43566.4,,,,,
+eco2_drain_first,"ECO stage, drain takes the next eligible class at once (stage stopped after 3 rounds)",-79.1,,1.7,,,,,,,,,,,,,,,
+eco2_drain_early,"ECO stage, drain choice from the early eligible set (stage stopped after 3 rounds)",-41.2,,1.8,,,,,,,,,,,,,,,
+eco2_room_sums,"ECO stage, room with expiries in flight as sums (stopped by hand in round 1; before repair)",-518.3,,-0.8,,,,,,,,,,,,,,,
+eco2_room_compares,"ECO stage, room with expiries in flight as compares (stage stopped after 3 rounds)",-404.9,,1.7,,,,,,,,,,,,,,,
