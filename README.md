@@ -6,9 +6,11 @@ and class over an 8-packet window, keeps them in one shared 32 KB buffer with dy
 a lossless reserve, and drains them to the egress packet processor through a token bucket per class and a
 deficit weighted round robin. A credit engine returns buffer credits to the source cards on the fabric clock,
 and a 528-bit pass-through bus crosses the block on the same clock. It is built flat in ASAP7 at 1.125 GHz, with
-eight SRAM macros and six traffic classes. Release 1.2 implements release 1.1's function anew from synthesis
-with 52,763 placed cells where release 1.1 has 60,688, on the same pins; releases 1.0 and 1.1 still rebuild
-byte for byte.
+eight SRAM macros and six traffic classes. Release 1.3 makes `rx_ready` refuse a beat that would start a packet
+while the release queue lacks room for its SOP, so that the admission and drop-return bounds hold from the SOP
+transfer, as a functional ECO on release 1.2's layout, with a testbench whose processes no longer meet at a clock
+edge. It is not signed off: its testbench finds a fault of the drain that every release has. Releases 1.0, 1.1
+and 1.2 rebuild byte for byte on one flow library.
 
 <img src="runs/ers_area_place.png" width="480" alt="Placed layout of release 1.2">
 
@@ -20,9 +22,20 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
+| 1.3 | not released | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: the bench check fails on `test=workload`, and its coverage and mutant checks need every run to pass (What is open) |
 | 1.2 | 0d891e1 | `ers_area` (`signoff/ers_area.toml`) | Release 1.1's function from synthesis with fewer cells, `make area-final` | SIGNOFF PASS under the release bars at all three levels on a clean checkout of 4b9f9c8, and again at all three on a clean checkout of efb737e, `ers_eco1` in a run of its own (`runs/area.rst`) |
 | 1.1 | 4638cae | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`), and again in the release run of 1.2 |
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and again in the release runs of 1.1 and 1.2 |
+
+Release 1.3 is the level `ers_eco2`. Ingress registers whether the next beat at the pins starts a packet, and
+`rx_ready` then also needs room in the release queue for that SOP, judged from the queue's counts of the current
+cycle and the resequencer's registered copies of the batch flags. A gap expiry is decided on the same room. The
+RTL change is `eco/rtl2.patch`, applied after the locked patches, and `flow/eco1.tcl` places it on release 1.2's
+final database with its own settings (`flow/settings/area/eco2.tcl`): 55 cells added, 39 removed, none moved and
+135 nets rerouted. The testbench patch `eco/tb2.patch` puts every clock edge on an even picosecond and every step
+of the test sequence on an odd one, and every run's transfer log is the same in both simulators (`make
+eco2-transfers`). The pins, outline and constraints are release 1.2's (`doc/plan.rst`, Room for an SOP at the
+pins; `doc/integration.rst`, Release 1.3).
 
 Release 1.2 is release 1.1's RTL, testbench and constraints, laid out anew as the level `ers_area`
 (`flow/settings/area/`, `flow/area.mk`). Synthesis runs at high effort and turns register enables that 8 bits or more
@@ -103,11 +116,19 @@ The placed cells of each release by cause (`make placed-cells`, `make area-place
   cycles. The drain's round robin leaves `tx_` idle for two cycles while a class with a deep deficit may start a
   packet, which the interface specification does not allow. The drain is release 1.0's, and release 1.2's RTL
   fails the same way with release 1.3's testbench. The bench check of `ers_eco2` fails on that run, and its
-  coverage and mutant figures come from the other 11 runs (Tunja-ERS verification, Known failures).
-- Release 1.3 refuses an SOP at the pins while the release queue lacks room for it, and step 15 of the reorder
-  program fails on release 1.2's RTL and passes on release 1.3's. By reasoning, an SOP behind a unit that waits a
-  cycle for its bank write slot could still find too little room after entries were written in the two cycles
-  before. No run has produced that case, and the RTL assertion on the wait would fire.
+  coverage and mutant checks cannot run, so release 1.3 is not signed off. Without that run the other eleven
+  cover 99.3% of lines and 97.8% of branches and catch 27 of 30 mutants and 19 of 20 in control
+  (`runs/eco2_bench.rst`). A drain that takes the next eligible class at once passes every run, but its ECO
+  missed setup by 41.2 ps on old cells of the round robin (`runs/eco2.rst`, design review row D10).
+- With 17 release queue entries in use, an expiry decided as the packet ahead passes the pins and a write-slot
+  wait of that packet can still leave an SOP waiting for room, and its drop credit then comes up to 16 cycles
+  after its transfer in a scratch simulation with the release engine held (row D2). Counting the expiries in
+  flight in the room closes it in a cycle model, but its ECO missed setup by 404.9 ps. No sign-off run reaches
+  the case.
+- The credit engine's drop queue overflows under 64-byte drops one every two cycles while a lossless backlog
+  drains (`test=credits +seed=96`, 4 of 300 seeds, release 1.1's RTL as well; row D13).
+- Release 1.3's `rx_eop` reaches the `rx_ready` register, and its setup slack at SS is 11.8 ps against 308.1 in
+  release 1.2 (`doc/integration.rst`, Release 1.3).
 - A CLASS_INIT_GRANT write during a resync window leaves the credit records and the initial grants of that epoch
   apart until the reset that the register rule asks for (row E5 of the design review).
 - For resets that overlap by less than eight clk_cfg cycles, STATUS[1] can read 0 until a first resync that
@@ -132,17 +153,20 @@ setup` installs the Debian package for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check tests, the sign-off command's function checks of the released levels, the flows of `ers` and `ers_area` through global placement, the equivalence proofs, the floorplan checks and the early constraint checks, in two chains side by side |
+| `make ci` | The test command: model and check tests, the sign-off command's function checks of every level, release 1.3's transfer comparison, the flows of `ers` and `ers_area` through global placement, the equivalence proofs, the floorplan checks and the early constraint checks, in two chains side by side |
 | `make place` | Synthesis, floorplan with scan flops, power grid and global placement with scan chains |
 | `make final` | Clock trees, routing, the routed-database ECO, fill, DEF, GDS, netlist and SPEF of release 1.0 |
 | `make eco1-final` | Release 1.1: the patched copy of the sources, its synthesis, the ECO stage on release 1.0's final database, then fill, DEF, GDS, netlists and SPEF |
 | `make area-final` | Release 1.2: synthesis of the patched sources with clock gates, floorplan on release 1.1's pins, placement, tree, routing, repair on the extracted routes, the hold buffer trim, then fill, DEF, GDS, netlists and SPEF |
-| `make handoff`, `make eco1-handoff`, `make area-handoff` | The hand-off folder of each release, checked against its layout (`views/README.rst`, `views/eco1/README.rst`, `views/area/README.rst`) |
-| `make update-views`, `make eco1-update-views`, `make area-update-views` | Copies the abstract and timing models into `views/`, `views/eco1/` or `views/area/` |
-| `make signoff` | The three levels from a clean checkout to GDS and the hand-off, `signoff run` of each side by side, and the project's own checks on each layout |
-| `make own-checks`, `make eco1-own-checks`, `make area-own-checks` | Clock trees, hold buffers by cause, Vt mix, scan shift simulation, four-state reset simulation |
+| `make eco2-final` | Release 1.3: the copy of the sources with release 1.3's patches, its synthesis, the ECO stage on release 1.2's final database, then fill, DEF, GDS, netlists and SPEF |
+| `make eco2-transfers` | Every run of release 1.3's testbench in Verilator and the simulator, with their transfer logs compared clock by clock |
+| `make eco2-paths` | Hold at FF and setup at SS of every path through release 1.3's ECO cells |
+| `make handoff`, `make eco1-handoff`, `make area-handoff`, `make eco2-handoff` | The hand-off folder of each release, checked against its layout (`views/README.rst` and the README of each release's folder) |
+| `make update-views`, `make eco1-update-views`, `make area-update-views`, `make eco2-update-views` | Copies the abstract and timing models into `views/`, `views/eco1/`, `views/area/` or `views/eco2/` |
+| `make signoff` | The four levels from a clean checkout to GDS and the hand-off, `signoff run` of two levels at a time, and the project's own checks on each layout |
+| `make own-checks`, `make eco1-own-checks`, `make area-own-checks`, `make eco2-own-checks` | Clock trees, hold buffers by cause, Vt mix, scan shift simulation, four-state reset simulation |
 | `make area-hold-correlation` | Release 1.2's hold slack at every endpoint near a miss against sign-off's, held to the flow's 1 ps margin |
-| `make placed-cells`, `make area-placed-cells` | The placed-cell count by cause against the specification's size |
+| `make placed-cells`, `make area-placed-cells`, `make eco2-placed-cells` | The placed-cell count by cause against the specification's size |
 | `make compare-models` | The timing models of two releases compared by interface (`MODELS_OLD`, `MODELS_NEW`) |
 | `make clock-paths` | The stage-by-stage clock path of the latest and earliest register of each clock at SS |
 | `make test-fifo-reset` | The credit FIFO under a core reset at every phase of clk_core, in the RTL and in its gates |
@@ -162,5 +186,5 @@ them (`doc/plan.rst`, Flow scripts and levels).
 - `doc/verification.rst`: the test plan of the testbench.
 - `doc/design_review.rst`: the design review findings with their fixes and covering runs.
 - `doc/integration.rst`: the outline, pins, clocks, budgets, scan, power grid and open items for placing the block.
-- `views/README.rst`, `views/eco1/README.rst`, `views/area/README.rst`: the hand-off views of each release, how they are built and checked.
+- `views/README.rst`, `views/eco1/README.rst`, `views/area/README.rst`, `views/eco2/README.rst`: the hand-off views of each release, how they are built and checked.
 - `tools/README.rst`: which tool runs each step, with versions.
