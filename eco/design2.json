@@ -69,24 +69,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/admission.c6.expect.hex",
-      "tests/cases/admission.c6.stim.hex",
-      "tests/cases/admission.c7.expect.hex",
-      "tests/cases/admission.c7.stim.hex",
-      "tests/cases/admission.c8.expect.hex",
-      "tests/cases/admission.c8.stim.hex",
-      "tests/cases/reorder.c6.expect.hex",
-      "tests/cases/reorder.c6.stim.hex",
-      "tests/cases/reorder.c7.expect.hex",
-      "tests/cases/reorder.c7.stim.hex",
-      "tests/cases/reorder.c8.expect.hex",
-      "tests/cases/reorder.c8.stim.hex",
-      "tests/cases/waiting.c6.expect.hex",
-      "tests/cases/waiting.c6.stim.hex",
-      "tests/cases/waiting.c7.expect.hex",
-      "tests/cases/waiting.c7.stim.hex",
-      "tests/cases/waiting.c8.expect.hex",
-      "tests/cases/waiting.c8.stim.hex"
+      "tests/cases/eco2/admission.c6.expect.hex",
+      "tests/cases/eco2/admission.c6.stim.hex",
+      "tests/cases/eco2/admission.c7.expect.hex",
+      "tests/cases/eco2/admission.c7.stim.hex",
+      "tests/cases/eco2/admission.c8.expect.hex",
+      "tests/cases/eco2/admission.c8.stim.hex",
+      "tests/cases/eco2/reorder.c6.expect.hex",
+      "tests/cases/eco2/reorder.c6.stim.hex",
+      "tests/cases/eco2/reorder.c7.expect.hex",
+      "tests/cases/eco2/reorder.c7.stim.hex",
+      "tests/cases/eco2/reorder.c8.expect.hex",
+      "tests/cases/eco2/reorder.c8.stim.hex",
+      "tests/cases/eco2/waiting.c6.expect.hex",
+      "tests/cases/eco2/waiting.c6.stim.hex",
+      "tests/cases/eco2/waiting.c7.expect.hex",
+      "tests/cases/eco2/waiting.c7.stim.hex",
+      "tests/cases/eco2/waiting.c8.expect.hex",
+      "tests/cases/eco2/waiting.c8.stim.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

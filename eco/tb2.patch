@@ -418,7 +418,19 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      for (int v = 0; v < VCS; v++) begin
        if (init_left[v] != 0) begin
          fail($sformatf("VC %0d missed %0d initial credits", v, init_left[v]));
-@@ -2069,7 +2183,7 @@
+@@ -2031,8 +2145,9 @@
+     int op;
+     int target;
+     int index;
+-    stim_file = $sformatf("tests/cases/%s.c%0d.stim.hex", name, CLASSES);
+-    expect_file = $sformatf("tests/cases/%s.c%0d.expect.hex", name, CLASSES);
++    // Read the programs of this release, whose reorder program sends drops into the full release queue
++    stim_file = $sformatf("tests/cases/eco2/%s.c%0d.stim.hex", name, CLASSES);
++    expect_file = $sformatf("tests/cases/eco2/%s.c%0d.expect.hex", name, CLASSES);
+     for (int i = 0; i < PROGRAM_WORDS; i++) program_words[i] = '0;
+     for (int i = 0; i < EXPECT_WORDS; i++) expect_words[i] = '0;
+     $readmemh(stim_file, program_words);
+@@ -2069,7 +2184,7 @@
            tx_pause = word[7:0] == 0;
          end
          OP_WAIT_SENT: wait_sent(word[31:0] == 0 ? QUIET_LIMIT : int'(word[31:0]));
@@ -427,7 +439,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          OP_DRAIN: begin
            wait_released(QUIET_LIMIT);
            wait_quiet(QUIET_LIMIT);
-@@ -2094,8 +2208,8 @@
+@@ -2094,8 +2209,8 @@
            end
          end
          OP_STALLED: begin
@@ -438,7 +450,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
            if (current_packet != target || current_beat > 3) begin
              fail($sformatf("%s: packet %0d not held at its first beats by rx_ready", name, word[15:0]));
            end
-@@ -2129,7 +2243,7 @@
+@@ -2129,7 +2244,7 @@
      longint start;
      start = core_cycle;
      while (!source_idle()) begin
@@ -447,7 +459,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > limit) begin
          fail("program packets not accepted in time");
          return;
-@@ -2147,7 +2261,7 @@
+@@ -2147,7 +2262,7 @@
        foreach (program_ids[k]) begin
          if (packet_fate[program_ids[k]] == MUST_PASS && packet_state[program_ids[k]] != EMITTED) pending = 1'b1;
        end
@@ -456,7 +468,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > limit) begin
          fail("program packets that the model sends did not leave");
          return;
-@@ -2190,9 +2304,9 @@
+@@ -2190,9 +2305,9 @@
    // Read SKIPPED of a class a given number of cycles after the EOP of a packet
    task automatic check_skipped_at(int id, int delay, int cls, int expected);
      logic [31:0] value;
@@ -468,7 +480,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      read_register(counter_address(cls, SKIPPED), value);
      if (value !== 32'(expected)) begin
        fail($sformatf("SKIPPED(%0d) reads %0d at %0d cycles after packet %0d, expected %0d", cls, value, delay, id, expected));
-@@ -2214,9 +2328,9 @@
+@@ -2214,9 +2329,9 @@
      traffic_batch_units = 32;
      tx_pause = 1'b1;
      traffic_on = 1'b1;
@@ -480,7 +492,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      fork
        measure_window(window, 1'b0, 1'b0);
        read_counters_running(window);
-@@ -2238,18 +2352,18 @@
+@@ -2238,18 +2353,18 @@
      traffic_on = 1'b1;
      note("tx_ready at random, one half");
      tx_ready_percent = 50;
@@ -503,7 +515,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      tx_ready_percent = 100;
      rx_bubble_percent = 0;
-@@ -2261,21 +2375,21 @@
+@@ -2261,21 +2376,21 @@
    task automatic test_passthrough();
      for (int p = 1; p <= 4; p++) begin
        pt_pattern = p;
@@ -529,7 +541,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      check_credits_final();
-@@ -2294,40 +2408,41 @@
+@@ -2294,40 +2409,41 @@
      traffic_on = 1'b1;
      wait_cycles = 0;
      while (tx_valid !== 1'b1 && wait_cycles < 2000) begin
@@ -578,7 +590,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      if (tx_valid !== 1'b0) fail("tx_valid not 0 after scan_clk capture edges with rst_core_n low");
      if (rx_ready !== 1'b0) fail("rx_ready not 0 after scan_clk capture edges with rst_core_n low");
      if (cfg_awready !== 1'b0 || cfg_arready !== 1'b0)
-@@ -2339,6 +2454,7 @@
+@@ -2339,6 +2455,7 @@
  
      // Leave scan mode and restart under all three resets
      @(negedge scan_clk);
@@ -586,7 +598,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      scan_mode = 1'b0;
      scan_en = 1'b0;
  
-@@ -2497,7 +2613,7 @@
+@@ -2497,7 +2614,7 @@
    // Hold a write response and offer a second write: neither ready may rise until the response is taken
    task automatic busy_channel_write();
      int guard;
@@ -595,7 +607,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_awaddr = ADDR_FLIGHT_TIME;
-@@ -2545,7 +2661,7 @@
+@@ -2545,7 +2662,7 @@
  
    task automatic busy_channel_read();
      int guard;
@@ -604,7 +616,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (read_busy) cfg_step();
      read_busy = 1'b1;
      cfg_araddr = ADDR_ID;
-@@ -2580,7 +2696,7 @@
+@@ -2580,7 +2697,7 @@
  
    // Offer W three cycles before AW; the write takes effect at the AW edge
    task automatic data_before_address();
@@ -613,7 +625,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_wdata = 32'h0000_0777;
-@@ -2624,10 +2740,10 @@
+@@ -2624,10 +2741,10 @@
      end
      traffic_length_mode = 5;
      traffic_on = 1'b1;
@@ -626,7 +638,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      for (int k = 0; k < count; k++) begin
        bytes = class_bytes_out[first + k] - start_bytes[first + k];
        expected = window * rates[k] / 256;
-@@ -2667,10 +2783,10 @@
+@@ -2667,10 +2784,10 @@
      traffic_length_mode = 7;
      tx_ready_percent = 50;
      traffic_on = 1'b1;
@@ -639,7 +651,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      total = 0;
      for (int c = 0; c < CLASSES; c++) total += class_bytes_out[c] - start_bytes[c];
      for (int c = 0; c < CLASSES; c++) begin
-@@ -2695,15 +2811,15 @@
+@@ -2695,15 +2812,15 @@
      traffic_reorder_percent = 20;
      traffic_on = 1'b1;
      note("mixed traffic with tx at full rate");
@@ -658,7 +670,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      tx_ready_percent = 100;
      wait_quiet(QUIET_LIMIT);
-@@ -2716,7 +2832,7 @@
+@@ -2716,7 +2833,7 @@
      traffic_on = 1'b1;
      traffic_classes = '1;
      traffic_classes[0] = 1'b0;
@@ -667,7 +679,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      for (int v = 0; v < VCS; v++) begin
-@@ -2740,6 +2856,9 @@
+@@ -2740,6 +2857,9 @@
    // carry. More than 512 units of them follow, which would leave no room if they took any.
    task automatic discard_high_classes();
      int source;
@@ -677,7 +689,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      int vc;
      int id;
      int beats;
-@@ -2772,8 +2891,10 @@
+@@ -2772,8 +2892,10 @@
        beats += 5;
      end
      for (int n = 0; n < 5; n++) begin
@@ -690,7 +702,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        send_queue.push_back(id);
        beats += beats_of(packet_length[id]);
      end
-@@ -2827,11 +2948,11 @@
+@@ -2827,11 +2949,11 @@
      traffic_length_mode = 1;
      tx_pause = 1'b1;
      traffic_on = 1'b1;
@@ -704,7 +716,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      measure_window(600, 1'b1, 1'b1);
      traffic_on = 1'b0;
      rx_bubble_percent = 0;
-@@ -2918,7 +3039,7 @@
+@@ -2918,7 +3040,7 @@
        end
      end
      wait_sent(QUIET_LIMIT);
@@ -713,7 +725,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      wait_quiet(QUIET_LIMIT);
      lost = 0;
      foreach (filler[k]) begin
-@@ -2968,7 +3089,7 @@
+@@ -2968,7 +3090,7 @@
        end
      end
      wait_sent(QUIET_LIMIT);
@@ -722,7 +734,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      foreach (held[k]) begin
        if (packet_state[held[k]] == EMITTED) fail($sformatf("packet %0d left though its gap cannot expire", held[k]));
      end
-@@ -2977,7 +3098,7 @@
+@@ -2977,7 +3099,7 @@
      low_start = int'(rx_ready_low_cycles);
      rx_ready_longest_run = 0;
      write_register(ADDR_GAP_TIMEOUT, 64);
@@ -731,7 +743,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      note($sformatf("rx_ready low for %0d cycles, %0d of them in one run", int'(rx_ready_low_cycles) - low_start,
                     rx_ready_longest_run));
      if (int'(rx_ready_low_cycles) - low_start != 2 * count || rx_ready_longest_run != 2 * count) begin
-@@ -3029,7 +3150,7 @@
+@@ -3029,7 +3151,7 @@
        send_queue.push_back(ids[0]);
        send_queue.push_back(ids[2]);
        wait_sent(QUIET_LIMIT);
@@ -740,7 +752,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
        // Start the ticks and send the filler at this trial's offset
        write_register(ADDR_GAP_TIMEOUT, 16);
-@@ -3080,14 +3201,14 @@
+@@ -3080,14 +3202,14 @@
      lossless_never_waits = 1'b1;
      traffic_lossless_limit = 512;
      traffic_on = 1'b1;
@@ -757,7 +769,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          write_register(class_address(3, QUANTUM), 3000);
          read_register(ADDR_RX_BEATS, value);
          if (value !== 32'd0) fail($sformatf("RX_BEATS reads %0d in the core reset", value));
-@@ -3098,52 +3219,52 @@
+@@ -3098,52 +3220,52 @@
      check_register(class_address(3, QUANTUM));
      check_register(ADDR_RESERVE);
      wait_grants(1'b1);
@@ -823,7 +835,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
      note("initial grants while the drain frees a unit of the new epoch every second cycle");
      init_grants_under_load();
-@@ -3155,7 +3276,7 @@
+@@ -3155,7 +3277,7 @@
      wait_grants(1'b1);
      write_register(ADDR_FLIGHT_TIME, 600);
      traffic_on = 1'b1;
@@ -832,7 +844,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
  
      note("cfg and fab resets together: without the core reset the epoch toggles and the configuration stays");
      if (bench_epoch !== 1'b0) begin
-@@ -3166,17 +3287,17 @@
+@@ -3166,17 +3288,17 @@
      for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
      check_register(ADDR_RESERVE);
      wait_grants(1'b1);
@@ -853,7 +865,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      apply_reset(1'b1, 1'b1, 1'b1, 10);
      traffic_queue_depth = 4;
      for (int c = 0; c < CLASSES; c++) check_register(class_address(c, CTRL));
-@@ -3190,7 +3311,7 @@
+@@ -3190,7 +3312,7 @@
      discard_resyncs(1'b1, 1'b0);
      wait_grants(1'b1);
      traffic_on = 1'b1;
@@ -862,7 +874,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      traffic_on = 1'b0;
      wait_quiet(QUIET_LIMIT);
      check_credits_final();
-@@ -3218,7 +3339,7 @@
+@@ -3218,7 +3340,7 @@
      tx_ready_percent = 100;
      rx_bubble_percent = 0;
      apply_reset(1'b0, 1'b0, 1'b1, 10);
@@ -871,7 +883,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      grant_after_tx_ns = 0.0;
      initial_gap_ns = 0.0;
      grants = 0;
-@@ -3234,7 +3355,7 @@
+@@ -3234,7 +3356,7 @@
      sent = 0;
      duplicates = 0;
      while (done_at < 0 || core_cycle < done_at + 300) begin
@@ -880,7 +892,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (core_cycle - start > QUIET_LIMIT) begin
          fail($sformatf("%0d of %0d initial grants seen under load", initial_grants_seen, grants));
          break;
-@@ -3299,7 +3420,7 @@
+@@ -3299,7 +3421,7 @@
      apply_reset(first_full, first_full, 1'b1, 10);
      distance = 0;
      while (resync_pending) begin
@@ -889,7 +901,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        if (++distance > QUIET_LIMIT) begin
          fail("no resync after the first reset");
          return;
-@@ -3314,14 +3435,14 @@
+@@ -3314,14 +3436,14 @@
        apply_reset(first_full, first_full, 1'b1, 10);
        seen = resync_count;
        repeat (offset) @(posedge clk_fab);
@@ -907,7 +919,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
          if (core_cycle - start > QUIET_LIMIT) begin
            fail("no resync after the second reset");
            return;
-@@ -3343,7 +3464,7 @@
+@@ -3343,7 +3465,7 @@
      address = class_address(1, QUANTUM);
      for (int variant = 0; variant < 3; variant++) begin
        data = model_value(address) ^ 32'h0000_ffff;
@@ -916,7 +928,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        while (write_busy) cfg_step();
        write_busy = 1'b1;
        while (!(cfg_awready_seen && cfg_wready_seen)) cfg_step();
-@@ -3355,7 +3476,7 @@
+@@ -3355,7 +3477,7 @@
        cfg_wvalid = variant != 1;
  
        // Take the pin low between edges, so that the reset acts at the edge of the handshakes
@@ -925,7 +937,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        assert_resets(1'b0, 1'b1, 1'b0);
        cfg_step();
        if (cfg_awvalid && !cfg_awready_seen || cfg_wvalid && !cfg_wready_seen) fail("write not taken at the edge where the cfg reset acts");
-@@ -3363,7 +3484,7 @@
+@@ -3363,7 +3485,7 @@
        cfg_awvalid = 1'b0;
        cfg_wvalid = 1'b0;
        repeat (10) @(posedge clk_cfg);
@@ -934,7 +946,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
        release_resets(1'b0, 1'b1, 1'b0);
        cfg_bready = 1'b0;
        write_busy = 1'b0;
-@@ -3385,21 +3506,21 @@
+@@ -3385,21 +3507,21 @@
      int vc;
      int id;
      traffic_on = 1'b0;
@@ -960,7 +972,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
    endtask
  
    // Send lossless packets on the epoch before the current one; they use no credit of the new epoch
-@@ -3417,7 +3538,7 @@
+@@ -3417,7 +3539,7 @@
    // A cfg reset while a write response is held keeps the write; a read waits in the first cycle after
    task automatic cfg_reset_in_write();
      logic [31:0] value;
@@ -969,7 +981,7 @@ diff -u a/tb/ers_tb.sv b/tb/ers_tb.sv
      while (write_busy) cfg_step();
      write_busy = 1'b1;
      cfg_awaddr = class_address(2, QUANTUM);
-@@ -3449,31 +3570,55 @@
+@@ -3449,31 +3571,55 @@
    // ---------------------------------------------------------------------------------------------
    // Main
  

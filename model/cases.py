@@ -147,7 +147,7 @@ def reorder_config(classes):
     return admission_config(classes)
 
 
-def build_reorder(classes):
+def build_reorder(classes, queue_drops=False):
     case = Case("reorder", reorder_config(classes))
     lossless = classes - 1
     case.write(ADDR_GAP_TIMEOUT, 0)
@@ -359,13 +359,14 @@ def build_reorder(classes):
     for cls in range(4):
         case.write(class_ctrl(cls), 0x90)
 
-    # Eight units of class 4 held behind a gap, so that with alpha 1/64 every later packet of the class is dropped
-    # at admission whatever the drain has done
-    plug = (31, 4)
-    plug_first = next_number(*plug)
-    for seq in range(plug_first + 1, plug_first + 9):
-        case.packet(*plug, seq, 64)
-    case.write(class_ctrl(4), 0x00)
+    # Release 1.3's step 15: eight units of class 4 held behind a gap, so that with alpha 1/64 every later packet
+    # of the class is dropped at admission whatever the drain has done
+    if queue_drops:
+        plug = (31, 4)
+        plug_first = next_number(*plug)
+        for seq in range(plug_first + 1, plug_first + 9):
+            case.packet(*plug, seq, 64)
+        case.write(class_ctrl(4), 0x00)
 
     # Once the queue is full, each releasing SOP waits for the entry of the one before, while the in-order SOP
     # after a releasing packet passes. Every eighth releasing SOP's place goes first to a drop, which so meets
@@ -373,14 +374,15 @@ def build_reorder(classes):
     # one drains too fast for that wait to pass the drop-return bound where room is judged at the head.
     stream = [(source, cls) for cls in range(3) for source in range(32)]
     first = {vc: next_number(*vc) for vc in stream}
+    held = 3 if queue_drops else 1
     for vc in stream:
-        for ahead in range(1, 4):
+        for ahead in range(1, held + 1):
             case.packet(*vc, first[vc] + ahead, 64)
     in_order = [(source, 3) for source in range(32)]
-    dropped = [(source, 4) for source in range(12)]
+    dropped = [(source, 4) for source in range(12)] if queue_drops else []
     following = {vc: next_number(*vc) for vc in in_order + dropped}
     for k, vc in enumerate(stream):
-        if k % 8 == 7:
+        if queue_drops and k % 8 == 7:
             drop = dropped[k // 8]
             case.packet(*drop, following[drop], 64)
             following[drop] += 1
@@ -389,13 +391,14 @@ def build_reorder(classes):
         case.packet(*other, following[other], 64)
         following[other] += 1
     case.measure(600, ingress=False)
-    case.packet(*plug, plug_first, 64)
-    case.drain()
+    if queue_drops:
+        case.packet(*plug, plug_first, 64)
+        case.drain()
 
-    # Move past the drops with one packet that leaves on each of their VCs, since later runs number from it
-    case.write(class_ctrl(4), 0x60)
-    for vc in dropped:
-        case.packet(*vc, following[vc], 64)
+        # Move past the drops with one packet that leaves on each of their VCs, since later runs number from it
+        case.write(class_ctrl(4), 0x60)
+        for vc in dropped:
+            case.packet(*vc, following[vc], 64)
     case.drain()
     case.check()
     for cls in range(4):
@@ -559,8 +562,13 @@ def build_admission(classes):
 CLASS_COUNTS = (6, 7, 8)
 
 
-def build_all(classes=8):
-    return [build_reorder(classes), build_admission(classes), build_waiting(classes)]
+def build_all(classes=8, queue_drops=False):
+    return [build_reorder(classes, queue_drops), build_admission(classes), build_waiting(classes)]
+
+
+# Release 1.3's testbench reads its programs from a folder of their own, whose reorder program also sends drops
+# into the full release queue, so the releases before it keep theirs
+ECO2_CASES_DIR = os.path.join(CASES_DIR, "eco2")
 
 
 def case_path(name, classes, suffix, directory=CASES_DIR):
@@ -581,9 +589,9 @@ def write_case(case, directory=CASES_DIR):
 
 
 if __name__ == "__main__":
-    for count in CLASS_COUNTS:
-        for built in build_all(count):
-            write_case(built)
+    for count, queue_drops in [(count, drops) for drops in (False, True) for count in CLASS_COUNTS]:
+        for built in build_all(count, queue_drops):
+            write_case(built, ECO2_CASES_DIR if queue_drops else CASES_DIR)
             fates = [fate for fate, _ in built.model.outcome()]
             print(f"{built.name} with {count} classes: {len(built.model.packets)} packets, {fates.count('out')} out, "
                   f"{fates.count('dropped')} dropped, {fates.count('late')} late, {len(built.blocks)} checks")

@@ -34,11 +34,27 @@ def built(request):
     return {case.name: case for case in cases.build_all(request.param)}
 
 
+# Programs of release 1.3's testbench, with drops into the full release queue in step 15
+@pytest.fixture(scope="module", params=cases.CLASS_COUNTS)
+def built_eco2(request):
+    return {case.name: case for case in cases.build_all(request.param, queue_drops=True)}
+
+
 @pytest.mark.parametrize("name", ["reorder", "admission", "waiting"])
 def test_case_files_match_the_model(built, name):
     case = built[name]
     for suffix, lines in (("stim", case.stimulus_lines()), ("expect", case.expect_lines())):
         path = cases.case_path(name, case.model.classes, suffix)
+        with open(path) as handle:
+            assert handle.readline().strip() == cases.HEADER, f"{path} does not name its generator"
+            assert handle.read().split() == lines, f"{path} is out of date: run python3 model/cases.py"
+
+
+@pytest.mark.parametrize("name", ["reorder", "admission", "waiting"])
+def test_release_13_case_files_match_the_model(built_eco2, name):
+    case = built_eco2[name]
+    for suffix, lines in (("stim", case.stimulus_lines()), ("expect", case.expect_lines())):
+        path = cases.case_path(name, case.model.classes, suffix, cases.ECO2_CASES_DIR)
         with open(path) as handle:
             assert handle.readline().strip() == cases.HEADER, f"{path} does not name its generator"
             assert handle.read().split() == lines, f"{path} is out of date: run python3 model/cases.py"
@@ -120,6 +136,14 @@ def test_new_gap_ages_from_zero(built):
 
 def test_releases_of_a_long_stream_fill_the_release_queue(built):
     case = built["reorder"]
+    stream = [packet for packet in case.model.packets if case.step_of[packet.index] == 15]
+    assert len(stream) == 3 * 3 * 32 and all(packet.fate == "out" for packet in stream)
+    before, after = case.blocks[13], case.blocks[14]
+    assert all(after[5 * cls + 4] == before[5 * cls + 4] for cls in range(case.model.classes))
+
+
+def test_releases_of_release_13_fill_the_release_queue(built_eco2):
+    case = built_eco2["reorder"]
     stream = [packet for packet in case.model.packets if case.step_of[packet.index] == 15 and packet.cls < 4]
     assert len(stream) == 5 * 3 * 32 and all(packet.fate == "out" for packet in stream)
     before, after = case.blocks[13], case.blocks[14]
@@ -128,8 +152,8 @@ def test_releases_of_a_long_stream_fill_the_release_queue(built):
 
 # Packets of class 4 between the releasing SOPs are dropped at admission behind the eight held units of the
 # plug; the plug's filler is dropped too, and its number still releases the held packets
-def test_drops_meet_the_full_release_queue(built):
-    case = built["reorder"]
+def test_drops_meet_the_full_release_queue(built_eco2):
+    case = built_eco2["reorder"]
     step = [packet for packet in case.model.packets if case.step_of[packet.index] == 15 and packet.cls == 4]
     plug = [packet for packet in step if packet.source == 31]
     assert [packet.fate for packet in plug] == ["out"] * 8 + ["dropped"]
