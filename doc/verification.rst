@@ -62,7 +62,9 @@ compares their transfer logs (`Transfer logs`_).
 The testbench takes the class count from ``NUM_CLASSES`` of the design package (6 to 8), treats the class
 blocks above it as unmapped and reads the programs written for that count, ``tests/cases/NAME.cN.stim.hex``
 and ``tests/cases/NAME.cN.expect.hex``. There are three programs: ``reorder``, ``admission`` and ``waiting``.
-You regenerate the programs for all three counts after a change of the model with ``python3 model/cases.py``,
+The testbench of release 1.3 reads its own set from ``tests/cases/eco2/``, where step 15 of the reorder program
+also sends class 4 drops into the full release queue, which the RTL of the earlier releases fails. You regenerate
+both sets for all three counts after a change of the model with ``python3 model/cases.py``,
 and you check the model and the programs with ``python3 -m pytest tests/test_model.py``. A case whose outcome
 would depend on timing that the specification leaves free (an expiry that may fall before or after an event, an
 admission that depends on how far the drain has gone) is refused by the model with ``AmbiguousCase`` instead
