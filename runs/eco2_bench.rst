@@ -126,6 +126,23 @@ testbench adds ``eco/tb2.patch``.
 The release 1.1 testbench failed ``test=credits +seed=18`` on release 1.2's RTL with a drop return of 17.6 ns
 (Tunja-ERS verification, What is not checked). That run was not repeated here.
 
+Programs and the listed miss
+----------------------------
+
+The first CI run after these commits failed ``test=reorder`` of the ``ers`` level at core cycle 34814 (a drop
+return at 16.3 ns against the bound), because step 15 had been extended in ``tests/cases``, which the
+testbenches of releases 1.0 to 1.2 read as well, and their RTL fails it as intended. Release 1.3's testbench now
+reads its programs from ``tests/cases/eco2`` (``eco/tb2.patch``), ``model/cases.py`` writes both sets, and the
+earlier programs are the ones of release 1.2 again, byte for byte. ``test=workload`` stays a sign-off run of
+``ers_eco2`` and is listed in ``signoff/pending``, and ``make eco2-transfers`` compares it as a listed miss, which
+passes only while it fails alike in both simulators. CI on a fresh clone of commit cc29174 with an empty HOME
+(``.ci/run``) then passed in 13 minutes 41 seconds, with every transfer log alike::
+
+   pass  test=workload: listed miss: 18536 transfers alike, both 'BENCH FAIL core cycle 8828 (7846.815 ns): throughput below one beat in and one out per cycle'
+   pass  test=reorder: 19812 transfers alike, BENCH PASS in both
+   pass  test=credits,seed=18: 24083 transfers alike, BENCH PASS in both
+   compare_transfers: PASS
+
 Open
 ----
 
@@ -133,6 +150,8 @@ Open
   mutant checks can run only without that run.
 * The bound rule for an SOP behind a waiting lossless packet of two beats is not exercised. The pairing printout
   of the twelve runs on release 1.3's RTL shows no drop whose bound moved.
-* An SOP behind a unit that waits a cycle for its bank write slot could, by reasoning, still find too little room
-  in the release queue. No run produces it.
-* Gate-level simulation and the other sign-off groups were not run.
+* An SOP behind a unit that waits a cycle for its bank write slot can still find too little room in the release
+  queue where an expiry was decided as the unit's packet passed the pins (*Tunja-ERS design review*, row D2). No
+  run of the testbench produces it.
+* Gate-level simulation and the other sign-off groups were not part of these runs. The gate-level check of
+  ``ers_eco2`` later failed ``test=workload`` alone, on both netlists exactly as on the RTL (22 of 24 items).

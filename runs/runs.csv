@@ -49,3 +49,5 @@ eco2_drain_first,"ECO stage, drain takes the next eligible class at once (stage 
 eco2_drain_early,"ECO stage, drain choice from the early eligible set (stage stopped after 3 rounds)",-41.2,,1.8,,,,,,,,,,,,,,,
 eco2_room_sums,"ECO stage, room with expiries in flight as sums (stopped by hand in round 1; before repair)",-518.3,,-0.8,,,,,,,,,,,,,,,
 eco2_room_compares,"ECO stage, room with expiries in flight as compares (stage stopped after 3 rounds)",-404.9,,1.7,,,,,,,,,,,,,,,
+eco2_function_open_ad10b7a,"signoff ers_eco2 --only lock,design,bench,coverage,mutants,gatesim (working tree of 169ef7f): bench, coverage and mutants OPEN on test=workload, gatesim 22 of 24 (test=workload on both netlists)",,,,,,,,,,,,,,,,,,
+ci_cc29174,".ci/run on a fresh clone of cc29174, empty HOME: PASS in 13 min 41 s, transfer comparison PASS with test=workload a listed miss",,,,,,,,,,,,,,,,,,
