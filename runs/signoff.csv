@@ -47,3 +47,16 @@ ers_eco1,setup_slack_ns,0.026845
 ers_eco1,synth_cells,48951
 ers_eco1,timed_endpoints,71879
 ers_eco1,wire_length_um,755910
+ers_eco2,bench_credit_grant_ns,11.27
+ers_eco2,cell_area_um2,8891.53
+ers_eco2,core_area_um2,41745
+ers_eco2,die_area_um2,43566.4
+ers_eco2,excepted_endpoints,152
+ers_eco2,exceptions,29
+ers_eco2,hold_slack_ns,0.002313
+ers_eco2,max_delays_ns,3.6667
+ers_eco2,period_ns,0.8889
+ers_eco2,setup_slack_ns,0.010199
+ers_eco2,synth_cells,43876
+ers_eco2,timed_endpoints,73079
+ers_eco2,wire_length_um,707880
