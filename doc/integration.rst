@@ -1039,7 +1039,7 @@ Open items
      - Figure
      - For integration
    * - Placed cells
-     - 60,599 in release 1.0, 60,688 in release 1.1 and 52,763 in release 1.2, against the specification's
+     - 60,599 in release 1.0, 60,688 in release 1.1, 52,763 in release 1.2 and 52,779 in release 1.3, against the specification's
        50,000 or so
      - None. The die is held to the specification's area band.
    * - Early check of release 1.1

@@ -112,7 +112,7 @@ released form lies inside each of them:
      - 0
    * - Nets rerouted
      - 650
-     - 135
+     - 229 (sign-off's count; the stage counts 135 rerouted and 55 new)
 
 Sign-off's timing groups on this layout (``signoff run signoff/ers_eco2.toml --only timing -j 4``) passed slack
 (45 of 45 items), parasitics, electrical and corners, and its frozen check passed 7 of 7 items with the 39
@@ -122,6 +122,50 @@ through the 55 cells in one session with all three corners: the worst hold at FF
 buffer and four ECO gates to ``rx_ready``. The view check of ``make eco2-handoff`` passed 84 of 84 items and gives
 the setup of ``rx_eop`` at SS as 11.8 ps one corner at a time, the figure that *Tunja-ERS integration* uses.
 ``make eco2-equiv`` proved the synthesized netlist equal to the patched RTL.
+
+Closing run
+-----------
+
+The closing run was made on a clean checkout of commit 66e0b9a placed beside the locked copy, with ``build/``
+linked to a folder of its own. A first ``make THREADS=8 SIGNOFF_FLAGS="--release --record" signoff`` built all
+four levels and their hand-off folders, and every sign-off run then stopped at once with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``, so it was stopped. The four DEFs of
+that build::
+
+   fc81c551de31469204b93cd897aa94a236eda11a7e3a3f77120117b067103763  build/final/ers.def
+   29be47645d4515f3a1e79d0dad79b231779ba97cb5fa8dda0ab33c1852f07afc  build/eco1/final/ers.def
+   d36a4b5319cd2e5e644bcdac37c0df9ffaac69fffdb8d050b18e3788b18d6621  build/area/final/ers.def
+   8193a1a2c0aa47af43c14fd77753dcb5b4b792a1e5f994bcb7e912cd6d74804e  build/eco2/final/ers.def
+
+``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` in the same checkout then found every stage up to date and ran
+sign-off and the own checks of the four levels, two at a time, in 74 minutes 32 seconds::
+
+   SIGNOFF PASS ers_area: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS ers: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL ers_eco2 (not signed off): 23 passed; failed: power, ir, goals; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS ers_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   own-checks: PASS   (each of the four layouts)
+
+The figures of ``ers``, ``ers_eco1`` and ``ers_area`` equal their record in ``runs/signoff.csv``, and ``ers_eco2``'s
+were written there. Its power and IR checks take their activity from ``test=workload`` on the final netlist, and
+its throughput goals read that run's figures, so all three failed with it::
+
+   power  run: the workload test=workload fails on the final netlist: BENCH FAIL core cycle 8828 (7846.815 ns): throughput below one beat in and one out per cycle
+   goals  bench_ingress_beats_per_kcycle: this run measured no figure bench_ingress_beats_per_kcycle
+   goals  cells_added 55 (at most 260), cells_removed 39 (at most 260), cells_moved 0 (at most 0), nets_rerouted 229 (at most 650)
+
+Commit 1d01339 lists those three items in ``signoff/pending`` with the rows of the same cause.
+On that commit, in the same build, two runs of ``ers_eco2`` alone were made side by side::
+
+   signoff run signoff/ers_eco2.toml -j 8 --out build/eco2/signoff_open
+   SIGNOFF OPEN ers_eco2 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: antenna, levels, faults
+
+   signoff run signoff/ers_eco2.toml -j 7 --release --out build/eco2/signoff_release
+   SIGNOFF FAIL ers_eco2 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: antenna, levels, faults
+
+Every check that does not read ``test=workload`` passed, the record check among them. Release 1.3 is therefore not
+signed off, and the release bars fail on exactly the open items. The release runs of the other three levels were
+not repeated, since their layouts, configurations and figures are those of release 1.2's release run.
 
 Open
 ----

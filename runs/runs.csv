@@ -51,3 +51,8 @@ eco2_room_sums,"ECO stage, room with expiries in flight as sums (stopped by hand
 eco2_room_compares,"ECO stage, room with expiries in flight as compares (stage stopped after 3 rounds)",-404.9,,1.7,,,,,,,,,,,,,,,
 eco2_function_open_ad10b7a,"signoff ers_eco2 --only lock,design,bench,coverage,mutants,gatesim (working tree of 169ef7f): bench, coverage and mutants OPEN on test=workload, gatesim 22 of 24 (test=workload on both netlists)",,,,,,,,,,,,,,,,,,
 ci_cc29174,".ci/run on a fresh clone of cc29174, empty HOME: PASS in 13 min 41 s, transfer comparison PASS with test=workload a listed miss",,,,,,,,,,,,,,,,,,
+closing_ers_66e0b9a,"make THREADS=8 SIGNOFF_FLAGS=--record signoff, clean checkout of 66e0b9a: ers SIGNOFF PASS (29 passed)",44.5,0.0,4.0,,0,23267,60599,,,,,,43713.9,100.4,44.5/167.5/209.9,24.3/13.4/4.0,18.9/12.0/4.4,
+closing_eco1_66e0b9a,"the same run: ers_eco1 SIGNOFF PASS (30 passed)",26.8,0.0,3.4,,0,23276,60688,,,,,,43713.9,100.1,26.8/167.7/210.1,24.1/12.5/3.4,19.6/13.4/4.4,
+closing_area_66e0b9a,"the same run: ers_area SIGNOFF PASS (30 passed)",14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,
+closing_eco2_66e0b9a,"the same run: ers_eco2 SIGNOFF FAIL (23 passed; power, ir and goals failed and bench, coverage, mutants, gatesim open, all on test=workload)",10.2,0.0,2.3,,0,,52779,1655,340,596,4911,45277,43566.4,,10.2/167.5/234.3,12.9/10.0/2.3,12.9/3.5/2.6,
+signoff_eco2_1d01339,"signoff ers_eco2 on the closing build at 1d01339: SIGNOFF OPEN (24 passed); with --release SIGNOFF FAIL on the seven open checks",10.2,0.0,2.3,,0,,52779,,,,,,43566.4,,,,,

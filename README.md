@@ -16,13 +16,14 @@ and 1.2 rebuild byte for byte on one flow library.
 
 ## Releases
 
-A tag does not travel with every copy of the repository, so each release is named here by its commit. Commit
+A tag does not travel with every copy of the repository, so each release is named here by its commit. The
+records of release 1.3's closing run follow 1d01339 and keep its build inputs. Commit
 4638cae adds the records of the closing and release runs to 439217c, whose build inputs it keeps, as a854a0b does
 for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose layouts are the same.
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
-| 1.3 | not released | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: the bench check fails on `test=workload`, and its coverage and mutant checks need every run to pass (What is open) |
+| 1.3 | 1d01339 | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: SIGNOFF OPEN on a clean checkout, every failure from `test=workload`, which fails on the drain's fault (What is open); SIGNOFF FAIL under the release bars (`runs/eco2.rst`) |
 | 1.2 | 0d891e1 | `ers_area` (`signoff/ers_area.toml`) | Release 1.1's function from synthesis with fewer cells, `make area-final` | SIGNOFF PASS under the release bars at all three levels on a clean checkout of 4b9f9c8, and again at all three on a clean checkout of efb737e, `ers_eco1` in a run of its own (`runs/area.rst`) |
 | 1.1 | 4638cae | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`), and again in the release run of 1.2 |
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and again in the release runs of 1.1 and 1.2 |
@@ -51,57 +52,59 @@ changes are patches in `eco/` that make applies to a copy, on release 1.0's rout
 
 ## Targets and results
 
-The figures below come from the release run, `make THREADS=8 SIGNOFF_FLAGS=--release signoff` on a clean
-checkout of commit 4b9f9c8 placed beside the locked copy (record `runs/area.rst`), unless a row names another
-run. It rebuilt all three levels, releases 1.0 and 1.1 with the DEFs of their release runs, and gave **SIGNOFF
-PASS** under the release bars at `ers` (30 passed), `ers_eco1` (31 passed) and `ers_area` (31 passed), with
-the record check among them. Every project check of `make signoff` passed on the three layouts but two. The
-view check of release 1.2's hand-off failed 4 of its 84 items. Since it compares the inputs that read an output
-back at the model's load of that output, it passes 84 of 84 (`make THREADS=4 area-handoff` on commit f9239ed,
-`runs/views.rst`). The hold correlation of release 1.2 failed because its make rule refused the timing session's named stop on the design's unread inputs, and after
-commit efb737e fixed the rule it passed on that build (`runs/area.rst`). The columns of releases 1.1 and 1.0 give the figures
-of release 1.1's closing run (`runs/eco1.rst`).
+The figures below come from the closing run of release 1.3, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` on
+a clean checkout of commit 66e0b9a placed beside the locked copy (record `runs/eco2.rst`), unless a row names
+another run. It rebuilt all four levels, with the DEFs of releases 1.0, 1.1 and 1.2 byte for byte, and gave
+**SIGNOFF PASS** at `ers` (29 passed), `ers_eco1` (30 passed) and `ers_area` (30 passed), with figures equal to
+their record, and **SIGNOFF FAIL** at `ers_eco2` (23 passed). Every failed or open item of `ers_eco2` comes from
+`test=workload`, which fails on the drain's fault: the bench, coverage, mutant and gate-level checks, and the
+power, IR and throughput-goal checks that read that run. The project's own checks passed on all four layouts.
+Commit 1d01339 lists the power, IR and goal items in `signoff/pending`, and on it `signoff run
+signoff/ers_eco2.toml` in the same build gave **SIGNOFF OPEN** (24 passed, every failure listed) and, under
+`--release`, SIGNOFF FAIL on the same seven open checks. The release 1.2 column is also that of release 1.2's release run on commit 4b9f9c8
+(`runs/area.rst`), and the columns of releases 1.1 and 1.0 give the figures of release 1.1's closing run
+(`runs/eco1.rst`), which this run reproduced.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
-|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | 0.8889 ns on clk_core, 25 ps uncertainty, 5% OCV | +14.9, +186.3, +234.3 ps | +26.8, +167.7, +210.1 ps | +44.5, +167.5, +209.9 ps | met |
-| Setup, shift, SS / TT / FF | 10 ns on scan_clk | +4,306.0, +4,608.9, +4,721.2 ps | +4,530.4, +4,799.3, +4,838.8 ps | +4,530.1, +4,801.8, +4,840.9 ps | met |
-| Hold, func, SS / TT / FF | no negative slack, 8 ps uncertainty | +12.9, +10.0, +2.3 ps | +24.1, +12.5, +3.4 ps | +24.3, +13.4, +4.0 ps | met |
-| Hold, shift, SS / TT / FF | no negative slack | +10.8, +3.6, +1.7 ps | +19.6, +13.4, +4.4 ps | +18.9, +12.0, +4.4 ps | met |
-| Throughput | one beat in and one out every core cycle | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met |
-| Credit loop end to end | 8 clk_core plus 6 clk_fab cycles, 13.11 ns | 11.85 ns at most (`bench_max_credit_grant_ns`) | 11.85 ns | 11.71 ns | met |
-| Clock skew per domain | 80 ps (plan 50) | clk_core 63.8, clk_cfg 19.7, clk_fab 27.1, scan_clk 66.6 ps at SS | 63.8, 23.0, 22.4, 63.8 ps | 63.9, 21.9, 22.9, 63.9 ps | met |
-| Insertion delay per domain | 350 ps (plan 280) | clk_core 300.8, clk_cfg 303.5, clk_fab 265.6, scan_clk 324.0 ps at SS | 309.3, 302.5, 273.2, 330.1 ps | 308.8, 300.8, 272.5, 329.6 ps | met |
-| core and cfg sinks | within 80 ps of each other | 56.5 ps at SS | 60.2 ps | 60.2 ps | met |
-| Hold buffers | 10% of standard-cell area | 119.2 um2, 1.34%, 1,655 buffers, 85 needed in no scene | 265.7 um2, 2.80%, 4,180 buffers, 2,410 needed in no scene | 265.7 um2, 2.81% | met |
-| SLVT share | 25% of cells | 5.9% | 7.9% | 7.9% | met |
-| Static IR drop | 3% per rail | 2.05% | 2.10% | 2.10% | met |
-| Outline | 1.5:1, long side east-west, 52%, M1 to M7 | die 255.312 x 170.640 um (43,566.4 um2), 54.3% after routing | die 256.176 x 170.640 um (43,713.9 um2), 55.6% | same die, 55.5% | met |
-| Scan | twelve chains within 10% | 12 chains of 1,105 or 1,106 flops, shift simulation passes | 12 chains of 1,104 to 1,109 | 12 chains of 1,105 or 1,106 | met |
-| Macros | eight, 13,630 to 13,650 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | met |
-| Placed cells | about 50,000 | 52,763 (release 1.2's target at most 54,000) | 60,688 | 60,599 | 1.2 met its target, all over 50,000, listed |
-| Pins | release 1.1's ports, edges and order (1.2) | frozen ports and pin order, 2 of 2 items | 7 of 7 frozen items against release 1.0 | - | met |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 router markers | 0, pass, 0 | 0, pass, 0 | met |
-| Testbench, coverage, gate level | every run passes | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met |
-| Power (workload, TT) | reported | 95.1 mW, 69.1 mW of it in the macros | 100.1 mW | 100.4 mW | - |
+| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | 0.8889 ns on clk_core, 25 ps uncertainty, 5% OCV | +10.2, +167.5, +234.3 ps | +14.9, +186.3, +234.3 ps | +26.8, +167.7, +210.1 ps | +44.5, +167.5, +209.9 ps | met |
+| Setup, shift, SS / TT / FF | 10 ns on scan_clk | +4,308.6, +4,608.8, +4,721.1 ps | +4,306.0, +4,608.9, +4,721.2 ps | +4,530.4, +4,799.3, +4,838.8 ps | +4,530.1, +4,801.8, +4,840.9 ps | met |
+| Hold, func, SS / TT / FF | no negative slack, 8 ps uncertainty | +12.9, +10.0, +2.3 ps | +12.9, +10.0, +2.3 ps | +24.1, +12.5, +3.4 ps | +24.3, +13.4, +4.0 ps | met |
+| Hold, shift, SS / TT / FF | no negative slack | +12.9, +3.5, +2.6 ps | +10.8, +3.6, +1.7 ps | +19.6, +13.4, +4.4 ps | +18.9, +12.0, +4.4 ps | met |
+| Throughput | one beat in and one out every core cycle | 1,000 in and 999.7 out per 1,000 cycles (`test=workload` fails, row D10) | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met to 1.2, 1.3 not met, listed |
+| Credit loop end to end | 8 clk_core plus 6 clk_fab cycles, 13.11 ns | 11.51 ns at most | 11.85 ns at most (`bench_max_credit_grant_ns`) | 11.85 ns | 11.71 ns | met |
+| Clock skew per domain | 80 ps (plan 50) | 63.9, 19.7, 27.1, 66.6 ps | clk_core 63.8, clk_cfg 19.7, clk_fab 27.1, scan_clk 66.6 ps at SS | 63.8, 23.0, 22.4, 63.8 ps | 63.9, 21.9, 22.9, 63.9 ps | met |
+| Insertion delay per domain | 350 ps (plan 280) | 300.9, 303.5, 265.6, 323.9 ps | clk_core 300.8, clk_cfg 303.5, clk_fab 265.6, scan_clk 324.0 ps at SS | 309.3, 302.5, 273.2, 330.1 ps | 308.8, 300.8, 272.5, 329.6 ps | met |
+| core and cfg sinks | within 80 ps of each other | 56.3 ps | 56.5 ps at SS | 60.2 ps | 60.2 ps | met |
+| Hold buffers | 10% of standard-cell area | 119.2 um2, 1.34%, 1,655 buffers, 88 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 85 needed in no scene | 265.7 um2, 2.80%, 4,180 buffers, 2,410 needed in no scene | 265.7 um2, 2.81% | met |
+| SLVT share | 25% of cells | 5.9% | 5.9% | 7.9% | 7.9% | met |
+| Static IR drop | 3% per rail | not measured, its activity run fails | 2.05% | 2.10% | 2.10% | met to 1.2, 1.3 not measured |
+| Outline | 1.5:1, long side east-west, 52%, M1 to M7 | release 1.2's die, 54.4% | die 255.312 x 170.640 um (43,566.4 um2), 54.3% after routing | die 256.176 x 170.640 um (43,713.9 um2), 55.6% | same die, 55.5% | met |
+| Scan | twelve chains within 10% | 12 chains of 1,105 to 1,107, shift simulation passes | 12 chains of 1,105 or 1,106 flops, shift simulation passes | 12 chains of 1,104 to 1,109 | 12 chains of 1,105 or 1,106 | met |
+| Macros | eight, 13,630 to 13,650 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | met |
+| Placed cells | about 50,000 | 52,779 | 52,763 (release 1.2's target at most 54,000) | 60,688 | 60,599 | 1.2 and 1.3 within 1.2's target, all over 50,000, listed |
+| Pins | release 1.1's ports, edges and order (1.2), release 1.2's layout but the ECO (1.3) | frozen against release 1.2, 7 of 7 items | frozen ports and pin order, 2 of 2 items | 7 of 7 frozen items against release 1.0 | - | met |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 router markers | 0, pass, 0 | 0, pass, 0 | met |
+| Testbench, coverage, gate level | every run passes | 11 of 12 runs; coverage not run, 99.3% and 97.8% without `test=workload`; gate level 22 of 24 | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met to 1.2, 1.3 not met, listed |
+| Mutants | 85% of 30, 70% of 20 in control | not run; 27 of 30, 19 of 20 without `test=workload` | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met to 1.2, 1.3 not run, listed |
+| Power (workload, TT) | reported | not measured, its activity run fails | 95.1 mW, 69.1 mW of it in the macros | 100.1 mW | 100.4 mW | - |
 
-The placed cells of each release by cause (`make placed-cells`, `make area-placed-cells`):
+The placed cells of each release by cause (`make placed-cells`, `make area-placed-cells`, `make eco2-placed-cells`):
 
-| Cause | Release 1.2 | Release 1.1 |
-|---|---|---|
-| Hold buffers | 1,655 | 4,180 |
-| Clock tree buffers and inverters | 340 | 340 |
-| Port buffers | 596 | 1,560 |
-| Single inverters on a scan flop's QN | 4,908 | 6,679 |
-| Remaining logic, flops, latches and clock gates among it | 45,264 | 47,929 |
-| Placed cells | 52,763 | 60,688 |
-| Standard-cell area | 8,889.1 um2 | 9,476.9 um2 |
+| Cause | Release 1.3 | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Hold buffers | 1,655 | 1,655 | 4,180 |
+| Clock tree buffers and inverters | 340 | 340 | 340 |
+| Port buffers | 596 | 596 | 1,560 |
+| Single inverters on a scan flop's QN | 4,911 | 4,908 | 6,679 |
+| Remaining logic, flops, latches and clock gates among it | 45,277 | 45,264 | 47,929 |
+| Placed cells | 52,779 | 52,763 | 60,688 |
+| Standard-cell area | 8,891.5 um2 | 8,889.1 um2 | 9,476.9 um2 |
 
 ## What is open
 
 - The placed-cell count is above the specification's 50,000 at the least class count in every release:
-  52,763 in release 1.2, within its own target of 54,000, and 60,688 and 60,599 in releases 1.1 and 1.0. Of
+  52,779 in release 1.3 and 52,763 in release 1.2, within its own target of 54,000, and 60,688 and 60,599 in releases 1.1 and 1.0. Of
   release 1.2's cells, 4,908 are inverters behind a scan flop's QN. A step that let flops store the complement
   saved 783 of them, but sign-off's RTL check pairs registers by name and read those flops as differences, so it
   is not part of the flow (`runs/area.rst`).
