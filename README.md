@@ -179,7 +179,8 @@ Build results go to `build/`, which you can link to a folder outside the checkou
 
 Every level runs the stage scripts of `flow/`. The ers level's settings are in `flow/settings/`, and the
 area-recovered level's folder `flow/settings/area/` holds only the values that differ from them, read after
-them (`doc/plan.rst`, Flow scripts and levels).
+them. The two functional ECOs run one stage script, `flow/eco1.tcl`, with their own settings, `eco1.tcl` and
+`flow/settings/area/eco2.tcl` (`doc/plan.rst`, Flow scripts and levels).
 
 ## Documents
 
