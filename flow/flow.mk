@@ -18,7 +18,7 @@ PLACE_DIR = $(BUILD_DIR)/place
 PICTURE ?= runs/ers_place.png
 
 # Every level runs the stage scripts of flow/ on the ers level's settings in flow/settings, and on
-# its own where SETTINGS_DIR names a folder of them (flow/level.tcl)
+# its own where SETTINGS_DIR names one folder of them or more (flow/level.tcl)
 export FLOW_DIR = flow
 export SETTINGS_DIR = flow/settings
 export PLATFORM_DIR THREADS RTL_FILES FUNC_SDC LAYOUT_HOOKS
@@ -33,9 +33,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-# Settings files that a stage reads: the ers level's of each name, and those of the level whose
-# folder is given where it has them
-level_settings = $(sort $(wildcard $(foreach name,$(2),flow/settings/$(name).tcl $(1)/$(name).tcl)))
+# Settings files that a stage reads: the ers level's of each name, and those of the level's folders
+# where they have them
+level_settings = $(sort $(wildcard $(foreach name,$(2),flow/settings/$(name).tcl $(addsuffix /$(name).tcl,$(1)))))
 SETUP_FILES = flow/setup.tcl flow/level.tcl
 
 # Synthesis
