@@ -84,7 +84,11 @@ if {$keep_port_drivers} {
         continue
       }
     }
-    insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer
+    if {$isolate_output_ports} {
+      insert_buffer -load_pins $port -buffer_cell $port_buffer -buffer_name output_buffer -net_name output_driver
+    } else {
+      insert_buffer -net [get_full_name $net] -buffer_cell $port_buffer
+    }
     incr output_buffers
   }
   puts "cts: $output_buffers outputs got a buffer"

@@ -44,6 +44,11 @@ set unbuffered_ports {clk_core clk_cfg clk_fab scan_clk scan_mode}
 set keep_port_drivers 0
 set scan_mode_buffer ""
 
+# Where keep_port_drivers is 1, an output's buffer goes after the driver of its net, so that cells
+# inside the block which read the output sit behind the buffer on the port's net (0), or between
+# the net and the port, so that the buffer drives the port alone (1)
+set isolate_output_ports 0
+
 # Buffer that pads a short tree at its root
 set root_pad_buffer BUFx4f_ASAP7_75t_L
 
