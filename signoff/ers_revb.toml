@@ -36,12 +36,24 @@ synth = "build/revb/synth/ers.v"
 def = "build/revb/final/ers.def"
 gds = "build/revb/final/ers.gds"
 
-# Chip integration drops revision B into release 1.2's place: every port, and the edge and order of
-# every pin, as release 1.2's final layout has them
+# Chip integration drops revision B into release 1.2's place: every port, pin shape, the edge and
+# order of every pin, and the die and core, as release 1.2's final layout has them
 [frozen]
 start = "build/area/final/ers.def"
-keep = ["ports", "pin_order"]
-reason = "revision B implements release 1.3's function with three faults fixed in the RTL, anew from synthesis on release 1.2's outline, so the cells, wires and pin positions change while the ports and the edge and order of the pins stay"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision B implements release 1.3's function with three faults fixed in the RTL, anew from synthesis on release 1.2's outline and pins, so the cells and wires change while the ports, the pin shapes, the edge and order of the pins, the die and the core stay"
+
+# Targets of revision B, set before its first layout from release 1.2's 52,763 placed cells by
+# cause. Hold buffers 1,655, of a fresh repair on the same margins: 1,750. Clock tree 340, with
+# the registers of the three fixes among its sinks: 360. Port buffers 596 on the same ports: 596,
+# since each output's buffer only changes place. QN inverters 4,908, and 4,911 in release 1.3:
+# 4,950 with the new registers. Remaining logic 45,264, 13 more in release 1.3, then the drain's
+# fallback choice, the room with the expiries in flight and the drop queue's own write slot, a
+# few hundred cells, and a fresh placement's setup repair, which moved by 1% between layouts of
+# release 1.2: 46,300. That gives 53,956, so at most 54,000, release 1.2's own target.
+[[goal]]
+figure = "placed_cells"
+max = 54000
 
 # Scan, stitched after global placement
 [[inserted]]
