@@ -72,3 +72,18 @@ ECO2_EQUIV_OPTIONS = --platform $(PLATFORM_DIR) --hints $(ECO2_SYNTH_DIR)/stages
 eco2-equiv:
 	@$(MAKE) --no-print-directory $(ECO2_SYNTH_DIR)/ers.v
 	python3 tools/equiv.py --work $(ECO2_EQUIV_DIR) $(ECO2_EQUIV_OPTIONS) --rtl $(ECO2_RTL_FILES)
+
+# Equivalence of revision B's patched RTL with its synthesized netlist (flow/revb.mk), with the
+# clock gates of synthesis taken as enables as for the area-recovered level
+REVB_EQUIV_DIR = $(REVB_DIR)/equiv
+REVB_EQUIV_NETLISTS ?= synth=$(REVB_SYNTH_DIR)/ers.v
+REVB_EQUIV_OPTIONS = --platform $(PLATFORM_DIR) --hints $(REVB_SYNTH_DIR)/stages \
+  $(foreach netlist,$(REVB_EQUIV_NETLISTS),--netlist $(netlist)) \
+  --remove-port scan_out --constant scan_en=0 --ignore-cell TAPCELL_ASAP7_75t_R \
+  --budget $(EQUIV_BUDGET_S) --threads $(THREADS)
+
+.PHONY: revb-equiv
+
+revb-equiv:
+	@$(MAKE) --no-print-directory $(REVB_SYNTH_DIR)/ers.v
+	python3 tools/equiv.py --work $(REVB_EQUIV_DIR) $(REVB_EQUIV_OPTIONS) --rtl $(REVB_RTL_FILES)
