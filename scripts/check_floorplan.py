@@ -73,7 +73,7 @@ def find_macros(layout, masters):
     return found
 
 
-def check_outline(report, layout, floorplan, masters):
+def die_box(layout):
     die = layout.die
     if len(die) == 2:
         (x0, y0), (x1, y1) = die
@@ -81,8 +81,20 @@ def check_outline(report, layout, floorplan, masters):
         x0, x1 = min(x for x, _ in die), max(x for x, _ in die)
         y0, y1 = min(y for _, y in die), max(y for _, y in die)
     else:
-        report.check("outline", False, f"the die is a polygon of {len(die)} points, not a rectangle")
+        return None
+    return x0, y0, x1, y1
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
+def check_outline(report, layout, floorplan, masters, reference=None):
+    box = die_box(layout)
+    if box is None:
+        report.check("outline", False, f"the die is a polygon of {len(layout.die)} points, not a rectangle")
         return
+    x0, y0, x1, y1 = box
     width, height = x1 - x0, y1 - y0
     aspect = width / height
     report.check("outline", width > height and abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
@@ -93,11 +105,22 @@ def check_outline(report, layout, floorplan, masters):
     report.note(f"placed {utilization_of(layout, masters)[0]:.2f}% after placement resized cells and stitched the chains")
     utilization, cell_area, macro_area, left_out = utilization_of(floorplan, masters)
     core = floorplan.core
+    figures = (f"{utilization:.2f}% of the {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core at the floorplan "
+               f"({cell_area:.1f} um2 of cells, {macro_area:.1f} um2 of macros, {left_out} taps and scan stitching cells left out")
+
+    # A level that keeps an earlier layout's outline is held to its die and core, and its utilization follows the netlist
+    if reference is not None:
+        reference_box, reference_core = die_box(reference), reference.core
+        same = reference_box is not None and all(
+            abs(a - b) < 0.0005 for a, b in zip(box + tuple(layout.core), reference_box + tuple(reference_core)))
+        report.check("outline of the reference", same,
+                     f"die {box_text(box)}, core {box_text(layout.core)} (target die "
+                     f"{box_text(reference_box) if reference_box else 'not a rectangle'}, core {box_text(reference_core)})")
+        report.note(f"utilization {figures})")
+        return
     low, high = UTILIZATION_BAND
     report.check("utilization", low <= utilization <= high,
-                 f"{utilization:.2f}% of the {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core at the floorplan "
-                 f"({cell_area:.1f} um2 of cells, {macro_area:.1f} um2 of macros, {left_out} taps and scan stitching cells left out; "
-                 f"target {UTILIZATION}%, band {low} to {high}%)")
+                 f"{figures}; target {UTILIZATION}%, band {low} to {high}%)")
 
 
 # Cells and macros over the core, leaving out taps, lockup latches and scan-out buffers
@@ -332,6 +355,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default=ROOT / "build/place/ers.def")
     parser.add_argument("--floorplan-def", dest="floorplan_file", default=None,
                         help="DEF of the floorplan stage; default: floorplan/ers.def beside the placed DEF's folder")
+    parser.add_argument("--outline-def", dest="outline_file", default=None,
+                        help="DEF of an earlier layout whose die and core the level keeps, judged in place of the utilization")
     parser.add_argument("--settings", default=ROOT / "flow/settings")
     parser.add_argument("--flow", default=ROOT / "flow")
     parser.add_argument("--limits", default=ROOT / "signoff/ers.limits.toml")
@@ -354,8 +379,17 @@ def main():
         except ReadError as error:
             raise CheckError(str(error)) from None
 
+        reference = None
+        if args.outline_file:
+            reference_path = need_file(args.outline_file, "reference DEF of the outline")
+            report.progress(f"reading {reference_path}")
+            try:
+                reference = read_def(reference_path)
+            except ReadError as error:
+                raise CheckError(str(error)) from None
+
         report.progress("outline and utilization")
-        check_outline(report, layout, floorplan, masters)
+        check_outline(report, layout, floorplan, masters, reference)
         report.progress("macros, channels and keep-outs")
         check_macros(report, layout, masters)
         report.progress("pins")

@@ -45,6 +45,18 @@ def test_floorplan_bad_case():
     assert "stray_flop" in output
 
 
+def test_floorplan_other_outline(tmp_path):
+    reference = tmp_path / "reference.def"
+    reference.write_text((CASES / "floorplan_bad.def").read_text().replace(
+        "DIEAREA ( 0 0 ) ( 265680 177120 )", "DIEAREA ( 0 0 ) ( 255312 170640 )"))
+    status, output = run("check_floorplan.py", "--def", CASES / "floorplan_bad.def",
+                         "--floorplan-def", CASES / "floorplan_bad.def", "--outline-def", reference)
+    assert status == 1
+    assert "outline of the reference" in failed_items(output)
+    assert "utilization" not in failed_items(output)
+    assert "target die (0.000 0.000) (255.312 170.640)" in output
+
+
 def test_floorplan_missing_def(tmp_path):
     status, output = run("check_floorplan.py", "--def", tmp_path / "none.def")
     assert status == 1
