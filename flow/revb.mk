@@ -45,10 +45,6 @@ REVB_FINAL_DIR = $(REVB_DIR)/final
 REVB_PICTURE ?= runs/ers_revb_place.png
 REVB_ROUTE_PICTURE ?= runs/ers_revb_route.png
 
-# Release 1.2's final layout, read as the reference of the outline and the pins. It is named as a
-# plain path and never as a prerequisite, so no revb target can rebuild release 1.2.
-REVB_REFERENCE_DIR = $(AREA_FINAL_DIR)
-
 # Release 1.2's functional constraints, which the patched RTL keeps
 REVB_FUNC_SDC = $(AREA_FUNC_SDC)
 REVB_BACKEND_INPUTS = $(REVB_FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.tcl flow/extract.tcl \
@@ -206,7 +202,9 @@ revb-placed-cells: revb-final
 # Whole sign-off, then the hand-off's view check, the own checks and the hold correlation, with one verdict
 REVB_SIGNOFF_DIR = $(REVB_DIR)/signoff_full
 
-revb-signoff: revb-final
+# Sign-off holds the outline and the pins to release 1.2's final layout ([frozen]), which the level
+# needs built.
+revb-signoff: revb-final $(AREA_FINAL_DIR)/ers.def
 	status=0; \
 	$(MAKE) --no-print-directory revb-handoff || status=1; \
 	signoff run signoff/ers_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REVB_SIGNOFF_DIR) || status=1; \
@@ -214,11 +212,13 @@ revb-signoff: revb-final
 	$(MAKE) --no-print-directory revb-hold-correlation || status=1; \
 	exit $$status
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets, with the die and core of release 1.2's
+# floorplan in place of the utilization, which follows revision B's netlist on that outline
 .PHONY: revb-check-floorplan revb-hold-correlation
 
-revb-check-floorplan: $(REVB_PLACE_DIR)/ers.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(REVB_PLACE_DIR)/ers.def --floorplan-def $(REVB_FLOORPLAN_DIR)/ers.def
+revb-check-floorplan: $(REVB_PLACE_DIR)/ers.odb $(AREA_FLOORPLAN_DIR)/ers.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(REVB_PLACE_DIR)/ers.def --floorplan-def $(REVB_FLOORPLAN_DIR)/ers.def \
+	  --outline-def $(AREA_FLOORPLAN_DIR)/ers.def
 
 # Hold slack of every endpoint near a miss, the flow's against sign-off's
 revb-hold-correlation: revb-final
