@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early ci-early-eco1 \
-  ci-early-area ci-early-eco2 ci-releases ci-area test-model test-fifo-reset
+  ci-early-area ci-early-eco2 ci-function-revb ci-early-revb ci-releases ci-area ci-revb test-model test-fifo-reset
 
 # Protocol models, outside CI (about four minutes on four threads)
 model:
@@ -46,6 +46,14 @@ ci-early-eco2: eco2-synth
 ci-early-area: $(AREA_PLACE_DIR)/ers.odb
 	signoff run signoff/ers_area.toml --early $(AREA_PLACE_DIR)/ers.def --out $(CI_DIR)/early_area
 
+# Revision B's function checks on its patched copy
+ci-function-revb: revb-sources
+	signoff run signoff/ers_revb.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_revb
+
+# Constraints and taps of revision B's placed design
+ci-early-revb: $(REVB_PLACE_DIR)/ers.odb
+	signoff run signoff/ers_revb.toml --early $(REVB_PLACE_DIR)/ers.def --out $(CI_DIR)/early_revb
+
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(PLACE_DIR)/ers.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/ers.def --out $(CI_DIR)/early
@@ -83,9 +91,13 @@ ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1
 # then release 1.3's proof and early check
 ci-area: area-place area-check-floorplan ci-early-area area-equiv eco2-equiv ci-early-eco2
 
-# Both in parallel, each on THREADS threads
+# Revision B's function checks, its flow through global placement with the floorplan check, the
+# proof of its netlist and its early check
+ci-revb: ci-function-revb revb-place revb-check-floorplan revb-equiv ci-early-revb
+
+# The three in parallel, each on THREADS threads
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-releases ci-area
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-releases ci-area ci-revb
 	@echo "ci: PASS"
 
 # Clock paths of the latest and earliest register of every clock at SS, both modes, on the
