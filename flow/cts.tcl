@@ -16,10 +16,15 @@ if {[file exists $::env(LAYOUT_HOOKS)/cts.tcl]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Soften the channel keepouts. They served global placement, and legalization reads a partial
-# keepout as a hard one, which makes the taps under it placement faults.
+# Soften the channel keepouts, or remove them where the settings say so. They served global
+# placement, and legalization reads a partial keepout as a hard one, which makes the taps under it
+# placement faults.
 foreach blockage [$block getBlockages] {
-  $blockage setSoft
+  if {$channel_keepouts eq "remove"} {
+    odb::dbBlockage_destroy $blockage
+  } else {
+    $blockage setSoft
+  }
 }
 
 # Centre of a pin of the block, in microns

@@ -6,6 +6,9 @@ set mux_tap_length 6.0
 set mux_spread 2.0
 set scan_clock_buffer BUFx12f_ASAP7_75t_L
 
+# Channel keepouts of global placement from here on: soft, or remove
+set channel_keepouts soft
+
 # Tree cells
 # BUFx12-class buffers in LVT: with RVT the clk_core tree of a stand-in netlist with 12,500
 # sinks came out at 390 ps at SS, over the 350 ps limit, and LVT took 50 ps off it.

@@ -4,3 +4,9 @@
 # 287 outputs fed cells inside the block from the port's net, and the setup of inputs such as
 # cfg_arvalid and rx_valid grew with the chip's load on cfg_arready and rx_ready.
 set isolate_output_ports 1
+
+# The legalizer still empties a soft channel keepout: on revision B's first placement it left 1,313
+# of channel B's 2,383 cells in the channel and moved registers of u_resequencer up to 31 um from
+# their clock gate, and clk_core's latest register reached 355.8 ps at SS against 350.
+# Without the keepout every cell stays where global placement spread it.
+set channel_keepouts remove
