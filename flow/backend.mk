@@ -79,13 +79,14 @@ route-picture: $(ROUTE_PICTURE)
 
 # Hand-off views and folder: flow/handoff.mk
 
-# Whole sign-off of the three levels from their layouts: release 1.0 (ers), its functional ECO
-# (ers_eco1, flow/eco1.mk) and the area-recovered level (ers_area, flow/area.mk), side by side,
-# each followed by the project's own checks on its layout, with one verdict. SIGNOFF_FLAGS=--record
+# Whole sign-off of the levels from their layouts: release 1.0 (ers), its functional ECOs (ers_eco1,
+# flow/eco1.mk, and ers_eco2, flow/eco2.mk), the area-recovered level (ers_area, flow/area.mk) and
+# revision B (ers_revb, flow/revb.mk), side by side, each followed by the project's own checks on
+# its layout, with one verdict. SIGNOFF_FLAGS=--record
 # writes runs/signoff.csv. SIGNOFF_JOBS levels run at once, each on THREADS threads: a sign-off run
 # takes up to 11 GB, and with three at once on 48 GB one was stopped for want of memory.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LEVELS = ers-signoff eco1-signoff area-signoff eco2-signoff
+SIGNOFF_LEVELS = ers-signoff eco1-signoff area-signoff eco2-signoff revb-signoff
 
 .PHONY: ers-signoff
 
