@@ -8,7 +8,7 @@ threads=4
 limit=${MODEL_TIME_LIMIT:-300}
 
 if [ $# -eq 0 ]; then
-  set -- "$here/credit.m" "$here/reseq.m"
+  set -- "$here/credit.m" "$here/credit_cycle.m" "$here/reseq.m"
 fi
 
 for tool in rumur gcc; do
