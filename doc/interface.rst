@@ -634,12 +634,15 @@ Credit output entries
 ~~~~~~~~~~~~~~~~~~~~~
 
 The credit engine writes entries into a FIFO toward clk_fab. An entry holds a lane 0 grant, a lane 1 return,
-both, or a resync message. Entries for freed units, drop returns and resyncs are written at most once every two
-clk_core cycles. An initial grant is written in its own entry, which may carry a drop return as well, in a
-clk_core cycle in which no other entry is written, so the FIFO takes at most three entries in any four clk_core
-cycles. An entry appears at the ``cr_`` pins for exactly one clk_fab cycle, and at most one entry appears per
-clk_fab cycle. A lane's ``src``, ``cls`` and ``count`` are 0 while its ``valid`` is 0, ``cr_epoch`` is 0 while
-``cr_resync`` is 0, and a resync entry carries no grant. A count is never 0.
+both, or a resync message. Entries for freed units and resyncs are written at most once every two clk_core
+cycles, and an entry for freed units carries the oldest waiting drop return. An initial grant is written in its
+own entry, which may carry a drop return as well, in a clk_core cycle in which no other entry is written. A drop
+return that finds neither is written in an entry of its own, in a clk_core cycle in which no other entry is
+written and no initial grant is due, and that follows a cycle without a write. The FIFO therefore takes at most
+floor(3n/4) + 1 entries in any n consecutive clk_core cycles. An entry appears at the ``cr_`` pins for exactly
+one clk_fab cycle, and at most one entry appears per clk_fab cycle. A lane's ``src``, ``cls`` and ``count`` are 0
+while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is 0, and a resync entry carries no grant. A
+count is never 0.
 
 Lossless classes
 ~~~~~~~~~~~~~~~~
@@ -689,7 +692,8 @@ Drop returns
 ~~~~~~~~~~~~
 
 A packet of the current epoch that is dropped at admission or as a late duplicate returns ceil(L/64) credits
-on lane 1 for its VC. The return does not change outstanding or owed.
+on lane 1 for its VC, one entry per packet, in the order in which the packets were decided. The return does not
+change outstanding or owed, and it never delays a grant or an initial grant.
 
 Resync and epochs
 ~~~~~~~~~~~~~~~~~

@@ -274,9 +274,75 @@ The initial grants therefore touch neither the memory nor those slots. In the re
 sent, a second sweep writes every word with the records of a fresh grant (CLASS_INIT_GRANT outstanding, none
 owed), one word per cycle, and the window stays open until it has finished. After the window each initial grant
 is its own FIFO entry, written in a core cycle in which the pipeline writes nothing, four or five cycles after
-the previous one. The FIFO then fills at up to three entries in four core cycles, 0.84 G entries/s, against a
-read rate of 1.0 G/s, so it never holds more than five entries and never stops a freed unit. The reset sweep after a core
-reset writes all 128 words with zeros, and with six classes the 32 words of classes 6 and 7 stay unused.
+the previous one. The reset sweep after a core reset writes all 128 words with zeros, and with six classes the
+32 words of classes 6 and 7 stay unused.
+
+Drop returns
+^^^^^^^^^^^^
+
+Drop returns do not touch the memory either. The engine keeps them in a drop queue in arrival order, and the
+return at its head rides on lane 1 of whatever entry the engine writes: a pipeline entry, an initial grant, or
+an entry of its own. In revision B that own entry, the *drop-only write*, is taken in a core cycle that meets
+all of these:
+
+* the pipeline writes no entry (``grant_valid`` is 0)
+* no initial grant is due
+* the engine wrote no entry in the cycle before (``fifo_written``)
+* the FIFO is not almost full
+
+Up to release 1.3 a return without a pipeline entry to ride on was issued into the pipeline as a drop-only
+event, and a freed unit could take that event's slot a cycle later. With drops at line rate there is no slot to
+spare, so every freed unit that took a slot cost the drops one turn. While the lossless backlog drained, the
+queue of four filled and a lane 1 return was lost (``test=credits +seed=96``; *Tunja-ERS design review*, row
+D13). Revision B issues no drop into the pipeline, so the freed units have every slot and the drops no longer
+compete for them.
+
+The queue is sized from the rates of arrival and service. Admission decides at most one packet every two core
+cycles, because every packet has at least two beats and its EOP beat takes a cycle of its own. So at most one
+return arrives every second cycle, which 64-byte packets at line rate that are all dropped reach. Late duplicates
+are decided at admission too, and a gap expiry takes no decision and only holds ``rx_ready`` low, so neither
+adds to that rate. A return reported by admission in cycle a is in the queue from cycle a + 1 on. While the FIFO
+is not almost full, a cycle c that leaves the return waiting follows a write in c - 1. Cycle c + 1 then has a
+pipeline entry or an initial grant, which takes the return, or it follows a cycle without a write and takes the
+drop-only write. Every return is therefore written in cycle a + 1 or a + 2, the next return arrives in
+a + 2 at the earliest, and the queue never holds more than one return. This holds in every state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - State
+     - Service of the queue
+   * - Lossless backlog
+     - The pipeline writes at most every second cycle, each of its entries carries the waiting return, and the
+       drop-only write takes a free cycle between them
+   * - Initial grants
+     - Each initial grant carries the waiting return. The drop-only write yields to a due grant, so the grants
+       keep their spacing of four or five cycles
+   * - FIFO almost full
+     - Never reached while the engine takes drops (below), so neither the drop-only write nor an issue waits
+   * - Fab or core reset
+     - The queue is cleared with the FIFO, and a drop of the resync window returns nothing
+
+Because a drop-only write follows a cycle without a write, over any n consecutive core cycles the engine
+writes at most floor(3n/4) + 1 entries during the initial grants and floor(2n/3) + 1 after them. In the long
+run that is three entries in four core cycles, 0.84 G entries/s, against a read rate of one entry per clk_fab
+cycle, 1.0 G/s, or eight entries in nine core cycles. Without the cycle before, drop-only writes and pipeline
+entries could alternate at one entry per core cycle and fill the FIFO. The cycle model of *Tunja-ERS protocol
+models* (Credit engine cycle model) explores every pattern of drops, freed units and initial grants at both
+clocks: the core side counts at most four entries in the FIFO, so almost full (seven) is never reached, every
+entry is at the pins within four clk_fab cycles of its write, and the queue holds at most one return.
+
+One entry of the drop queue would therefore do. It keeps the four entries of the freed-unit queue
+(``QUEUE_DEPTH``), whose three spare entries would cover six cycles of almost full, which the specified clocks
+never cause. The RTL assertion ``drop queue overflow`` stays, and a second one, ``drop return waits past its
+write slot``, fires if a return waits two cycles. The decision adds one flop (``fifo_written``), and its
+inputs are flops and the FIFO's almost-full flag, as for the initial grant's write.
+
+A dropped SOP taken in cycle t is decided in t + 1 and reported in t + 2, so its return is written into the
+FIFO in cycle t + 3 or t + 4. An SOP is taken at most three cycles after its start (*Tunja-ERS interface*,
+section Timing bounds, and *Tunja-ERS design review*, row D5), so the return is in the FIFO at most eight
+cycles after the start, within the drop-return bound of 10.
 
 Protocol
 --------

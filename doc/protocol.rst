@@ -1,25 +1,26 @@
 Tunja-ERS protocol models
 =========================
 
-Two Murphi models check the protocol rules of Tunja-ERS before the RTL of the units that carry them. The
+Three Murphi models check the protocol rules of Tunja-ERS before the RTL of the units that carry them. The
 credit model (``protocol/credit.m``) follows the credit, drop-return and resync messages between one source
-card and the block through resets of every kind. The resequencer model (``protocol/reseq.m``) follows the
-resequencer cycle by cycle, with its single-port state memory, the gap expiry and the link appends of
-released packets. Both are small instances of the block. Rumur explores every state of each, so a rule that
-holds in the model holds for every interleaving of its events, not just for the ones that a testbench
-happens to drive. The rules that the models needed are listed under `Rules for the specification`_, and the
-counterexamples they gave are listed as bench tests under `Bench tests`_.
+card and the block through resets of every kind. The credit engine cycle model (``protocol/credit_cycle.m``)
+follows the engine's writes into the credit FIFO cycle by cycle on both clocks. The resequencer model
+(``protocol/reseq.m``) follows the resequencer cycle by cycle, with its single-port state memory, the gap
+expiry and the link appends of released packets. All three are small instances of the block. Rumur explores
+every state of each, so a rule that holds in the model holds for every interleaving of its events, not just
+for the ones that a testbench happens to drive. The rules that the models needed are listed under `Rules for
+the specification`_, and the counterexamples they gave are listed as bench tests under `Bench tests`_.
 
 Running the models
 ------------------
 
-You run both models with ``make model`` or with ``protocol/run_models.sh``. The script translates each
+You run the models with ``make model`` or with ``protocol/run_models.sh``. The script translates each
 model with Rumur, compiles the verifier with ``gcc -O2 -mcx16`` and runs it on four threads in
 ``build/protocol/``. It prints a progress line as the check goes on and one closing line per model:
 
 .. code-block:: text
 
-   PASS credit: 2083352 states, 14986876 rules fired in 112s. (114 s wall)
+   PASS credit: 2083352 states, 14986876 rules fired in 96s. (97 s wall)
 
 The script exits with 1 when a model finds an error, when a verifier runs longer than five minutes
 (``MODEL_TIME_LIMIT``, in seconds), or when the log has no closing summary. A failing check prints the
@@ -111,6 +112,65 @@ checked in every reachable state.
    * - Traffic drains and every VC can send again (liveness)
      - From every state the model can reach a state where nothing is in flight or buffered, the lossless
        source holds its initial grant and the lossy source at least the largest packet.
+
+Credit engine cycle model
+-------------------------
+
+The engine writes three kinds of entries into the credit FIFO: pipeline entries for freed units, initial
+grants and, from revision B on, drop-only writes for returns that no other entry carries (*Tunja-ERS plan*,
+section Credit state). The cycle model follows the engine's registers that decide these writes, from the
+freed-unit queue and the drop queue through the issue pipeline (issue, capture, grant, memory write) to the
+FIFO, and the FIFO itself with its two-flop synchronizers. A core edge comes every 8 ticks and a fab edge every
+9, so 9 core cycles take 8 fab cycles as at 1.125 and 1.0 GHz, and the start state chooses the phase of the fab
+edges within the 72-tick frame. Where both edges fall on one tick either may come first, so a synchronizer stage
+takes the old or the new pointer.
+
+In each core cycle a drop can arrive if none arrived in the cycle before, and a unit can be freed if none was
+freed in the cycle before, which is the drain at full rate. A freed unit joins the tail batch when it is of the
+same VC and that batch holds one unit. The model starts either in the initial grants or after them, and the
+initial grants can end at any grant. A reset clears the queues, the pipeline and the FIFO, and the resync
+window that follows it outlasts the FIFO, so a reset returns the model to a start state and is not a rule of
+its own. The constant ``DROP_WRITE`` selects revision B's drop-only write (1) or the drop-only pipeline event of
+releases 1.0 to 1.3 (0).
+
+.. list-table:: Size of the credit engine cycle model
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Model
+     - Block
+   * - Drop queue, freed-unit queue
+     - 4 and 4 entries
+     - 4 and 4 entries
+   * - Credit FIFO, almost full
+     - 8 entries, above 6
+     - 8 entries, above 6
+   * - Clocks
+     - 8 and 9 ticks, 9 phases
+     - 0.8889 and 1.0 ns, any phase
+   * - VCs
+     - same or other VC than the tail batch
+     - 256
+
+.. list-table:: Properties of the credit engine cycle model
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Property
+     - Meaning
+   * - Drop queue overflow, drop return waits past its write slot
+     - No return is lost, and a queued return is written in its first or second cycle in the queue.
+   * - Drop queue holds more than one return
+     - At the end of every core cycle at most one return waits.
+   * - Grant later than 8 cycles after the dequeue, freed batch waits past its issue
+     - The RTL assertions of the grant bound: a batch waits at most 6 cycles and is written within 8.
+   * - Initial grants too far apart, initial grant shares a cycle with the pipeline
+     - Each initial grant follows the one before within 5 cycles and never meets a pipeline entry.
+   * - Credit FIFO overflow, FIFO almost full
+     - The core side never counts more than 6 entries, so almost full never holds up an issue or a write.
+   * - Entry reaches the pins later than 6 fab cycles
+     - Every entry is loaded into the ``cr_`` register within 6 clk_fab edges of its write.
 
 Resequencer pipeline model
 --------------------------
@@ -217,7 +277,9 @@ reaches the same states as one at the third.
 Results
 -------
 
-Both models pass. The figures are from one run of ``protocol/run_models.sh`` on four threads.
+All three models pass. The figures are from one run of ``make model`` on four threads, on the sources of
+revision B with its drop-only write. The credit model is unchanged by revision B, since it already lets a drop
+return take an entry of its own at any time, and it gives the states and rules of the run before.
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +293,17 @@ Both models pass. The figures are from one run of ``protocol/run_models.sh`` on 
    * - credit
      - 2,083,352
      - 14,986,876
-     - 112 s
+     - 96 s
+     - No error
+   * - credit_cycle
+     - 3,338,022
+     - 7,337,064
+     - 8 s
      - No error
    * - reseq
      - 1,205,592
      - 21,241,091
-     - 109 s
+     - 102 s
      - No error
 
 A credit model with a second lossless VC (two lossless VCs sharing a reserve of 4 in a buffer of 7) did not
@@ -274,6 +341,16 @@ writes a second resync of epoch 1.
 With the new epoch rule, the model also passes with the release 1.0 condition for the deferred epoch (no
 unit of an epoch other than the current one). After a discarded resync that condition waits for units of
 the epoch that the source still holds, which the new epoch does not reuse, so it only delays the resync.
+
+The cycle model was written for revision B's drop-only write. With ``DROP_WRITE`` at 0, the rule of releases
+1.0 to 1.3, it fails ``drop return waits past its write slot`` at once. With that check left out, it fails
+``drop queue overflow`` after 27 core cycles, with a drop every second cycle and a freed unit every sixth.
+Each freed unit takes the slot of a drop-only event issued a cycle before and costs the drops one turn. With a queue of
+8 it fails the same way after 85 cycles, so no depth is enough under that rule. A drop-only write without the
+condition on the cycle before fails ``FIFO almost full``, because it can alternate with pipeline entries at one
+entry per core cycle. With the rule as built, the margins are wider than the properties ask. A copy that
+allows 4 entries in the FIFO passes and one that allows 3 fails, a pin bound of 4 clk_fab edges passes and one
+of 3 fails, and a copy that allows no waiting drop fails, so the queue does hold one return at times.
 
 Each of the other credit rules was removed once from a copy of the model, and each removal gave a
 counterexample. Without the deferred epoch, a fab reset with an old lossy unit still buffered made that unit
@@ -329,6 +406,10 @@ C9. A resync carries the complement of the epoch of the last resync that left th
 sources take it, and only the three resets together clear it. The first resync after them carries 0
 (Resync and epochs, Resets).
 
+C10. A drop return that no pipeline entry or initial grant carries is written in an entry of its own, in a
+core cycle with no pipeline entry and no initial grant due that follows a cycle without a write. It never
+enters the issue pipeline, so it neither takes a slot from a freed unit nor loses one to it.
+
 Resequencer:
 
 S1. ``rx_ready`` comes from a register, and the resequencer acts on a beat in the cycle after its transfer.
@@ -376,14 +457,21 @@ What the models leave out
 
 The credit model has one source with one VC of each kind. It has no fabric loss of lossless packets, no
 late duplicates and no entry that carries both lanes. It has no FIFO write rate, no timing of the initial
-grants and none of the timing bounds in clk_core or clk_fab cycles. These are cycle-level, and the RTL
-assertions and the testbench cover them. It has no cfg reset, alpha is 1, and resets take no time. The
+grants and none of the timing bounds in clk_core or clk_fab cycles, which the cycle model, the RTL assertions
+and the testbench cover. It has no cfg reset, alpha is 1, and resets take no time. The
 engine reads the epoch register beside the pins at once, where the block reads it through a synchronizer,
 and the engine and the pins always agree on whether the three resets were together, which the interface
 specification (Resets) does not promise for overlaps shorter than eight clk_cfg cycles. A reset needs one
 free entry on the return path for its resync, which a real reset, longer than the return path, always
 finds. Resync delivery to several sources at different times and the shared reserve of several lossless VCs
 are not covered.
+
+The cycle model has no credit counts, memory records or epochs, which the credit model covers, and no resync
+entry, since the engine takes no drop and frees no unit of the current epoch from a reset to the end of the
+resync window. Its clocks keep their exact ratio with a fixed phase, so a drift of one against the other within
+a run is not covered, and a fab clock slower than 1.0 GHz is not. The drops and freed units arrive at most every
+second cycle as the RTL gives them, and it leaves out the datapath that produces them and the drop-return
+bound from the SOP, which the testbench checks.
 
 The resequencer model has sequence numbers of 4 bits with a window of 2, two VCs of one class and three
 buffered packets. It leaves out the bank slots of the buffer and the two link memories, which it replaces by
@@ -469,3 +557,7 @@ of the verification plan.
      - ``test=credits``, existing
      - Keep the free count low with held lossless units and drain one lossy VC's 64-byte packets.
      - At rest the lossy VC holds at least 144 credits.
+   * - ``drops_under_backlog``
+     - ``test=credits``, existing with seeds 96, 109, 142 and 273
+     - Drop 64-byte lossy packets at line rate while a lossless backlog drains.
+     - No drop queue overflow, and every lane 1 return within the drop-return bound.
