@@ -56,3 +56,6 @@ closing_eco1_66e0b9a,"the same run: ers_eco1 SIGNOFF PASS (30 passed)",26.8,0.0,
 closing_area_66e0b9a,"the same run: ers_area SIGNOFF PASS (30 passed)",14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,
 closing_eco2_66e0b9a,"the same run: ers_eco2 SIGNOFF FAIL (23 passed; power, ir and goals failed and bench, coverage, mutants, gatesim open, all on test=workload)",10.2,0.0,2.3,,0,,52779,1655,340,596,4911,45277,43566.4,,10.2/167.5/234.3,12.9/10.0/2.3,12.9/3.5/2.6,
 signoff_eco2_1d01339,"signoff ers_eco2 on the closing build at 1d01339: SIGNOFF OPEN (24 passed); with --release SIGNOFF FAIL on the seven open checks",10.2,0.0,2.3,,0,,52779,,,,,,43566.4,,,,,
+revb_credit_before_f714ff2,"signoff ers_revb --only lock,design,bench (f714ff2): 12 of 12 runs pass; test=credits seeds 1 to 300: 294 pass, 96, 109, 142 and 273 stop on drop queue overflow, 70 and 236 fail on the testbench fault of row D14",,,,,,,,,,,,,,,,,,
+model_credit_cycle_79ef00e,"make model (working tree of 79ef00e): credit, credit_cycle and reseq pass in 2083352, 3338022 and 1205592 states; the cycle model fails drop queue overflow on the rule of releases 1.0 to 1.3",,,,,,,,,,,,,,,,,,
+revb_credit_function_4ddc8eb,"signoff ers_revb --only lock,design,bench,coverage,mutants (working tree of 4ddc8eb, drop-only write): 12 of 12 runs pass, lines 99.35%, branches 97.86%, mutants 26 of 30 and 19 of 20; test=credits seeds 1 to 300: 298 pass, 70 and 236 fail on row D14",,,,,,,,,,,,,,,,,,
