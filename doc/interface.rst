@@ -529,9 +529,11 @@ Expiries that fall due together are carried out one after another, two cycles ea
 An expiry can fall in the middle of a packet of another VC, whose remaining beats then wait in the input buffer
 for the two cycles. It never acts on the VC of the open packet, whose SOP has been taken and whose EOP has not,
 nor on the VC of an SOP that waits in the input buffer or is transferred at the pins in the cycle of the
-decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap. An SOP can wait in
-the input buffer for a long time, behind a lossless packet of two beats that waits for room, and the expiry of
-its VC waits for as long.
+decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap. No expiry is decided
+while an SOP waits in the input buffer, so at most one expiry comes between an SOP's start and its take (see
+`Timing bounds`_). The one exception is an SOP behind a lossless packet that waits for room: it can wait in the
+input buffer for a long time, the expiries of other VCs go on meanwhile, since only they may make that room, and
+the expiry of its own VC waits for as long.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -543,17 +545,21 @@ of a cycle, with the entry written in that cycle and without the one read out:
 
 * ``rx_ready`` is 1 for a beat that would start a packet (the last beat accepted ended a packet, or none has
   been accepted since the core reset) only when at most 17 entries and 5 tail places were in use in the cycle
-  before. The beats of an open packet are accepted whatever the room.
+  before, counting one entry and one tail place for every expiry decided and not yet written. The beats of an
+  open packet are accepted whatever the room.
 * an SOP is taken from the input buffer only when at most 18 entries and 6 tail places were in use in the cycle
   before
-* an expiry is decided only when at most 17 entries and 5 tail places are in use in its own cycle, and while a
-  decided expiry waits for its read, an SOP needs at most 17 entries and 5 tail places in the cycle before
+* an expiry is decided only when at most 16 entries and 4 tail places are in use in its own cycle, counted in
+  the same way, and while a decided expiry waits for its read, an SOP needs at most 17 entries and 5 tail places
+  in the cycle before
 
-At most one entry is written in a cycle, so an SOP that passes the pins finds its room when it reaches the head
-of the input buffer, also in the cycle after an expiry is decided, and never waits there for the release queue.
-An expiry that finds too little room is decided later. The queue therefore never holds more than 20 entries. It
-empties at the rate of the link memory slots that ingress and the drain leave free, so it fills only when most
-packets of a long stream are held and released.
+An expiry's entry is written four cycles after its decision. Counting it from the decision on, and deciding an
+expiry only with one entry more to spare than an SOP needs, leaves room for every SOP that has passed the pins,
+also for one transferred in the cycle of the decision, for the entry of the packet ahead of it and for a unit
+that waits for a write slot. An SOP therefore never waits in the input buffer for the release queue, also
+behind a lossless packet that waits for room. An expiry that finds too little room is decided later. The queue
+never holds more than 20 entries. It empties at the rate of the link memory slots that ingress and the drain
+leave free, so it fills only when most packets of a long stream are held and released.
 
 Order at the tx port
 ~~~~~~~~~~~~~~~~~~~~
@@ -612,10 +618,20 @@ CLASS_QUANTUM(c) bytes. Each class has a deficit in bytes, 0 after a core reset.
 takes its length from the deficit, which can therefore go negative. The class in turn keeps the turn while its
 deficit is above 0 and it may start a packet. The turn then moves to the next class that may start a packet and
 whose deficit plus quantum is above 0. That class gets its quantum added to a negative deficit, or in place of a
-positive one, and every class passed over on the way that may start a packet gets its quantum added. Over any
-interval in which a set of classes always has a packet ready and a non-negative bucket, the bytes that each sends
-are in proportion to its quantum, within one quantum plus one 9,216-byte packet per class. The drain never leaves
-``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_ allows.
+positive one, and every class passed over on the way that may start a packet gets its quantum added. Where no
+class that may start a packet has a deficit plus quantum above 0, every one of them gets its quantum, and the
+turn moves to the next of them all the same. Over any interval in which a set of classes always has a packet
+ready and a non-negative bucket, the bytes that each sends are in proportion to its quantum, within one quantum
+plus one 9,216-byte packet per class.
+
+The drain is work-conserving. It chooses in each cycle from the classes that may start a packet in that cycle,
+and the chosen class starts its packet in the next cycle. Where the chosen class's queue has emptied by then,
+because its last unit was read out in the cycle of the choice, another class that could start a packet in that
+cycle starts instead, the first in turn order after the class that held the turn. So in every cycle in which no packet is being read out, a
+packet starts if some class may start one in this cycle and the cycle before, as soon as the egress credit and the
+read slot of its bank allow. A class that can start a packet only from this cycle on starts in the next. The
+drain never leaves ``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_
+allows.
 
 A unit is read out before its beats reach ``tx_``, and at most four units are read out and not yet sent at
 any time. Units are read out in the order in which they leave ``tx_``. The drain frees a unit two clk_core
@@ -1133,8 +1149,15 @@ A packet *starts* at the clk_core edge at which its SOP is transferred. An SOP t
 behind a lossless packet that waits for room (see `Valid and ready`_) starts instead at the first clk_core edge
 after its transfer at which ``rx_ready`` is 1, because a two-beat input buffer cannot refuse it earlier and it
 cannot be acted on before that packet is admitted. An SOP is taken from the input buffer in the cycle after its
-start, or one cycle later where the unit before it waits for a write slot. The admission decision and the
-occupancy update complete in the cycle after the take, so the next SOP sees both.
+start, or up to three cycles later. Only these can delay it, and together they delay it by three cycles at most:
+
+* a write-slot wait of each of the last two units of the packet ahead, since the beats of that packet still in
+  the input buffer are taken first
+* the read and write of an expiry decided in the cycle of the SOP's transfer, or decided while a lossless packet
+  ahead waits for room, two cycles in which the state memory is busy
+
+The admission decision and the occupancy update complete in the cycle after the take, so the next SOP sees both,
+and a dropped packet's credit reaches the credit FIFO within the drop-return bound below.
 
 .. list-table::
    :header-rows: 1
@@ -1187,7 +1210,8 @@ occupancy update complete in the cycle after the take, so the next SOP sees both
    * - Gap expiry
      - No earlier than 2 x GAP_TIMEOUT and no later than 3 x GAP_TIMEOUT + 16 clk_core cycles after the EOP
        transfer that started the age, plus the rest of a packet of that VC in progress, 2 clk_core cycles
-       for each expiry ahead of it and the cycles in which the release queue has too little room
+       for each expiry ahead of it, the cycles in which the release queue has too little room and those in
+       which an SOP waits in the input buffer
    * - ``rx_ready`` low for one expiry
      - Exactly 2 consecutive clk_core cycles, the cycle before the state-memory read and the read cycle
    * - Units read out and not yet sent

@@ -1005,12 +1005,12 @@ only selects between two compares. The resequencer keeps its own copies of the b
 assertion holds the copies equal to the flags, another holds that an SOP at the head of the input buffer never
 waits for the release queue, and a third holds the two-cycle admission loop of a lossy packet in every run.
 
-The rule leaves one case open. An expiry decided in the cycle in which an SOP is accepted writes its entry four
-cycles later, and where the packet ahead then waits a cycle for its bank write slot, both batches can reach the
-queue before the next SOP is taken. That SOP then waits for room, the assertion fires, and with the release
-engine held by link traffic its drop return can exceed 10 cycles. Counting the expiries in flight in
-``sop_space``, and deciding an expiry only with one entry more to spare, closes it in a cycle model, but its ECO
-missed setup by 405 ps (*Tunja-ERS design review*, row D2, and ``runs/eco2.rst``).
+The rule leaves one case open in release 1.3. An expiry decided in the cycle in which an SOP is accepted writes
+its entry four cycles later, and where the packet ahead then waits a cycle for its bank write slot, both batches
+can reach the queue before the next SOP is taken. That SOP then waits for room, the assertion fires, and with the
+release engine held by link traffic its drop return can exceed 10 cycles. The ECO that counted the expiries in
+flight missed setup by 405 ps (*Tunja-ERS design review*, row D2, and ``runs/eco2.rst``), so revision B makes
+the fix in the RTL (`Room in revision B`_).
 
 The rule costs no throughput while the queue has room, and the specification's throughput holds only then. A
 lossless packet that waits for buffer room still holds an SOP in the input buffer behind it, since its EOP and
@@ -1024,6 +1024,95 @@ The change adds three registers and about 50 gates. ``eco/rtl2.patch`` applies i
 (``flow/settings/area/eco2.tcl``). Two other forms were tried first (``runs/eco2.rst``). Registering both margins
 a cycle ahead cost a cycle of throughput in step 12 of the reorder program, and judging the room from
 ``batch_valid`` itself missed setup at ``rx_ready`` by 352 ps.
+
+Room in revision B
+~~~~~~~~~~~~~~~~~~
+
+Revision B (level ``ers_revb``) is synthesized and laid out anew, so its fix of the room is made in the RTL
+(``eco/rtl3.patch``). It counts the expiries in flight, holds the expiries back while an SOP waits in the input
+buffer, and takes the pins off the cones of the rule.
+
+An expiry's entry is written four cycles after its decision, in the cycle after its write to the state memory.
+From the decision to that write, the resequencer's registers ``expiry_wait``, ``expiry_start`` and
+``expiry_write`` each stand for one expiry in flight, and at most two of them are 1 at once. The link adds their
+count (``expiry_pending``) to the batch of the cycle and compares the queue counts with constants, one compare for
+each number still to come:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Room
+     - Entries in use (of 20)
+     - Tail places in use (of 8)
+   * - ``sop_space``, for ``rx_ready`` to a beat that starts a packet
+     - At most 17, with this cycle's batch and the expiries in flight
+     - At most 5, counted the same way
+   * - ``expiry_space``, for an expiry decision
+     - At most 16, counted the same way
+     - At most 4, counted the same way
+   * - ``batch_space``, for an SOP at the head of the input buffer (``batch_space_two`` while an expiry waits for
+       its read)
+     - At most 18 (17) in the cycle before
+     - At most 6 (5) in the cycle before
+
+The room for an expiry is one entry and one tail place below that for an SOP, because an SOP transferred in the
+cycle of the decision was let through on a ``sop_space`` that did not count that expiry. No expiry is decided
+while an SOP waits in the input buffer (``sop_buffered``), except behind a lossless packet that waits for room.
+Without that hold, expiries decided one after another keep an SOP that waits behind a beat of the packet ahead
+in the buffer for two cycles each, which no bound can state. The exception is needed because a lossless packet may
+wait for room that only an expiry can make, with the filler of a gap waiting behind it (``test=reorder``,
+program ``waiting``). An SOP is therefore taken at most three cycles after the cycle that follows its start:
+two write-slot waits of the packet ahead, or one of them and an expiry's read and write, or an expiry that runs
+while a lossless packet ahead waits and then one more decided in the cycle of the transfer (*Tunja-ERS interface*,
+section Timing bounds).
+
+The pins enter ``rx_ready`` only at a final 2:1 select. Ingress forms the register's next value twice, for a beat
+accepted in the cycle and for none, from registers and from the resequencer's decision before the pins
+(``expiry_ready``). ``rx_fire`` (``rx_valid`` and the ``rx_ready`` register) selects between them, and the
+compare of ``rx_src`` and ``rx_cls`` with the expiry candidate selects between the two forms for an accepted
+beat. ``rx_sop`` and ``rx_eop`` no longer reach the register: ingress knows that the offered beat is an SOP when
+the last beat accepted ended a packet (``expect_sop``), and that it is an EOP from a count of the packet's beats
+(``beats_to_come``), which the SOP loads from the beat field of ``rx_len`` unchanged and which is compared with 1
+or 2. An RTL assertion holds the two flags at the pins to the count in every run. In release 1.3 ``rx_eop``
+passed through four gates to the register and had 11.8 ps of setup slack at SS (*Tunja-ERS design review*, row
+D9).
+
+Work-conserving drain
+---------------------
+
+Releases 1.0 to 1.3 leave ``tx_`` idle while a class may start a packet in two cases, and revision B's drain
+closes both (*Tunja-ERS interface*, section Drain). The choice of the round robin is registered
+(``select_valid`` and ``select_class``) from the classes that may start a packet in the cycle before, and the
+class selected starts its packet when no packet is being read out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Case
+     - Releases 1.0 to 1.3
+     - Revision B
+   * - No class that may start a packet has a deficit plus quantum above 0
+     - No class is selected. Every one of them gets its quantum, one cycle after another, until one is above 0
+       (``test=workload`` of the release 1.3 testbench, core cycles 2837 and 2838)
+     - Every one of them still gets its quantum, and the first of them in turn order after the class in turn is
+       selected in the same cycle
+   * - The selected class's last unit is read out in the cycle of the choice
+     - The class is selected with an empty queue, and no packet starts in the next cycle
+     - The spare class starts instead, the first other class that may start a packet in turn order after the
+       class in turn (or the second, where the first is the one selected)
+
+The first case selects between the round robin's pick and a pick from the eligible set alone, by the test that
+no class is ready. The second keeps the spare in registers of its own (``spare_valid`` and ``spare_class``),
+picked beside the round robin from the eligible set and the turn, and chosen only by the registered test that
+the selected class's queue is empty. The drain looks up the heads of both classes, and the link claims the read
+slot for either of them, side by side. A packet that starts through either case takes its length from its
+class's deficit as any other does, so the shares keep to the quanta. RTL assertions hold that a selected class
+whose queue holds a packet is the one that starts, and that the spare is never the selected class. The drain
+still starts a class that may start a packet only from the cycle after it could, and it waits for the egress
+credit and for the read slot of the bank that holds the unit. Both waits are within the read-ahead of up to four
+units that the egress credit allows, and ``test=workload`` reads 1,000 beats out per 1,000 cycles with them.
 
 Flow scripts and levels
 -----------------------
