@@ -3,12 +3,17 @@
 SIGNOFF_CONFIG = signoff/ers.toml
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early ci-early-eco1 \
+.PHONY: model room-model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early ci-early-eco1 \
   ci-early-area ci-early-eco2 ci-releases ci-area test-model test-fifo-reset
 
-# Protocol models, outside CI (about four minutes on four threads)
-model:
+# Protocol models and the cycle model of the release-queue room, outside CI (about four minutes on four threads)
+model: room-model
 	protocol/run_models.sh
+
+# Cycle model of the release-queue room: revision B's rule in every configuration, and release 1.3's rule, on
+# which it must find the SOP that waits (about ten seconds)
+room-model:
+	$(PYTHON) model/room_cycles.py --all
 
 # Debian packages that the project's targets use beyond the machine's tools
 setup:
@@ -17,7 +22,7 @@ setup:
 
 # Reference model against its directed cases
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_room_cycles.py
 
 # Specification checks of the sources and the bench
 ci-function:
