@@ -119,13 +119,13 @@
 +  logic [8:0] beats_to_come;
 +  logic whole_beats;
 +  logic eop_offered;
-+  logic ready_idle;
-+  logic ready_beat;
-+  logic ready_beat_candidate;
++  (* keep *) logic ready_idle;
++  (* keep *) logic ready_beat;
++  (* keep *) logic ready_beat_candidate;
  
    // Packet state
    logic class_valid;
-@@ -155,9 +165,35 @@
+@@ -155,9 +165,36 @@
    assign {head_sop, head_eop, head_src, head_cls, head_seq, head_len, head_epoch} = beat_tags[beat_read_pointer];
    assign beat_count_next = beat_count + {1'b0, rx_fire} - {1'b0, take};
  
@@ -155,7 +155,8 @@
 -  // The next beat at the pins starts a packet when the last one accepted ended one.
 -  assign expect_sop_next = rx_fire ? rx_eop : expect_sop;
 +  // Each outcome of rx_ready is formed from registers for a beat accepted in this cycle and for none, and the pins
-+  // only select between them. An SOP of the expiry candidate's VC at the pins keeps the expiry from being decided.
++  // only select between them. The outcomes are kept as nets, so that synthesis does not merge the pins back into
++  // their cones. An SOP of the expiry candidate's VC at the pins keeps the expiry from being decided.
 +  assign pins_candidate = expect_sop & ({rx_src, rx_cls} == expiry_candidate);
 +  assign ready_idle = core_ready & ~expiry_waiting & ~expiry_ready & (beat_count - {1'b0, take} != 2'd2) & (sop_space | ~expect_sop);
 +  assign ready_beat_candidate = core_ready & ~expiry_waiting & (beat_count + 2'd1 - {1'b0, take} != 2'd2) & (sop_space | ~eop_offered);
@@ -163,7 +164,7 @@
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -176,7 +212,11 @@
+@@ -176,7 +213,11 @@
        if (take) begin
          beat_read_pointer <= ~beat_read_pointer;
        end
@@ -176,7 +177,7 @@
        count_rx_beat <= rx_fire;
      end
    end
-@@ -184,11 +224,15 @@
+@@ -184,11 +225,15 @@
    // Flag an SOP of the expiry candidate that has passed the pins but not yet read its record
    for (genvar entry = 0; entry < 2; entry++) begin : g_match
      assign beat_stored[entry] = (beat_count == 2'd2) | ((beat_count == 2'd1) & (beat_read_pointer == entry));
