@@ -252,8 +252,9 @@ ahead of its read and writes in the cycle after the read. Because ``rx_ready`` i
 acts on a beat a cycle after its transfer, ``rx_ready`` is low in the two cycles after the decision, and the beats
 it keeps out are those that the read and write cycles would have taken. If more register stages are put between the
 pins and the state memory, ``rx_ready`` must fall that many cycles earlier. The decision leaves out the VC of the
-open packet and of an SOP in the input buffer or at the pins, which is a path from ``rx_valid``, ``rx_sop``,
-``rx_src`` and ``rx_cls`` to the ``rx_ready`` register within one cycle. An expiry can run in the middle of another
+open packet and of an SOP in the input buffer or at the pins, which is a path from ``rx_valid``, ``rx_src`` and
+``rx_cls`` to the ``rx_ready`` register within one cycle (``rx_sop`` too before revision B, see `Room in revision
+B`_). An expiry can run in the middle of another
 VC's packet, whose beats then wait in the input buffer, so a long packet does not delay the expiries of other VCs.
 
 A record is addressed by {source, class}, so the 256 records serve 32 sources and up to eight classes, and the
@@ -1074,9 +1075,60 @@ compare of ``rx_src`` and ``rx_cls`` with the expiry candidate selects between t
 beat. ``rx_sop`` and ``rx_eop`` no longer reach the register: ingress knows that the offered beat is an SOP when
 the last beat accepted ended a packet (``expect_sop``), and that it is an EOP from a count of the packet's beats
 (``beats_to_come``), which the SOP loads from the beat field of ``rx_len`` unchanged and which is compared with 1
-or 2. An RTL assertion holds the two flags at the pins to the count in every run. In release 1.3 ``rx_eop``
-passed through four gates to the register and had 11.8 ps of setup slack at SS (*Tunja-ERS design review*, row
-D9).
+or 2. An RTL assertion holds the two flags at the pins to the count in every run. The three outcomes are kept as
+nets, since synthesis otherwise merges ``rx_valid`` back into the count of the input buffer. In release 1.3
+``rx_eop`` passed through four gates to the register and had 11.8 ps of setup slack at SS after routing
+(*Tunja-ERS design review*, row D9). In synthesis of commit 123475c with the area level's settings, at SS with
+ideal clocks and wires by fan-out, ``rx_valid`` reaches the register through four cells with 297.4 ps of slack,
+``rx_src`` and ``rx_cls`` through the candidate's compare with 243.7 and 262.6 ps, and ``rx_sop`` and ``rx_eop``
+reach only the input buffer. Release 1.3's RTL synthesized the same way gives 119.8, 128.3 and 128.0 ps, and
+168.5 and 317.8 ps at ``rx_sop`` and ``rx_eop`` (``runs/revb_rtl.rst``).
+
+The rule was derived on a cycle model of the room, ``model/room_cycles.py`` (``make room-model``, also run by
+``make model``). It holds the registers of ingress's input buffer and unit register, ``rx_ready``,
+``expect_sop``, the expiry pipeline, the admission's wait of a lossless packet and the queue count, and searches
+every state reachable from the core reset over every input of each cycle: ``rx_valid``, packets of 2 and 3 beats
+(4 in one run), lossless or lossy, an expiry candidate, a write-slot wait of each completed unit, a batch or none
+at each EOP and expiry write, a pop of the queue, and room or none for a waiting lossless packet. It fails on an
+SOP at the head of the input buffer that the room keeps from being taken (the condition of the RTL assertion) or
+on more than 20 entries in use, and prints the inputs that lead there. The tail places are covered by the same
+search with 8 places, in which any batch may take a place or none, because their rule has the same form. It
+leaves out the data path, the release engine's order of work, which appears only as pops at any time, the lengths
+above 4 beats, every cause of a candidate's suppression (each only removes decisions) and the contents of the
+queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Configuration (``make room-model`` on commit e5829c5)
+     - SOP waiting for room
+     - Longest wait from the cycle after the start to the take
+   * - Revision B, 20 entries, one write-slot wait a unit, expiries, lossless waits
+     - None (10,273 states)
+     - 3 cycles
+   * - The same with 8 places, or packets of up to 4 beats
+     - None
+     - 3 cycles
+   * - The same with two write-slot waits a unit
+     - None
+     - 6 cycles
+   * - Revision B without write-slot waits, expiries and lossless waits
+     - None
+     - 0 cycles
+   * - Revision B's room alone, without the hold of the expiries
+     - None
+     - 9 or more (the model's cap): expiries one after another
+   * - Release 1.3's rule, one write-slot wait a unit, expiries
+     - Found after 42 cycles (rows D2 and D5)
+     - 9 or more
+   * - Release 1.3's rule, lossless waits and expiries without write-slot waits
+     - Found (row D4)
+     - 9 or more
+
+The RTL carries the rule in the form that the model checks, and ``test=reorder`` step 15 fills the queue, but no
+sign-off run meets an expiry, a write-slot wait and a full queue together (*Tunja-ERS design review*, row D2),
+so the assertion ``SOP waits for release queue room`` holds in the twelve runs without being put to that case.
 
 Work-conserving drain
 ---------------------

@@ -56,3 +56,10 @@ closing_eco1_66e0b9a,"the same run: ers_eco1 SIGNOFF PASS (30 passed)",26.8,0.0,
 closing_area_66e0b9a,"the same run: ers_area SIGNOFF PASS (30 passed)",14.9,0.0,1.7,,0,22688,52763,1655,340,596,4908,45264,43566.4,95.1,14.9/186.3/234.3,12.9/10.0/2.3,10.8/3.6/1.7,
 closing_eco2_66e0b9a,"the same run: ers_eco2 SIGNOFF FAIL (23 passed; power, ir and goals failed and bench, coverage, mutants, gatesim open, all on test=workload)",10.2,0.0,2.3,,0,,52779,1655,340,596,4911,45277,43566.4,,10.2/167.5/234.3,12.9/10.0/2.3,12.9/3.5/2.6,
 signoff_eco2_1d01339,"signoff ers_eco2 on the closing build at 1d01339: SIGNOFF OPEN (24 passed); with --release SIGNOFF FAIL on the seven open checks",10.2,0.0,2.3,,0,,52779,,,,,,43566.4,,,,,
+revb_bench_f714ff2,"signoff ers_revb --only lock,design,bench (f714ff2, first form of the drain): 18 of 18 items, 1,000 beats in and out per 1,000 cycles",,,,,,,,,,,,,,,,,,
+revb_bench_7098620,"signoff ers_revb --only lock,design,bench (7098620, spare class, room with expiries in flight, expiry hold, rx_ready from registers): 18 of 18 items, 1,000 beats in and out",,,,,,,,,,,,,,,,,,
+revb_function_f714ff2,"signoff ers_revb --only lock,design,bench,coverage,mutants (clean worktree of f714ff2): 99.351% lines, 97.856% branches, 26 of 30 and 19 of 20 mutants",,,,,,,,,,,,,,,,,,
+revb_function_123475c,"signoff ers_revb --only lock,design,bench,coverage,mutants (123475c): 18 of 18 items, 99.379% lines, 97.920% branches, 26 of 30 and 19 of 20 mutants (survivors 9, 20, 26, 28 and 92)",,,,,,,,,,,,,,,,,,
+revb_room_model_e5829c5,"make room-model (e5829c5): 13 of 13 configurations, revision B no SOP waiting for room and at most 3 cycles from start to take, release 1.3's rule finds the wait",,,,,,,,,,,,,,,,,,
+revb_synth_7098620,"synthesis of revision B's sources (7098620), scratch timing at SS with ideal clocks: rx_valid to rx_ready 143.8 ps, seven cells, 44,249 cells",-156.0,-88512.0,,,,20482.6,,,,,,,,,,,,
+revb_synth_123475c,"synthesis of revision B's sources (123475c), scratch timing at SS with ideal clocks: rx_valid to rx_ready 297.4 ps, four cells, 44,135 cells; release 1.3's RTL 119.8 ps",-202.2,-56766.9,,,,20474.7,,,,,,,,,,,,
