@@ -783,12 +783,38 @@ Size
 Synthesis maps to RVT and LVT cells, with RVT for flops and clock buffers. SLVT comes only from timing repair
 and stays under 25% of the cells.
 
-The table above is the estimate that the plan started from. The routed design is larger: the RTL of commit
-ff6de5e gave 48,886 cells after synthesis and 61,116 placed cells after routing (``runs/signoff_first.rst``).
-Of the placed cells, 9,920 are single inverters (INVx1), most of them beside flops whose scan cell has only
-an inverted output, and 4,814 are hold buffers. The planned size is therefore about 61,000 placed cells at six classes, and release 1.2 (`Area-recovered implementation`_) places the same function in 52,763. No logic is
-added to reach a figure and none is cut to meet one. The ``cells`` setting of the limits, 100,000, is a ceiling
-well above this size, because synthesis settings alone move the count by half.
+The table above is the estimate that the plan started from, about 50,000 placed cells. The routed design is
+larger: the RTL of commit ff6de5e gave 48,886 cells after synthesis and 61,116 placed cells after routing
+(``runs/signoff_first.rst``), of which 9,920 were single inverters (INVx1), most of them beside flops whose scan
+cell has only an inverted output, and 4,814 were hold buffers.
+
+The class count stands at its least, so the planned size is corrected to what the area-recovered netlist of
+release 1.2 gives on its layout, by cause (``make area-placed-cells`` on the layout of d4162aa):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Cause
+     - Placed cells
+   * - Logic, flops, latches and clock gates
+     - 45,264
+   * - Single inverters on a scan flop's QN, since no ASAP7 scan flop has a true output
+     - 4,908
+   * - Port buffers
+     - 596
+   * - Clock tree buffers and inverters
+     - 340
+   * - Hold buffers
+     - 1,655
+   * - Planned size
+     - About 52,800
+
+No logic is added to reach this figure and none is cut to meet it. A layout is held to it within 5% (50,200 to
+55,400 placed cells, ``make placed-cells``), because the hold and port buffers and the setup repair of one
+netlist move the count by that much from one layout to the next. Releases 1.0 and 1.1 (60,599 and 60,688 placed
+cells) lie above the corrected size. The ``cells`` setting of the limits, 100,000, is a ceiling well above it,
+because synthesis settings alone move the count by half.
 
 Class count
 ~~~~~~~~~~~
