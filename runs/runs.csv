@@ -59,3 +59,10 @@ signoff_eco2_1d01339,"signoff ers_eco2 on the closing build at 1d01339: SIGNOFF 
 revb_credit_before_f714ff2,"signoff ers_revb --only lock,design,bench (f714ff2): 12 of 12 runs pass; test=credits seeds 1 to 300: 294 pass, 96, 109, 142 and 273 stop on drop queue overflow, 70 and 236 fail on the testbench fault of row D14",,,,,,,,,,,,,,,,,,
 model_credit_cycle_79ef00e,"make model (working tree of 79ef00e): credit, credit_cycle and reseq pass in 2083352, 3338022 and 1205592 states; the cycle model fails drop queue overflow on the rule of releases 1.0 to 1.3",,,,,,,,,,,,,,,,,,
 revb_credit_function_4ddc8eb,"signoff ers_revb --only lock,design,bench,coverage,mutants (working tree of 4ddc8eb, drop-only write): 12 of 12 runs pass, lines 99.35%, branches 97.86%, mutants 26 of 30 and 19 of 20; test=credits seeds 1 to 300: 298 pass, 70 and 236 fail on row D14",,,,,,,,,,,,,,,,,,
+revb_bench_f714ff2,"signoff ers_revb --only lock,design,bench (f714ff2, first form of the drain): 18 of 18 items, 1,000 beats in and out per 1,000 cycles",,,,,,,,,,,,,,,,,,
+revb_bench_7098620,"signoff ers_revb --only lock,design,bench (7098620, spare class, room with expiries in flight, expiry hold, rx_ready from registers): 18 of 18 items, 1,000 beats in and out",,,,,,,,,,,,,,,,,,
+revb_function_f714ff2,"signoff ers_revb --only lock,design,bench,coverage,mutants (clean worktree of f714ff2): 99.351% lines, 97.856% branches, 26 of 30 and 19 of 20 mutants",,,,,,,,,,,,,,,,,,
+revb_function_123475c,"signoff ers_revb --only lock,design,bench,coverage,mutants (123475c): 18 of 18 items, 99.379% lines, 97.920% branches, 26 of 30 and 19 of 20 mutants (survivors 9, 20, 26, 28 and 92)",,,,,,,,,,,,,,,,,,
+revb_room_model_e5829c5,"make room-model (e5829c5): 13 of 13 configurations, revision B no SOP waiting for room and at most 3 cycles from start to take, release 1.3's rule finds the wait",,,,,,,,,,,,,,,,,,
+revb_synth_7098620,"synthesis of revision B's sources (7098620), scratch timing at SS with ideal clocks: rx_valid to rx_ready 143.8 ps, seven cells, 44,249 cells",-156.0,-88512.0,,,,20482.6,,,,,,,,,,,,
+revb_synth_123475c,"synthesis of revision B's sources (123475c), scratch timing at SS with ideal clocks: rx_valid to rx_ready 297.4 ps, four cells, 44,135 cells; release 1.3's RTL 119.8 ps",-202.2,-56766.9,,,,20474.7,,,,,,,,,,,,
