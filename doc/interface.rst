@@ -627,8 +627,9 @@ plus one 9,216-byte packet per class.
 The drain is work-conserving. It chooses in each cycle from the classes that may start a packet in that cycle,
 and the chosen class starts its packet in the next cycle. Where the chosen class's queue has emptied by then,
 because its last unit was read out in the cycle of the choice, another class that could start a packet in that
-cycle starts instead, the first in turn order after the class that held the turn. So in every cycle in which no packet is being read out, a
-packet starts if some class may start one in this cycle and the cycle before, as soon as the egress credit and the
+cycle starts instead: the first in turn order after the class that held the turn among those whose deficit plus
+quantum is above 0, or among all of them where none is. So in every cycle in which no packet is being read out,
+a packet starts if some class may start one in this cycle and the cycle before, as soon as the egress credit and the
 read slot of its bank allow. A class that can start a packet only from this cycle on starts in the next. The
 drain never leaves ``tx_`` idle while a class may start a packet and ``tx_ready`` is 1, except as `Throughput`_
 allows.

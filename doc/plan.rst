@@ -1245,12 +1245,16 @@ class selected starts its packet when no packet is being read out.
    * - The selected class's last unit is read out in the cycle of the choice
      - The class is selected with an empty queue, and no packet starts in the next cycle
      - The spare class starts instead, the first other class that may start a packet in turn order after the
-       class in turn (or the second, where the first is the one selected)
+       class in turn (or the second, where the first is the one selected), taken from the classes whose
+       deficit plus quantum is above 0 where there are any
 
 The first case selects between the round robin's pick and a pick from the eligible set alone, by the test that
 no class is ready. The second keeps the spare in registers of its own (``spare_valid`` and ``spare_class``),
 picked beside the round robin from the eligible set and the turn, and chosen only by the registered test that
-the selected class's queue is empty. The drain looks up the heads of both classes, and the link claims the read
+the selected class's queue is empty. The spare is taken from the ready classes where any is ready, because a
+class deep in deficit that started each time the selected queue emptied would take far more than its share: with
+quanta of 256 and 1,536 bytes, such a class sent 0.331 of the other's bytes instead of 0.167 in a drain-only
+simulation (design review, Review of revision B). The drain looks up the heads of both classes, and the link claims the read
 slot for either of them, side by side. A packet that starts through either case takes its length from its
 class's deficit as any other does, so the shares keep to the quanta. RTL assertions hold that a selected class
 whose queue holds a packet is the one that starts, and that the spare is never the selected class. The drain

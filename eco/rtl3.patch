@@ -408,7 +408,7 @@
      end
      if (head_now) begin
        packet_length <= link_length;
-@@ -311,6 +332,60 @@
+@@ -311,6 +332,64 @@
      end
    end
  
@@ -436,6 +436,7 @@
 +  assign chosen_turn = none_ready ? fallback_turn : next_turn;
 +
 +  // Pick the first two other classes that may start a packet, in turn order after the one in turn
++  // Ready classes come first, so a spare with a deep deficit starts only where no other class is ready.
 +  always_comb begin
 +    logic [NUM_CLASSES-1:0] others;
 +    logic [NUM_CLASSES-1:0] later;
@@ -443,6 +444,9 @@
 +    logic [NUM_CLASSES-1:0] later_rest;
 +    logic [NUM_CLASSES-1:0] wrapped_rest;
 +    others = eligible & ~(NUM_CLASSES'(1) << turn);
++    if ((others & turn_positive) != '0) begin
++      others = others & turn_positive;
++    end
 +    later = others & after_turn;
 +    wrapped = others & ~after_turn;
 +    later_rest = later & (later - 1'b1);
@@ -469,7 +473,7 @@
    assign stay = |(CLASS_SLOTS'(eligible & positive) & (CLASS_SLOTS'(1) << turn));
    assign any_eligible = |eligible;
    assign move = ~stay & any_eligible;
-@@ -324,14 +399,35 @@
+@@ -324,14 +403,35 @@
        select_valid <= 1'b1;
        select_class <= turn;
      end else if (any_eligible) begin
@@ -484,7 +488,7 @@
      end
    end
  
-+  // Keep a spare, the first other class that may start a packet after the choice
++  // Keep a spare, the first other class that may start a packet after the choice, ready ones first
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      spare_valid <= 1'b0;
