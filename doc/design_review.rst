@@ -671,3 +671,111 @@ so both stand in ``signoff/pending``.
      - A testbench fault in the discarded-class case, open. The case should send an in-order packet on each
        aliased VC first.
      - ``test=credits +seed=70``, not a sign-off run
+
+Review of revision B
+--------------------
+
+The change of revision B was reviewed from the requirements and the changed documents alone: the sections Valid
+and ready, Throughput, Gap timeout, Release queue, Drain, Credit output entries, Drop returns, Resets and Timing
+bounds of *Tunja-ERS interface*, the sections Credit state, Room for an SOP at the pins and Work-conserving drain
+of *Tunja-ERS plan*, the credit engine cycle model of *Tunja-ERS protocol models*, ``eco/rtl3.patch`` on the
+locked patches, and the records ``runs/revb_rtl.rst`` and ``runs/revb_drop_queue.rst``. The cases were worked
+cycle by cycle on the patched RTL and checked with the twelve sign-off runs in Verilator on commit 47b8977 (18 of
+18 items), probes bound into the testbench (the drain in ``test=workload``, the credit engine in ``test=credits
++seed=96``), a scratch testbench of the drain alone with its class queues, link entries and egress modelled, a
+scratch copy of the RTL with the fix of row R2 under six of the testbench programs, and ``make room-model``. For
+timing the reports of a routed layout of revision B's RTL as reviewed were read (final stage, extracted, with the
+functional constraints and their derates), besides the synthesis figures. Not covered by the review were the
+gate-level runs, sign-off's own timing, a rerun of the credit engine cycle model and a directed simulation of the
+room cases, which rest on the cycle model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Row D10's case through the fallback. In ``test=workload`` on revision B only class 0 may start a packet in
+       core cycles 2831 to 2833, at a deficit of -6,291 against a quantum of 1,024, so no class is ready. Each of
+       those cycles gives class 0 its quantum (-5,267, -4,243, -3,219), the fallback selects it from cycle 2832,
+       and it starts at 2834, when the egress credit returns. ``tx_valid`` stays 1 from 2830 to 2845.
+     - None
+     - Holds. A packet starts as soon as the egress credit allows, as Drain states, and the run gives 1,000
+       beats each way. With every class backlogged the shares follow the quanta: ``test=shaping`` lies within
+       765 bytes of them, and the scratch testbench gives classes of quanta 256 and 1,536 exactly 1 to 6.
+     - ``test=workload``, ``test=shaping``
+   * - R2
+     - The spare takes no account of the deficit, so the shares break. In the scratch testbench of the drain,
+       class 0 (quantum 1,024) has one 64-byte packet at a time, 20 cycles after its queue empties, and classes
+       1 and 2 always hold 1,536-byte packets (quanta 256 and 1,536). Whenever class 0's queue empties in the
+       cycle of the choice, class 1 starts as the spare, although its deficit is far below 0, and it only gets
+       a quantum when passed over. In 200,000 cycles class 1 sends 1,560,576 bytes and class 2 4,709,376
+       (0.331 against the 0.167 of the quanta, 664,869 bytes above its share against a bound of 9,472). 1,005
+       of its 1,016 packets start as the spare, and its 18-bit deficit reaches -131,072 and wraps. Without
+       class 0 the ratio is 0.167, with a 60-cycle gap 0.200.
+     - High
+     - Open. Pick the spare among the other classes whose deficit plus quantum is above 0 where there is one,
+       and from every class that may start a packet only where there is none. A scratch copy with that rule
+       gives 0.167 with gaps of 5, 20 and 60 cycles at line rate, and passes ``test=workload`` (1,000 beats each
+       way), ``test=shaping`` (the same bytes per class), ``test=reorder``, ``test=admission``,
+       ``test=backpressure`` and ``test=credits``. Drain and Work-conserving drain state the spare without the
+       condition and need the same change.
+     - Not covered. No run has a class that empties beside two backlogged classes of unequal quanta.
+   * - R3
+     - Row D13's drop burst through the drop-only write. ``test=credits +seed=96`` on revision B passes with 568
+       lane 1 entries and ``credit_grant_ns`` at 11.60. Returns arrive at most one every second cycle, and each
+       is written in the cycle after it arrives or the one after that, so the queue holds one. The FIFO takes at
+       most 3 entries in 4 core cycles, 0.84 G entries/s against 1.0 G/s of reads.
+     - None
+     - Holds. A drop-only write needs a cycle with no pipeline entry and never moves an issue, so the 8-cycle
+       grant bound is untouched. A dropped SOP taken at most 4 cycles after its start has its
+       return in the FIFO within 8, against 10.
+     - ``test=credits +seed=96``, not a sign-off run; RTL assertions ``drop queue overflow`` and ``drop return
+       waits past its write slot`` in every run
+   * - R4
+     - Row D2's case through the new room. With 17 entries in use in cycle *k*, in which P's SOP is at the pins,
+       ``expiry_space`` fails, since an expiry needs at most 16 with the batch and the expiries in flight, so no
+       expiry is decided. Decided at 16 in cycle *k* instead, it counts from *k*\ +1 to *k*\ +3, ``rx_ready`` is
+       0 in *k*\ +1 and *k*\ +2, P's EOP passes at the end of *k*\ +3, and Z's SOP passes on 16 plus 1 in flight.
+       Z is taken in *k*\ +5 on 17 (the expiry's entry of *k*\ +4), or a cycle later where P's unit waits for
+       its write slot, when P's batch brings 18.
+     - None
+     - Holds. No SOP waits for room. ``make room-model`` passes 13 of 13, among them release 1.3's rule, which
+       finds the waiting SOP.
+     - ``make room-model``; RTL assertion ``SOP waits for release queue room``, which no sign-off run puts to
+       this case
+   * - R5
+     - Row D4, expiries during a lossless wait, and row D5, the path from start to take. Expiries decided
+       behind a waiting lossless packet each need 16 entries counted with those in flight, so they stop at 17,
+       and the waiting packet's batch brings 18, on which the SOP behind it is still taken. An SOP is taken at
+       most 3 cycles after the cycle that follows its start, decided in the next cycle, reported in the one
+       after, and written into the FIFO 1 or 2 cycles later.
+     - None
+     - Holds. Timing bounds now states the three cycles and their causes, and the drop return comes at most 8
+       cycles after the start. The cycle model gives 3 as the longest wait with lossless waits and expiries.
+     - ``make room-model``; the bench's drop-return check in every run
+   * - R6
+     - A core reset in mid-traffic with a return queued and a class in deficit. The reset clears the drop queue
+       (the engine stops accepting), ``fifo_written`` and the pipeline, every deficit to 0, the turn to class
+       0, the selected and spare classes, the batch and tail counts and the three expiry registers, and it sets
+       ``expect_sop`` with a beat count of 0, so the next beat must be an SOP.
+     - None
+     - Holds and matches Resets and Drain: the buffer and records are emptied, FIFO entries are lost, deficits
+       are 0, and the returns still queued belong to the epoch that the resync ends. ``test=resets`` passes
+       each reset alone in mid-traffic with an access in the first cycle after it.
+     - ``test=resets``
+   * - R7
+     - Setup at SS of the drain choice and the room paths. In synthesis ``deficit`` keeps 48.7 ps, ``select_class``
+       85.3, ``turn`` 91.6, the spare 97.6, ``rx_ready`` 169.5, ``expiry_wait`` 204.6 and ``expiry_index`` 189.4
+       ps, and ``rx_valid`` reaches ``rx_ready`` through four cells with 297.4 ps left of the 508.9 ps that the
+       355 ps input budget and the 25 ps uncertainty leave in the 888.9 ps period. The hold buffers on ``rx_``
+       cost release 1.3 between 85 and 306 ps from synthesis to routing.
+     - None
+     - Holds after routing. The routed layout of revision B's RTL meets setup at SS with 30.4 ps at worst (32.1
+       ps before the trim stage), on ``u_drain.tokens[1]`` from a CLASS_RATE register, so the deficit, turn,
+       spare, read claim, ``rx_ready`` and expiry paths all keep at least that. Its worst hold is 1.0 ps at FF.
+     - The routed layout's timing report at SS, TT and FF; sign-off's timing of ``ers_revb`` was not run
