@@ -732,8 +732,10 @@ room cases, which rest on the cycle model.
        most 3 entries in 4 core cycles, 0.84 G entries/s against 1.0 G/s of reads.
      - None
      - Holds. A drop-only write needs a cycle with no pipeline entry and never moves an issue, so the 8-cycle
-       grant bound is untouched. A dropped SOP taken at most 4 cycles after its start has its
-       return in the FIFO within 8, against 10.
+       grant bound is untouched. A probe in that run saw one return queued at most, 306 drop-only writes
+       and 262 returns on other entries, at most 3 entries in the FIFO and 3 writes in 4 cycles, and no cycle
+       almost full. A dropped SOP taken at most 4 cycles after its start has its return in the FIFO within 8,
+       against 10.
      - ``test=credits +seed=96``, not a sign-off run; RTL assertions ``drop queue overflow`` and ``drop return
        waits past its write slot`` in every run
    * - R4
