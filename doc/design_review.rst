@@ -718,13 +718,14 @@ room cases, which rest on the cycle model.
        of its 1,016 packets start as the spare, and its 18-bit deficit reaches -131,072 and wraps. Without
        class 0 the ratio is 0.167, with a 60-cycle gap 0.200.
      - High
-     - Open. Pick the spare among the other classes whose deficit plus quantum is above 0 where there is one,
-       and from every class that may start a packet only where there is none. A scratch copy with that rule
+     - Fixed in revision B (commit 92b3de3). The spare is picked among the other classes whose deficit plus
+       quantum is above 0 where there is one, and from every class that may start a packet only where there is
+       none. A scratch copy with that rule
        gives 0.167 with gaps of 5, 20 and 60 cycles at line rate, and passes ``test=workload`` (1,000 beats each
        way), ``test=shaping`` (the same bytes per class), ``test=reorder``, ``test=admission``,
-       ``test=backpressure`` and ``test=credits``. Drain and Work-conserving drain state the spare without the
-       condition and need the same change.
-     - Not covered. No run has a class that empties beside two backlogged classes of unequal quanta.
+       ``test=backpressure`` and ``test=credits``. Drain and Work-conserving drain state the condition.
+     - The scratch drain testbench only. No sign-off run has a class that empties beside two backlogged classes
+       of unequal quanta.
    * - R3
      - Row D13's drop burst through the drop-only write. ``test=credits +seed=96`` on revision B passes with 568
        lane 1 entries and ``credit_grant_ns`` at 11.60. Returns arrive at most one every second cycle, and each
