@@ -168,6 +168,14 @@ foreach port {clk_core clk_cfg clk_fab} {
   dict set muxes $port [$block findInst [get_full_name $cells]]
 }
 
+# Free the clock cells that the settings take from SLVT, which stays barred outside repair, until
+# the tree, its pads and the macro clock buffers stand
+set slvt_clock_cells [lsearch -all -inline [lsort -unique [concat $scan_clock_buffer $clock_root_buffer \
+  $clock_tree_buffers $root_pad_buffer $macro_clock_buffers]] *_ASAP7_75t_SL]
+if {[llength $slvt_clock_cells]} {
+  unset_dont_use $slvt_clock_cells
+}
+
 # Buffer scan_clk in the first row under its pin, so the port drives one cell, and fix the
 # muxes on a diamond below that buffer: the clock pins sit together in the middle of the north
 # edge, the Manhattan length from the buffer to each mux input is the same, and each mux
@@ -514,6 +522,10 @@ dict for {inst old_net} $macro_clocks {
   dict set macro_leads $name $lead
   puts [format "cts: %s clocked from %s through %s, %.1f ps ahead of its %d driving registers" \
     $name $net $cell $lead [llength $drivers]]
+}
+
+if {[llength $slvt_clock_cells]} {
+  set_dont_use $slvt_clock_cells
 }
 
 # Legalize the muxes, the tree and the macro clock buffers together. Cells stay where global

@@ -10,3 +10,10 @@ set isolate_output_ports 1
 # their clock gate, and clk_core's latest register reached 355.8 ps at SS against 350.
 # Without the keepout every cell stays where global placement spread it.
 set channel_keepouts remove
+
+# Tree cells in SLVT. On revision B's netlist the LVT trees came out 20 ps later than on its first,
+# and in shift mode the latest register stood at 359.9 ps at SS against the limit of 350. SLVT took
+# 49 ps off the tree builder's clk_core latency.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set scan_clock_buffer BUFx12f_ASAP7_75t_SL
