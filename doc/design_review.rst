@@ -571,7 +571,8 @@ so both stand in ``signoff/pending``.
        fires. Z's drop credit reaches the FIFO 8 cycles after its transfer when the release engine resumes at
        once, and 12 or 16 cycles after it when link traffic holds the engine three or six cycles more, against 10.
      - High
-     - Open (``signoff/pending``, ``release_queue_wait``). Counting the expiries in flight in ``sop_space``, and
+     - Open in release 1.3 (``signoff/pending``, ``release_queue_wait``), fixed in revision B (rows R4 and R5).
+       Counting the expiries in flight in ``sop_space``, and
        deciding an expiry only at 16 entries and 4 tail places with them, leaves no waiting SOP in the cycle
        model and in the scratch simulation. Its ECO missed setup at the expiry and ``rx_ready`` registers by
        404.9 ps after three rounds of repair.
@@ -589,7 +590,8 @@ so both stand in ``signoff/pending``.
      - Two expiries during a lossless wait. An SOP accepted behind a waiting lossless packet, with expiries
        decided before and during the wait, finds 19 entries in use when it starts.
      - Medium
-     - Open with D2, whose fix removes it in the cycle model. It needs a configuration in which lossless packets
+     - Open in release 1.3 with D2, fixed in revision B (row R5). D2's fix removes it in the cycle model. It
+       needs a configuration in which lossless packets
        wait.
      - Not covered
    * - D5
@@ -598,8 +600,9 @@ so both stand in ``signoff/pending``.
        allows two.
      - Low
      - The admission decision then comes four cycles after the start and the drop credit 8 or 9, inside the 10
-       cycles. The specification does not yet state the extra two cycles.
-     - Not covered
+       cycles. Release 1.3's specification does not state the extra two cycles. Revision B's Timing bounds
+       states every cycle between the start and the take, three at most (row R5).
+     - ``make room-model`` (revision B)
    * - D6
      - The start cannot be seen at the pins. In runs where lossless packets may wait, the testbench counts the
        bound of an SOP behind any two-beat lossless packet from the first edge with ``rx_ready`` at 1, whatever
@@ -639,7 +642,8 @@ so both stand in ``signoff/pending``.
        of 1,024: no class has a deficit plus quantum above 0, and the drain adds one quantum a cycle. Seeds 10,
        14, 20, 26 and 29 fail as well. The fault is release 1.0's and fails the same way on release 1.2's RTL.
      - High
-     - Open (``signoff/pending``). Taking the next class that may start a packet at once passes all twelve runs
+     - Open in release 1.3 (``signoff/pending``), fixed in revision B (rows R1 and R2). Taking the next class
+       that may start a packet at once passes all twelve runs
        with 1,000 beats each way, but its ECO missed setup on the drain's turn and deficit registers by 79.1 ps,
        and by 41.2 ps with the choice formed from the early eligible set.
      - ``test=workload`` (fails, listed)
@@ -661,7 +665,8 @@ so both stand in ``signoff/pending``.
        64-byte drops arrive one every two cycles and the lossless backlog drains, and a lane 1 return is lost.
        Seeds 109, 142 and 273 of 300 fail the same way, on release 1.1's RTL too.
      - High
-     - Open (``signoff/pending``, ``drop_queue_overflow``). A drop return could also take an entry in a cycle
+     - Open in release 1.3 (``signoff/pending``, ``drop_queue_overflow``), fixed in revision B (row R3). A drop
+       return could also take an entry in a cycle
        between the pipeline's writes, as an initial grant does. Not attempted in release 1.3.
      - ``test=credits +seed=96``, not a sign-off run
    * - D14
