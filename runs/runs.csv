@@ -66,3 +66,9 @@ revb_function_123475c,"signoff ers_revb --only lock,design,bench,coverage,mutant
 revb_room_model_e5829c5,"make room-model (e5829c5): 13 of 13 configurations, revision B no SOP waiting for room and at most 3 cycles from start to take, release 1.3's rule finds the wait",,,,,,,,,,,,,,,,,,
 revb_synth_7098620,"synthesis of revision B's sources (7098620), scratch timing at SS with ideal clocks: rx_valid to rx_ready 143.8 ps, seven cells, 44,249 cells",-156.0,-88512.0,,,,20482.6,,,,,,,,,,,,
 revb_synth_123475c,"synthesis of revision B's sources (123475c), scratch timing at SS with ideal clocks: rx_valid to rx_ready 297.4 ps, four cells, 44,135 cells; release 1.3's RTL 119.8 ps",-202.2,-56766.9,,,,20474.7,,,,,,,,,,,,
+revb_place_f714ff2,"make THREADS=8 revb-place, revision B with the drain fix alone (RTL of f714ff2), global placement at SS",5.7,0.0,,0.0976,,22216,,,,,,,43566.4,,,,,
+revb_layout_run1,"make THREADS=8 revb-final on that placement with soft channel keepouts (flow report of the final stage); latest register 355.8 ps at SS, scan_clk 376.2 ps",45.9,0.0,2.1,0,0,22635,51506,1799,,,,,43566.4,,45.9/156.2/209.0,6.8/5.5/2.1,6.8/5.5/2.9,
+revb_layout_run2,"make revb-signoff on the layout of bd7a656 (drain fix alone, channel keepouts removed): SIGNOFF FAIL on record alone (30 passed), own checks PASS, view check 84 of 84",86.0,0.0,1.6,0,0,22651,51416,1745,456,475,4752,43988,43566.4,95.8,86.0/178.0/222.4,9.7/7.0/3.2,9.5/5.5/1.6,"pass-through bus 989, other ports 489, scan 234, macro pins 27, other 6"
+revb_place_ca06e87,"make THREADS=8 revb-place, revision B's final RTL (main at 91e06b8), global placement at SS; 61 endpoints from u_buffer.read_pointer to u_link",-34.8,-720.7,,0.0941,,22289,,,,,,,43566.4,,,,,
+revb_layout_run3,"make THREADS=8 revb-final on that placement, LVT trees: signoff --only slack,electrical PASS; scan_clk's latest register 359.9 ps at SS against 350",29.1,0.0,1.0,0,0,22742,52708,1855,395,742,4746,44970,43566.4,,29.1/164.3/215.0,5.4/7.0/1.0,5.4/6.7/1.0,
+revb_layout_run4,"make THREADS=8 revb-final with SLVT trees (ffa8e4f): signoff --only slack,electrical PASS; latest register 286.1 ps at SS, scan_clk 303.3 ps",48.6,0.0,3.2,0,0,22679,52300,1790,394,616,4780,44720,43566.4,,48.6/172.1/223.3,10.7/7.9/3.2,10.7/7.9/3.2,

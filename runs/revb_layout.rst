@@ -1,0 +1,171 @@
+Revision B: layout
+==================
+
+Revision B (level ``ers_revb``) is laid out anew from synthesis with the stage scripts of ``flow/`` on release
+1.2's settings (``flow/settings/area``), and revision B's own values in ``flow/settings/revb`` read after them
+(``flow/revb.mk``). Each run below decided something. Every run used ``make THREADS=8 revb-final``, and the
+figures come from the stage reports, ``make revb-placed-cells`` and sign-off's ``--only slack,electrical``
+unless a line says otherwise. The own checks and the view check ran where a section says so.
+
+Outline and pins
+----------------
+
+The floorplan keeps release 1.2's settings, so the die is 255.312 x 170.640 um and the core 250.992 x 166.320
+um, set by the macro row's least width as in release 1.2. The PINS section of the floorplan's DEF equals that of
+release 1.2's final DEF in all 1,820 entries. The floorplan check holds the placed design to release 1.2's die
+and core (``make revb-check-floorplan``, option ``--outline-def``), because the 52% utilization band only
+applies where the flow sizes the outline. On the final RTL the cells fill 51.96% of that core::
+
+   pass  outline of the reference: die (0.000 0.000) (255.312 170.640), core (2.160 2.160) (253.152 168.480)
+   note  utilization 51.96% of the 250.992 x 166.320 um core at the floorplan (8050.8 um2 of cells, ...)
+   check-floorplan: PASS (34 checks)
+
+The cells need 250.128 um of core width at 52%, 0.864 um under the macro row's width. Sign-off's frozen check
+holds the ports, pin shapes, pin order, die and core against release 1.2's final layout.
+
+Outputs
+-------
+
+Release 1.2's tree stage buffered an output with ``insert_buffer -net``, which puts the buffer after the net's
+driver, so every cell inside the block that read the output stayed on the port's net. Revision B sets
+``isolate_output_ports``, and the buffer goes between the net and the port and drives the port alone. The view
+check of every run of revision B reads no such output, where release 1.2 has 287::
+
+   note  SS: outputs whose port net drives cells inside the block: 0
+
+Run 1: soft channel keepouts
+----------------------------
+
+The first layout took synthesis of the drain fix alone (RTL of commit f714ff2). Placement met timing at SS with
+clk_core at +5.7 ps. The tree stage's legal tree ran from 299.2 to 382.9 ps at clk_core on the placement
+estimates, and after routing the latest register stood at 355.8 ps at SS, against the limit of 350, with
+scan_clk at 376.2 ps::
+
+   cts: legal tree: clk_core mean 312.8 ps, from 299.2 to 382.9 ps
+            355.76 network latency u_resequencer.lost_mask_held[1]$_DFFE_PP_/CLK
+
+The late registers were ``lost_mask_held`` and ``lost_distance`` of ``u_resequencer``, which global placement
+kept between y = 70 and 126 um in channel B and legalization spread from 40 to 130 um, up to 31 um from the
+clock gate that drives them. The tree stage softens the channel keepouts before it legalizes, but the legalizer
+still reads a soft partial keepout as one to empty. Legalization alone on the placed database kept 1,069 of
+channel B's 2,383 cells in the channel with the soft keepout and 2,412 with none, and release 1.2's tree stage
+had emptied its channels the same way (2,438 cells placed in channel B, 1,333 left). Revision B's tree stage
+removes the keepouts (``channel_keepouts remove``).
+
+Run 2: keepouts removed
+-----------------------
+
+The legal tree of the same placement ran from 303.8 to 339.5 ps, the latest register after routing stood at
+318.1 ps at SS and scan_clk at 338.4 ps, and the flow's setup slack at SS rose from +45.9 to +85.8 ps. Global
+routing ended 284 tracks over the capacity that the layer adjustments leave on 282 edges, with free tracks on
+every edge (release 1.2: 182), and detailed routing ended with no violation. A whole sign-off on this layout
+(``make revb-signoff``) passed 30 checks and failed ``record`` alone, for want of the level's row in
+``runs/signoff.csv``, and the own checks passed::
+
+   SIGNOFF FAIL ers_revb (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   pass  clk_core SS insertion: 318.1 ps at the latest sink (limit 350)
+   pass  scan_clk SS insertion: 338.4 ps at the latest sink (limit 350)
+   pass  hold buffers needed in no scene: 50 of 1745 buffers, 2.9% (at most 10%)
+   own-checks: PASS
+
+Run 3: the final RTL
+--------------------
+
+Main's RTL of commit 91e06b8 adds the drain's spare class, the release-queue room with the expiry hold and the
+drop-only write of the credit engine. Synthesis gave 44,527 cells, 708 more than with the drain fix alone.
+Placement missed at SS by 34.8 ps, within the 44 ps allowed before routing, on 61 endpoints, all from
+``u_buffer.read_pointer`` to ``u_link.ended_count`` and ``u_link.stored_tag``, through 19 cells::
+
+   u_buffer.read_pointer$_SDFFE_PP0P_/QN  u_link.ended_count[7]$_SDFF_PP0_/D  -34.84
+
+The tree stage and routing repaired them, and sign-off's setup slack at SS was +29.1 ps. The LVT trees came out
+about 20 ps later than in run 2, with the tree builder's clk_core latency at 328.4 to 345.2 ps against 308.3 to
+326.3, and the roots of clk_cfg took nine pads to follow. In shift mode the latest register, behind a copy of
+``u_cfg``'s global clock gate, stood at 359.9 ps at SS, over the limit of 350.
+
+Run 4: SLVT clock trees
+-----------------------
+
+Revision B builds its trees from SLVT buffers (``clock_root_buffer``, ``clock_tree_buffers`` and
+``scan_clock_buffer`` in ``flow/settings/revb/cts.tcl``). The tree builder's clk_core latency fell to 279.1 to
+296.0 ps, the roots of clk_cfg took seven pads, and the latest register stands at 286.1 ps at SS in func mode
+and 303.3 ps in shift mode. The trees hold 375 SLVT buffers, and the layout 4,560 SLVT cells in all (8.7%,
+against 2,484 in run 3 and 5,196 in run 2, as setup repair took them).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Run 1
+     - Run 2
+     - Run 3
+     - Run 4
+   * - RTL
+     - drain fix
+     - drain fix
+     - final
+     - final
+   * - Placement, clk_core WNS at SS (ps)
+     - +5.7
+     - +5.7
+     - -34.8
+     - -34.8
+   * - Legal tree, clk_core (ps, estimate)
+     - 299.2 to 382.9
+     - 303.8 to 339.5
+     - 324.6 to 358.2
+     - 274.0 to 298.9
+   * - Global route, tracks over the adjusted capacity
+     - 165
+     - 284
+     - 266
+     - 291
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Latest register, func / shift at SS (ps)
+     - 355.8 / 376.2
+     - 318.1 / 338.4
+     - 339.0 / 359.9
+     - 286.1 / 303.3
+   * - Flow setup at SS after the trim stage (ps)
+     - +45.9
+     - +85.8
+     - +30.4
+     - +46.9
+   * - Sign-off setup, func SS / TT / FF (ps)
+     - not run
+     - +86.0 / +178.0 / +222.4
+     - +29.1 / +164.3 / +215.0
+     - +48.6 / +172.1 / +223.3
+   * - Sign-off hold, func SS / TT / FF (ps)
+     - not run
+     - +9.7 / +7.0 / +3.2
+     - +5.4 / +7.0 / +1.0
+     - +10.7 / +7.9 / +3.2
+   * - Placed cells
+     - 51,506
+     - 51,416
+     - 52,708
+     - 52,300
+   * - Hold buffers
+     - 1,799
+     - 1,745
+     - 1,855
+     - 1,790
+
+Run 1's layout was overwritten before its placed cells were counted by cause, and no sign-off ran on it. Its
+figures come from its stage reports. Release 1.2 placed 52,763 cells with 1,655 hold buffers, and its latest
+registers stood at 300.8 ps (clk_core) and 324.0 ps (scan_clk) at SS.
+
+Not run
+-------
+
+Runs 1 to 3 had no hand-off. The proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of
+runs 1 and 3, and the floorplan check on both placements.
