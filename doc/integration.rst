@@ -1026,6 +1026,161 @@ than 0.3 ps. Time the ``rx_`` port of release 1.3 from its own models. ``rx_vali
 behind its output buffer, and the view check compares it at the model's load as for release 1.2, where it passes
 84 of 84 items with ``rx_valid`` at 24.99 ps in the model against 25.01 ps flat at SS.
 
+Revision B
+----------
+
+Revision B is release 1.3's function with three faults fixed in the RTL, laid out anew from synthesis on
+release 1.2's outline and pins as the level ``ers_revb``. The drain starts a packet in every cycle in which a
+class may start one, an SOP that has passed the pins never waits in the input buffer for room in the release
+queue, and the credit engine writes a drop return within two cycles in every state (*Tunja-ERS interface*, sections Drain, Release queue and Drop
+returns). The figures of this section come from the layout of ``make THREADS=8 revb-final`` on commit ffa8e4f,
+its view check (``make revb-handoff``) and ``make compare-models MODELS_OLD=views/area MODELS_NEW=views/revb``
+(``runs/revb_layout.rst``).
+
+Pins and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The ports, the pin shapes and layers, the order of the pins along each edge, the die and the core are release
+1.2's, and sign-off's frozen check of ``ers_revb`` holds them against release 1.2's final layout. The macro row
+and the power grid are release 1.2's too. The functional constraints and the port budgets are unchanged, so
+the block drops into release 1.2's place in the floorplan of the chip.
+
+The cells, the wires and the clock trees are new. The scan chains hold 1,107 or 1,108 flops each and are
+stitched anew, so scan patterns must be generated again for this revision.
+
+Outputs
+~~~~~~~
+
+Each output that has a buffer now drives its pin from that buffer alone, and the cells that read the output
+inside the block sit ahead of the buffer. No output is read back from its port net, where release 1.2 read 287,
+among them ``cfg_arready`` and ``rx_ready``. The setup of ``cfg_arvalid``, ``rx_valid`` and every other input
+therefore no longer depends on the load that the chip puts on an output, and the timing models state it for any
+load within their tables. The view check of revision B finds no read-back output in any corner and passes 84 of
+84 items, every arc that it judges within 3.7 ps of the flat timing.
+
+The largest load in the model is 46.08 fF on 533 outputs, 92.16 fF on 373 and 184.32 fF on 2 (release 1.2: 3
+outputs at 23.04 fF, 533 at 46.08 fF, 369 at 92.16 fF and 3 at 184.32 fF). The constraints load every output
+with 10 fF, within every limit.
+
+Timing of the input ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_ready`` no longer reads ``rx_sop`` and ``rx_eop``, which release 1.3 added to its path, since the block now
+counts the beats of the packet at the pins. The setup slack at the constraints' load, flat at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Input, setup slack (ps)
+     - 1.3, SS
+     - B, SS
+     - 1.3, TT
+     - B, TT
+     - 1.3, FF
+     - B, FF
+   * - ``rx_eop``
+     - 11.8
+     - 314.1
+     - 179.1
+     - 378.4
+     - 269.4
+     - 410.3
+   * - ``rx_valid``
+     - 34.3
+     - 113.3
+     - 186.5
+     - 240.8
+     - 271.5
+     - 304.7
+   * - ``rx_sop``
+     - 67.3
+     - 268.7
+     - 205.4
+     - 349.7
+     - 280.3
+     - 389.5
+
+``cfg_arvalid`` has 543.0 ps at SS, where release 1.2 had 548.1 ps with ``cfg_arready`` at 10 fF and 531.9 ps at
+92.16 fF.
+
+Timing models
+~~~~~~~~~~~~~
+
+Both models have the same 1,818 ports and 10,739 tables, and 10,733 tables have new indices, since the layout is
+new. The table gives the largest increase and decrease, revision B less release 1.2, over every point of every
+table of that kind, as in the section Release 1.1. The largest changes lie at the outer indices of the tables.
+
+.. list-table:: Largest increase and decrease from release 1.2 to revision B, in ps
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Interface
+     - Value
+     - SS
+     - TT
+     - FF
+   * - Reassembly input
+     - Setup
+     - +166.52, -158.15
+     - +116.14, -124.40
+     - +81.25, -101.78
+   * - Reassembly input
+     - Hold
+     - +65.21, -106.06
+     - +65.88, -70.28
+     - +62.26, -42.88
+   * - Egress output
+     - Clock-to-output
+     - +46.56, -45.65
+     - +30.94, -26.63
+     - +23.87, -14.44
+   * - Credit output
+     - Clock-to-output
+     - +308.84, -140.38
+     - +199.99, -76.80
+     - +141.90, -41.46
+   * - Pass-through input
+     - Setup
+     - +121.56, -44.09
+     - +77.05, -42.18
+     - +49.17, -40.48
+   * - Pass-through input
+     - Hold
+     - +41.38, -108.20
+     - +41.63, -65.87
+     - +40.93, -40.71
+   * - Pass-through output
+     - Clock-to-output
+     - +308.95, -107.89
+     - +200.32, -55.75
+     - +141.44, -27.52
+   * - AXI4-Lite slave
+     - Setup
+     - +186.94, -69.84
+     - +115.45, -46.47
+     - +75.33, -34.35
+   * - AXI4-Lite slave
+     - Hold
+     - +72.43, -60.46
+     - +48.26, -36.51
+     - +32.34, -22.86
+   * - AXI4-Lite slave
+     - Clock-to-output
+     - +59.05, -167.13
+     - +37.55, -102.56
+     - +25.72, -66.25
+
+Time the block from revision B's own models in ``views/revb/`` rather than from these differences.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built from SLVT buffers, and the latest register stands at 286.1 ps at SS in functional mode and
+at 303.3 ps in shift mode, against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
+arrivals of the hand-off constraints of this revision (``build/revb/handoff/ers_func_SS.sdc`` and the five
+others), not against release 1.2's.
+
 Open items
 ----------
 
