@@ -92,6 +92,46 @@ Revision B builds its trees from SLVT buffers (``clock_root_buffer``, ``clock_tr
 and 303.3 ps in shift mode. The trees hold 375 SLVT buffers, and the layout 4,560 SLVT cells in all (8.7%,
 against 2,484 in run 3 and 5,196 in run 2, as setup repair took them).
 
+Sign-off
+--------
+
+``make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff`` ran on the layout of run 4 (commit ffa8e4f, with the views
+of 526bea1). Sign-off took 24 minutes and the own checks and the hold correlation 3 more, and the hand-off
+stood from ``make revb-update-views``. The run wrote the level's row of ``runs/signoff.csv``::
+
+   SIGNOFF PASS ers_revb: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        8 of 8 items passed       (placed_cells 52,300, at most 54,000)
+   PASS  mutants      2 of 2 items passed       (26 of 30, 19 of 20 in control)
+
+Setup is +48.6, +172.1 and +223.3 ps at SS, TT and FF in func mode, hold +10.7, +7.9 and +3.2 ps, and hold in
+shift mode +10.7, +7.9 and +3.2 ps. Power on the workload at TT is 95.7 mW, 69.1 mW of it in the macros, and the
+static drop 2.06%. The hand-off's view check passed 84 of 84 items, and the own checks passed::
+
+   pass  clk_core SS insertion: 286.1 ps at the latest sink (limit 350)
+   pass  scan_clk SS insertion: 303.2 ps at the latest sink (limit 350)
+   pass  core-cfg SS: 27.0 ps over 12180 clk_core and clk_cfg register clock pins
+   pass  hold buffer area: 146.48 um2 in 1790 buffers, 1.65% of the standard-cell area (budget 887.94 um2, 10%)
+   pass  hold buffers needed in no scene: 66 of 1790 buffers, 3.7% (at most 10%)
+   pass  SLVT share: 4560 of 52300 cells, 8.7% (limit 25%)
+   pass  shift: SCAN PASS (simulator status 0), 8 or more bits compared at each scan_out
+   pass  control outputs: XPROP PASS (simulator status 0)
+   own-checks: PASS
+
+The hold buffers by cause in all scenes are 969 on the pass-through bus, 484 at other ports, 268 on scan paths,
+64 at macro pins and 5 others. The hold correlation failed by 0.004 ps at one endpoint with 14 ps of hold slack,
+which ``signoff/pending`` lists::
+
+   FF              5552   -0.02     1.00  u_credit.u_credit_state.g_128x64.u_ram/wd_in[43]
+   hold correlation: FAIL, sign-off reads hold more than the 1 ps margin worse in FF
+
+The flow reads 14.981 ps there and sign-off 13.977 ps. Release 1.2 read 0.92 ps at the same memory's
+``addr_in[6]``.
+
+The placed cells by cause are 1,790 hold buffers, 394 clock tree cells, 616 port buffers, 4,780 inverters on a
+scan flop's QN and 44,720 other cells, 52,300 in all, against revision B's target of 54,000 and release 1.2's
+52,763.
+
 Stages
 ------
 
@@ -167,5 +207,5 @@ registers stood at 300.8 ps (clk_core) and 324.0 ps (scan_clk) at SS.
 Not run
 -------
 
-Runs 1 to 3 had no hand-off. The proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of
+Runs 1 and 3 had no hand-off and no whole sign-off. The proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of
 runs 1 and 3, and the floorplan check on both placements.
