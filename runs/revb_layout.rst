@@ -132,6 +132,19 @@ The placed cells by cause are 1,790 hold buffers, 394 clock tree cells, 616 port
 scan flop's QN and 44,720 other cells, 52,300 in all, against revision B's target of 54,000 and release 1.2's
 52,763.
 
+Continuous integration
+----------------------
+
+CI runs revision B as a third chain beside the other two (``ci-revb`` in ``project.mk``): its function checks
+with coverage and mutants, its flow through global placement with the floorplan check, the proof of its
+synthesized netlist and its early check. ``.ci/run`` on a fresh clone of commit d30d763, with an empty HOME and a
+copy of the shared folder beside it, passed in 735 s (12 min 15 s), while the last six minutes of the sign-off
+above still ran::
+
+   SIGNOFF PARTIAL ers_revb (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+   SIGNOFF PARTIAL ers_revb (not signed off): 5 passed; not run: design, bench, coverage, mutants, ...
+   ci: PASS
+
 Stages
 ------
 

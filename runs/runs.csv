@@ -73,3 +73,4 @@ revb_place_ca06e87,"make THREADS=8 revb-place, revision B's final RTL (main at 9
 revb_layout_run3,"make THREADS=8 revb-final on that placement, LVT trees: signoff --only slack,electrical PASS; scan_clk's latest register 359.9 ps at SS against 350",29.1,0.0,1.0,0,0,22742,52708,1855,395,742,4746,44970,43566.4,,29.1/164.3/215.0,5.4/7.0/1.0,5.4/6.7/1.0,
 revb_layout_run4,"make THREADS=8 revb-final with SLVT trees (ffa8e4f): signoff --only slack,electrical PASS; latest register 286.1 ps at SS, scan_clk 303.3 ps",48.6,0.0,3.2,0,0,22679,52300,1790,394,616,4780,44720,43566.4,,48.6/172.1/223.3,10.7/7.9/3.2,10.7/7.9/3.2,
 revb_signoff_ffa8e4f,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on the layout of ffa8e4f: SIGNOFF PASS ers_revb (30 passed), view check 84 of 84, own checks PASS, hold correlation FAIL by 0.004 ps at FF (listed)",48.6,0.0,3.2,0,0,22679,52300,1790,394,616,4780,44720,43566.4,95.7,48.6/172.1/223.3,10.7/7.9/3.2,10.7/7.9/3.2,"pass-through bus 969, other ports 484, scan 268, macro pins 64, other 5"
+ci_d30d763,".ci/run on a fresh clone of d30d763, empty HOME, three chains with ci-revb: PASS in 12 min 15 s (735 s), beside the last six minutes of revision B's sign-off",,,,,,,,,,,,,,,,,,
