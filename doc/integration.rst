@@ -1177,7 +1177,7 @@ Clock trees
 ~~~~~~~~~~~
 
 The trees are built from SLVT buffers, and the latest register stands at 286.1 ps at SS in functional mode and
-at 303.3 ps in shift mode, against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
+at 303.2 ps in shift mode (make revb-own-checks), against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
 arrivals of the hand-off constraints of this revision (``build/revb/handoff/ers_func_SS.sdc`` and the five
 others), not against release 1.2's.
 
