@@ -41,6 +41,7 @@ REVB_CTS_DIR = $(REVB_DIR)/cts
 REVB_ROUTE_DIR = $(REVB_DIR)/route
 REVB_ECO_DIR = $(REVB_DIR)/eco
 REVB_TRIM_DIR = $(REVB_DIR)/trim
+REVB_FIX_DIR = $(REVB_DIR)/fix
 REVB_FINAL_DIR = $(REVB_DIR)/final
 REVB_PICTURE ?= runs/ers_revb_place.png
 REVB_ROUTE_PICTURE ?= runs/ers_revb_route.png
@@ -51,7 +52,7 @@ REVB_BACKEND_INPUTS = $(REVB_FUNC_SDC) $(SHIFT_SDC) $(SETUP_FILES) flow/backend.
   $(call level_settings,$(REVB_SETTINGS_DIR),extraction)
 REVB_ENV = SETTINGS_DIR="$(REVB_SETTINGS_DIR)" FUNC_SDC=$(REVB_FUNC_SDC)
 
-.PHONY: revb-synth revb-floorplan revb-place revb-cts revb-route revb-eco revb-trim revb-final \
+.PHONY: revb-synth revb-floorplan revb-place revb-cts revb-route revb-eco revb-trim revb-fix revb-final \
   revb-picture revb-route-picture
 
 # Synthesis
@@ -152,8 +153,23 @@ $(REVB_TRIM_DIR)/ers.odb: $(REVB_TRIM_DIR)/inputs.sha256
 
 revb-trim: $(REVB_TRIM_DIR)/ers.odb
 
+# The ECO stage once more on the trimmed routes, for the last misses of a scene's margin. The trim
+# stage's own repair runs on global routes and left the pass-through inputs 0.5 ps short of the
+# margin at FF on the final RTL's first layout, where sign-off read -0.4 ps.
+REVB_FIX_INPUTS = $(REVB_TRIM_DIR)/ers.odb $(REVB_BACKEND_INPUTS) flow/eco.tcl \
+  $(call level_settings,$(REVB_SETTINGS_DIR),cts route eco) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+
+$(REVB_FIX_DIR)/inputs.sha256: $(REVB_FIX_INPUTS) FORCE
+	$(call stamp)
+
+$(REVB_FIX_DIR)/ers.odb: $(REVB_FIX_DIR)/inputs.sha256
+	STAGE_DIR=$(REVB_FIX_DIR) ROUTE_DB=$(REVB_TRIM_DIR)/ers.odb $(REVB_ENV) \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(REVB_FIX_DIR)/log.txt
+
+revb-fix: $(REVB_FIX_DIR)/ers.odb
+
 # Fill, database, DEF, netlists, SPEF per corner and GDS
-REVB_FINAL_INPUTS = $(REVB_TRIM_DIR)/ers.odb $(REVB_BACKEND_INPUTS) flow/finish.tcl \
+REVB_FINAL_INPUTS = $(REVB_FIX_DIR)/ers.odb $(REVB_BACKEND_INPUTS) flow/finish.tcl \
   $(call level_settings,$(REVB_SETTINGS_DIR),finish) flow/abstract.tcl $(wildcard $(LAYOUT_HOOKS)/finish.tcl)
 
 $(REVB_FINAL_DIR)/inputs.sha256: $(REVB_FINAL_INPUTS) FORCE
@@ -161,7 +177,7 @@ $(REVB_FINAL_DIR)/inputs.sha256: $(REVB_FINAL_INPUTS) FORCE
 
 $(REVB_FINAL_DIR)/ers.odb $(REVB_FINAL_DIR)/ers.def $(REVB_FINAL_DIR)/ers.gds $(REVB_FINAL_DIR)/ers.v \
   $(REVB_FINAL_DIR)/ers_physical.v &: $(REVB_FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(REVB_FINAL_DIR) ECO_DB=$(REVB_TRIM_DIR)/ers.odb $(REVB_ENV) \
+	STAGE_DIR=$(REVB_FINAL_DIR) ECO_DB=$(REVB_FIX_DIR)/ers.odb $(REVB_ENV) \
 	  $(LAYOUT) flow/finish.tcl 2>&1 | tee $(REVB_FINAL_DIR)/log.txt
 	STAGE_DIR=$(REVB_FINAL_DIR) FINAL_DB=$(REVB_FINAL_DIR)/ers.odb $(REVB_ENV) \
 	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(REVB_FINAL_DIR)/log_abstract.txt
