@@ -1,0 +1,224 @@
+Revision B: layout
+==================
+
+Revision B (level ``ers_revb``) is laid out anew from synthesis with the stage scripts of ``flow/`` on release
+1.2's settings (``flow/settings/area``), and revision B's own values in ``flow/settings/revb`` read after them
+(``flow/revb.mk``). Each run below decided something. Every run used ``make THREADS=8 revb-final``, and the
+figures come from the stage reports, ``make revb-placed-cells`` and sign-off's ``--only slack,electrical``
+unless a line says otherwise. The own checks and the view check ran where a section says so.
+
+Outline and pins
+----------------
+
+The floorplan keeps release 1.2's settings, so the die is 255.312 x 170.640 um and the core 250.992 x 166.320
+um, set by the macro row's least width as in release 1.2. The PINS section of the floorplan's DEF equals that of
+release 1.2's final DEF in all 1,820 entries. The floorplan check holds the placed design to release 1.2's die
+and core (``make revb-check-floorplan``, option ``--outline-def``), because the 52% utilization band only
+applies where the flow sizes the outline. On the final RTL the cells fill 51.96% of that core::
+
+   pass  outline of the reference: die (0.000 0.000) (255.312 170.640), core (2.160 2.160) (253.152 168.480)
+   note  utilization 51.96% of the 250.992 x 166.320 um core at the floorplan (8050.8 um2 of cells, ...)
+   check-floorplan: PASS (34 checks)
+
+The cells need 250.128 um of core width at 52%, 0.864 um under the macro row's width. Sign-off's frozen check
+holds the ports, pin shapes, pin order, die and core against release 1.2's final layout.
+
+Outputs
+-------
+
+Release 1.2's tree stage buffered an output with ``insert_buffer -net``, which puts the buffer after the net's
+driver, so every cell inside the block that read the output stayed on the port's net. Revision B sets
+``isolate_output_ports``, and the buffer goes between the net and the port and drives the port alone. The view
+check of every run of revision B reads no such output, where release 1.2 has 287::
+
+   note  SS: outputs whose port net drives cells inside the block: 0
+
+Run 1: soft channel keepouts
+----------------------------
+
+The first layout took synthesis of the drain fix alone (RTL of commit f714ff2). Placement met timing at SS with
+clk_core at +5.7 ps. The tree stage's legal tree ran from 299.2 to 382.9 ps at clk_core on the placement
+estimates, and after routing the latest register stood at 355.8 ps at SS, against the limit of 350, with
+scan_clk at 376.2 ps::
+
+   cts: legal tree: clk_core mean 312.8 ps, from 299.2 to 382.9 ps
+            355.76 network latency u_resequencer.lost_mask_held[1]$_DFFE_PP_/CLK
+
+The late registers were ``lost_mask_held`` and ``lost_distance`` of ``u_resequencer``, which global placement
+kept between y = 70 and 126 um in channel B and legalization spread from 40 to 130 um, up to 31 um from the
+clock gate that drives them. The tree stage softens the channel keepouts before it legalizes, but the legalizer
+still reads a soft partial keepout as one to empty. Legalization alone on the placed database kept 1,069 of
+channel B's 2,383 cells in the channel with the soft keepout and 2,412 with none, and release 1.2's tree stage
+had emptied its channels the same way (2,438 cells placed in channel B, 1,333 left). Revision B's tree stage
+removes the keepouts (``channel_keepouts remove``).
+
+Run 2: keepouts removed
+-----------------------
+
+The legal tree of the same placement ran from 303.8 to 339.5 ps, the latest register after routing stood at
+318.1 ps at SS and scan_clk at 338.4 ps, and the flow's setup slack at SS rose from +45.9 to +85.8 ps. Global
+routing ended 284 tracks over the capacity that the layer adjustments leave on 282 edges, with free tracks on
+every edge (release 1.2: 182), and detailed routing ended with no violation. A whole sign-off on this layout
+(``make revb-signoff``) passed 30 checks and failed ``record`` alone, for want of the level's row in
+``runs/signoff.csv``, and the own checks passed::
+
+   SIGNOFF FAIL ers_revb (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   pass  clk_core SS insertion: 318.1 ps at the latest sink (limit 350)
+   pass  scan_clk SS insertion: 338.4 ps at the latest sink (limit 350)
+   pass  hold buffers needed in no scene: 50 of 1745 buffers, 2.9% (at most 10%)
+   own-checks: PASS
+
+Run 3: the final RTL
+--------------------
+
+Main's RTL of commit 91e06b8 adds the drain's spare class, the release-queue room with the expiry hold and the
+drop-only write of the credit engine. Synthesis gave 44,527 cells, 708 more than with the drain fix alone.
+Placement missed at SS by 34.8 ps, within the 44 ps allowed before routing, on 61 endpoints, all from
+``u_buffer.read_pointer`` to ``u_link.ended_count`` and ``u_link.stored_tag``, through 19 cells::
+
+   u_buffer.read_pointer$_SDFFE_PP0P_/QN  u_link.ended_count[7]$_SDFF_PP0_/D  -34.84
+
+The tree stage and routing repaired them, and sign-off's setup slack at SS was +29.1 ps. The LVT trees came out
+about 20 ps later than in run 2, with the tree builder's clk_core latency at 328.4 to 345.2 ps against 308.3 to
+326.3, and the roots of clk_cfg took nine pads to follow. In shift mode the latest register, behind a copy of
+``u_cfg``'s global clock gate, stood at 359.9 ps at SS, over the limit of 350.
+
+Run 4: SLVT clock trees
+-----------------------
+
+Revision B builds its trees from SLVT buffers (``clock_root_buffer``, ``clock_tree_buffers`` and
+``scan_clock_buffer`` in ``flow/settings/revb/cts.tcl``). The tree builder's clk_core latency fell to 279.1 to
+296.0 ps, the roots of clk_cfg took seven pads, and the latest register stands at 286.1 ps at SS in func mode
+and 303.3 ps in shift mode. The trees hold 375 SLVT buffers, and the layout 4,560 SLVT cells in all (8.7%,
+against 2,484 in run 3 and 5,196 in run 2, as setup repair took them).
+
+Sign-off
+--------
+
+``make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff`` ran on the layout of run 4 (commit ffa8e4f, with the views
+of 526bea1). Sign-off took 24 minutes and the own checks and the hold correlation 3 more, and the hand-off
+stood from ``make revb-update-views``. The run wrote the level's row of ``runs/signoff.csv``::
+
+   SIGNOFF PASS ers_revb: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        8 of 8 items passed       (placed_cells 52,300, at most 54,000)
+   PASS  mutants      2 of 2 items passed       (26 of 30, 19 of 20 in control)
+
+Setup is +48.6, +172.1 and +223.3 ps at SS, TT and FF in func mode, hold +10.7, +7.9 and +3.2 ps, and hold in
+shift mode +10.7, +7.9 and +3.2 ps. Power on the workload at TT is 95.7 mW, 69.1 mW of it in the macros, and the
+static drop 2.06%. The hand-off's view check passed 84 of 84 items, and the own checks passed::
+
+   pass  clk_core SS insertion: 286.1 ps at the latest sink (limit 350)
+   pass  scan_clk SS insertion: 303.2 ps at the latest sink (limit 350)
+   pass  core-cfg SS: 27.0 ps over 12180 clk_core and clk_cfg register clock pins
+   pass  hold buffer area: 146.48 um2 in 1790 buffers, 1.65% of the standard-cell area (budget 887.94 um2, 10%)
+   pass  hold buffers needed in no scene: 66 of 1790 buffers, 3.7% (at most 10%)
+   pass  SLVT share: 4560 of 52300 cells, 8.7% (limit 25%)
+   pass  shift: SCAN PASS (simulator status 0), 8 or more bits compared at each scan_out
+   pass  control outputs: XPROP PASS (simulator status 0)
+   own-checks: PASS
+
+The hold buffers by cause in all scenes are 969 on the pass-through bus, 484 at other ports, 268 on scan paths,
+64 at macro pins and 5 others. The hold correlation failed by 0.004 ps at one endpoint with 14 ps of hold slack,
+which ``signoff/pending`` lists::
+
+   FF              5552   -0.02     1.00  u_credit.u_credit_state.g_128x64.u_ram/wd_in[43]
+   hold correlation: FAIL, sign-off reads hold more than the 1 ps margin worse in FF
+
+The flow reads 14.981 ps there and sign-off 13.977 ps. Release 1.2 read 0.92 ps at the same memory's
+``addr_in[6]``.
+
+The placed cells by cause are 1,790 hold buffers, 394 clock tree cells, 616 port buffers, 4,780 inverters on a
+scan flop's QN and 44,720 other cells, 52,300 in all, against revision B's target of 54,000 and release 1.2's
+52,763.
+
+Continuous integration
+----------------------
+
+CI runs revision B as a third chain beside the other two (``ci-revb`` in ``project.mk``): its function checks
+with coverage and mutants, its flow through global placement with the floorplan check, the proof of its
+synthesized netlist and its early check. ``.ci/run`` on a fresh clone of commit d30d763, with an empty HOME and a
+copy of the shared folder beside it, passed in 735 s (12 min 15 s), while the last six minutes of the sign-off
+above still ran::
+
+   SIGNOFF PARTIAL ers_revb (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+   SIGNOFF PARTIAL ers_revb (not signed off): 5 passed; not run: design, bench, coverage, mutants, ...
+   ci: PASS
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Run 1
+     - Run 2
+     - Run 3
+     - Run 4
+   * - RTL
+     - drain fix
+     - drain fix
+     - final
+     - final
+   * - Placement, clk_core WNS at SS (ps)
+     - +5.7
+     - +5.7
+     - -34.8
+     - -34.8
+   * - Legal tree, clk_core (ps, estimate)
+     - 299.2 to 382.9
+     - 303.8 to 339.5
+     - 324.6 to 358.2
+     - 274.0 to 298.9
+   * - Global route, tracks over the adjusted capacity
+     - 165
+     - 284
+     - 266
+     - 291
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Latest register, func / shift at SS (ps)
+     - 355.8 / 376.2
+     - 318.1 / 338.4
+     - 339.0 / 359.9
+     - 286.1 / 303.3
+   * - Flow setup at SS after the trim stage (ps)
+     - +45.9
+     - +85.8
+     - +30.4
+     - +46.9
+   * - Sign-off setup, func SS / TT / FF (ps)
+     - not run
+     - +86.0 / +178.0 / +222.4
+     - +29.1 / +164.3 / +215.0
+     - +48.6 / +172.1 / +223.3
+   * - Sign-off hold, func SS / TT / FF (ps)
+     - not run
+     - +9.7 / +7.0 / +3.2
+     - +5.4 / +7.0 / +1.0
+     - +10.7 / +7.9 / +3.2
+   * - Placed cells
+     - 51,506
+     - 51,416
+     - 52,708
+     - 52,300
+   * - Hold buffers
+     - 1,799
+     - 1,745
+     - 1,855
+     - 1,790
+
+Run 1's layout was overwritten before its placed cells were counted by cause, and no sign-off ran on it. Its
+figures come from its stage reports. Release 1.2 placed 52,763 cells with 1,655 hold buffers, and its latest
+registers stood at 300.8 ps (clk_core) and 324.0 ps (scan_clk) at SS.
+
+Not run
+-------
+
+Runs 1 and 3 had no hand-off and no whole sign-off. The proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of
+runs 1 and 3, and the floorplan check on both placements.
