@@ -1033,7 +1033,7 @@ Revision B is release 1.3's function with three faults fixed in the RTL, laid ou
 release 1.2's outline and pins as the level ``ers_revb``. The drain starts a packet in every cycle in which a
 class may start one, an SOP that has passed the pins never waits in the input buffer for room in the release
 queue, and the credit engine writes a drop return within two cycles in every state (*Tunja-ERS interface*, sections Drain, Release queue and Drop
-returns). The figures of this section come from the layout of ``make THREADS=8 revb-final`` on commit ffa8e4f,
+returns). The figures of this section come from the layout of ``make THREADS=8 revb-final`` on commit f293baa,
 its view check (``make revb-handoff``) and ``make compare-models MODELS_OLD=views/area MODELS_NEW=views/revb``
 (``runs/revb_layout.rst``).
 
@@ -1056,9 +1056,9 @@ inside the block sit ahead of the buffer. No output is read back from its port n
 among them ``cfg_arready`` and ``rx_ready``. The setup of ``cfg_arvalid``, ``rx_valid`` and every other input
 therefore no longer depends on the load that the chip puts on an output, and the timing models state it for any
 load within their tables. The view check of revision B finds no read-back output in any corner and passes 84 of
-84 items, every arc that it judges within 3.7 ps of the flat timing.
+84 items, every arc that it judges within 4.6 ps of the flat timing.
 
-The largest load in the model is 46.08 fF on 533 outputs, 92.16 fF on 373 and 184.32 fF on 2 (release 1.2: 3
+The largest load in the model is 46.08 fF on 524 outputs, 92.16 fF on 382 and 184.32 fF on 2 (release 1.2: 3
 outputs at 23.04 fF, 533 at 46.08 fF, 369 at 92.16 fF and 3 at 184.32 fF). The constraints load every output
 with 10 fF, within every limit.
 
@@ -1081,33 +1081,33 @@ counts the beats of the packet at the pins. The setup slack at the constraints' 
      - B, FF
    * - ``rx_eop``
      - 11.8
-     - 314.1
+     - 269.7
      - 179.1
-     - 378.4
+     - 349.4
      - 269.4
-     - 410.3
+     - 391.2
    * - ``rx_valid``
      - 34.3
-     - 113.3
+     - 51.8
      - 186.5
-     - 240.8
+     - 201.3
      - 271.5
-     - 304.7
+     - 280.4
    * - ``rx_sop``
      - 67.3
-     - 268.7
+     - 298.2
      - 205.4
-     - 349.7
+     - 365.4
      - 280.3
-     - 389.5
+     - 401.3
 
-``cfg_arvalid`` has 543.0 ps at SS, where release 1.2 had 548.1 ps with ``cfg_arready`` at 10 fF and 531.9 ps at
+``cfg_arvalid`` has 587.9 ps at SS, where release 1.2 had 548.1 ps with ``cfg_arready`` at 10 fF and 531.9 ps at
 92.16 fF.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Both models have the same 1,818 ports and 10,739 tables, and 10,733 tables have new indices, since the layout is
+Both models have the same 1,818 ports and 10,739 tables, and 10,676 tables have new indices, since the layout is
 new. The table gives the largest increase and decrease, revision B less release 1.2, over every point of every
 table of that kind, as in the section Release 1.1. The largest changes lie at the outer indices of the tables.
 
@@ -1122,62 +1122,62 @@ table of that kind, as in the section Release 1.1. The largest changes lie at th
      - FF
    * - Reassembly input
      - Setup
-     - +166.52, -158.15
-     - +116.14, -124.40
-     - +81.25, -101.78
+     - +213.66, -163.68
+     - +136.74, -117.36
+     - +90.93, -93.26
    * - Reassembly input
      - Hold
-     - +65.21, -106.06
-     - +65.88, -70.28
-     - +62.26, -42.88
+     - +33.85, -116.69
+     - +34.42, -84.98
+     - +31.90, -57.63
    * - Egress output
      - Clock-to-output
-     - +46.56, -45.65
-     - +30.94, -26.63
-     - +23.87, -14.44
+     - +19.15, -62.92
+     - +12.46, -41.06
+     - +8.79, -39.02
    * - Credit output
      - Clock-to-output
-     - +308.84, -140.38
-     - +199.99, -76.80
-     - +141.90, -41.46
+     - +3.66, -177.50
+     - +7.42, -105.28
+     - +10.79, -65.04
    * - Pass-through input
      - Setup
-     - +121.56, -44.09
-     - +77.05, -42.18
-     - +49.17, -40.48
+     - +88.42, -55.74
+     - +64.20, -34.55
+     - +46.17, -29.69
    * - Pass-through input
      - Hold
-     - +41.38, -108.20
-     - +41.63, -65.87
-     - +40.93, -40.71
+     - +43.82, -85.55
+     - +29.30, -62.60
+     - +23.04, -46.28
    * - Pass-through output
      - Clock-to-output
-     - +308.95, -107.89
-     - +200.32, -55.75
-     - +141.44, -27.52
+     - +265.83, -202.37
+     - +164.24, -120.79
+     - +110.79, -75.05
    * - AXI4-Lite slave
      - Setup
-     - +186.94, -69.84
-     - +115.45, -46.47
-     - +75.33, -34.35
+     - +147.76, -60.79
+     - +101.21, -39.19
+     - +75.95, -33.11
    * - AXI4-Lite slave
      - Hold
-     - +72.43, -60.46
-     - +48.26, -36.51
-     - +32.34, -22.86
+     - +21.97, -113.00
+     - +14.55, -77.29
+     - +9.22, -51.34
    * - AXI4-Lite slave
      - Clock-to-output
-     - +59.05, -167.13
-     - +37.55, -102.56
-     - +25.72, -66.25
+     - +36.82, -179.12
+     - +16.39, -112.66
+     - +10.18, -75.41
 
 Time the block from revision B's own models in ``views/revb/`` rather than from these differences.
 
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built from SLVT buffers, and the latest register stands at 286.1 ps at SS in functional mode and
-at 303.2 ps in shift mode (make revb-own-checks), against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
+The trees are built from SLVT buffers, and the latest register stands at 283.3 ps at SS in functional mode and
+at 300.6 ps in shift mode (``make revb-own-checks``), against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
 arrivals of the hand-off constraints of this revision (``build/revb/handoff/ers_func_SS.sdc`` and the five
 others), not against release 1.2's.
 

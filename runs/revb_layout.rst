@@ -92,45 +92,73 @@ Revision B builds its trees from SLVT buffers (``clock_root_buffer``, ``clock_tr
 and 303.3 ps in shift mode. The trees hold 375 SLVT buffers, and the layout 4,560 SLVT cells in all (8.7%,
 against 2,484 in run 3 and 5,196 in run 2, as setup repair took them).
 
+Run 5: the drain's spare from the ready classes
+-----------------------------------------------
+
+Main's commit 92b3de3 changed the drain once more, so that its spare class comes from the classes that are ready
+where any is. The flow ran again from synthesis on the merge d257b1f. Synthesis gave 44,420 cells, and placement
+missed at SS by 16.9 ps on 9 endpoints, the worst from the resequencer's state memory to ``gap_held``. The legal
+tree of clk_core ran from 257.3 to 305.5 ps. After the trim stage the flow read hold at FF 0.5 ps short of its
+margin of 1 ps, and a whole sign-off failed on hold at one pass-through input, which the trim stage's last repair
+on global routes had left short::
+
+   fail hold/func/FF: -0.000405 ns (at least 0), pt_in_data[0] to u_passthrough.west_data[0]$_SDFF_PP0_/D;
+        1 of 28553 endpoints miss, by 0.000405 ns in all
+
+That run was stopped after its slack check, and its views and record were not kept.
+
+Run 6: the ECO stage after the trim
+-----------------------------------
+
+Revision B now runs the ECO stage once more on the trimmed and extracted routes (``make revb-fix``, commit
+f293baa), before the final stage. In one round it took hold at FF from +0.5 to +1.3 ps in the flow and
+rerouted 3,147 nets, and sign-off then read +0.8 ps::
+
+   eco: before, worst setup 26.1 ps, worst hold 0.5 ps
+   eco: after round 1, worst setup 27.0 ps, worst hold 1.3 ps
+
+The repair put back 854 hold buffers, which took the layout from 51,862 to 52,709 placed cells, so the trim
+stage had left many paths under the ECO's margin on extracted routes, not only the one that sign-off found.
+The latest register stands at 283.3 ps at SS in func mode and 300.6 ps in shift mode.
+
 Sign-off
 --------
 
-``make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff`` ran on the layout of run 4 (commit ffa8e4f, with the views
-of 526bea1). Sign-off took 24 minutes and the own checks and the hold correlation 3 more, and the hand-off
-stood from ``make revb-update-views``. The run wrote the level's row of ``runs/signoff.csv``::
+``make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff`` ran on the layout of run 6 (commit f293baa, with its
+views from ``make revb-update-views``). Sign-off took 22 minutes and wrote the level's row of
+``runs/signoff.csv``::
 
    SIGNOFF PASS ers_revb: 30 passed; not applicable: antenna, levels, faults, record
    PASS  frozen       4 of 4 items passed
-   PASS  goals        8 of 8 items passed       (placed_cells 52,300, at most 54,000)
+   PASS  goals        8 of 8 items passed       (placed_cells 52,709, at most 54,000)
    PASS  mutants      2 of 2 items passed       (26 of 30, 19 of 20 in control)
 
-Setup is +48.6, +172.1 and +223.3 ps at SS, TT and FF in func mode, hold +10.7, +7.9 and +3.2 ps, and hold in
-shift mode +10.7, +7.9 and +3.2 ps. Power on the workload at TT is 95.7 mW, 69.1 mW of it in the macros, and the
-static drop 2.06%. The hand-off's view check passed 84 of 84 items, and the own checks passed::
+Setup is +25.9, +161.6 and +215.3 ps at SS, TT and FF in func mode, hold +18.7, +8.8 and +0.8 ps, and hold in
+shift mode +18.7, +13.7 and +5.2 ps. Power on the workload at TT is 95.8 mW, 69.1 mW of it in the macros, and
+the static drop 2.06%. The view check passed 84 of 84 items and the hold correlation passed, with sign-off at
+most 0.95 ps worse than the flow (FF, ``u_cfg.cfg_bvalid``). The own checks failed on the share of hold buffers
+that no scene needs, which ``signoff/pending`` lists::
 
-   pass  clk_core SS insertion: 286.1 ps at the latest sink (limit 350)
-   pass  scan_clk SS insertion: 303.2 ps at the latest sink (limit 350)
-   pass  core-cfg SS: 27.0 ps over 12180 clk_core and clk_cfg register clock pins
-   pass  hold buffer area: 146.48 um2 in 1790 buffers, 1.65% of the standard-cell area (budget 887.94 um2, 10%)
-   pass  hold buffers needed in no scene: 66 of 1790 buffers, 3.7% (at most 10%)
-   pass  SLVT share: 4560 of 52300 cells, 8.7% (limit 25%)
+   pass  clk_core SS insertion: 283.3 ps at the latest sink (limit 350)
+   pass  scan_clk SS insertion: 300.6 ps at the latest sink (limit 350)
+   pass  core-cfg SS: 42.7 ps over 12180 clk_core and clk_cfg register clock pins
+   pass  hold buffer area: 156.94 um2 in 2312 buffers, 1.77% of the standard-cell area (budget 887.50 um2, 10%)
+   FAIL  hold buffers needed in no scene: 670 of 2312 buffers, 29.0% (at most 10%)
+   pass  SLVT share: 2822 of 52709 cells, 5.4% (limit 25%)
    pass  shift: SCAN PASS (simulator status 0), 8 or more bits compared at each scan_out
    pass  control outputs: XPROP PASS (simulator status 0)
-   own-checks: PASS
+   own-checks: FAIL (hold-buffer-report)
 
-The hold buffers by cause in all scenes are 969 on the pass-through bus, 484 at other ports, 268 on scan paths,
-64 at macro pins and 5 others. The hold correlation failed by 0.004 ps at one endpoint with 14 ps of hold slack,
-which ``signoff/pending`` lists::
+The hold buffers by cause in all scenes are 929 on the pass-through bus, 709 on scan paths, 507 at other ports,
+132 at macro pins, 9 between core and cfg and 26 others. In any one scene at most 128 of the scan paths' buffers
+are needed, so most of the buffers that no scene needs sit on scan paths. Run 4, without the ECO stage after the
+trim, had 66 of 1,790 needed in no scene. The placed cells by cause are 2,312 hold buffers, 516 clock tree
+cells, 460 port buffers, 4,825 inverters on a scan flop's QN and 44,596 other cells, 52,709 in all, against
+revision B's target of 54,000 and release 1.2's 52,763.
 
-   FF              5552   -0.02     1.00  u_credit.u_credit_state.g_128x64.u_ram/wd_in[43]
-   hold correlation: FAIL, sign-off reads hold more than the 1 ps margin worse in FF
-
-The flow reads 14.981 ps there and sign-off 13.977 ps. Release 1.2 read 0.92 ps at the same memory's
-``addr_in[6]``.
-
-The placed cells by cause are 1,790 hold buffers, 394 clock tree cells, 616 port buffers, 4,780 inverters on a
-scan flop's QN and 44,720 other cells, 52,300 in all, against revision B's target of 54,000 and release 1.2's
-52,763.
+The same command on run 4's layout (commit ffa8e4f) had passed sign-off with 30 checks and the own checks, and
+failed the hold correlation by 0.004 ps at ``u_credit.u_credit_state.g_128x64.u_ram/wd_in[43]`` at FF, where
+the flow read 14.981 ps and sign-off 13.977 ps.
 
 Continuous integration
 ----------------------
@@ -150,34 +178,46 @@ Stages
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - Run 1
      - Run 2
      - Run 3
      - Run 4
+     - Run 5
+     - Run 6
    * - RTL
      - drain fix
      - drain fix
-     - final
-     - final
+     - 91e06b8
+     - 91e06b8
+     - 92b3de3
+     - 92b3de3
    * - Placement, clk_core WNS at SS (ps)
      - +5.7
      - +5.7
      - -34.8
      - -34.8
+     - -16.9
+     - -16.9
    * - Legal tree, clk_core (ps, estimate)
      - 299.2 to 382.9
      - 303.8 to 339.5
      - 324.6 to 358.2
      - 274.0 to 298.9
+     - 257.3 to 305.5
+     - 257.3 to 305.5
    * - Global route, tracks over the adjusted capacity
      - 165
      - 284
      - 266
      - 291
+     - 199
+     - 199
    * - Router violations
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -187,31 +227,43 @@ Stages
      - 318.1 / 338.4
      - 339.0 / 359.9
      - 286.1 / 303.3
-   * - Flow setup at SS after the trim stage (ps)
+     - 282.3 / 299.6
+     - 283.3 / 300.6
+   * - Flow setup at SS at the end (ps)
      - +45.9
      - +85.8
      - +30.4
      - +46.9
+     - +26.1
+     - +27.0
    * - Sign-off setup, func SS / TT / FF (ps)
      - not run
      - +86.0 / +178.0 / +222.4
      - +29.1 / +164.3 / +215.0
      - +48.6 / +172.1 / +223.3
+     - not read
+     - +25.9 / +161.6 / +215.3
    * - Sign-off hold, func SS / TT / FF (ps)
      - not run
      - +9.7 / +7.0 / +3.2
      - +5.4 / +7.0 / +1.0
      - +10.7 / +7.9 / +3.2
+     - -0.4 at FF
+     - +18.7 / +8.8 / +0.8
    * - Placed cells
      - 51,506
      - 51,416
      - 52,708
      - 52,300
+     - 51,862
+     - 52,709
    * - Hold buffers
      - 1,799
      - 1,745
      - 1,855
      - 1,790
+     - 1,458
+     - 2,312
 
 Run 1's layout was overwritten before its placed cells were counted by cause, and no sign-off ran on it. Its
 figures come from its stage reports. Release 1.2 placed 52,763 cells with 1,655 hold buffers, and its latest
@@ -220,5 +272,6 @@ registers stood at 300.8 ps (clk_core) and 324.0 ps (scan_clk) at SS.
 Not run
 -------
 
-Runs 1 and 3 had no hand-off and no whole sign-off. The proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of
-runs 1 and 3, and the floorplan check on both placements.
+Runs 1 and 3 had no hand-off and no whole sign-off, and run 5's sign-off was stopped after its slack check. The
+proof of the synthesized netlist (``make revb-equiv``) passed on the RTL of runs 1, 3 and 5, and the floorplan
+check on all three placements.

@@ -74,3 +74,5 @@ revb_layout_run3,"make THREADS=8 revb-final on that placement, LVT trees: signof
 revb_layout_run4,"make THREADS=8 revb-final with SLVT trees (ffa8e4f): signoff --only slack,electrical PASS; latest register 286.1 ps at SS, scan_clk 303.3 ps",48.6,0.0,3.2,0,0,22679,52300,1790,394,616,4780,44720,43566.4,,48.6/172.1/223.3,10.7/7.9/3.2,10.7/7.9/3.2,
 revb_signoff_ffa8e4f,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on the layout of ffa8e4f: SIGNOFF PASS ers_revb (30 passed), view check 84 of 84, own checks PASS, hold correlation FAIL by 0.004 ps at FF (listed)",48.6,0.0,3.2,0,0,22679,52300,1790,394,616,4780,44720,43566.4,95.7,48.6/172.1/223.3,10.7/7.9/3.2,10.7/7.9/3.2,"pass-through bus 969, other ports 484, scan 268, macro pins 64, other 5"
 ci_d30d763,".ci/run on a fresh clone of d30d763, empty HOME, three chains with ci-revb: PASS in 12 min 15 s (735 s), beside the last six minutes of revision B's sign-off",,,,,,,,,,,,,,,,,,
+revb_layout_run5,"make THREADS=8 revb-final on the merge d257b1f (drain's spare from the ready classes): placement -16.9 ps at SS; signoff hold/func/FF -0.4 ps at pt_in_data[0], run stopped",26.1,0.0,-0.4,0,0,22625,51862,1458,516,467,4825,44596,43566.4,,,,,
+revb_signoff_f293baa,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on the layout of f293baa (ECO stage after the trim): SIGNOFF PASS ers_revb (30 passed), view check 84 of 84, hold correlation PASS, own checks FAIL on hold buffers needed in no scene (670 of 2312, listed)",25.9,0.0,0.8,0,0,22674,52709,2312,516,460,4825,44596,43566.4,95.8,25.9/161.6/215.3,18.7/8.8/0.8,18.7/13.7/5.2,"pass-through bus 929, scan 709, other ports 507, macro pins 132, core-to-cfg 9, other 26"
