@@ -14,13 +14,13 @@ The floorplan keeps release 1.2's settings, so the die is 255.312 x 170.640 um a
 um, set by the macro row's least width as in release 1.2. The PINS section of the floorplan's DEF equals that of
 release 1.2's final DEF in all 1,820 entries. The floorplan check holds the placed design to release 1.2's die
 and core (``make revb-check-floorplan``, option ``--outline-def``), because the 52% utilization band only
-applies where the flow sizes the outline. On the final RTL the cells fill 51.96% of that core::
+applies where the flow sizes the outline. On the RTL of 92b3de3 the cells fill 51.95% of that core::
 
    pass  outline of the reference: die (0.000 0.000) (255.312 170.640), core (2.160 2.160) (253.152 168.480)
-   note  utilization 51.96% of the 250.992 x 166.320 um core at the floorplan (8050.8 um2 of cells, ...)
+   note  utilization 51.95% of the 250.992 x 166.320 um core at the floorplan (8045.3 um2 of cells, ...)
    check-floorplan: PASS (34 checks)
 
-The cells need 250.128 um of core width at 52%, 0.864 um under the macro row's width. Sign-off's frozen check
+The cells need 249.696 um of core width at 52%, 1.296 um under the macro row's width. Sign-off's frozen check
 holds the ports, pin shapes, pin order, die and core against release 1.2's final layout.
 
 Outputs
