@@ -5,6 +5,9 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(ROUTE_DB)
 source $flow_dir/setup.tcl
 source_settings cts route eco
+if {[info exists ::env(STAGE_SETTINGS)]} {
+  source_settings {*}$::env(STAGE_SETTINGS)
+}
 source $flow_dir/backend.tcl
 load_modes
 
@@ -35,6 +38,30 @@ proc instance_states {} {
   return $states
 }
 
+# Repair hold only on the nets into the ends under the margin in the scenes named. Every other net
+# is held untouched, so the repair cannot pad paths that no such scene needs.
+proc hold_repair_on_misses {scenes margin} {
+  set open_nets [dict create]
+  foreach scene $scenes {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      set net [get_nets -quiet -of_objects [get_property $end endpoint]]
+      if {$net ne ""} {
+        dict set open_nets [get_full_name $net] 1
+      }
+    }
+  }
+  puts "eco: hold repair on [dict size $open_nets] nets into ends under $margin ps in $scenes"
+  if {[dict size $open_nets] == 0} {
+    return
+  }
+  set held [get_nets *]
+  set_dont_touch $held
+  unset_dont_touch [get_nets [dict keys $open_nets]]
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $held
+}
+
 # Keep the routed database as it stands; extraction drops the router's patches from memory,
 # so the database is written before each extraction
 write_db $stage_dir/ers.odb
@@ -49,7 +76,11 @@ for {set round 1} {$round <= $eco_rounds && ($setup_worst < $setup_margin || $ho
   # Repair on the extracted routes: hold first, then setup with SLVT allowed
   global_route -start_incremental
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $hold_margin
+  if {[info exists hold_repair_scenes]} {
+    hold_repair_on_misses $hold_repair_scenes $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set_dont_use $hold_buffers
   repair_design -slew_margin $slew_margin
   unset_dont_use $repair_flavor_cells

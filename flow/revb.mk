@@ -157,13 +157,13 @@ revb-trim: $(REVB_TRIM_DIR)/ers.odb
 # stage's own repair runs on global routes and left the pass-through inputs 0.5 ps short of the
 # margin at FF on the final RTL's first layout, where sign-off read -0.4 ps.
 REVB_FIX_INPUTS = $(REVB_TRIM_DIR)/ers.odb $(REVB_BACKEND_INPUTS) flow/eco.tcl \
-  $(call level_settings,$(REVB_SETTINGS_DIR),cts route eco) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
+  $(call level_settings,$(REVB_SETTINGS_DIR),cts route eco fix) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
 
 $(REVB_FIX_DIR)/inputs.sha256: $(REVB_FIX_INPUTS) FORCE
 	$(call stamp)
 
 $(REVB_FIX_DIR)/ers.odb: $(REVB_FIX_DIR)/inputs.sha256
-	STAGE_DIR=$(REVB_FIX_DIR) ROUTE_DB=$(REVB_TRIM_DIR)/ers.odb $(REVB_ENV) \
+	STAGE_DIR=$(REVB_FIX_DIR) ROUTE_DB=$(REVB_TRIM_DIR)/ers.odb STAGE_SETTINGS=fix $(REVB_ENV) \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(REVB_FIX_DIR)/log.txt
 
 revb-fix: $(REVB_FIX_DIR)/ers.odb
