@@ -121,6 +121,34 @@ The repair put back 854 hold buffers, which took the layout from 51,862 to 52,70
 stage had left many paths under the ECO's margin on extracted routes, not only the one that sign-off found.
 The latest register stands at 283.3 ps at SS in func mode and 300.6 ps in shift mode.
 
+Run 7: the second ECO pass on functional misses only
+----------------------------------------------------
+
+The second ECO pass now repairs hold only on the nets into the ends that miss its margin in a functional
+scene, with every other net held untouched, and with a margin of 2 ps, since sign-off read the pass-through
+input 0.9 ps worse than the flow at FF (``flow/settings/revb/fix.tcl``, commit b859163). It repaired 50 nets
+in the first round and 6 in the second, and the flow's worst hold over every scene rose from 0.5 to 1.9 ps::
+
+   eco: hold repair on 50 nets into ends under 2 ps in SS TT FF
+   eco: after round 1, worst setup 26.1 ps, worst hold 1.2 ps
+   eco: hold repair on 6 nets into ends under 2 ps in SS TT FF
+   eco: after round 2, worst setup 26.1 ps, worst hold 1.9 ps
+
+``make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff`` on this layout (commit b859163, views from ``make
+revb-update-views``) gave SIGNOFF PASS with 30 checks and rewrote the level's row of ``runs/signoff.csv``. Setup
+is +25.0, +162.4 and +215.2 ps at SS, TT and FF in func mode, hold +18.4, +8.3 and +1.4 ps, and hold in shift
+mode +13.4, +8.2 and +3.3 ps. The own checks passed, with 51 of the 1,540 hold buffers needed in no scene
+(3.3%). The hold correlation failed at TT by 0.07 ps, which ``signoff/pending`` lists::
+
+   pass  hold buffers needed in no scene: 51 of 1540 buffers, 3.3% (at most 10%)
+   own-checks: PASS
+   TT               319    0.51     1.07  u_passthrough.west_data[154]$_SDFF_PP0_/D
+   hold correlation: FAIL, sign-off reads hold more than the 1 ps margin worse in TT
+
+The placed cells by cause are 1,540 hold buffers, 516 clock tree cells, 459 port buffers, 4,825 inverters on a
+scan flop's QN and 44,596 other cells, 51,936 in all, inside the corrected plan of 50,200 to 55,400 (``make
+revb-placed-cells``).
+
 Sign-off
 --------
 
@@ -165,8 +193,8 @@ Continuous integration
 
 CI runs revision B as a third chain beside the other two (``ci-revb`` in ``project.mk``): its function checks
 with coverage and mutants, its flow through global placement with the floorplan check, the proof of its
-synthesized netlist and its early check. ``.ci/run`` on a fresh clone of commit d30d763, with an empty HOME and a
-copy of the shared folder beside it, passed in 735 s (12 min 15 s), while the last six minutes of the sign-off
+synthesized netlist and its early check. ``.ci/run`` on a fresh clone of commit d30d763, with an empty HOME, placed
+beside the locked copy, passed in 735 s (12 min 15 s), while the last six minutes of the sign-off
 above still ran::
 
    SIGNOFF PARTIAL ers_revb (not signed off): 5 passed; not run: gatesim, size, equiv, ...

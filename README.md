@@ -6,13 +6,13 @@ and class over an 8-packet window, keeps them in one shared 32 KB buffer with dy
 a lossless reserve, and drains them to the egress packet processor through a token bucket per class and a
 deficit weighted round robin. A credit engine returns buffer credits to the source cards on the fabric clock,
 and a 528-bit pass-through bus crosses the block on the same clock. It is built flat in ASAP7 at 1.125 GHz, with
-eight SRAM macros and six traffic classes. Release 1.3 makes `rx_ready` refuse a beat that would start a packet
-while the release queue lacks room for its SOP, so that the admission and drop-return bounds hold from the SOP
-transfer, as a functional ECO on release 1.2's layout, with a testbench whose processes no longer meet at a clock
-edge. It is not signed off: its testbench finds a fault of the drain that every release has. Releases 1.0, 1.1
-and 1.2 rebuild byte for byte on one flow library.
+eight SRAM macros and six traffic classes. Revision B (release 2.0) is the newest: release 1.3's function with
+three faults of every earlier release fixed in the RTL, laid out anew from synthesis on release 1.2's outline and
+pins. Its drain starts a packet in every cycle in which a class may start one, no SOP that has passed the pins
+waits for room in the release queue, and the credit engine never loses a drop return. Releases 1.0 to 1.3
+rebuild byte for byte on the same flow library, and release 1.3 stays not signed off.
 
-<img src="runs/ers_area_place.png" width="480" alt="Placed layout of release 1.2">
+<img src="runs/ers_revb_route.png" width="480" alt="Routed layout of revision B">
 
 ## Releases
 
@@ -23,10 +23,25 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
+| 2.0 | RELEASE20 | `ers_revb` (`signoff/ers_revb.toml`) | Revision B: release 1.3's function with the drain, the release-queue room and the drop queue fixed in the RTL, from synthesis on release 1.2's outline and pins, `make revb-final` | REVB_SIGNOFF (`runs/revb_release.rst`) |
 | 1.3 | 1d01339 | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: SIGNOFF OPEN on a clean checkout, every failure from `test=workload`, which fails on the drain's fault (What is open); SIGNOFF FAIL under the release bars (`runs/eco2.rst`) |
 | 1.2 | 0d891e1 | `ers_area` (`signoff/ers_area.toml`) | Release 1.1's function from synthesis with fewer cells, `make area-final` | SIGNOFF PASS under the release bars at all three levels on a clean checkout of 4b9f9c8, and again at all three on a clean checkout of efb737e, `ers_eco1` in a run of its own (`runs/area.rst`) |
 | 1.1 | 4638cae | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`), and again in the release run of 1.2 |
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and again in the release runs of 1.1 and 1.2 |
+
+Revision B (release 2.0) is the level `ers_revb` (`flow/revb.mk`). Its RTL is release 1.3's sources with
+`eco/rtl3.patch` applied after the locked patches. The drain chooses a class in every cycle in which one may
+start a packet, and where the chosen queue empties in the cycle of the choice a spare class, taken from the ready
+classes first, starts instead. Expiries in flight count in the room that an SOP needs, an expiry needs one entry
+more to spare, and no expiry is decided while an SOP waits in the input buffer, so no SOP that has passed the
+pins waits for the release queue. The credit engine writes a waiting drop return in a FIFO entry of its own
+between the pipeline's writes, so a return waits at most one cycle and the drop queue never overflows. The pins
+reach `rx_ready` only through a final select. The layout runs the stage scripts of `flow/` on release 1.2's
+settings with revision B's own in `flow/settings/revb/`: each output's buffer drives its pin alone, the clock
+trees are built from SLVT buffers, and a second ECO pass after the hold buffer trim repairs hold only where a
+functional scene misses its margin (`doc/plan.rst`, Work-conserving drain, Room for an SOP at the pins and Drop
+returns; `doc/integration.rst`, Revision B; `runs/revb_rtl.rst`, `runs/revb_drop_queue.rst`,
+`runs/revb_layout.rst`).
 
 Release 1.3 is the level `ers_eco2`. Ingress registers whether the next beat at the pins starts a packet, and
 `rx_ready` then also needs room in the release queue for that SOP, judged from the queue's counts of the current
