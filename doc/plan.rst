@@ -1267,9 +1267,9 @@ Flow scripts and levels
 
 Every level runs the same stage scripts in ``flow/``, one file for each stage, and differs from the others only
 in its settings. The ers level's settings are in ``flow/settings/``, one file for each stage. Another level names
-a folder of its own as ``SETTINGS_DIR``, which holds only the values that differ from the ers level's. A stage
-reads the ers level's file of each name and then the level's own of the same name (``flow/level.tcl``), so the
-level's value stands. A fix to a stage script or to an ers setting therefore reaches every level, and the files
+folders of its own in ``SETTINGS_DIR``, each holding only the values that differ from the folder before it. A
+stage reads the ers level's file of each name and then each listed folder's file of the same name, in order
+(``flow/level.tcl``), so the last value read stands. Revision B lists release 1.2's folder and then its own. A fix to a stage script or to an ers setting therefore reaches every level, and the files
 of a level's folder are the complete list of where it departs from release 1.0.
 
 .. list-table::
@@ -1296,6 +1296,11 @@ of a level's folder are the complete list of where it departs from release 1.0.
      - ``flow/eco2.mk``
      - ``flow/settings/area/``, with ``eco2.tcl``
      - ``flow/eco1.tcl``, on release 1.2's final database
+   * - ``ers_revb`` (2.0)
+     - ``flow/revb.mk``
+     - ``flow/settings/area/``, then ``flow/settings/revb/``
+     - ``flow/trim.tcl``, then ``flow/eco.tcl`` once more with ``fix.tcl``, repairing hold only where a
+       functional scene misses its margin
 
 The area-recovered level sets these values in ``flow/settings/area/``. A switch whose ers value is 0, none or
 empty leaves release 1.0's commands as they were, so the ers level runs exactly the commands that it ran before
