@@ -787,3 +787,17 @@ room cases, which rest on the cycle model.
        ps before the trim stage), on ``u_drain.tokens[1]`` from a CLASS_RATE register, so the deficit, turn,
        spare, read claim, ``rx_ready`` and expiry paths all keep at least that. Its worst hold is 1.0 ps at FF.
      - The routed layout's timing report at SS, TT and FF; sign-off's timing of ``ers_revb`` was not run
+   * - R8
+     - Found after the review by a sweep of ``test=workload`` seeds 1 to 100 on the RTL of 92b3de3. Seed 33 leaves
+       ``tx_`` idle at core cycle 3608. Classes 0 and 3 may start a packet from cycle 3601 and neither is ready
+       (deficits -3,890 and -3,072, quanta 1,024), so the fallback moves the turn in every cycle in which nothing
+       starts. The turn alternates in step with ``write_bank``, and class 0's head lies in bank 1 and class 3's in
+       bank 0, so the selected head is in the bank being written in each of cycles 3602 to 3605, and the read
+       comes at 3606, one cycle too late to keep ``tx_`` busy.
+     - Medium
+     - Open (``signoff/pending``, ``drain_bank_wait``). Holding the turn, the selection and the spare for the
+       cycle in which the selected head's bank is being written, and only while no packet is being read out,
+       lets the next cycle read it. A scratch copy with that hold passes seed 33 with 1,000 beats each way and
+       every seed of 1 to 100 but 31, which fails on the testbench's traffic. It was not synthesized or timed,
+       and its enable reaches the deficit registers.
+     - ``test=workload +seed=33``, not a sign-off run
