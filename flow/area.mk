@@ -180,7 +180,8 @@ area-placed-cells: area-final
 # leaves, and runs whether the check passed or not.
 AREA_SIGNOFF_DIR = $(AREA_DIR)/signoff_full
 
-area-signoff: area-final
+# The frozen check reads release 1.1's final DEF, so it is built first
+area-signoff: area-final $(ECO1_FINAL_DIR)/ers.def
 	status=0; \
 	$(MAKE) --no-print-directory area-handoff || status=1; \
 	signoff run signoff/ers_area.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(AREA_SIGNOFF_DIR) || status=1; \

@@ -80,84 +80,78 @@ signoff/ers_eco2.toml` in the same build gave **SIGNOFF OPEN** (24 passed, every
 (`runs/area.rst`), and the columns of releases 1.1 and 1.0 give the figures of release 1.1's closing run
 (`runs/eco1.rst`), which this run reproduced.
 
-| Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Status |
-|---|---|---|---|---|---|---|
-| Setup, func, SS / TT / FF | 0.8889 ns on clk_core, 25 ps uncertainty, 5% OCV | +10.2, +167.5, +234.3 ps | +14.9, +186.3, +234.3 ps | +26.8, +167.7, +210.1 ps | +44.5, +167.5, +209.9 ps | met |
-| Setup, shift, SS / TT / FF | 10 ns on scan_clk | +4,308.6, +4,608.8, +4,721.1 ps | +4,306.0, +4,608.9, +4,721.2 ps | +4,530.4, +4,799.3, +4,838.8 ps | +4,530.1, +4,801.8, +4,840.9 ps | met |
-| Hold, func, SS / TT / FF | no negative slack, 8 ps uncertainty | +12.9, +10.0, +2.3 ps | +12.9, +10.0, +2.3 ps | +24.1, +12.5, +3.4 ps | +24.3, +13.4, +4.0 ps | met |
-| Hold, shift, SS / TT / FF | no negative slack | +12.9, +3.5, +2.6 ps | +10.8, +3.6, +1.7 ps | +19.6, +13.4, +4.4 ps | +18.9, +12.0, +4.4 ps | met |
-| Throughput | one beat in and one out every core cycle | 1,000 in and 999.7 out per 1,000 cycles (`test=workload` fails, row D10) | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met to 1.2, 1.3 not met, listed |
-| Credit loop end to end | 8 clk_core plus 6 clk_fab cycles, 13.11 ns | 11.51 ns at most | 11.85 ns at most (`bench_max_credit_grant_ns`) | 11.85 ns | 11.71 ns | met |
-| Clock skew per domain | 80 ps (plan 50) | 63.9, 19.7, 27.1, 66.6 ps | clk_core 63.8, clk_cfg 19.7, clk_fab 27.1, scan_clk 66.6 ps at SS | 63.8, 23.0, 22.4, 63.8 ps | 63.9, 21.9, 22.9, 63.9 ps | met |
-| Insertion delay per domain | 350 ps (plan 280) | 300.9, 303.5, 265.6, 323.9 ps | clk_core 300.8, clk_cfg 303.5, clk_fab 265.6, scan_clk 324.0 ps at SS | 309.3, 302.5, 273.2, 330.1 ps | 308.8, 300.8, 272.5, 329.6 ps | met |
-| core and cfg sinks | within 80 ps of each other | 56.3 ps | 56.5 ps at SS | 60.2 ps | 60.2 ps | met |
-| Hold buffers | 10% of standard-cell area | 119.2 um2, 1.34%, 1,655 buffers, 88 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 85 needed in no scene | 265.7 um2, 2.80%, 4,180 buffers, 2,410 needed in no scene | 265.7 um2, 2.81% | met |
-| SLVT share | 25% of cells | 5.9% | 5.9% | 7.9% | 7.9% | met |
-| Static IR drop | 3% per rail | not measured, its activity run fails | 2.05% | 2.10% | 2.10% | met to 1.2, 1.3 not measured |
-| Outline | 1.5:1, long side east-west, 52%, M1 to M7 | release 1.2's die, 54.4% | die 255.312 x 170.640 um (43,566.4 um2), 54.3% after routing | die 256.176 x 170.640 um (43,713.9 um2), 55.6% | same die, 55.5% | met |
-| Scan | twelve chains within 10% | 12 chains of 1,105 to 1,107, shift simulation passes | 12 chains of 1,105 or 1,106 flops, shift simulation passes | 12 chains of 1,104 to 1,109 | 12 chains of 1,105 or 1,106 | met |
-| Macros | eight, 13,630 to 13,650 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | met |
-| Placed cells | about 50,000 | 52,779 | 52,763 (release 1.2's target at most 54,000) | 60,688 | 60,599 | 1.2 and 1.3 within 1.2's target, all over 50,000, listed |
-| Pins | release 1.1's ports, edges and order (1.2), release 1.2's layout but the ECO (1.3) | frozen against release 1.2, 7 of 7 items | frozen ports and pin order, 2 of 2 items | 7 of 7 frozen items against release 1.0 | - | met |
-| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 router markers | 0, pass, 0 | 0, pass, 0 | met |
-| Testbench, coverage, gate level | every run passes | 11 of 12 runs; coverage not run, 99.3% and 97.8% without `test=workload`; gate level 22 of 24 | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met to 1.2, 1.3 not met, listed |
-| Mutants | 85% of 30, 70% of 20 in control | not run; 27 of 30, 19 of 20 without `test=workload` | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met to 1.2, 1.3 not run, listed |
-| Power (workload, TT) | reported | not measured, its activity run fails | 95.1 mW, 69.1 mW of it in the macros | 100.1 mW | 100.4 mW | - |
+| Target | Specification | Release 2.0 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|---|---|---|
+| Setup, func, SS / TT / FF | 0.8889 ns on clk_core, 25 ps uncertainty, 5% OCV | +25.0, +162.4, +215.2 ps | +10.2, +167.5, +234.3 ps | +14.9, +186.3, +234.3 ps | +26.8, +167.7, +210.1 ps | +44.5, +167.5, +209.9 ps | met |
+| Setup, shift, SS / TT / FF | 10 ns on scan_clk | +4,351.2, +4,698.6, +4,761.3 ps | +4,308.6, +4,608.8, +4,721.1 ps | +4,306.0, +4,608.9, +4,721.2 ps | +4,530.4, +4,799.3, +4,838.8 ps | +4,530.1, +4,801.8, +4,840.9 ps | met |
+| Hold, func, SS / TT / FF | no negative slack, 8 ps uncertainty | +18.4, +8.3, +1.4 ps | +12.9, +10.0, +2.3 ps | +12.9, +10.0, +2.3 ps | +24.1, +12.5, +3.4 ps | +24.3, +13.4, +4.0 ps | met |
+| Hold, shift, SS / TT / FF | no negative slack | +13.4, +8.2, +3.3 ps | +12.9, +3.5, +2.6 ps | +10.8, +3.6, +1.7 ps | +19.6, +13.4, +4.4 ps | +18.9, +12.0, +4.4 ps | met |
+| Throughput | one beat in and one out every core cycle | 1,000 in and 1,000 out per 1,000 cycles (`test=workload`) | 1,000 in and 999.7 out per 1,000 cycles (`test=workload` fails, row D10) | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met to 1.2, 1.3 not met, listed |
+| Credit loop end to end | 8 clk_core plus 6 clk_fab cycles, 13.11 ns | 11.51 ns at most | 11.51 ns at most | 11.85 ns at most (`bench_max_credit_grant_ns`) | 11.85 ns | 11.71 ns | met |
+| Clock skew per domain | 80 ps (plan 50) | 55.1, 22.1, 10.0, 55.1 ps | 63.9, 19.7, 27.1, 66.6 ps | clk_core 63.8, clk_cfg 19.7, clk_fab 27.1, scan_clk 66.6 ps at SS | 63.8, 23.0, 22.4, 63.8 ps | 63.9, 21.9, 22.9, 63.9 ps | met |
+| Insertion delay per domain | 350 ps (plan 280) | 282.3, 270.8, 238.3, 299.6 ps | 300.9, 303.5, 265.6, 323.9 ps | clk_core 300.8, clk_cfg 303.5, clk_fab 265.6, scan_clk 324.0 ps at SS | 309.3, 302.5, 273.2, 330.1 ps | 308.8, 300.8, 272.5, 329.6 ps | met |
+| core and cfg sinks | within 80 ps of each other | 42.0 ps | 56.3 ps | 56.5 ps at SS | 60.2 ps | 60.2 ps | met |
+| Hold buffers | 10% of standard-cell area | 111.9 um2, 1.27%, 1,540 buffers, 51 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 88 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 85 needed in no scene | 265.7 um2, 2.80%, 4,180 buffers, 2,410 needed in no scene | 265.7 um2, 2.81% | met |
+| SLVT share | 25% of cells | 5.4% | 5.9% | 5.9% | 7.9% | 7.9% | met |
+| Static IR drop | 3% per rail | 2.06% | not measured, its activity run fails | 2.05% | 2.10% | 2.10% | met to 1.2, 1.3 not measured |
+| Outline | 1.5:1, long side east-west, 52%, M1 to M7 | release 1.2's die, 54.2% | release 1.2's die, 54.4% | die 255.312 x 170.640 um (43,566.4 um2), 54.3% after routing | die 256.176 x 170.640 um (43,713.9 um2), 55.6% | same die, 55.5% | met |
+| Scan | twelve chains within 10% | 12 chains of 1,107 or 1,108, shift simulation passes | 12 chains of 1,105 to 1,107, shift simulation passes | 12 chains of 1,105 or 1,106 flops, shift simulation passes | 12 chains of 1,104 to 1,109 | 12 chains of 1,105 or 1,106 | met |
+| Macros | eight, 13,630 to 13,650 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | met |
+| Placed cells | about 52,800 (50,200 to 55,400), corrected from about 50,000 at the least class count | 51,936 (revision B's target at most 54,000) | 52,779 | 52,763 (release 1.2's target at most 54,000) | 60,688 | 60,599 | 1.2 to 2.0 met, 1.0 and 1.1 above |
+| Pins | release 1.1's ports, edges and order (1.2), release 1.2's layout but the ECO (1.3) | frozen against release 1.2 (ports, pin shapes, pin order, die and core), 4 of 4 items | frozen against release 1.2, 7 of 7 items | frozen ports and pin order, 2 of 2 items | 7 of 7 frozen items against release 1.0 | - | met |
+| DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 router markers | 0, pass, 0 | 0, pass, 0 | met |
+| Testbench, coverage, gate level | every run passes | 12 of 12 runs, 18 of 18 items, 99.4% of lines, 97.9% of branches, gate level 24 of 24 | 11 of 12 runs; coverage not run, 99.3% and 97.8% without `test=workload`; gate level 22 of 24 | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met to 1.2, 1.3 not met, listed |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | not run; 27 of 30, 19 of 20 without `test=workload` | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met to 1.2, 1.3 not run, listed |
+| Power (workload, TT) | reported | 95.7 mW, 69.1 mW of it in the macros | not measured, its activity run fails | 95.1 mW, 69.1 mW of it in the macros | 100.1 mW | 100.4 mW | - |
 
-The placed cells of each release by cause (`make placed-cells`, `make area-placed-cells`, `make eco2-placed-cells`):
+The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-placed-cells`, `make area-placed-cells`, `make placed-cells`), against the corrected plan of about 52,800 (`doc/plan.rst`, Size):
 
-| Cause | Release 1.3 | Release 1.2 | Release 1.1 |
-|---|---|---|---|
-| Hold buffers | 1,655 | 1,655 | 4,180 |
-| Clock tree buffers and inverters | 340 | 340 | 340 |
-| Port buffers | 596 | 596 | 1,560 |
-| Single inverters on a scan flop's QN | 4,911 | 4,908 | 6,679 |
-| Remaining logic, flops, latches and clock gates among it | 45,277 | 45,264 | 47,929 |
-| Placed cells | 52,779 | 52,763 | 60,688 |
-| Standard-cell area | 8,891.5 um2 | 8,889.1 um2 | 9,476.9 um2 |
+| Cause | Release 2.0 | Release 1.3 | Release 1.2 | Release 1.1 |
+|---|---|---|---|---|
+| Hold buffers | 1,540 | 1,655 | 1,655 | 4,180 |
+| Clock tree buffers and inverters | 516 | 340 | 340 | 340 |
+| Port buffers | 459 | 596 | 596 | 1,560 |
+| Single inverters on a scan flop's QN | 4,825 | 4,911 | 4,908 | 6,679 |
+| Remaining logic, flops, latches and clock gates among it | 44,596 | 45,277 | 45,264 | 47,929 |
+| Placed cells | 51,936 | 52,779 | 52,763 | 60,688 |
+| Standard-cell area | 8,829.9 um2 | 8,891.5 um2 | 8,889.1 um2 | 9,476.9 um2 |
 
 ## What is open
 
-- The placed-cell count is above the specification's 50,000 at the least class count in every release:
-  52,779 in release 1.3 and 52,763 in release 1.2, within its own target of 54,000, and 60,688 and 60,599 in releases 1.1 and 1.0. Of
-  release 1.2's cells, 4,908 are inverters behind a scan flop's QN. A step that let flops store the complement
-  saved 783 of them, but sign-off's RTL check pairs registers by name and read those flops as differences, so it
-  is not part of the flow (`runs/area.rst`).
-- Release 1.2 reads 287 outputs back from their port nets, so the setup of `cfg_arvalid` and `rx_valid` grows
-  with the load on `cfg_arready` and `rx_ready`. Its timing model states them at the largest load that it allows
-  on those outputs (92.16 fF), up to 16.52 ps stricter than the block at the constraints' 10 fF, and the view
-  check compares them at that load (`runs/views.rst`).
-- 533 outputs of release 1.2 are driven by the inverter behind their register where release 1.1 had a buffer,
-  and their timing model allows 46.08 fF of load, against 92.16 fF for most outputs of release 1.1. The 10 fF
-  of the constraints lies well within it (`doc/integration.rst`, Release 1.2).
-- Release 1.3's `test=workload` fails in both simulators at core cycle 8828 with 999.7 egress beats per 1,000
-  cycles. The drain's round robin leaves `tx_` idle for two cycles while a class with a deep deficit may start a
-  packet, which the interface specification does not allow. The drain is release 1.0's, and release 1.2's RTL
-  fails the same way with release 1.3's testbench. The bench check of `ers_eco2` fails on that run, and its
-  coverage and mutant checks cannot run, so release 1.3 is not signed off. Without that run the other eleven
-  cover 99.3% of lines and 97.8% of branches and catch 27 of 30 mutants and 19 of 20 in control
-  (`runs/eco2_bench.rst`). A drain that takes the next eligible class at once passes every run, but its ECO
-  missed setup by 41.2 ps on old cells of the round robin (`runs/eco2.rst`, design review row D10).
-- With 17 release queue entries in use, an expiry decided as the packet ahead passes the pins and a write-slot
-  wait of that packet can still leave an SOP waiting for room, and its drop credit then comes up to 16 cycles
-  after its transfer in a scratch simulation with the release engine held (row D2). Counting the expiries in
-  flight in the room closes it in a cycle model, but its ECO missed setup by 404.9 ps. No sign-off run reaches
-  the case.
-- The credit engine's drop queue overflows under 64-byte drops one every two cycles while a lossless backlog
-  drains (`test=credits +seed=96`, 4 of 300 seeds, release 1.1's RTL as well; row D13).
-- Release 1.3's `rx_eop` reaches the `rx_ready` register, and its setup slack at SS is 11.8 ps against 308.1 in
-  release 1.2 (`doc/integration.rst`, Release 1.3).
+- Revision B's drain leaves `tx_` idle for one cycle in `test=workload +seed=33` (999.8 egress beats per 1,000
+  cycles): with two classes eligible and neither ready, the fallback moves the turn in step with the bank being
+  written, and each selected head lies in that bank for four cycles. Holding the selection for that one cycle
+  removes it in a scratch copy, but it was not synthesized or timed (design review row R8). 98 of 100 seeds of
+  `test=workload` pass, and seed 31 fails on the testbench's traffic, which leaves every class queue empty for 115
+  cycles behind a 9,216-byte packet.
+- Revision B's hold correlation, the project's check of the flow's hold margin against sign-off, fails by
+  0.07 ps at TT on a pass-through input with 8.3 ps of hold slack; sign-off's hold check passes.
+- Revision B's mutant check passes at 26 of 30 and 19 of 20 in control, one mutant fewer than releases 1.0 to 1.2.
+  Survivors 20 and 26 corrupt the drain's fallback choice, and no run yet checks which class the fallback takes.
+- `test=credits` with seeds 70 and 236 fails on a testbench fault (row D14): the held packet was the first of its
+  VC since the core reset and so in order. 298 of 300 seeds pass on revision B's RTL, among them seeds 96, 109,
+  142 and 273, which overflowed the drop queue on every earlier release. The twelve sign-off runs are those of the
+  locked release 1.3 testbench; seed 96, a directed case of row D2 from the pins and an assertion on the
+  occupancy in the cycle after a kept admission decision (row D7) are not yet among them.
+- Release 1.3 is not signed off. Its `test=workload` fails on the drain's fault of every release before revision
+  B (row D10), so its bench, coverage, mutant, gate-level, power, IR and throughput-goal items fail, and it keeps
+  the release-queue wait (rows D2 and D4) and the drop queue overflow (row D13). Revision B fixes all three.
+- Releases 1.0 and 1.1 place 60,599 and 60,688 cells, above the corrected plan of about 52,800. Of revision B's
+  51,936, 4,825 are inverters behind a scan flop's QN.
+- 524 outputs of revision B, as 533 of release 1.2, are driven by the inverter behind their register, and their
+  timing model allows 46.08 fF of load. The 10 fF of the constraints lies well within it
+  (`doc/integration.rst`, Revision B).
 - A CLASS_INIT_GRANT write during a resync window leaves the credit records and the initial grants of that epoch
   apart until the reset that the register rule asks for (row E5 of the design review).
 - For resets that overlap by less than eight clk_cfg cycles, STATUS[1] can read 0 until a first resync that
   carries 1 (row E7). The epoch at the pins still never repeats.
 - The hold buffer report counts a buffer as needed where its path fails without all the hold buffers on it
-  (row A6). On release 1.2's layout 1,326 of the 1,655 buffers would fail a path without their own delay alone.
-- CI holds the constraints of `ers_eco1` to its synthesized netlist, where the scan outputs are still tied low,
-  so the scan-out bound matches no path there. That item of the early check is listed in `signoff/pending`, and
-  the whole run on the ECO layout matches it.
-- The equivalence jobs prove the synthesized netlists of the three levels equal to their RTL. On the routed
-  netlists they give no verdict within their budget, and sign-off's equiv check proves them.
+  (row A6).
+- CI holds the constraints of `ers_eco1` and `ers_eco2` to their synthesized netlists, where the scan outputs are
+  still tied low, so the scan-out bound matches no path there. Those items of the early check are listed in
+  `signoff/pending`, and the whole runs on the ECO layouts match them.
+- The equivalence jobs prove the synthesized netlists equal to their RTL. On the routed netlists they give no
+  verdict within their budget, and sign-off's equiv check proves them.
 
 `signoff/pending` lists the open checks with their figures. `runs/` holds the table of runs and a record of
 each run that decided something.
@@ -171,31 +165,33 @@ setup` installs the Debian package for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check tests, the sign-off command's function checks of every level, release 1.3's transfer comparison, the flows of `ers` and `ers_area` through global placement, the equivalence proofs, the floorplan checks and the early constraint checks, in two chains side by side |
+| `make ci` | The test command: model and check tests, the sign-off command's function checks of every level with coverage and mutants, release 1.3's transfer comparison, the flows of `ers`, `ers_area` and `ers_revb` through global placement, the equivalence proofs, the floorplan checks and the early constraint checks, in three chains side by side |
 | `make place` | Synthesis, floorplan with scan flops, power grid and global placement with scan chains |
 | `make final` | Clock trees, routing, the routed-database ECO, fill, DEF, GDS, netlist and SPEF of release 1.0 |
 | `make eco1-final` | Release 1.1: the patched copy of the sources, its synthesis, the ECO stage on release 1.0's final database, then fill, DEF, GDS, netlists and SPEF |
 | `make area-final` | Release 1.2: synthesis of the patched sources with clock gates, floorplan on release 1.1's pins, placement, tree, routing, repair on the extracted routes, the hold buffer trim, then fill, DEF, GDS, netlists and SPEF |
+| `make revb-final` | Revision B: the copy of the sources with revision B's patch, synthesis, floorplan on release 1.2's pins, placement, tree, routing, repair on the extracted routes, the hold buffer trim, a second repair where a functional scene misses its margin, then fill, DEF, GDS, netlists and SPEF |
 | `make eco2-final` | Release 1.3: the copy of the sources with release 1.3's patches, its synthesis, the ECO stage on release 1.2's final database, then fill, DEF, GDS, netlists and SPEF |
 | `make eco2-transfers` | Every run of release 1.3's testbench in Verilator and the simulator, with their transfer logs compared clock by clock |
 | `make eco2-paths` | Hold at FF and setup at SS of every path through release 1.3's ECO cells |
-| `make handoff`, `make eco1-handoff`, `make area-handoff`, `make eco2-handoff` | The hand-off folder of each release, checked against its layout (`views/README.rst` and the README of each release's folder) |
-| `make update-views`, `make eco1-update-views`, `make area-update-views`, `make eco2-update-views` | Copies the abstract and timing models into `views/`, `views/eco1/`, `views/area/` or `views/eco2/` |
-| `make signoff` | The four levels from a clean checkout to GDS and the hand-off, `signoff run` of two levels at a time, and the project's own checks on each layout |
-| `make own-checks`, `make eco1-own-checks`, `make area-own-checks`, `make eco2-own-checks` | Clock trees, hold buffers by cause, Vt mix, scan shift simulation, four-state reset simulation |
-| `make area-hold-correlation` | Release 1.2's hold slack at every endpoint near a miss against sign-off's, held to the flow's 1 ps margin |
-| `make placed-cells`, `make area-placed-cells`, `make eco2-placed-cells` | The placed-cell count by cause against the specification's size |
+| `make handoff`, `make eco1-handoff`, `make area-handoff`, `make eco2-handoff`, `make revb-handoff` | The hand-off folder of each release, checked against its layout (`views/README.rst` and the README of each release's folder) |
+| `make update-views`, `make eco1-update-views`, `make area-update-views`, `make eco2-update-views`, `make revb-update-views` | Copies the abstract and timing models into `views/`, `views/eco1/`, `views/area/`, `views/eco2/` or `views/revb/` |
+| `make signoff` | The five levels from a clean checkout to GDS and the hand-off, `signoff run` of two levels at a time, and the project's own checks on each layout |
+| `make own-checks`, `make eco1-own-checks`, `make area-own-checks`, `make eco2-own-checks`, `make revb-own-checks` | Clock trees, hold buffers by cause, Vt mix, scan shift simulation, four-state reset simulation |
+| `make area-hold-correlation`, `make revb-hold-correlation` | The hold slack at every endpoint near a miss against sign-off's, held to the flow's 1 ps margin |
+| `make placed-cells`, `make area-placed-cells`, `make eco2-placed-cells`, `make revb-placed-cells` | The placed-cell count by cause against the plan's corrected size |
 | `make compare-models` | The timing models of two releases compared by interface (`MODELS_OLD`, `MODELS_NEW`) |
 | `make clock-paths` | The stage-by-stage clock path of the latest and earliest register of each clock at SS |
 | `make test-fifo-reset` | The credit FIFO under a core reset at every phase of clk_core, in the RTL and in its gates |
-| `make model` | The Murphi models of the credit protocol and the resequencer pipeline (about four minutes) |
+| `make model` | The Murphi models of the credit protocol, the credit engine's cycles and the resequencer pipeline, and the cycle model of the release-queue room (`make room-model`) |
 
 Build results go to `build/`, which you can link to a folder outside the checkout.
 
 Every level runs the stage scripts of `flow/`. The ers level's settings are in `flow/settings/`, and the
 area-recovered level's folder `flow/settings/area/` holds only the values that differ from them, read after
 them. The two functional ECOs run one stage script, `flow/eco1.tcl`, with their own settings, `eco1.tcl` and
-`flow/settings/area/eco2.tcl` (`doc/plan.rst`, Flow scripts and levels).
+`flow/settings/area/eco2.tcl`. Revision B reads release 1.2's folder and then its own, `flow/settings/revb/`
+(`doc/plan.rst`, Flow scripts and levels).
 
 ## Documents
 
@@ -205,5 +201,5 @@ them. The two functional ECOs run one stage script, `flow/eco1.tcl`, with their 
 - `doc/verification.rst`: the test plan of the testbench.
 - `doc/design_review.rst`: the design review findings with their fixes and covering runs.
 - `doc/integration.rst`: the outline, pins, clocks, budgets, scan, power grid and open items for placing the block.
-- `views/README.rst`, `views/eco1/README.rst`, `views/area/README.rst`, `views/eco2/README.rst`: the hand-off views of each release, how they are built and checked.
+- `views/README.rst`, `views/eco1/README.rst`, `views/area/README.rst`, `views/eco2/README.rst`, `views/revb/README.rst`: the hand-off views of each release, how they are built and checked.
 - `tools/README.rst`: which tool runs each step, with versions.
