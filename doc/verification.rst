@@ -24,6 +24,19 @@ release queue lacks room for its SOP. The testbench patch removes the races betw
 testbench (`Event order`_), adds the transfer log, counts the drop-return bound of an SOP behind a waiting lossless
 packet from the rise of ``rx_ready`` and lets one run hold several tests.
 
+Revision B (level ``ers_revb``, ``signoff/ers_revb.toml`` with ``eco/design3.json``) adds ``eco/rtl3.patch``
+after the four patches of release 1.3 (``make revb-sources``, in ``build/revb/src``) and runs release 1.3's
+testbench unchanged, with its twelve runs as sign-off runs. Those runs judge revision B's fixes of the drain, the
+release-queue room and the drop queue, and all twelve pass on revision B's RTL, ``test=workload`` with 1,000
+beats in and 1,000 out per 1,000 cycles. A sweep outside sign-off of ``test=credits`` seeds 1 to 300 and
+``test=workload`` seeds 1 to 100, with the bench that sign-off built for the RTL of 92b3de3, passed 298 and 98
+of them. ``test=credits`` seeds 70 and 236 fail on the testbench fault of design review row D14.
+``test=workload +seed=33`` fails on a drain fault of revision B (row R8) and ``+seed=31`` on its own traffic,
+which leaves every class queue empty for 115 cycles while a 9,216-byte packet arrives, so the throughput check
+counts cycles in which the block has nothing to send. The testbench patch that the seeds 70 and 236, a directed
+case of row D2 from the pins, ``test=credits +seed=96`` as a sign-off run and an assertion on the occupancy in
+the cycle after a kept admission decision (row D7) need is not part of revision B yet.
+
 Running the testbench
 ---------------------
 
