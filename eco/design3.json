@@ -93,7 +93,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reorder",
-      "+test=admission",
+      "+test=admission,room +seed=1,1",
       "+test=shaping",
       "+test=credits",
       "+test=resets",
@@ -101,7 +101,7 @@
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=credits +seed=2",
-      "+test=credits +seed=18",
+      "+test=credits,credits +seed=18,96",
       "+test=resets +seed=2"
     ]
   },

@@ -151,6 +151,14 @@ what = "unread_input"
 names = ["rx_empty[0]", "rx_empty[1]", "rx_empty[2]", "rx_empty[3]", "rx_empty[4]"]
 reason = "the empty bytes of the last beat follow from rx_len, which arrives with the SOP, so the block does not read rx_empty"
 
+# The admission loop checks, bound into ers_admission in a bench of their own, since the sign-off bench
+# acts at the pins alone; they count for coverage and mutants
+[[extra_bench]]
+top = "ers_tb"
+files = ["build/revb/src/tb/ers_tb_pkg.sv", "build/revb/src/tb/ers_tb.sv", "build/revb/src/tb/ers_admission_checks.sv"]
+plusargs = ["+test=admission", "+test=workload"]
+timescale = "1ns/1ps"
+
 # Hand-off views, written by make revb-handoff from the routed layout
 [[rebuilt]]
 committed = "views/revb/ers.lef"
