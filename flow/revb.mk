@@ -33,6 +33,41 @@ $(REVB_RTL_FILES): $(REVB_SOURCE_DIR)/patched.txt ;
 
 revb-sources: $(REVB_SOURCE_DIR)/patched.txt
 
+# Bench of the sign-off runs, built once by the bench check, unless REVB_BENCH names one already built from the
+# same sources (OUT/bench/obj/bench of a sign-off run's --out folder)
+REVB_BENCH ?=
+REVB_BENCH_DIR = $(REVB_DIR)/bench_build
+REVB_BENCH_BINARY = $(or $(REVB_BENCH),$(REVB_BENCH_DIR)/bench/obj/bench)
+
+.PHONY: revb-bench revb-transfers revb-sweep
+
+revb-bench: revb-sources
+ifeq ($(REVB_BENCH),)
+	-signoff run signoff/ers_revb.toml --only design,bench -j $(THREADS) --out $(REVB_BENCH_DIR)
+endif
+	@test -x $(REVB_BENCH_BINARY) || { echo "revb-bench: no bench at $(REVB_BENCH_BINARY)"; exit 1; }
+
+# Transfers of every run of the bench, in Verilator as sign-off builds it and in the simulator
+# A failing run does not stop the comparison, which fails on it in turn.
+REVB_TRANSFERS_DIR = $(REVB_DIR)/transfers
+
+# Runs that signoff/pending lists as failing: they must still fail, alike in both simulators
+REVB_LISTED_MISSES =
+
+revb-transfers: revb-bench
+	$(PYTHON) scripts/compare_transfers.py runs --design eco/design3.json --config signoff/ers_revb.toml \
+	  --verilator $(REVB_BENCH_BINARY) --simulate "$(SIMULATE)" --cells $(ECO2_CELL_MODELS) \
+	  --work $(REVB_TRANSFERS_DIR)/logs $(foreach run,$(REVB_LISTED_MISSES),--listed-miss $(run))
+
+# Seeds 1 to 300 of test=credits and 1 to 100 of test=workload, outside CI (about ten minutes on eight threads)
+# The summary lists every failing seed with its first error, and the target fails on a failing or unfinished run.
+REVB_SWEEP_DIR = $(REVB_DIR)/sweep
+REVB_SWEEPS = credits:1-300 workload:1-100
+
+revb-sweep: revb-bench
+	$(PYTHON) scripts/seed_sweep.py --bench $(REVB_BENCH_BINARY) $(foreach sweep,$(REVB_SWEEPS),--sweep $(sweep)) \
+	  --jobs $(THREADS) --work $(REVB_SWEEP_DIR)/logs --summary $(REVB_SWEEP_DIR)/summary.txt
+
 # Stages
 # Release 1.2's stage scripts and settings (flow/settings/area), with revision B's own values read
 # after them from flow/settings/revb
