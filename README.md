@@ -17,13 +17,15 @@ rebuild byte for byte on the same flow library, and release 1.3 stays not signed
 ## Releases
 
 A tag does not travel with every copy of the repository, so each release is named here by its commit. The
+records of revision B's closing run follow 306334a, with the make order fix of ca5b692, and the testbench patch
+`eco/tb3.patch` (merged in c57e3dd) comes after release 2.0 and was not part of its closing run. The
 records of release 1.3's closing run follow 1d01339 and keep its build inputs. Commit
 4638cae adds the records of the closing and release runs to 439217c, whose build inputs it keeps, as a854a0b does
 for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose layouts are the same.
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
-| 2.0 | RELEASE20 | `ers_revb` (`signoff/ers_revb.toml`) | Revision B: release 1.3's function with the drain, the release-queue room and the drop queue fixed in the RTL, from synthesis on release 1.2's outline and pins, `make revb-final` | REVB_SIGNOFF (`runs/revb_release.rst`) |
+| 2.0 | 306334a | `ers_revb` (`signoff/ers_revb.toml`) | Revision B: release 1.3's function with the drain, the release-queue room and the drop queue fixed in the RTL, from synthesis on release 1.2's outline and pins, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of 306334a, own checks passing, hold correlation 0.07 ps over its margin (listed); not run under the release bars (`runs/revb_release.rst`) |
 | 1.3 | 1d01339 | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: SIGNOFF OPEN on a clean checkout, every failure from `test=workload`, which fails on the drain's fault (What is open); SIGNOFF FAIL under the release bars (`runs/eco2.rst`) |
 | 1.2 | 0d891e1 | `ers_area` (`signoff/ers_area.toml`) | Release 1.1's function from synthesis with fewer cells, `make area-final` | SIGNOFF PASS under the release bars at all three levels on a clean checkout of 4b9f9c8, and again at all three on a clean checkout of efb737e, `ers_eco1` in a run of its own (`runs/area.rst`) |
 | 1.1 | 4638cae | `ers_eco1` (`signoff/ers_eco1.toml`) | Functional ECO on release 1.0's final database, `make eco1-final` | SIGNOFF PASS on a clean checkout of 439217c, under the release bars on a clean checkout of 1149196 (`runs/eco1.rst`), and again in the release run of 1.2 |
@@ -67,18 +69,17 @@ changes are patches in `eco/` that make applies to a copy, on release 1.0's rout
 
 ## Targets and results
 
-The figures below come from the closing run of release 1.3, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` on
-a clean checkout of commit 66e0b9a placed beside the locked copy (record `runs/eco2.rst`), unless a row names
-another run. It rebuilt all four levels, with the DEFs of releases 1.0, 1.1 and 1.2 byte for byte, and gave
-**SIGNOFF PASS** at `ers` (29 passed), `ers_eco1` (30 passed) and `ers_area` (30 passed), with figures equal to
-their record, and **SIGNOFF FAIL** at `ers_eco2` (23 passed). Every failed or open item of `ers_eco2` comes from
-`test=workload`, which fails on the drain's fault: the bench, coverage, mutant and gate-level checks, and the
-power, IR and throughput-goal checks that read that run. The project's own checks passed on all four layouts.
-Commit 1d01339 lists the power, IR and goal items in `signoff/pending`, and on it `signoff run
-signoff/ers_eco2.toml` in the same build gave **SIGNOFF OPEN** (24 passed, every failure listed) and, under
-`--release`, SIGNOFF FAIL on the same seven open checks. The release 1.2 column is also that of release 1.2's release run on commit 4b9f9c8
-(`runs/area.rst`), and the columns of releases 1.1 and 1.0 give the figures of release 1.1's closing run
-(`runs/eco1.rst`), which this run reproduced.
+The Release 2.0 column comes from the closing run of revision B, `make THREADS=8 signoff` on a clean checkout of
+commit 306334a placed beside the locked copy (record `runs/revb_release.rst`). It rebuilt all five levels, with
+the DEFs of releases 1.0 to 1.3 byte for byte and revision B's
+29bacf5d33ad972fd07e965d1cc6d6ef0260cc6a50ef3b6bc9f4f08ffa5ef692, and gave **SIGNOFF PASS** at `ers_revb` (31
+passed, figures equal to their record) and **SIGNOFF OPEN** at `ers_eco2` (24 passed, every failure listed). In
+that run the sign-off of `ers_area` stopped on release 1.1's DEF, which the parallel make had not yet built, and
+those of `ers` and `ers_eco1` were stopped by the out-of-memory killer; the record gives their runs again in the
+same checkout. The own checks passed on every layout, and revision B's hold correlation is 0.07 ps over its
+margin at TT (What is open). The run was not made under `--release`. The columns of releases 1.3 to 1.0 give the
+figures of release 1.3's closing run on commit 66e0b9a (`runs/eco2.rst`), which the earlier releases' records
+reproduce.
 
 | Target | Specification | Release 2.0 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 | Status |
 |---|---|---|---|---|---|---|---|
@@ -128,11 +129,13 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
   0.07 ps at TT on a pass-through input with 8.3 ps of hold slack; sign-off's hold check passes.
 - Revision B's mutant check passes at 26 of 30 and 19 of 20 in control, one mutant fewer than releases 1.0 to 1.2.
   Survivors 20 and 26 corrupt the drain's fallback choice, and no run yet checks which class the fallback takes.
-- `test=credits` with seeds 70 and 236 fails on a testbench fault (row D14): the held packet was the first of its
-  VC since the core reset and so in order. 298 of 300 seeds pass on revision B's RTL, among them seeds 96, 109,
-  142 and 273, which overflowed the drop queue on every earlier release. The twelve sign-off runs are those of the
-  locked release 1.3 testbench; seed 96, a directed case of row D2 from the pins and an assertion on the
-  occupancy in the cycle after a kept admission decision (row D7) are not yet among them.
+- Release 2.0's sign-off runs are the twelve of the locked release 1.3 testbench, and with it `test=credits`
+  seeds 70 and 236 fail on a testbench fault (row D14); 298 of 300 seeds pass on revision B's RTL, among them
+  seeds 96, 109, 142 and 273, which overflowed the drop queue on every earlier release. The testbench patch
+  `eco/tb3.patch`, merged after the closing run, fixes row D14, adds a directed case of row D2 from the pins and
+  seed 96 to two of the twelve runs, and binds the admission loop checks of row D7; the bench check of `ers_revb`
+  passes 18 of 18 items with it, and its coverage, mutant and sweep runs were not made on it here
+  (`doc/verification.rst`).
 - Release 1.3 is not signed off. Its `test=workload` fails on the drain's fault of every release before revision
   B (row D10), so its bench, coverage, mutant, gate-level, power, IR and throughput-goal items fail, and it keeps
   the release-queue wait (rows D2 and D4) and the drop queue overflow (row D13). Revision B fixes all three.
