@@ -87,22 +87,22 @@ reproduce.
 | Setup, shift, SS / TT / FF | 10 ns on scan_clk | +4,351.2, +4,698.6, +4,761.3 ps | +4,308.6, +4,608.8, +4,721.1 ps | +4,306.0, +4,608.9, +4,721.2 ps | +4,530.4, +4,799.3, +4,838.8 ps | +4,530.1, +4,801.8, +4,840.9 ps | met |
 | Hold, func, SS / TT / FF | no negative slack, 8 ps uncertainty | +18.4, +8.3, +1.4 ps | +12.9, +10.0, +2.3 ps | +12.9, +10.0, +2.3 ps | +24.1, +12.5, +3.4 ps | +24.3, +13.4, +4.0 ps | met |
 | Hold, shift, SS / TT / FF | no negative slack | +13.4, +8.2, +3.3 ps | +12.9, +3.5, +2.6 ps | +10.8, +3.6, +1.7 ps | +19.6, +13.4, +4.4 ps | +18.9, +12.0, +4.4 ps | met |
-| Throughput | one beat in and one out every core cycle | 1,000 in and 1,000 out per 1,000 cycles (`test=workload`) | 1,000 in and 999.7 out per 1,000 cycles (`test=workload` fails, row D10) | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met to 1.2, 1.3 not met, listed |
+| Throughput | one beat in and one out every core cycle | 1,000 in and 1,000 out per 1,000 cycles (`test=workload`) | 1,000 in and 999.7 out per 1,000 cycles (`test=workload` fails, row D10) | 1,000 and 1,000 beats per 1,000 cycles (`test=workload`) | 1,000 and 1,000 | 1,000 in Verilator, 994.8 out in the simulator | met in 1.0 to 1.2 and 2.0, 1.3 not met, listed |
 | Credit loop end to end | 8 clk_core plus 6 clk_fab cycles, 13.11 ns | 11.51 ns at most | 11.51 ns at most | 11.85 ns at most (`bench_max_credit_grant_ns`) | 11.85 ns | 11.71 ns | met |
 | Clock skew per domain | 80 ps (plan 50) | 55.1, 22.1, 10.0, 55.1 ps | 63.9, 19.7, 27.1, 66.6 ps | clk_core 63.8, clk_cfg 19.7, clk_fab 27.1, scan_clk 66.6 ps at SS | 63.8, 23.0, 22.4, 63.8 ps | 63.9, 21.9, 22.9, 63.9 ps | met |
 | Insertion delay per domain | 350 ps (plan 280) | 282.3, 270.8, 238.3, 299.6 ps | 300.9, 303.5, 265.6, 323.9 ps | clk_core 300.8, clk_cfg 303.5, clk_fab 265.6, scan_clk 324.0 ps at SS | 309.3, 302.5, 273.2, 330.1 ps | 308.8, 300.8, 272.5, 329.6 ps | met |
 | core and cfg sinks | within 80 ps of each other | 42.0 ps | 56.3 ps | 56.5 ps at SS | 60.2 ps | 60.2 ps | met |
 | Hold buffers | 10% of standard-cell area | 111.9 um2, 1.27%, 1,540 buffers, 51 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 88 needed in no scene | 119.2 um2, 1.34%, 1,655 buffers, 85 needed in no scene | 265.7 um2, 2.80%, 4,180 buffers, 2,410 needed in no scene | 265.7 um2, 2.81% | met |
 | SLVT share | 25% of cells | 5.4% | 5.9% | 5.9% | 7.9% | 7.9% | met |
-| Static IR drop | 3% per rail | 2.06% | not measured, its activity run fails | 2.05% | 2.10% | 2.10% | met to 1.2, 1.3 not measured |
+| Static IR drop | 3% per rail | 2.06% | not measured, its activity run fails | 2.05% | 2.10% | 2.10% | met in 1.0 to 1.2 and 2.0, 1.3 not measured |
 | Outline | 1.5:1, long side east-west, 52%, M1 to M7 | release 1.2's die, 54.2% | release 1.2's die, 54.4% | die 255.312 x 170.640 um (43,566.4 um2), 54.3% after routing | die 256.176 x 170.640 um (43,713.9 um2), 55.6% | same die, 55.5% | met |
 | Scan | twelve chains within 10% | 12 chains of 1,107 or 1,108, shift simulation passes | 12 chains of 1,105 to 1,107, shift simulation passes | 12 chains of 1,105 or 1,106 flops, shift simulation passes | 12 chains of 1,104 to 1,109 | 12 chains of 1,105 or 1,106 | met |
 | Macros | eight, 13,630 to 13,650 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | 13,639.9 um2 | met |
 | Placed cells | about 52,800 (50,200 to 55,400), corrected from about 50,000 at the least class count | 51,936 (revision B's target at most 54,000) | 52,779 | 52,763 (release 1.2's target at most 54,000) | 60,688 | 60,599 | 1.2 to 2.0 met, 1.0 and 1.1 above |
 | Pins | release 1.1's ports, edges and order (1.2), release 1.2's layout but the ECO (1.3) | frozen against release 1.2 (ports, pin shapes, pin order, die and core), 4 of 4 items | frozen against release 1.2, 7 of 7 items | frozen ports and pin order, 2 of 2 items | 7 of 7 frozen items against release 1.0 | - | met |
 | DRC, LVS, routing | no error beyond a stock block's | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 router markers | 0, pass, 0 | 0, pass, 0 | met |
-| Testbench, coverage, gate level | every run passes | 12 of 12 runs, 18 of 18 items, 99.4% of lines, 97.9% of branches, gate level 24 of 24 | 11 of 12 runs; coverage not run, 99.3% and 97.8% without `test=workload`; gate level 22 of 24 | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met to 1.2, 1.3 not met, listed |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | not run; 27 of 30, 19 of 20 without `test=workload` | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met to 1.2, 1.3 not run, listed |
+| Testbench, coverage, gate level | every run passes | 12 of 12 runs, 18 of 18 items, 99.4% of lines, 97.9% of branches, gate level 24 of 24 | 11 of 12 runs; coverage not run, 99.3% and 97.8% without `test=workload`; gate level 22 of 24 | every run, 18 of 18 items of the bench check, 99.3% of lines, 97.8% of branches, gate level passes | 12 of 12 runs, 99.3%, 97.8% | 12 of 12, 99.3%, 98.0% | met in 1.0 to 1.2 and 2.0, 1.3 not met, listed |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | not run; 27 of 30, 19 of 20 without `test=workload` | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | met in 1.0 to 1.2 and 2.0 (2.0 one mutant fewer), 1.3 not run, listed |
 | Power (workload, TT) | reported | 95.7 mW, 69.1 mW of it in the macros | not measured, its activity run fails | 95.1 mW, 69.1 mW of it in the macros | 100.1 mW | 100.4 mW | - |
 
 The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-placed-cells`, `make area-placed-cells`, `make placed-cells`), against the corrected plan of about 52,800 (`doc/plan.rst`, Size):
