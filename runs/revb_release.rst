@@ -36,15 +36,14 @@ Verdicts
    * - ``ers_area``
      - SIGNOFF FAIL, 30 passed, frozen failed: the check stopped on the missing ``build/eco1/final/ers.def``,
        because with five levels two at a time make reached this sign-off before release 1.1's layout. Commit
-       ca5b692 makes ``area-signoff`` build that DEF first. ``make THREADS=8 area-signoff`` in the same checkout,
-       once the DEF stood, is given below.
+       ca5b692 makes ``area-signoff`` build that DEF first. Its rerun in the same checkout is given below.
      - PASS; hold correlation PASS
    * - ``ers``
      - Stopped by the kernel's out-of-memory killer, with three sign-off runs and the bench compilations of other
-       work on the 48 GB machine at once; run again below
+       work on the 48 GB machine at once; see below
      - PASS
    * - ``ers_eco1``
-     - Stopped by the out-of-memory killer in the same way; run again below
+     - Stopped by the out-of-memory killer in the same way; see below
      - PASS
    * - ``ers_eco2``
      - SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants, gatesim, power, ir and goals, each listed in
@@ -61,6 +60,14 @@ output read back in any corner. The hold correlation read::
 
 Runs made again in the same checkout
 ------------------------------------
+
+``make THREADS=8 area-signoff`` in the same checkout, once release 1.1's DEF stood, ran its hand-off, its own
+checks (PASS) and 18 sign-off checks that all passed, and then the out-of-memory killer stopped its sign-off run
+as well, with ``make THREADS=8 ers-signoff`` and ``make THREADS=8 eco1-signoff`` started beside it. Those two
+were still running when this record was written, so ``ers``, ``ers_eco1`` and ``ers_area`` have no verdict
+from this checkout. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
+at all three (``runs/eco2.rst``). Two sign-off runs at a time, with nothing else on the machine, is what
+``make signoff`` assumes; a rerun of the three levels two at a time is the next step.
 
 Not run
 -------
