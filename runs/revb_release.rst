@@ -40,7 +40,7 @@ Verdicts
      - PASS; hold correlation PASS
    * - ``ers``
      - Stopped by the kernel's out-of-memory killer, with three sign-off runs and the bench compilations of other
-       work on the 48 GB machine at once; see below
+       work on the 48 GB machine at once; SIGNOFF PASS, 30 passed, when run again (below)
      - PASS
    * - ``ers_eco1``
      - Stopped by the out-of-memory killer in the same way; see below
@@ -63,9 +63,12 @@ Runs made again in the same checkout
 
 ``make THREADS=8 area-signoff`` in the same checkout, once release 1.1's DEF stood, ran its hand-off, its own
 checks (PASS) and 18 sign-off checks that all passed, and then the out-of-memory killer stopped its sign-off run
-as well, with ``make THREADS=8 ers-signoff`` and ``make THREADS=8 eco1-signoff`` started beside it. Those two
-were still running when this record was written, so ``ers``, ``ers_eco1`` and ``ers_area`` have no verdict
-from this checkout. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
+as well, with ``make THREADS=8 ers-signoff`` and ``make THREADS=8 eco1-signoff`` started beside it. ``make THREADS=8 ers-signoff`` then gave::
+
+   SIGNOFF PASS ers: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: PASS
+
+``ers_eco1`` and ``ers_area`` have no verdict from this checkout yet. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
 at all three (``runs/eco2.rst``). Two sign-off runs at a time, with nothing else on the machine, is what
 ``make signoff`` assumes; a rerun of the three levels two at a time is the next step.
 
