@@ -43,7 +43,7 @@ Verdicts
        work on the 48 GB machine at once; SIGNOFF PASS, 30 passed, when run again (below)
      - PASS
    * - ``ers_eco1``
-     - Stopped by the out-of-memory killer in the same way; see below
+     - Stopped by the out-of-memory killer in the same way; SIGNOFF PASS, 31 passed, when run again (below)
      - PASS
    * - ``ers_eco2``
      - SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants, gatesim, power, ir and goals, each listed in
@@ -68,7 +68,12 @@ as well, with ``make THREADS=8 ers-signoff`` and ``make THREADS=8 eco1-signoff``
    SIGNOFF PASS ers: 30 passed; not applicable: frozen, antenna, levels, faults
    own-checks: PASS
 
-``ers_eco1`` and ``ers_area`` have no verdict from this checkout yet. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
+``make THREADS=8 eco1-signoff`` gave::
+
+   SIGNOFF PASS ers_eco1: 31 passed; not applicable: antenna, levels, faults
+   own-checks: PASS
+
+``ers_area`` has no verdict from this checkout yet; ``make THREADS=8 area-signoff`` runs again alone. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
 at all three (``runs/eco2.rst``). Two sign-off runs at a time, with nothing else on the machine, is what
 ``make signoff`` assumes; a rerun of the three levels two at a time is the next step.
 
