@@ -36,7 +36,7 @@ Verdicts
    * - ``ers_area``
      - SIGNOFF FAIL, 30 passed, frozen failed: the check stopped on the missing ``build/eco1/final/ers.def``,
        because with five levels two at a time make reached this sign-off before release 1.1's layout. Commit
-       ca5b692 makes ``area-signoff`` build that DEF first. Its rerun in the same checkout is given below.
+       ca5b692 makes ``area-signoff`` build that DEF first. SIGNOFF PASS, 31 passed, when run again (below).
      - PASS; hold correlation PASS
    * - ``ers``
      - Stopped by the kernel's out-of-memory killer, with three sign-off runs and the bench compilations of other
@@ -73,7 +73,15 @@ as well, with ``make THREADS=8 ers-signoff`` and ``make THREADS=8 eco1-signoff``
    SIGNOFF PASS ers_eco1: 31 passed; not applicable: antenna, levels, faults
    own-checks: PASS
 
-``ers_area`` has no verdict from this checkout yet; ``make THREADS=8 area-signoff`` runs again alone. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
+``make THREADS=8 area-signoff``, run again alone, gave::
+
+   SIGNOFF PASS ers_area: 31 passed; not applicable: antenna, levels, faults
+   own-checks: PASS
+   hold correlation: PASS, sign-off reads hold at most 1 ps worse than the flow in every scene
+
+So every level has a verdict from this checkout: SIGNOFF PASS at ``ers``, ``ers_eco1``, ``ers_area`` and
+``ers_revb``, and SIGNOFF OPEN at ``ers_eco2``, the first three from sign-off runs made again after
+``make signoff`` had built every level. Their layouts are byte for byte those of release 1.3's closing run, which gave SIGNOFF PASS
 at all three (``runs/eco2.rst``). Two sign-off runs at a time, with nothing else on the machine, is what
 ``make signoff`` assumes; a rerun of the three levels two at a time is the next step.
 
