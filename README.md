@@ -76,9 +76,8 @@ the DEFs of releases 1.0 to 1.3 byte for byte and revision B's
 passed, figures equal to their record) and **SIGNOFF OPEN** at `ers_eco2` (24 passed, every failure listed). In
 that run the sign-off of `ers_area` stopped on release 1.1's DEF, which the parallel make had not yet built, and
 those of `ers` and `ers_eco1` were stopped by the out-of-memory killer, as was a rerun of `ers_area` beside
-reruns of the other two. The reruns of `ers` and `ers_eco1` gave **SIGNOFF PASS** (30 and 31 passed), and `ers_area`
-has no verdict from this checkout. Their DEFs are byte for byte
-those of release 1.3's closing run, which signed all three off. The own checks passed on every layout, and revision B's hold correlation is 0.07 ps over its
+reruns of the other two. Run again in the same checkout, `ers`, `ers_eco1` and `ers_area` gave **SIGNOFF
+PASS** (30, 31 and 31 passed). The own checks passed on every layout, and revision B's hold correlation is 0.07 ps over its
 margin at TT (What is open). The run was not made under `--release`. The columns of releases 1.3 to 1.0 give the
 figures of release 1.3's closing run on commit 66e0b9a (`runs/eco2.rst`), which the earlier releases' records
 reproduce.
@@ -127,9 +126,9 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
   removes it in a scratch copy, but it was not synthesized or timed (design review row R8). 98 of 100 seeds of
   `test=workload` pass, and seed 31 fails on the testbench's traffic, which leaves every class queue empty for 115
   cycles behind a 9,216-byte packet.
-- `ers_area` has no verdict from revision B's closing run, whose sign-off runs of it the make order and then
-  the out-of-memory killer stopped (`runs/revb_release.rst`); `ers` and `ers_eco1` passed when run again. Their layouts are byte for byte release
-  1.3's, on which they passed. The release run under `--release` was not made.
+- In revision B's closing run the sign-off runs of `ers`, `ers_eco1` and `ers_area` had to be made again in the
+  same checkout, after a make order fault and the out-of-memory killer stopped them (`runs/revb_release.rst`).
+  The release run under `--release` was not made.
 - Revision B's hold correlation, the project's check of the flow's hold margin against sign-off, fails by
   0.07 ps at TT on a pass-through input with 8.3 ps of hold slack; sign-off's hold check passes.
 - Revision B's mutant check passes at 26 of 30 and 19 of 20 in control, one mutant fewer than releases 1.0 to 1.2.
