@@ -22,7 +22,8 @@ Release 1.3 (level ``ers_eco2``, ``signoff/ers_eco2.toml`` with ``eco/design2.js
 hunk that needs fuzz fails. The RTL patch makes ``rx_ready`` refuse a beat that would start a packet while the
 release queue lacks room for its SOP. The testbench patch removes the races between the processes of the
 testbench (`Event order`_), adds the transfer log, counts the drop-return bound of an SOP behind a waiting lossless
-packet from the rise of ``rx_ready`` and lets one run hold several tests.
+packet from the rise of ``rx_ready`` and lets one run hold several tests. Revision B adds ``eco/tb3.patch`` with
+two new cases and a seed for each test of a run (`Revision B`_).
 
 Running the testbench
 ---------------------
@@ -679,3 +680,132 @@ What is not checked
   selection of ``scan_clk`` with ``scan_mode`` at 1 is checked.
 * Configuration changes of the lossless bit, RESERVE or CLASS_INIT_GRANT without a following reset, apart
   from the deliberate reserve change of the admission program.
+
+Revision B
+----------
+
+Revision B (level ``ers_revb``, ``signoff/ers_revb.toml`` with ``eco/design3.json``) keeps release 1.3's
+testbench and adds ``eco/tb3.patch``, which ``make revb-sources`` applies after ``eco/rtl3.patch``. The patch
+removes and loosens no check. Run on release 1.3's RTL, each of the twelve release 1.3 runs gives the same
+transfer log as under the release 1.3 testbench, the two extended runs below up to the end of their first test.
+To run revision B's testbench on release 1.3's RTL, you give ``make revb-sources REVB_RTL_PATCH=``, which builds
+that copy in the same folder, and run the bench check as usual. A plain ``make revb-sources`` builds revision B
+again.
+
+Tests with a seed of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs, so the two new cases extend two of the twelve. With ``+seed=A,B`` and the tests
+``+test=X,Y``, test X runs as before and test Y starts exactly as the run ``+test=Y +seed=B`` would. The testbench
+asserts all three resets, waits for the next multiple of 10,000 clk_core cycles, where the phases of clk_core,
+clk_cfg and clk_fab of time zero recur, and there seeds its generators, restores the settings that a test may
+leave changed and restarts the watchdog. Only the packet numbers in the beat data differ from the run alone. This
+needs the clk_core period of 0.8889 ns, and a list with one seed keeps release 1.3's meaning. The second test of
+``+test=credits,credits +seed=18,96`` gives the transfer log of ``+test=credits +seed=96`` with every cycle moved
+by 30,000 clk_core cycles, and on release 1.3's RTL it stops on ``drop queue overflow`` 7,333 ns after its start, as
+the run alone does.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Case
+     - What it drives and checks
+     - Review rows
+   * - ``test=room``
+     - Two gaps expire while a 64-byte lossless packet waits for a unit, with a late duplicate's SOP behind it in
+       the input buffer and 17 release queue entries in use. With tx paused, five VCs hold eight packets each
+       behind a missing number, two VCs of class 1 hold one each, and in-order packets fill the buffer. Then the
+       fillers of the five VCs, each an entry that frees eight, and 14 lossless packets in order fill the buffer
+       and the queue. The ticks start at GAP_TIMEOUT 1 at 0 to 14 cycles after the lossless SOP in eight trials,
+       and tx runs 6 cycles later. Every packet must leave in order, the duplicate must return its credit within
+       the drop-return bound, SKIPPED(1) must grow by two in each trial, and the credits must be at rest at the
+       end.
+     - D2, D4, R4, R5
+   * - ``test=credits +seed=96``
+     - The draw of ``test=credits`` whose 64-byte drops, one every second cycle while the lossless backlog
+       drains, overflowed the credit engine's drop queue up to release 1.3.
+     - D13, R3
+   * - Discarded classes in ``test=credits``
+     - A VC that a discarded class aliases and that has carried no packet since the core reset first gets a
+       packet in order, since its first packet sets E and would leave at once. The gap opened behind it must stay
+       open. Seeds 70 and 236 meet such a VC.
+     - D14
+
+The case of row D2 as its review gives it cannot be reached at the pins of release 1.3, because a unit waits for
+its write slot only in a cycle that follows a push into the write buffer. The two-beat packet P is taken in the
+cycle after the decision, and the expiry's read and write cycles take no beat, so P's only unit is complete two
+cycles later and no unit is pushed in the cycle before P's push. ``test=room`` therefore drives the neighbouring
+case of row D4, where the lossless wait keeps the SOP behind it from being taken while the two expiries add
+their entries. On release 1.3's RTL it fails in its second trial on the RTL assertion ``SOP waits for release
+queue room``. With that assertion let through, the duplicate waits 31 cycles at the head of the input buffer and
+the testbench fails on its drop return.
+
+Shares and the admission loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The share check of ``test=shaping`` prints by how much each class's bytes lie from the share of its quantum. Its
+tolerance is one quantum plus two packets of 128 bytes: the 8,000-cycle window can cut one round of the class short,
+and a packet at each of its ends. This is tighter than the bound of one quantum plus one 9,216-byte packet of the
+interface specification (Drain), which holds for any packet length.
+
+Sign-off's bench must act at the pins alone, so the checks of the admission loop (review row D7) sit in
+``tb/ers_admission_checks.sv``, which a bind places into ``ers_admission``. A bench of its own,
+``[[extra_bench]]`` of ``signoff/ers_revb.toml`` with ``test=admission`` and ``test=workload``, runs them for coverage
+and mutants. In the cycle after a kept decision the free count must equal the one before, plus the unit freed
+then, less the packet's units, and the class occupancy must equal the one before plus the packet's units less the
+unit freed then. No SOP may be taken in the cycle of a decision, so the next SOP is judged on the updated counts.
+A scratch copy of the RTL whose occupancy update comes a cycle after the decision fails these checks in every
+one of the twelve runs, where the twelve runs alone catch it only in ``test=admission``.
+
+Seed sweep and transfer logs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make revb-sweep`` runs seeds 1 to 300 of ``test=credits`` and 1 to 100 of ``test=workload``, eight at a time, on
+the bench that the bench check builds (``REVB_BENCH`` names one already built). It is not part of CI. Its summary,
+``build/revb/sweep/summary.txt``, lists every failing seed with its first error, and the target fails when a seed
+fails or a run does not finish within 300 s. ``make revb-transfers`` runs every run of ``eco/design3.json`` in both
+simulators and compares their transfer logs, as ``make eco2-transfers`` does for release 1.3.
+
+Two seeds of ``test=workload`` fail on revision B. Seed 31 leaves ``tx_`` idle for 115 cycles, 980.8 beats per 1,000
+cycles, on both RTLs, while a 9,216-byte packet arrives and nothing else is released. The interface
+specification allows this, since a packet leaves only after its EOP, so the throughput check of ``test=workload``
+is stricter than the specification for such a draw. Seed 33 leaves ``tx_`` idle in one cycle (999.8), with
+classes 0 and 3 able to start a packet, where release 1.3's RTL passes. These stay listed in the run record
+*Revision B testbench*.
+
+Coverage and mutants of revision B come from
+``signoff run signoff/ers_revb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/revb/function``
+after ``make revb-sources``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Bar
+     - ``ers_revb``
+   * - Lines
+     - 90 %
+     - 99.4 % (1,447 of 1,456)
+   * - Branches
+     - 90 %
+     - 97.9 % (663 of 677)
+   * - Mutants, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Mutants, control logic
+     - 14 of 20
+     - 19 of 20
+
+Three survivors are those of the earlier releases under new numbers: the core reset synchronizer's select (9),
+the gap age kept when a new gap starts (28) and the zero sweep of the credit memory ended after the first word
+(92, in control). Mutants 20 and 26 change the class that the drain's fallback takes. A scratch case with six
+backlogged classes of 256-byte packets and quanta of 8 bytes, where most choices fall back, moved class 1 by 890
+bytes of 19,168 under mutant 20, within the bound of Drain of 9,224 bytes, and mutant 26 by less. Revision B's own
+drain gave one class 902 bytes over an equal share in that case. The bound of Drain holds the shares only as
+loosely, so no share check can tell these mutants apart, and the order of classes that the turn rule gives is not
+checked.

@@ -78,3 +78,8 @@ revb_layout_run5,"make THREADS=8 revb-final on the merge d257b1f (drain's spare 
 revb_signoff_f293baa,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on the layout of f293baa (ECO stage after the trim): SIGNOFF PASS ers_revb (30 passed), view check 84 of 84, hold correlation PASS, own checks FAIL on hold buffers needed in no scene (670 of 2312, listed)",25.9,0.0,0.8,0,0,22674,52709,2312,516,460,4825,44596,43566.4,95.8,25.9/161.6/215.3,18.7/8.8/0.8,18.7/13.7/5.2,"pass-through bus 929, scan 709, other ports 507, macro pins 132, core-to-cfg 9, other 26"
 revb_signoff_b859163,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on the layout of b859163 (second ECO pass on functional misses only, 2 ps): SIGNOFF PASS ers_revb (30 passed), own checks PASS (51 of 1540 hold buffers needed in no scene), hold correlation FAIL at TT by 0.07 ps (listed)",25.0,0.0,1.4,0,0,22625,51936,1540,516,459,4825,44596,43566.4,95.7,25.0/162.4/215.2,18.4/8.3/1.4,13.4/8.2/3.3,
 revb_sweep_92b3de3,"bench binary of signoff run --only lock,design,bench,coverage,mutants on 92b3de3 (locked release 1.3 testbench), test=credits seeds 1 to 300 and test=workload seeds 1 to 100: credits 298 of 300 (70 and 236 on the bench fault of row D14), workload 98 of 100 (seed 31 980.8 and seed 33 999.8 beats out per 1,000 cycles)",,,,,,,,,,,,,,,,,,
+revb_bench_133293f,"signoff run signoff/ers_revb.toml --only lock,design,bench -j 8 on 133293f (eco/tb3.patch, revision B's RTL of 05ba6db): bench PASS 18 of 18, the twelve runs with +test=admission,room +seed=1,1 and +test=credits,credits +seed=18,96",,,,,,,,,,,,,,,,,,
+revb_bench_133293f_rtl13,"the same with make revb-sources REVB_RTL_PATCH= (release 1.3's RTL): bench FAIL 15 of 18, test=workload 999.7 beats out, room trial 1 on SOP waits for release queue room, credits seed 96 on drop queue overflow",,,,,,,,,,,,,,,,,,
+revb_function_133293f,"signoff run signoff/ers_revb.toml --only lock,design,bench,coverage,mutants -j 8 on 133293f: PASS, lines 99.382%, branches 97.932%, mutants 26 of 30 (survivors 9, 20, 26, 28) and 19 of 20 (survivor 92)",,,,,,,,,,,,,,,,,,
+revb_transfers_133293f,"make revb-transfers on 133293f: PASS, twelve runs alike in both simulators with BENCH PASS in both",,,,,,,,,,,,,,,,,,
+revb_sweep_133293f,"make revb-sweep on 133293f (eco/tb3.patch): credits 300 of 300, workload 98 of 100 (seed 31 980.8 and seed 33 999.8 beats out per 1,000 cycles), target FAIL",,,,,,,,,,,,,,,,,,
