@@ -35,10 +35,9 @@ of them. ``test=credits`` seeds 70 and 236 fail on the testbench fault of design
 ``test=workload +seed=33`` fails on a drain fault of revision B (row R8) and ``+seed=31`` on its own traffic,
 which leaves every class queue empty for 115 cycles while a 9,216-byte packet arrives, so the throughput check
 counts cycles in which the block has nothing to send. The testbench patch ``eco/tb3.patch``, applied after
-``eco/rtl3.patch``, came after release 2.0's closing run: it fixes the fault of row D14, adds the directed room
-case and seed 96 to two of the twelve runs, and binds the admission loop checks of row D7. With it the bench
-check of ``ers_revb`` passes 18 of 18 items (``signoff run signoff/ers_revb.toml --only lock,design,bench`` on
-c57e3dd). Its coverage and mutant checks and ``make revb-sweep`` were not run on it here.
+``eco/rtl3.patch``, came after release 2.0's closing run, and the section Revision B below describes it. With
+it the bench check of ``ers_revb`` passes 18 of 18 items (``signoff run signoff/ers_revb.toml --only
+lock,design,bench`` on c57e3dd).
 
 Running the testbench
 ---------------------

@@ -136,10 +136,13 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
 - Release 2.0's sign-off runs are the twelve of the locked release 1.3 testbench, and with it `test=credits`
   seeds 70 and 236 fail on a testbench fault (row D14); 298 of 300 seeds pass on revision B's RTL, among them
   seeds 96, 109, 142 and 273, which overflowed the drop queue on every earlier release. The testbench patch
-  `eco/tb3.patch`, merged after the closing run, fixes row D14, adds a directed case of row D2 from the pins and
-  seed 96 to two of the twelve runs, and binds the admission loop checks of row D7; the bench check of `ers_revb`
-  passes 18 of 18 items with it, and its coverage, mutant and sweep runs were not made on it here
-  (`doc/verification.rst`).
+  `eco/tb3.patch`, merged after the closing run, fixes row D14, adds a directed room case from the pins and seed
+  96 to two of the twelve runs, and binds the admission loop checks of row D7 as a bench of its own; both new
+  runs fail on release 1.3's RTL and pass on revision B's. The room case reaches row D4 (two expiries decided at
+  17 entries while a lossless packet waits), not row D2, whose write-slot wait was found not to occur right
+  after an expiry on this RTL, so review row R4 rests on the cycle model alone. With the patch the bench check
+  passes 18 of 18, all 300 seeds of `test=credits` pass, coverage is 99.4% and 97.9% and mutants stay at 26 of
+  30 (`runs/revb_bench.rst`).
 - Release 1.3 is not signed off. Its `test=workload` fails on the drain's fault of every release before revision
   B (row D10), so its bench, coverage, mutant, gate-level, power, IR and throughput-goal items fail, and it keeps
   the release-queue wait (rows D2 and D4) and the drop queue overflow (row D13). Revision B fixes all three.
