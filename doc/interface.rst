@@ -532,8 +532,8 @@ nor on the VC of an SOP that waits in the input buffer or is transferred at the 
 decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap. No expiry is decided
 while an SOP waits in the input buffer, so at most one expiry comes between an SOP's start and its take (see
 `Timing bounds`_). The one exception is an SOP behind a lossless packet that waits for room: it can wait in the
-input buffer for a long time, the expiries of other VCs go on meanwhile, since only they may make that room, and
-the expiry of its own VC waits for as long.
+input buffer for a long time, the expiries of other VCs go on meanwhile, and the expiry of its own VC waits for
+as long.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -586,10 +586,10 @@ A packet of a lossy class c is admitted when both of these hold, and is otherwis
 * n <= shared_free
 
 A dropped packet's beats are accepted at full rate and discarded, its number is marked in its VC's window,
-and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. When n exceeds
-the free units, the input buffer takes the two beats offered after the SOP, ``rx_ready`` then stays 0 until n
-units are free, and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission,
-so it reserves nothing and the next packet's decision does not see it.
+and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. Beyond the
+`System limits`_ its n units can exceed the free units. The input buffer then takes the two beats offered after
+the SOP, ``rx_ready`` stays 0 until n units are free, and no beat is lost. A late duplicate is recognised at its
+SOP and takes no part in admission, so it reserves nothing and the next packet's decision does not see it.
 
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
 SOP sees both. A unit read out and a packet admitted in the same cycle both change the occupancy.
@@ -1237,7 +1237,8 @@ The credit rules hold only when the configuration and the sources keep these lim
   one 9,216-byte packet. The block grants what CLASS_INIT_GRANT says and does not check it.
 * N lossless VCs with initial grant G need N x G <= RESERVE. A lossless source must not send a packet
   longer than its VC's initial grant (64 x G bytes). With these limits a lossless packet always fits at once
-  and ``rx_ready`` never waits for one.
+  and ``rx_ready`` never waits for one. Beyond them, a lossless packet that does not fit can stop the ``rx_``
+  port until a core reset.
 * With 32 sources on one lossless class and the largest reserve of 512 units, G is at most 16 units, so a
   lossless packet is at most 1,024 bytes. A 1,500-byte lossless packet from every one of 32 sources cannot
   be served. Which lossless sources and lengths to serve is a system choice and is still open.
