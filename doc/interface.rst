@@ -740,10 +740,11 @@ Every packet accepted while the window is open is marked old, whatever its ``rx_
 complement of the current epoch in the buffer. After the window a packet is old when ``rx_epoch`` differs from
 the current epoch. Old packets are admitted by the same rules (a lossless one may use the reserve), they are sent
 normally, and they return no credit when freed or dropped. After the window the engine sends one initial grant of
-CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5, one VC per entry, in any order. Initial
-grants and other lane 0 grants can interleave, and initial grants follow each other within the bound given in
-`Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0 gets no entry at the pins. STATUS
-shows the current epoch, the open window and the end of the initial grants.
+CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5, one VC per entry, source by source and
+within a source by class. Initial grants and other lane 0 grants can interleave, and initial grants follow each
+other within the bound given in `Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0
+keeps its turn in that order but gets no entry at the pins. STATUS shows the current epoch, the open window and
+the end of the initial grants.
 
 FLIGHT_TIME is counted in clk_core cycles from the write of the resync entry into the credit FIFO, not from
 the ``cr_resync`` pulse at the pins. You must set it strictly larger than the sum of these times:
@@ -976,7 +977,7 @@ Fields
      - [9:0]
      - RW
      - 144
-     - Initial grant in credits for each VC of class c. A VC whose initial grant is 0 gets no entry.
+     - Initial grant in credits for each VC of class c. A VC whose initial grant is 0 gets no entry at the pins.
    * - Counters
      - [31:0]
      - RO
@@ -1176,11 +1177,13 @@ and a dropped packet's credit reaches the credit FIFO within the drop-return bou
      - At most 8 clk_core cycles for every unit of the current epoch freed after the resync window, also while
        the initial grants are sent
    * - Initial grants, from the end of the resync window to the credit FIFO
-     - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before, so
-       every initial grant is in the FIFO within 960 clk_core cycles
+     - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before.
+       Every VC takes one of these slots, also one whose initial grant is 0, so every initial grant is in the
+       FIFO within 960 clk_core cycles
    * - Initial grants at the pins
-     - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, and the first within that time of
-       the end of the resync window
+     - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, plus 5 clk_core cycles for each
+       VC with an initial grant of 0 between them (before the first, counted from the end of the resync
+       window)
    * - Drop return, from the start of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins
