@@ -20,8 +20,9 @@ The following terms are used throughout:
 * A *unit* is 64 bytes, one buffer word, which holds two beats. A packet of L bytes has ceil(L/32) beats and
   ceil(L/64) units, and its last unit can hold a single beat.
 * A *credit* is the right to send one unit.
-* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES = 6 classes
-  (0 to 5), so 192 VCs. Each VC has its own sequence numbers and credits.
+* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES classes numbered
+  from 0, so 32 x NUM_CLASSES VCs. NUM_CLASSES is a design parameter of 6 to 8 and is 6 in this block (192
+  VCs). Each VC has its own sequence numbers and credits.
 * *Lossless* and *lossy* classes are set by CLASS_CTRL. A lossless class is never dropped at admission.
 * Cycles are counted in rising edges of the clock named. *Edge 1* after a reset is the first rising edge at
   which the reset pin is high again.
@@ -142,7 +143,7 @@ Reassembly input
      - 3
      - in
      - clk_core
-     - Class, valid with ``rx_sop``. Classes 6 and 7 are discarded (see `Admission`_).
+     - Class, valid with ``rx_sop``. Classes NUM_CLASSES to 7 are discarded (see `Unused classes`_).
    * - ``rx_seq``
      - 8
      - in
@@ -432,8 +433,8 @@ the corresponding ``rx_data`` beat, including the bytes past the end of the pack
 together from SOP to EOP, and packets never interleave on ``tx_``.
 
 A packet whose beat count, ``empty`` or length do not agree, or whose length is out of range, is not
-supported. Its outcome is not specified, and the testbench does not send one. A class of 6 or 7 is supported
-and is discarded as described in `Admission`_.
+supported. Its outcome is not specified, and the testbench does not send one. A class of NUM_CLASSES to 7 is
+supported and is discarded as described in `Unused classes`_.
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -572,8 +573,9 @@ the drain (see `Drain`_).
 Admission
 ---------
 
-Admission decides for each packet of a class below 6 at its SOP, from its length and class, and counts it in
-exactly one of ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units at once.
+Admission decides for each packet of a class below NUM_CLASSES at its SOP, from its length and class, and counts
+it in exactly one of ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units
+at once.
 The units count in the *occupancy* of the class until each is read out for ``tx_``, and *free units* is 512 less
 every unit reserved and not yet read out. *Lossless units* is the sum of the occupancies of the classes whose
 CLASS_CTRL lossless bit is set, and R is the RESERVE value (capped at 512). The shared free space is::
@@ -594,14 +596,14 @@ SOP and takes no part in admission, so it reserves nothing and the next packet's
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
 SOP sees both. A unit read out and a packet admitted in the same cycle both change the occupancy.
 
-Classes 6 and 7
-~~~~~~~~~~~~~~~
+Unused classes
+~~~~~~~~~~~~~~
 
-The ``rx_cls`` field has three bits, and a packet of class 6 or 7 (NUM_CLASSES or more) has no VC. Its beats are
-accepted at full rate and discarded. It takes no part in admission or ordering, so it reads and writes no
-resequencer record, takes no buffer unit, changes no occupancy or class queue and returns no credit on either
-lane. It is counted only in RX_BEATS. Its source holds no credit for such a class, because no initial grant is
-sent for one.
+The ``rx_cls`` field has three bits, and a packet of class NUM_CLASSES to 7 (6 and 7 at six classes) has no VC.
+Its beats are accepted at full rate and discarded. It takes no part in admission or ordering, so it reads and
+writes no resequencer record, takes no buffer unit, changes no occupancy or class queue and returns no credit on
+either lane. It is counted only in RX_BEATS. Its source holds no credit for such a class, because no initial
+grant is sent for one.
 
 Drain
 -----
@@ -740,9 +742,9 @@ Every packet accepted while the window is open is marked old, whatever its ``rx_
 complement of the current epoch in the buffer. After the window a packet is old when ``rx_epoch`` differs from
 the current epoch. Old packets are admitted by the same rules (a lossless one may use the reserve), they are sent
 normally, and they return no credit when freed or dropped. After the window the engine sends one initial grant of
-CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5, one VC per entry, source by source and
-within a source by class. Initial grants and other lane 0 grants can interleave, and initial grants follow each
-other within the bound given in `Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0
+CLASS_INIT_GRANT(c) credits to every VC of every class c below NUM_CLASSES, one VC per entry, source by source
+and within a source by class. Initial grants and other lane 0 grants can interleave, and initial grants follow
+each other within the bound given in `Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0
 keeps its turn in that order but gets no entry at the pins. STATUS shows the current epoch, the open window and
 the end of the initial grants.
 
@@ -813,9 +815,9 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses of 32-bit little-endian registers. A class block at 0x100 + 0x20 x c and a
-counter block at 0x200 + 0x20 x c exist for every class c from 0 to 5. Every address not in the table,
-including offsets 0x14 to 0x1C of each block and the blocks of classes 6 and 7 (0x1C0 to 0x1FC and 0x2C0 to
-0x2FC), is unmapped.
+counter block at 0x200 + 0x20 x c exist for every class c below NUM_CLASSES. Every address not in the table is
+unmapped, including offsets 0x14 to 0x1C of each block and the blocks of classes NUM_CLASSES to 7 (0x1C0 to
+0x1FC and 0x2C0 to 0x2FC at six classes).
 
 .. list-table::
    :header-rows: 1
@@ -1179,7 +1181,7 @@ and a dropped packet's credit reaches the credit FIFO within the drop-return bou
    * - Initial grants, from the end of the resync window to the credit FIFO
      - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before.
        Every VC takes one of these slots, also one whose initial grant is 0, so every initial grant is in the
-       FIFO within 960 clk_core cycles
+       FIFO within 160 x NUM_CLASSES clk_core cycles (960 at six classes)
    * - Initial grants at the pins
      - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, plus 5 clk_core cycles for each
        VC with an initial grant of 0 between them (before the first, counted from the end of the resync
@@ -1214,7 +1216,7 @@ and a dropped packet's credit reaches the credit FIFO within the drop-return bou
    * - First grant after a resync
      - At the pins no earlier than FLIGHT_TIME clk_core cycles less 6 clk_fab cycles after ``cr_resync``
    * - Initial grants done (STATUS[3])
-     - Within 1,024 clk_core cycles after the resync window ends
+     - Within 160 x NUM_CLASSES + 64 clk_core cycles after the resync window ends (1,024 at six classes)
    * - Gap expiry
      - No earlier than 2 x GAP_TIMEOUT and no later than 3 x GAP_TIMEOUT + 16 clk_core cycles after the EOP
        transfer that started the age, plus the rest of a packet of that VC in progress, 2 clk_core cycles
