@@ -494,8 +494,8 @@ with number s, let d = (s - E) mod 256:
    * - 9 to 127
      - Window overflow. E advances one number at a time until d is 8. A held number that E passes is
        released, a marked number is passed over, and any other number is declared lost and counted in
-       SKIPPED. The packet is then held at d = 8, or released if the numbers before it were all held or
-       marked.
+       SKIPPED. E then moves on past every held or marked number as for d = 0, and the packet is held, or
+       released once E reaches it.
    * - 128 to 255
      - Late duplicate. The packet is dropped, counted in LATE, takes no buffer space and returns its credits
        on lane 1. The record does not change.
