@@ -733,7 +733,7 @@ time returns nothing.
 
 The resync window ends when all of these hold:
 
-* FLIGHT_TIME clk_core cycles have passed since the resync entry was written
+* FLIGHT_TIME clk_core cycles (the value in effect in that cycle) have passed since the resync entry was written
 * the buffer holds no lossless unit of an old epoch
 * the engine has set the credit state of every VC to a fresh initial grant, which ends 126 clk_core cycles after
   the resync entry is written
