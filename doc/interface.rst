@@ -1112,9 +1112,9 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - Works. Counters read 0 and STATUS[0] reads 0.
      - Works.
      - Ready outputs and ``valid`` outputs 0. A transaction in progress is abandoned without a response, and
-       the master must treat it as lost. A write whose write edge came before the reset is kept, and so is a
-       write whose AW and W handshakes both complete at the clk_cfg edge at which the reset takes effect,
-       whose response is lost. A write with only one handshake complete by that edge has no effect.
+       the master must treat it as lost. A write whose write edge is at or before the clk_cfg edge at which
+       the reset takes effect is kept, and if its write edge is that edge, its response is lost. A write with
+       only one handshake complete by that edge has no effect.
    * - Configuration registers
      - Kept.
      - Kept.
