@@ -927,7 +927,7 @@ Fields
      - [2]
      - RO
      - 0
-     - Resync wait: from a core or fab reset until the resync window ends
+     - Resync wait: from the end of a core reset, or from a fab reset, until the resync window ends
    * - STATUS
      - [3]
      - RO
@@ -1109,7 +1109,8 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - ``pt_out_data`` 0 from the first edge after the pin falls. Data sampled at edge 3 appears at edge 4.
      - Unchanged.
    * - AXI4-Lite
-     - Works. Counters read 0 and STATUS[0] reads 0.
+     - Works. Counters, STATUS[0], STATUS[2] and STATUS[3] read 0 until the core leaves reset. Read STATUS[2]
+       and STATUS[3] once STATUS[0] is 1.
      - Works.
      - Ready outputs and ``valid`` outputs 0. A transaction in progress is abandoned without a response, and
        the master must treat it as lost. A write whose write edge is at or before the clk_cfg edge at which
