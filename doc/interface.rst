@@ -20,8 +20,9 @@ The following terms are used throughout:
 * A *unit* is 64 bytes, one buffer word, which holds two beats. A packet of L bytes has ceil(L/32) beats and
   ceil(L/64) units, and its last unit can hold a single beat.
 * A *credit* is the right to send one unit.
-* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES = 6 classes
-  (0 to 5), so 192 VCs. Each VC has its own sequence numbers and credits.
+* A *VC* (virtual channel) is one (source, class) pair. There are 32 sources and NUM_CLASSES classes numbered
+  from 0, so 32 x NUM_CLASSES VCs. NUM_CLASSES is a design parameter of 6 to 8 and is 6 in this block (192
+  VCs). Each VC has its own sequence numbers and credits.
 * *Lossless* and *lossy* classes are set by CLASS_CTRL. A lossless class is never dropped at admission.
 * Cycles are counted in rising edges of the clock named. *Edge 1* after a reset is the first rising edge at
   which the reset pin is high again.
@@ -142,7 +143,7 @@ Reassembly input
      - 3
      - in
      - clk_core
-     - Class, valid with ``rx_sop``. Classes 6 and 7 are discarded (see `Admission`_).
+     - Class, valid with ``rx_sop``. Classes NUM_CLASSES to 7 are discarded (see `Unused classes`_).
    * - ``rx_seq``
      - 8
      - in
@@ -432,8 +433,8 @@ the corresponding ``rx_data`` beat, including the bytes past the end of the pack
 together from SOP to EOP, and packets never interleave on ``tx_``.
 
 A packet whose beat count, ``empty`` or length do not agree, or whose length is out of range, is not
-supported. Its outcome is not specified, and the testbench does not send one. A class of 6 or 7 is supported
-and is discarded as described in `Admission`_.
+supported. Its outcome is not specified, and the testbench does not send one. A class of NUM_CLASSES to 7 is
+supported and is discarded as described in `Unused classes`_.
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -493,8 +494,8 @@ with number s, let d = (s - E) mod 256:
    * - 9 to 127
      - Window overflow. E advances one number at a time until d is 8. A held number that E passes is
        released, a marked number is passed over, and any other number is declared lost and counted in
-       SKIPPED. The packet is then held at d = 8, or released if the numbers before it were all held or
-       marked.
+       SKIPPED. E then moves on past every held or marked number as for d = 0, and the packet is held, or
+       released once E reaches it.
    * - 128 to 255
      - Late duplicate. The packet is dropped, counted in LATE, takes no buffer space and returns its credits
        on lane 1. The record does not change.
@@ -532,8 +533,8 @@ nor on the VC of an SOP that waits in the input buffer or is transferred at the 
 decision. It then waits for that packet's EOP and does not happen if the EOP fills the gap. No expiry is decided
 while an SOP waits in the input buffer, so at most one expiry comes between an SOP's start and its take (see
 `Timing bounds`_). The one exception is an SOP behind a lossless packet that waits for room: it can wait in the
-input buffer for a long time, the expiries of other VCs go on meanwhile, since only they may make that room, and
-the expiry of its own VC waits for as long.
+input buffer for a long time, the expiries of other VCs go on meanwhile, and the expiry of its own VC waits for
+as long.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -572,8 +573,9 @@ the drain (see `Drain`_).
 Admission
 ---------
 
-Admission decides for each packet of a class below 6 at its SOP, from its length and class, and counts it in
-exactly one of ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units at once.
+Admission decides for each packet of a class below NUM_CLASSES at its SOP, from its length and class, and counts
+it in exactly one of ADMITTED, DROPPED or LATE. An admitted packet of n = ceil(L/64) units reserves all n units
+at once.
 The units count in the *occupancy* of the class until each is read out for ``tx_``, and *free units* is 512 less
 every unit reserved and not yet read out. *Lossless units* is the sum of the occupancies of the classes whose
 CLASS_CTRL lossless bit is set, and R is the RESERVE value (capped at 512). The shared free space is::
@@ -586,22 +588,22 @@ A packet of a lossy class c is admitted when both of these hold, and is otherwis
 * n <= shared_free
 
 A dropped packet's beats are accepted at full rate and discarded, its number is marked in its VC's window,
-and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. When n exceeds
-the free units, the input buffer takes the two beats offered after the SOP, ``rx_ready`` then stays 0 until n
-units are free, and no beat is lost. A late duplicate is recognised at its SOP and takes no part in admission,
-so it reserves nothing and the next packet's decision does not see it.
+and its n credits return on lane 1. A packet of a lossless class is never dropped at admission. Beyond the
+`System limits`_ its n units can exceed the free units. The input buffer then takes the two beats offered after
+the SOP, ``rx_ready`` stays 0 until n units are free, and no beat is lost. A late duplicate is recognised at its
+SOP and takes no part in admission, so it reserves nothing and the next packet's decision does not see it.
 
 The decision and the occupancy update are complete within the bound in `Timing bounds`_, so the next packet's
 SOP sees both. A unit read out and a packet admitted in the same cycle both change the occupancy.
 
-Classes 6 and 7
-~~~~~~~~~~~~~~~
+Unused classes
+~~~~~~~~~~~~~~
 
-The ``rx_cls`` field has three bits, and a packet of class 6 or 7 (NUM_CLASSES or more) has no VC. Its beats are
-accepted at full rate and discarded. It takes no part in admission or ordering, so it reads and writes no
-resequencer record, takes no buffer unit, changes no occupancy or class queue and returns no credit on either
-lane. It is counted only in RX_BEATS. Its source holds no credit for such a class, because no initial grant is
-sent for one.
+The ``rx_cls`` field has three bits, and a packet of class NUM_CLASSES to 7 (6 and 7 at six classes) has no VC.
+Its beats are accepted at full rate and discarded. It takes no part in admission or ordering, so it reads and
+writes no resequencer record, takes no buffer unit, changes no occupancy or class queue and returns no credit on
+either lane. It is counted only in RX_BEATS. Its source holds no credit for such a class, because no initial
+grant is sent for one.
 
 Drain
 -----
@@ -731,7 +733,7 @@ time returns nothing.
 
 The resync window ends when all of these hold:
 
-* FLIGHT_TIME clk_core cycles have passed since the resync entry was written
+* FLIGHT_TIME clk_core cycles (the value in effect in that cycle) have passed since the resync entry was written
 * the buffer holds no lossless unit of an old epoch
 * the engine has set the credit state of every VC to a fresh initial grant, which ends 126 clk_core cycles after
   the resync entry is written
@@ -740,10 +742,11 @@ Every packet accepted while the window is open is marked old, whatever its ``rx_
 complement of the current epoch in the buffer. After the window a packet is old when ``rx_epoch`` differs from
 the current epoch. Old packets are admitted by the same rules (a lossless one may use the reserve), they are sent
 normally, and they return no credit when freed or dropped. After the window the engine sends one initial grant of
-CLASS_INIT_GRANT(c) credits to every VC of every class c from 0 to 5, one VC per entry, in any order. Initial
-grants and other lane 0 grants can interleave, and initial grants follow each other within the bound given in
-`Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0 gets no entry at the pins. STATUS
-shows the current epoch, the open window and the end of the initial grants.
+CLASS_INIT_GRANT(c) credits to every VC of every class c below NUM_CLASSES, one VC per entry, source by source
+and within a source by class. Initial grants and other lane 0 grants can interleave, and initial grants follow
+each other within the bound given in `Timing bounds`_, whatever other traffic runs. A VC whose initial grant is 0
+keeps its turn in that order but gets no entry at the pins. STATUS shows the current epoch, the open window and
+the end of the initial grants.
 
 FLIGHT_TIME is counted in clk_core cycles from the write of the resync entry into the credit FIFO, not from
 the ``cr_resync`` pulse at the pins. You must set it strictly larger than the sum of these times:
@@ -812,9 +815,9 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses of 32-bit little-endian registers. A class block at 0x100 + 0x20 x c and a
-counter block at 0x200 + 0x20 x c exist for every class c from 0 to 5. Every address not in the table,
-including offsets 0x14 to 0x1C of each block and the blocks of classes 6 and 7 (0x1C0 to 0x1FC and 0x2C0 to
-0x2FC), is unmapped.
+counter block at 0x200 + 0x20 x c exist for every class c below NUM_CLASSES. Every address not in the table is
+unmapped, including offsets 0x14 to 0x1C of each block and the blocks of classes NUM_CLASSES to 7 (0x1C0 to
+0x1FC and 0x2C0 to 0x2FC at six classes).
 
 .. list-table::
    :header-rows: 1
@@ -924,7 +927,7 @@ Fields
      - [2]
      - RO
      - 0
-     - Resync wait: from a core or fab reset until the resync window ends
+     - Resync wait: from the end of a core reset, or from a fab reset, until the resync window ends
    * - STATUS
      - [3]
      - RO
@@ -976,7 +979,7 @@ Fields
      - [9:0]
      - RW
      - 144
-     - Initial grant in credits for each VC of class c. A VC whose initial grant is 0 gets no entry.
+     - Initial grant in credits for each VC of class c. A VC whose initial grant is 0 gets no entry at the pins.
    * - Counters
      - [31:0]
      - RO
@@ -1106,12 +1109,13 @@ is 1 again, and the bounds on that edge are in `Timing bounds`_.
      - ``pt_out_data`` 0 from the first edge after the pin falls. Data sampled at edge 3 appears at edge 4.
      - Unchanged.
    * - AXI4-Lite
-     - Works. Counters read 0 and STATUS[0] reads 0.
+     - Works. Counters, STATUS[0], STATUS[2] and STATUS[3] read 0 until the core leaves reset. Read STATUS[2]
+       and STATUS[3] once STATUS[0] is 1.
      - Works.
      - Ready outputs and ``valid`` outputs 0. A transaction in progress is abandoned without a response, and
-       the master must treat it as lost. A write whose write edge came before the reset is kept, and so is a
-       write whose AW and W handshakes both complete at the clk_cfg edge at which the reset takes effect,
-       whose response is lost. A write with only one handshake complete by that edge has no effect.
+       the master must treat it as lost. A write whose write edge is at or before the clk_cfg edge at which
+       the reset takes effect is kept, and if its write edge is that edge, its response is lost. A write with
+       only one handshake complete by that edge has no effect.
    * - Configuration registers
      - Kept.
      - Kept.
@@ -1176,11 +1180,13 @@ and a dropped packet's credit reaches the credit FIFO within the drop-return bou
      - At most 8 clk_core cycles for every unit of the current epoch freed after the resync window, also while
        the initial grants are sent
    * - Initial grants, from the end of the resync window to the credit FIFO
-     - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before, so
-       every initial grant is in the FIFO within 960 clk_core cycles
+     - The first within 5 clk_core cycles, and each next one 4 or 5 clk_core cycles after the one before.
+       Every VC takes one of these slots, also one whose initial grant is 0, so every initial grant is in the
+       FIFO within 160 x NUM_CLASSES clk_core cycles (960 at six classes)
    * - Initial grants at the pins
-     - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, and the first within that time of
-       the end of the resync window
+     - Each within 5 clk_core cycles plus 6 clk_fab cycles of the one before, plus 5 clk_core cycles for each
+       VC with an initial grant of 0 between them (before the first, counted from the end of the resync
+       window)
    * - Drop return, from the start of the dropped packet to the credit FIFO
      - At most 10 clk_core cycles
    * - Any entry, from the credit FIFO to the ``cr_`` pins
@@ -1211,7 +1217,7 @@ and a dropped packet's credit reaches the credit FIFO within the drop-return bou
    * - First grant after a resync
      - At the pins no earlier than FLIGHT_TIME clk_core cycles less 6 clk_fab cycles after ``cr_resync``
    * - Initial grants done (STATUS[3])
-     - Within 1,024 clk_core cycles after the resync window ends
+     - Within 160 x NUM_CLASSES + 64 clk_core cycles after the resync window ends (1,024 at six classes)
    * - Gap expiry
      - No earlier than 2 x GAP_TIMEOUT and no later than 3 x GAP_TIMEOUT + 16 clk_core cycles after the EOP
        transfer that started the age, plus the rest of a packet of that VC in progress, 2 clk_core cycles
@@ -1237,7 +1243,8 @@ The credit rules hold only when the configuration and the sources keep these lim
   one 9,216-byte packet. The block grants what CLASS_INIT_GRANT says and does not check it.
 * N lossless VCs with initial grant G need N x G <= RESERVE. A lossless source must not send a packet
   longer than its VC's initial grant (64 x G bytes). With these limits a lossless packet always fits at once
-  and ``rx_ready`` never waits for one.
+  and ``rx_ready`` never waits for one. Beyond them, a lossless packet that does not fit can stop the ``rx_``
+  port until a core reset.
 * With 32 sources on one lossless class and the largest reserve of 512 units, G is at most 16 units, so a
   lossless packet is at most 1,024 bytes. A 1,500-byte lossless packet from every one of 32 sources cannot
   be served. Which lossless sources and lengths to serve is a system choice and is still open.
