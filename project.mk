@@ -5,7 +5,7 @@ CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: model room-model setup ci ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 ci-early \
   ci-early-eco1 ci-early-area ci-early-eco2 ci-function-revb ci-early-revb ci-releases ci-area ci-revb test-model \
-  test-fifo-reset
+  test-fifo-reset test-epoch-reset
 
 # Protocol models and the cycle model of the release-queue room, outside CI (about four minutes on four threads)
 model: room-model
@@ -88,6 +88,34 @@ test-fifo-reset:
 	  $(FIFO_RESET_DIR)/unit.v +sdf=$(FIFO_RESET_DIR)/unit.sdf 2>&1 | tee $(FIFO_RESET_DIR)/gates.log
 	grep -q "FIFO RESET PASS" $(FIFO_RESET_DIR)/gates.log
 	@echo "test-fifo-reset: PASS"
+
+# Epoch of the next resync under a fab reset at every phase of clk_fab, on revision B's credit FIFO, in the
+# RTL and in the unit's gates with slow-corner delays
+EPOCH_RESET_DIR = $(abspath $(BUILD_DIR)/epoch_reset)
+EPOCH_RESET_TB = ers_epoch_reset_tb
+EPOCH_RESET_UNIT = ers_epoch_reset_unit
+EPOCH_RESET_RTL = $(addprefix $(REVB_SOURCE_DIR)/,rtl/ers_sync.sv rtl/ers_reset_sync.sv rtl/ers_credit_fifo.sv \
+  tb/$(EPOCH_RESET_UNIT).sv)
+EPOCH_RESET_SDC = $(REVB_SOURCE_DIR)/tb/$(EPOCH_RESET_UNIT).sdc
+
+test-epoch-reset: revb-sources
+	@mkdir -p $(EPOCH_RESET_DIR)/synth
+	@echo "test-epoch-reset: fab reset phases in the RTL"
+	cd $(REVB_SOURCE_DIR) && $(subst {top},$(EPOCH_RESET_TB),$(subst {files},tb/$(EPOCH_RESET_TB).f,$(SIMULATE))) \
+	  2>&1 | tee $(EPOCH_RESET_DIR)/rtl.log
+	grep -q "EPOCH RESET PASS" $(EPOCH_RESET_DIR)/rtl.log
+	@echo "test-epoch-reset: synthesis of the unit"
+	STAGE_DIR=$(EPOCH_RESET_DIR)/synth SYNTH_TOP=$(EPOCH_RESET_UNIT) RTL_FILES="$(EPOCH_RESET_RTL)" \
+	  FUNC_SDC=$(EPOCH_RESET_SDC) $(SYNTHESIS) > $(EPOCH_RESET_DIR)/synth.log 2>&1
+	sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(EPOCH_RESET_DIR)/synth/$(EPOCH_RESET_UNIT).v > $(EPOCH_RESET_DIR)/unit.v
+	@echo "test-epoch-reset: cell delays"
+	NETLIST=$(EPOCH_RESET_DIR)/unit.v TOP=$(EPOCH_RESET_UNIT) SDC=$(EPOCH_RESET_SDC) SDF=$(EPOCH_RESET_DIR)/unit.sdf \
+	  sta -no_init -no_splash -exit scripts/unit_sdf.tcl > $(EPOCH_RESET_DIR)/sdf.log 2>&1
+	@echo "test-epoch-reset: fab reset phases in the gates"
+	cd $(REVB_SOURCE_DIR) && $(subst {top},$(EPOCH_RESET_TB),$(subst {files},tb/ers_epoch_reset_gates.f,$(SIMULATE_TIMED))) \
+	  $(EPOCH_RESET_DIR)/unit.v +sdf=$(EPOCH_RESET_DIR)/unit.sdf 2>&1 | tee $(EPOCH_RESET_DIR)/gates.log
+	grep -q "EPOCH RESET PASS" $(EPOCH_RESET_DIR)/gates.log
+	@echo "test-epoch-reset: PASS"
 
 # Everything that CI runs, in order of cost
 ci-releases: test-model test-checks test-fifo-reset ci-function ci-function-eco1 ci-function-eco2 ci-transfers-eco2 \

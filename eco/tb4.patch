@@ -1,0 +1,508 @@
+diff -ruN a/tb/ers_epoch_reset_gates.f b/tb/ers_epoch_reset_gates.f
+--- a/tb/ers_epoch_reset_gates.f	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ers_epoch_reset_gates.f	2026-12-22 19:11:45.544623117 +0000
+@@ -0,0 +1,6 @@
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
++tb/ers_epoch_reset_tb.sv
+diff -ruN a/tb/ers_epoch_reset_tb.f b/tb/ers_epoch_reset_tb.f
+--- a/tb/ers_epoch_reset_tb.f	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ers_epoch_reset_tb.f	2026-12-22 19:11:45.540858728 +0000
+@@ -0,0 +1,7 @@
++rtl/ers_sync.sv
++rtl/ers_reset_sync.sv
++rtl/ers_credit_fifo.sv
++tb/ers_epoch_reset_unit.sv
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
++-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
++tb/ers_epoch_reset_tb.sv
+diff -ruN a/tb/ers_epoch_reset_tb.sv b/tb/ers_epoch_reset_tb.sv
+--- a/tb/ers_epoch_reset_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ers_epoch_reset_tb.sv	2026-12-22 19:11:45.533308045 +0000
+@@ -0,0 +1,303 @@
++// Epoch reset phase test
++
++module ers_epoch_reset_tb;
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  localparam realtime CORE_HIGH = 0.444;
++  localparam realtime CORE_LOW = 0.445;
++  localparam realtime CORE_PERIOD = CORE_HIGH + CORE_LOW;
++  localparam realtime FAB_PERIOD = 1.0;
++  localparam realtime FAB_START = 0.137;
++  localparam realtime FAB_FIRST_EDGE = FAB_START + FAB_PERIOD / 2;
++  localparam realtime DRIVE_DELAY = 0.1;
++  localparam int FAB_PERIOD_PS = 1000;
++  localparam int PHASE_STEP_PS = 111;
++  localparam int WRITE_PHASE_PS = 300;
++  localparam int LEADS = 1000;
++  localparam int RESET_CYCLES = 10;
++  localparam int SETTLE_CYCLES = 8;
++  localparam int PIN_FAB_CYCLES = 12;
++  localparam int STUCK_CYCLES = 200;
++  localparam int SHOWN_FAILURES = 10;
++
++  logic clk_core = 1'b0;
++  logic clk_fab = 1'b0;
++  logic rst_core_n = 1'b0;
++  logic rst_fab_n = 1'b0;
++  logic rst_cfg_n = 1'b0;
++
++  logic write_enable = 1'b0;
++  logic write_epoch = 1'b0;
++  logic almost_full;
++  logic next_epoch_core;
++
++  logic cr_grant_valid;
++  logic [4:0] cr_grant_src;
++  logic [2:0] cr_grant_cls;
++  logic [9:0] cr_grant_count;
++  logic cr_drop_valid;
++  logic [4:0] cr_drop_src;
++  logic [2:0] cr_drop_cls;
++  logic [9:0] cr_drop_count;
++  logic cr_resync;
++  logic cr_epoch;
++
++  // Resync entries only, as the engine writes them after a reset
++  ers_epoch_reset_unit dut (
++    .clk_core(clk_core),
++    .clk_fab(clk_fab),
++    .rst_core_n(rst_core_n),
++    .rst_fab_n(rst_fab_n),
++    .rst_cfg_n(rst_cfg_n),
++    .scan_mode(1'b0),
++    .write_enable(write_enable),
++    .write_grant_valid(1'b0),
++    .write_grant_src(5'd0),
++    .write_grant_cls(3'd0),
++    .write_grant_count(10'd0),
++    .write_drop_valid(1'b0),
++    .write_drop_src(5'd0),
++    .write_drop_cls(3'd0),
++    .write_drop_count(10'd0),
++    .write_resync(1'b1),
++    .write_epoch(write_epoch),
++    .almost_full(almost_full),
++    .next_epoch_core(next_epoch_core),
++    .cr_grant_valid(cr_grant_valid),
++    .cr_grant_src(cr_grant_src),
++    .cr_grant_cls(cr_grant_cls),
++    .cr_grant_count(cr_grant_count),
++    .cr_drop_valid(cr_drop_valid),
++    .cr_drop_src(cr_drop_src),
++    .cr_drop_cls(cr_drop_cls),
++    .cr_drop_count(cr_drop_count),
++    .cr_resync(cr_resync),
++    .cr_epoch(cr_epoch)
++  );
++
++  // Clocks, with clk_fab drifting against clk_core
++  always begin
++    #CORE_LOW clk_core = 1'b1;
++    #CORE_HIGH clk_core = 1'b0;
++  end
++
++  initial begin
++    #FAB_START;
++    forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
++  end
++
++  // Test state
++  int last_pin_epoch = -1;
++  bit awaiting = 1'b0;
++  logic written_epoch;
++  realtime shown_at = 0.0;
++  int errors = 0;
++  int shown_failures = 0;
++  int trials = 0;
++  int failed_trials = 0;
++  int shown_resyncs = 0;
++  int discarded_resyncs = 0;
++  int stray_epochs = 0;
++  string trial_name = "restart";
++
++  function automatic void fail(string text);
++    errors++;
++    if (shown_failures < SHOWN_FAILURES) $display("  %s: %s", trial_name, text);
++    shown_failures++;
++  endfunction
++
++  // Credit pins, sampled between edges
++  always @(negedge clk_fab) begin
++    if (rst_fab_n === 1'b1 && $isunknown({cr_resync, cr_epoch})) fail("cr_resync or cr_epoch unknown");
++    if (cr_resync === 1'b1) begin
++      if (!awaiting) begin
++        fail($sformatf("resync with epoch %b that was not written, or shown twice", cr_epoch));
++      end else if (cr_epoch !== written_epoch) begin
++        fail($sformatf("resync shows epoch %b, written with %b", cr_epoch, written_epoch));
++      end
++      if (last_pin_epoch >= 0 && cr_epoch === 1'(last_pin_epoch)) begin
++        fail($sformatf("two resyncs in a row with epoch %b", cr_epoch));
++      end
++      last_pin_epoch = int'(cr_epoch);
++      awaiting = 1'b0;
++      shown_resyncs++;
++      shown_at = $realtime - FAB_PERIOD / 2;
++    end else if (cr_epoch === 1'b1) begin
++      if (rst_fab_n === 1'b0) begin
++        stray_epochs++;
++      end else begin
++        fail("cr_epoch 1 without cr_resync outside a fab reset");
++      end
++    end
++  end
++
++  // Phase of a time after the last clk_fab rising edge, in ps
++  function automatic int fab_phase_ps(realtime at);
++    longint ps;
++    ps = longint'((at - FAB_FIRST_EDGE) * 1000.0);
++    return int'(((ps % FAB_PERIOD_PS) + FAB_PERIOD_PS) % FAB_PERIOD_PS);
++  endfunction
++
++  // Write a resync entry with the epoch that the FIFO offers, at a core edge that follows a
++  // clk_fab edge by WRITE_PHASE_PS to WRITE_PHASE_PS + 110 ps, and return the time of that edge
++  task automatic write_resync(output realtime written_at);
++    int cycles;
++    int phase;
++    cycles = 0;
++    do begin
++      @(posedge clk_core);
++      phase = fab_phase_ps($realtime + CORE_PERIOD);
++      cycles++;
++    end while ((almost_full !== 1'b0 || phase < WRITE_PHASE_PS || phase >= WRITE_PHASE_PS + PHASE_STEP_PS)
++               && cycles < STUCK_CYCLES);
++    if (cycles >= STUCK_CYCLES) fail($sformatf("FIFO shows no room, almost_full %b", almost_full));
++
++    // The FIFO must offer the complement of the last resync at the pins, or 0 after a restart
++    if (next_epoch_core !== ((last_pin_epoch < 0) ? 1'b0 : ~1'(last_pin_epoch))) begin
++      fail($sformatf("next epoch %b where the pins last showed %s", next_epoch_core,
++                     (last_pin_epoch < 0) ? "no resync since the restart" : $sformatf("epoch %0d", last_pin_epoch)));
++    end
++    #DRIVE_DELAY;
++    write_enable = 1'b1;
++    write_epoch = next_epoch_core;
++    @(posedge clk_core);
++    written_at = $realtime;
++    written_epoch = write_epoch;
++    awaiting = 1'b1;
++    #DRIVE_DELAY;
++    write_enable = 1'b0;
++  endtask
++
++  // Wait until the written resync has shown at the pins, and for the FIFO's copy of its epoch
++  task automatic wait_shown(string what);
++    int cycles;
++    cycles = 0;
++    while (awaiting && cycles < PIN_FAB_CYCLES) begin
++      @(posedge clk_fab);
++      cycles++;
++    end
++    if (awaiting) begin
++      fail($sformatf("%s resync never reached the pins", what));
++      awaiting = 1'b0;
++    end
++    repeat (SETTLE_CYCLES) @(posedge clk_core);
++  endtask
++
++  // Assert all three resets together and start over at epoch 0
++  task automatic restart();
++    rst_core_n = 1'b0;
++    rst_fab_n = 1'b0;
++    rst_cfg_n = 1'b0;
++    repeat (2 * RESET_CYCLES) @(posedge clk_core);
++    #(CORE_PERIOD * 0.4);
++    rst_cfg_n = 1'b1;
++    rst_core_n = 1'b1;
++    rst_fab_n = 1'b1;
++    repeat (RESET_CYCLES) @(posedge clk_fab);
++    last_pin_epoch = -1;
++    awaiting = 1'b0;
++  endtask
++
++  // Find the clk_fab edge, counted from the first after the write, at which an undisturbed
++  // resync loads the pins
++  int head_edge;
++
++  task automatic calibrate();
++    realtime written_at;
++    realtime first_edge;
++    trial_name = "calibration";
++    write_resync(written_at);
++    wait_shown("calibration");
++    first_edge = written_at + (FAB_PERIOD_PS - fab_phase_ps(written_at)) / 1000.0;
++    head_edge = int'((shown_at - first_edge) / FAB_PERIOD) + 1;
++    $display("an undisturbed resync loads the pins at the clk_fab edge %0d after its write", head_edge);
++  endtask
++
++  // Drop rst_fab_n a given lead before the edge at which the resync at the FIFO head loads the pins
++  task automatic run_trial(int lead_ps, bit head_epoch);
++    realtime written_at;
++    realtime head_at;
++    int errors_before;
++    errors_before = errors;
++    trials++;
++
++    // Bring the epoch that the FIFO offers to the one wanted at the head
++    trial_name = $sformatf("epoch %b, fab reset %0d ps before the head edge", head_epoch, lead_ps);
++    if (last_pin_epoch >= 0 && ~1'(last_pin_epoch) !== head_epoch || last_pin_epoch < 0 && head_epoch) begin
++      write_resync(written_at);
++      wait_shown("preceding");
++    end
++
++    write_resync(written_at);
++    head_at = written_at + (FAB_PERIOD_PS - fab_phase_ps(written_at)) / 1000.0 + (head_edge - 1) * FAB_PERIOD;
++    #(head_at - $realtime - lead_ps / 1000.0);
++    rst_fab_n = 1'b0;
++
++    // Hold the reset, then release it between edges
++    repeat (RESET_CYCLES) @(posedge clk_fab);
++    #(FAB_PERIOD * 0.4);
++    rst_fab_n = 1'b1;
++    repeat (2) @(posedge clk_fab);
++    if (awaiting) begin
++      discarded_resyncs++;
++      awaiting = 1'b0;
++    end
++
++    // The engine opens a new epoch with the resync that follows
++    repeat (SETTLE_CYCLES) @(posedge clk_core);
++    write_resync(written_at);
++    wait_shown("following");
++
++    if (errors != errors_before) begin
++      failed_trials++;
++      restart();
++    end
++  endtask
++
++  initial begin
++    string sdf_file;
++    int step_ps;
++    int failed;
++    string failed_leads;
++    if ($value$plusargs("sdf=%s", sdf_file)) begin
++      $sdf_annotate(sdf_file, dut);
++      $display("timing from %s", sdf_file);
++    end
++    if (!$value$plusargs("step_ps=%d", step_ps)) step_ps = 1;
++    $display("fab reset leads from %0d to %0d ps in steps of %0d ps, resync epochs 0 and 1", step_ps, LEADS, step_ps);
++
++    restart();
++    calibrate();
++
++    // Sweep the lead over a clk_fab period with either epoch at the head
++    failed_leads = "";
++    for (int lead = step_ps; lead <= LEADS; lead += step_ps) begin
++      failed = failed_trials;
++      run_trial(lead, 1'b1);
++      run_trial(lead, 1'b0);
++      if (failed_trials != failed) failed_leads = {failed_leads, $sformatf(" %0d", lead)};
++      if (lead % 100 < step_ps) begin
++        $display("leads up to %0d ps: %0d trials, %0d failed", lead, trials, failed_trials);
++      end
++    end
++    if (failed_leads != "") $display("failed at leads (ps):%s", failed_leads);
++
++    $display("%0d trials: %0d failed; %0d resyncs shown, %0d discarded by the reset, %0d edges with cr_epoch 1 without cr_resync in a fab reset",
++             trials, failed_trials, shown_resyncs, discarded_resyncs, stray_epochs);
++    if (failed_trials == 0 && errors == 0) begin
++      $display("EPOCH RESET PASS");
++    end else begin
++      $error("EPOCH RESET FAIL");
++    end
++    $finish;
++  end
++
++  // Stop a run that hangs
++  initial begin
++    #5ms;
++    $error("EPOCH RESET FAIL: watchdog");
++    $finish;
++  end
++
++endmodule
+diff -ruN a/tb/ers_epoch_reset_unit.sdc b/tb/ers_epoch_reset_unit.sdc
+--- a/tb/ers_epoch_reset_unit.sdc	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ers_epoch_reset_unit.sdc	2026-12-22 19:05:57.107373951 +0000
+@@ -0,0 +1,47 @@
++# Credit FIFO unit of the epoch reset test
++
++# Times in ps
++set core_period 888.9
++set fab_period 1000.0
++
++# Clocks
++create_clock -name clk_core -period $core_period [get_ports clk_core]
++create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
++
++# Engine side and credit pins, with the budgets that the block leaves them
++set_input_delay 300 -clock clk_core [get_ports write_*]
++set_output_delay 450 -clock clk_core [get_ports {almost_full next_epoch_core}]
++set_output_delay 450 -clock clk_fab [get_ports cr_*]
++set_case_analysis 0 [get_ports scan_mode]
++
++# Resets and crossings, bounded as in the block's functional constraints
++set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
++set_false_path -hold -from [get_ports rst_core_n]
++set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n]
++set_false_path -hold -from [get_ports rst_fab_n]
++set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_cfg_n]
++set_false_path -hold -from [get_ports rst_cfg_n]
++
++set write_pointer_sync [get_cells {u_credit_fifo.u_write_pointer_sync.first_stage*}]
++set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $write_pointer_sync
++set_false_path -hold -from [get_clocks clk_core] -to $write_pointer_sync
++
++set fifo_storage [get_cells {u_credit_fifo.storage*}]
++set_max_delay $fab_period -ignore_clock_latency -from $fifo_storage -to [get_clocks clk_fab]
++set_false_path -hold -from $fifo_storage -to [get_clocks clk_fab]
++
++set core_reset_sync [get_cells {u_core_reset_to_fab.first_stage*}]
++set_max_delay $fab_period -ignore_clock_latency -from [get_clocks clk_core] -to $core_reset_sync
++set_false_path -hold -from [get_clocks clk_core] -to $core_reset_sync
++
++set read_pointer_sync [get_cells {u_credit_fifo.u_read_pointer_sync.first_stage*}]
++set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $read_pointer_sync
++set_false_path -hold -from [get_clocks clk_fab] -to $read_pointer_sync
++
++set fab_reset_sync [get_cells {u_fab_reset_to_core.first_stage*}]
++set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $fab_reset_sync
++set_false_path -hold -from [get_clocks clk_fab] -to $fab_reset_sync
++
++set next_epoch_sync [get_cells {u_credit_fifo.u_next_epoch_sync.first_stage*}]
++set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $next_epoch_sync
++set_false_path -hold -from [get_clocks clk_fab] -to $next_epoch_sync
+diff -ruN a/tb/ers_epoch_reset_unit.sv b/tb/ers_epoch_reset_unit.sv
+--- a/tb/ers_epoch_reset_unit.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ers_epoch_reset_unit.sv	2026-12-22 19:05:56.976719416 +0000
+@@ -0,0 +1,125 @@
++// Credit FIFO with the resets of its epoch
++
++module ers_epoch_reset_unit (
++  input  logic clk_core,
++  input  logic clk_fab,
++  input  logic rst_core_n,
++  input  logic rst_fab_n,
++  input  logic rst_cfg_n,
++  input  logic scan_mode,
++
++  // Credit engine side
++  input  logic write_enable,
++  input  logic write_grant_valid,
++  input  logic [4:0] write_grant_src,
++  input  logic [2:0] write_grant_cls,
++  input  logic [9:0] write_grant_count,
++  input  logic write_drop_valid,
++  input  logic [4:0] write_drop_src,
++  input  logic [2:0] write_drop_cls,
++  input  logic [9:0] write_drop_count,
++  input  logic write_resync,
++  input  logic write_epoch,
++  output logic almost_full,
++  output logic next_epoch_core,
++
++  // Credit pins
++  output logic cr_grant_valid,
++  output logic [4:0] cr_grant_src,
++  output logic [2:0] cr_grant_cls,
++  output logic [9:0] cr_grant_count,
++  output logic cr_drop_valid,
++  output logic [4:0] cr_drop_src,
++  output logic [2:0] cr_drop_cls,
++  output logic [9:0] cr_drop_count,
++  output logic cr_resync,
++  output logic cr_epoch
++);
++
++  logic core_reset;
++  logic fab_reset;
++  logic core_reset_retimed;
++  logic fab_reset_retimed;
++  logic fab_reset_core;
++  logic core_reset_fab;
++  logic cfg_reset_fab;
++  logic fab_restart;
++
++  // Domain resets, wired as in the top level
++  ers_reset_sync u_core_reset_sync (
++    .clk(clk_core),
++    .async_reset_n(rst_core_n),
++    .scan_mode(scan_mode),
++    .reset(core_reset),
++    .retimed_reset(core_reset_retimed)
++  );
++
++  ers_reset_sync u_fab_reset_sync (
++    .clk(clk_fab),
++    .async_reset_n(rst_fab_n),
++    .scan_mode(scan_mode),
++    .reset(fab_reset),
++    .retimed_reset(fab_reset_retimed)
++  );
++
++  ers_sync u_fab_reset_to_core (
++    .clk(clk_core),
++    .reset(1'b0),
++    .async_in(fab_reset),
++    .sync_out(fab_reset_core)
++  );
++
++  ers_sync u_core_reset_to_fab (
++    .clk(clk_fab),
++    .reset(1'b0),
++    .async_in(core_reset),
++    .sync_out(core_reset_fab)
++  );
++
++  // Take the cfg reset from its pin
++  // The unit has no cfg clock. The cfg domain's own synchronizer only delays the release, which
++  // the fab side sees two edges later in any case.
++  ers_sync u_cfg_reset_to_fab (
++    .clk(clk_fab),
++    .reset(1'b0),
++    .async_in(~rst_cfg_n),
++    .sync_out(cfg_reset_fab)
++  );
++
++  assign fab_restart = fab_reset_retimed & core_reset_fab & cfg_reset_fab;
++
++  ers_credit_fifo u_credit_fifo (
++    .core_clk(clk_core),
++    .core_reset_retimed(core_reset_retimed),
++    .fab_reset_core(fab_reset_core),
++    .write_enable(write_enable),
++    .write_grant_valid(write_grant_valid),
++    .write_grant_src(write_grant_src),
++    .write_grant_cls(write_grant_cls),
++    .write_grant_count(write_grant_count),
++    .write_drop_valid(write_drop_valid),
++    .write_drop_src(write_drop_src),
++    .write_drop_cls(write_drop_cls),
++    .write_drop_count(write_drop_count),
++    .write_resync(write_resync),
++    .write_epoch(write_epoch),
++    .almost_full(almost_full),
++    .next_epoch_core(next_epoch_core),
++    .fab_clk(clk_fab),
++    .fab_reset(fab_reset),
++    .fab_reset_retimed(fab_reset_retimed),
++    .core_reset_fab(core_reset_fab),
++    .fab_restart(fab_restart),
++    .cr_grant_valid(cr_grant_valid),
++    .cr_grant_src(cr_grant_src),
++    .cr_grant_cls(cr_grant_cls),
++    .cr_grant_count(cr_grant_count),
++    .cr_drop_valid(cr_drop_valid),
++    .cr_drop_src(cr_drop_src),
++    .cr_drop_cls(cr_drop_cls),
++    .cr_drop_count(cr_drop_count),
++    .cr_resync(cr_resync),
++    .cr_epoch(cr_epoch)
++  );
++
++endmodule

@@ -193,6 +193,7 @@ setup` installs the Debian package for the protocol models.
 | `make compare-models` | The timing models of two releases compared by interface (`MODELS_OLD`, `MODELS_NEW`) |
 | `make clock-paths` | The stage-by-stage clock path of the latest and earliest register of each clock at SS |
 | `make test-fifo-reset` | The credit FIFO under a core reset at every phase of clk_core, in the RTL and in its gates |
+| `make test-epoch-reset` | Revision B's credit FIFO with a resync at its head under a fab reset at every phase of clk_fab, in the RTL and in its gates |
 | `make model` | The Murphi models of the credit protocol, the credit engine's cycles and the resequencer pipeline, and the cycle model of the release-queue room (`make room-model`) |
 
 Build results go to `build/`, which you can link to a folder outside the checkout.
