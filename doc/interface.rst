@@ -658,8 +658,8 @@ return that finds neither is written in an entry of its own, in a clk_core cycle
 written and no initial grant is due, and that follows a cycle without a write. The FIFO therefore takes at most
 floor(3n/4) + 1 entries in any n consecutive clk_core cycles. An entry appears at the ``cr_`` pins for exactly
 one clk_fab cycle, and at most one entry appears per clk_fab cycle. A lane's ``src``, ``cls`` and ``count`` are 0
-while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is 0, and a resync entry carries no grant. A
-count is never 0.
+while its ``valid`` is 0, ``cr_epoch`` is 0 while ``cr_resync`` is 0 (but in a fab reset, see `Resets`_),
+and a resync entry carries no grant. A count is never 0.
 
 Lossless classes
 ~~~~~~~~~~~~~~~~
@@ -1139,7 +1139,10 @@ FIFO's write side, the flush of its read side, the configuration registers, the 
 last resync at the pins. The copy takes
 effect two or three edges after the pin falls and ends one edge after the domain leaves reset, so none of
 this shows at the ports. A credit entry written in the first edges of a core or fab reset is lost with the
-FIFO, and the ``cr_`` outputs are still 0 within the bound in `Timing bounds`_.
+FIFO, and the ``cr_`` outputs are still 0 within the bound in `Timing bounds`_. The one exception is
+``cr_epoch``, which is cleared from the retimed copy so that it never differs from the epoch that a resync at
+the pins was written with. In the first three clk_fab edges after ``rst_fab_n`` falls it can therefore show the
+epoch of a resync entry that the reset discards, while ``cr_resync`` is 0.
 
 To configure the block before traffic, assert all three resets, release ``rst_cfg_n`` first, write the
 configuration and then release ``rst_core_n`` and ``rst_fab_n``. The initial grants then use the values you
