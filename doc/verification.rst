@@ -775,6 +775,24 @@ unit freed then. No SOP may be taken in the cycle of a decision, so the next SOP
 A scratch copy of the RTL whose occupancy update comes a cycle after the decision fails these checks in every
 one of the twelve runs, where the twelve runs alone catch it only in ``test=admission``.
 
+Epoch under a fab reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-epoch-reset`` checks revision B's credit FIFO from ``build/revb/src`` with its reset synchronizers
+and the restart of all three resets (``tb/ers_epoch_reset_unit.sv``, added by ``eco/tb4.patch``). The testbench
+writes resync entries as the engine does, each with the epoch that the FIFO offers for the next resync, and
+drops ``rst_fab_n`` 1 to 1,000 ps before the clk_fab edge at which the entry reaches the pins, in steps of 1 ps,
+once with epoch 1 and once with epoch 0 at the head. After each reset it writes the next resync and waits for it
+at the pins. A trial fails when the epoch offered is not the complement of the last one at the pins (0 after the
+restart), when two resyncs in a row at the pins carry the same epoch, when a resync shows an epoch other than
+the one it was written with, and when ``cr_epoch`` is 1 without ``cr_resync`` outside a fab reset.
+
+The target runs the sweep in the RTL and then in the unit's gates, with slow-corner SDF delays and no timing
+checks, where the cones of the pin registers and of the epoch register see the reset at different times. In the
+zero-delay RTL they see it together, so only the gate run can fail on a faulty RTL. The whole target takes about
+6 s and is not part of CI. The gate run models no register that goes metastable, and its delays come from one
+synthesis of the unit, so a split that needs other delays is not produced there.
+
 Seed sweep and transfer logs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
