@@ -795,9 +795,8 @@ room cases, which rest on the cycle model.
        bank 0, so the selected head is in the bank being written in each of cycles 3602 to 3605, and the read
        comes at 3606, one cycle too late to keep ``tx_`` busy.
      - Medium
-     - Open (``signoff/pending``, ``drain_bank_wait``). Holding the turn, the selection and the spare for the
-       cycle in which the selected head's bank is being written, and only while no packet is being read out,
-       lets the next cycle read it. A scratch copy with that hold passes seed 33 with 1,000 beats each way and
-       every seed of 1 to 100 but 31, which fails on the testbench's traffic. It was not synthesized or timed,
-       and its enable reaches the deficit registers.
-     - ``test=workload +seed=33``, not a sign-off run
+     - Fixed in ``eco/rtl4.patch``. In a cycle in which the start waits only for the read slot of its head's bank,
+       the drain keeps the turn, the selection and the spare and gives no quantum, provided the class that would
+       start is still eligible. The next cycle reads the head. With quanta of 1 the same fault had left ``tx_``
+       idle for thousands of cycles, and with quanta of 0 for good.
+     - ``test=quanta``, ``test=workload +seed=33`` (run record *Revision B drain hold*)

@@ -32,10 +32,11 @@ release-queue room and the drop queue, and all twelve pass on revision B's RTL, 
 beats in and 1,000 out per 1,000 cycles. A sweep outside sign-off of ``test=credits`` seeds 1 to 300 and
 ``test=workload`` seeds 1 to 100, with the bench that sign-off built for the RTL of 92b3de3, passed 298 and 98
 of them. ``test=credits`` seeds 70 and 236 fail on the testbench fault of design review row D14.
-``test=workload +seed=33`` fails on a drain fault of revision B (row R8) and ``+seed=31`` on its own traffic,
-which leaves every class queue empty for 115 cycles while a 9,216-byte packet arrives, so the throughput check
-counts cycles in which the block has nothing to send. The testbench patch ``eco/tb3.patch``, applied after
-``eco/rtl3.patch``, came after release 2.0's closing run, and the section Revision B below describes it. With
+``test=workload +seed=33`` failed on a drain fault of revision B (row R8), which ``eco/rtl4.patch`` fixes, and
+``+seed=31`` fails on its own traffic, which leaves every class queue empty for 115 cycles while a 9,216-byte
+packet arrives, so the throughput check counts cycles in which the block has nothing to send. The testbench
+patches ``eco/tb3.patch`` and ``eco/tb4.patch``, applied after the RTL patches, came after release 2.0's closing
+run, and the section Revision B below describes them. With
 it the bench check of ``ers_revb`` passes 18 of 18 items (``signoff run signoff/ers_revb.toml --only
 lock,design,bench`` on c57e3dd).
 
@@ -703,7 +704,8 @@ testbench and adds ``eco/tb3.patch``, which ``make revb-sources`` applies after 
 removes and loosens no check. Run on release 1.3's RTL, each of the twelve release 1.3 runs gives the same
 transfer log as under the release 1.3 testbench, the two extended runs below up to the end of their first test.
 To run revision B's testbench on release 1.3's RTL, you give ``make revb-sources REVB_RTL_PATCH=``, which builds
-that copy in the same folder, and run the bench check as usual. A plain ``make revb-sources`` builds revision B
+that copy in the same folder, and run the bench check as usual. ``REVB_RTL_PATCH=eco/rtl3.patch`` builds release
+2.0's RTL, without the drain hold of ``eco/rtl4.patch``, and ``eco/tb4.patch`` adds ``test=quanta``. A plain ``make revb-sources`` builds revision B
 again.
 
 Tests with a seed of their own
@@ -748,6 +750,16 @@ New cases
        packet in order, since its first packet sets E and would leave at once. The gap opened behind it must stay
        open. Seeds 70 and 236 meet such a VC.
      - D14
+   * - ``test=quanta``
+     - The drain with quanta of 1 and of 0, where no class is ready and every start rests on the fallback choice.
+       In three trials two classes get quanta of 1, and with tx held four in-order packets of 1,500 to 3,000
+       bytes per class arrive on VC 11 of each, the classes in turn. In three more, each class of a pair first
+       sends six packets of 2,000 to 4,000 bytes alone at a quantum of 0, which leaves its deficit below zero, and
+       then three packets per class arrive with tx held. Once rx has taken them tx_ready is held at 1, and
+       ``tx_valid`` must not be 0 in any cycle from the first packet's first beat to the last packet's last beat.
+       Every packet must leave within 20,000 cycles. It is not yet a sign-off run. Sign-off allows twelve runs,
+       so it would join the shaping run as ``+test=shaping,quanta``.
+     - R8
 
 The case of row D2 as its review gives it cannot be reached at the pins of release 1.3, because a unit waits for
 its write slot only in a cycle that follows a push into the write buffer. The two-beat packet P is taken in the
@@ -787,9 +799,9 @@ simulators and compares their transfer logs, as ``make eco2-transfers`` does for
 Two seeds of ``test=workload`` fail on revision B. Seed 31 leaves ``tx_`` idle for 115 cycles, 980.8 beats per 1,000
 cycles, on both RTLs, while a 9,216-byte packet arrives and nothing else is released. The interface
 specification allows this, since a packet leaves only after its EOP, so the throughput check of ``test=workload``
-is stricter than the specification for such a draw. Seed 33 leaves ``tx_`` idle in one cycle (999.8), with
-classes 0 and 3 able to start a packet, where release 1.3's RTL passes. These stay listed in the run record
-*Revision B testbench*.
+is stricter than the specification for such a draw. Seed 33 left ``tx_`` idle in one cycle (999.8) on the RTL
+of ``eco/rtl3.patch``, with classes 0 and 3 able to start a packet, and passes with ``eco/rtl4.patch`` (run
+record *Revision B drain hold*).
 
 Coverage and mutants of revision B come from
 ``signoff run signoff/ers_revb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/revb/function``

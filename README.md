@@ -32,9 +32,10 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 | 1.0 | a854a0b | `ers` (`signoff/ers.toml`) | The flow from RTL to GDS, `make final` | SIGNOFF PASS under the release bars on a clean checkout of 480b5b1 (`runs/release.rst`), and again in the release runs of 1.1 and 1.2 |
 
 Revision B (release 2.0) is the level `ers_revb` (`flow/revb.mk`). Its RTL is release 1.3's sources with
-`eco/rtl3.patch` applied after the locked patches. The drain chooses a class in every cycle in which one may
-start a packet, and where the chosen queue empties in the cycle of the choice a spare class, taken from the ready
-classes first, starts instead. Expiries in flight count in the room that an SOP needs, an expiry needs one entry
+`eco/rtl3.patch` and `eco/rtl4.patch` applied after the locked patches. The drain chooses a class in every cycle
+in which one may start a packet, and holds its choice while the chosen head waits only for its bank's read slot.
+Where the chosen queue empties in the cycle of the choice, a spare class, taken from the ready classes first,
+starts instead. Expiries in flight count in the room that an SOP needs, an expiry needs one entry
 more to spare, and no expiry is decided while an SOP waits in the input buffer, so no SOP that has passed the
 pins waits for the release queue. The credit engine writes a waiting drop return in a FIFO entry of its own
 between the pipeline's writes, so a return waits at most one cycle and the drop queue never overflows. The pins
@@ -120,10 +121,10 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
 
 ## What is open
 
-- Revision B's drain leaves `tx_` idle for one cycle in `test=workload +seed=33` (999.8 egress beats per 1,000
-  cycles): with two classes eligible and neither ready, the fallback moves the turn in step with the bank being
-  written, and each selected head lies in that bank for four cycles. Holding the selection for that one cycle
-  removes it in a scratch copy, but it was not synthesized or timed (design review row R8). 98 of 100 seeds of
+- Release 2.0's drain leaves `tx_` idle while its fallback choice moves in step with the bank being written, for
+  one cycle in `test=workload +seed=33` and for good with quanta of 0 (design review row R8). `eco/rtl4.patch`
+  holds the choice in such a cycle, and `test=quanta` checks it, but revision B has not been laid out or signed
+  off with it. Its drain loses 9.6 ps of setup slack in synthesis (`runs/revb_drain.rst`). 99 of 100 seeds of
   `test=workload` pass, and seed 31 fails on the testbench's traffic, which leaves every class queue empty for 115
   cycles behind a 9,216-byte packet.
 - In revision B's closing run the sign-off runs of `ers`, `ers_eco1` and `ers_area` had to be made again in the
