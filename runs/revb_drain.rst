@@ -31,7 +31,7 @@ described in the verification plan (Revision B, New cases).
    :widths: 36 32 32
 
    * - Run
-     - Revision B, ``eco/rtl3.patch``
+     - Release 2.0, ``eco/rtl3.patch``
      - Mend, ``eco/rtl4.patch`` after it
    * - ``test=quanta +seed=1``
      - fails at core cycle 6851, ``tx idle for 2616 cycles with tx_ready 1 and packets to send``
@@ -51,6 +51,10 @@ described in the verification plan (Revision B, New cases).
    * - ``make revb-transfers``, the twelve runs
      - not run
      - PASS, transfers alike and BENCH PASS in both simulators
+   * - Extra bench of ``signoff/ers_revb.toml`` (admission loop checks bound in), ``test=admission`` and
+       ``test=workload`` in the simulator
+     - not run
+     - pass, transfers alike with Verilator's bench
    * - ``make revb-sweep``
      - not run (98 of 100 workload seeds in *Revision B testbench*)
      - credits 300 of 300, workload 99 of 100, seed 31 failing
