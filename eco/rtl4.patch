@@ -1,6 +1,40 @@
+diff -ruN a/rtl/ers_credit.sv b/rtl/ers_credit.sv
+--- a/rtl/ers_credit.sv	2026-12-22 20:17:22.885956202 +0000
++++ b/rtl/ers_credit.sv	2026-12-22 20:17:23.049883758 +0000
+@@ -84,6 +84,7 @@
+   logic [9:0] free_units_clamped;
+ 
+   logic issue_resync;
++  logic open_epoch;
+   logic issue_freed;
+   logic issue_bypass;
+   logic issue;
+@@ -265,6 +266,13 @@
+   // slots. Drops and initial grants take no slot.
+   assign slot_free = ~capture_valid & ~write_valid & ~fifo_almost_full & ~fab_reset & ~reset;
+   assign issue_resync = slot_free & (state == STATE_OPEN) & core_ready & old_epoch_empty;
++
++  // Open the epoch from flops alone
++  // The core reset in slot_free can reach the epoch register and the pipeline at different edges, so the epoch
++  // moves without it. In the reset's first cycle it can then take the epoch of a resync that the reset discards,
++  // the same value that the next resync takes.
++  assign open_epoch = ~capture_valid & ~write_valid & ~fifo_almost_full & ~fab_reset & (state == STATE_OPEN)
++    & core_ready & old_epoch_empty;
+   assign issue_freed = slot_free & accepting & (queue_used != '0);
+   assign issue_bypass = slot_free & freed_accepted & (queue_used == '0);
+   assign issue = issue_resync | issue_freed | issue_bypass;
+@@ -462,7 +470,7 @@
+   always_ff @(posedge clk) begin
+     if (epoch_reset) begin
+       current_epoch <= 1'b0;
+-    end else if (issue_resync) begin
++    end else if (open_epoch) begin
+       current_epoch <= next_epoch;
+     end
+   end
 diff -ruN a/rtl/ers_credit_fifo.sv b/rtl/ers_credit_fifo.sv
---- a/rtl/ers_credit_fifo.sv	2026-12-22 20:15:38.143211726 +0000
-+++ b/rtl/ers_credit_fifo.sv	2026-12-22 20:15:38.154910673 +0000
+--- a/rtl/ers_credit_fifo.sv	2026-12-22 20:17:22.885671569 +0000
++++ b/rtl/ers_credit_fifo.sv	2026-12-22 20:17:22.896807159 +0000
 @@ -83,6 +83,7 @@
  
    logic fab_flush;
@@ -64,8 +98,8 @@ diff -ruN a/rtl/ers_credit_fifo.sv b/rtl/ers_credit_fifo.sv
    end
  
 diff -ruN a/rtl/ers_drain.sv b/rtl/ers_drain.sv
---- a/rtl/ers_drain.sv	2026-12-22 20:15:38.143533800 +0000
-+++ b/rtl/ers_drain.sv	2026-12-22 20:15:38.151586821 +0000
+--- a/rtl/ers_drain.sv	2026-12-22 20:17:22.886398441 +0000
++++ b/rtl/ers_drain.sv	2026-12-22 20:17:22.893037220 +0000
 @@ -123,6 +123,9 @@
    logic [CLASS_BITS-1:0] second_other_class;
    logic spare_valid;
