@@ -748,6 +748,28 @@ New cases
        packet in order, since its first packet sets E and would leave at once. The gap opened behind it must stay
        open. Seeds 70 and 236 meet such a VC.
      - D14
+   * - ``test=gap``
+     - GAP_TIMEOUT 100. On fresh VCs, b leaves and b + 3 of 512 bytes is held behind the missing b + 1, and its
+       EOP starts the age. The tick phase is searched from the expiries of such lone gaps: the expiry comes a
+       period later where the EOP's record write meets a tick, which a new gap does not count. With the EOP of
+       b + 3 at that phase, one 64-byte packet of the VC follows whose EOP comes exactly one, two or three
+       periods later, so its record write meets that tick: a late duplicate (b - 5), b + 2 dropped at admission
+       (its class at alpha exponent 0, with the 8 units of b + 3 held) or b + 4, which is held. Every expiry must
+       come as late as the lone gap's, within 200 to 316 cycles of the EOP that started the age, with
+       ``rx_ready`` low for two cycles, and release the held packets.
+     -
+   * - ``test=shift``
+     - Half of a 9,216-byte packet is taken (20 beats, the next one waiting with ``rx_valid``), the functional
+       clocks stop high, and ``scan_mode`` and ``scan_en`` at 1 shift 300 ``scan_clk`` cycles of random
+       ``scan_in``. No RTL assertion may fire. All three resets are then asserted in shift mode, the block leaves
+       it, starts again and carries 3,000 cycles of random traffic, with credits at rest and counters checked
+       at the end.
+     -
+
+``eco/tb4.patch`` adds ``test=gap`` and ``test=shift``, and ``eco/rtl4.patch`` holds the RTL that they need: a tick
+in the cycle of a record write that keeps the age still advances it, and every RTL assertion is disabled while
+``scan_mode`` is 1. Verilator, as sign-off builds the bench, runs the assertions and passes ``scan_clk`` through
+the clock muxes of the cell models, so in ``test=shift`` the domains are clocked by ``scan_clk``.
 
 The case of row D2 as its review gives it cannot be reached at the pins of release 1.3, because a unit waits for
 its write slot only in a cycle that follows a push into the write buffer. The two-beat packet P is taken in the
