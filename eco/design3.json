@@ -92,12 +92,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reorder",
+      "+test=reorder,gap +seed=1,1",
       "+test=admission,room +seed=1,1",
-      "+test=shaping",
+      "+test=shaping,quanta",
       "+test=credits",
       "+test=resets",
-      "+test=axi,passthrough",
+      "+test=axi,passthrough,shift",
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=credits +seed=2",
