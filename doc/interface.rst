@@ -627,7 +627,10 @@ ready and a non-negative bucket, the bytes that each sends are in proportion to 
 plus one 9,216-byte packet per class.
 
 The drain is work-conserving. It chooses in each cycle from the classes that may start a packet in that cycle,
-and the chosen class starts its packet in the next cycle. Where the chosen class's queue has emptied by then,
+and the chosen class starts its packet in the next cycle. In a cycle in which the class that would start may
+still start a packet but the read slot of its head's bank is taken, the choice, the turn and the class that
+would start in place of the chosen one (below) are kept and no quantum is added, so it starts in the next cycle.
+While four units are read out and not yet sent, they move as in any other cycle. Where the chosen class's queue has emptied by then,
 because its last unit was read out in the cycle of the choice, another class that could start a packet in that
 cycle starts instead: the first in turn order after the class that held the turn among those whose deficit plus
 quantum is above 0, or among all of them where none is. So in every cycle in which no packet is being read out,
