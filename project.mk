@@ -127,7 +127,7 @@ ci-area: area-place area-check-floorplan ci-early-area area-equiv eco2-equiv ci-
 
 # Revision B's function checks, its flow through global placement with the floorplan check, the
 # proof of its netlist and its early check
-ci-revb: ci-function-revb revb-place revb-check-floorplan revb-equiv ci-early-revb
+ci-revb: ci-function-revb test-epoch-reset revb-place revb-check-floorplan revb-equiv ci-early-revb
 
 # The three in parallel, each on THREADS threads
 ci:

@@ -1,7 +1,7 @@
 Tunja-ERS integration
 =====================
 
-``ers`` is a hard block of 256.176 by 170.640 um, and the chip places four of them, one for each 200 GbE egress
+``ers`` is a hard block of 255.312 by 170.640 um, and the chip places four of them, one for each 200 GbE egress
 port. It is routed flat on M1 to M7 and takes its supply on straps of M8 and M9. Packets enter on the north edge
 and leave on the south edge, the 528-bit pass-through bus enters on the west edge and leaves at the same height
 on the east edge, and the AXI4-Lite slave sits on the east edge. The three functional clocks and the scan clock
@@ -10,7 +10,7 @@ builds, which holds the layout, both netlists, the parasitics, the abstract, a t
 the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
 *Tunja-ERS interface*, and this guide does not repeat it.
 
-The block has three releases. Each has a hand-off folder with the same files and its own abstract, timing
+The block has six releases, and revision B (release 2.1) is the one handed over. Each has a hand-off folder with the same files and its own abstract, timing
 models and hand-off guide committed in the repository.
 
 .. list-table::
@@ -44,18 +44,26 @@ models and hand-off guide committed in the repository.
      - ``build/eco2/handoff``
      - ``views/eco2/``
      - ``views/eco2/README.rst``
+   * - 2.0, 2.1
+     - Revision B: release 1.3's function with its faults fixed in the RTL, laid out anew from synthesis on
+       release 1.2's outline and pins (level ``ers_revb``), built by ``make revb-handoff``. Release 2.1 mends
+       four more faults in the RTL and is laid out anew in the same way.
+     - ``build/revb/handoff``
+     - ``views/revb/`` (release 2.0's at its commit)
+     - ``views/revb/README.rst``
 
 The first line of each view names the generator and the layout that it was written from. Integrate the views
 and constraints of the release you take from its own folder. Release 1.1 has the pins of release 1.0, and
 `Release 1.1`_ gives what it changes in the timing. Release 1.2 keeps release 1.1's ports and the edge, layer
 and order of every pin on a die 0.864 um narrower, and `Release 1.2`_ gives what that changes. Release 1.3 keeps
 release 1.2's pins and outline, and `Release 1.3`_ gives what its ECO changes in the timing of the ``rx_`` port.
+Revision B keeps them too, and `Revision B`_ gives what its new layout changes.
 
 The figures in this guide come from the layout of commit babc331, built from a clean checkout by ``make
 signoff``. They are read from its routed database and reports, its hand-off folder and its sign-off. The clock
 figures come from ``make clock-report`` and ``make clock-paths`` at the same commit, with ``FINAL_DIR`` and
 ``CLOCK_PATHS_DB`` set to that build. `Updating the figures`_ says where each one is read. That layout is
-release 1.0, and every figure outside `Release 1.1`_ is of release 1.0's layout.
+release 1.0, and every figure outside the sections of the later releases is of release 1.0's layout.
 
 Outline and pins
 ----------------
@@ -1029,13 +1037,14 @@ behind its output buffer, and the view check compares it at the model's load as 
 Revision B
 ----------
 
-Revision B is release 1.3's function with three faults fixed in the RTL, laid out anew from synthesis on
-release 1.2's outline and pins as the level ``ers_revb``. The drain starts a packet in every cycle in which a
-class may start one, an SOP that has passed the pins never waits in the input buffer for room in the release
-queue, and the credit engine writes a drop return within two cycles in every state (*Tunja-ERS interface*, sections Drain, Release queue and Drop
-returns). The figures of this section come from the layout of ``make THREADS=8 revb-final`` on commit f293baa,
-its view check (``make revb-handoff``) and ``make compare-models MODELS_OLD=views/area MODELS_NEW=views/revb``
-(``runs/revb_layout.rst``).
+Revision B is release 1.3's function with its faults fixed in the RTL, laid out anew from synthesis on release
+1.2's outline and pins as the level ``ers_revb``. The drain starts a packet in every cycle in which a class may
+start one, an SOP that has passed the pins never waits in the input buffer for room in the release queue, the
+credit engine writes a drop return within two cycles in every state, a gap ages at every tick, and the epoch of
+the next resync follows the ``cr_`` pins (*Tunja-ERS interface*, sections Drain, Release queue, Drop returns,
+Gap timeout and Resets). The figures of this section come from release 2.1, the layout of ``make THREADS=8
+revb-final`` on commit dc64fc7, its view check (``make revb-handoff``) and ``make compare-models
+MODELS_OLD=views/area MODELS_NEW=views/revb``.
 
 Pins and constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -1046,7 +1055,7 @@ and the power grid are release 1.2's too. The functional constraints and the por
 the block drops into release 1.2's place in the floorplan of the chip.
 
 The cells, the wires and the clock trees are new. The scan chains hold 1,107 or 1,108 flops each and are
-stitched anew, so scan patterns must be generated again for this revision.
+stitched anew, so scan patterns must be generated again for each release of this revision.
 
 Outputs
 ~~~~~~~
@@ -1056,11 +1065,15 @@ inside the block sit ahead of the buffer. No output is read back from its port n
 among them ``cfg_arready`` and ``rx_ready``. The setup of ``cfg_arvalid``, ``rx_valid`` and every other input
 therefore no longer depends on the load that the chip puts on an output, and the timing models state it for any
 load within their tables. The view check of revision B finds no read-back output in any corner and passes 84 of
-84 items, every arc that it judges within 4.6 ps of the flat timing.
+84 items, every arc that it judges within 4.4 ps of the flat timing.
 
-The largest load in the model is 46.08 fF on 524 outputs, 92.16 fF on 382 and 184.32 fF on 2 (release 1.2: 3
+The largest load in the model is 46.08 fF on 532 outputs, 92.16 fF on 374 and 184.32 fF on 2 (release 1.2: 3
 outputs at 23.04 fF, 533 at 46.08 fF, 369 at 92.16 fF and 3 at 184.32 fF). The constraints load every output
 with 10 fF, within every limit.
+
+``cr_epoch`` is cleared from the retimed fab reset, so in the first three clk_fab edges of a fab reset it can
+show the epoch of a resync entry that the reset discards while ``cr_resync`` is 0. Read it only with
+``cr_resync``.
 
 Timing of the input ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1081,33 +1094,33 @@ counts the beats of the packet at the pins. The setup slack at the constraints' 
      - B, FF
    * - ``rx_eop``
      - 11.8
-     - 269.7
+     - 280.3
      - 179.1
-     - 349.4
+     - 362.2
      - 269.4
-     - 391.2
+     - 401.6
    * - ``rx_valid``
      - 34.3
-     - 51.8
+     - 62.3
      - 186.5
-     - 201.3
+     - 210.8
      - 271.5
-     - 280.4
+     - 288.3
    * - ``rx_sop``
      - 67.3
-     - 298.2
+     - 278.0
      - 205.4
-     - 365.4
+     - 360.4
      - 280.3
-     - 401.3
+     - 400.0
 
-``cfg_arvalid`` has 587.9 ps at SS, where release 1.2 had 548.1 ps with ``cfg_arready`` at 10 fF and 531.9 ps at
+``cfg_arvalid`` has 624.6 ps at SS, where release 1.2 had 548.1 ps with ``cfg_arready`` at 10 fF and 531.9 ps at
 92.16 fF.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Both models have the same 1,818 ports and 10,739 tables, and 10,676 tables have new indices, since the layout is
+Both models have the same 1,818 ports and 10,739 tables, and 10,733 tables have new indices, since the layout is
 new. The table gives the largest increase and decrease, revision B less release 1.2, over every point of every
 table of that kind, as in the section Release 1.1. The largest changes lie at the outer indices of the tables.
 
@@ -1122,54 +1135,54 @@ table of that kind, as in the section Release 1.1. The largest changes lie at th
      - FF
    * - Reassembly input
      - Setup
-     - +213.66, -163.68
-     - +136.74, -117.36
-     - +90.93, -93.26
+     - +203.81, -186.87
+     - +135.00, -152.38
+     - +89.24, -126.10
    * - Reassembly input
      - Hold
-     - +33.85, -116.69
-     - +34.42, -84.98
-     - +31.90, -57.63
+     - +59.59, -97.97
+     - +54.87, -65.55
+     - +48.94, -41.43
    * - Egress output
      - Clock-to-output
-     - +19.15, -62.92
-     - +12.46, -41.06
-     - +8.79, -39.02
+     - +56.18, -135.67
+     - +38.38, -75.81
+     - +30.30, -42.88
    * - Credit output
      - Clock-to-output
-     - +3.66, -177.50
-     - +7.42, -105.28
-     - +10.79, -65.04
+     - +92.33, -151.14
+     - +65.83, -85.65
+     - +52.44, -49.48
    * - Pass-through input
      - Setup
-     - +88.42, -55.74
-     - +64.20, -34.55
-     - +46.17, -29.69
+     - +76.81, -100.27
+     - +53.31, -67.76
+     - +40.50, -50.93
    * - Pass-through input
      - Hold
-     - +43.82, -85.55
-     - +29.30, -62.60
-     - +23.04, -46.28
+     - +85.85, -66.97
+     - +57.97, -46.79
+     - +42.30, -33.42
    * - Pass-through output
      - Clock-to-output
-     - +265.83, -202.37
-     - +164.24, -120.79
-     - +110.79, -75.05
+     - +289.12, -154.52
+     - +180.06, -89.99
+     - +123.06, -54.35
    * - AXI4-Lite slave
      - Setup
-     - +147.76, -60.79
-     - +101.21, -39.19
-     - +75.95, -33.11
+     - +124.73, -107.07
+     - +73.31, -74.51
+     - +50.74, -60.11
    * - AXI4-Lite slave
      - Hold
-     - +21.97, -113.00
-     - +14.55, -77.29
-     - +9.22, -51.34
+     - +44.67, -65.17
+     - +32.35, -42.63
+     - +28.16, -25.41
    * - AXI4-Lite slave
      - Clock-to-output
-     - +36.82, -179.12
-     - +16.39, -112.66
-     - +10.18, -75.41
+     - +96.61, -145.75
+     - +61.05, -88.22
+     - +43.04, -56.44
 
 Time the block from revision B's own models in ``views/revb/`` rather than from these differences.
 
@@ -1184,67 +1197,29 @@ others), not against release 1.2's.
 Open items
 ----------
 
-``signoff/pending`` lists what sign-off and the project's own checks have not yet passed:
+``signoff/pending`` lists what sign-off and the project's own checks have not yet passed. None of its rows for
+revision B changes what you integrate:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
+* ``test=workload +seed=31`` fails its throughput check on every release, because its traffic leaves every class
+  queue empty for 115 cycles behind a 9,216-byte packet, which the interface allows.
+* CI's early checks of releases 1.1 and 1.3 find no path for the scan-out bound on their synthesized netlists,
+  where the chains are not yet stitched. The whole sign-off on each layout matches it.
 
-   * - Item
-     - Figure
-     - For integration
-   * - Placed cells
-     - 60,599 in release 1.0, 60,688 in release 1.1, 52,763 in release 1.2 and 52,779 in release 1.3, against the specification's
-       50,000 or so
-     - None. The die is held to the specification's area band.
-   * - Early check of release 1.1
-     - CI's early check on release 1.1's synthesized netlist finds no path for the scan-out bound
-     - None. The whole sign-off on the layout matches it.
+Release 1.3 is not signed off. It keeps three faults that revision B fixes, each listed in ``signoff/pending``
+(*Tunja-ERS design review*, rows D2, D4, D10 and D13):
 
-Release 1.3 leaves three faults open, each listed in ``signoff/pending`` (*Tunja-ERS design review*, rows D2, D10
-and D13):
-
-* When the only class with a released packet has a deficit of a quantum or more below 0, the drain's round robin
-  adds one quantum a cycle and leaves ``tx_`` idle until the deficit plus the quantum is above 0 or another class
-  may start a packet. In ``test=workload`` of the release 1.3 testbench ``tx_`` lost 2 cycles of 6,000, so the
-  egress port can fall short of one beat a cycle after a long packet of a class with a small quantum. Every
-  release so far behaves this way.
+* When no class that may start a packet has a deficit plus quantum above 0, the drain's round robin can leave
+  ``tx_`` idle while a class may start a packet. Releases 1.0 to 1.3 and release 2.0 behave this way, release
+  2.0 only where the choice moves in step with the bank being written.
 * With 17 release queue entries in use, an expiry and a write-slot wait of the packet ahead can leave an SOP that
   has passed the pins waiting for room, and its drop credit can then come later than 10 clk_core cycles after its
   transfer.
 * Under a stream of 64-byte drops one every two cycles while a lossless backlog drains, the credit engine's drop
   queue can overflow and lose a drop return (4 of 300 seeds of ``test=credits``).
 
-The router marker beside ``u_link0`` is gone. The link column is 85.2 um tall, with a gap of 1.2 um between its
-two memories, and the router and sign-off's routing check found no fault. The scan_clk tree now meets the
-insertion limit (`Insertion delay`_), and the testbench prints the credit figure that sign-off judges.
-
-The whole sign-off of a clean checkout of commit 63db886, which rebuilds this layout byte for byte, gave
-SIGNOFF PASS (``runs/signoff_closing.rst``). The run of babc331 before it had failed the gate-level simulation of
-the routed netlist alone, because a testbench case clocked the resets in with ``scan_en`` at 1, where the scan
-flops shift their chains; the case now uses a capture cycle. For the chip this means that the functional outputs
-follow the chains, not the resets, while ``scan_en`` is 1, and functional behaviour after shift mode needs all
-three resets asserted together.
-
-*Tunja-ERS design review*, section Review of the first full pass, leaves two rows open:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 46 46
-
-   * - Row
-     - Case
-     - For integration
-   * - F10
-     - During the initial grants a freed unit can wait up to 9 clk_core cycles for its credit FIFO entry,
-       against the 8 of the architecture.
-     - The interface allows 12 cycles while the initial grants are sent (*Tunja-ERS interface*, section Timing
-       bounds), and the credit figure stays within 13.11 ns.
-   * - F12
-     - A core or fab reset that discards a resync before it reaches ``cr_`` makes the next resync repeat the
-       epoch that the sources last saw.
-     - It needs a second core or fab reset within the few cycles between the resync's FIFO write and the pins.
-       A reset asserted after the previous ``cr_resync`` has appeared at the pins cannot cause it.
+Releases 1.0 to 2.0 can also lose a gap timeout tick where a packet's record write meets it, delaying that
+expiry by one GAP_TIMEOUT, and a fab reset at the edge at which a resync reaches the pins can make the next resync
+repeat the epoch that the sources last saw. Release 2.1 fixes both.
 
 Updating the figures
 --------------------
