@@ -1259,7 +1259,11 @@ slot for either of them, side by side. A packet that starts through either case 
 class's deficit as any other does, so the shares keep to the quanta. RTL assertions hold that a selected class
 whose queue holds a packet is the one that starts, and that the spare is never the selected class. The drain
 still starts a class that may start a packet only from the cycle after it could, and it waits for the egress
-credit and for the read slot of the bank that holds the unit. Both waits are within the read-ahead of up to four
+credit and for the read slot of the bank that holds the unit. In a cycle in which the class that would start
+waits only for that read slot and may still start a packet, the choice, the turn and the spare are held and no
+quantum is added (``hold`` in ``ers_drain.sv``). The banks take turns every cycle, so a choice that moved in such
+a cycle could meet the bank being written in every cycle, and with quanta of 0 no packet would ever start
+(design review row R8). Both waits are within the read-ahead of up to four
 units that the egress credit allows, and ``test=workload`` reads 1,000 beats out per 1,000 cycles with them.
 
 Flow scripts and levels
