@@ -988,8 +988,8 @@ and sign-off's frozen check against release 1.2's final layout passed 7 of 7 ite
 port budgets are release 1.2's. The three registers that the ECO adds join the scan chains, which now hold 1,105
 to 1,107 flops, so scan patterns must be generated again for this release.
 
-Timing of the rx_ port
-~~~~~~~~~~~~~~~~~~~~~~
+Timing of the ``rx_`` port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``rx_ready`` register now also reads ``rx_eop``, through the hold buffer on that input and four new gates, to
 know whether the next beat starts a packet. The setup slack of the ``rx_`` inputs at the constraints' 10 fF falls
@@ -1189,8 +1189,8 @@ Time the block from revision B's own models in ``views/revb/`` rather than from 
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built from SLVT buffers, and the latest register stands at 283.3 ps at SS in functional mode and
-at 300.6 ps in shift mode (``make revb-own-checks``), against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
+The trees are built from SLVT buffers, and the latest register stands at 289.9 ps at SS in functional mode and
+at 307.6 ps in shift mode (``make revb-own-checks``), against release 1.2's 300.8 and 324.0 ps. Balance each clock pin against the mean
 arrivals of the hand-off constraints of this revision (``build/revb/handoff/ers_func_SS.sdc`` and the five
 others), not against release 1.2's.
 

@@ -23,22 +23,18 @@ hunk that needs fuzz fails. The RTL patch makes ``rx_ready`` refuse a beat that 
 release queue lacks room for its SOP. The testbench patch removes the races between the processes of the
 testbench (`Event order`_), adds the transfer log, counts the drop-return bound of an SOP behind a waiting lossless
 packet from the rise of ``rx_ready`` and lets one run hold several tests. Revision B adds ``eco/tb3.patch`` with
-two new cases and a seed for each test of a run (`Revision B`_).
+two new cases and a seed for each test of a run, and ``eco/tb4.patch`` with three more (`Revision B`_).
 
-Revision B (level ``ers_revb``, ``signoff/ers_revb.toml`` with ``eco/design3.json``) adds ``eco/rtl3.patch``
-after the four patches of release 1.3 (``make revb-sources``, in ``build/revb/src``) and runs release 1.3's
-testbench unchanged, with its twelve runs as sign-off runs. Those runs judge revision B's fixes of the drain, the
-release-queue room and the drop queue, and all twelve pass on revision B's RTL, ``test=workload`` with 1,000
-beats in and 1,000 out per 1,000 cycles. A sweep outside sign-off of ``test=credits`` seeds 1 to 300 and
-``test=workload`` seeds 1 to 100, with the bench that sign-off built for the RTL of 92b3de3, passed 298 and 98
-of them. ``test=credits`` seeds 70 and 236 fail on the testbench fault of design review row D14.
-``test=workload +seed=33`` failed on a drain fault of revision B (row R8), which ``eco/rtl4.patch`` fixes, and
-``+seed=31`` fails on its own traffic, which leaves every class queue empty for 115 cycles while a 9,216-byte
-packet arrives, so the throughput check counts cycles in which the block has nothing to send. The testbench
-patches ``eco/tb3.patch`` and ``eco/tb4.patch``, applied after the RTL patches, came after release 2.0's closing
-run, and the section Revision B below describes them. With
-it the bench check of ``ers_revb`` passes 18 of 18 items (``signoff run signoff/ers_revb.toml --only
-lock,design,bench`` on c57e3dd).
+Revision B (level ``ers_revb``, ``signoff/ers_revb.toml`` with ``eco/design3.json``) adds ``eco/rtl3.patch`` and
+``eco/rtl4.patch`` after the four patches of release 1.3, and ``eco/tb3.patch`` and ``eco/tb4.patch`` to the
+testbench (``make revb-sources``, in ``build/revb/src``). Its twelve sign-off runs are release 1.3's, five of
+them extended by a test of the patches (section Revision B below), and all twelve pass on revision B's RTL,
+``test=workload`` with 1,000 beats in and 1,000 out per 1,000 cycles. A sweep outside sign-off (``make
+revb-sweep``) on the RTL and testbench of 8f99630 passed all 300 seeds of ``test=credits`` and 99 of 100 of
+``test=workload``. ``test=workload +seed=31`` fails on its own traffic, which leaves every class queue empty for
+115 cycles while a 9,216-byte packet arrives, so the throughput check counts cycles in which the block has
+nothing to send. On release 2.1's closing run the bench check passes 18 of 18 items
+(``runs/revb_release21.rst``).
 
 Running the testbench
 ---------------------

@@ -83,3 +83,8 @@ revb_bench_133293f_rtl13,"the same with make revb-sources REVB_RTL_PATCH= (relea
 revb_function_133293f,"signoff run signoff/ers_revb.toml --only lock,design,bench,coverage,mutants -j 8 on 133293f: PASS, lines 99.382%, branches 97.932%, mutants 26 of 30 (survivors 9, 20, 26, 28) and 19 of 20 (survivor 92)",,,,,,,,,,,,,,,,,,
 revb_transfers_133293f,"make revb-transfers on 133293f: PASS, twelve runs alike in both simulators with BENCH PASS in both",,,,,,,,,,,,,,,,,,
 revb_sweep_133293f,"make revb-sweep on 133293f (eco/tb3.patch): credits 300 of 300, workload 98 of 100 (seed 31 980.8 and seed 33 999.8 beats out per 1,000 cycles), target FAIL",,,,,,,,,,,,,,,,,,
+revb21_bench_8f99630,"make revb-bench on 8f99630 (eco/rtl4.patch, eco/tb4.patch): bench PASS 18 of 18; with make revb-sources REVB_RTL_PATCH=eco/rtl3.patch (release 2.0's RTL): FAIL 15 of 18, test=reorder,gap (expiry 406 cycles after the EOP), test=shaping,quanta (3,799 idle cycles), test=axi,passthrough,shift (ingress assertion)",,,,,,,,,,,,,,,,,,
+revb21_epoch_reset_8f99630,"make test-epoch-reset on 8f99630: PASS, 0 of 2,000 gate trials failed; on release 2.0's RTL FAIL, 63 of 2,000 at leads 134 to 175 ps",,,,,,,,,,,,,,,,,,
+revb21_sweep_8f99630,"make revb-sweep on 8f99630: credits 300 of 300, workload 99 of 100 (seed 31 on the testbench's traffic), target FAIL; make revb-transfers PASS, twelve runs alike in both simulators",,,,,,,,,,,,,,,,,,
+revb21_layout_8f99630,make THREADS=8 revb-final on 8f99630 (RTL of dc64fc7),48.6,,2.1,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,,,,,
+revb21_closing_dc64fc7,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on a clean checkout of dc64fc7: SIGNOFF PASS 30 passed (record written), own checks PASS, hold correlation PASS, DEF da23a61e...e3c6",48.8,,1.5,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,95.7,"+48.8/+169.5/+217.0","+7.8/+8.0/+1.5","+7.8/+8.0/+3.4",

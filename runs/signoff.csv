@@ -60,19 +60,19 @@ ers_eco2,setup_slack_ns,0.010199
 ers_eco2,synth_cells,43876
 ers_eco2,timed_endpoints,73079
 ers_eco2,wire_length_um,707880
-ers_revb,bench_credit_grant_ns,9.15
+ers_revb,bench_credit_grant_ns,8.78
 ers_revb,bench_egress_beats_per_kcycle,1000
 ers_revb,bench_ingress_beats_per_kcycle,1000
-ers_revb,cell_area_um2,8829.93
+ers_revb,cell_area_um2,8970.91
 ers_revb,core_area_um2,41745
 ers_revb,die_area_um2,43566.4
-ers_revb,excepted_endpoints,152
+ers_revb,excepted_endpoints,150
 ers_revb,exceptions,29
-ers_revb,hold_slack_ns,0.001379
+ers_revb,hold_slack_ns,0.001498
 ers_revb,max_delays_ns,3.6667
 ers_revb,period_ns,0.8889
-ers_revb,power_mw,95.7083
-ers_revb,setup_slack_ns,0.024963
-ers_revb,synth_cells,44412
-ers_revb,timed_endpoints,72965
-ers_revb,wire_length_um,711046
+ers_revb,power_mw,95.7215
+ers_revb,setup_slack_ns,0.048753
+ers_revb,synth_cells,45114
+ers_revb,timed_endpoints,73094
+ers_revb,wire_length_um,718292
