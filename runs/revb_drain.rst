@@ -16,8 +16,9 @@ selection is dropped, so a queue that refills cannot start on the old choice. Ch
 A hold lasts at most two cycles in a row, since the held head is in the read bank in the next cycle.
 
 The link manager claims the read slot from the drain's registers, which the hold keeps, so its claim and the
-drain's read still agree. Sign-off's Verilator bench is built without assertions, so the assertions of the drain
-and the link manager were checked in the simulator, where none fired on the mend.
+drain's read still agree. The assertions of the drain and the link manager fired in no run of the mend, in the
+simulator or in Verilator's bench as sign-off builds it, which runs them (``test=shift`` stops on one in release
+2.0's RTL).
 
 Runs
 ----
