@@ -80,7 +80,8 @@ revb-signoff` on a clean checkout of commit dc64fc7 placed beside the locked cop
 `runs/revb_release21.rst`). It rebuilt release 1.2's layout byte for byte and revision B's with the DEF
 da23a61edb811725ed3d8bde639e8e4cbdc4881fb27d9db5ac4f95ebcd43e3c6, and gave **SIGNOFF PASS** at `ers_revb` (30
 passed, the figures written to `runs/signoff.csv` rather than compared), with the own checks and the hold
-correlation passing. It was not made under `--release`. Release 2.0's figures, from its closing run on commit
+correlation passing. It was not made under `--release`. CI (`.ci/run`, which runs `make ci`) passed in 12
+minutes on a fresh clone of de17e4d with an empty `HOME`. Release 2.0's figures, from its closing run on commit
 306334a, are in `runs/revb_release.rst`: there `ers`, `ers_eco1`, `ers_area` and `ers_revb` gave SIGNOFF PASS and
 `ers_eco2` SIGNOFF OPEN. The columns of releases 1.3 to 1.0 give the figures of release 1.3's closing run on
 commit 66e0b9a (`runs/eco2.rst`), which the earlier releases' records reproduce.
@@ -179,7 +180,7 @@ setup` installs the Debian package for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and check tests, the sign-off command's function checks of every level with coverage and mutants, release 1.3's transfer comparison, the flows of `ers`, `ers_area` and `ers_revb` through global placement, the equivalence proofs, the floorplan checks and the early constraint checks, in three chains side by side |
+| `make ci` | The test command: model and check tests, the sign-off command's function checks of every level with coverage and mutants, release 1.3's transfer comparison, the flows of `ers`, `ers_area` and `ers_revb` through global placement, the equivalence proofs, the floorplan checks, the early constraint checks and `make test-epoch-reset`, in three chains side by side |
 | `make place` | Synthesis, floorplan with scan flops, power grid and global placement with scan chains |
 | `make final` | Clock trees, routing, the routed-database ECO, fill, DEF, GDS, netlist and SPEF of release 1.0 |
 | `make eco1-final` | Release 1.1: the patched copy of the sources, its synthesis, the ECO stage on release 1.0's final database, then fill, DEF, GDS, netlists and SPEF |
