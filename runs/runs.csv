@@ -88,3 +88,4 @@ revb21_epoch_reset_8f99630,"make test-epoch-reset on 8f99630: PASS, 0 of 2,000 g
 revb21_sweep_8f99630,"make revb-sweep on 8f99630: credits 300 of 300, workload 99 of 100 (seed 31 on the testbench's traffic), target FAIL; make revb-transfers PASS, twelve runs alike in both simulators",,,,,,,,,,,,,,,,,,
 revb21_layout_8f99630,make THREADS=8 revb-final on 8f99630 (RTL of dc64fc7),48.6,,2.1,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,,,,,
 revb21_closing_dc64fc7,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on a clean checkout of dc64fc7: SIGNOFF PASS 30 passed (record written), own checks PASS, hold correlation PASS, DEF da23a61e...e3c6",48.8,,1.5,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,95.7,"+48.8/+169.5/+217.0","+7.8/+8.0/+1.5","+7.8/+8.0/+3.4",
+ci_de17e4d,".ci/run on a fresh clone of de17e4d with an empty HOME and a Debian Python first on PATH: PASS in 12 min 0.7 s (make ci, three chains, with make test-epoch-reset)",,,,,,,,,,,,,,,,,,
