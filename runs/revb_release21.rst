@@ -165,5 +165,17 @@ reads one cycle later when four units are out, and no run's throughput or order 
 read-ahead of four units. It still needs a better test, and the README lists it. Release 2.0's survivors 20 and
 26, in the drain's fallback, are not among the survivors of this draw.
 
-Not run in this checkout: the other four levels' sign-off, CI, the release bars, and the sweep and the
-transfer comparison (made in the working build on 8f99630, above).
+Release run
+-----------
+
+The same checkout was then brought to commit 0bc8702, whose changes after dc64fc7 are records, documents and CI
+only, and ``make THREADS=8 SIGNOFF_FLAGS=--release revb-signoff`` rebuilt nothing and ran sign-off under the
+release bars, comparing the figures recorded above. It took 27 minutes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ers_revb: 31 passed; not applicable: antenna, levels, faults
+   own-checks: PASS
+   hold correlation: PASS, sign-off reads hold at most 1 ps worse than the flow in every scene
+
+Not run in this checkout: the other four levels' sign-off, CI (run on a fresh clone of de17e4d, 12 minutes,
+passing), and the sweep and the transfer comparison (made in the working build on 8f99630, above).

@@ -89,3 +89,4 @@ revb21_sweep_8f99630,"make revb-sweep on 8f99630: credits 300 of 300, workload 9
 revb21_layout_8f99630,make THREADS=8 revb-final on 8f99630 (RTL of dc64fc7),48.6,,2.1,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,,,,,
 revb21_closing_dc64fc7,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on a clean checkout of dc64fc7: SIGNOFF PASS 30 passed (record written), own checks PASS, hold correlation PASS, DEF da23a61e...e3c6",48.8,,1.5,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,95.7,"+48.8/+169.5/+217.0","+7.8/+8.0/+1.5","+7.8/+8.0/+3.4",
 ci_de17e4d,".ci/run on a fresh clone of de17e4d with an empty HOME and a Debian Python first on PATH: PASS in 12 min 0.7 s (make ci, three chains, with make test-epoch-reset)",,,,,,,,,,,,,,,,,,
+revb21_release_0bc8702,"make THREADS=8 SIGNOFF_FLAGS=--release revb-signoff in the closing checkout of dc64fc7 brought to 0bc8702 (nothing rebuilt): SIGNOFF PASS 31 passed, record 18 of 18 compared, own checks PASS, hold correlation PASS",,,,,,,,,,,,,,,,,,

@@ -27,7 +27,7 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
-| 2.1 | dc64fc7 | `ers_revb` (`signoff/ers_revb.toml`) | Revision B with four more faults mended in the RTL (`eco/rtl4.patch`): the drain's stall in step with the write bank, a lost gap tick, RTL checks in shift mode and the epoch of the next resync; laid out anew in the same way, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of dc64fc7, own checks and hold correlation passing; record written, not compared, and not run under the release bars (`runs/revb_release21.rst`) |
+| 2.1 | dc64fc7 | `ers_revb` (`signoff/ers_revb.toml`) | Revision B with four more faults mended in the RTL (`eco/rtl4.patch`): the drain's stall in step with the write bank, a lost gap tick, RTL checks in shift mode and the epoch of the next resync; laid out anew in the same way, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of dc64fc7, own checks and hold correlation passing, record written; SIGNOFF PASS under the release bars, record compared, in the same checkout at 0bc8702 (`runs/revb_release21.rst`) |
 | 2.0 | 306334a | `ers_revb` (`signoff/ers_revb.toml`) | Revision B: release 1.3's function with the drain, the release-queue room and the drop queue fixed in the RTL, from synthesis on release 1.2's outline and pins, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of 306334a, own checks passing, hold correlation 0.07 ps over its margin (listed); not run under the release bars (`runs/revb_release.rst`) |
 | 1.3 | 1d01339 | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: SIGNOFF OPEN on a clean checkout, every failure from `test=workload`, which fails on the drain's fault (What is open); SIGNOFF FAIL under the release bars (`runs/eco2.rst`) |
 | 1.2 | 0d891e1 | `ers_area` (`signoff/ers_area.toml`) | Release 1.1's function from synthesis with fewer cells, `make area-final` | SIGNOFF PASS under the release bars at all three levels on a clean checkout of 4b9f9c8, and again at all three on a clean checkout of efb737e, `ers_eco1` in a run of its own (`runs/area.rst`) |
@@ -80,7 +80,10 @@ revb-signoff` on a clean checkout of commit dc64fc7 placed beside the locked cop
 `runs/revb_release21.rst`). It rebuilt release 1.2's layout byte for byte and revision B's with the DEF
 da23a61edb811725ed3d8bde639e8e4cbdc4881fb27d9db5ac4f95ebcd43e3c6, and gave **SIGNOFF PASS** at `ers_revb` (30
 passed, the figures written to `runs/signoff.csv` rather than compared), with the own checks and the hold
-correlation passing. It was not made under `--release`. CI (`.ci/run`, which runs `make ci`) passed in 12
+correlation passing. The same checkout, brought to commit 0bc8702, whose changes after dc64fc7 are records,
+documents and CI only, so that make rebuilt nothing, then gave **SIGNOFF PASS** at `ers_revb` under the
+release bars (`SIGNOFF_FLAGS=--release`, 31 passed, the record compared, 18 of 18 figures), with the own checks
+and the hold correlation passing again. CI (`.ci/run`, which runs `make ci`) passed in 12
 minutes on a fresh clone of de17e4d with an empty `HOME`. Release 2.0's figures, from its closing run on commit
 306334a, are in `runs/revb_release.rst`: there `ers`, `ers_eco1`, `ers_area` and `ers_revb` gave SIGNOFF PASS and
 `ers_eco2` SIGNOFF OPEN. The columns of releases 1.3 to 1.0 give the figures of release 1.3's closing run on
@@ -124,8 +127,8 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
 
 ## What is open
 
-- Release 2.1 was signed off at `ers_revb` alone. Its closing run wrote the level's figures rather than compare
-  them, and no run of release 2.1 was made under `--release`. The other four levels were last signed off in
+- Release 2.1 was signed off at `ers_revb` alone, and its release run was made in the closing run's checkout
+  brought to 0bc8702 rather than in a fresh one. The other four levels were last signed off in
   release 2.0's closing run, where `ers`, `ers_eco1` and `ers_area` had to be run again in the same checkout after a
   make order fault and the out-of-memory killer stopped them (`runs/revb_release.rst`).
 - Revision B's mutant check passes at 28 of 30 and 18 of 20 in control. Survivor 96 (control) was not among
