@@ -97,7 +97,7 @@
       "+test=shaping,quanta",
       "+test=credits",
       "+test=resets",
-      "+test=axi,passthrough,shift",
+      "+test=axi,passthrough,shift,shift_exit",
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=credits +seed=2",

@@ -6,7 +6,7 @@ REVB_SOURCE_DIR = $(REVB_DIR)/src
 # Release 1.3's RTL under revision B's testbench, in the same folder for the bench check:
 # make revb-sources REVB_RTL_PATCH=
 REVB_RTL_PATCH ?= eco/rtl3.patch eco/rtl4.patch eco/rtl5.patch
-REVB_PATCHES = $(ECO2_PATCHES) $(REVB_RTL_PATCH) eco/tb3.patch eco/tb4.patch
+REVB_PATCHES = $(ECO2_PATCHES) $(REVB_RTL_PATCH) eco/tb3.patch eco/tb4.patch eco/tb5.patch
 REVB_RTL_FILES = $(addprefix $(REVB_SOURCE_DIR)/,$(RTL_FILES))
 
 .PHONY: revb-sources
