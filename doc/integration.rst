@@ -10,7 +10,7 @@ builds, which holds the layout, both netlists, the parasitics, the abstract, a t
 the constraints of both modes (*ers hand-off*, section Files). What the block does at its ports is specified in
 *Tunja-ERS interface*, and this guide does not repeat it.
 
-The block has six releases, and revision B (release 2.1) is the one handed over. Each has a hand-off folder with the same files and its own abstract, timing
+The block has seven releases, and revision B (release 2.2) is the one handed over. Each has a hand-off folder with the same files and its own abstract, timing
 models and hand-off guide committed in the repository.
 
 .. list-table::
@@ -44,10 +44,11 @@ models and hand-off guide committed in the repository.
      - ``build/eco2/handoff``
      - ``views/eco2/``
      - ``views/eco2/README.rst``
-   * - 2.0, 2.1
+   * - 2.0 to 2.2
      - Revision B: release 1.3's function with its faults fixed in the RTL, laid out anew from synthesis on
        release 1.2's outline and pins (level ``ers_revb``), built by ``make revb-handoff``. Release 2.1 mends
-       four more faults in the RTL and is laid out anew in the same way.
+       four more faults in the RTL and is laid out anew in the same way. Release 2.2 changes only the RTL's
+       checks, which synthesis removes, so its netlist, layout and views are release 2.1's.
      - ``build/revb/handoff``
      - ``views/revb/`` (release 2.0's at its commit)
      - ``views/revb/README.rst``
@@ -1042,9 +1043,9 @@ Revision B is release 1.3's function with its faults fixed in the RTL, laid out 
 start one, an SOP that has passed the pins never waits in the input buffer for room in the release queue, the
 credit engine writes a drop return within two cycles in every state, a gap ages at every tick, and the epoch of
 the next resync follows the ``cr_`` pins (*Tunja-ERS interface*, sections Drain, Release queue, Drop returns,
-Gap timeout and Resets). The figures of this section come from release 2.1, the layout of ``make THREADS=8
-revb-final`` on commit dc64fc7, its view check (``make revb-handoff``) and ``make compare-models
-MODELS_OLD=views/area MODELS_NEW=views/revb``.
+Gap timeout and Resets). The figures of this section come from release 2.1, whose layout release 2.2 keeps:
+the layout of ``make THREADS=8 revb-final`` on commit dc64fc7, its view check (``make revb-handoff``) and
+``make compare-models MODELS_OLD=views/area MODELS_NEW=views/revb``.
 
 Pins and constraints
 ~~~~~~~~~~~~~~~~~~~~

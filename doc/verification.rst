@@ -701,8 +701,9 @@ removes and loosens no check. Run on release 1.3's RTL, each of the twelve relea
 transfer log as under the release 1.3 testbench, the two extended runs below up to the end of their first test.
 To run revision B's testbench on release 1.3's RTL, you give ``make revb-sources REVB_RTL_PATCH=``, which builds
 that copy in the same folder, and run the bench check as usual. ``REVB_RTL_PATCH=eco/rtl3.patch`` builds release
-2.0's RTL, without the drain hold of ``eco/rtl4.patch``, and ``eco/tb4.patch`` adds ``test=quanta``. A plain ``make revb-sources`` builds revision B
-again.
+2.0's RTL, without the drain hold of ``eco/rtl4.patch``, and ``eco/tb4.patch`` adds ``test=quanta``.
+``REVB_RTL_PATCH="eco/rtl3.patch eco/rtl4.patch"`` builds release 2.1's RTL, whose checks are off only while
+``scan_mode`` is 1. A plain ``make revb-sources`` builds revision B again.
 
 Tests with a seed of their own
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,14 +773,34 @@ New cases
        clocks stop high, and ``scan_mode`` and ``scan_en`` at 1 shift 300 ``scan_clk`` cycles of random
        ``scan_in``. No RTL assertion may fire. All three resets are then asserted in shift mode, the block leaves
        it, starts again and carries 3,000 cycles of random traffic, with credits at rest and counters checked
-       at the end. It runs after the AXI4-Lite and pass-through tests (``+test=axi,passthrough,shift``).
+       at the end. It runs after the AXI4-Lite and pass-through tests.
+     -
+   * - ``test=shift_exit``
+     - Shift mode left before the resets, which the interface allows (Clocks, resets and scan). In each of two
+       trials, traffic with ``tx_ready`` at seven in ten runs for 300 to 600 cycles, and the functional clocks
+       stop high while a packet is part sent with ``rx_valid`` and ``rx_ready`` at 1. ``scan_mode`` and
+       ``scan_en`` at 1 then shift random ``scan_in`` until the block has taken as many beats as the packet had
+       left and shows ``rx_ready`` at 1, at most 400 ``scan_clk`` cycles (a netlist shifts its chains instead).
+       ``scan_en`` falls, ``scan_mode`` falls 2 ns later with ``clk_core`` and ``clk_fab`` at 1 and ``scan_clk``
+       at 0, so the clock muxes rise and the RTL takes a beat without SOP where a packet must start, and all
+       three resets are asserted 2 ns after that. No RTL assertion may fire. The block must reach its initial
+       grants, and after the last trial carry 2,000 cycles of traffic with credits at rest and counters
+       checked. Packets still queued are dropped before the resets, since they hold credits of the old epoch,
+       and the ``cr_`` and pass-through checks skip the first ``clk_fab`` edge, which samples what the exit
+       edge loaded. It runs after ``test=shift`` (``+test=axi,passthrough,shift,shift_exit``).
      -
 
 ``eco/tb4.patch`` adds ``test=quanta``, ``test=gap`` and ``test=shift``, and ``eco/rtl4.patch`` holds the RTL that
 they need: the drain holds its choice in a cycle in which its start waits only for the read slot of its head's
-bank, a tick in the cycle of a record write that keeps the age still advances it, and every RTL assertion is
-disabled while ``scan_mode`` is 1. Verilator, as sign-off builds the bench, runs the assertions and passes ``scan_clk`` through
-the clock muxes of the cell models, so in ``test=shift`` the domains are clocked by ``scan_clk``.
+bank, and a tick in the cycle of a record write that keeps the age still advances it. ``eco/tb5.patch`` adds
+``test=shift_exit``, and ``eco/rtl5.patch`` keeps every RTL check off from shift mode until its domain has been
+reset: a flag in each module that holds checks is set at a clock edge with ``scan_mode`` at 1 and cleared at an
+edge with the domain's reset at 1 and ``scan_mode`` at 0, and it joins ``scan_mode`` in the disable of every
+concurrent assertion and in the condition of the immediate checks. Only the checks read it, and synthesis
+removes it. Verilator, as sign-off builds the bench, runs the assertions and passes ``scan_clk`` through the
+clock muxes of the cell models, so in ``test=shift`` and ``test=shift_exit`` the domains are clocked by
+``scan_clk``, and on release 2.1's RTL ``test=shift_exit`` stops at the exit edge on the ingress assertion
+``rx beat flags disagree with the length of its packet``.
 
 The case of row D2 as its review gives it cannot be reached at the pins of release 1.3, because a unit waits for
 its write slot only in a cycle that follows a push into the write buffer. The two-beat packet P is taken in the
