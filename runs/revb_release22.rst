@@ -117,3 +117,32 @@ on the synthesized and the routed netlist, and the mutant check caught 28 of 30 
 survivors are release 2.1's; the line of survivor 29 moved with the flag added above it. ``rtl`` compares only
 with ``scan_en`` at 0, and 88 of its 42,148 compare points rest on random cycles rather than a proof, as its note
 says.
+
+Release run
+-----------
+
+The same checkout was then brought to commit 927b6c2, whose changes after 32d638b are records and documents
+only, and ``make THREADS=8 SIGNOFF_FLAGS=--release revb-signoff`` rebuilt nothing and ran sign-off under the
+release bars, comparing the figures recorded above. It took 28 minutes::
+
+   PASS  gatesim      24 of 24 items passed, 1501 s
+   PASS  mutants      2 of 2 items passed, 1614 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ers_revb: 31 passed; not applicable: antenna, levels, faults
+   own-checks: PASS
+   hold correlation: PASS, sign-off reads hold at most 1 ps worse than the flow in every scene
+
+Both simulators
+---------------
+
+``make THREADS=4 revb-transfers`` with ``REVB_BENCH`` naming the bench that the closing run built, on the sources
+of 32d638b, found every transfer at the pins alike in Verilator and the simulator in all twelve runs, 29,525 of
+them in ``+test=axi,passthrough,shift,shift_exit``, with BENCH PASS in both.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 927b6c2, with an empty ``HOME`` and a Debian Python first on ``PATH``, passed in
+10 minutes 41 seconds (``make ci``, three chains, with ``+test=axi,passthrough,shift,shift_exit`` in revision B's
+function checks).

@@ -93,3 +93,6 @@ revb21_release_0bc8702,"make THREADS=8 SIGNOFF_FLAGS=--release revb-signoff in t
 revb22_shift_exit_32d638b,"+test=shift_exit seeds 1 to 24 in Verilator (sign-off's options, -O0): release 2.1's RTL FAIL 24 of 24 on the ingress assertion at the exit edge, mend PASS 24 of 24; seed 1 in the simulator FAIL (exit 1) / PASS; the twelve sign-off runs PASS on the mend",,,,,,,,,,,,,,,,,,
 revb22_synth_2fb8986,"make revb-synth on the mended RTL: netlist byte for byte release 2.1's (d2b55c97...92a1); make revb-equiv PASS (exit 0, 11 s); the same job on release 2.1's routed netlist exit 2 after 223 s, no proof",,,,,,,,,,,,,,,,,,
 revb22_closing_32d638b,"make THREADS=8 SIGNOFF_FLAGS=--record revb-signoff on a clean checkout of 32d638b: SIGNOFF PASS 30 passed (record written, equal to release 2.1's), own checks PASS, hold correlation PASS, DEF da23a61e...e3c6 as release 2.1",48.8,,1.5,,0,8970.9,53248,1825,426,493,5001,45503,43566.4,95.7,"+48.8/+169.5/+217.0","+7.8/+8.0/+1.5","+7.8/+8.0/+3.4",
+revb22_transfers_32d638b,"make THREADS=4 revb-transfers on 32d638b with the closing run's bench: PASS, twelve runs alike in both simulators",,,,,,,,,,,,,,,,,,
+ci_927b6c2,".ci/run on a fresh clone of 927b6c2 with an empty HOME and a Debian Python first on PATH: PASS in 10 min 41 s (make ci, three chains)",,,,,,,,,,,,,,,,,,
+revb22_release_927b6c2,"make THREADS=8 SIGNOFF_FLAGS=--release revb-signoff in the closing checkout of 32d638b brought to 927b6c2 (nothing rebuilt): SIGNOFF PASS 31 passed, record 18 of 18 compared, own checks PASS, hold correlation PASS",,,,,,,,,,,,,,,,,,

@@ -28,7 +28,7 @@ for 480b5b1, and 0d891e1 does for the release runs of 4b9f9c8 and efb737e, whose
 
 | Release | Commit | Sign-off level | Layout | Sign-off |
 |---|---|---|---|---|
-| 2.2 | 32d638b | `ers_revb` (`signoff/ers_revb.toml`) | Release 2.1's netlist, layout and views. The RTL checks stay off from shift mode until their domain's reset (`eco/rtl5.patch`); only the checks read the new flags and synthesis removes them, so `make revb-final` rebuilds release 2.1's layout byte for byte | SIGNOFF PASS at `ers_revb` on a clean checkout of 32d638b, own checks and hold correlation passing, record written and equal to release 2.1's (`runs/revb_release22.rst`) |
+| 2.2 | 32d638b | `ers_revb` (`signoff/ers_revb.toml`) | Release 2.1's netlist, layout and views. The RTL checks stay off from shift mode until their domain's reset (`eco/rtl5.patch`); only the checks read the new flags and synthesis removes them, so `make revb-final` rebuilds release 2.1's layout byte for byte | SIGNOFF PASS at `ers_revb` on a clean checkout of 32d638b, own checks and hold correlation passing, record written and equal to release 2.1's; SIGNOFF PASS under the release bars, record compared, in the same checkout at 927b6c2 (`runs/revb_release22.rst`) |
 | 2.1 | dc64fc7 | `ers_revb` (`signoff/ers_revb.toml`) | Revision B with four more faults mended in the RTL (`eco/rtl4.patch`): the drain's stall in step with the write bank, a lost gap tick, RTL checks in shift mode and the epoch of the next resync; laid out anew in the same way, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of dc64fc7, own checks and hold correlation passing, record written; SIGNOFF PASS under the release bars, record compared, in the same checkout at 0bc8702 (`runs/revb_release21.rst`) |
 | 2.0 | 306334a | `ers_revb` (`signoff/ers_revb.toml`) | Revision B: release 1.3's function with the drain, the release-queue room and the drop queue fixed in the RTL, from synthesis on release 1.2's outline and pins, `make revb-final` | SIGNOFF PASS at `ers_revb` on a clean checkout of 306334a, own checks passing, hold correlation 0.07 ps over its margin (listed); not run under the release bars (`runs/revb_release.rst`) |
 | 1.3 | 1d01339 | `ers_eco2` (`signoff/ers_eco2.toml`) | Functional ECO on release 1.2's final database, `make eco2-final` | Not signed off: SIGNOFF OPEN on a clean checkout, every failure from `test=workload`, which fails on the drain's fault (What is open); SIGNOFF FAIL under the release bars (`runs/eco2.rst`) |
@@ -83,10 +83,12 @@ revb-signoff` on a clean checkout of commit 32d638b placed beside the locked cop
 DEF, da23a61edb811725ed3d8bde639e8e4cbdc4881fb27d9db5ac4f95ebcd43e3c6, since synthesis of the mended RTL gives
 release 2.1's netlist byte for byte, and gave **SIGNOFF PASS** at `ers_revb` (30 passed, the figures written to
 `runs/signoff.csv`, where they equal release 2.1's, rather than compared), with the own checks and the hold
-correlation passing. Release 2.1's closing run on dc64fc7 gave the same layout figures, and its release run, in
-that checkout brought to 0bc8702, gave **SIGNOFF PASS** under the release bars (`SIGNOFF_FLAGS=--release`, 31
-passed, the record compared, 18 of 18 figures) (`runs/revb_release21.rst`). CI (`.ci/run`, which runs `make ci`)
-passed in 12 minutes on a fresh clone of de17e4d with an empty `HOME`. Release 2.0's figures, from its closing
+correlation passing. The same checkout, brought to commit 927b6c2, whose changes after 32d638b are records and
+documents only, so that make rebuilt nothing, then gave **SIGNOFF PASS** at `ers_revb` under the release bars
+(`SIGNOFF_FLAGS=--release`, 31 passed, the record compared, 18 of 18 figures), with the own checks and the hold
+correlation passing again. Release 2.1's closing run on dc64fc7 gave the same layout figures
+(`runs/revb_release21.rst`). CI (`.ci/run`, which runs `make ci`)
+passed in 11 minutes on a fresh clone of 927b6c2 with an empty `HOME`. Release 2.0's figures, from its closing
 run on commit 306334a, are in `runs/revb_release.rst`: there `ers`, `ers_eco1`, `ers_area` and `ers_revb` gave
 SIGNOFF PASS and `ers_eco2` SIGNOFF OPEN. The columns of releases 1.3 to 1.0 give the figures of release 1.3's closing run on
 commit 66e0b9a (`runs/eco2.rst`), which the earlier releases' records reproduce.
@@ -129,8 +131,8 @@ The placed cells of each release by cause (`make revb-placed-cells`, `make eco2-
 
 ## What is open
 
-- Release 2.2 was signed off at `ers_revb` alone. Release 2.1's release run was made in its closing run's
-  checkout brought to 0bc8702 rather than in a fresh one. The other four levels were last signed off in
+- Release 2.2 was signed off at `ers_revb` alone, and its release run was made in the closing run's checkout
+  brought to 927b6c2 rather than in a fresh one. The other four levels were last signed off in
   release 2.0's closing run, where `ers`, `ers_eco1` and `ers_area` had to be run again in the same checkout after a
   make order fault and the out-of-memory killer stopped them (`runs/revb_release.rst`).
 - Revision B's mutant check passes at 28 of 30 and 18 of 20 in control. Survivor 96 (control) was not among
